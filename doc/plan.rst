@@ -1,0 +1,214 @@
+Greigite-BDM plan
+=================
+
+Greigite-BDM is one tile of a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s each, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. Each carrier runs at 50 Msym/s with two samples per symbol. The tile is hardened flat in ASAP7 as one level, ``greigite_bdm``, at an 800 MHz core clock, with 19 SRAM macros and about 50,000 standard-cell instances.
+
+This note is the specification. What is seen at the ports and in the registers is in the interface note, and each unit's own section follows at the end.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - Lane receivers
+     - ``lane_receiver`` x4
+     - ``laneN_clk``
+     - Code-group synchronization, octet alignment from the first ILAS /R/, ILAS tracking, /F/ and /A/ replacement, alignment monitoring and error counts. Writes its elastic buffer from the first ILAS /A/ on.
+   * - Elastic buffers
+     - ``elastic_buffer`` x4
+     - both
+     - One two-clock 32x46 register file each, with Gray write and read pointers through two-flop synchronizers and the arm and acknowledge handshake.
+   * - Deskew and transport
+     - ``deskew_transport``
+     - ``core_clk``
+     - The link state machine. Releases all four lanes on the frame with the first /A/, discards the rest of the ILAS, rebuilds four complex samples per frame and stamps the sample time.
+   * - Burst writer
+     - ``burst_writer``
+     - ``core_clk``
+     - Parses the plan stream, keeps the registers, queues four descriptors per carrier, matches start times, fills a ping-pong pair of burst buffers per carrier, schedules the estimator and equalizer, and builds the reports.
+   * - Frequency estimator
+     - ``freq_estimator``
+     - ``core_clk``
+     - Strips the preamble, forms 48 autocorrelation lags, windows and zero-pads them to 128, runs a radix-2 FFT and refines the peak by interpolation.
+   * - Equalizer and carrier loop
+     - ``equalizer``
+     - ``core_clk``
+     - T/2 feedforward section of ``FFE_TAPS`` complex taps, derotation, three decision-feedback taps, QPSK and 16QAM slicer, sign-LMS adaptation, decision-directed PI carrier loop and soft bits. Keeps each terminal's taps in the tap stores.
+
+The wrappers ``ram_32x46_2clk``, ``ram_256x128``, ``ram_128x64``, ``ram_64x256``, ``clock_gate`` (ICGx1 with its SE on ``scan_en``), ``sync_2ff`` and ``reset_sync`` hold every kit cell that the RTL names. The estimator, the equalizer and each carrier's write path have their own clock gate.
+
+``FFE_TAPS`` sets the size of the equalizer, from 3 to 6. A tap set is ``FFE_TAPS`` + 3 complex taps of 2 x 14 bits, so six feedforward taps (252 bits) still fit one 256-bit tap-store word.
+
+Data path
+---------
+
+A lane word is one JESD204B frame once the lane receiver has aligned it, and each frame carries one sample of every converter. The deskew therefore hands the burst writer one frame of four complex samples per lane clock cycle, which is one frame every eight core cycles on average. The writer packs two symbols (four samples of 32 bits) into each 128-bit row of the carrier's burst buffer, so a 512-symbol burst fills exactly one 256-row buffer.
+
+The estimator starts on a burst as soon as its 32 preamble rows are written, while the rest of the burst is still filling, and reads the rows between the writer's row writes. The equalizer takes a buffer once its burst is complete and its estimate is ready, runs one symbol per cycle, and releases the buffer after it has written the terminal's taps back.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Clocks
+     - Power (mW each)
+   * - Elastic buffer
+     - 4
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.80
+     - lane write, core read
+     - 0.5
+   * - Burst buffer
+     - 8
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - ``core_clk``
+     - 3.0
+   * - Lag store
+     - 1
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - ``core_clk``
+     - 1.5
+   * - FFT buffers
+     - 2
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - ``core_clk``
+     - 1.5
+   * - Tap store
+     - 4
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - ``core_clk``
+     - 2.0
+
+The 19 macros cover 18,950 um2. An elastic buffer's depth of 32 covers 12 words of lane skew, three words of pointer synchronization and margin. Each macro has a simulation model of our own in ``sim/macros``, because the kit ships a stub or wrong ports for several. The kit's Liberty views of these macros are typical only, so macro timing carries a 10% derate and every macro figure is an estimate.
+
+No reset clears an SRAM. The tap stores therefore carry 4 x 64 entry-valid flags in flops that the core reset clears, and a terminal whose flag is clear starts from the default taps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Contents
+   * - ``core_clk``
+     - north edge
+     - 1.25 ns
+     - everything but the lane receivers, and the read side of the elastic buffers
+   * - ``lane0_clk`` to ``lane3_clk``
+     - west edge
+     - 10.0 ns
+     - one lane receiver and the write side of its elastic buffer each
+
+The lane clocks are asynchronous to ``core_clk`` and to each other. Every crossing is a 6-bit Gray pointer or a synchronized level, and the constraints bound it with ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns and ``set_false_path -hold``. No clock groups are declared. There is no multicycle or false path inside one clock.
+
+Resets
+------
+
+Each domain has its own active-low reset port (``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``). It is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain. Every other flop takes a synchronous reset from that synchronizer, because no ASAP7 scan flop has an asynchronous reset.
+
+A reset of one domain alone is a supported event:
+
+- Lane reset. The lane returns to code-group search and stops writing. The core sees the lane stop acknowledging, stops all four read pointers, aborts the bursts that are filling, reports the link down, drops ``arm`` to all four lanes and raises it again once all four acknowledge low. A lane's write pointer and its Gray register are cleared only through this handshake, never by the lane reset, so the core never sees a pointer jump. The core also takes the link down when a buffer's occupancy reads above 32.
+- Core reset. The core side is cleared. The tile leaves reset with the link down and its first report is link down, so the controller knows that the link must be restarted. ``arm`` stays low until every lane has acknowledged it low, which also covers a reset pulse shorter than a lane synchronizer.
+- Link restart. The tile has no SYNC~ output, so the controller restarts the link through the PHY. The tile asks for that with a restart-request report, which it sends only when every lane is out of reset and has acknowledged ``arm`` high, because a restart that completes while a lane is still in reset would leave that lane searching for /K/ in user data with nothing left to trigger a new report. If no alignment follows within ``LINK_TIMEOUT``, the request is repeated.
+- Sample time. The first user-data frame after each alignment takes the value of ``TIME_BASE``, and the time advances by one per frame. A descriptor therefore means the same samples whatever happened to the link before. Descriptors that reach the head of a queue while the link is down are dropped with a report each.
+
+No port accepts a transfer while the logic behind it is in reset. ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are ANDed with the asynchronously asserted output of the core ``reset_sync``, so they are low at every edge that reset covers, and the path from ``core_rst_n`` to those ports is bounded by ``set_max_delay``. A packet that a core reset cuts short is never finished, so the report and soft-bit streams mark every packet's first beat with ``tuser``, and a receiver discards an open packet when a first beat arrives.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift`` all five clocks run at 10 ns and ``scan_en`` is 1. Leaving ``shift`` needs a reset of every domain, since the flops then hold scan data.
+
+There are 16 scan chains: twelve on ``core_clk`` and one per lane clock, stitched by location after the flops are swapped for scan flops. A chain never mixes clocks and never ends on a synchronizer's first stage. The reset synchronizers stay off the chains. The scan ports are in the RTL from the start, with the outputs tied low until stitching.
+
+Throughput
+----------
+
+Samples arrive at 100 Msample/s per carrier, one every eight core cycles, so a burst of L symbols takes 16 L cycles to fill and its 64-symbol preamble 1,024. The tile must take one burst of up to 512 symbols every 2,048 core cycles across all carriers. The traffic that the tile accepts is stated as a contract:
+
+- at most four bursts end in any window of 8,192 core cycles, and
+- one carrier's bursts end at least 2,048 cycles apart.
+
+A burst X of carrier c that ends at time t holds its buffer until the equalizer releases it. Carrier c's burst after next fills the same buffer and cannot start before the next burst of c ends, which is at t + 2,048 or later. The buffer must therefore be released within 2,048 cycles of t.
+
+Let E be the estimator's cycles per burst and Q(L) the equalizer's cycles for a burst of L symbols. Both figures are given in the units' sections. The estimator takes bursts in order of their end times, so a burst's estimate waits only for bursts that end no later than it does. The equalizer takes complete bursts in the order in which they ended. Two cases bound the release:
+
+- Three short bursts end together at t, and a fourth burst of the same carrier as the last of them ends at t + 2,048. Their preambles were all complete at t - 1,024 for 128-symbol bursts, so the third estimate ends at t - 1,024 + 3E, and that burst is released at t - 1,024 + 3E + Q(128). This must be at most t + 2,048, so 3E + Q(128) must not exceed 3,072 cycles.
+- Four 512-symbol bursts end together. Their estimates were done long before, and the last is released after 4 Q(512) cycles. No other burst may end in the next 8,192 cycles, so the limit is 8,192 and 4 Q(512) must not exceed it.
+
+The per-stage budgets are 1,536 cycles for the estimator and 1,024 for the equalizer on a 512-symbol burst. The workload run measures the most cycles either stage spends on one burst and prints it as ``FIGURE burst_cycles``, against a limit of 2,048.
+
+Loops
+-----
+
+Decision feedback closes in one cycle by look-ahead over three cycles. In cycle n-2 the equalizer forms the derotated feedforward output plus b3 d(n-3) plus b1 a for all 16 constellation points a, and the 16 products b2 a. In cycle n-1, d(n-2) selects one b2 product, which is added to each of the 16 sums. In cycle n the 16 registered sums are sliced and d(n-1) selects one decision. The loop paths are a select plus one adder, and a slice plus a select. The products of taps with constellation points are shifts and adds.
+
+The carrier loop runs from slicer error to corrected derotation in 7 cycles: phase detector, PI filter with shift gains, NCO, sine and cosine table (two cycles), and complex derotation (two cycles). The estimator's frequency presets the NCO at burst start.
+
+The feedforward taps adapt on the slicer error rotated back by the NCO phase of that error's symbol, because the derotation follows the feedforward section. This rotator sits outside the 7-cycle loop. The feedback taps adapt on the plain error.
+
+At the wrap from the first training pass to the second, 64 times the NCO frequency word is subtracted from the phase accumulator, and the feedforward delay line and the feedback registers restart as at the start of the first pass. Otherwise the second pass starts 64 symbols out of phase.
+
+The whole equalizer pipeline advances on one enable. The soft-bit FIFO stops new symbols early enough that nothing in flight is lost, so results never depend on ``soft_tready``.
+
+Floorplan
+---------
+
+Data flows west to east along the long side of the tile.
+
+- The lane receivers and the four elastic buffers sit on the west edge beside their lane pins, with the deskew and writer logic next to them.
+- The eight burst buffers form one row along the south edge, in four pairs whose pin edges face a shared channel of at least 16 um, so that hold buffers and taps fit beside the pins.
+- The estimator's three 128x64 macros sit on the north edge west of the middle, with the estimator logic below them. The four tap stores sit along the north edge in the east half as two pairs with facing pin edges, and the equalizer logic fills the middle band below them.
+- ``plan_*`` and ``rpt_*`` pins sit on the north edge above the writer, west of the estimator macros. ``core_clk`` enters on the north edge between the estimator macros and the tap stores. ``soft_*`` pins sit on the east edge in the middle band. Scan pins use the south edge west of the buffer row.
+- Macros are placed R0 or MY only, because their pins are horizontal M4 on one vertical edge.
+
+The outline derivation and the measured areas are in the flow section.
+
+Clock trees
+-----------
+
+The core tree must put every flop and macro clock pin between 280 and 350 ps of insertion with 80 ps of skew, at both corners. At FF a buffer takes 0.50 to 0.60 of its SS delay in the kit's Liberty, while wire delay is the same at both corners. A sink needs at least 280 ps at FF and at most 350 ps at SS, so with a ratio of 0.55 the cells may take at most about 156 ps at SS and the wire at least about 194 ps on every path. We therefore build the core tree with the fewest cell levels, with the cells of the best FF to SS ratio, and with one shared wire-delay segment ahead of the first branch, routed on M5 and M6. The macros are taken off the tree builder's macro tree so they are balanced with the registers.
+
+Each lane tree stays under 250 ps with 80 ps of skew. The Gray pointer flops and their first synchronizer stages sit within a few microns of each buffer, which keeps every pointer bus under 300 ps of spread and 1.0 ns from launch.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M4-to-M5 connections over the macros' supply pins, and M7 and M8 straps. The tile's supply pins are the M8 straps, which the hub chip's grid feeds from above. Signals stay on M1 to M7. Static drop is held to 2% per rail with the macro powers of the memory table added, and the switching activity comes from the workload run. The hub chip's own grid drop adds to this figure, so the 2% is the tile's share.
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact for transport, burst capture, estimator, equalizer and soft bits. Its generator writes the testbench's vectors into ``tests/cases/bench``. The self-checking testbench drives the tile from the ports alone and compares every report and soft packet with the model. The test plan is in the testbench section.
+
+.. include:: units/link.rst
+
+.. include:: units/burst_writer.rst
+
+.. include:: units/freq_estimator.rst
+
+.. include:: units/equalizer.rst
+
+.. include:: units/testbench.rst
+
+.. include:: units/flow.rst

@@ -1,0 +1,16 @@
+// Integrated clock gate, forced open by scan enable.
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R cell (
+        .CLK (clk),
+        .ENA (enable),
+        .SE  (scan_en),
+        .GCLK(gated_clk)
+    );
+
+endmodule
