@@ -41,12 +41,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - A core reset alone re-armed lanes that never saw a new ILAS, sent no link-down report, and left descriptors waiting. A 2-cycle reset pulse ends before a lane synchronizer sees ``arm`` fall.
      - serious
      - The tile leaves a core reset in the link-down state and reports it first. ``arm`` stays low until every lane acknowledges it low.
-     - bench run ``reset_core``: core reset in mid-traffic, descriptor in the first cycle after reset, link-down report, link restart, samples resume; a 2-cycle pulse too
+     - bench run ``core_resets``: core reset in mid-traffic, descriptor in the first cycle after reset, link-down report, link restart, samples resume; a 2-cycle pulse too
    * - DR-7
      - The tap-store unused flag lived in the SRAM word, which no reset clears, so after power-up about half the terminals' first bursts start from random taps.
      - serious
      - The 4 x 64 entry-valid flags are flops cleared by the core reset.
-     - bench run ``control``: a terminal's first burst from the default taps, then its second from the written-back taps; gate-level simulation from random starts (sign-off)
+     - bench run ``config``: a terminal's first burst from the default taps, then its second from the written-back taps; gate-level simulation from random starts (sign-off)
    * - DR-8
      - With synchronous resets, ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are still high at the first edge under reset.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - An unsigned start-time compare starts a burst 1,024 samples early across the 2^32 wrap, and an equality compare holds a late descriptor for 42.9 s while its queue blocks.
      - serious
      - Signed 32-bit difference, start at zero, drop a late descriptor at once with a late report. The time is loadable by configuration.
-     - bench run ``control``: a descriptor across the time wrap and a late one behind a full queue
+     - bench run ``config``: a descriptor across the time wrap and a late one behind a full queue
    * - DR-10
      - A lane reset cleared the write pointer while the core could still sample a partial Gray value, read a stale entry and complete a burst with it.
      - minor
      - The write pointer is cleared only through the ``arm`` handshake, and an occupancy above 32 takes the link down.
-     - bench run ``reset_lanes``: each lane reset alone in mid-traffic
+     - bench run ``lane_resets``: each lane reset alone in mid-traffic
    * - DR-11
      - The core window needs at least 280 ps at FF and at most 350 ps at SS, and a plain 300 ps tree gives about 180 ps at FF.
      - serious
@@ -86,19 +86,19 @@ The plan was reviewed against the requirements before design work, by reading al
      - The controller restarts the link at once after the link-down report while the lanes are still in reset. The ILAS passes, no lane ever aligns, and neither trigger for a new report can occur.
      - serious
      - A restart request is sent only when every lane is out of reset and acknowledges ``arm`` high, and repeated after ``LINK_TIMEOUT``.
-     - bench run ``restart``: lanes held in reset longer than a link restart
+     - bench run ``link_recovery``: lanes held in reset longer than a link restart
    * - R2-3
      - After a link restart the sample time could resume, run free or restart, so a descriptor captures different samples under each reading.
      - serious
      - The first user-data frame after each alignment takes ``TIME_BASE``. Descriptors at a queue head while the link is down are dropped with a report.
-     - bench runs ``reset_core`` and ``reset_lanes``: a descriptor after the restart captures exactly the samples the model names
+     - bench runs ``core_resets`` and ``lane_resets``: a descriptor after the restart captures exactly the samples the model names
    * - R2-4
      - A core reset inside a report or soft packet leaves it without ``tlast``, and the receiver joins it to the next packet, which can hide the link-down report.
      - serious
      - A first-beat flag (``rpt_tuser``, ``soft_tuser``) opens every packet, and receivers discard an open packet when one arrives. Plan packets are one beat, so a reset cannot cut one.
-     - bench run ``reset_core``: resets inside a report and inside a soft packet
+     - bench run ``core_resets``: resets inside a report and inside a soft packet
    * - R2-5
      - The decoder cannot tell which burst a soft-bit packet belongs to, nor how many LLRs are valid, and a 64-symbol burst has no beat for ``soft_tlast``.
      - serious
      - Every soft packet opens with a header beat holding the tag, carrier, terminal, modulation, LLR count and start time. A 64-symbol burst sends the header alone.
-     - every bench run checks the header of every soft packet; run ``control`` has a 64-symbol burst
+     - every bench run checks the header of every soft packet; run ``config`` has a 64-symbol burst

@@ -134,7 +134,8 @@ The PHY decodes 8b/10b only, so its word boundary can fall at any of the four oc
 - The initial lane alignment sequence (ILAS) is four multiframes, each of which starts with /R/ and ends with /A/ (K28.3, 0x7C). The second multiframe carries /Q/ (K28.4, 0x9C) and the link configuration in its second and third frames, which are not checked.
 - The lane writes its elastic buffer from the frame that ends the first ILAS multiframe onward.
 - In user data, the transmitter replaces the last octet of a frame with /F/ (K28.7, 0xFC), or of a multiframe with /A/, when it equals the last octet of the previous frame. The receiver restores the octet from the previous frame.
-- An /A/ that is not in octet 3 of the last frame of a multiframe, or an /F/ that is not in octet 3, counts as an alignment error. A control character elsewhere in user data, and an octet that the PHY flags as not a valid code group, count as character errors.
+- An /A/ that is not in octet 3 of the last frame of a multiframe, or an /F/ that is not in octet 3, counts as an alignment error. A control character elsewhere in user data, and a word with ``laneN_valid`` low once the lane is aligned, count as character errors.
+- A lane loses code-group synchronization after four words in a row with ``laneN_valid`` low, or four all-/K/ words in a row during the ILAS or user data. It is then in fault until its next /R/. A lane with an alignment error stays in fault until the next alignment.
 
 The deskew holds every lane until all four buffers show the frame with the first /A/ at their heads, then reads all four on the same core cycle from then on, one frame at a time. Lanes may arrive up to 12 words apart. The next 96 frames are the rest of the ILAS and are discarded. The first user-data frame follows them and is given sample time ``TIME_BASE``. Every later frame's sample time is one more, modulo 2^32.
 
@@ -201,17 +202,17 @@ Configuration writes take effect in the cycle after the beat is accepted. A read
      - ``TIME_NOW``
      - RO
      - 0
-     - Sample time of the last frame that has been released.
+     - Sample time of the last frame that has been released. It holds while the link is down.
    * - 0x03
      - ``LINK_STATUS``
      - RO
      - 0
-     - [0] link up, [7:4] lane acknowledges, [11:8] lanes synchronized, [19:16] lanes in fault, [26:24] link state.
+     - [0] link up, [7:4] lane acknowledges, [11:8] lanes synchronized, [19:16] lanes in fault, [26:24] link state (0 down, 1 arming, 2 waiting for alignment, 3 aligned and discarding the ILAS, 4 up).
    * - 0x04
      - ``LINK_TIMEOUT``
      - RW
      - 64
-     - Time between repeated restart requests, in units of 1,024 core cycles.
+     - [15:0] time between repeated restart requests, in units of 1,024 core cycles.
    * - 0x05
      - ``EQ_STEP``
      - RW

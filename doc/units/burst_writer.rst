@@ -1,0 +1,149 @@
+Burst writer
+============
+
+The burst writer sits between the deskew and the two processing stages. It takes the plan stream, keeps a queue of four descriptors for each carrier, matches each queue head against the sample time of the frames, and packs the samples of a burst into one of the carrier's two burst buffers. It hands complete preambles to the frequency estimator and complete bursts to the equalizer, serves their read ports, keeps the configuration registers and sends every report. It is ``burst_writer`` with the sub-modules ``bw_queue`` (one per carrier), ``bw_order``, ``bw_report``, ``bw_registers`` and ``bw_select``.
+
+Frames and the start of a burst
+-------------------------------
+
+A frame from the deskew is registered on arrival and written in the next cycle, the write stage. Each carrier keeps its last four samples in a 128-bit shift register, newest at the top, on a clock of its own. The carrier's clock gate is open for a frame while the carrier fills a burst or has a descriptor waiting. In the write stage that register is the row ``{s(i), s(i-1), s(i-2), s(i-3)}``, which is exactly the buffer row layout when the sample index ``i`` of the burst is 3 modulo 4, so a buffer writes a row on every fourth frame of its burst. A burst of odd length ends with a row of two samples. That row is written at the last sample with the two samples in bits [63:0], and bits [127:64] hold a copy of them.
+
+The writer keeps ``time_next``, the time that the next frame will carry. After a frame it is that frame's time plus one, and while the link is down it follows ``TIME_BASE``, which the deskew gives to the first frame after alignment. ``TIME_NOW`` is the time of the last frame written.
+
+In every cycle each queue head is compared with ``time_next`` and the result registered: the sign of ``start - time_next`` and whether the two are equal. The result is trusted in the next cycle only if neither the head nor ``time_next`` changed in between. With a trusted result:
+
+- a negative difference drops the head with a late report, in any cycle;
+- a zero difference starts the burst in the write stage of the next frame, whose time it is, so that frame's sample is sample 0;
+- if both buffers of the carrier are busy at that frame, the head is dropped with an overrun report.
+
+While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it is taken from the stream (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart. The deskew spaces its reads by at least two cycles, so it keeps to this.
+
+A start takes side 0 of the carrier if it is free and side 1 otherwise (buffer = 2 x carrier + side). Two bursts of one carrier may fill at once, one in each buffer. When ``link_up`` falls, every filling burst is aborted in that cycle.
+
+Burst buffers
+-------------
+
+Each buffer has the descriptor of its burst, its sample count and a few state bits. A free buffer copies its carrier's queue head in every cycle, so it holds the descriptor when it is taken.
+
+.. list-table:: Buffer life
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Effect
+   * - start
+     - busy, filling, sample count 1
+   * - row 31 written (sample 127)
+     - the preamble is complete, the buffer can be offered to the estimator
+   * - last sample written
+     - complete, the buffer can be offered to the equalizer once its estimate is back
+   * - link down while filling
+     - aborted, its abort report arises; an estimate that is running on it is discarded when it comes back
+   * - ``eq_done_valid``
+     - its demodulated report arises
+   * - last beat of its report loaded
+     - freed, or freed when the running estimate comes back
+
+A buffer is not freed before its report has left the writer's report logic. A stalled report port therefore keeps buffers busy, and later bursts of that carrier overrun.
+
+Each RAM is written from the write stage. A row write takes the RAM's port, and an estimator read of the same RAM in that cycle is not granted. Equalizer reads are always served, since the equalizer only reads complete bursts. Read data of both ports is the RAM output selected by the one-hot buffer of the request and registered, so it is valid exactly two cycles after the request.
+
+Jobs
+----
+
+Estimator jobs go by the end time of the burst (start plus two samples a symbol), earliest first and in carrier order on a tie, among the bursts whose preambles are complete. The writer keeps the order as a matrix of 56 bits, "burst a ends before burst b". A newly started burst computes its end time and compares it with the seven others, one per cycle, through a four-stage pipeline, long before its preamble is complete. The offer ``est_job_valid``, ``est_job_buffer`` is refreshed in every cycle, so it can switch to a burst that ends earlier until the estimator takes it. The estimator must take the buffer that is on offer in the cycle of the handshake. Valid is low in the cycle after a handshake.
+
+Equalizer jobs go in the order in which the bursts finished filling, in carrier order for bursts that finish at the same frame. A second matrix, "burst a finished before burst b", is written when bursts complete. The oldest complete burst is registered as the head and its fields are selected from it in the next cycle. ``eq_job_valid`` is high once the head's estimate is back. The head waits for its own estimate, so soft packets keep the finishing order.
+
+``STAGE_CYCLES`` counts from the cycle of a job handshake to the cycle of its done pulse, so a done pulse ``n`` cycles after the handshake counts ``n``. Each field keeps its largest value since reset and saturates at 65,535. The count assumes that each stage works on one job at a time.
+
+Plan stream and registers
+-------------------------
+
+A beat is handled in the cycle in which it is taken. Descriptors go to their queue, writes change the register at that clock edge, and a read captures the register value in the next cycle, when every earlier write is in and no later beat can have been taken. ``plan_tready`` is low:
+
+- while the beat is a descriptor and its carrier's queue holds four entries;
+- while a reply or error report of an earlier beat waits to be read out;
+- while the report logic has no room for a source that can wait (below);
+- while any queue head is not yet settled, so that a late descriptor's report arises before the report of any later beat;
+- in reset.
+
+A queue entry stays held after a drop until its report has been read out, so a stalled report port can also keep a queue full. ``plan_tready`` depends on ``plan_tvalid`` and ``plan_tdata[63:60]`` through a few gates (the kind, and the full flag of the addressed queue), and the top must time that path from the plan inputs to ``plan_tready``.
+
+The ``EQ_STEP`` reserved bits [11:8] read as zero. ``LINK_TIMEOUT`` keeps 16 bits. Reads of ``LINK_STATUS`` and ``LANE_ERRORS`` return the deskew's values.
+
+Reports
+-------
+
+Every report waits at its source until it is read out: the link event in a queue of four, a dropped descriptor in its queue entry, an aborted or demodulated burst in its buffer, and a reply or error in the plan report register. The report logic records, for every cycle in which reports arose, one entry with a bit for each source (link, drop 0 to 3, buffer 0 to 7, plan). Entries are served oldest first. Within an entry the order is link, drops by carrier, aborted buffers by buffer, demodulated buffers, plan, which is the same-cycle order of the specification. The beats go out through the port register and a skid register, so ``rpt_tready`` only steers those two, and ``rpt_tvalid`` is also gated by the reset. One cycle passes between the last beat of a report and the first of the next.
+
+The entry ring has 16 places. Link events and buffers cannot wait: at most four link events (the queue) and eight buffer reports can be outstanding, so they need at most twelve entries. Drops and plan reports can wait, and they add an entry only while at most three are in use. An entry holding one of them is therefore added at a count of at most four, and at most twelve follow it, so 16 places never overflow. Drops and plan beats that find no room stay where they are. A start time that passes while its overrun cannot be reported is still reported as an overrun.
+
+A link event is lost only if a fifth one arises while four are waiting. The queue covers a link-down, restart request, link-up sequence and one repeated request, so the controller must read reports at least once in each ``LINK_TIMEOUT`` period while the link is being restarted.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - From (cycle 0)
+     - To
+     - Cycle
+   * - ``frame_valid``
+     - row write of that frame, start of a burst on it
+     - 1
+   * - granted ``est_rd_req``, or ``eq_rd_en``
+     - read data
+     - 2
+   * - configuration write taken
+     - register holds the new value
+     - 1
+   * - descriptor taken into an empty queue
+     - late drop arises
+     - 2 or 3
+   * - last preamble row written
+     - ``est_job_valid``
+     - 2
+   * - ``est_job_valid`` and ``est_job_ready``
+     - ``est_job_valid`` low
+     - 1
+   * - ``eq_done_valid``
+     - first beat of its report on the port
+     - 3
+   * - ``link_event``
+     - first beat of its report on the port
+     - 4
+
+The report latencies hold when the report logic is idle and ``rpt_tready`` is high.
+
+Verification
+------------
+
+The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Covers
+   * - ``registers``
+     - reset values, writes, read-only registers, the ``cfg_*`` outputs, every error report
+   * - ``bursts``
+     - four carriers, lengths 64, 65, 101, 128 and 512, estimator order by end time with a held estimator, ties, back-to-back and overlapping bursts of one carrier, frame jitter
+   * - ``wrap``
+     - start times after, across and before the 2^32 wrap
+   * - ``late_full``
+     - a late descriptor behind a full queue holding the stream, a run of late heads ahead of a start, a late drop ahead of a register reply
+   * - ``overrun``
+     - both buffers busy at the start time, twice in a row
+   * - ``link_down``
+     - aborts while filling with the estimator on one of the buffers, link-down drops, restart on a new time base reusing every buffer
+   * - ``backpressure``
+     - reports of every kind during a stalled port, the stream held for room, buffers held by their reports, random stalls
+   * - ``stage_cycles``
+     - ``STAGE_CYCLES`` against the testbench's own count, saturation
+   * - ``reset``
+     - a core reset in mid-traffic and a read in the first cycle after it

@@ -1,0 +1,223 @@
+Equalizer and carrier loop
+==========================
+
+The equalizer takes one complete burst at a time from the burst writer, trains on the stored preamble and then demodulates the data symbols at one symbol per clock. It is a decision-feedback equalizer with a half-symbol-spaced feedforward section, followed by the carrier derotation, three feedback taps and a QPSK and 16QAM slicer. The structure follows the joint carrier loop and adaptive equalizer of "QAM carrier recovery loop with adaptive equalizer" (section 1, joint structure): the carrier loop sits after the feedforward filter, so its delay stays short. The unit is ``equalizer`` in ``rtl/equalizer.v`` with sub-modules ``rtl/eq_*.v``. The bit-exact model is ``model/equalizer.py``.
+
+Operation
+---------
+
+A job runs through these steps:
+
+- The job is taken (``eq_job_valid`` and ``eq_job_ready``). The carrier's tap store is read at the terminal's address, and rows 0 and 1 of the burst are requested.
+- The tap registers are loaded from the tap store when the terminal's valid flag is set, and from ``cfg_default_taps`` otherwise. ``EQ_STEP`` is sampled in the same cycle, and the soft-packet header is queued.
+- The symbols are issued in the order 0 to 63 (first preamble pass), 0 to 63 again (second pass), then 64 to length - 1, one per enabled cycle.
+- The pipeline drains for 11 cycles, until the last symbol's feedforward update is done.
+- The taps are written back to the tap store, the valid flag is set, and ``eq_done_valid`` pulses in the next cycle.
+
+The whole pipeline advances on one enable, ``run``. It drives the enable of the pipeline clock gate, so a stall freezes every register of the datapath, including both loops and all tap updates in flight. ``run`` is low only when the two-entry soft-bit queue could not take a beat in the next cycle. The results therefore never depend on ``soft_tready``, only their timing does. Burst rows are requested ahead of the symbols and are captured into two row slots whose own clock gates open when a row arrives, so a stall never loses a row.
+
+Training
+~~~~~~~~
+
+The first pass acquires the carrier phase. During it the decisions are the known preamble symbols, the proportional path of the loop runs, and the taps and the loop integrator are held. We hold them because a burst may start at any phase. Pulling in from about 180 degrees takes most of the first pass, and over that time the integrator winds up to a wrong frequency and the LMS shrinks and rotates the feedforward taps. In a float channel run this lost lock on several 16QAM bursts, and holding both during the first pass removed every error.
+
+The second pass repeats the preamble with all adaptation running. The integrator state that the second pass builds carries on into the data. The data symbols are decided by the slicer.
+
+At the wrap into the second pass three things happen:
+
+- The NCO phase steps back by 64 times the frequency word, so the second pass sees the preamble at the phase of the first. The integrator is still zero at that point, so this equals 64 times the full NCO frequency.
+- The feedforward delay line restarts. Samples before sample 0 are taken as zero, as at the start of the first pass.
+- The feedback registers restart. Symbol n of either pass uses no decision older than symbol 0.
+
+Pipeline
+--------
+
+Each stage takes one enabled cycle. Stage s holds the symbol issued s enabled cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Module
+     - Work
+   * - 0
+     - ``equalizer``
+     - Issue. The sample pair x(2n), x(2n+1) enters the feedforward window. The NCO phase advances.
+   * - 1
+     - ``eq_ffe``, ``eq_sincos``
+     - Tap products. First table cycle.
+   * - 2
+     - ``eq_ffe``, ``eq_sincos``
+     - Sum over the taps, scaling and saturation. Octant swap and signs.
+   * - 3
+     - ``eq_derotator``
+     - Derotation products.
+   * - 4
+     - ``eq_derotator``, ``eq_lookahead``
+     - Derotation sums. Feedback products b1 a and b3 multiples for the next symbol.
+   * - 5
+     - ``eq_lookahead``
+     - First sums: derotated output plus b3 d(n-3) plus b1 a for all 16 points a. Products b2 a for the next symbol.
+   * - 6
+     - ``eq_lookahead``
+     - Second sums: d(n-2) selects b2 d(n-2), which is added to all 16 sums.
+   * - 7
+     - ``eq_lookahead``
+     - All 16 sums are sliced, d(n-1) selects the output z(n) and the decision d(n).
+   * - 8
+     - ``eq_error``, ``eq_llr``
+     - Error, phase detector, raw soft values.
+   * - 9
+     - ``eq_loop``, ``eq_adapt``, ``eq_llr``
+     - PI filter and NCO step. Error step and back-rotation products. LLR scaling and clamp.
+   * - 10
+     - ``eq_adapt``, ``eq_llr``
+     - Feedback tap update. Back-rotated feedforward step. LLR packing.
+   * - 11
+     - ``eq_adapt``, ``equalizer``
+     - Feedforward tap update. A full beat enters the soft-bit queue.
+
+Decision feedback closes in one cycle. The newest decision d(n-1) only selects one of 16 ready sums and one of 16 ready slicer results, and d(n-2) selects one of 16 ready products for a single adder.
+
+The carrier loop runs from the slicer error in stage 7 through the phase detector (stage 8), the PI filter (stage 9), the NCO (stage 0 of a later symbol), the two table cycles and the two derotation cycles. The corrected derotation is ready 7 cycles after the error. An error of symbol n first affects the derotation of symbol n + 10.
+
+The tap updates land at the end of stage 10 (feedback) and stage 11 (feedforward). The feedforward products of symbol m use the taps after the updates of symbols up to m - 11. The look-ahead reads b1 and b3 in stage 4 and b2 in stage 5, so symbol m uses feedback taps updated by symbols up to m - 7 (b1, b3) and m - 6 (b2). The model steps the same registers cycle by cycle.
+
+Cycle count
+~~~~~~~~~~~
+
+With ``soft_tready`` always high the queue never fills and ``run`` stays high. A job of L symbols takes L + 81 cycles from the cycle after the handshake up to and including the ``eq_done_valid`` cycle: 1 tap and row read, 2 cycles for the first two rows, 1 load cycle, L + 64 symbols, 11 drain cycles, 1 write-back and the done pulse. A 512-symbol burst takes 593 cycles, against the budget of 1,024. The testbench prints it as ``FIGURE eq_burst_cycles``.
+
+Input level and fixed point
+---------------------------
+
+The nominal input puts the QPSK points and the preamble of both modulations at plus or minus 6,144 per axis, and the 16QAM points at plus or minus 2,048 and 6,144. QPSK thus sits on the 16QAM corners, so one set of look-ahead products serves both modulations. A sample enters the filter as its 11 upper bits (the sample shifted right by 5), which leaves a factor of 5 of headroom above the corners.
+
+Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 512 and 1,536 and QPSK sits at 1,536. With the nominal input and the default taps (1.0 on feedforward tap 1) the filter output lands on these levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Filter sample x
+     - 11 bits
+     - sample >> 5
+   * - Feedforward tap in products
+     - 12 bits
+     - tap >> 2
+   * - Filter output y
+     - 13 bits
+     - (sum of tap products) >> 7, saturated
+   * - Tap k position
+     - sample
+     - tap k multiplies x(2n + 1 - k), so tap 1 is on time
+   * - Cosine, sine
+     - 11 bits
+     - round(1023 cos), round(1023 sin) of (p + 0.5) 2 pi / 512, p = phase[23:15]
+   * - Derotated r
+     - 14 bits
+     - (y (cos - j sin)) >> 10
+   * - Feedback tap in look-ahead
+     - 11 bits
+     - tap >> 3
+   * - Sums, z
+     - 16 bits
+     - exact, no overflow is possible
+   * - Error e
+     - 10 bits
+     - z - U d, saturated
+   * - Phase detector
+     - 19 bits
+     - Im(z conj d) with d in levels, and plus or minus 8,192 when Re(z conj d) < 0
+   * - NCO phase, frequency
+     - 24 bits
+     - units of 2^-24 cycle, ``eq_job_freq`` << 8
+   * - Taps
+     - 14 bits
+     - 1.0 = 4,096, saturated
+
+Every right shift is arithmetic and rounds toward minus infinity. The sine and cosine table holds the first octant (64 entries) and is generated by ``model/equalizer.py`` into ``rtl/eq_sincos_rom.v``.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The phase detector is decision directed, Im(z conj d) with the decision in levels plus or minus 1 and 3. Beyond 90 degrees it holds plus or minus 8,192, so pull-in does not stall near 180 degrees. The PI loop filter uses shift gains as in "QAM carrier recovery loop with adaptive equalizer" (section 2, loop filter, and section 5, where C1 is a right shift by 5 and C2 by 13):
+
+- proportional = (pd << 9) >> kp_shift,
+- integrator += (pd << 9) >> ki_shift, from the second pass on,
+- step = frequency word << 8 + integrator + proportional,
+- phase += step.
+
+With the register defaults the proportional gain is about 0.003 |d|^2 radian per radian, which gives 0.055 on the preamble and the QPSK points and 0.031 on average for 16QAM. The integral gain is 1/256 of that. A loop delay of 10 symbols allows a gain up to about 0.15.
+
+Adaptation
+~~~~~~~~~~
+
+The taps adapt by sign-data LMS with a step of 2^-mu_shift, as in "QAM carrier recovery loop with adaptive equalizer" (section 3, where the data are reduced to their signs and the step is a power of two):
+
+- feedback tap k: b_k -= ((e << 3) >> mu_shift) conj(sgn d(n-k)),
+- feedforward tap k: w_k -= ((e_b << 3) >> mu_shift) conj(sgn x(2n+1-k)),
+
+with sgn of each part being -1 or +1 (0 counts as +1). The shift is applied to each part of the error. The feedforward taps sit before the derotation, so they use the error rotated back by the phase of its own symbol, e_b = (e (cos + j sin)) >> 6 with the cosine and sine cut to 7 bits. This back-rotation sits outside the carrier loop. Taps of positions that fall before a pass start, and feedback taps whose decision falls before it, are not updated.
+
+Soft bits
+---------
+
+The LLRs are computed from z(n). For QPSK the raw values are z_I and z_Q. For 16QAM, with v the in-phase or quadrature part:
+
+- b0 (b2) = v when abs(v) <= 2U, and 2v - 2U sgn(v) beyond,
+- b1 (b3) = abs(v) - 2U.
+
+Each LLR is clamp(raw >> 4, -127, 127). A clean 16QAM symbol gives plus or minus 32 on inner-level bits, plus or minus 32 on b1 and b3, and a saturated b0 or b2 on outer levels. Clean QPSK gives plus or minus 96. The soft-bit packet (header, then eight LLRs a beat) is as given in the interface specification.
+
+Tap store
+---------
+
+Each carrier has a ``ram_64x256`` with one word per terminal, tap k at bits [28k+27:28k] and zeros above. A flop per carrier and terminal (256 in all) marks a word as written since the core reset. The flags clear in reset, so a terminal's first burst starts from ``cfg_default_taps`` whatever the SRAM holds.
+
+Clocks and reset
+----------------
+
+Three clock gates are used: the pipeline gate (enable ``run``, and open during reset so that the pipeline's valid flags clear) and one per row slot. Control, the soft-bit queue and the tap-store flags use ``clk`` with the synchronous ``rst_n``. ``soft_tvalid`` is low in reset.
+
+Verification
+------------
+
+- ``tests/unit/equalizer/channel_check.py`` runs the model on a float channel: raised-cosine pulses with roll-off 0.35, an echo of 0.18 at T/2 and 0.08 at 3T/2, offsets of 0, 1 and 5 MHz with the NCO preset 15 kHz off, four starting phases and 25 dB SNR. All 57 bursts (QPSK and 16QAM with 4 feedforward taps, and 16QAM with 3, 5 and 6) show no bit error in the data.
+- ``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. The main set has 10 bursts (QPSK and 16QAM, 64 to 512 symbols, odd lengths, offsets of 1 and 5 MHz, first and second bursts of a terminal, a core reset between bursts, other ``EQ_STEP`` values and other default taps) with ``soft_tready`` high, random or mostly low. Two more sets cover 3 and 6 feedforward taps.
+- ``tests/unit/equalizer/run.sh`` runs both and fails on any mismatch.
+
+Synthesis
+---------
+
+The figures come from the unit synthesis flow (Yosys and ABC with the ASAP7 LVT cells at the slow corner, OpenSTA at 1.25 ns) with the clock-gate cell and the tap-store SRAM read as black boxes. That flow does no buffering, so a second set of figures is taken after fanout buffering by OpenROAD ``repair_design`` on the unplaced netlist. Cell counts include the four SRAMs and the three clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFE_TAPS``
+     - Cells
+     - Worst slack, unbuffered (ps)
+     - Worst slack, buffered (ps)
+   * - 3
+     - 33,191
+     - -2,521
+     - +94
+   * - 4
+     - 36,968
+     - -3,142
+     - +21
+   * - 5
+     - 40,545
+     - -3,590
+     - -24
+   * - 6
+     - 44,100
+     - -2,237
+     - -87
+
+The unbuffered paths run through nets of a few hundred loads (tap-store valid-flag decode, decision selects), which placement repair will buffer. After buffering, the worst path at every size is the feedforward sum over the taps in stage 2, and none of the sizes reaches a margin of 150 ps yet. The next step is to split that sum over two stages. That adds one cycle before the derotation, moves every later stage by one, and leaves the carrier loop at 7 cycles.

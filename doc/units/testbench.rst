@@ -1,0 +1,185 @@
+Top-level testbench
+===================
+
+The testbench ``greigite_bdm_tb`` (``tb/greigite_bdm_tb.sv`` and ``tb/lane_transmitter.sv``) drives the tile only through its ports. It plays the JESD204B transmitter and PHY on the four lanes and the burst-time-plan controller on the plan and report streams, and it is the LDPC decoder's end of the soft-bit stream. Every report and every soft-bit packet is compared bit for bit with lists that the reference model writes. The bench instantiates the tile once as ``dut`` with its default parameters, uses no DPI and writes no files.
+
+Each run is one set of vectors in ``tests/cases/bench/<run>/``, written by ``model/gen_cases.py``. The generator is committed with the vectors, and each vector file says so in its first line. A run is selected with ``+test=<run>`` and the core clock period with ``+period_ns``.
+
+Vectors
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents
+   * - ``samples.hex``
+     - One line per frame: carrier k in bits [32k+31:32k] as {I, Q}. Link sessions follow each other.
+   * - ``sessions.hex``
+     - Per link session: first line in ``samples.hex``, octet delay of each lane, /K/ frames before the ILAS, length.
+   * - ``ops.hex``
+     - The controller's script: plan beats, waits, resets, back-pressure, stalls and error injection.
+   * - ``reports.hex``
+     - Expected reports, grouped by ordering class, with masks, reset epoch and flags.
+   * - ``packets.hex``, ``soft.hex``
+     - Expected soft-bit packets (epoch, flags, beats) and their beats.
+   * - ``idle.hex``
+     - For each wait point, how far every report group and the packet list must have come.
+   * - ``meta.hex``
+     - Counts, watchdog time, schedule margin and group boundaries.
+
+Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data.
+
+Build and run
+-------------
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module greigite_bdm_tb \
+       tb/*.sv rtl/*.v sim/macros/*.v -Mdir build/tb/obj
+   build/tb/obj/Vgreigite_bdm_tb +test=workload +period_ns=1.25
+
+A run passes when its last line is ``BENCH PASS``. Every check failure prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A watchdog in every run ends it with ``BENCH FAIL`` when it runs longer than the vectors allow. ``+trace`` prints every operation and every report as it happens.
+
+Stimulus
+--------
+
+Lanes
+~~~~~
+
+Each lane clock runs at 10.0 ns with its own phase (0.3, 5.5, 5.7 and 8.3 ns). Until the first restart the lanes carry /K/. When the bench reads a restart-request report it starts the next session on all four lanes, each at its first clock edge after a common 10 ns mark: 16 frames of /K/ (with invalid words carrying random data mixed into the first half, which must be ignored), the four ILAS multiframes, then user data from ``samples.hex``. The ILAS multiframes start with /R/ and end with /A/, the second carries /Q/ as octet 0 of its second frame, and the other octets are a ramp. In user data the last octet of a frame is replaced by /F/, or by /A/ in the last frame of a multiframe, when it equals the last octet of the previous frame. Samples between bursts are made very quiet in some runs, so that replacement happens often.
+
+The PHY word boundary and the lane skew are one octet delay per lane, applied to the octet stream after framing. A delay of 4q + r octets puts the lane q words late with its frames r octets off the PHY word. The skew seen by the tile is the set one plus the lane clock phase difference. In the ``deskew`` run lane 2 is 48 octets late and starts 0.2 ns after lane 1, so the earliest and latest lanes arrive 12.04 words apart.
+
+Controller
+~~~~~~~~~~
+
+Plan beats are offered a quarter period after a rising edge of ``core_clk`` and held until accepted. The bench answers every restart request by restarting the link, unless a run tells it to let requests pass (``IGNORE_RESTARTS``). Resets are applied at their active-low level, asynchronously to every clock. The beat that follows a core reset in the script is already offered during the reset, so it meets the first cycle after the reset ends. The beat that follows a lane reset is offered in the same instant that the reset ends.
+
+``rpt_tready`` and ``soft_tready`` are high, or random with a set share of high cycles. A stall holds ready low after the first beat of the next multi-beat packet, which leaves the packet open for a core reset.
+
+Checking
+--------
+
+Reports are checked in these groups. Inside a group the order is fixed, and a report must match the next entry of its group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Group
+     - Order
+   * - link events
+     - order of occurrence
+   * - register replies and errors
+     - stream order
+   * - demodulated bursts
+     - order in which the bursts finished filling, carriers in order on a tie (also the order of soft packets)
+   * - dropped descriptors, per carrier
+     - queue order
+   * - aborted bursts
+     - carrier order within one link-down event
+
+Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count. The first report after every core reset must be a link-down event with cause [8].
+
+A plan beat that the model expects to wait behind a full carrier queue must not be taken before the transmitter has reached the start time of that queue's head. The script also states how far the transmitter may have run past each wait point, and a larger slip fails the run, so the model's timing windows are checked rather than assumed.
+
+Each soft packet must open with ``soft_tuser`` and end with ``soft_tlast`` on the expected beat. Every beat, header and LLRs, must equal the model.
+
+A core reset starts a new epoch. Reports and packets of the old epoch that had not arrived are dropped from the lists, and it is an error when one of them was due well before the reset. The open report or packet is discarded, and the next beat on each stream must open a packet.
+
+An assertion, and an explicit check that does not depend on assertions being compiled in, fail the run when a transfer on the plan, report or soft-bit stream would complete at a rising edge of ``core_clk`` while ``core_rst_n`` is low. Both are active in every run.
+
+Reference model
+---------------
+
+``model/channel.py`` makes each carrier's samples. A burst is the 64-symbol preamble of ``model/preamble.py`` followed by random QPSK or 16QAM data, at two samples per symbol, through a short T/2 response with one precursor sample, rotated by its own frequency offset and starting phase. QPSK symbols and the outer 16QAM level are 6,144 per axis, which the equalizer's slicer takes as its outer level. Complex white noise is added over the whole session and the result is rounded to 16 bits. Every run has its own seed.
+
+``model/tile.py`` works out the tile's answers at burst level from the specification and the unit models ``estimate`` and ``equalize``. Times inside a session are frame counts from ``TIME_BASE``. Because the bench causes an event at a transmitter frame f and the core sees it later, the model places it in a window of f - 40 to f + 2 frames and refuses a scenario whose outcome depends on where in that window it falls. The same holds for the link going down. Buffer release is bounded from below by one equalizer symbol per cycle in end-time order, which is enough to show an overrun. Below two surely busy buffers the model expects the tile to keep up, as the traffic contract allows.
+
+The model follows the tap store per carrier and terminal, cleared by a core reset, and applies ``EQ_STEP`` and default-tap writes to the bursts whose equalization starts after them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it covers
+     - Review rows
+   * - ``workload``
+     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the release margin. Also the power workload.
+     - DR-5, DR-13
+   * - ``deskew``
+     - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero.
+     - DR-1
+   * - ``frequency``
+     - Offsets of +22.5, -22.5 and -22.0 MHz (0.45 and 0.44 of the symbol rate), 1 MHz and 5 MHz at several starting phases, both signs, with both training passes. 16QAM at 1 MHz and 5 MHz checked bit for bit.
+     - DR-2, DR-4
+   * - ``core_resets``
+     - Core reset in mid-traffic (one burst complete, one filling, one waiting), a 2-cycle reset pulse, a core reset inside a report packet and inside a soft packet. A read and a descriptor in the first cycle after each reset, the link-down report first, the link restart, bursts after ``TIME_BASE``, and the same terminals starting again from the default taps.
+     - DR-6, DR-7, DR-8
+   * - ``lane_resets``
+     - Each lane reset alone in mid-traffic, with one burst complete, one filling (aborted) and one waiting (dropped with a link-down report). A descriptor in the first core cycle after each lane reset, the restart, and a burst of the aborted carrier after ``TIME_BASE``.
+     - DR-8, DR-10
+   * - ``link_recovery``
+     - Lane 1 held in reset for three restart periods (no restart request until it leaves reset). The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``. A misplaced /A/ that takes the link down with cause [12].
+     - DR-6
+   * - ``config``
+     - Random ready on both output streams throughout. Reads and writes of every register, writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor behind a full queue, and a burst after it that must start. An overrun. A 64-symbol burst with a header-only packet.
+     - DR-7, DR-9
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the bench takes the reading below.
+
+- A descriptor that is waiting at the head of its queue when the link goes down is dropped with a link-down report, and so is every descriptor behind it.
+- A burst leaves its queue when it starts, so the next descriptor can wait for a start at the end of the filling burst, and ``plan_tready`` counts only waiting descriptors.
+- Bursts of one carrier never overlap in the vectors, since the specification does not say whether two of them can fill at once.
+- The first user-data frame after the ILAS is never replaced by /F/, because its previous frame ends with /A/.
+- Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked, and ``lanes not acknowledging`` is checked only in a link-down report caused by a lane reset (exactly that lane) and in restart requests (zero).
+- A lane reset gives a link-down report with cause [9] alone, and an alignment error one with cause [12] alone.
+- ``LINK_STATUS`` is checked for [0], [7:4] and [11:8] while the link is up and for [0] while it is down. ``STAGE_CYCLES`` is not checked. Bits [31:28] of a default tap are not checked.
+- ``TIME_NOW`` reads zero after a core reset until the link is up, and is not checked while the link is down after a lane event.
+- After a core reset the filling and waiting bursts are cleared without any report.
+- A write to ``EQ_STEP`` or a default tap that is accepted before a burst's last sample arrives applies to that burst.
+
+Results
+-------
+
+All seven runs together take about 4 s on one thread, after a build of about 35 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Result
+     - Notes
+   * - ``workload``
+     - pass
+     - ``FIGURE burst_cycles 881`` (estimator 881, equalizer 593 cycles). Release margin 1,793 cycles from a soft packet's end to the transmission of the first sample of its carrier's burst after next, against 2,048 cycles in the schedule.
+   * - ``deskew``
+     - pass
+     -
+   * - ``frequency``
+     - pass
+     - The model makes no bit errors in any burst of this run.
+   * - ``core_resets``
+     - fail
+     - After each core reset that is followed at once by a register read, the register reply leaves ahead of the link-down report, which the specification requires to be the first report. Everything else in the run passes.
+   * - ``lane_resets``
+     - pass
+     -
+   * - ``link_recovery``
+     - pass
+     -
+   * - ``config``
+     - pass
+     -
+
+The expected LLRs come from the unit models, so the vectors must be generated again whenever ``model/estimator.py`` or ``model/equalizer.py`` changes.

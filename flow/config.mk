@@ -1,0 +1,30 @@
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = greigite_bdm
+export DESIGN_NICKNAME  = greigite_bdm
+export PROJECT_ROOT    ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE         = $(PROJECT_ROOT)/flow/constraints/func.sdc
+
+# MACROS
+# Every view is typical only, so the same Liberty serves every corner.
+MACRO_NAMES             = fakeregfile_32x46 fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# SYNTHESIS
+# Map at the slow corner. LVT gives the flops and clock buffers; RVT is
+# loaded because the clock gate instantiates ICGx1_ASAP7_75t_R.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at 800 MHz.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# Keep every module so that reports and constraints can name units.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -1,0 +1,88 @@
+# SETTINGS
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD    ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS  ?= 8
+FLOW_VERILOG  ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
+FLOW_SCRIPTS  := $(FLOW_ROOT)/flow/scripts
+FLOW_SDC      := $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin: flops must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(FLOW_BUILD)/orfs \
+	VERILOG_FILES="$(FLOW_VERILOG)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	NUM_CORES=$(FLOW_THREADS)
+
+ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/greigite_bdm/base
+OPENROAD      := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_ENV      := PROJECT_ROOT=$(FLOW_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+
+
+.PHONY: synth floorplan global-place place place-report ci-place floorplan-check floorplan-check-bad flow-clean
+
+# SYNTHESIS
+synth: $(FLOW_BUILD)/1_synth.v
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
+	@mkdir -p $(FLOW_BUILD)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/greigite_bdm/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/1_synth_units.log $(FLOW_SCRIPTS)/report_units.tcl
+
+# FLOORPLAN, GRID, TAPS AND SCAN FLOPS
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
+		$(FLOW_SCRIPTS)/setup.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC)
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
+
+# PLACEMENT
+global-place: $(FLOW_BUILD)/3_global_place.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SCRIPTS)/global_place.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_place.log $(FLOW_SCRIPTS)/detail_place.tcl
+
+# PLACED TIMING AT SS, ONE SESSION A MODE
+place: place-report
+place-report: $(FLOW_BUILD)/3_place_func.rpt $(FLOW_BUILD)/3_place_shift.rpt
+
+$(FLOW_BUILD)/3_place_%.rpt: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/report_timing.tcl
+	$(FLOW_ENV) FLOW_MODE=$* $(OPENROAD) -log $(FLOW_BUILD)/3_place_$*.log $(FLOW_SCRIPTS)/report_timing.tcl
+
+# CHECKS
+ci-place: $(FLOW_BUILD)/3_global_place.odb
+	$(FLOW_ENV) FLOW_MODE=func $(OPENROAD) -log $(FLOW_BUILD)/ci_func.log $(FLOW_SCRIPTS)/ci_checks.tcl
+	$(FLOW_ENV) FLOW_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/ci_shift.log $(FLOW_SCRIPTS)/ci_checks.tcl
+
+# Placed design and settings against the floorplan and scan targets.
+floorplan-check: $(FLOW_BUILD)/3_place.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def \
+		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk
+
+# The check must fail on a floorplan with a rotated macro, a lane pin on the
+# east edge and signals up to M8, and name each of them.
+FLOORPLAN_BAD := $(FLOW_ROOT)/tests/cases/floorplan
+floorplan-check-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/rotated_macro.def \
+		--settings $(FLOORPLAN_BAD)/settings.tcl > $(FLOW_BUILD)/floorplan_bad.log; then \
+		echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
+	@while read -r expected; do \
+		grep -qF "$$expected" $(FLOW_BUILD)/floorplan_bad.log || { echo "floorplan-check-bad: missing '$$expected'"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected.txt
+	@echo "floorplan-check-bad: failed as expected on every planted fault"
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.rpt

@@ -1,0 +1,28 @@
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+source $::env(FLOW_ROOT)/flow/settings.tcl
+suppress_message STA 1212
+set_thread_count $threads
+
+# DESIGN
+read_physical
+read_libraries SS
+read_db $build/3_global_place.odb
+read_constraints func
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SETUP REPAIR
+# Sizing and buffering on placement parasitics, ahead of legalization.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_design_area
+write_db $build/3_place.odb
+write_def $build/3_place.def

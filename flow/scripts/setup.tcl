@@ -1,0 +1,44 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set root $::env(FLOW_ROOT)
+set macros {fakeregfile_32x46 fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
+
+proc read_libraries {corner} {
+    global platform macros
+    # The multi-bit flops have Liberty but no LEF.
+    suppress_message ORD 2056
+    foreach vt {LVT RVT} {
+        foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+            read_liberty $file
+        }
+    }
+    foreach macro $macros {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+}
+
+proc read_physical {} {
+    global platform macros
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+# Wire parasitics for placement-stage timing come from the platform's fit.
+proc set_wire_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+}
+
+# The reset ports reach the stream outputs through the synchronizers' clear
+# arcs, which OpenSTA leaves out unless asked.
+proc read_constraints {mode} {
+    global root
+    read_sdc $root/flow/constraints/$mode.sdc
+    sta::set_preset_clr_arcs_enabled 1
+    sta::set_recovery_removal_checks_enabled 1
+}

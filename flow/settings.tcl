@@ -1,0 +1,17 @@
+# FLOORPLAN
+set die_width 280.0                ;# um
+set die_height 200.0
+set core_margin 1.08               ;# four rows, twenty sites
+set macro_halo 1.0                 ;# rows cut around every macro
+set pin_channel 20.0               ;# between facing macro pin edges
+set row_min_width 14.0             ;# narrower row segments get no tap and are blocked
+set tap_distance 25.0
+
+# PLACEMENT
+set place_density 0.55
+set threads 8
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7

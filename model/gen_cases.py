@@ -1,0 +1,673 @@
+"""Write the testbench vectors of every bench run into tests/cases/bench/."""
+
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import channel  # noqa: E402
+import tile  # noqa: E402
+from tile import (  # noqa: E402
+    REG_DEFAULT_TAP, REG_EQ_STEP, REG_ID, REG_LANE_ERRORS, REG_LINK_STATUS, REG_LINK_TIMEOUT,
+    REG_STAGE_CYCLES, REG_TIME_BASE, REG_TIME_NOW, make_descriptor,
+)
+
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "bench")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+
+
+def top_ffe_taps():
+    """The feedforward tap count that the top level is built with."""
+    with open(os.path.join(ROOT, "rtl", "greigite_bdm.v")) as handle:
+        found = re.search(r"parameter\s+FFE_TAPS\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise SystemExit("gen_cases: no FFE_TAPS parameter in rtl/greigite_bdm.v")
+    return int(found.group(1))
+
+
+FFE_TAPS = top_ffe_taps()
+K_FRAMES = 16
+
+OP_PLAN = 1
+OP_WAIT_TX = 2
+OP_WAIT_CYCLES = 3
+OP_WAIT_LINKUP = 4
+OP_CORE_RESET = 5
+OP_LANE_RESET = 6
+OP_WAIT_IDLE = 7
+OP_READY = 8
+OP_STALL = 9
+OP_IGNORE_RESTARTS = 10
+OP_PHY_QUIET = 11
+OP_INJECT = 12
+OP_END = 13
+
+INJECT_CHARACTER = 1
+INJECT_ALIGNMENT = 2
+
+QPSK = 0
+QAM16 = 1
+
+
+class Scenario:
+    def __init__(self, name, seed, snr_db=30.0):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.noise_sigma = channel.noise_sigma_for(snr_db)
+        self.tile = tile.Tile(FFE_TAPS)
+        self.ops = []
+        self.session_plans = []
+        self.frame = None
+        self.link_ups = 0
+        self.next_tag = 1
+        self.placements = {}
+        self.quiet = {}
+        self.idle_points = []
+        self.plan_ops = {}
+        self.measure_release = False
+
+    # OPERATIONS
+    def _op(self, code, argument=0, data=0):
+        self.tile.op_index = len(self.ops)
+        self.ops.append((code, argument, data))
+
+    def power_up(self):
+        self._op(OP_CORE_RESET, 24)
+        self.tile.core_reset(None)
+
+    def link_up(self, delays=(0, 0, 0, 0), ignore=0, k_frames=K_FRAMES):
+        for _ in range(ignore):
+            self.tile.restart_request(repeated=True)
+        self.session_plans.append({"delays": delays, "k_frames": k_frames})
+        self.tile.op_index = len(self.ops)
+        session = self.tile.start_session()
+        self.link_ups += 1
+        self._op(OP_WAIT_LINKUP, self.link_ups)
+        self.frame = 0
+        self.placements[session.index] = []
+        self.quiet[session.index] = []
+        return session
+
+    def at(self, frame, slip=tile.SLIP):
+        assert frame >= self.frame, f"{self.name}: schedule goes back from {self.frame} to {frame}"
+        self.frame = frame
+        session = self.tile.session.index
+        self._op(OP_WAIT_TX, (slip << 48) | (session << 32) | frame)
+
+    def assume_frame(self, frame):
+        """The transmitter is known to be at least at `frame` after a wait on the tile."""
+        self.frame = max(self.frame, frame)
+
+    def raw(self, beat, tlast=True):
+        self._op(OP_PLAN, 1 if tlast else 0, beat)
+        result = self.tile.plan(beat, self.frame if self.tile.link_up else None, tlast)
+        if isinstance(result, tile.Descriptor):
+            self.plan_ops[len(self.ops) - 1] = result
+        return result
+
+    def write(self, address, value):
+        return self.raw((1 << 62) | ((address & 63) << 56) | (value & 0xFFFFFFFF))
+
+    def read(self, address):
+        return self.raw((2 << 62) | ((address & 63) << 56))
+
+    def figure(self):
+        report = self.read(REG_STAGE_CYCLES)
+        report.figure = True
+        return report
+
+    def tag(self):
+        tag = self.next_tag
+        self.next_tag = (self.next_tag + 1) & 0x7FF
+        return tag
+
+    def descriptor(self, carrier, start, length, modulation=QPSK, terminal=0, tag=None):
+        """A descriptor with an absolute start time and no signal behind it."""
+        tag = self.tag() if tag is None else tag
+        return self.raw(make_descriptor(carrier, modulation, terminal, length, tag, start))
+
+    def burst(self, carrier, first_frame, length, modulation=QPSK, terminal=0, freq_hz=None, phase=None,
+              response=channel.DEFAULT_RESPONSE, tag=None):
+        """A burst whose signal starts at session frame `first_frame`, and its descriptor."""
+        if freq_hz is None:
+            freq_hz = float(self.rng.uniform(-2e6, 2e6))
+        if phase is None:
+            phase = float(self.rng.uniform(0, 2 * np.pi))
+        session = self.tile.session
+        start = (session.time_base + first_frame) & 0xFFFFFFFF
+        descriptor = self.descriptor(carrier, start, length, modulation, terminal, tag)
+        self.placements[session.index].append((descriptor, carrier, first_frame, length, modulation, freq_hz,
+                                               phase, response))
+        return descriptor
+
+    def quiet_frames(self, carrier, first_frame, count):
+        self.quiet[self.tile.session.index].append((carrier, first_frame, count))
+
+    def idle(self):
+        self._op(OP_WAIT_IDLE, len(self.idle_points))
+        self.idle_points.append(len(self.ops) - 1)
+        self.tile.idle(len(self.ops) - 1)
+
+    def wait_cycles(self, cycles):
+        self._op(OP_WAIT_CYCLES, cycles)
+
+    def ready(self, report_random, soft_random, percent=50):
+        self._op(OP_READY, (percent << 8) | (int(soft_random) << 1) | int(report_random))
+
+    def stall(self, stream):
+        self._op(OP_STALL, 1 if stream == "report" else 0)
+
+    def core_reset(self, cycles, access=()):
+        self._op(OP_CORE_RESET, cycles)
+        self.tile.core_reset(self.frame if self.tile.link_up else None)
+        for beat in access:
+            self.raw(beat)
+
+    def lane_reset(self, lane, lane_cycles, access=()):
+        self._op(OP_LANE_RESET, (lane_cycles << 16) | lane)
+        self.tile.link_down(tile.CAUSE_LANE_RESET, self.frame, not_ack=1 << lane)
+        self.tile.restart_request()
+        for beat in access:
+            self.raw(beat)
+
+    def ignore_restarts(self, count):
+        self._op(OP_IGNORE_RESTARTS, count)
+
+    def phy_quiet(self, quiet):
+        self._op(OP_PHY_QUIET, int(quiet))
+
+    def inject(self, lane, kind, frame):
+        self._op(OP_INJECT, (frame << 16) | (kind << 4) | lane)
+        if kind == INJECT_CHARACTER:
+            self.tile.inject_character_error(lane, frame)
+        else:
+            self.tile.link_down(tile.CAUSE_ALIGNMENT, frame)
+            self.tile.restart_request()
+
+    def end(self):
+        self.idle()
+        self._op(OP_END)
+
+    # SAMPLE STREAMS
+    def _build_streams(self):
+        offset = 0
+        for session in self.tile.sessions:
+            placements = self.placements[session.index]
+            last = 0
+            for _, _, first, length, *_ in placements:
+                last = max(last, first + 2 * length)
+            for carrier, first, count in self.quiet[session.index]:
+                last = max(last, first + count)
+            frames = last + 400
+            streams = []
+            for carrier in range(4):
+                stream = channel.CarrierStream(self.rng, frames, self.noise_sigma)
+                for carrier_q, first, count in self.quiet[session.index]:
+                    if carrier_q == carrier:
+                        stream.set_quiet(first, count)
+                for descriptor, carrier_b, first, length, modulation, freq_hz, phase, response in placements:
+                    if carrier_b == carrier:
+                        descriptor.bits = stream.add_burst(first, length, modulation, freq_hz, phase, response)
+                        descriptor.freq_hz = freq_hz
+                streams.append(stream.samples())
+            session.streams = streams
+            session.offset = offset
+            session.frames = frames
+            offset += frames
+        return offset
+
+    # OUTPUT
+    def generate(self):
+        total_frames = self._build_streams()
+        reports, packets = self.tile.finish()
+        directory = os.path.join(OUTPUT, self.name)
+        os.makedirs(directory, exist_ok=True)
+        header = f"// Generated by model/gen_cases.py ({self.name}); do not edit."
+
+        with open(os.path.join(directory, "samples.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for session in self.tile.sessions:
+                for frame in range(session.frames):
+                    word = 0
+                    for carrier in range(4):
+                        in_phase, quadrature = session.streams[carrier][frame]
+                        word |= (((in_phase & 0xFFFF) << 16) | (quadrature & 0xFFFF)) << (32 * carrier)
+                    handle.write(f"{word:032x}\n")
+
+        with open(os.path.join(directory, "sessions.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for session, plan in zip(self.tile.sessions, self.session_plans):
+                delays = 0
+                for lane, delay in enumerate(plan["delays"]):
+                    delays |= (delay & 0xFF) << (8 * lane)
+                handle.write(f"{session.offset:08x}{delays:08x}{plan['k_frames']:08x}{session.frames:08x}\n")
+
+        ordered = sorted(reports, key=lambda r: (r.group, r.key))
+        group_start = []
+        for group in range(tile.GROUP_COUNT):
+            group_start.append(next((i for i, r in enumerate(ordered) if r.group >= group), len(ordered)))
+        group_start.append(len(ordered))
+        position = {id(r): i for i, r in enumerate(ordered)}
+        with open(os.path.join(directory, "reports.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for report in ordered:
+                beats = report.beats + [0] * (3 - len(report.beats))
+                masks = report.masks + [0] * (3 - len(report.masks))
+                flags = int(report.optional) | (int(report.range_high is not None) << 1) | (int(report.figure) << 2)
+                high = report.range_high or 0
+                fields = [report.group, report.epoch, flags, len(report.beats)]
+                line = "".join(f"{v:02x}" for v in fields) + "".join(f"{v:08x}" for v in beats + masks + [high])
+                handle.write(line + "\n")
+
+        beats_total = 0
+        margins = []
+        with open(os.path.join(directory, "packets.hex"), "w") as packet_file, \
+                open(os.path.join(directory, "soft.hex"), "w") as beat_file:
+            packet_file.write(header + "\n")
+            beat_file.write(header + "\n")
+            for packet in packets:
+                flags = int(packet.optional)
+                margin_index = 0
+                if packet.release_frame is not None and self.measure_release:
+                    session, frame = packet.release_frame
+                    margin_index = session.offset + frame
+                    flags |= 2
+                    margins.append((frame - packet.descriptor.end_frame - 1) * tile.CYCLES_PER_FRAME)
+                packet_file.write(f"{packet.epoch:02x}{flags:02x}{beats_total:08x}{len(packet.beats):04x}"
+                                  f"{margin_index:08x}{0:08x}\n")
+                for beat in packet.beats:
+                    beat_file.write(f"{beat:016x}\n")
+                beats_total += len(packet.beats)
+
+        # wait points: every required report up to that point, and every required packet
+        with open(os.path.join(directory, "idle.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for op_index in self.idle_points:
+                needed = list(group_start[:tile.GROUP_COUNT])
+                for report in ordered:
+                    if report.op_index < op_index and not report.optional:
+                        needed[report.group] = max(needed[report.group], position[id(report)] + 1)
+                packet_need = 0
+                for index, packet in enumerate(packets):
+                    if packet.descriptor.op_index < op_index and not packet.optional:
+                        packet_need = index + 1
+                handle.write("".join(f"{v:04x}" for v in needed) + f"{packet_need:04x}\n")
+
+        schedule_margin = min(margins) if margins else 0
+        watchdog_us = int(total_frames * 0.010 * 3 + 40 * len(self.tile.sessions) + 200)
+        meta = [len(self.ops), len(ordered), len(packets), beats_total, total_frames, len(self.tile.sessions),
+                watchdog_us, FFE_TAPS, schedule_margin & 0xFFFFFFFF, len(self.idle_points)] + group_start
+        with open(os.path.join(directory, "meta.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for value in meta:
+                handle.write(f"{value & 0xFFFFFFFF:08x}\n")
+        # a beat held up by a full queue must not be taken before the queue's head starts
+        for index, descriptor in self.plan_ops.items():
+            if descriptor.blocked_until is not None:
+                code, argument, data = self.ops[index]
+                self.ops[index] = (code, argument | 2 | (int(descriptor.blocked_until) << 16), data)
+        with open(os.path.join(directory, "ops.hex"), "w") as handle:
+            handle.write(header + "\n")
+            for code, argument, data in self.ops:
+                handle.write(f"{code:02x}{argument & ((1 << 56) - 1):014x}{data & ((1 << 64) - 1):016x}\n")
+
+        return self._summary(reports, packets, schedule_margin)
+
+    def _summary(self, reports, packets, schedule_margin):
+        errors = 0
+        symbols = 0
+        for packet in packets:
+            descriptor = packet.descriptor
+            if descriptor.bits is None:
+                continue
+            hard = [0 if llr > 0 else 1 for llr in descriptor.llrs]
+            errors += sum(a != b for a, b in zip(hard, descriptor.bits))
+            symbols += len(hard)
+        statuses = {}
+        for descriptor in self.tile.descriptors:
+            statuses[descriptor.status] = statuses.get(descriptor.status, 0) + 1
+        return (f"{self.name}: {len(self.ops)} ops, {len(reports)} reports, {len(packets)} packets, "
+                f"bit errors {errors} of {symbols}, outcomes {statuses}, schedule margin {schedule_margin}")
+
+
+def contract_note(scenario):
+    """Burst ends against the traffic contract: 2,048 cycles per carrier, four per 8,192 cycles."""
+    notes = []
+    for session in scenario.tile.sessions:
+        ends = sorted((d.end_frame, d.carrier) for d in session.chain)
+        for carrier in range(4):
+            own = [end for end, c in ends if c == carrier]
+            for first, second in zip(own, own[1:]):
+                if second - first < 256:
+                    notes.append(f"session {session.index} carrier {carrier} ends {second - first} frames apart")
+        times = [end for end, _ in ends]
+        for index, end in enumerate(times):
+            window = [t for t in times if end <= t < end + 1024]
+            if len(window) > 4:
+                notes.append(f"session {session.index}: {len(window)} ends within 8,192 cycles from {end}")
+                break
+    return notes
+
+
+# RUNS
+
+def workload():
+    sc = Scenario("workload", 11)
+    sc.measure_release = True
+    sc.power_up()
+    sc.write(REG_TIME_BASE, 0x00100000)
+    sc.link_up(delays=(3, 0, 6, 1))
+    sc.at(60)
+    sc.read(REG_ID)
+
+    # four carriers, back-to-back 512-symbol bursts ending together
+    first = 160
+    for carrier in range(4):
+        for round_index in range(2):
+            modulation = QAM16 if (carrier + round_index) % 2 else QPSK
+            sc.burst(carrier, first + 1024 * round_index, 512, modulation, terminal=carrier)
+
+    # carrier 0 alone, back-to-back 128-symbol bursts
+    series = first + 2048 + 768
+    sc.at(first + 1024 + 64)
+    for index in range(4):
+        sc.burst(0, series + 256 * index, 128, index % 2, terminal=8 + (index % 2))
+
+    # three carriers start together 2,048 cycles before the first of five ends 2,048 cycles apart
+    zero = series + 1024 + 256
+    sc.at(series + 64)
+    sc.burst(3, zero - 256, 128, QPSK, terminal=20)
+    sc.burst(1, zero - 256, 384, QAM16, terminal=21)
+    sc.burst(2, zero - 256, 512, QPSK, terminal=22)
+    sc.at(zero - 128)
+    sc.burst(3, zero, 128, QAM16, terminal=20)
+    sc.burst(3, zero + 256, 384, QPSK, terminal=20)
+    sc.at(zero + 1100)
+    sc.idle()
+    sc.figure()
+    sc.end()
+    return sc
+
+
+MILD_RESPONSE = (0.06 - 0.02j, 1.0, 0.3 + 0.05j, 0.05, 0.0)
+
+
+def quiet_gaps(sc, first, last):
+    for carrier in range(4):
+        sc.quiet_frames(carrier, first, last - first)
+
+
+def deskew():
+    sc = Scenario("deskew", 21)
+    sc.power_up()
+    for session_index, delays in enumerate([(2, 0, 0, 5), (2, 0, 48, 5)]):
+        sc.link_up(delays=delays)
+        sc.at(60)
+        sc.read(REG_LINK_STATUS)
+        base = 160
+        for carrier in range(4):
+            sc.burst(carrier, base + 64 * carrier, 192, QPSK, terminal=carrier)
+            sc.burst(carrier, base + 1088 + 64 * carrier, 192, QAM16, terminal=carrier)
+        # quiet samples repeat their last octet, so /F/ and /A/ replace many of them
+        quiet_gaps(sc, base + 700, base + 1060)
+        sc.at(base + 1000)
+        sc.read(REG_LANE_ERRORS)
+        sc.at(base + 1900)
+        sc.read(REG_LANE_ERRORS)
+        sc.idle()
+        if session_index == 0:
+            sc.lane_reset(2, 16, access=[make_descriptor(1, 0, 3, 64, sc.tag(), 100)])
+    sc.end()
+    return sc
+
+
+def frequency():
+    sc = Scenario("frequency", 31, snr_db=32.0)
+    sc.power_up()
+    sc.write(REG_TIME_BASE, 0x7FFF0000)
+    sc.link_up(delays=(1, 3, 0, 2))
+    cases = [
+        (22.5e6, 0.4, QPSK), (-22.5e6, 2.1, QPSK), (1e6, 0.0, QAM16), (1e6, 1.7, QAM16),
+        (1e6, 3.4, QAM16), (1e6, 5.2, QPSK), (5e6, 0.8, QPSK), (5e6, 2.9, QAM16),
+        (5e6, 4.6, QPSK), (-1e6, 2.2, QAM16), (-5e6, 1.1, QPSK), (-22.0e6, 5.9, QPSK),
+    ]
+    base = 160
+    sc.at(60)
+    for index, (freq_hz, phase, modulation) in enumerate(cases):
+        round_index, carrier = divmod(index, 4)
+        if carrier == 0 and round_index > 0:
+            sc.at(base + 1024 * round_index - 900)
+        first = base + 1024 * round_index + 256 * carrier
+        sc.burst(carrier, first, 256, modulation, terminal=16 + index, freq_hz=freq_hz, phase=phase,
+                 response=MILD_RESPONSE)
+    sc.at(base + 3 * 1024 + 800)
+    sc.end()
+    return sc
+
+
+def core_resets():
+    sc = Scenario("core_resets", 41)
+    sc.power_up()
+    sc.link_up(delays=(0, 1, 2, 3))
+
+    # mid-traffic reset: one burst complete, one filling, one waiting
+    sc.at(60)
+    sc.burst(0, 120, 128, QPSK, terminal=3)
+    sc.burst(1, 200, 384, QAM16, terminal=4)
+    sc.burst(2, 500, 128, QPSK, terminal=5)
+    sc.burst(3, 160, 64, QPSK, terminal=6)
+    sc.at(700)
+    sc.core_reset(20, access=[(2 << 62) | (REG_LINK_TIMEOUT << 56), make_descriptor(0, 0, 3, 128, sc.tag(), 100),
+                              (2 << 62) | (REG_TIME_NOW << 56)])
+
+    # the same terminals again start from the default taps
+    sc.link_up(delays=(0, 1, 2, 3))
+    sc.at(60)
+    sc.read(REG_TIME_NOW)
+    sc.burst(0, 200, 128, QPSK, terminal=3)
+    sc.burst(1, 200, 128, QAM16, terminal=4)
+    sc.at(600)
+    sc.idle()
+
+    # two-cycle reset pulse
+    sc.core_reset(2, access=[make_descriptor(2, 0, 9, 128, sc.tag(), 50)])
+    sc.link_up(delays=(0, 1, 2, 3))
+    sc.at(60)
+    sc.burst(2, 200, 128, QPSK, terminal=9)
+    sc.burst(3, 260, 64, QPSK, terminal=10)
+    sc.at(600)
+    sc.idle()
+
+    # reset inside a report packet
+    sc.read(REG_EQ_STEP)
+    sc.stall("report")
+    sc.core_reset(12, access=[(2 << 62) | (REG_EQ_STEP << 56)])
+    sc.link_up(delays=(0, 1, 2, 3))
+    sc.at(60)
+    sc.burst(0, 200, 128, QAM16, terminal=11)
+    sc.at(600)
+    sc.idle()
+
+    # reset inside a soft packet
+    sc.at(680)
+    sc.burst(1, 800, 256, QPSK, terminal=12)
+    sc.at(1000)
+    sc.stall("soft")
+    sc.assume_frame(800 + 512 + tile.LATENCY + 2)
+    sc.core_reset(12, access=[(2 << 62) | (REG_ID << 56)])
+    sc.link_up(delays=(0, 1, 2, 3))
+    sc.at(60)
+    sc.burst(1, 200, 256, QPSK, terminal=12)
+    sc.burst(3, 300, 128, QAM16, terminal=13)
+    sc.at(800)
+    sc.end()
+    return sc
+
+
+def lane_resets():
+    sc = Scenario("lane_resets", 51)
+    sc.power_up()
+    sc.link_up(delays=(1, 0, 3, 2))
+    for lane in range(4):
+        # one burst complete, one filling, one waiting when the lane resets
+        base = sc.frame + 160
+        sc.at(base)
+        complete, filling, waiting = lane % 4, (lane + 1) % 4, (lane + 2) % 4
+        sc.burst(complete, base + 140, 128, QPSK, terminal=lane)
+        sc.burst(filling, base + 160, 512, QAM16, terminal=8 + lane)
+        sc.burst(waiting, base + 840, 128, QPSK, terminal=16 + lane)
+        sc.at(base + 560)
+        sc.lane_reset(lane, 16, access=[make_descriptor(complete, 0, 24, 64, sc.tag(), 300)])
+        sc.link_up(delays=(1, 0, 3, 2))
+        sc.at(60)
+        sc.burst(filling, 300, 192, QPSK, terminal=8 + lane)
+        sc.at(720)
+        sc.idle()
+    sc.end()
+    return sc
+
+
+def link_recovery():
+    sc = Scenario("link_recovery", 61)
+    sc.power_up()
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.write(REG_LINK_TIMEOUT, 3)
+    sc.read(REG_LINK_TIMEOUT)
+    sc.burst(0, 100, 128, QPSK, terminal=1)
+    sc.at(400)
+    sc.idle()
+
+    # lane 1 held in reset for three restart periods: no request until it leaves reset
+    sc.lane_reset(1, 1200)
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.burst(1, 100, 128, QAM16, terminal=2)
+    sc.at(400)
+    sc.idle()
+
+    # the PHY stays quiet through the first restart request, so the tile repeats it
+    sc.ignore_restarts(1)
+    sc.lane_reset(0, 16)
+    sc.phy_quiet(True)
+    sc.link_up(delays=(0, 2, 1, 3), ignore=1)
+    sc.at(60)
+    sc.read(REG_LINK_TIMEOUT)
+    sc.burst(2, 100, 128, QPSK, terminal=3)
+    quiet_gaps(sc, 360, 420)
+    sc.at(360)
+
+    # a misplaced /A/ on lane 2 takes the link down
+    sc.inject(2, INJECT_ALIGNMENT, 400)
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.burst(3, 100, 128, QPSK, terminal=4)
+    sc.at(400)
+    sc.end()
+    return sc
+
+
+def config():
+    sc = Scenario("config", 71)
+    sc.power_up()
+    wrap_frame = 1500
+    time_base = (1 << 32) - wrap_frame
+    sc.write(REG_TIME_BASE, time_base)
+    sc.link_up(delays=(3, 1, 0, 2))
+    sc.ready(True, True, 50)
+
+    # registers
+    sc.at(30)
+    sc.read(REG_ID)
+    sc.write(REG_ID, 0x12345678)
+    sc.read(REG_ID)
+    sc.read(REG_TIME_BASE)
+    sc.read(REG_TIME_NOW)
+    sc.write(REG_TIME_NOW, 0)
+    sc.read(REG_LINK_STATUS)
+    sc.write(REG_LINK_STATUS, 0xFFFFFFFF)
+    sc.read(REG_LINK_TIMEOUT)
+    sc.write(REG_LINK_TIMEOUT, 100)
+    sc.read(REG_LINK_TIMEOUT)
+    sc.read(REG_EQ_STEP)
+    sc.read(REG_LANE_ERRORS)
+    sc.write(REG_LANE_ERRORS, 0x01010101)
+    sc.read(REG_STAGE_CYCLES)
+    sc.write(REG_STAGE_CYCLES, 0)
+    for k in range(FFE_TAPS + 3):
+        sc.read(REG_DEFAULT_TAP + k)
+    sc.read(REG_DEFAULT_TAP + FFE_TAPS + 3)
+    sc.write(0x3F, 0x5A5A5A5A)
+    sc.raw(3 << 62)
+    sc.raw(make_descriptor(0, 0, 1, 128, 0x7FF, time_base + 300), tlast=False)
+    sc.raw((1 << 62) | (REG_TIME_BASE << 56) | 0x1234, tlast=False)
+    for bad in (0, 63, 513, 1023):
+        sc.raw(make_descriptor(1, 0, 1, bad, 0x7FE, time_base + 300))
+    sc.read(REG_TIME_BASE)
+
+    # first burst of a terminal from the default taps, the second from its written-back taps
+    sc.at(60)
+    sc.burst(1, 120, 256, QPSK, terminal=5)
+    sc.burst(1, 700, 256, QAM16, terminal=5)
+    sc.burst(0, 560, 64, QPSK, terminal=7)
+    sc.at(300)
+    sc.write(REG_EQ_STEP, 0x0D060009)
+    sc.write(REG_DEFAULT_TAP + 1, (3891 << 14) | 120)
+    sc.write(REG_DEFAULT_TAP + 2, (200 << 14) | (-100 & 0x3FFF))
+    sc.read(REG_DEFAULT_TAP + 2)
+    sc.inject(1, INJECT_CHARACTER, 330)
+    quiet_gaps(sc, 320, 340)
+    sc.at(400)
+    sc.read(REG_LANE_ERRORS)
+    sc.burst(2, 420, 128, QPSK, terminal=5)
+    sc.burst(3, 460, 128, QAM16, terminal=8)
+
+    # across the time wrap, and a start just past it queued before the wrap
+    sc.at(1100)
+    sc.burst(2, wrap_frame - 100, 128, QPSK, terminal=9)
+    sc.burst(3, wrap_frame + 64, 128, QPSK, terminal=10)
+
+    # a late descriptor behind a full queue, and one after it that must still start
+    sc.at(1200)
+    for index in range(4):
+        sc.burst(0, 1400 + 260 * index, 128, index % 2, terminal=11)
+    sc.descriptor(0, time_base + 900, 128, QPSK, terminal=12)
+    sc.at(1500, slip=60)
+    sc.burst(0, 2700, 128, QPSK, terminal=12)
+
+    # overrun: four bursts end together, then carrier 3 has a short burst and one more at once
+    sc.at(2000)
+    for carrier in range(4):
+        sc.burst(carrier, 3000, 512, QPSK, terminal=20 + carrier)
+    sc.at(3100)
+    sc.burst(3, 4024, 64, QPSK, terminal=30)
+    sc.burst(3, 4152, 64, QPSK, terminal=31)
+    # lengths that leave a part-filled last beat, and all-ones descriptor fields
+    sc.at(4300)
+    sc.read(REG_TIME_NOW)
+    sc.burst(1, 4400, 67, QPSK, terminal=40)
+    sc.burst(3, 4420, 131, QAM16, terminal=63, tag=0x7FF)
+    sc.at(4800)
+    sc.end()
+    return sc
+
+
+RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, config]
+
+
+def main():
+    names = sys.argv[1:]
+    for run in RUNS:
+        if names and run.__name__ not in names:
+            continue
+        scenario = run()
+        print(scenario.generate())
+        for note in contract_note(scenario):
+            print("  contract:", note)
+
+
+if __name__ == "__main__":
+    main()

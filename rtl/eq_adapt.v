@@ -1,0 +1,131 @@
+// Tap registers and their sign-data LMS adaptation.
+module eq_adapt #(
+    parameter FFE_TAPS = 4,
+    parameter TAP_BITS = (FFE_TAPS + 3) * 28
+) (
+    input  wire                clk,
+    input  wire                init,
+    input  wire [TAP_BITS-1:0] tap_init,
+    input  wire [3:0]          mu_shift,
+    input  wire [9:0]          error_i,
+    input  wire [9:0]          error_q,
+    input  wire [10:0]         cosine,          // phase of the symbol at the derotator
+    input  wire [10:0]         sine,
+    input  wire [3:0]          decision,        // newest slicer decision
+    input  wire [3:0]          sample_signs,    // {I, Q of x(2n+1), I, Q of x(2n)} at issue
+    input  wire                dfe_update,
+    input  wire                dfe_has_1,
+    input  wire                dfe_has_2,
+    input  wire                dfe_has_3,
+    input  wire                ffe_update,
+    input  wire                ffe_has_1,
+    input  wire                ffe_has_2,
+    output reg  [TAP_BITS-1:0] taps
+);
+
+    localparam SIGN_DEPTH = 11 + (FFE_TAPS - 1) / 2;
+
+    // HISTORIES
+    // Each shifts on every pipeline cycle, so a symbol's entries sit at a fixed depth.
+    reg [6*14-1:0]         back_trig;
+    reg [5*2-1:0]          decision_signs;
+    reg [SIGN_DEPTH*4-1:0] data_signs;
+
+    always @(posedge clk) begin
+        back_trig <= {back_trig[5*14-1:0], cosine[10:4], sine[10:4]};
+        decision_signs <= {decision_signs[4*2-1:0], decision[3], decision[1]};
+        data_signs <= {data_signs[(SIGN_DEPTH-1)*4-1:0], sample_signs};
+    end
+
+    // ERROR STEP AND BACK-ROTATION PRODUCTS
+    wire [6:0] back_cosine = back_trig[5*14+7 +: 7];
+    wire [6:0] back_sine = back_trig[5*14 +: 7];
+    wire [12:0] gained_i = {error_i, 3'd0};
+    wire [12:0] gained_q = {error_q, 3'd0};
+
+    reg [12:0] error_step_i;
+    reg [12:0] error_step_q;
+    reg [16:0] product_ic;
+    reg [16:0] product_qs;
+    reg [16:0] product_is;
+    reg [16:0] product_qc;
+
+    always @(posedge clk) begin
+        error_step_i <= $signed(gained_i) >>> mu_shift;
+        error_step_q <= $signed(gained_q) >>> mu_shift;
+        product_ic <= $signed(error_i) * $signed(back_cosine);
+        product_qs <= $signed(error_q) * $signed(back_sine);
+        product_is <= $signed(error_i) * $signed(back_sine);
+        product_qc <= $signed(error_q) * $signed(back_cosine);
+    end
+
+    // BACK-ROTATED STEP
+    wire [17:0] back_sum_i = {product_ic[16], product_ic} - {product_qs[16], product_qs};
+    wire [17:0] back_sum_q = {product_is[16], product_is} + {product_qc[16], product_qc};
+    wire [14:0] back_gained_i = {back_sum_i[17:6], 3'd0};
+    wire [14:0] back_gained_q = {back_sum_q[17:6], 3'd0};
+
+    reg [14:0] back_step_i;
+    reg [14:0] back_step_q;
+
+    always @(posedge clk) begin
+        back_step_i <= $signed(back_gained_i) >>> mu_shift;
+        back_step_q <= $signed(back_gained_q) >>> mu_shift;
+    end
+
+    // FEEDBACK TAP STEPS
+    wire [14:0] dfe_step_i = {{2{error_step_i[12]}}, error_step_i};
+    wire [14:0] dfe_step_q = {{2{error_step_q[12]}}, error_step_q};
+    wire [14:0] dfe_negated_i = -dfe_step_i;
+    wire [14:0] dfe_negated_q = -dfe_step_q;
+    wire [2:0]  dfe_has = {dfe_has_3, dfe_has_2, dfe_has_1};
+    wire [TAP_BITS-1:0] next_taps;
+
+    genvar k;
+    generate
+        for (k = 1; k <= 3; k = k + 1) begin : feedback
+            eq_tap_update update (
+                .enable         (dfe_update & dfe_has[k-1]),
+                .tap            (taps[28*(FFE_TAPS+k-1) +: 28]),
+                .step_i         (dfe_step_i),
+                .step_q         (dfe_step_q),
+                .negated_i      (dfe_negated_i),
+                .negated_q      (dfe_negated_q),
+                .data_i_negative(decision_signs[2*(k+1)+1]),
+                .data_q_negative(decision_signs[2*(k+1)]),
+                .next_tap       (next_taps[28*(FFE_TAPS+k-1) +: 28])
+            );
+        end
+    endgenerate
+
+    // FEEDFORWARD TAP STEPS
+    // Tap k multiplied x(2n+1-k), so positions before a pass start hold no data.
+    wire [14:0] ffe_negated_i = -back_step_i;
+    wire [14:0] ffe_negated_q = -back_step_q;
+
+    generate
+        for (k = 0; k < FFE_TAPS; k = k + 1) begin : feedforward
+            wire has_data = (k < 2) | (k < 4 & ffe_has_1) | ffe_has_2;
+            wire [3:0] signs = data_signs[4*(10 + k / 2) +: 4];
+            eq_tap_update update (
+                .enable         (ffe_update & has_data),
+                .tap            (taps[28*k +: 28]),
+                .step_i         (back_step_i),
+                .step_q         (back_step_q),
+                .negated_i      (ffe_negated_i),
+                .negated_q      (ffe_negated_q),
+                .data_i_negative(k % 2 == 0 ? signs[3] : signs[1]),
+                .data_q_negative(k % 2 == 0 ? signs[2] : signs[0]),
+                .next_tap       (next_taps[28*k +: 28])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (init)
+            taps <= tap_init;
+        else
+            taps <= next_taps;
+    end
+
+endmodule

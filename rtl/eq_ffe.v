@@ -1,0 +1,82 @@
+// Half-symbol-spaced feedforward filter of the equalizer.
+module eq_ffe #(
+    parameter FFE_TAPS = 4
+) (
+    input  wire                   clk,
+    input  wire                   issue,
+    input  wire                   restart,       // first symbol of a pass: older samples are zero
+    input  wire [21:0]            late_sample,   // x(2n+1) as {I[10:0], Q[10:0]}
+    input  wire [21:0]            early_sample,  // x(2n)
+    input  wire [FFE_TAPS*28-1:0] taps,
+    output reg  [12:0]            out_i,
+    output reg  [12:0]            out_q
+);
+
+    // SAMPLE WINDOW
+    reg [FFE_TAPS*22-1:0] window;
+
+    always @(posedge clk) begin
+        if (issue) begin
+            window[21:0] <= late_sample;
+            window[43:22] <= early_sample;
+        end
+    end
+
+    genvar k;
+    generate
+        for (k = 2; k < FFE_TAPS; k = k + 1) begin : older
+            always @(posedge clk) begin
+                if (issue)
+                    window[22*k +: 22] <= restart ? 22'd0 : window[22*(k-2) +: 22];
+            end
+        end
+    endgenerate
+
+    // TAP PRODUCTS
+    reg  [FFE_TAPS*23-1:0] product_ii;
+    reg  [FFE_TAPS*23-1:0] product_qq;
+    reg  [FFE_TAPS*23-1:0] product_iq;
+    reg  [FFE_TAPS*23-1:0] product_qi;
+    wire [(FFE_TAPS+1)*27-1:0] partial_i;
+    wire [(FFE_TAPS+1)*27-1:0] partial_q;
+
+    assign partial_i[26:0] = 27'd0;
+    assign partial_q[26:0] = 27'd0;
+
+    generate
+        for (k = 0; k < FFE_TAPS; k = k + 1) begin : tap
+            always @(posedge clk) begin
+                product_ii[23*k +: 23] <= $signed(taps[28*k+27 -: 12]) * $signed(window[22*k+21 -: 11]);
+                product_qq[23*k +: 23] <= $signed(taps[28*k+13 -: 12]) * $signed(window[22*k+10 -: 11]);
+                product_iq[23*k +: 23] <= $signed(taps[28*k+27 -: 12]) * $signed(window[22*k+10 -: 11]);
+                product_qi[23*k +: 23] <= $signed(taps[28*k+13 -: 12]) * $signed(window[22*k+21 -: 11]);
+            end
+
+            assign partial_i[27*(k+1) +: 27] = partial_i[27*k +: 27]
+                + {{4{product_ii[23*k+22]}}, product_ii[23*k +: 23]}
+                - {{4{product_qq[23*k+22]}}, product_qq[23*k +: 23]};
+            assign partial_q[27*(k+1) +: 27] = partial_q[27*k +: 27]
+                + {{4{product_iq[23*k+22]}}, product_iq[23*k +: 23]}
+                + {{4{product_qi[23*k+22]}}, product_qi[23*k +: 23]};
+        end
+    endgenerate
+
+    // SUM, SCALE AND SATURATE
+    wire [26:0] sum_i = partial_i[27*FFE_TAPS +: 27];
+    wire [26:0] sum_q = partial_q[27*FFE_TAPS +: 27];
+
+    wire [19:0] scaled_i = sum_i[26:7];
+    wire [19:0] scaled_q = sum_q[26:7];
+
+    always @(posedge clk) begin
+        if (scaled_i[19:12] != {8{scaled_i[19]}})
+            out_i <= {scaled_i[19], {12{~scaled_i[19]}}};
+        else
+            out_i <= scaled_i[12:0];
+        if (scaled_q[19:12] != {8{scaled_q[19]}})
+            out_q <= {scaled_q[19], {12{~scaled_q[19]}}};
+        else
+            out_q <= scaled_q[12:0];
+    end
+
+endmodule

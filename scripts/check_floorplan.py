@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# TARGETS
+UTILIZATION = 0.53
+TOLERANCE = {"pre-freeze": 0.05, "frozen": 0.01}
+GROWTH = 1.16                       # middle of 8 to 24% from placement to routing
+HOLD_BUFFER_UM2 = 2575 * 2 * 0.0729 # two BUFx2 on each driven macro input
+MIN_CHANNEL = 16.0
+CHAINS = 16
+CORE_CHAINS = 12
+MAX_SIGNAL_LAYER = 7
+SCAN_CELLS = ("SDFH", "SDFL")
+
+ELASTIC = "fakeregfile_32x46"
+BURST = "fakeram_256x128"
+ESTIMATOR = "fakeram7_128x64"
+TAP_STORE = "fakeram7_64x256"
+MACRO_COUNTS = {ELASTIC: 4, BURST: 8, ESTIMATOR: 3, TAP_STORE: 4}
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+# DEF
+class Design:
+    def __init__(self):
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = Design()
+    section = None
+    body = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if section is None:
+                if key == "UNITS":
+                    design.units = float(words[3])
+                elif key == "DIEAREA":
+                    numbers = [float(n) for n in re.findall(r"-?\d+", line)]
+                    design.die = [n / design.units for n in numbers[:4]]
+                elif key == "ROW":
+                    x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+                    design.rows.append((x / design.units, y / design.units, (x + count * step) / design.units))
+                elif key in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                    section = key
+                    body = []
+            elif key == "END" and len(words) > 1 and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            elif section in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                body.append(line.strip())
+    return design
+
+
+def parse_section(design, section, body):
+    units = design.units
+    for statement in statements(body):
+        if section == "COMPONENTS":
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+            if match:
+                name, master, _, x, y, orient = match.groups()
+                design.components[unescape(name)] = (master, float(x) / units, float(y) / units, orient)
+            else:
+                match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+                design.components[unescape(match.group(1))] = (match.group(2), None, None, None)
+        elif section == "PINS":
+            name = unescape(statement.split()[1])
+            match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            if match:
+                design.pins[name] = (float(match.group(2)) / units, float(match.group(3)) / units)
+            else:
+                design.pins[name] = None
+        elif section == "BLOCKAGES":
+            if "PLACEMENT" in statement:
+                numbers = [float(n) / units for n in re.findall(r"-?\d+", statement.split("RECT", 1)[1])[:4]]
+                design.blockages.append(numbers)
+        elif section == "NETS":
+            head = statement.split("+", 1)[0]
+            name = unescape(head.split()[1])
+            design.nets[name] = [tuple(unescape(part).split()) for part in re.findall(r"\(\s*([^()]*?)\s*\)", head)]
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def layer_number(text):
+    numbers = [int(n) for n in re.findall(r"M(\d+)", text)]
+    return max(numbers) if numbers else 0
+
+
+# CHECKS
+class Report:
+    def __init__(self, verbose):
+        self.verbose = verbose
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, item, detail):
+        if not ok or self.verbose:
+            print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
+        self.passed += bool(ok)
+        self.failed += not ok
+
+    def note(self, item, detail):
+        print(f"NOTE {item}: {detail}")
+
+
+def box(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_utilization(report, design, sizes, phase):
+    core = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
+            max(r[2] for r in design.rows), max(r[1] for r in design.rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 0.0
+    cell_area = 0.0
+    unknown = set()
+    for master, *_ in design.components.values():
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        if master in MACRO_COUNTS:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    report.check(not unknown, "utilization/masters", f"{len(unknown)} masters without a LEF size {sorted(unknown)[:5]}")
+    placed = (cell_area + macro_area) / core_area
+    forecast = (cell_area * GROWTH + HOLD_BUFFER_UM2 + macro_area) / core_area
+    measured = forecast if phase == "pre-freeze" else placed
+    tolerance = TOLERANCE[phase]
+    report.check(abs(measured - UTILIZATION) <= tolerance, "utilization",
+                 f"{phase}: {'forecast routed' if phase == 'pre-freeze' else 'measured'} {measured:.1%} "
+                 f"against {UTILIZATION:.0%} +/- {tolerance:.0%} (placed {placed:.1%}, cells {cell_area:.0f} um2, "
+                 f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    width, height = core[2] - core[0], core[3] - core[1]
+    report.check(1.3 <= width / height <= 1.5, "aspect", f"core {width:.1f} x {height:.1f} um, {width / height:.2f}:1")
+    return core
+
+
+def check_macros(report, design, sizes, core, settings):
+    macros = {}
+    for name, component in design.components.items():
+        if component[0] in MACRO_COUNTS:
+            macros.setdefault(component[0], []).append((name, component))
+    for master, count in MACRO_COUNTS.items():
+        found = len(macros.get(master, []))
+        report.check(found == count, f"macros/count/{master}", f"{found} of {count}")
+    boxes = {}
+    for master, entries in macros.items():
+        for name, component in entries:
+            report.check(component[1] is not None, f"macros/placed/{name}", "placed" if component[1] is not None else "unplaced")
+            if component[1] is None:
+                continue
+            report.check(component[3] in ("N", "FN"), f"macros/orientation/{name}",
+                         f"{component[3]} ({'R0' if component[3] == 'N' else 'MY' if component[3] == 'FN' else 'neither R0 nor MY'})")
+            boxes[name] = box(component, sizes)
+    halo = float(settings.get("macro_halo", "1.0"))
+    for name, (x0, y0, x1, y1) in boxes.items():
+        covered = any(b[0] <= x0 - halo + 1e-3 and b[1] <= max(y0 - halo, core[1]) + 1e-3 and
+                      b[2] >= x1 + halo - 1e-3 and b[3] >= min(y1 + halo, core[3]) - 1e-3 for b in design.blockages)
+        report.check(covered, f"keepout/{name}", f"placement blockage with a {halo} um halo" if covered else "no keep-out")
+        inside = [r for r in design.rows if r[1] + 0.27 > y0 - halo + 1e-3 and r[1] < y1 + halo - 1e-3
+                  and r[2] > x0 - halo + 1e-3 and r[0] < x1 + halo - 1e-3]
+        report.check(not inside, f"halo/{name}", f"{len(inside)} rows inside the macro or its halo")
+    rows = {master: sorted((boxes[name], name) for name, _ in entries if name in boxes)
+            for master, entries in macros.items()}
+    orient = {name: component[3] for entries in macros.values() for name, component in entries}
+    middle = (core[0] + core[2]) / 2
+
+    # elastic buffers: west edge, lane 0 to the north
+    elastic = rows.get(ELASTIC, [])
+    west = all(abs(b[0] - core[0]) < 0.5 for b, _ in elastic)
+    report.check(west, "rows/elastic", "flush with the west edge" if west else "not on the west edge")
+
+    # burst buffers: one row on the south edge, four pin-facing pairs
+    burst = rows.get(BURST, [])
+    south = all(abs(b[1] - core[1]) < 0.5 for b, _ in burst) and len({round(b[1], 2) for b, _ in burst}) == 1
+    report.check(south, "rows/burst", "one row on the south edge" if south else "not one row on the south edge")
+    check_pairs(report, "burst", burst, orient)
+
+    # estimator: north edge, west of the middle
+    estimator = rows.get(ESTIMATOR, [])
+    north = all(abs(b[3] - core[3]) < 0.5 and b[2] <= middle for b, _ in estimator)
+    report.check(north, "rows/estimator", "north edge, west of the middle" if north else "not on the north edge west of the middle")
+
+    # tap stores: north edge, east of the estimator, two pin-facing pairs
+    taps = rows.get(TAP_STORE, [])
+    centre = sum((b[0] + b[2]) / 2 for b, _ in taps) / max(len(taps), 1)
+    east = all(abs(b[3] - core[3]) < 0.5 for b, _ in taps) and centre > middle and \
+        all(t[0][0] >= e[0][2] for t in taps for e in estimator)
+    report.check(east, "rows/taps", f"north edge, centre at x = {centre:.1f} um" if east else "not on the north edge east of the estimator")
+    check_pairs(report, "taps", taps, orient)
+
+    names = list(boxes)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2] and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    report.check(not overlaps, "macros/overlap", f"{len(overlaps)} overlapping pairs {overlaps[:3]}")
+    return rows
+
+
+def check_pairs(report, label, row, orient):
+    # A pair is an MY macro (pins east) followed by an R0 macro (pins west).
+    for index in range(0, len(row) - 1, 2):
+        (west_box, west), (east_box, east) = row[index], row[index + 1]
+        channel = east_box[0] - west_box[2]
+        ok = orient[west] == "FN" and orient[east] == "N" and channel >= MIN_CHANNEL
+        report.check(ok, f"rows/{label}/pair/{index // 2}",
+                     f"{west} and {east} face a {channel:.1f} um channel" if ok else
+                     f"{west} ({orient[west]}) and {east} ({orient[east]}) with {channel:.1f} um between them")
+
+
+def check_pins(report, design, rows, core):
+    die = design.die
+    edges = {}
+    for name, place in design.pins.items():
+        if name in ("VDD", "VSS") or place is None:
+            continue
+        x, y = place
+        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        edges[name] = (min(distance, key=distance.get), x, y)
+
+    def expect(item, names, edge, condition, detail):
+        wrong = [n for n in names if edges.get(n, (None,))[0] != edge or not condition(edges[n])]
+        missing = [n for n in names if n not in edges]
+        report.check(names and not wrong and not missing, f"pins/{item}",
+                     f"{len(names)} on the {edge} edge, {detail}" if not wrong else f"{len(wrong)} misplaced, first {wrong[:3]}")
+
+    estimator_west = min((b[0] for b, _ in rows.get(ESTIMATOR, [])), default=core[2])
+    estimator_east = max((b[2] for b, _ in rows.get(ESTIMATOR, [])), default=core[0])
+    tap_west = min((b[0] for b, _ in rows.get(TAP_STORE, [])), default=core[2])
+    burst_west = min((b[0] for b, _ in rows.get(BURST, [])), default=core[2])
+    burst_top = max((b[3] for b, _ in rows.get(BURST, [])), default=core[1])
+    tap_bottom = min((b[1] for b, _ in rows.get(TAP_STORE, [])), default=core[3])
+
+    lanes = []
+    for lane in range(4):
+        names = [n for n in edges if n.startswith(f"lane{lane}_")]
+        expect(f"lane{lane}", names, "west", lambda e: True, "west edge")
+        if names:
+            lanes.append(sum(edges[n][2] for n in names) / len(names))
+    ordered = len(lanes) == 4 and all(lanes[i] > lanes[i + 1] for i in range(3))
+    report.check(ordered, "pins/lane_order", "lane 0 to lane 3 from north to south" if ordered else f"lane centres {lanes}")
+    expect("plan_rpt", [n for n in edges if n.startswith(("plan_", "rpt_"))], "north",
+           lambda e: e[1] < estimator_west, f"west of x = {estimator_west:.1f} um")
+    expect("core_clk", ["core_clk"], "north", lambda e: estimator_east <= e[1] <= tap_west,
+           f"between x = {estimator_east:.1f} and {tap_west:.1f} um")
+    expect("soft", [n for n in edges if n.startswith("soft_")], "east",
+           lambda e: burst_top <= e[2] <= tap_bottom, f"between y = {burst_top:.1f} and {tap_bottom:.1f} um")
+    expect("scan", [n for n in edges if n.startswith("scan_")], "south",
+           lambda e: e[1] < burst_west, f"west of x = {burst_west:.1f} um")
+
+
+def check_scan(report, design):
+    expected = ["scan_en"] + [f"scan_in[{i}]" for i in range(CHAINS)] + [f"scan_out[{i}]" for i in range(CHAINS)]
+    missing = [n for n in expected if n not in design.pins]
+    report.check(not missing, "scan/ports", f"{len(expected) - len(missing)} of {len(expected)} present")
+    flops = [n for n, c in design.components.items() if c[0].startswith(SCAN_CELLS)]
+    plain = [n for n, c in design.components.items() if c[0].startswith("DFFHQN")]
+    report.check(not plain, "scan/flops", f"{len(flops)} scan flops, {len(plain)} plain DFFHQN left")
+
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+    stitched = any(any(c[0] in flops for c in design.nets.get(pin_net.get(("PIN", f"scan_out[{i}]")), []))
+                   for i in range(CHAINS))
+    if not stitched:
+        report.note("scan/chains", "scan_out is not driven by a scan flop: chains are not stitched, count and clocks not judged")
+        return
+    clocks = []
+    for index in range(CHAINS):
+        chain, clock = trace_chain(design, pin_net, index)
+        clocks.append(clock)
+        report.check(chain > 0 and clock is not None, f"scan/chain/{index}", f"{chain} flops on {clock}")
+    core = sum(1 for c in clocks if c == "core_clk")
+    lanes = sorted(c for c in clocks if c and c.startswith("lane"))
+    ok = core == CORE_CHAINS and lanes == [f"lane{i}_clk" for i in range(4)]
+    report.check(ok, "scan/clocks", f"{core} chains on core_clk, lanes {lanes}")
+
+
+def trace_chain(design, pin_net, index):
+    net = pin_net.get(("PIN", f"scan_in[{index}]"))
+    count = 0
+    clocks = set()
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        following = None
+        for component, pin in design.nets.get(net, []):
+            if component == "PIN":
+                continue
+            master = design.components[component][0]
+            if master.startswith(SCAN_CELLS) and pin == "SI":
+                count += 1
+                clocks.add(trace_clock(design, pin_net, component))
+                following = pin_net.get((component, "QN"))
+            elif not master.startswith(SCAN_CELLS) and pin not in OUTPUT_PINS:
+                outputs = [p for (c, p) in pin_net if c == component and p in OUTPUT_PINS]
+                following = pin_net.get((component, outputs[0])) if outputs else None
+        net = following
+    clock = clocks.pop() if len(clocks) == 1 else None
+    return count, clock
+
+
+def trace_clock(design, pin_net, component):
+    net = pin_net.get((component, "CLK"))
+    for _ in range(64):
+        connections = design.nets.get(net, [])
+        ports = [pin for name, pin in connections if name == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(c, p) for c, p in connections if c != "PIN" and p in OUTPUT_PINS]
+        if not drivers:
+            return None
+        driver = drivers[0][0]
+        inputs = [p for (c, p) in pin_net if c == driver and p in ("A", "CLK")]
+        net = pin_net.get((driver, inputs[0])) if inputs else None
+    return None
+
+
+def check_layers(report, settings, config):
+    layers = {key: settings[key] for key in ("signal_layers", "clock_layers", "max_signal_layer") if key in settings}
+    if config and os.path.exists(config):
+        with open(config) as handle:
+            for line in handle:
+                match = re.match(r"\s*(?:export\s+)?(MAX_ROUTING_LAYER)\s*\??=\s*(\S+)", line)
+                if match:
+                    layers[match.group(1)] = match.group(2)
+    report.check(bool(layers), "layers/settings", f"{len(layers)} routing settings found")
+    for key, value in layers.items():
+        top = layer_number(value)
+        report.check(0 < top <= MAX_SIGNAL_LAYER, f"layers/{key}", f"{value}, signals end on M{top}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--config", default=None)
+    parser.add_argument("--phase", choices=sorted(TOLERANCE), default="pre-freeze")
+    parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("-v", "--verbose", action="store_true")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = arguments.lef or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_[LR]_1x_*.lef"))) + \
+        [os.path.join(platform, f"{m}.lef") for m in MACRO_COUNTS]
+    sizes = read_lef_sizes(lefs)
+    design = read_def(arguments.def_file)
+    settings = read_settings(arguments.settings)
+
+    report = Report(arguments.verbose)
+    core = check_utilization(report, design, sizes, arguments.phase)
+    rows = check_macros(report, design, sizes, core, settings)
+    check_pins(report, design, rows, core)
+    check_scan(report, design)
+    check_layers(report, settings, arguments.config)
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,668 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench: plays the JESD204B transmitter and the burst controller
+module greigite_bdm_tb;
+
+    localparam int MAX_FRAMES = 16384;
+    localparam int MAX_OPS = 2048;
+    localparam int MAX_REPORTS = 4096;
+    localparam int MAX_PACKETS = 1024;
+    localparam int MAX_BEATS = 65536;
+    localparam int MAX_SESSIONS = 64;
+    localparam int MAX_IDLE = 256;
+    localparam int GROUPS = 8;
+
+    localparam int OP_PLAN = 1;
+    localparam int OP_WAIT_TX = 2;
+    localparam int OP_WAIT_CYCLES = 3;
+    localparam int OP_WAIT_LINKUP = 4;
+    localparam int OP_CORE_RESET = 5;
+    localparam int OP_LANE_RESET = 6;
+    localparam int OP_WAIT_IDLE = 7;
+    localparam int OP_READY = 8;
+    localparam int OP_STALL = 9;
+    localparam int OP_IGNORE_RESTARTS = 10;
+    localparam int OP_PHY_QUIET = 11;
+    localparam int OP_INJECT = 12;
+    localparam int OP_END = 13;
+
+    // VECTORS
+    string        test_name;
+    real          period_ns;
+    logic [127:0] ops [0:MAX_OPS-1];
+    logic [255:0] expected_reports [0:MAX_REPORTS-1];
+    logic [127:0] expected_packets [0:MAX_PACKETS-1];
+    logic [63:0]  expected_beats [0:MAX_BEATS-1];
+    logic [127:0] session_table [0:MAX_SESSIONS-1];
+    logic [143:0] idle_table [0:MAX_IDLE-1];
+    logic [31:0]  meta [0:31];
+    int           op_count;
+    int           report_count;
+    int           packet_count;
+    int           schedule_margin;
+    int           group_start [0:GROUPS];
+
+    // DUT PORTS
+    logic         core_clk = 1'b0;
+    logic         core_rst_n = 1'b0;
+    logic [3:0]   lane_clk = 4'h0;
+    logic [3:0]   lane_rst_n = 4'h0;
+    logic [31:0]  lane_data [0:3];
+    logic [3:0]   lane_ctrl [0:3];
+    logic [3:0]   lane_valid;
+    logic [63:0]  plan_tdata = 64'h0;
+    logic         plan_tvalid = 1'b0;
+    logic         plan_tlast = 1'b1;
+    wire          plan_tready;
+    wire  [31:0]  rpt_tdata;
+    wire          rpt_tvalid;
+    wire          rpt_tlast;
+    wire          rpt_tuser;
+    logic         rpt_tready = 1'b1;
+    wire  [63:0]  soft_tdata;
+    wire          soft_tvalid;
+    wire          soft_tlast;
+    wire          soft_tuser;
+    logic         soft_tready = 1'b1;
+    wire  [15:0]  scan_out;
+
+    greigite_bdm dut (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .lane0_clk  (lane_clk[0]),
+        .lane0_rst_n(lane_rst_n[0]),
+        .lane0_data (lane_data[0]),
+        .lane0_ctrl (lane_ctrl[0]),
+        .lane0_valid(lane_valid[0]),
+        .lane1_clk  (lane_clk[1]),
+        .lane1_rst_n(lane_rst_n[1]),
+        .lane1_data (lane_data[1]),
+        .lane1_ctrl (lane_ctrl[1]),
+        .lane1_valid(lane_valid[1]),
+        .lane2_clk  (lane_clk[2]),
+        .lane2_rst_n(lane_rst_n[2]),
+        .lane2_data (lane_data[2]),
+        .lane2_ctrl (lane_ctrl[2]),
+        .lane2_valid(lane_valid[2]),
+        .lane3_clk  (lane_clk[3]),
+        .lane3_rst_n(lane_rst_n[3]),
+        .lane3_data (lane_data[3]),
+        .lane3_ctrl (lane_ctrl[3]),
+        .lane3_valid(lane_valid[3]),
+        .plan_tdata (plan_tdata),
+        .plan_tvalid(plan_tvalid),
+        .plan_tlast (plan_tlast),
+        .plan_tready(plan_tready),
+        .rpt_tdata  (rpt_tdata),
+        .rpt_tvalid (rpt_tvalid),
+        .rpt_tlast  (rpt_tlast),
+        .rpt_tuser  (rpt_tuser),
+        .rpt_tready (rpt_tready),
+        .soft_tdata (soft_tdata),
+        .soft_tvalid(soft_tvalid),
+        .soft_tlast (soft_tlast),
+        .soft_tuser (soft_tuser),
+        .soft_tready(soft_tready),
+        .scan_en    (1'b0),
+        .scan_in    (16'h0),
+        .scan_out   (scan_out)
+    );
+
+    // SHARED STATE
+    int           errors = 0;
+    int           core_cycle = 0;
+    int           epoch = 0;
+    int           restart_count = 0;
+    int           link_ups = 0;
+    int           ignore_restarts = 0;
+    logic         phy_quiet = 1'b0;
+    int           inject_session = -1;
+    int           inject_frame = -1;
+    logic [3:0]   inject_kind [0:3];
+    int           inject_lane = 0;
+    logic         report_random = 1'b0;
+    logic         soft_random = 1'b0;
+    int           ready_percent = 100;
+    logic [1:0]   stall_request = 2'b00;
+    logic [1:0]   stall_active = 2'b00;
+    logic [3:0]   lane_in_reset = 4'hF;
+    int           tx_session [0:3];
+    int           tx_frame [0:3];
+    int           tx_index [0:3];
+    int           stamp [0:MAX_FRAMES-1];
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 40)
+            $display("ERROR at %0.2f ns (core cycle %0d): %s", $realtime, core_cycle, message);
+    endtask
+
+    // CLOCKS
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.25;
+        trace = $test$plusargs("trace");
+        forever #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        #0.3;
+        forever #5.0 lane_clk[0] = ~lane_clk[0];
+    end
+    initial begin
+        #5.5;
+        forever #5.0 lane_clk[1] = ~lane_clk[1];
+    end
+    initial begin
+        #5.7;
+        forever #5.0 lane_clk[2] = ~lane_clk[2];
+    end
+    initial begin
+        #8.3;
+        forever #5.0 lane_clk[3] = ~lane_clk[3];
+    end
+
+    always @(posedge core_clk)
+        core_cycle <= core_cycle + 1;
+
+    // TRANSMITTER
+    // A restart is handed to the lanes at a common 10 ns mark, so each lane starts at its own
+    // clock phase after it and the lane skew is the set delay plus that phase difference.
+    logic restart_pending = 1'b0;
+
+    initial begin
+        #0.1;
+        forever begin
+            #10.0;
+            if (restart_pending) begin
+                restart_pending = 1'b0;
+                phy_quiet = 1'b0;
+                restart_count++;
+            end
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : transmitter
+        lane_transmitter #(.LANE(lane)) lane_tx (
+            .clk           (lane_clk[lane]),
+            .restart_count (restart_count),
+            .session_entry (session_table[restart_count > 0 ? restart_count - 1 : 0]),
+            .quiet         (phy_quiet),
+            .inject_session(inject_lane == lane ? inject_session : -1),
+            .inject_frame  (inject_frame),
+            .inject_kind   (inject_kind[lane]),
+            .data          (lane_data[lane]),
+            .ctrl          (lane_ctrl[lane]),
+            .valid         (lane_valid[lane]),
+            .session       (tx_session[lane]),
+            .frame         (tx_frame[lane]),
+            .sample_index  (tx_index[lane])
+        );
+    end
+
+    // first transmission of each frame, for the release margin
+    always @(posedge lane_clk[0]) begin
+        if (tx_index[0] >= 0 && tx_index[0] < MAX_FRAMES && stamp[tx_index[0]] == 0)
+            stamp[tx_index[0]] <= core_cycle;
+    end
+
+    // RESET HANDSHAKE CHECK
+    // Values seen at a falling edge hold until the next rising edge, where a transfer would complete.
+    always @(negedge core_clk) begin
+        if (!core_rst_n) begin
+            if (plan_tvalid && plan_tready)
+                fail("plan beat taken while core_rst_n is low");
+            if (rpt_tvalid && rpt_tready)
+                fail("report beat taken while core_rst_n is low");
+            if (soft_tvalid && soft_tready)
+                fail("soft-bit beat taken while core_rst_n is low");
+            if (plan_tready || rpt_tvalid || soft_tvalid)
+                fail("plan_tready, rpt_tvalid or soft_tvalid high while core_rst_n is low");
+        end
+    end
+
+    no_transfer_in_reset: assert property (@(posedge core_clk)
+        !core_rst_n |-> !((plan_tvalid && plan_tready) || (rpt_tvalid && rpt_tready) || (soft_tvalid && soft_tready)))
+        else $error("transfer completed while core_rst_n is low");
+
+    // REPORT AND SOFT-BIT RECEIVERS
+    int           group_head [0:GROUPS-1];
+    int           packet_head = 0;
+    logic [31:0]  report_beats [0:2];
+    int           report_beat_count = 0;
+    logic         report_open = 1'b0;
+    logic         first_after_reset = 1'b0;
+    int           flushed_epoch = 0;
+    logic         soft_open = 1'b0;
+    int           soft_packet = 0;
+    int           soft_beat = 0;
+    int           packet_done_cycle [0:MAX_PACKETS-1];
+    int           reports_checked = 0;
+    int           packets_checked = 0;
+    int           llrs_checked = 0;
+    int           link_events = 0;
+    int           figure_cycles = -1;
+    int           status_counts [0:15];
+    logic         trace = 1'b0;
+
+    function automatic logic [7:0] report_field(input int index, input int field);
+        return expected_reports[index][255 - 8 * field -: 8];
+    endfunction
+
+    function automatic logic report_optional(input int index);
+        return expected_reports[index][232];
+    endfunction
+
+    function automatic logic [31:0] report_word(input int index, input int word);
+        return expected_reports[index][223 - 32 * word -: 32];
+    endfunction
+
+    task automatic flush_epoch();
+        // what the reset cut: only entries marked optional may be missing
+        for (int g = 0; g < GROUPS; g++) begin
+            while (group_head[g] < group_start[g + 1] && int'(report_field(group_head[g], 1)) < epoch) begin
+                if (!report_optional(group_head[g]))
+                    fail($sformatf("report %0d (group %0d, first beat %08h) missing before core reset",
+                                   group_head[g], g, report_word(group_head[g], 0)));
+                group_head[g]++;
+            end
+        end
+        while (packet_head < packet_count && int'(expected_packets[packet_head][127:120]) < epoch) begin
+            if (!expected_packets[packet_head][112])
+                fail($sformatf("soft packet %0d missing before core reset", packet_head));
+            packet_head++;
+        end
+        flushed_epoch = epoch;
+    endtask
+
+    task automatic check_report();
+        int          group;
+        int          index;
+        int          kind;
+        int          status;
+        logic [31:0] mask;
+        logic [31:0] expected;
+        string       text;
+
+        kind = int'(report_beats[0][31:28]);
+        status = int'(report_beats[0][3:0]);
+        text = $sformatf("%08h", report_beats[0]);
+        for (int b = 1; b < report_beat_count && b < 3; b++)
+            text = {text, $sformatf(" %08h", report_beats[b])};
+
+        if (first_after_reset) begin
+            first_after_reset = 1'b0;
+            if (!(kind == 2 && report_beats[0][27:24] == 4'd0 && report_beats[0][8]))
+                fail($sformatf("first report after core reset is %s, not link down with cause [8]", text));
+        end
+
+        case (kind)
+            1: begin
+                group = status == 0 ? 2 : status == 2 ? 7 : (status == 1 || status == 3 || status == 4)
+                        ? 3 + int'(report_beats[0][27:26]) : -1;
+                if (status < 16)
+                    status_counts[status]++;
+            end
+            2: group = 0;
+            3, 15: group = 1;
+            default: group = -1;
+        endcase
+        if (group < 0) begin
+            fail($sformatf("report of unknown kind or status: %s", text));
+            return;
+        end
+
+        index = group_head[group];
+        if (trace)
+            $display("report at core cycle %0d: %s (group %0d, entry %0d)", core_cycle, text, group, index);
+        if (index >= group_start[group + 1] || int'(report_field(index, 1)) != epoch) begin
+            fail($sformatf("unexpected report %s (group %0d)", text, group));
+        end else begin
+            if (int'(report_field(index, 3)) != report_beat_count)
+                fail($sformatf("report %s has %0d beats, expected %0d", text, report_beat_count,
+                               report_field(index, 3)));
+            for (int b = 0; b < report_beat_count && b < 3; b++) begin
+                expected = report_word(index, b);
+                mask = report_word(index, 3 + b);
+                if (b == 1 && (report_field(index, 2) & 8'h02) != 0) begin
+                    if (report_beats[1] - expected > report_word(index, 6) - expected)
+                        fail($sformatf("report %s: value %08h outside %08h to %08h", text, report_beats[1],
+                                       expected, report_word(index, 6)));
+                end else if ((report_beats[b] & mask) != (expected & mask)) begin
+                    fail($sformatf("report %s: beat %0d is %08h, expected %08h under mask %08h", text, b,
+                                   report_beats[b], expected, mask));
+                end
+            end
+            if ((report_field(index, 2) & 8'h04) != 0) begin
+                figure_cycles = report_beats[1][15:0] > report_beats[1][31:16]
+                                ? int'(report_beats[1][15:0]) : int'(report_beats[1][31:16]);
+                $display("STAGE_CYCLES %08h: estimator %0d, equalizer %0d cycles", report_beats[1],
+                         report_beats[1][15:0], report_beats[1][31:16]);
+                $display("FIGURE burst_cycles %0d", figure_cycles);
+            end
+            group_head[group]++;
+            reports_checked++;
+        end
+
+        // the controller's answer to link events
+        if (kind == 2) begin
+            link_events++;
+            $display("link event %0d cause %02h at core cycle %0d: %s", report_beats[0][27:24],
+                     report_beats[0][13:8], core_cycle, text);
+            if (report_beats[0][27:24] == 4'd1) begin
+                if (lane_in_reset != 4'h0)
+                    fail("restart request while a lane is in reset");
+                if (ignore_restarts > 0) begin
+                    ignore_restarts--;
+                end else begin
+                    restart_pending = 1'b1;
+                end
+            end
+            if (report_beats[0][27:24] == 4'd2)
+                link_ups++;
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        rpt_tready <= stall_active[1] ? 1'b0 : report_random ? ($urandom % 100 < ready_percent) : 1'b1;
+        soft_tready <= stall_active[0] ? 1'b0 : soft_random ? ($urandom % 100 < ready_percent) : 1'b1;
+    end
+
+    // Receivers look at the falling edge, where valid and ready already hold their values for the
+    // next rising edge.
+    always @(negedge core_clk) begin
+        logic [63:0] expected;
+        logic [127:0] packet;
+        int first;
+        int length;
+
+        if (!core_rst_n) begin
+            report_open = 1'b0;
+            report_beat_count = 0;
+            soft_open = 1'b0;
+            stall_active = 2'b00;
+            if (flushed_epoch != epoch) begin
+                flush_epoch();
+                first_after_reset = 1'b1;
+            end
+        end else begin
+            // report stream
+            if (rpt_tvalid && rpt_tready) begin
+                if (rpt_tuser) begin
+                    if (report_open)
+                        fail("report opened inside another report");
+                    report_beat_count = 0;
+                    report_open = 1'b1;
+                    if (stall_request[1] && !rpt_tlast) begin
+                        stall_active[1] = 1'b1;
+                        stall_request[1] = 1'b0;
+                    end
+                end else if (!report_open) begin
+                    fail($sformatf("report beat %08h outside a packet", rpt_tdata));
+                end
+                if (report_open) begin
+                    if (report_beat_count < 3)
+                        report_beats[report_beat_count] = rpt_tdata;
+                    report_beat_count++;
+                    if (rpt_tlast) begin
+                        report_open = 1'b0;
+                        check_report();
+                    end
+                end
+            end
+
+            // soft-bit stream
+            if (soft_tvalid && soft_tready) begin
+                if (soft_tuser) begin
+                    if (soft_open)
+                        fail("soft packet opened inside another packet");
+                    soft_open = 1'b0;
+                    if (packet_head >= packet_count || int'(expected_packets[packet_head][127:120]) != epoch) begin
+                        fail($sformatf("unexpected soft packet, header %016h", soft_tdata));
+                    end else begin
+                        soft_open = 1'b1;
+                        soft_packet = packet_head;
+                        soft_beat = 0;
+                    end
+                    if (stall_request[0] && !soft_tlast) begin
+                        stall_active[0] = 1'b1;
+                        stall_request[0] = 1'b0;
+                    end
+                end else if (!soft_open) begin
+                    fail($sformatf("soft beat %016h outside a packet", soft_tdata));
+                end
+                if (soft_open) begin
+                    packet = expected_packets[soft_packet];
+                    first = int'(packet[111:80]);
+                    length = int'(packet[79:64]);
+                    if (soft_beat < length) begin
+                        expected = expected_beats[first + soft_beat];
+                        if (soft_tdata != expected)
+                            fail($sformatf("soft packet %0d beat %0d is %016h, expected %016h", soft_packet,
+                                           soft_beat, soft_tdata, expected));
+                        if (soft_beat > 0)
+                            llrs_checked += 8;
+                    end
+                    soft_beat++;
+                    if (soft_tlast || soft_beat > length) begin
+                        if (soft_beat != length || !soft_tlast)
+                            fail($sformatf("soft packet %0d has tlast after %0d beats, expected %0d", soft_packet,
+                                           soft_beat, length));
+                        packet_done_cycle[soft_packet] = core_cycle;
+                        packet_head = soft_packet + 1;
+                        packets_checked++;
+                        soft_open = 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // CONTROLLER
+    // Every input changes a quarter period after a rising edge, away from every clock edge.
+    task automatic step();
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+    endtask
+
+    task automatic send_beat(input logic [63:0] beat, input logic last);
+        plan_tdata = beat;
+        plan_tlast = last;
+        plan_tvalid = 1'b1;
+        forever begin
+            @(negedge core_clk);
+            if (core_rst_n && plan_tready)
+                break;
+        end
+        step();
+        plan_tvalid = 1'b0;
+    endtask
+
+    function automatic logic idle_reached(input int point);
+        logic [143:0] need;
+        need = idle_table[point];
+        for (int g = 0; g < GROUPS; g++)
+            if (group_head[g] < int'(need[143 - 16 * g -: 16]))
+                return 1'b0;
+        return packet_head >= int'(need[15:0]) && !soft_open && !report_open;
+    endfunction
+
+    task automatic core_reset(input int cycles, input int next_op);
+        step();
+        core_rst_n = 1'b0;
+        epoch++;
+        repeat (cycles - 1) step();
+        // the next plan beat is offered during reset and so meets the first cycle after it
+        if (next_op < op_count && int'(ops[next_op][127:120]) == OP_PLAN) begin
+            plan_tdata = ops[next_op][63:0];
+            plan_tlast = ops[next_op][64];
+            plan_tvalid = 1'b1;
+        end
+        step();
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic lane_reset(input int lane, input int cycles);
+        @(posedge lane_clk[lane]);
+        #3.0;
+        lane_rst_n[lane] = 1'b0;
+        lane_in_reset[lane] = 1'b1;
+        repeat (cycles) @(posedge lane_clk[lane]);
+        // released on the core clock's input slot, so the next plan beat meets the first core cycle after it
+        step();
+        lane_rst_n[lane] = 1'b1;
+        lane_in_reset[lane] = 1'b0;
+    endtask
+
+    task automatic finish_run();
+        int margin;
+        int index;
+        repeat (4000) step();
+        for (int g = 0; g < GROUPS; g++)
+            for (int i = group_head[g]; i < group_start[g + 1]; i++)
+                if (!report_optional(i))
+                    fail($sformatf("expected report %0d (group %0d, first beat %08h) never came", i, g,
+                                   report_word(i, 0)));
+        for (int p = packet_head; p < packet_count; p++)
+            if (!expected_packets[p][112])
+                fail($sformatf("expected soft packet %0d never came", p));
+
+        margin = 32'h7FFFFFFF;
+        for (int p = 0; p < packet_count; p++) begin
+            if (expected_packets[p][113] && packet_done_cycle[p] > 0) begin
+                index = int'(expected_packets[p][63:32]);
+                if (stamp[index] > 0 && stamp[index] - packet_done_cycle[p] < margin)
+                    margin = stamp[index] - packet_done_cycle[p];
+            end
+        end
+
+        $display("checked: %0d reports, %0d soft packets, %0d LLR bytes, %0d link events, %0d link-ups",
+                 reports_checked, packets_checked, llrs_checked, link_events, link_ups);
+        $display("burst reports by status: demodulated %0d, late %0d, aborted %0d, link down %0d, overrun %0d",
+                 status_counts[0], status_counts[1], status_counts[2], status_counts[3], status_counts[4]);
+        if (margin != 32'h7FFFFFFF)
+            $display("release margin: %0d cycles from a soft packet's end to the transmission of its carrier's burst after next (schedule %0d cycles from last sample to first sample)",
+                     margin, schedule_margin);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    initial begin
+        logic [127:0] op;
+        int           code;
+        logic [55:0]  argument;
+        int           watchdog_us;
+
+        for (int g = 0; g < GROUPS; g++)
+            group_head[g] = 0;
+        for (int s = 0; s < 16; s++)
+            status_counts[s] = 0;
+        for (int i = 0; i < MAX_FRAMES; i++)
+            stamp[i] = 0;
+        for (int lane = 0; lane < 4; lane++)
+            inject_kind[lane] = 4'h0;
+
+        #0.1;
+        $readmemh({"tests/cases/bench/", test_name, "/meta.hex"}, meta);
+        $readmemh({"tests/cases/bench/", test_name, "/ops.hex"}, ops);
+        $readmemh({"tests/cases/bench/", test_name, "/reports.hex"}, expected_reports);
+        $readmemh({"tests/cases/bench/", test_name, "/packets.hex"}, expected_packets);
+        $readmemh({"tests/cases/bench/", test_name, "/soft.hex"}, expected_beats);
+        $readmemh({"tests/cases/bench/", test_name, "/sessions.hex"}, session_table);
+        $readmemh({"tests/cases/bench/", test_name, "/idle.hex"}, idle_table);
+        op_count = int'(meta[0]);
+        report_count = int'(meta[1]);
+        packet_count = int'(meta[2]);
+        watchdog_us = int'(meta[6]);
+        schedule_margin = int'(meta[8]);
+        for (int g = 0; g <= GROUPS; g++)
+            group_start[g] = int'(meta[10 + g]);
+        for (int g = 0; g < GROUPS; g++)
+            group_head[g] = group_start[g];
+        for (int p = 0; p < MAX_PACKETS; p++)
+            packet_done_cycle[p] = 0;
+        $display("run %s: %0d operations, %0d reports and %0d soft packets expected, core clock %0.3f ns",
+                 test_name, op_count, report_count, packet_count, period_ns);
+
+        fork
+            begin
+                #(watchdog_us * 1000.0);
+                fail($sformatf("watchdog: run still going after %0d us", watchdog_us));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        // power-up: lanes leave reset first, the core stays in reset until the first operation
+        repeat (6) @(posedge lane_clk[3]);
+        lane_rst_n = 4'hF;
+        lane_in_reset = 4'h0;
+        step();
+
+        for (int n = 0; n < op_count; n++) begin
+            op = ops[n];
+            code = int'(op[127:120]);
+            argument = op[119:64];
+            if (trace)
+                $display("operation %0d at core cycle %0d, transmitter session %0d frame %0d: %032h", n, core_cycle,
+                         tx_session[0], tx_frame[0], op);
+            case (code)
+                OP_PLAN: begin
+                    send_beat(op[63:0], op[64]);
+                    if (argument[1] && tx_frame[0] < int'(argument[47:16]))
+                        fail($sformatf("plan beat %016h taken at frame %0d while its queue was full until frame %0d",
+                                       op[63:0], tx_frame[0], argument[47:16]));
+                end
+                OP_WAIT_TX: begin
+                    if (tx_session[0] > int'(argument[47:32]) || (tx_session[0] == int'(argument[47:32])
+                        && tx_frame[0] > int'(argument[31:0]) + int'(argument[55:48])))
+                        fail($sformatf("schedule slip: operation %0d waits for session %0d frame %0d, transmitter at session %0d frame %0d",
+                                       n, argument[47:32], argument[31:0], tx_session[0], tx_frame[0]));
+                    while (tx_session[0] < int'(argument[47:32])
+                           || (tx_session[0] == int'(argument[47:32]) && tx_frame[0] < int'(argument[31:0])))
+                        step();
+                end
+                OP_WAIT_CYCLES: repeat (int'(argument)) step();
+                OP_WAIT_LINKUP: begin
+                    while (link_ups < int'(argument))
+                        step();
+                end
+                OP_CORE_RESET: core_reset(int'(argument), n + 1);
+                OP_LANE_RESET: lane_reset(int'(argument[1:0]), int'(argument[47:16]));
+                OP_WAIT_IDLE: begin
+                    while (!idle_reached(int'(argument)))
+                        step();
+                end
+                OP_READY: begin
+                    report_random = argument[0];
+                    soft_random = argument[1];
+                    ready_percent = int'(argument[15:8]);
+                end
+                OP_STALL: begin
+                    stall_request[argument[0]] = 1'b1;
+                    while (!stall_active[argument[0]])
+                        step();
+                end
+                OP_IGNORE_RESTARTS: ignore_restarts = int'(argument);
+                OP_PHY_QUIET: phy_quiet = argument[0];
+                OP_INJECT: begin
+                    inject_lane = int'(argument[1:0]);
+                    inject_kind[argument[1:0]] = 4'(argument[7:4]);
+                    inject_frame = int'(argument[47:16]);
+                    inject_session = tx_session[0];
+                end
+                OP_END: finish_run();
+                default: fail($sformatf("unknown operation %0d", code));
+            endcase
+        end
+        finish_run();
+    end
+
+endmodule

@@ -1,0 +1,27 @@
+#!/bin/bash
+# Equalizer unit test: model demodulation check, then the RTL against the model vectors.
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${EQ_OUT:-build/eq/unit}
+mkdir -p $out
+
+python3 tests/unit/equalizer/channel_check.py | tail -1
+
+status=0
+for set in taps4:4 taps3:3 taps6:6; do
+    name=${set%%:*}
+    taps=${set##*:}
+    cases=tests/cases/equalizer/$name
+    jobs=$(grep -vc '^//' $cases/jobs.hex)
+    rows=$(grep -vc '^//' $cases/rows.hex)
+    beats=$(grep -vc '^//' $cases/soft.hex)
+    iverilog -g2001-noconfig -o $out/$name.vvp -s tb_equalizer \
+        -P tb_equalizer.FFE_TAPS=$taps -P tb_equalizer.CASES=\"$cases\" \
+        -P tb_equalizer.JOBS=$jobs -P tb_equalizer.ROWS=$rows -P tb_equalizer.BEATS=$beats \
+        tests/unit/equalizer/tb_equalizer.v rtl/equalizer.v rtl/eq_*.v rtl/preamble_rom.v \
+        rtl/ram_64x256.v rtl/clock_gate.v sim/macros/fakeram7_64x256.v sim/macros/ICGx1_ASAP7_75t_R.v
+    vvp -n $out/$name.vvp > $out/$name.log
+    grep -E "^(ERROR|FAIL|PASS|FIGURE)" $out/$name.log | head -20 | sed "s/^/$name: /"
+    grep -q "^PASS" $out/$name.log || status=1
+done
+exit $status
