@@ -4,7 +4,8 @@ CONFIG := signoff/greigite_bdm.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all cases units test ci ci-function ci-early signoff clean
+.PHONY: all cases units test ci ci-function ci-early reset-x signoff clean
+.DEFAULT_GOAL := ci
 
 all: ci
 
@@ -22,10 +23,18 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
 # CI: function checks, unit tests, flow through global placement, early sign-off and floorplan checks
-ci: ci-function units ci-place ci-early check-floorplan check-floorplan-bad
+ci: ci-function units reset-x ci-place ci-early floorplan-check floorplan-check-bad
 
-ci-early:
-	signoff run $(CONFIG) --early $(CI_PLACED_DB) -j $(JOBS) --out build/signoff/early
+ci-early: ci-place
+	signoff run $(CONFIG) --early build/flow/3_global_place.odb -j $(JOBS) --out build/signoff/early
+
+# FOUR-STATE RESET SIMULATION
+reset-x:
+	bash tests/reset_x/run.sh
+	@if bash tests/reset_x/run.sh tests/cases/reset_x/eq_soft_fifo.v > build/reset_x_bad.log 2>&1; then \
+		echo "reset-x: the check passed a queue whose flags have no reset"; exit 1; fi
+	@echo "reset-x: failed as expected on the broken queue"
+
 
 test: ci
 

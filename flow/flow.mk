@@ -67,8 +67,8 @@ ci-place: $(FLOW_BUILD)/3_global_place.odb
 	$(FLOW_ENV) FLOW_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/ci_shift.log $(FLOW_SCRIPTS)/ci_checks.tcl
 
 # Placed design and settings against the floorplan and scan targets.
-floorplan-check: $(FLOW_BUILD)/3_place.odb
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def \
+floorplan-check: $(FLOW_BUILD)/3_global_place.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/3_global_place.def \
 		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk
 
 # The check must fail on a floorplan with a rotated macro, a lane pin on the

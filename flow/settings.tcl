@@ -1,6 +1,6 @@
 # FLOORPLAN
-set die_width 280.0                ;# um
-set die_height 200.0
+set die_width 300.0                ;# um
+set die_height 214.0
 set core_margin 1.08               ;# four rows, twenty sites
 set macro_halo 1.0                 ;# rows cut around every macro
 set pin_channel 20.0               ;# between facing macro pin edges

@@ -29,7 +29,7 @@ LLR_SHIFT = 4
 LLR_MAX = 127
 
 # stage of each step, counted in enabled cycles after the symbol's issue
-STAGE_FFE_UPDATE = 11
+STAGE_FFE_UPDATE = 12
 DRAIN_CYCLES = STAGE_FFE_UPDATE
 
 
@@ -150,7 +150,9 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     preamble = preamble_bits()
     sequence = symbol_sequence(length)
     issued = len(sequence)
-    wrap_issue = PREAMBLE_SYMBOLS
+    # the table reads the phase in stage 2, so the step back lands as the first
+    # symbol of the second pass leaves stage 1
+    wrap_cycle = PREAMBLE_SYMBOLS + 1
 
     data = [(i >> SAMPLE_SHIFT, q >> SAMPLE_SHIFT) for i, q in samples[:2 * length]]
     ffe = [tuple(tap) for tap in taps[:ffe_count]]
@@ -165,6 +167,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     # PIPELINE REGISTERS
     window = [(0, 0)] * ffe_count
     products = [(0, 0, 0, 0)] * ffe_count
+    halves = (0, 0, 0, 0)
     ffe_out = (0, 0)
     trig_first = (0, 0, 0)
     trig = (0, 0)
@@ -173,8 +176,8 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     k1 = [(0, 0)] * 16
     k2 = [(0, 0)] * 16
     t3 = (0, 0)
-    sums1 = [(0, 0)] * 16
-    sums2 = [(0, 0)] * 16
+    common = (0, 0)
+    sums = [(0, 0)] * 16
     z = (0, 0)
     decision = 0
     error = (0, 0)
@@ -204,7 +207,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         else:
             next_window = window
         next_phase = phase + step
-        if cycle == wrap_issue:
+        if cycle == wrap_cycle:
             next_phase -= frequency_base << WRAP_SHIFT
         next_phase &= (1 << PHASE_BITS) - 1
 
@@ -216,42 +219,47 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
             next_products.append((tap_i * x_i, tap_q * x_q, tap_i * x_q, tap_q * x_i))
         next_trig_first = trig_lookup(phase)
 
-        # FEEDFORWARD SUM AND OCTANT
-        real = sum(p[0] - p[1] for p in products) >> FFE_SUM_SHIFT
-        imag = sum(p[2] + p[3] for p in products) >> FFE_SUM_SHIFT
-        next_ffe_out = (saturate(real, FFE_OUT_BITS), saturate(imag, FFE_OUT_BITS))
+        # FEEDFORWARD HALF SUMS AND OCTANT
+        early = (ffe_count + 1) // 2
+        next_halves = (sum(p[0] - p[1] for p in products[:early]), sum(p[2] + p[3] for p in products[:early]),
+                       sum(p[0] - p[1] for p in products[early:]), sum(p[2] + p[3] for p in products[early:]))
         next_trig = trig_octant(*trig_first)
+
+        # FEEDFORWARD SUM
+        real = (halves[0] + halves[2]) >> FFE_SUM_SHIFT
+        imag = (halves[1] + halves[3]) >> FFE_SUM_SHIFT
+        next_ffe_out = (saturate(real, FFE_OUT_BITS), saturate(imag, FFE_OUT_BITS))
 
         # DEROTATION
         y_i, y_q = ffe_out
         cosine, sine = trig
         next_derotation_products = (y_i * cosine, y_q * sine, y_q * cosine, y_i * sine)
-        if token(cycle - 3) is not None:
-            back_trig[cycle - 3] = (cosine >> BACK_TRIG_SHIFT, sine >> BACK_TRIG_SHIFT)
+        if token(cycle - 4) is not None:
+            back_trig[cycle - 4] = (cosine >> BACK_TRIG_SHIFT, sine >> BACK_TRIG_SHIFT)
         p = derotation_products
         next_derotated = ((p[0] + p[1]) >> DEROTATION_SHIFT, (p[2] - p[3]) >> DEROTATION_SHIFT)
 
         # LOOK-AHEAD COEFFICIENTS
         t1 = (dfe[0][0] >> DFE_TAP_SHIFT, dfe[0][1] >> DFE_TAP_SHIFT)
         t2 = (dfe[1][0] >> DFE_TAP_SHIFT, dfe[1][1] >> DFE_TAP_SHIFT)
-        to_first = token(cycle - 4)
-        to_second = token(cycle - 5)
-        n_first = to_first[0] if to_first else 0
-        n_second = to_second[0] if to_second else 0
-        next_k1 = [complex_level_product(t1, a) if n_first >= 1 else (0, 0) for a in range(16)]
-        next_t3 = (dfe[2][0] >> DFE_TAP_SHIFT, dfe[2][1] >> DFE_TAP_SHIFT) if n_first >= 3 else (0, 0)
-        next_k2 = [complex_level_product(t2, a) if n_second >= 2 else (0, 0) for a in range(16)]
+        to_common = token(cycle - 5)
+        to_sums = token(cycle - 6)
+        n_common = to_common[0] if to_common else 0
+        n_sums = to_sums[0] if to_sums else 0
+        next_t3 = (dfe[2][0] >> DFE_TAP_SHIFT, dfe[2][1] >> DFE_TAP_SHIFT) if n_common >= 3 else (0, 0)
+        next_k1 = [complex_level_product(t1, a) if n_sums >= 1 else (0, 0) for a in range(16)]
+        next_k2 = [complex_level_product(t2, a) if n_sums >= 2 else (0, 0) for a in range(16)]
 
-        # LOOK-AHEAD FIRST AND SECOND SUMS
+        # LOOK-AHEAD COMMON TERM AND SUMS
         b3 = complex_level_product(t3, decision)
-        common = (derotated[0] + b3[0], derotated[1] + b3[1])
-        next_sums1 = [(common[0] + k1[a][0], common[1] + k1[a][1]) for a in range(16)]
+        next_common = (derotated[0] + b3[0], derotated[1] + b3[1])
         b2 = k2[decision]
-        next_sums2 = [(sums1[a][0] + b2[0], sums1[a][1] + b2[1]) for a in range(16)]
+        partial = (common[0] + b2[0], common[1] + b2[1])
+        next_sums = [(partial[0] + k1[a][0], partial[1] + k1[a][1]) for a in range(16)]
 
         # SLICER
-        at_slicer = token(cycle - 7)
-        next_z = sums2[decision]
+        at_slicer = token(cycle - 8)
+        next_z = sums[decision]
         if at_slicer is not None and at_slicer[1]:
             i_bit, q_bit = preamble[at_slicer[0]]
             next_decision = (i_bit << 3) | 4 | (q_bit << 1) | 1
@@ -260,10 +268,10 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         else:
             next_decision = 0
         if at_slicer is not None:
-            decisions[cycle - 7] = next_decision
+            decisions[cycle - 8] = next_decision
 
         # ERROR AND PHASE DETECTOR
-        at_error = token(cycle - 8)
+        at_error = token(cycle - 9)
         i_level, q_level = level(decision)
         full_error = (z[0] - LEVEL * i_level, z[1] - LEVEL * q_level)
         next_error = (saturate(full_error[0], ERROR_BITS), saturate(full_error[1], ERROR_BITS))
@@ -275,7 +283,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_raw = llr_raw(z, qam)
 
         # LOOP FILTER, ERROR STEP AND BACK-ROTATION PRODUCTS
-        at_filter = token(cycle - 9)
+        at_filter = token(cycle - 10)
         integrating = at_filter is not None and at_filter[2]
         gained = phase_error << LOOP_GAIN_SHIFT
         proportional = gained >> kp_shift
@@ -284,18 +292,18 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_step = wrap(frequency_base + integrator + proportional, PHASE_BITS)
         next_error_step = ((error[0] << ERROR_GAIN_SHIFT) >> mu_shift,
                            (error[1] << ERROR_GAIN_SHIFT) >> mu_shift)
-        back_cos, back_sin = back_trig.get(cycle - 9, (0, 0))
+        back_cos, back_sin = back_trig.get(cycle - 10, (0, 0))
         next_back_products = (error[0] * back_cos, error[1] * back_sin,
                               error[0] * back_sin, error[1] * back_cos)
         next_llr_bytes = [llr_clamp(value) for value in raw] if (at_filter and not at_filter[1]) else []
 
         # FEEDBACK TAP UPDATE AND BACK-ROTATED STEP
-        at_dfe = token(cycle - 10)
+        at_dfe = token(cycle - 11)
         next_dfe = list(dfe)
         if at_dfe is not None and at_dfe[2]:
             for k in range(1, 4):
                 if at_dfe[0] >= k:
-                    i_level, q_level = level(decisions[cycle - 10 - k])
+                    i_level, q_level = level(decisions[cycle - 11 - k])
                     next_dfe[k - 1] = tap_update(dfe[k - 1], error_step, (sign(i_level), sign(q_level)))
         p = back_products
         back_error = ((p[0] - p[1]) >> BACK_ROTATION_SHIFT, (p[2] + p[3]) >> BACK_ROTATION_SHIFT)
@@ -304,7 +312,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         llrs += llr_bytes
 
         # FEEDFORWARD TAP UPDATE
-        at_ffe = token(cycle - 11)
+        at_ffe = token(cycle - 12)
         next_ffe = list(ffe)
         if at_ffe is not None and at_ffe[2]:
             n = at_ffe[0]
@@ -317,13 +325,14 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         window = next_window
         phase = next_phase
         products = next_products
+        halves = next_halves
         trig_first = next_trig_first
         ffe_out = next_ffe_out
         trig = next_trig
         derotation_products = next_derotation_products
         derotated = next_derotated
         k1, k2, t3 = next_k1, next_k2, next_t3
-        sums1, sums2 = next_sums1, next_sums2
+        common, sums = next_common, next_sums
         z = next_z
         decision = next_decision
         error = next_error

@@ -49,14 +49,14 @@ module burst_writer #(
     // EQUALIZER
     output reg                          eq_job_valid,
     input  wire                         eq_job_ready,
-    output reg  [2:0]                   eq_job_buffer,
-    output reg  [1:0]                   eq_job_carrier,
-    output reg  [5:0]                   eq_job_terminal,
-    output reg                          eq_job_mod,
-    output reg  [9:0]                   eq_job_length,
-    output reg  [10:0]                  eq_job_tag,
-    output reg  [31:0]                  eq_job_time,
-    output reg  [15:0]                  eq_job_freq,
+    output wire [2:0]                   eq_job_buffer,
+    output wire [1:0]                   eq_job_carrier,
+    output wire [5:0]                   eq_job_terminal,
+    output wire                         eq_job_mod,
+    output wire [9:0]                   eq_job_length,
+    output wire [10:0]                  eq_job_tag,
+    output wire [31:0]                  eq_job_time,
+    output wire [15:0]                  eq_job_freq,
     input  wire                         eq_rd_en,
     input  wire [2:0]                   eq_rd_buffer,
     input  wire [7:0]                   eq_rd_row,
@@ -382,9 +382,8 @@ module burst_writer #(
     always @(posedge clk)
         est_job_buffer <= estimate_index;
 
-    // The equalizer head is registered first and its fields selected from it
-    // in the next cycle, so the head of a taken job shows once more and is
-    // masked then.
+    // The equalizer head is registered and the job fields are selected from
+    // it. The head of a taken job shows for one more cycle and is masked then.
     reg [7:0] equalize_head;
     reg       equalize_taken_last;
 
@@ -418,18 +417,16 @@ module burst_writer #(
         .out   (job_choice)
     );
 
-    always @(posedge clk) begin
-        eq_job_buffer <= {|equalize_head[7:4],
-                          equalize_head[7] | equalize_head[6] | equalize_head[3] | equalize_head[2],
-                          equalize_head[7] | equalize_head[5] | equalize_head[3] | equalize_head[1]};
-        eq_job_carrier <= {|equalize_head[7:4], equalize_head[7] | equalize_head[6] | equalize_head[3] | equalize_head[2]};
-        eq_job_terminal <= job_choice[58:53];
-        eq_job_mod <= job_choice[59];
-        eq_job_length <= job_choice[52:43];
-        eq_job_tag <= job_choice[42:32];
-        eq_job_time <= job_choice[31:0];
-        eq_job_freq <= job_choice[75:60];
-    end
+    assign eq_job_buffer = {|equalize_head[7:4],
+                            equalize_head[7] | equalize_head[6] | equalize_head[3] | equalize_head[2],
+                            equalize_head[7] | equalize_head[5] | equalize_head[3] | equalize_head[1]};
+    assign eq_job_carrier = eq_job_buffer[2:1];
+    assign eq_job_terminal = job_choice[58:53];
+    assign eq_job_mod = job_choice[59];
+    assign eq_job_length = job_choice[52:43];
+    assign eq_job_tag = job_choice[42:32];
+    assign eq_job_time = job_choice[31:0];
+    assign eq_job_freq = job_choice[75:60];
 
     // BUFFER RAMS
     // A row write wins over an estimator read of the same RAM, which is then
@@ -565,7 +562,18 @@ module burst_writer #(
     // The port is also gated by the reset itself, which the core reset
     // synchronizer asserts at once. Inside, a beat taken in reset is
     // harmless, so the reset stays out of the plan logic.
-    wire plan_room = ~plan_busy & report_room & ~|queue_unsettled;
+    // The port opens one cycle after reset, so that the link-down report of a
+    // core reset, which the deskew holds through reset, arises first.
+    reg plan_open;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            plan_open <= 1'b0;
+        else
+            plan_open <= 1'b1;
+    end
+
+    wire plan_room = ~plan_busy & report_room & ~|queue_unsettled & plan_open;
     wire plan_ready = plan_room & ~(plan_tvalid & (plan_kind == 2'd0) & queue_full[plan_carrier]);
 
     assign plan_tready = plan_ready & rst_n;

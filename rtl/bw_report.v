@@ -199,8 +199,17 @@ module bw_report (
     end
 
     always @(posedge clk) begin
-        if (port_free)
-            {rpt_tlast, rpt_tuser, rpt_tdata} <= skid_valid ? skid_beat : next_beat;
+        if (!rst_n) begin
+            rpt_tlast <= 1'b0;
+            rpt_tuser <= 1'b0;
+        end else if (port_free & (skid_valid | push)) begin
+            {rpt_tlast, rpt_tuser} <= skid_valid ? skid_beat[33:32] : next_beat[33:32];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (port_free & (skid_valid | push))
+            rpt_tdata <= skid_valid ? skid_beat[31:0] : next_beat[31:0];
         if (push)
             skid_beat <= next_beat;
         if (pick) begin

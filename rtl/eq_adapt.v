@@ -23,7 +23,7 @@ module eq_adapt #(
     output reg  [TAP_BITS-1:0] taps
 );
 
-    localparam SIGN_DEPTH = 11 + (FFE_TAPS - 1) / 2;
+    localparam SIGN_DEPTH = 12 + (FFE_TAPS - 1) / 2;
 
     // HISTORIES
     // Each shifts on every pipeline cycle, so a symbol's entries sit at a fixed depth.
@@ -43,16 +43,19 @@ module eq_adapt #(
     wire [12:0] gained_i = {error_i, 3'd0};
     wire [12:0] gained_q = {error_q, 3'd0};
 
-    reg [12:0] error_step_i;
-    reg [12:0] error_step_q;
+    reg [15:0] dfe_sum;
+    reg [15:0] dfe_difference;
     reg [16:0] product_ic;
     reg [16:0] product_qs;
     reg [16:0] product_is;
     reg [16:0] product_qc;
 
+    wire [12:0] error_step_i = $signed(gained_i) >>> mu_shift;
+    wire [12:0] error_step_q = $signed(gained_q) >>> mu_shift;
+
     always @(posedge clk) begin
-        error_step_i <= $signed(gained_i) >>> mu_shift;
-        error_step_q <= $signed(gained_q) >>> mu_shift;
+        dfe_sum <= {{3{error_step_i[12]}}, error_step_i} + {{3{error_step_q[12]}}, error_step_q};
+        dfe_difference <= {{3{error_step_i[12]}}, error_step_i} - {{3{error_step_q[12]}}, error_step_q};
         product_ic <= $signed(error_i) * $signed(back_cosine);
         product_qs <= $signed(error_q) * $signed(back_sine);
         product_is <= $signed(error_i) * $signed(back_sine);
@@ -64,20 +67,18 @@ module eq_adapt #(
     wire [17:0] back_sum_q = {product_is[16], product_is} + {product_qc[16], product_qc};
     wire [14:0] back_gained_i = {back_sum_i[17:6], 3'd0};
     wire [14:0] back_gained_q = {back_sum_q[17:6], 3'd0};
+    wire [14:0] back_step_i = $signed(back_gained_i) >>> mu_shift;
+    wire [14:0] back_step_q = $signed(back_gained_q) >>> mu_shift;
 
-    reg [14:0] back_step_i;
-    reg [14:0] back_step_q;
+    reg [15:0] ffe_sum;
+    reg [15:0] ffe_difference;
 
     always @(posedge clk) begin
-        back_step_i <= $signed(back_gained_i) >>> mu_shift;
-        back_step_q <= $signed(back_gained_q) >>> mu_shift;
+        ffe_sum <= {back_step_i[14], back_step_i} + {back_step_q[14], back_step_q};
+        ffe_difference <= {back_step_i[14], back_step_i} - {back_step_q[14], back_step_q};
     end
 
     // FEEDBACK TAP STEPS
-    wire [14:0] dfe_step_i = {{2{error_step_i[12]}}, error_step_i};
-    wire [14:0] dfe_step_q = {{2{error_step_q[12]}}, error_step_q};
-    wire [14:0] dfe_negated_i = -dfe_step_i;
-    wire [14:0] dfe_negated_q = -dfe_step_q;
     wire [2:0]  dfe_has = {dfe_has_3, dfe_has_2, dfe_has_1};
     wire [TAP_BITS-1:0] next_taps;
 
@@ -87,10 +88,8 @@ module eq_adapt #(
             eq_tap_update update (
                 .enable         (dfe_update & dfe_has[k-1]),
                 .tap            (taps[28*(FFE_TAPS+k-1) +: 28]),
-                .step_i         (dfe_step_i),
-                .step_q         (dfe_step_q),
-                .negated_i      (dfe_negated_i),
-                .negated_q      (dfe_negated_q),
+                .step_sum       (dfe_sum),
+                .step_difference(dfe_difference),
                 .data_i_negative(decision_signs[2*(k+1)+1]),
                 .data_q_negative(decision_signs[2*(k+1)]),
                 .next_tap       (next_taps[28*(FFE_TAPS+k-1) +: 28])
@@ -100,20 +99,15 @@ module eq_adapt #(
 
     // FEEDFORWARD TAP STEPS
     // Tap k multiplied x(2n+1-k), so positions before a pass start hold no data.
-    wire [14:0] ffe_negated_i = -back_step_i;
-    wire [14:0] ffe_negated_q = -back_step_q;
-
     generate
         for (k = 0; k < FFE_TAPS; k = k + 1) begin : feedforward
             wire has_data = (k < 2) | (k < 4 & ffe_has_1) | ffe_has_2;
-            wire [3:0] signs = data_signs[4*(10 + k / 2) +: 4];
+            wire [3:0] signs = data_signs[4*(11 + k / 2) +: 4];
             eq_tap_update update (
                 .enable         (ffe_update & has_data),
                 .tap            (taps[28*k +: 28]),
-                .step_i         (back_step_i),
-                .step_q         (back_step_q),
-                .negated_i      (ffe_negated_i),
-                .negated_q      (ffe_negated_q),
+                .step_sum       (ffe_sum),
+                .step_difference(ffe_difference),
                 .data_i_negative(k % 2 == 0 ? signs[3] : signs[1]),
                 .data_q_negative(k % 2 == 0 ? signs[2] : signs[0]),
                 .next_tap       (next_taps[28*k +: 28])
@@ -127,5 +121,6 @@ module eq_adapt #(
         else
             taps <= next_taps;
     end
+
 
 endmodule

@@ -33,15 +33,10 @@ module eq_ffe #(
     endgenerate
 
     // TAP PRODUCTS
-    reg  [FFE_TAPS*23-1:0] product_ii;
-    reg  [FFE_TAPS*23-1:0] product_qq;
-    reg  [FFE_TAPS*23-1:0] product_iq;
-    reg  [FFE_TAPS*23-1:0] product_qi;
-    wire [(FFE_TAPS+1)*27-1:0] partial_i;
-    wire [(FFE_TAPS+1)*27-1:0] partial_q;
-
-    assign partial_i[26:0] = 27'd0;
-    assign partial_q[26:0] = 27'd0;
+    reg [FFE_TAPS*23-1:0] product_ii;
+    reg [FFE_TAPS*23-1:0] product_qq;
+    reg [FFE_TAPS*23-1:0] product_iq;
+    reg [FFE_TAPS*23-1:0] product_qi;
 
     generate
         for (k = 0; k < FFE_TAPS; k = k + 1) begin : tap
@@ -51,19 +46,48 @@ module eq_ffe #(
                 product_iq[23*k +: 23] <= $signed(taps[28*k+27 -: 12]) * $signed(window[22*k+10 -: 11]);
                 product_qi[23*k +: 23] <= $signed(taps[28*k+13 -: 12]) * $signed(window[22*k+21 -: 11]);
             end
-
-            assign partial_i[27*(k+1) +: 27] = partial_i[27*k +: 27]
-                + {{4{product_ii[23*k+22]}}, product_ii[23*k +: 23]}
-                - {{4{product_qq[23*k+22]}}, product_qq[23*k +: 23]};
-            assign partial_q[27*(k+1) +: 27] = partial_q[27*k +: 27]
-                + {{4{product_iq[23*k+22]}}, product_iq[23*k +: 23]}
-                + {{4{product_qi[23*k+22]}}, product_qi[23*k +: 23]};
         end
     endgenerate
 
+    // HALF SUMS
+    // The taps are summed in two halves, the early taps and the late ones, so that no
+    // cycle holds more than three tap products per part.
+    localparam EARLY = (FFE_TAPS + 1) / 2;
+
+    wire [(FFE_TAPS+1)*26-1:0] partial_i;
+    wire [(FFE_TAPS+1)*26-1:0] partial_q;
+
+    assign partial_i[25:0] = 26'd0;
+    assign partial_q[25:0] = 26'd0;
+
+    generate
+        for (k = 0; k < FFE_TAPS; k = k + 1) begin : accumulate
+            wire [25:0] base_i = (k == EARLY) ? 26'd0 : partial_i[26*k +: 26];
+            wire [25:0] base_q = (k == EARLY) ? 26'd0 : partial_q[26*k +: 26];
+            assign partial_i[26*(k+1) +: 26] = base_i
+                + {{3{product_ii[23*k+22]}}, product_ii[23*k +: 23]}
+                - {{3{product_qq[23*k+22]}}, product_qq[23*k +: 23]};
+            assign partial_q[26*(k+1) +: 26] = base_q
+                + {{3{product_iq[23*k+22]}}, product_iq[23*k +: 23]}
+                + {{3{product_qi[23*k+22]}}, product_qi[23*k +: 23]};
+        end
+    endgenerate
+
+    reg [25:0] early_i;
+    reg [25:0] early_q;
+    reg [25:0] late_i;
+    reg [25:0] late_q;
+
+    always @(posedge clk) begin
+        early_i <= partial_i[26*EARLY +: 26];
+        early_q <= partial_q[26*EARLY +: 26];
+        late_i <= partial_i[26*FFE_TAPS +: 26];
+        late_q <= partial_q[26*FFE_TAPS +: 26];
+    end
+
     // SUM, SCALE AND SATURATE
-    wire [26:0] sum_i = partial_i[27*FFE_TAPS +: 27];
-    wire [26:0] sum_q = partial_q[27*FFE_TAPS +: 27];
+    wire [26:0] sum_i = {early_i[25], early_i} + {late_i[25], late_i};
+    wire [26:0] sum_q = {early_q[25], early_q} + {late_q[25], late_q};
 
     wire [19:0] scaled_i = sum_i[26:7];
     wire [19:0] scaled_q = sum_q[26:7];

@@ -26,13 +26,25 @@ module eq_soft_fifo (
             count <= next_count;
     end
 
+    wire load_push = push && (count == 2'd0 || count == 2'd1 && pop);
+
     always @(posedge clk) begin
-        if (push && (count == 2'd0 || count == 2'd1 && pop))
-            head <= push_data;
+        if (load_push)
+            head[63:0] <= push_data[63:0];
         else if (pop)
-            head <= tail;
+            head[63:0] <= tail[63:0];
         if (push && count == 2'd1 && !pop)
             tail <= push_data;
+    end
+
+    // The flags are reset so that tlast and tuser are known from reset on
+    always @(posedge clk) begin
+        if (!rst_n)
+            head[65:64] <= 2'b00;
+        else if (load_push)
+            head[65:64] <= push_data[65:64];
+        else if (pop)
+            head[65:64] <= tail[65:64];
     end
 
     assign soft_tvalid = count != 2'd0;

@@ -80,9 +80,9 @@ foreach clock [lsort [dict keys [dict merge $limits $table]]] {
         set window "$low-$high"
         set verdict PASS
     }
-    if {![llength $rows]} {
+    if {![llength $rows] || $clock eq "(none)"} {
         set verdict FAIL
-        puts $out [format "%-10s %-6s %6d %6d %6d %8s %8s %8s %12s %8s  %s" $clock $corner 0 0 0 - - - $window $skew_limit FAIL]
+        puts $out [format "%-10s %-6s %6d %6d %6d %8s %8s %8s %12s %8s  %s" $clock $corner [llength $rows] $flops $macro_count - - - $window $skew_limit FAIL]
     } else {
         set minimum [ps [lindex $earliest 1]]
         set maximum [ps [lindex $latest 1]]
@@ -98,6 +98,25 @@ foreach clock [lsort [dict keys [dict merge $limits $table]]] {
         incr failed
     }
     lappend lines "CLOCK $clock $corner $verdict"
+}
+
+puts $out ""
+puts $out [format "%-10s %-7s %6s %8s %8s" domain kind sinks min_ps max_ps]
+dict for {clock rows} $table {
+    foreach kind {flops macros} {
+        set early {}
+        set late {}
+        foreach row $rows {
+            if {[lindex $row 1] eq $kind} {
+                lappend early [lindex $row 2]
+                lappend late [lindex $row 3]
+            }
+        }
+        if {[llength $early]} {
+            puts $out [format "%-10s %-7s %6d %8s %8s" $clock $kind [llength $early] \
+                [ps [tcl::mathfunc::min {*}$early]] [ps [tcl::mathfunc::max {*}$late]]]
+        }
+    }
 }
 
 puts $out ""

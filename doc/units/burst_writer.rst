@@ -16,7 +16,7 @@ In every cycle each queue head is compared with ``time_next`` and the result reg
 - a zero difference starts the burst in the write stage of the next frame, whose time it is, so that frame's sample is sample 0;
 - if both buffers of the carrier are busy at that frame, the head is dropped with an overrun report.
 
-While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it is taken from the stream (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart. The deskew spaces its reads by at least two cycles, so it keeps to this.
+While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it is taken from the stream (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart, or a burst that is due on the second frame is reported late. The deskew spaces its reads by at least two cycles, so it keeps to this.
 
 A start takes side 0 of the carrier if it is free and side 1 otherwise (buffer = 2 x carrier + side). Two bursts of one carrier may fill at once, one in each buffer. When ``link_up`` falls, every filling burst is aborted in that cycle.
 
@@ -51,9 +51,9 @@ Each RAM is written from the write stage. A row write takes the RAM's port, and 
 Jobs
 ----
 
-Estimator jobs go by the end time of the burst (start plus two samples a symbol), earliest first and in carrier order on a tie, among the bursts whose preambles are complete. The writer keeps the order as a matrix of 56 bits, "burst a ends before burst b". A newly started burst computes its end time and compares it with the seven others, one per cycle, through a four-stage pipeline, long before its preamble is complete. The offer ``est_job_valid``, ``est_job_buffer`` is refreshed in every cycle, so it can switch to a burst that ends earlier until the estimator takes it. The estimator must take the buffer that is on offer in the cycle of the handshake. Valid is low in the cycle after a handshake.
+Estimator jobs go by the end time of the burst (start plus two samples a symbol), earliest first and in carrier order on a tie, among the bursts whose preambles are complete. The writer keeps the order as a matrix "burst a ends before burst b", one bit for each pair of buffers. A newly started burst computes its end time and compares it with the seven others, one per cycle, through a four-stage pipeline, long before its preamble is complete. The offer ``est_job_valid``, ``est_job_buffer`` is refreshed in every cycle, so it can switch to a burst that ends earlier until the estimator takes it. The estimator must take the buffer that is on offer in the cycle of the handshake. Valid is low in the cycle after a handshake.
 
-Equalizer jobs go in the order in which the bursts finished filling, in carrier order for bursts that finish at the same frame. A second matrix, "burst a finished before burst b", is written when bursts complete. The oldest complete burst is registered as the head and its fields are selected from it in the next cycle. ``eq_job_valid`` is high once the head's estimate is back. The head waits for its own estimate, so soft packets keep the finishing order.
+Equalizer jobs go in the order in which the bursts finished filling, in carrier order for bursts that finish at the same frame. A second matrix of the same form, "burst a finished before burst b", is written when bursts complete. The oldest complete burst is registered as the head, and the job fields are selected from that register. ``eq_job_valid`` is high once the head's estimate is back, and low for two cycles after a handshake. The head waits for its own estimate, so soft packets keep the finishing order.
 
 ``STAGE_CYCLES`` counts from the cycle of a job handshake to the cycle of its done pulse, so a done pulse ``n`` cycles after the handshake counts ``n``. Each field keeps its largest value since reset and saturates at 65,535. The count assumes that each stage works on one job at a time.
 

@@ -16,7 +16,7 @@ set mid_cell BUFx24_ASAP7_75t_SL
 set leaf_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_limit 24                 ;# register clock pins a leaf
-set mid_limit 16                  ;# leaves and clock gates a mid buffer
+set mid_limit 16                  ;# leaves a mid buffer
 
 # CORE SINKS
 # Macro clock pins are sinks of the register tree. Each has a leaf of its
@@ -32,8 +32,10 @@ foreach iterm [$root_net getITerms] {
         lappend macro_pins [iterm_position $iterm]
     } elseif {[string match ICG* $master]} {
         lappend gates $inst
-    } else {
+    } elseif {[string match *DF* $master]} {
         lappend registers [iterm_position $iterm]
+    } elseif {[$iterm isInputSignal]} {
+        error "core tree: [$inst getName] ($master) on the clock net is neither register, macro nor clock gate"
     }
 }
 puts "core tree: [llength $registers] register pins, [llength $macro_pins] macro pins, [llength $gates] clock gates"
@@ -88,7 +90,7 @@ foreach gate $gates {
     puts "clock gate [$gate getName]: [llength $gated] sinks on $gate_leaves leaves"
 }
 
-# Leaf buffers are created unconnected and joined to their mid buffer.
+# Leaf buffers wait on the holding net for their mid buffer.
 foreach leaf $leaves {
     lassign $leaf x y cluster
     set net [add_buffer $leaf_cell core_clk_leaf_$index $x $y $holding]
@@ -131,8 +133,9 @@ set west_room [expr {$trunk_x - [$core_box xMin] - 5000}]
 set direction [expr {$east_room >= $west_room ? 1 : -1}]
 set room [expr {max($east_room, $west_room)}]
 set detour_inst [$block findInst core_clk_detour]
-unset_timing_derate
 set sinks [clock_sinks]
+
+unset_timing_derate
 
 proc place_detour {offset} {
     global detour_inst trunk_x trunk_y direction sinks

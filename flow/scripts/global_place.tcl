@@ -23,3 +23,4 @@ global_connect
 
 report_design_area
 write_db $build/3_global_place.odb
+write_def $build/3_global_place.def

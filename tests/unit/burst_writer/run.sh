@@ -4,15 +4,11 @@ cd "$(dirname "$0")/../../.."
 out=build/bw/unit
 mkdir -p $out
 
-# rtl/clock_gate.v names its instance "cell", a keyword from Verilog-2001 on,
-# so the testbench reads it under the Verilog-1995 keywords
-printf '`begin_keywords "1364-1995"\n`include "rtl/clock_gate.v"\n`end_keywords\n' > $out/clock_gate_1995.v
-
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I. \
     --top-module tb_burst_writer -Mdir $out/obj \
     tests/unit/burst_writer/tb_burst_writer.sv \
     rtl/burst_writer.v rtl/bw_queue.v rtl/bw_order.v rtl/bw_report.v rtl/bw_registers.v rtl/bw_select.v \
-    $out/clock_gate_1995.v rtl/ram_256x128.v sim/macros/fakeram_256x128.v sim/macros/ICGx1_ASAP7_75t_R.v \
+    rtl/clock_gate.v rtl/ram_256x128.v sim/macros/fakeram_256x128.v sim/macros/ICGx1_ASAP7_75t_R.v \
     > $out/build.log 2>&1
 if [ ! -x $out/obj/Vtb_burst_writer ]; then
     grep -A4 "%Error" $out/build.log | head -40

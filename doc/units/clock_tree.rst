@@ -1,0 +1,128 @@
+Clock trees
+===========
+
+The tile has five clock trees. The core tree is our own construction in
+``flow/cts/trial.tcl``; the four lane trees come from the tree builder. Both
+start from a copy of the placed database and write ``build/cts/4_cts.odb``.
+The tree builder alone (``flow/cts/stock.tcl``, ``4_cts_stock.odb``) is kept
+as the comparison.
+
+Core tree
+---------
+
+Every core path passes the same chain of cells, so that gated registers,
+free registers and macros see the same number of stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Cell
+     - Placement and load
+   * - root
+     - BUFx24 SLVT
+     - at the ``core_clk`` pin, so the port drives only its input
+   * - detour
+     - BUFx24 SLVT
+     - east or west of the trunk buffer, at a calibrated offset
+   * - trunk
+     - BUFx24 SLVT
+     - centre of the mid buffers and clock gates
+   * - mid or gate
+     - BUFx24 SLVT, or the clock gate sized to ICGx4 SLVT
+     - centre of at most 16 leaves
+   * - leaf
+     - BUFx16f SLVT
+     - centre of at most 24 register clock pins, or at one macro clock pin
+
+We chose the cells and the shape from the window that the core tree must meet
+at both corners:
+
+- SLVT buffers keep the highest fast-to-slow delay ratio in the kit (0.62 to
+  0.66 for BUFx16f and BUFx24, against 0.55 to 0.59 for LVT and RVT).
+- Sinks are grouped by recursive halving of their bounding box, so one leaf
+  and one mid level reach every register. The tree builder's H-tree needed
+  six buffer levels for the same sinks.
+- A clock gate takes the place of a mid buffer, driven by the trunk and
+  driving leaves of its own, so a gated path has no extra stage.
+- Macro clock pins never reach the tree builder's macro tree. Each gets a leaf
+  of its own in the register tree, because its 25 fF load equals about forty
+  register clock pins.
+- The wire from the root through the detour to the trunk is shared by every
+  path. Its length is set in the stage by halving the detour's offset until
+  the latest sink at SS lands at 340 ps, which leaves 10 ps to the limit.
+
+Clock nets are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um)
+instead of the platform's 51 ohm/um, since the trunk is meant for M5 and M6.
+Leaves will route lower and come out slower.
+
+Window
+------
+
+A core sink needs at least 280 ps of insertion at FF and at most 350 ps at
+SS, so every path may lose at most 70 ps from SS to FF, less the skew at the
+two corners. Only cell delay shrinks at FF, wire delay does not. Each stage
+of the tree loses 8 to 15 ps, and the port's own driver (the SDC's BUFx2)
+loses 14 ps of its own. Six stages then lose about 77 ps on the earliest
+path before any skew is counted, so the window cannot be met by this tree,
+and a tree with fewer stages can't reach 10,000 sinks. The detour therefore
+buys FF insertion with wire only as far as the SS limit allows. The figures
+and the cause are in ``runs/cts_trial.rst``. The fast-corner insertion stays a
+listed miss.
+
+Lane trees
+----------
+
+Each lane tree is built by the tree builder from its port net with the same
+SLVT buffers, and its register file's write clock joins the nearest leaf
+afterwards. The lane limits (250 ps, 80 ps of skew) leave a wide margin.
+
+Reports
+-------
+
+Both reports load one corner a session (SS or FF), read the SDC of the mode
+with propagated clocks, and estimate parasitics from placement, or read a
+SPEF when one is given. Each prints a table, one verdict line a domain or bus,
+and exits non-zero on any miss. A check that finds nothing to measure fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Checks
+   * - ``make clock-report``
+     - ``scripts/clock_report.tcl``: per clock, the earliest and latest
+       insertion and the skew over every register clock pin and every macro
+       clock pin, the sink count, and sinks that no clock reaches. Derates are
+       removed, since the window belongs to the tree.
+   * - ``make gray-report``
+     - ``scripts/gray_report.tcl``: the six-bit synchronizers inside each
+       elastic buffer (the instance above the two-clock register file), their
+       launching registers, and per bus the spread of data arrival at the first
+       stage and the latest arrival after the launch edge. The SDC's derates
+       stay on.
+   * - ``make clock-report-bad``
+     - the clock report with lane 0 held to 60 ps
+       (``tests/cases/clock_tree``), and on a copy of the tree with one lane 0
+       register cut off its leaf; both must fail and name the miss
+   * - ``make gray-report-bad``
+     - the Gray report with a 5 ps spread limit, which must fail on every bus
+
+.. list-table:: Limits
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Insertion (ps)
+     - Skew or spread (ps)
+   * - ``core_clk``, both corners
+     - 280 to 350
+     - 80
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 250 or less
+     - 80
+   * - Gray bus, first stage
+     - 1,000 or less from launch
+     - 300

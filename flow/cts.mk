@@ -1,0 +1,81 @@
+# CLOCK TREES
+# The tree stages start from a copy of the placed database and write
+# $(CTS_BUILD)/4_cts*.odb. Reports run one corner a session.
+
+CTS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CTS_BUILD    ?= $(CTS_ROOT)/build/cts
+CTS_PLACED   ?= $(CTS_ROOT)/build/flow/3_place.odb
+CTS_DB       ?= $(CTS_BUILD)/4_cts.odb
+CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
+CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)
+
+.PHONY: cts cts-stock clock-report gray-report clock-report-bad gray-report-bad
+
+cts: $(CTS_BUILD)/4_cts.odb
+cts-stock: $(CTS_BUILD)/4_cts_stock.odb
+
+$(CTS_BUILD)/3_place.odb: $(CTS_PLACED)
+	@mkdir -p $(CTS_BUILD)
+	cp $< $@
+
+# Own core tree with a calibrated shared wire segment, lane trees by the tree builder
+$(CTS_BUILD)/4_cts.odb: $(CTS_BUILD)/3_place.odb $(CTS_ROOT)/flow/cts/trial.tcl $(CTS_ROOT)/flow/cts/session.tcl
+	$(CTS_ENV) CTS_STAGE=4_cts $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts.log $(CTS_ROOT)/flow/cts/trial.tcl
+
+# The tree builder alone, for comparison
+$(CTS_BUILD)/4_cts_stock.odb: $(CTS_BUILD)/3_place.odb $(CTS_ROOT)/flow/cts/stock.tcl $(CTS_ROOT)/flow/cts/session.tcl
+	$(CTS_ENV) $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts_stock.log $(CTS_ROOT)/flow/cts/stock.tcl
+
+# INSERTION AND SKEW AT SS AND FF
+# Both corners run before a miss fails the target.
+clock-report: $(CTS_DB)
+	@status=0; \
+	for corner in SS FF; do \
+		$(CTS_ENV) CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner \
+		CLOCK_REPORT=$(basename $(CTS_DB))_clock_$$corner.rpt \
+		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_clock_$$corner.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null || status=1; \
+		grep '^CLOCK ' $(basename $(CTS_DB))_clock_$$corner.rpt || { echo "clock-report: no verdict at $$corner"; status=1; }; \
+	done; \
+	exit $$status
+
+# GRAY POINTER BUSES AT SS AND FF
+gray-report: $(CTS_DB)
+	@status=0; \
+	for corner in SS FF; do \
+		$(CTS_ENV) GRAY_DB=$(CTS_DB) GRAY_CORNER=$$corner \
+		GRAY_REPORT=$(basename $(CTS_DB))_gray_$$corner.rpt \
+		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_gray_$$corner.log $(CTS_ROOT)/scripts/gray_report.tcl > /dev/null || status=1; \
+		grep '^GRAY ' $(basename $(CTS_DB))_gray_$$corner.rpt || { echo "gray-report: no verdict at $$corner"; status=1; }; \
+	done; \
+	exit $$status
+
+# FAILURE ON BAD INPUT
+# The clock report must fail on lane limits that a good tree misses and on a
+# database with one lane register cut off its tree, and name both.
+clock-report-bad: $(CTS_DB)
+	$(CTS_ENV) CTS_DB=$(CTS_DB) $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts_cut.log $(CTS_ROOT)/flow/cts/cut_sink.tcl
+	@if $(CTS_ENV) CLOCK_DB=$(CTS_DB) CLOCK_CORNER=SS CLOCK_LIMITS=$(CTS_CASES)/narrow_lane_limits.tcl \
+		CLOCK_REPORT=$(CTS_BUILD)/bad_limits_clock.rpt \
+		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_limits_clock.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null; then \
+		echo "clock-report-bad: the report passed lane limits that the tree misses"; exit 1; fi
+	@if $(CTS_ENV) CLOCK_DB=$(CTS_BUILD)/4_cts_cut.odb CLOCK_CORNER=SS \
+		CLOCK_REPORT=$(CTS_BUILD)/bad_cut_clock.rpt \
+		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_cut_clock.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null; then \
+		echo "clock-report-bad: the report passed a register cut off its tree"; exit 1; fi
+	@cat $(CTS_BUILD)/bad_limits_clock.rpt $(CTS_BUILD)/bad_cut_clock.rpt > $(CTS_BUILD)/bad_clock.rpt
+	@while read -r expected; do \
+		grep -qF "$$expected" $(CTS_BUILD)/bad_clock.rpt || { echo "clock-report-bad: missing '$$expected'"; exit 1; }; \
+	done < $(CTS_CASES)/clock_expected.txt
+	@echo "clock-report-bad: failed as expected on both bad inputs"
+
+# The Gray report must fail on a spread limit that the buses miss.
+gray-report-bad: $(CTS_DB)
+	@if $(CTS_ENV) GRAY_DB=$(CTS_DB) GRAY_CORNER=SS GRAY_LIMITS=$(CTS_CASES)/narrow_gray_limits.tcl \
+		GRAY_REPORT=$(CTS_BUILD)/bad_gray.rpt \
+		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_gray.log $(CTS_ROOT)/scripts/gray_report.tcl > /dev/null; then \
+		echo "gray-report-bad: the report passed a spread limit that the buses miss"; exit 1; fi
+	@while read -r expected; do \
+		grep -qF "$$expected" $(CTS_BUILD)/bad_gray.rpt || { echo "gray-report-bad: missing '$$expected'"; exit 1; }; \
+	done < $(CTS_CASES)/gray_expected.txt
+	@echo "gray-report-bad: failed as expected"
