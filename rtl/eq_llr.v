@@ -60,15 +60,19 @@ module eq_llr (
     reg  [1:0] position;        // next free byte pair
     wire [2:0] advanced = position + (qam ? 3'd2 : 3'd1);
     wire       full = advanced[2] | pack_last;
-    reg [63:0] merged;
+    wire [63:0] kept = (position == 2'd0) ? 64'd0 : beat;
+    wire [63:0] merged;
 
-    always @(*) begin
-        merged = (position == 2'd0) ? 64'd0 : beat;
-        if (qam)
-            merged[32*position[1] +: 32] = llrs;
-        else
-            merged[16*position +: 16] = llrs[15:0];
-    end
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : pair
+            wire qam_here = position[1] == (lane / 2);
+            wire qpsk_here = position == lane;
+
+            assign merged[16*lane +: 16] = qam ? (qam_here ? llrs[16*(lane % 2) +: 16] : kept[16*lane +: 16])
+                                               : (qpsk_here ? llrs[15:0] : kept[16*lane +: 16]);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n || init) begin

@@ -151,35 +151,6 @@ Where the specification leaves a point open, the bench takes the reading below.
 Results
 -------
 
-All seven runs together take about 4 s on one thread, after a build of about 35 s.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 72
-
-   * - Run
-     - Result
-     - Notes
-   * - ``workload``
-     - pass
-     - ``FIGURE burst_cycles 881`` (estimator 881, equalizer 593 cycles). Release margin 1,793 cycles from a soft packet's end to the transmission of the first sample of its carrier's burst after next, against 2,048 cycles in the schedule.
-   * - ``deskew``
-     - pass
-     -
-   * - ``frequency``
-     - pass
-     - The model makes no bit errors in any burst of this run.
-   * - ``core_resets``
-     - fail
-     - After each core reset that is followed at once by a register read, the register reply leaves ahead of the link-down report, which the specification requires to be the first report. Everything else in the run passes.
-   * - ``lane_resets``
-     - pass
-     -
-   * - ``link_recovery``
-     - pass
-     -
-   * - ``config``
-     - pass
-     -
+All seven runs together take about 4 s on one thread, after a build of about 35 s. The results of each landing's function run are kept in ``runs/function.rst``.
 
 The expected LLRs come from the unit models, so the vectors must be generated again whenever ``model/estimator.py`` or ``model/equalizer.py`` changes.

@@ -17,6 +17,9 @@ source $root/flow/constraints/common.sdc
 # SCAN
 # Chains 0 to 11 shift on core_clk and chain 12 + N on laneN_clk. In this
 # mode scan_en is low and scan_in is ordinary data.
+# scan_en is held low here, so its wide net to every scan flop and clock gate
+# is timed only in the shift mode, where it switches.
+set_case_analysis 0 [get_ports scan_en]
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]

@@ -17,6 +17,8 @@ set leaf_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_limit 24                 ;# register clock pins a leaf
 set mid_limit 16                  ;# leaves a mid buffer
+set gate_limit 8                  ;# leaves a clock gate
+set branch_limit 8                ;# mid buffers and clock gates a branch buffer
 
 # CORE SINKS
 # Macro clock pins are sinks of the register tree. Each has a leaf of its
@@ -66,28 +68,55 @@ foreach macro $macro_pins {
 # GATED BRANCHES
 # A clock gate takes the place of a mid buffer, so gated and free paths pass
 # the same number of cells. It is sized up to an SLVT gate for the same
-# reason.
+# reason, and cloned, with the same enable, once its leaves outnumber a mid
+# buffer's.
 set mid_items {}
 set gate_pins {}
+set gate_master [[ord::get_db] findMaster $gate_cell]
 foreach gate $gates {
-    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+    $gate swapMaster $gate_master
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated {}
+    set gated_macros {}
     foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend gated_macros [iterm_position $iterm]
+        } else {
             lappend gated [iterm_position $iterm]
         }
     }
-    set gate_leaves 0
-    foreach cluster [split_by_position $gated $leaf_limit] {
+    set gate_leaves {}
+    foreach cluster [concat [split_by_position $gated $leaf_limit] [lmap macro $gated_macros {list $macro}]] {
         lassign [centroid $cluster] x y
-        set net [add_buffer $leaf_cell core_clk_leaf_$index $x $y $gated_net]
+        set net [add_buffer $leaf_cell core_clk_leaf_$index $x $y $holding]
         move_sinks $cluster $net
+        lappend gate_leaves [list $x $y [[$block findInst core_clk_leaf_$index] findITerm A]]
         incr index
-        incr gate_leaves
     }
-    lappend gate_pins [iterm_position [$gate findITerm CLK]]
-    puts "clock gate [$gate getName]: [llength $gated] sinks on $gate_leaves leaves"
+    set copies 0
+    foreach group [split_by_position $gate_leaves $gate_limit] {
+        lassign [centroid $group] x y
+        if {$copies == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master [$gate getName]_clone_$copies]
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block [$gate getName]_clone_$copies]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        move_sinks $group [[$copy findITerm GCLK] getNet]
+        lappend gate_pins [iterm_position [$copy findITerm CLK]]
+        incr copies
+    }
+    puts "clock gate [$gate getName]: [llength $gated] registers and [llength $gated_macros] macros on [llength $gate_leaves] leaves, $copies gates"
 }
 
 # Leaf buffers wait on the holding net for their mid buffer.
@@ -100,21 +129,30 @@ foreach leaf $leaves {
     incr index
 }
 
-# MIDS AND TRUNK
-# The trunk buffer sits at the centre of the mid buffers and clock gates.
+# MIDS, BRANCHES AND TRUNK
+# Mid buffers and clock gates spread over the whole core, so the trunk
+# reaches them through branch buffers, each at the centre of a group.
 set mids [split_by_position $mid_items $mid_limit]
-set mid_centres [lmap group $mids {centroid $group}]
-lassign [centroid [concat $mid_centres $gate_pins]] trunk_x trunk_y
-set trunk [add_buffer $trunk_cell core_clk_trunk $trunk_x $trunk_y $holding]
+set branch_items $gate_pins
 set index 0
 foreach group $mids {
     lassign [centroid $group] x y
-    set net [add_buffer $mid_cell core_clk_mid_$index $x $y $trunk]
+    add_buffer $mid_cell core_clk_mid_$index $x $y $holding
+    move_sinks $group [[[$block findInst core_clk_mid_$index] findITerm Y] getNet]
+    lappend branch_items [list $x $y [[$block findInst core_clk_mid_$index] findITerm A]]
+    incr index
+}
+set branches [split_by_position $branch_items $branch_limit]
+lassign [centroid [lmap group $branches {centroid $group}]] trunk_x trunk_y
+set trunk [add_buffer $trunk_cell core_clk_trunk $trunk_x $trunk_y $holding]
+set index 0
+foreach group $branches {
+    lassign [centroid $group] x y
+    set net [add_buffer $trunk_cell core_clk_branch_$index $x $y $trunk]
     move_sinks $group $net
     incr index
 }
-move_sinks $gate_pins $trunk
-puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength $gate_pins] clock gates on the trunk"
+puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength $gate_pins] clock gates, [llength $branches] branch buffers"
 
 # SHARED SEGMENT
 # Fast-corner cell delay is about 0.6 of slow, while wire delay is the same
@@ -151,6 +189,15 @@ set latest_high [place_detour $high]
 puts [format "detour: latest sink %.1f ps at 0 um, %.1f ps at %.1f um" [expr {$latest_low * 1e12}] [expr {$latest_high * 1e12}] [ord::dbu_to_microns $high]]
 if {$latest_low >= $target} {
     set offset 0
+    # No room at SS: the detour would only add a stage, so it goes.
+    set trunk_input [[$block findInst core_clk_trunk] findITerm A]
+    $trunk_input disconnect
+    odb::dbInst_destroy $detour_inst
+    odb::dbNet_destroy $detour
+    $trunk_input connect $root
+    estimate_parasitics -placement
+    set latest [lindex [insertion_range core_clk $sinks] 1]
+    puts [format "detour: removed, latest sink %.1f ps at SS" [expr {$latest * 1e12}]]
 } elseif {$latest_high <= $target} {
     set offset $high
 } else {
@@ -165,8 +212,10 @@ if {$latest_low >= $target} {
     }
     set offset $low
 }
-set latest [place_detour $offset]
-puts [format "detour: %.1f um from the trunk buffer, latest sink %.1f ps at SS" [ord::dbu_to_microns $offset] [expr {$latest * 1e12}]]
+if {[$block findInst core_clk_detour] ne "NULL"} {
+    set latest [place_detour $offset]
+    puts [format "detour: %.1f um from the trunk buffer, latest sink %.1f ps at SS" [ord::dbu_to_microns $offset] [expr {$latest * 1e12}]]
+}
 
 # LANE TREES
 # Small trees for the write side of each elastic buffer. Their register file
