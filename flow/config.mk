@@ -15,10 +15,10 @@ export ADDITIONAL_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(
 export GDS_ALLOW_EMPTY  = fake.*
 
 # SYNTHESIS
-# Map at the slow corner. LVT gives the flops and clock buffers; RVT is
-# loaded because the clock gate instantiates ICGx1_ASAP7_75t_R.
+# Map at the slow corner, in LVT alone: with RVT offered, ABC put RVT
+# cells on the multiplier paths, which then missed 800 MHz.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT
+export ASAP7_USE_VT            = LVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at 800 MHz.

@@ -44,9 +44,11 @@ OP_IGNORE_RESTARTS = 10
 OP_PHY_QUIET = 11
 OP_INJECT = 12
 OP_END = 13
+OP_HOLD_REPORTS = 14
 
 INJECT_CHARACTER = 1
 INJECT_ALIGNMENT = 2
+INJECT_SYNC = 3
 
 QPSK = 0
 QAM16 = 1
@@ -114,9 +116,17 @@ class Scenario:
     def read(self, address):
         return self.raw((2 << 62) | ((address & 63) << 56))
 
-    def figure(self):
+    def stage_cycles(self, longest, figure=False):
+        """STAGE_CYCLES after bursts of at most `longest` symbols, the longest among them.
+
+        The equalizer takes at most one symbol per cycle over two preamble passes and the data, and
+        neither stage may take longer than the 2,048 cycles in which a carrier can end a burst.
+        """
         report = self.read(REG_STAGE_CYCLES)
-        report.figure = True
+        report.figure = figure
+        report.field_windows = True
+        report.beats[1] = ((longest + 64) << 16) | 32
+        report.range_high = (2048 << 16) | 2048
         return report
 
     def tag(self):
@@ -160,6 +170,17 @@ class Scenario:
     def stall(self, stream):
         self._op(OP_STALL, 1 if stream == "report" else 0)
 
+    def hold_reports(self, cycles):
+        self._op(OP_HOLD_REPORTS, cycles)
+
+    def report_backlog(self):
+        """Reports of several sources pile up behind a held report port."""
+        self.hold_reports(600)
+        self.read(REG_ID)
+        for carrier in range(4):
+            self.descriptor(carrier, self.tile.session.time_base + self.frame - 400, 64, terminal=60)
+        self.read(REG_LINK_STATUS)
+
     def core_reset(self, cycles, access=()):
         self._op(OP_CORE_RESET, cycles)
         self.tile.core_reset(self.frame if self.tile.link_up else None)
@@ -184,7 +205,7 @@ class Scenario:
         if kind == INJECT_CHARACTER:
             self.tile.inject_character_error(lane, frame)
         else:
-            self.tile.link_down(tile.CAUSE_ALIGNMENT, frame)
+            self.tile.link_down(tile.CAUSE_ALIGNMENT if kind == INJECT_ALIGNMENT else tile.CAUSE_SYNC, frame)
             self.tile.restart_request()
 
     def end(self):
@@ -256,7 +277,8 @@ class Scenario:
             for report in ordered:
                 beats = report.beats + [0] * (3 - len(report.beats))
                 masks = report.masks + [0] * (3 - len(report.masks))
-                flags = int(report.optional) | (int(report.range_high is not None) << 1) | (int(report.figure) << 2)
+                flags = int(report.optional) | (int(report.range_high is not None) << 1) | (int(report.figure) << 2) \
+                    | (int(report.field_windows) << 3)
                 high = report.range_high or 0
                 fields = [report.group, report.epoch, flags, len(report.beats)]
                 line = "".join(f"{v:02x}" for v in fields) + "".join(f"{v:08x}" for v in beats + masks + [high])
@@ -387,7 +409,7 @@ def workload():
     sc.burst(3, zero + 256, 384, QPSK, terminal=20)
     sc.at(zero + 1100)
     sc.idle()
-    sc.figure()
+    sc.stage_cycles(512, figure=True)
     sc.end()
     return sc
 
@@ -420,6 +442,10 @@ def deskew():
         sc.idle()
         if session_index == 0:
             sc.lane_reset(2, 16, access=[make_descriptor(1, 0, 3, 64, sc.tag(), 100)])
+    quiet_gaps(sc, base + 2000, base + 2200)
+    sc.at(base + 2000)
+    sc.report_backlog()
+    sc.at(base + 2150)
     sc.end()
     return sc
 
@@ -444,6 +470,8 @@ def frequency():
         sc.burst(carrier, first, 256, modulation, terminal=16 + index, freq_hz=freq_hz, phase=phase,
                  response=MILD_RESPONSE)
     sc.at(base + 3 * 1024 + 800)
+    sc.idle()
+    sc.stage_cycles(256)
     sc.end()
     return sc
 
@@ -461,7 +489,7 @@ def core_resets():
     sc.burst(3, 160, 64, QPSK, terminal=6)
     sc.at(700)
     sc.core_reset(20, access=[(2 << 62) | (REG_LINK_TIMEOUT << 56), make_descriptor(0, 0, 3, 128, sc.tag(), 100),
-                              (2 << 62) | (REG_TIME_NOW << 56)])
+                              (2 << 62) | (REG_TIME_NOW << 56), (2 << 62) | (REG_STAGE_CYCLES << 56)])
 
     # the same terminals again start from the default taps
     sc.link_up(delays=(0, 1, 2, 3))
@@ -520,7 +548,8 @@ def lane_resets():
         sc.burst(filling, base + 160, 512, QAM16, terminal=8 + lane)
         sc.burst(waiting, base + 840, 128, QPSK, terminal=16 + lane)
         sc.at(base + 560)
-        sc.lane_reset(lane, 16, access=[make_descriptor(complete, 0, 24, 64, sc.tag(), 300)])
+        sc.lane_reset(lane, 16, access=[make_descriptor(complete, 0, 24, 64, sc.tag(), 300),
+                                        (2 << 62) | (REG_TIME_NOW << 56)])
         sc.link_up(delays=(1, 0, 3, 2))
         sc.at(60)
         sc.burst(filling, 300, 192, QPSK, terminal=8 + lane)
@@ -535,14 +564,15 @@ def link_recovery():
     sc.power_up()
     sc.link_up(delays=(0, 2, 1, 3))
     sc.at(60)
-    sc.write(REG_LINK_TIMEOUT, 3)
+    # only [15:0] sets the time, so the upper half must not lengthen it
+    sc.write(REG_LINK_TIMEOUT, 0xFFFF0003)
     sc.read(REG_LINK_TIMEOUT)
     sc.burst(0, 100, 128, QPSK, terminal=1)
     sc.at(400)
     sc.idle()
 
     # lane 1 held in reset for three restart periods: no request until it leaves reset
-    sc.lane_reset(1, 1200)
+    sc.lane_reset(1, 1200, access=[(2 << 62) | (REG_TIME_NOW << 56)])
     sc.link_up(delays=(0, 2, 1, 3))
     sc.at(60)
     sc.burst(1, 100, 128, QAM16, terminal=2)
@@ -553,6 +583,10 @@ def link_recovery():
     sc.ignore_restarts(1)
     sc.lane_reset(0, 16)
     sc.phy_quiet(True)
+    sc.wait_cycles(1500)
+    waiting = sc.read(REG_LINK_STATUS)
+    waiting.beats[1], waiting.masks[1] = 0x020000F0, 0x070000F1
+    sc.read(REG_TIME_NOW)
     sc.link_up(delays=(0, 2, 1, 3), ignore=1)
     sc.at(60)
     sc.read(REG_LINK_TIMEOUT)
@@ -566,6 +600,23 @@ def link_recovery():
     sc.at(60)
     sc.burst(3, 100, 128, QPSK, terminal=4)
     sc.at(400)
+    sc.idle()
+
+    # four /K/ frames on lane 0 while carrier 0's second buffer is filling and its estimate runs
+    sc.at(460)
+    sc.read(REG_LINK_STATUS)
+    sc.burst(0, 520, 256, QPSK, terminal=5)
+    sc.burst(0, 1032, 256, QAM16, terminal=6)
+    sc.at(1100)
+    sc.inject(0, INJECT_SYNC, 1032 + 200)
+
+    # the aborted buffer must be free again for back-to-back bursts
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.read(REG_LINK_STATUS)
+    sc.burst(0, 100, 128, QPSK, terminal=7)
+    sc.burst(0, 356, 128, QAM16, terminal=8)
+    sc.at(700)
     sc.end()
     return sc
 
@@ -590,7 +641,7 @@ def config():
     sc.read(REG_LINK_STATUS)
     sc.write(REG_LINK_STATUS, 0xFFFFFFFF)
     sc.read(REG_LINK_TIMEOUT)
-    sc.write(REG_LINK_TIMEOUT, 100)
+    sc.write(REG_LINK_TIMEOUT, 0xABCD0064)
     sc.read(REG_LINK_TIMEOUT)
     sc.read(REG_EQ_STEP)
     sc.read(REG_LANE_ERRORS)
@@ -650,7 +701,18 @@ def config():
     sc.read(REG_TIME_NOW)
     sc.burst(1, 4400, 67, QPSK, terminal=40)
     sc.burst(3, 4420, 131, QAM16, terminal=63, tag=0x7FF)
-    sc.at(4800)
+
+    # feedforward tap 0 starts at the negative limit of its quadrature part, and a large step
+    # pushes it past that limit
+    sc.at(5260)
+    sc.write(REG_DEFAULT_TAP, -8192 & 0x3FFF)
+    sc.write(REG_EQ_STEP, 0x0D060003)
+    sc.burst(2, 5300, 128, QPSK, terminal=50)
+    sc.at(6000)
+    sc.write(REG_DEFAULT_TAP, 0)
+    sc.write(REG_EQ_STEP, 0x0D060009)
+    sc.report_backlog()
+    sc.at(6150)
     sc.end()
     return sc
 

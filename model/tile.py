@@ -44,6 +44,7 @@ EVENT_UP = 2
 
 CAUSE_CORE_RESET = 0x01
 CAUSE_LANE_RESET = 0x02
+CAUSE_SYNC = 0x04
 CAUSE_ALIGNMENT = 0x10
 CAUSE_TIMEOUT = 0x20
 
@@ -90,6 +91,7 @@ class Report:
         self.epoch = epoch
         self.optional = False
         self.range_high = None
+        self.field_windows = False
         self.figure = False
         self.order = 0
         self.key = None
@@ -162,6 +164,7 @@ class Tile:
         self.idle_ops = []
         self.idle_since_session = True
         self.time_reset = True
+        self.stage_clear = True
         self.op_index = 0
 
     # REPORT HELPERS
@@ -195,6 +198,7 @@ class Tile:
             self.cut_marks.append((self.epoch, len(self.sessions), None, self.op_index))
         self.epoch += 1
         self.time_reset = True
+        self.stage_clear = True
         self.registers = default_registers(self.ffe_taps)
         self.link_up = False
         self.lane_errors = [0, 0, 0, 0]
@@ -259,6 +263,7 @@ class Tile:
             else:
                 descriptor.issue = frame
                 descriptor.session = self.session
+                self.stage_clear = False
                 self.session.items.append(descriptor)
                 self.idle_since_session = False
             return descriptor
@@ -271,6 +276,8 @@ class Tile:
                 return report
             if address in self.registers:
                 value = beat & MASK32
+                if address == REG_LINK_TIMEOUT:
+                    value &= 0xFFFF
                 self.registers[address] = value
                 self.config_log.append((self.epoch, position[0], position[1], address, value,
                                         self.idle_since_session))
@@ -300,19 +307,25 @@ class Tile:
                 report = self._register_reply(address, low)
                 report.range_high = high
                 return report
-            # zero from a core reset until the next alignment, frozen after a link loss
-            value = 0
+            # held from the link going down, zero from a core reset until the next alignment
             if not self.time_reset:
-                mask = 0
+                end = self.session.end
+                report = self._register_reply(address, (self.session.time_base + end - LATENCY - 1) & MASK32)
+                report.range_high = (self.session.time_base + end + LINK_DOWN_SLIP + 1) & MASK32
+                return report
+            value = 0
         elif address == REG_LINK_STATUS:
             if self.link_up:
-                value, mask = 0x00000FF1, 0x00000FF1
+                value, mask = 0x04000FF1, 0x070F0FF1
             else:
                 value, mask = 0, 0x00000001
+        elif address == REG_LINK_TIMEOUT:
+            value, mask = self.registers[address], 0x0000FFFF
         elif address == REG_LANE_ERRORS:
             value = sum(count << (8 * lane) for lane, count in enumerate(self.lane_errors))
         elif address == REG_STAGE_CYCLES:
-            value, mask = 0, 0
+            # zero until a burst can have been taken since reset, open after that
+            value, mask = 0, MASK32 if self.stage_clear else 0
         elif address >= REG_DEFAULT_TAP:
             value, mask = self.registers[address], 0x0FFFFFFF
         else:

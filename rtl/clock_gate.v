@@ -6,7 +6,7 @@ module clock_gate (
     output wire gated_clk
 );
 
-    ICGx1_ASAP7_75t_R gate (
+    ICGx1_ASAP7_75t_L gate (
         .CLK (clk),
         .ENA (enable),
         .SE  (scan_en),

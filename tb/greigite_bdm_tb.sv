@@ -25,6 +25,7 @@ module greigite_bdm_tb;
     localparam int OP_PHY_QUIET = 11;
     localparam int OP_INJECT = 12;
     localparam int OP_END = 13;
+    localparam int OP_HOLD_REPORTS = 14;
 
     // VECTORS
     string        test_name;
@@ -125,6 +126,7 @@ module greigite_bdm_tb;
     int           ready_percent = 100;
     logic [1:0]   stall_request = 2'b00;
     logic [1:0]   stall_active = 2'b00;
+    int           report_hold_end = 0;
     logic [3:0]   lane_in_reset = 4'hF;
     int           tx_session [0:3];
     int           tx_frame [0:3];
@@ -284,6 +286,7 @@ module greigite_bdm_tb;
         int          status;
         logic [31:0] mask;
         logic [31:0] expected;
+        logic [31:0] high;
         string       text;
 
         kind = int'(report_beats[0][31:28]);
@@ -326,7 +329,14 @@ module greigite_bdm_tb;
             for (int b = 0; b < report_beat_count && b < 3; b++) begin
                 expected = report_word(index, b);
                 mask = report_word(index, 3 + b);
-                if (b == 1 && (report_field(index, 2) & 8'h02) != 0) begin
+                high = report_word(index, 6);
+                if (b == 1 && (report_field(index, 2) & 8'h08) != 0) begin
+                    // two 16-bit fields, each in its own window
+                    if (report_beats[1][15:0] < expected[15:0] || report_beats[1][15:0] > high[15:0]
+                        || report_beats[1][31:16] < expected[31:16] || report_beats[1][31:16] > high[31:16])
+                        fail($sformatf("report %s: fields of %08h outside %08h to %08h", text, report_beats[1],
+                                       expected, high));
+                end else if (b == 1 && (report_field(index, 2) & 8'h02) != 0) begin
                     if (report_beats[1] - expected > report_word(index, 6) - expected)
                         fail($sformatf("report %s: value %08h outside %08h to %08h", text, report_beats[1],
                                        expected, report_word(index, 6)));
@@ -366,7 +376,8 @@ module greigite_bdm_tb;
     endtask
 
     always @(posedge core_clk) begin
-        rpt_tready <= stall_active[1] ? 1'b0 : report_random ? ($urandom % 100 < ready_percent) : 1'b1;
+        rpt_tready <= stall_active[1] || core_cycle < report_hold_end ? 1'b0
+                      : report_random ? ($urandom % 100 < ready_percent) : 1'b1;
         soft_tready <= stall_active[0] ? 1'b0 : soft_random ? ($urandom % 100 < ready_percent) : 1'b1;
     end
 
@@ -658,6 +669,7 @@ module greigite_bdm_tb;
                     inject_frame = int'(argument[47:16]);
                     inject_session = tx_session[0];
                 end
+                OP_HOLD_REPORTS: report_hold_end = core_cycle + int'(argument[31:0]);
                 OP_END: finish_run();
                 default: fail($sformatf("unknown operation %0d", code));
             endcase

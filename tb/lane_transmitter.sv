@@ -149,6 +149,13 @@ module lane_transmitter #(
                     end else begin
                         previous_last = octets[31:24];
                     end
+                    // four all-/K/ frames in a row lose code-group synchronization
+                    if (session == inject_session && inject_kind == 4'd3 && frame >= inject_frame
+                        && frame < inject_frame + 4) begin
+                        octets = 32'hBCBCBCBC;
+                        flags = 4'hF;
+                        previous_last = 8'hBC;
+                    end
                     if (session == inject_session && frame == inject_frame) begin
                         if (inject_kind == 4'd1) begin
                             octets[15:8] = 8'hBC;

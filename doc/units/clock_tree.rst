@@ -15,7 +15,7 @@ free registers and macros see the same number of stages:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 24 58
 
    * - Stage
      - Cell
@@ -25,13 +25,16 @@ free registers and macros see the same number of stages:
      - at the ``core_clk`` pin, so the port drives only its input
    * - detour
      - BUFx24 SLVT
-     - east or west of the trunk buffer, at a calibrated offset
+     - east or west of the trunk buffer at a calibrated offset, or none
    * - trunk
      - BUFx24 SLVT
-     - centre of the mid buffers and clock gates
+     - centre of the branch buffers
+   * - branch
+     - BUFx24 SLVT
+     - centre of at most 8 mid buffers and clock gates
    * - mid or gate
-     - BUFx24 SLVT, or the clock gate sized to ICGx4 SLVT
-     - centre of at most 16 leaves
+     - BUFx24 SLVT, or the clock gate as ICGx4 SLVT
+     - centre of at most 16 leaves (8 for a gate)
    * - leaf
      - BUFx16f SLVT
      - centre of at most 24 register clock pins, or at one macro clock pin
@@ -44,14 +47,18 @@ at both corners:
 - Sinks are grouped by recursive halving of their bounding box, so one leaf
   and one mid level reach every register. The tree builder's H-tree needed
   six buffer levels for the same sinks.
-- A clock gate takes the place of a mid buffer, driven by the trunk and
-  driving leaves of its own, so a gated path has no extra stage.
+- A clock gate takes the place of a mid buffer, driven by a branch buffer and
+  driving leaves of its own, so a gated path has no extra stage. A gate with
+  more than 8 leaves is cloned with the same enable and scan enable (the
+  eight gates of the tile become 33).
 - Macro clock pins never reach the tree builder's macro tree. Each gets a leaf
   of its own in the register tree, because its 25 fF load equals about forty
   register clock pins.
 - The wire from the root through the detour to the trunk is shared by every
   path. Its length is set in the stage by halving the detour's offset until
   the latest sink at SS lands at 340 ps, which leaves 10 ps to the limit.
+  Where the latest sink is already later than that, the detour is removed,
+  since it would only add a stage.
 
 Clock nets are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um)
 instead of the platform's 51 ohm/um, since the trunk is meant for M5 and M6.
@@ -63,13 +70,15 @@ Window
 A core sink needs at least 280 ps of insertion at FF and at most 350 ps at
 SS, so every path may lose at most 70 ps from SS to FF, less the skew at the
 two corners. Only cell delay shrinks at FF, wire delay does not. Each stage
-of the tree loses 8 to 15 ps, and the port's own driver (the SDC's BUFx2)
-loses 14 ps of its own. Six stages then lose about 77 ps on the earliest
-path before any skew is counted, so the window cannot be met by this tree,
-and a tree with fewer stages can't reach 10,000 sinks. The detour therefore
-buys FF insertion with wire only as far as the SS limit allows. The figures
-and the cause are in ``runs/cts_trial.rst``. The fast-corner insertion stays a
-listed miss.
+of the tree loses 7 to 15 ps, and the port's own driver (the SDC's BUFx2)
+loses 14 ps. The earliest path of the real design loses about 80 ps, and a
+tree with no detour and no branch level would still lose about 60 ps, which
+leaves under 10 ps for skew. Extra wire cannot close the gap either, because
+a net long enough to add 100 ps reaches the Liberty slew limit and slows the
+next buffer at SS more than at FF. The window therefore cannot be met by a
+tree of this kit under this SDC, and the detour buys FF insertion with wire
+only as far as the SS limit allows. The figures and the cause are in
+``runs/cts_trial.rst``. The fast-corner insertion stays a listed miss.
 
 Lane trees
 ----------

@@ -44,8 +44,8 @@ Synthesis
 ---------
 
 Synthesis maps at the slow corner (``CORNER = WC``) with LVT as the first
-threshold, so flops and clock buffers are LVT. RVT is loaded as well, since
-``clock_gate`` instantiates ``ICGx1_ASAP7_75t_R``. SLVT is left out of
+threshold, so flops and clock buffers are LVT, and no other threshold is
+offered to synthesis (``clock_gate`` instantiates ``ICGx1_ASAP7_75t_L``). SLVT is left out of
 synthesis: the target allows it on at most 25% of cells, and we add it only
 if placed timing shows paths that LVT cannot close, then measure its share.
 

@@ -50,6 +50,8 @@ Lanes
 
 Each lane clock runs at 10.0 ns with its own phase (0.3, 5.5, 5.7 and 8.3 ns). Until the first restart the lanes carry /K/. When the bench reads a restart-request report it starts the next session on all four lanes, each at its first clock edge after a common 10 ns mark: 16 frames of /K/ (with invalid words carrying random data mixed into the first half, which must be ignored), the four ILAS multiframes, then user data from ``samples.hex``. The ILAS multiframes start with /R/ and end with /A/, the second carries /Q/ as octet 0 of its second frame, and the other octets are a ramp. In user data the last octet of a frame is replaced by /F/, or by /A/ in the last frame of a multiframe, when it equals the last octet of the previous frame. Samples between bursts are made very quiet in some runs, so that replacement happens often.
 
+Errors are injected into one lane's user data at a set frame. A character error puts /K/ in octet 1 of the frame. An alignment error puts /A/ in octet 3 of a frame that does not end a multiframe. A loss of code-group synchronization replaces four frames in a row with all-/K/ words.
+
 The PHY word boundary and the lane skew are one octet delay per lane, applied to the octet stream after framing. A delay of 4q + r octets puts the lane q words late with its frames r octets off the PHY word. The skew seen by the tile is the set one plus the lane clock phase difference. In the ``deskew`` run lane 2 is 48 octets late and starts 0.2 ns after lane 1, so the earliest and latest lanes arrive 12.04 words apart.
 
 Controller
@@ -57,7 +59,7 @@ Controller
 
 Plan beats are offered a quarter period after a rising edge of ``core_clk`` and held until accepted. The bench answers every restart request by restarting the link, unless a run tells it to let requests pass (``IGNORE_RESTARTS``). Resets are applied at their active-low level, asynchronously to every clock. The beat that follows a core reset in the script is already offered during the reset, so it meets the first cycle after the reset ends. The beat that follows a lane reset is offered in the same instant that the reset ends.
 
-``rpt_tready`` and ``soft_tready`` are high, or random with a set share of high cycles. A stall holds ready low after the first beat of the next multi-beat packet, which leaves the packet open for a core reset.
+``rpt_tready`` and ``soft_tready`` are high, or random with a set share of high cycles. A stall holds ready low after the first beat of the next multi-beat packet, which leaves the packet open for a core reset. A hold keeps ``rpt_tready`` low for a set number of cycles while the script goes on, so reports of several sources pile up behind the port.
 
 Checking
 --------
@@ -81,7 +83,7 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
    * - aborted bursts
      - carrier order within one link-down event
 
-Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count. The first report after every core reset must be a link-down event with cause [8].
+Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). The first report after every core reset must be a link-down event with cause [8].
 
 A plan beat that the model expects to wait behind a full carrier queue must not be taken before the transmitter has reached the start time of that queue's head. The script also states how far the transmitter may have run past each wait point, and a larger slip fails the run, so the model's timing windows are checked rather than assumed.
 
@@ -111,25 +113,25 @@ Runs
      - What it covers
      - Review rows
    * - ``workload``
-     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the release margin. Also the power workload.
+     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the release margin. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
      - DR-5, DR-13
    * - ``deskew``
-     - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero.
+     - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero. At the end a report backlog: ``rpt_tready`` held low for 600 cycles over a register read, four late descriptors (one per carrier) and a second read.
      - DR-1
    * - ``frequency``
-     - Offsets of +22.5, -22.5 and -22.0 MHz (0.45 and 0.44 of the symbol rate), 1 MHz and 5 MHz at several starting phases, both signs, with both training passes. 16QAM at 1 MHz and 5 MHz checked bit for bit.
+     - Offsets of +22.5, -22.5 and -22.0 MHz (0.45 and 0.44 of the symbol rate), 1 MHz and 5 MHz at several starting phases, both signs, with both training passes. 16QAM at 1 MHz and 5 MHz checked bit for bit. ``STAGE_CYCLES`` after the 256-symbol bursts, equalizer field between 320 and 2,048.
      - DR-2, DR-4
    * - ``core_resets``
-     - Core reset in mid-traffic (one burst complete, one filling, one waiting), a 2-cycle reset pulse, a core reset inside a report packet and inside a soft packet. A read and a descriptor in the first cycle after each reset, the link-down report first, the link restart, bursts after ``TIME_BASE``, and the same terminals starting again from the default taps.
+     - Core reset in mid-traffic (one burst complete, one filling, one waiting), a 2-cycle reset pulse, a core reset inside a report packet and inside a soft packet. A read and a descriptor in the first cycle after each reset, the link-down report first, the link restart, bursts after ``TIME_BASE``, and the same terminals starting again from the default taps. ``STAGE_CYCLES`` reads zero in the first cycle after the mid-traffic reset.
      - DR-6, DR-7, DR-8
    * - ``lane_resets``
-     - Each lane reset alone in mid-traffic, with one burst complete, one filling (aborted) and one waiting (dropped with a link-down report). A descriptor in the first core cycle after each lane reset, the restart, and a burst of the aborted carrier after ``TIME_BASE``.
+     - Each lane reset alone in mid-traffic, with one burst complete, one filling (aborted) and one waiting (dropped with a link-down report). A descriptor and a ``TIME_NOW`` read in the first core cycle after each lane reset, the restart, and a burst of the aborted carrier after ``TIME_BASE``.
      - DR-8, DR-10
    * - ``link_recovery``
-     - Lane 1 held in reset for three restart periods (no restart request until it leaves reset). The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``. A misplaced /A/ that takes the link down with cause [12].
+     - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second buffer fills and its estimate runs, then back-to-back bursts on carrier 0 that need both its buffers again.
      - DR-6
    * - ``config``
-     - Random ready on both output streams throughout. Reads and writes of every register, writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor behind a full queue, and a burst after it that must start. An overrun. A 64-symbol burst with a header-only packet.
+     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor behind a full queue, and a burst after it that must start. An overrun. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
      - DR-7, DR-9
 
 Readings of the specification
@@ -141,16 +143,27 @@ Where the specification leaves a point open, the bench takes the reading below.
 - A burst leaves its queue when it starts, so the next descriptor can wait for a start at the end of the filling burst, and ``plan_tready`` counts only waiting descriptors.
 - Bursts of one carrier never overlap in the vectors, since the specification does not say whether two of them can fill at once.
 - The first user-data frame after the ILAS is never replaced by /F/, because its previous frame ends with /A/.
-- Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked, and ``lanes not acknowledging`` is checked only in a link-down report caused by a lane reset (exactly that lane) and in restart requests (zero).
-- A lane reset gives a link-down report with cause [9] alone, and an alignment error one with cause [12] alone.
-- ``LINK_STATUS`` is checked for [0], [7:4] and [11:8] while the link is up and for [0] while it is down. ``STAGE_CYCLES`` is not checked. Bits [31:28] of a default tap are not checked.
-- ``TIME_NOW`` reads zero after a core reset until the link is up, and is not checked while the link is down after a lane event.
+- Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked in reports, and ``lanes not acknowledging`` is checked only in a link-down report caused by a lane reset (exactly that lane) and in restart requests (zero).
+- A lane reset gives a link-down report with cause [9] alone, an alignment error one with cause [12] alone, and a loss of code-group synchronization one with cause [10] alone.
+- The specification does not say whether the four all-/K/ words that lose synchronization are counted as received or after frame alignment. The bench sends them on a lane whose PHY word boundary is the frame boundary, where both counts agree.
+- No lane is in fault while the link is up, since a fault takes the link down. ``LINK_STATUS`` is checked for [0], [7:4] (all ones), [11:8] (all ones), [19:16] (zero) and [26:24] (4) while the link is up, for [0], [7:4] and [26:24] (2) while the tile waits for an ILAS after a restart request, and for [0] alone at other times while the link is down.
+- Bits [31:16] of ``LINK_TIMEOUT`` and [31:28] of a default tap are not checked on a read.
+- ``STAGE_CYCLES`` is zero until a burst has been taken since the last core reset. The bench checks the zero only while no descriptor has been taken with the link up, and otherwise only where a run says so.
 - After a core reset the filling and waiting bursts are cleared without any report.
 - A write to ``EQ_STEP`` or a default tap that is accepted before a burst's last sample arrives applies to that burst.
+
+Mutant survivors
+----------------
+
+The mutation check of the sign-off command leaves one survivor, which we hold to be equivalent:
+
+- ``rtl/burst_writer.v:519``, the next value of ``estimate_running`` stuck at 1 outside reset. The flag gates only the count of ``estimate_cycles`` and the update of the estimator field of ``STAGE_CYCLES`` at ``est_done_valid``. The estimator raises ``est_done_valid`` once for each job it accepted, and only for that job, because it leaves its idle phase only while busy and becomes busy only on a handshake. It holds one job at a time, and it is reset by the same synchronized core reset as the writer. So ``est_done_valid`` always finds the flag set in the original design, as in the mutant, and a handshake in the same cycle keeps it set in both. The two designs differ only between a finished job (or a reset) and the next handshake, where the mutant goes on counting. Every handshake loads the count with 1 before the next ``est_done_valid``, so the value that reaches ``STAGE_CYCLES`` is the same for any input.
+
+The other survivors of the first mutation run are caught by the ``config`` run (feedforward tap 0 saturating at -8,192), the ``deskew`` and ``config`` report backlogs (report queue read pointer), the ``link_recovery`` abort of carrier 0's second buffer while its estimate runs (buffer release after a late estimate), and the ``STAGE_CYCLES`` windows of the ``frequency`` and ``workload`` runs (equalizer cycle count).
 
 Results
 -------
 
-All seven runs together take about 4 s on one thread, after a build of about 35 s. The results of each landing's function run are kept in ``runs/function.rst``.
+The results of each landing's function run, with their times, are kept in ``runs/function.rst``.
 
 The expected LLRs come from the unit models, so the vectors must be generated again whenever ``model/estimator.py`` or ``model/equalizer.py`` changes.

@@ -68,8 +68,8 @@ foreach macro $macro_pins {
 # GATED BRANCHES
 # A clock gate takes the place of a mid buffer, so gated and free paths pass
 # the same number of cells. It is sized up to an SLVT gate for the same
-# reason, and cloned, with the same enable, once its leaves outnumber a mid
-# buffer's.
+# reason, and cloned with the same enables once it has more leaves than the
+# gate limit.
 set mid_items {}
 set gate_pins {}
 set gate_master [[ord::get_db] findMaster $gate_cell]
@@ -189,7 +189,8 @@ set latest_high [place_detour $high]
 puts [format "detour: latest sink %.1f ps at 0 um, %.1f ps at %.1f um" [expr {$latest_low * 1e12}] [expr {$latest_high * 1e12}] [ord::dbu_to_microns $high]]
 if {$latest_low >= $target} {
     set offset 0
-    # No room at SS: the detour would only add a stage, so it goes.
+    # The latest sink is already past the target, so the detour would only
+    # add a stage.
     set trunk_input [[$block findInst core_clk_trunk] findITerm A]
     $trunk_input disconnect
     odb::dbInst_destroy $detour_inst

@@ -8,7 +8,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I. \
     --top-module tb_burst_writer -Mdir $out/obj \
     tests/unit/burst_writer/tb_burst_writer.sv \
     rtl/burst_writer.v rtl/bw_queue.v rtl/bw_order.v rtl/bw_report.v rtl/bw_registers.v rtl/bw_select.v \
-    rtl/clock_gate.v rtl/ram_256x128.v sim/macros/fakeram_256x128.v sim/macros/ICGx1_ASAP7_75t_R.v \
+    rtl/clock_gate.v rtl/ram_256x128.v sim/macros/fakeram_256x128.v sim/macros/ICGx1_ASAP7_75t_L.v \
     > $out/build.log 2>&1
 if [ ! -x $out/obj/Vtb_burst_writer ]; then
     grep -A4 "%Error" $out/build.log | head -40

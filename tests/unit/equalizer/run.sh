@@ -19,7 +19,7 @@ for set in taps4:4 taps3:3 taps6:6; do
         -P tb_equalizer.FFE_TAPS=$taps -P tb_equalizer.CASES=\"$cases\" \
         -P tb_equalizer.JOBS=$jobs -P tb_equalizer.ROWS=$rows -P tb_equalizer.BEATS=$beats \
         tests/unit/equalizer/tb_equalizer.v rtl/equalizer.v rtl/eq_*.v rtl/preamble_rom.v \
-        rtl/ram_64x256.v rtl/clock_gate.v sim/macros/fakeram7_64x256.v sim/macros/ICGx1_ASAP7_75t_R.v
+        rtl/ram_64x256.v rtl/clock_gate.v sim/macros/fakeram7_64x256.v sim/macros/ICGx1_ASAP7_75t_L.v
     vvp -n $out/$name.vvp > $out/$name.log
     grep -E "^(ERROR|FAIL|PASS|FIGURE)" $out/$name.log | head -20 | sed "s/^/$name: /"
     grep -q "^PASS" $out/$name.log || status=1

@@ -30,7 +30,7 @@ cases=$(wc -l < tests/cases/freq_estimator/expected.hex)
 iverilog -g2001-noconfig -o $out/tb.vvp -s tb_freq_estimator -P tb_freq_estimator.CASES=$cases \
     tests/unit/freq_estimator/tb_freq_estimator.v \
     rtl/freq_estimator.v rtl/fe_*.v rtl/preamble_rom.v rtl/ram_128x64.v rtl/clock_gate.v \
-    sim/macros/fakeram7_128x64.v sim/macros/ICGx1_ASAP7_75t_R.v
+    sim/macros/fakeram7_128x64.v sim/macros/ICGx1_ASAP7_75t_L.v
 vvp -n $out/tb.vvp | tee $out/sim.log
 grep -q "^PASS" $out/sim.log
 
@@ -39,7 +39,7 @@ iverilog -g2001-noconfig -o $out/tb_granted.vvp -s tb_freq_estimator -P tb_freq_
     -P tb_freq_estimator.REFUSALS=0 \
     tests/unit/freq_estimator/tb_freq_estimator.v \
     rtl/freq_estimator.v rtl/fe_*.v rtl/preamble_rom.v rtl/ram_128x64.v rtl/clock_gate.v \
-    sim/macros/fakeram7_128x64.v sim/macros/ICGx1_ASAP7_75t_R.v
+    sim/macros/fakeram7_128x64.v sim/macros/ICGx1_ASAP7_75t_L.v
 vvp -n $out/tb_granted.vvp > $out/sim_granted.log
 grep -E "^(FIGURE|PASS|FAIL|MISMATCH)" $out/sim_granted.log | sed 's/^/all granted: /'
 grep -q "^PASS" $out/sim_granted.log

@@ -1,5 +1,5 @@
 // Behavioural model of the kit's ICGx1 clock gate, for the project's own simulations.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,
     input  wire SE,
