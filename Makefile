@@ -20,7 +20,7 @@ units:
 
 # FUNCTION SIGN-OFF GROUPS
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 # CI: function checks, unit tests, flow through global placement, early sign-off and floorplan checks
 ci: ci-function units reset-x ci-place ci-early floorplan-check floorplan-check-bad

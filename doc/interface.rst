@@ -163,7 +163,9 @@ Every plan packet is one 64-bit beat. Bits [63:62] give its kind. A beat with ``
      - Reserved
      - Dropped with an error report.
 
-A descriptor's length counts the 64-symbol preamble and must lie between 64 and 512. A descriptor outside that range is dropped with an error report. Each carrier has a queue of four descriptors, taken in the order of the stream. ``plan_tready`` is low while the addressed carrier's queue is full, so a descriptor for one carrier can hold up the stream for all.
+A descriptor's length counts the 64-symbol preamble and must lie between 64 and 512. A descriptor outside that range is dropped with an error report. Each carrier has a queue of four descriptors, taken in the order of the stream.
+
+The tile takes every beat into an input register that holds one beat, and handles the beat from there. ``plan_tready`` depends only on that register and the state of the tile, never on ``plan_tvalid``, ``plan_tdata`` or ``plan_tlast`` in the same cycle. A beat is taken whenever the register is empty or its beat is handled in the same cycle, so beats can follow one per cycle. A descriptor whose carrier's queue is full is taken into the register and waits there, with ``plan_tready`` low, until its queue has room. The handshake of that descriptor is complete and the beat after it is held, so a descriptor for one carrier can hold up the stream for all.
 
 The head of each carrier queue is compared with the current sample time as the signed 32-bit difference ``start - time``:
 
@@ -177,7 +179,7 @@ While the link is down, the time does not advance, and every descriptor that rea
 Registers
 ---------
 
-Configuration writes take effect in the cycle after the beat is accepted. A read returns the value after every earlier write in the stream. Addresses not listed give an error report and change nothing. Writes to read-only registers are ignored without a report.
+Configuration writes take effect in stream order, before any later beat is handled, so a read returns the value after every earlier write in the stream. Addresses not listed give an error report and change nothing. Writes to read-only registers are ignored without a report.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,10 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # SYNTHESIS
 # Map at the slow corner, in LVT alone: with RVT offered, ABC put RVT
-# cells on the multiplier paths, which then missed 800 MHz.
+# cells on the multiplier paths, which then missed 800 MHz. The RVT library
+# stays loaded for the ports' driving cell, and flow.mk bars its cells.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT
+export ASAP7_USE_VT            = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at 800 MHz.

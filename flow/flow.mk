@@ -8,8 +8,9 @@ FLOW_SCRIPTS  := $(FLOW_ROOT)/flow/scripts
 FLOW_SDC      := $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
-# DFFHQx4 has no scan twin: flops must map to DFFHQN.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin: flops must map to DFFHQN. RVT cells are barred
+# from synthesis (see config.mk).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \

@@ -143,6 +143,11 @@ module burst_writer #(
     wire [255:0] start_time;
     wire [79:0]  burst_length;
 
+    // PLAN INPUT REGISTER
+    reg        plan_valid;
+    reg        plan_last;
+    reg [63:0] plan_data;
+
     // DESCRIPTOR QUEUES
     wire [3:0]   queue_full;
     wire [3:0]   queue_occupied;
@@ -166,7 +171,7 @@ module burst_writer #(
                 .clk              (clk),
                 .rst_n            (rst_n),
                 .push             (queue_push[c]),
-                .push_descriptor  (plan_tdata[59:0]),
+                .push_descriptor  (plan_data[59:0]),
                 .full             (queue_full[c]),
                 .occupied         (queue_occupied[c]),
                 .unsettled        (queue_unsettled[c]),
@@ -550,22 +555,15 @@ module burst_writer #(
     end
 
     // PLAN STREAM
-    wire [1:0] plan_kind = plan_tdata[63:62];
-    wire [1:0] plan_carrier = plan_tdata[61:60];
-    wire [5:0] plan_address = plan_tdata[61:56];
-    wire [9:0] plan_length = plan_tdata[52:43];
-
+    // The plan inputs go straight into the input register and plan_tready
+    // depends on registers only, because the port budget leaves no time for
+    // logic at the pins. A beat is decoded in the register and waits there
+    // until it can be handled.
+    reg plan_open;
     reg plan_busy;                          // a reply or error waits for the report port
 
-    // A beat waits while a queue head is still being compared, so that the
-    // drop of a late descriptor arises before the report of any later beat.
-    // The port is also gated by the reset itself, which the core reset
-    // synchronizer asserts at once. Inside, a beat taken in reset is
-    // harmless, so the reset stays out of the plan logic.
     // The port opens one cycle after reset, so that the link-down report of a
     // core reset, which the deskew holds through reset, arises first.
-    reg plan_open;
-
     always @(posedge clk) begin
         if (!rst_n)
             plan_open <= 1'b0;
@@ -573,24 +571,53 @@ module burst_writer #(
             plan_open <= 1'b1;
     end
 
-    wire plan_room = ~plan_busy & report_room & ~|queue_unsettled & plan_open;
-    wire plan_ready = plan_room & ~(plan_tvalid & (plan_kind == 2'd0) & queue_full[plan_carrier]);
+    wire [1:0] plan_kind = plan_data[63:62];
+    wire [1:0] plan_carrier = plan_data[61:60];
+    wire [5:0] plan_address = plan_data[61:56];
+    wire [9:0] plan_length = plan_data[52:43];
 
-    assign plan_tready = plan_ready & rst_n;
+    // A beat waits while a queue head is still being compared, so that the
+    // drop of a late descriptor arises before the report of any later beat.
+    wire plan_room = ~plan_busy & report_room & ~|queue_unsettled;
+    wire plan_take = plan_valid & plan_room & ~((plan_kind == 2'd0) & queue_full[plan_carrier]);
 
-    wire plan_take = plan_tvalid & plan_ready;
+    // The register takes a beat when it is empty or its beat leaves in this
+    // cycle. plan_tready is also gated by the reset itself, which the core
+    // reset synchronizer asserts at once.
+    assign plan_tready = plan_open & (~plan_valid | plan_take) & rst_n;
+
+    // The reset reaches plan_valid through plan_tready and the hold term, so
+    // plan_tvalid passes only the load mux.
+    always @(posedge clk) begin
+        if (plan_tready)
+            plan_valid <= plan_tvalid;
+        else
+            plan_valid <= plan_valid & rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (plan_tready) begin
+            plan_data <= plan_tdata;
+            plan_last <= plan_tlast;
+        end
+    end
+
+    // BEAT DECODE
+    // A beat that is in the register when a reset comes may still be handled
+    // at the first reset edge, which every register and queue it can reach
+    // overrides, so the reset stays out of the decode.
     wire length_ok = (plan_length >= 10'd64) & (plan_length <= 10'd512);
     wire register_listed;
     wire [31:0] register_value;
 
-    wire descriptor_take = plan_take & plan_tlast & (plan_kind == 2'd0) & length_ok;
-    wire register_write = plan_take & plan_tlast & (plan_kind == 2'd1);
-    wire register_read = plan_tlast & (plan_kind == 2'd2) & register_listed;
+    wire descriptor_take = plan_take & plan_last & (plan_kind == 2'd0) & length_ok;
+    wire register_write = plan_take & plan_last & (plan_kind == 2'd1);
+    wire register_read = plan_last & (plan_kind == 2'd2) & register_listed;
 
     reg [3:0] error_code;
 
     always @(*) begin
-        if (!plan_tlast)
+        if (!plan_last)
             error_code = 4'd1;
         else if (plan_kind == 2'd3)
             error_code = 4'd3;
@@ -649,7 +676,7 @@ module burst_writer #(
         .address         (plan_address),
         .listed          (register_listed),
         .write           (register_write),
-        .write_data      (plan_tdata[31:0]),
+        .write_data      (plan_data[31:0]),
         .read_address    (plan_report_address),
         .read_value      (register_value),
         .time_now        (time_now),

@@ -24,7 +24,16 @@ module eq_tap_store #(
             valid_flags[{carrier, terminal}] <= 1'b1;
     end
 
-    assign entry_valid = valid_flags[{carrier, terminal}];
+    // The flag is taken with the SRAM read, so the 256-way select is off the
+    // load path into the taps.
+    reg valid_at_read;
+
+    always @(posedge clk) begin
+        if (read)
+            valid_at_read <= valid_flags[{carrier, terminal}];
+    end
+
+    assign entry_valid = valid_at_read;
 
     // STORES
     wire [255:0] write_word = {{(256 - TAP_BITS){1'b0}}, write_taps};

@@ -16,7 +16,7 @@ In every cycle each queue head is compared with ``time_next`` and the result reg
 - a zero difference starts the burst in the write stage of the next frame, whose time it is, so that frame's sample is sample 0;
 - if both buffers of the carrier are busy at that frame, the head is dropped with an overrun report.
 
-While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it is taken from the stream (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart, or a burst that is due on the second frame is reported late. The deskew spaces its reads by at least two cycles, so it keeps to this.
+While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it leaves the plan input register (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart, or a burst that is due on the second frame is reported late. The deskew spaces its reads by at least two cycles, so it keeps to this.
 
 A start takes side 0 of the carrier if it is free and side 1 otherwise (buffer = 2 x carrier + side). Two bursts of one carrier may fill at once, one in each buffer. When ``link_up`` falls, every filling burst is aborted in that cycle.
 
@@ -60,15 +60,18 @@ Equalizer jobs go in the order in which the bursts finished filling, in carrier 
 Plan stream and registers
 -------------------------
 
-A beat is handled in the cycle in which it is taken. Descriptors go to their queue, writes change the register at that clock edge, and a read captures the register value in the next cycle, when every earlier write is in and no later beat can have been taken. ``plan_tready`` is low:
+Every plan input goes straight into the plan input register, which holds one beat and its valid bit. Each input passes only the load multiplexer on its way to the flop, and ``plan_tready`` depends on registers only (and the reset), so the port has no path from an input to ``plan_tready``. The port budget of 500 ps in and 500 ps out at 800 MHz leaves no time for logic between the pins.
 
-- while the beat is a descriptor and its carrier's queue holds four entries;
+A beat is decoded in the register and handled in the cycle in which it leaves it. Descriptors go to their queue, writes change the register at that clock edge, and a read captures the register value in the next cycle, when every earlier write is in and no later beat can have been handled. A beat stays in the register:
+
+- while it is a descriptor and its carrier's queue holds four entries;
 - while a reply or error report of an earlier beat waits to be read out;
 - while the report logic has no room for a source that can wait (below);
-- while any queue head is not yet settled, so that a late descriptor's report arises before the report of any later beat;
-- in reset.
+- while any queue head is not yet settled, so that a late descriptor's report arises before the report of any later beat.
 
-A queue entry stays held after a drop until its report has been read out, so a stalled report port can also keep a queue full. ``plan_tready`` depends on ``plan_tvalid`` and ``plan_tdata[63:60]`` through a few gates (the kind, and the full flag of the addressed queue), and the top must time that path from the plan inputs to ``plan_tready``.
+``plan_tready`` is high when the register is empty or its beat leaves in the same cycle, so back-to-back beats are taken one per cycle while none waits. It is low in reset and in the first cycle after it, so that the link-down report of a core reset, which the deskew holds through reset, arises first. A descriptor for a full queue therefore completes its handshake and waits in the register, and the stream stops at the beat after it.
+
+A queue entry stays held after a drop until its report has been read out, so a stalled report port can also keep a queue full. A beat is handled in the cycle after its handshake at the earliest, so a configuration write is in its register two cycles after the handshake.
 
 The ``EQ_STEP`` reserved bits [11:8] read as zero. ``LINK_TIMEOUT`` keeps 16 bits. Reads of ``LINK_STATUS`` and ``LANE_ERRORS`` return the deskew's values.
 
@@ -97,12 +100,15 @@ Latencies
    * - granted ``est_rd_req``, or ``eq_rd_en``
      - read data
      - 2
+   * - plan beat taken into an empty input register
+     - beat handled, unless it waits
+     - 1
    * - configuration write taken
      - register holds the new value
-     - 1
-   * - descriptor taken into an empty queue
+     - 2
+   * - descriptor taken, for an empty queue
      - late drop arises
-     - 2 or 3
+     - 3 or 4
    * - last preamble row written
      - ``est_job_valid``
      - 2
@@ -116,12 +122,12 @@ Latencies
      - first beat of its report on the port
      - 4
 
-The report latencies hold when the report logic is idle and ``rpt_tready`` is high.
+The plan latencies hold when no beat waits, and the report latencies when the report logic is idle and ``rpt_tready`` is high.
 
 Verification
 ------------
 
-The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written.
+The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written. It counts the beats that the port has taken, so a case can check how many wait outside the writer, and it can send a run of beats without gaps and check that they are taken on consecutive cycles.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -130,19 +136,19 @@ The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``t
    * - Case
      - Covers
    * - ``registers``
-     - reset values, writes, read-only registers, the ``cfg_*`` outputs, every error report
+     - reset values, writes, read-only registers, the ``cfg_*`` outputs, every error report, 16 back-to-back writes taken on consecutive cycles
    * - ``bursts``
      - four carriers, lengths 64, 65, 101, 128 and 512, estimator order by end time with a held estimator, ties, back-to-back and overlapping bursts of one carrier, frame jitter
    * - ``wrap``
      - start times after, across and before the 2^32 wrap
    * - ``late_full``
-     - a late descriptor behind a full queue holding the stream, a run of late heads ahead of a start, a late drop ahead of a register reply
+     - a late descriptor for a full queue waiting in the input register and holding the stream, a run of late heads ahead of a start, a late drop ahead of a register reply
    * - ``overrun``
      - both buffers busy at the start time, twice in a row
    * - ``link_down``
      - aborts while filling with the estimator on one of the buffers, link-down drops, restart on a new time base reusing every buffer
    * - ``backpressure``
-     - reports of every kind during a stalled port, the stream held for room, buffers held by their reports, random stalls
+     - reports of every kind during a stalled port, the stream held for room with a read waiting in the input register, buffers held by their reports, random stalls
    * - ``stage_cycles``
      - ``STAGE_CYCLES`` against the testbench's own count, saturation
    * - ``reset``

@@ -1,6 +1,4 @@
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
-source $::env(FLOW_ROOT)/flow/settings.tcl
-set_thread_count $threads
 
 # DESIGN
 read_db $build/3_place.odb
@@ -48,8 +46,8 @@ proc clock_port {net} {
     return $port
 }
 
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk lane0_clk lane1_clk lane2_clk lane3_clk}
 set core_chains 12
+set chain_clocks [concat [lrepeat $core_chains core_clk] {lane0_clk lane1_clk lane2_clk lane3_clk}]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -106,9 +104,9 @@ proc serpentine_order {insts} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $y $inst]
+        set band_index [expr {$y / $band}]
+        set along [expr {$band_index % 2 ? -$x : $x}]
+        lappend keyed [list $band_index $along $y $inst]
     }
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
@@ -149,6 +147,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$index != $last} {
         set moved [lindex $order $index]
         set chains($chain) [concat [lreplace $order $index $index] [list $moved]]
+        puts "scan: chain $chain ends on [$moved getName], not on [[lindex $order $last] getName]"
     }
 }
 
@@ -210,12 +209,23 @@ proc connect_scan_out {port net} {
     }
 }
 
+# Wire is measured flop to flop, Manhattan. The longest hop includes the
+# ports, which are not placed near most chain ends.
+proc distance {from to} {
+    set first [$from getBBox]
+    set second [$to getBBox]
+    return [expr {abs([$first xMin] - [$second xMin]) + abs([$first yMin] - [$second yMin])}]
+}
+
 set report [open $build/3_scan_chains.rpt w]
 set wire_total 0
 for {set chain 0} {$chain < 16} {incr chain} {
-    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    set scan_in [$block findBTerm scan_in\[$chain\]]
+    set scan_out [$block findBTerm scan_out\[$chain\]]
+    set previous [$scan_in getNet]
     set wire 0
-    set last_box ""
+    set longest [distance $scan_in [lindex $chains($chain) 0]]
+    set last ""
     set index 0
     foreach inst $chains($chain) {
         if {$domain($inst) ne [lindex $chain_clocks $chain]} {
@@ -226,19 +236,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
         $si connect $previous
         set previous [output_net $inst]
 
-        set box [$inst getBBox]
-        if {$last_box ne ""} {
-            incr wire [expr {abs([$box xMin] - [$last_box xMin]) + abs([$box yMin] - [$last_box yMin])}]
+        if {$last ne ""} {
+            set hop [distance $last $inst]
+            incr wire $hop
+            set longest [expr {max($longest, $hop)}]
         }
-        set last_box $box
+        set last $inst
         puts $report "$chain\t$index\t[$inst getName]"
         incr index
     }
     connect_scan_out scan_out\[$chain\] $previous
-    set length [llength $chains($chain)]
+    set longest [expr {max($longest, [distance $last $scan_out])}]
+
     set wire_um [expr {$wire / double($micron)}]
     set wire_total [expr {$wire_total + $wire_um}]
-    puts [format "scan: chain %2d %-9s %5d flops %8.0f um between flops" $chain [lindex $chain_clocks $chain] $length $wire_um]
+    puts [format "scan: chain %2d %-9s %5d flops %6.0f um between flops, longest hop %4.0f um" \
+        $chain [lindex $chain_clocks $chain] [llength $chains($chain)] $wire_um [expr {$longest / double($micron)}]]
 }
 close $report
 puts [format "scan: %.0f um between flops in all chains" $wire_total]

@@ -2,14 +2,15 @@
 # Usage: tests/scan/run.sh [DATABASE]        the stitched chains must shift
 #        tests/scan/run.sh --bad [DATABASE]  a copy with chain 5 cut must fail
 set -euo pipefail
-cd "$(dirname "$0")/../.."
 
 bad=0
 if [ "${1:-}" = "--bad" ]; then
     bad=1
     shift
 fi
-database=${1:-build/flow/3_scan.odb}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+database=$(realpath -m "${1:-$root/build/flow/3_scan.odb}")
+cd "$root"
 chain_report=$(dirname "$database")/3_scan_chains.rpt
 out=build/scan/sim
 [ $bad = 1 ] && out=build/scan/sim_bad
@@ -27,7 +28,8 @@ set chain_report $chain_report
 $cut
 write_verilog $out/netlist.v
 TCL
-openroad -no_init -no_splash -exit -threads 4 $out/netlist.tcl > $out/netlist.log 2>&1
+openroad -no_init -no_splash -exit -threads 4 $out/netlist.tcl > $out/netlist.log 2>&1 \
+    || { tail -20 $out/netlist.log; echo "SCAN SHIFT FAIL: no netlist"; exit 1; }
 
 # CELL MODELS
 # Yosys builds the kit's cells from their Liberty functions. It leaves out
@@ -46,6 +48,14 @@ if [ ! -f build/scan/cells.v ]; then
 fi
 grep -oP '^ \K\w+(?= \S+ \(\);$)' $out/netlist.v | sort -u | sed 's/.*/module &; endmodule/' > $out/physical_cells.v
 
+# A clock gate of another threshold than the model's takes the same model.
+gate_model=$(ls sim/macros/ICGx1_ASAP7_75t_*.v | head -1)
+for gate in $(grep -oP '^ \KICG\w+' $out/netlist.v | sort -u); do
+    if [ ! -f sim/macros/$gate.v ]; then
+        sed "s/^module ICGx1_ASAP7_75t_./module $gate/" $gate_model >> $out/physical_cells.v
+    fi
+done
+
 # CHAIN LENGTHS
 awk -F'\t' '{ length_of[$1]++ } END {
     printf "localparam [255:0] CHAIN_LENGTH = {"
@@ -59,7 +69,10 @@ if [ "$flops" != "$listed" ]; then
     result=1
 else
     # SIMULATION
-    verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    # Verilator's DFG passes and C++ optimization take most of the build
+    # time at this size and gain nothing over a 25 us run.
+    verilator --binary --timing -j 3 -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --x-initial unique --top-module scan_shift_tb -I$out -Mdir $out/obj \
         tests/scan/scan_shift_tb.v $out/netlist.v build/scan/cells.v $out/physical_cells.v sim/macros/*.v \
         > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/bw/unit
+out=${BW_OUT:-build/bw/unit}
 mkdir -p $out
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I. \

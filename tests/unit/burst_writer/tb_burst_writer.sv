@@ -203,6 +203,7 @@ module tb_burst_writer;
     integer    plan_read = 0;
     integer    plan_accepted = 0;
     integer    plan_gap = 0;
+    reg        plan_steady = 1'b0;          // no gaps between beats
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -216,7 +217,7 @@ module tb_burst_writer;
                     plan_tlast <= plan_queue[plan_read % 4096][64];
                     plan_tvalid <= 1'b1;
                     plan_read = plan_read + 1;
-                    plan_gap = $urandom % 3;
+                    plan_gap = plan_steady ? 0 : $urandom % 3;
                 end else begin
                     plan_tvalid <= 1'b0;
                     if (plan_gap > 0)
@@ -605,10 +606,11 @@ module tb_burst_writer;
         #0.1;
     endtask
 
+    // A beat that the port has taken can still wait in the writer's input register.
     task automatic wait_until_drained;
         integer limit;
         limit = 400000;
-        while (limit > 0 && (plan_read < plan_write || plan_tvalid || group_left_any() > 0)) begin
+        while (limit > 0 && (plan_read < plan_write || plan_tvalid || dut.plan_valid || group_left_any() > 0)) begin
             step();
             limit = limit - 1;
         end
@@ -652,6 +654,7 @@ module tb_burst_writer;
                     up_request = 1'b0;
                     plan_read = plan_write;
                     repeat (a1) step();
+                    plan_accepted = plan_write;     // beats cut by the reset are gone
                     rst_n = 1'b1;
                 end
                 "up": up_request = 1'b1;
@@ -762,6 +765,36 @@ module tb_burst_writer;
                     end
                     if (plan_accepted != a2)
                         fail("blocked: a beat was taken");
+                end
+                "pending": begin
+                    // beats of the case that the port has not taken yet
+                    void'($sscanf(line, "%s %d", command, a1));
+                    if (plan_write - plan_accepted != a1)
+                        fail($sformatf("pending: %0d beats not taken, expected %0d", plan_write - plan_accepted, a1));
+                end
+                "stream": begin
+                    // back-to-back writes to one register must be taken one per cycle
+                    void'($sscanf(line, "%s %d %h %h", command, a1, h1, h2));
+                    wait_until_drained();
+                    plan_steady = 1'b1;
+                    a2 = plan_accepted;
+                    for (int i = 0; i < a1; i = i + 1)
+                        plan_beat({2'b01, h1[5:0], 24'd0, h2 + i}, 1'b1);
+                    a3 = 1000;
+                    while (a3 > 0 && plan_accepted == a2) begin
+                        step();
+                        a3 = a3 - 1;
+                    end
+                    a4 = cycle;
+                    while (a3 > 0 && plan_accepted < a2 + a1) begin
+                        step();
+                        a3 = a3 - 1;
+                    end
+                    if (a3 == 0)
+                        fail("stream: beats not taken");
+                    else if (cycle - a4 != a1 - 1)
+                        fail($sformatf("stream: %0d beats took %0d cycles", a1, cycle - a4 + 1));
+                    plan_steady = 1'b0;
                 end
                 "check_out": begin
                     void'($sscanf(line, "%s %d %h", command, a1, h1));
