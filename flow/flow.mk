@@ -87,3 +87,17 @@ floorplan-check-bad:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.rpt
+
+# SCAN CHAINS
+.PHONY: scan scan-shift scan-shift-bad
+scan: $(FLOW_BUILD)/3_scan.odb
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/setup.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_scan.log $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Shift simulation of the stitched chains; the copy with chain 5 cut must fail.
+scan-shift: $(FLOW_BUILD)/3_scan.odb
+	$(FLOW_ROOT)/tests/scan/run.sh $(FLOW_BUILD)/3_scan.odb
+
+scan-shift-bad: $(FLOW_BUILD)/3_scan.odb
+	$(FLOW_ROOT)/tests/scan/run.sh --bad $(FLOW_BUILD)/3_scan.odb

@@ -46,6 +46,9 @@ OP_INJECT = 12
 OP_END = 13
 OP_HOLD_REPORTS = 14
 
+FLAG_HELD = 2
+FLAG_WHILE_FULL = 4
+
 INJECT_CHARACTER = 1
 INJECT_ALIGNMENT = 2
 INJECT_SYNC = 3
@@ -326,17 +329,44 @@ class Scenario:
             handle.write(header + "\n")
             for value in meta:
                 handle.write(f"{value & 0xFFFFFFFF:08x}\n")
-        # a beat held up by a full queue must not be taken before the queue's head starts
-        for index, descriptor in self.plan_ops.items():
-            if descriptor.blocked_until is not None:
-                code, argument, data = self.ops[index]
-                self.ops[index] = (code, argument | 2 | (int(descriptor.blocked_until) << 16), data)
+        self._mark_waits()
         with open(os.path.join(directory, "ops.hex"), "w") as handle:
             handle.write(header + "\n")
             for code, argument, data in self.ops:
                 handle.write(f"{code:02x}{argument & ((1 << 56) - 1):014x}{data & ((1 << 64) - 1):016x}\n")
 
         return self._summary(reports, packets, schedule_margin)
+
+    def _mark_waits(self):
+        """Flag the plan beats around a descriptor that waits in the input register for its queue.
+
+        The beat behind such a descriptor must not be taken before the transmitter reaches the
+        start of the queue's head. The descriptor itself must be taken before that frame when the
+        beat ahead of it was a descriptor that went into its queue, which leaves the register
+        empty. The core's time lags the transmitter, so the second check is only set where the
+        queue stays full for more than the latency after the descriptor is offered.
+        """
+        ahead = None
+        frame = 0
+        for index, (code, argument, data) in enumerate(self.ops):
+            if code in (OP_CORE_RESET, OP_LANE_RESET, OP_INJECT, OP_WAIT_LINKUP):
+                ahead = None
+                frame = 0
+                continue
+            if code == OP_WAIT_TX:
+                frame = argument & 0xFFFFFFFF
+            if code != OP_PLAN:
+                continue
+            descriptor = self.plan_ops.get(index)
+            held = ahead is not None and ahead.blocked_until is not None \
+                and ahead.accept[1] >= frame - tile.LATENCY
+            if held:
+                argument |= FLAG_HELD | (int(ahead.blocked_until) << 16)
+            elif descriptor is not None and descriptor.blocked_until is not None and ahead is not None \
+                    and descriptor.blocked_until - tile.LATENCY > descriptor.issue + tile.SLIP:
+                argument |= FLAG_WHILE_FULL | (int(descriptor.blocked_until) << 16)
+            self.ops[index] = (code, argument, data)
+            ahead = descriptor
 
     def _summary(self, reports, packets, schedule_margin):
         errors = 0
@@ -681,13 +711,17 @@ def config():
     sc.burst(2, wrap_frame - 100, 128, QPSK, terminal=9)
     sc.burst(3, wrap_frame + 64, 128, QPSK, terminal=10)
 
-    # a late descriptor behind a full queue, and one after it that must still start
+    # A late descriptor behind a full queue waits in the input register, and a late descriptor
+    # for carrier 1 behind it is held. Later a burst that must still start waits the same way,
+    # with a read held behind it.
     sc.at(1200)
     for index in range(4):
         sc.burst(0, 1400 + 260 * index, 128, index % 2, terminal=11)
     sc.descriptor(0, time_base + 900, 128, QPSK, terminal=12)
-    sc.at(1500, slip=60)
+    sc.descriptor(1, time_base + 1000, 64, QPSK, terminal=13)
+    sc.at(1500)
     sc.burst(0, 2700, 128, QPSK, terminal=12)
+    sc.read(REG_ID)
 
     # overrun: four bursts end together, then carrier 3 has a short burst and one more at once
     sc.at(2000)

@@ -118,6 +118,7 @@ class Descriptor:
         self.taps_from_default = None
         self.next_after_next = None
         self.blocked_until = None
+        self.accept = None
 
 
 class Packet:
@@ -365,6 +366,8 @@ class Tile:
             queue = queues[descriptor.carrier]
             accept_low = max(issue_low, last_accept[0])
             accept_high = max(issue_high, last_accept[1])
+            # A descriptor that finds its queue full waits in the input register, and the beat
+            # behind it is not taken until the descriptor has entered its queue.
             if len(queue) >= 4:
                 older = queue[-4]
                 if older.pop[0] > issue_high:
@@ -372,6 +375,7 @@ class Tile:
                 accept_low = max(accept_low, older.pop[0])
                 accept_high = max(accept_high, older.pop[1] + LATENCY + SLIP)
             last_accept = (accept_low, accept_high)
+            descriptor.accept = last_accept
             previous_pop = queue[-1].pop if queue else (-INFINITY, -INFINITY)
             head = (max(accept_low, previous_pop[0]), max(accept_high, previous_pop[1]))
             start = (descriptor.start - session.time_base) & MASK32

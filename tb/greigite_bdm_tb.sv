@@ -225,6 +225,24 @@ module greigite_bdm_tb;
         end
     end
 
+    // PLAN READY CHECK
+    // Plan inputs change a quarter period after a rising edge, so plan_tready seen an eighth
+    // period after the edge and again at the falling edge must agree.
+    logic ready_after_edge = 1'b0;
+    logic reset_after_edge = 1'b0;
+
+    always @(posedge core_clk) begin
+        #(period_ns / 8.0);
+        ready_after_edge = plan_tready;
+        reset_after_edge = core_rst_n;
+    end
+
+    always @(negedge core_clk) begin
+        if (core_rst_n && reset_after_edge && plan_tready != ready_after_edge)
+            fail($sformatf("plan_tready changed to %0b inside a cycle, with plan_tvalid %0b", plan_tready,
+                           plan_tvalid));
+    end
+
     no_transfer_in_reset: assert property (@(posedge core_clk)
         !core_rst_n |-> !((plan_tvalid && plan_tready) || (rpt_tvalid && rpt_tready) || (soft_tvalid && soft_tready)))
         else $error("transfer completed while core_rst_n is low");
@@ -628,7 +646,10 @@ module greigite_bdm_tb;
                 OP_PLAN: begin
                     send_beat(op[63:0], op[64]);
                     if (argument[1] && tx_frame[0] < int'(argument[47:16]))
-                        fail($sformatf("plan beat %016h taken at frame %0d while its queue was full until frame %0d",
+                        fail($sformatf("plan beat %016h taken at frame %0d while the descriptor ahead of it waited for its queue until frame %0d",
+                                       op[63:0], tx_frame[0], argument[47:16]));
+                    if (argument[2] && tx_frame[0] >= int'(argument[47:16]))
+                        fail($sformatf("descriptor %016h taken at frame %0d, not while its queue was full until frame %0d",
                                        op[63:0], tx_frame[0], argument[47:16]));
                 end
                 OP_WAIT_TX: begin

@@ -85,7 +85,11 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
 
 Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). The first report after every core reset must be a link-down event with cause [8].
 
-A plan beat that the model expects to wait behind a full carrier queue must not be taken before the transmitter has reached the start time of that queue's head. The script also states how far the transmitter may have run past each wait point, and a larger slip fails the run, so the model's timing windows are checked rather than assumed.
+A descriptor that the model expects to find its carrier's queue full is taken into the tile's input register and waits there. The plan beat behind it, of any kind and for any carrier, must not be taken before the transmitter has reached the start time of that queue's head. The descriptor itself must be taken before the transmitter reaches that frame, when the beat ahead of it was a descriptor that went into its queue and so left the register empty. The bench sees the core's time only through the transmitter, which can be up to 40 frames ahead of it, so this check is set only where the queue stays full for more than 40 frames after the descriptor is offered.
+
+``plan_tready`` may change only at a rising edge of ``core_clk`` or with ``core_rst_n``. Its value an eighth of a period after every rising edge must still hold at the falling edge, after the plan inputs have changed.
+
+The script also states how far the transmitter may have run past each wait point, and a larger slip fails the run, so the model's timing windows are checked rather than assumed.
 
 Each soft packet must open with ``soft_tuser`` and end with ``soft_tlast`` on the expected beat. Every beat, header and LLRs, must equal the model.
 
@@ -131,7 +135,7 @@ Runs
      - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second buffer fills and its estimate runs, then back-to-back bursts on carrier 0 that need both its buffers again.
      - DR-6
    * - ``config``
-     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor behind a full queue, and a burst after it that must start. An overrun. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
+     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
      - DR-7, DR-9
 
 Readings of the specification
@@ -140,7 +144,8 @@ Readings of the specification
 Where the specification leaves a point open, the bench takes the reading below.
 
 - A descriptor that is waiting at the head of its queue when the link goes down is dropped with a link-down report, and so is every descriptor behind it.
-- A burst leaves its queue when it starts, so the next descriptor can wait for a start at the end of the filling burst, and ``plan_tready`` counts only waiting descriptors.
+- A burst leaves its queue when it starts, so the next descriptor can wait for a start at the end of the filling burst. A queue is full with four waiting descriptors, and a descriptor for it then waits in the input register with ``plan_tready`` low until the queue's head starts or is dropped.
+- The specification gives no cycle count for handling a descriptor whose queue has room. The bench requires only that a descriptor for a full queue behind it is taken before that queue has room, which leaves the beat ahead at least 40 frames.
 - Bursts of one carrier never overlap in the vectors, since the specification does not say whether two of them can fill at once.
 - The first user-data frame after the ILAS is never replaced by /F/, because its previous frame ends with /A/.
 - Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked in reports, and ``lanes not acknowledging`` is checked only in a link-down report caused by a lane reset (exactly that lane) and in restart requests (zero).
@@ -157,7 +162,7 @@ Mutant survivors
 
 The mutation check of the sign-off command leaves one survivor, which we hold to be equivalent:
 
-- ``rtl/burst_writer.v:519``, the next value of ``estimate_running`` stuck at 1 outside reset. The flag gates only the count of ``estimate_cycles`` and the update of the estimator field of ``STAGE_CYCLES`` at ``est_done_valid``. The estimator raises ``est_done_valid`` once for each job it accepted, and only for that job, because it leaves its idle phase only while busy and becomes busy only on a handshake. It holds one job at a time, and it is reset by the same synchronized core reset as the writer. So ``est_done_valid`` always finds the flag set in the original design, as in the mutant, and a handshake in the same cycle keeps it set in both. The two designs differ only between a finished job (or a reset) and the next handshake, where the mutant goes on counting. Every handshake loads the count with 1 before the next ``est_done_valid``, so the value that reaches ``STAGE_CYCLES`` is the same for any input.
+- ``rtl/burst_writer.v:524``, the next value of ``estimate_running`` stuck at 1 outside reset. The flag gates only the count of ``estimate_cycles`` and the update of the estimator field of ``STAGE_CYCLES`` at ``est_done_valid``. The estimator raises ``est_done_valid`` once for each job it accepted, and only for that job, because it leaves its idle phase only while busy and becomes busy only on a handshake. It holds one job at a time, and it is reset by the same synchronized core reset as the writer. So ``est_done_valid`` always finds the flag set in the original design, as in the mutant, and a handshake in the same cycle keeps it set in both. The two designs differ only between a finished job (or a reset) and the next handshake, where the mutant goes on counting. Every handshake loads the count with 1 before the next ``est_done_valid``, so the value that reaches ``STAGE_CYCLES`` is the same for any input.
 
 The other survivors of the first mutation run are caught by the ``config`` run (feedforward tap 0 saturating at -8,192), the ``deskew`` and ``config`` report backlogs (report queue read pointer), the ``link_recovery`` abort of carrier 0's second buffer while its estimate runs (buffer release after a late estimate), and the ``STAGE_CYCLES`` windows of the ``frequency`` and ``workload`` runs (equalizer cycle count).
 

@@ -75,7 +75,7 @@ set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
-set root [add_buffer $root_cell core_clk_root $pin_x [expr {$pin_y - 2000}] $root_net]
+set clock_root [add_buffer $root_cell core_clk_root $pin_x [expr {$pin_y - 2000}] $root_net]
 
 # New buffers wait on a holding net until their driver exists.
 set holding [odb::dbNet_create $block core_clk_holding]
@@ -181,7 +181,7 @@ puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength
 # until the latest sink at SS lands on the target; where the latest sink is
 # already past the target, the detour is removed.
 set target 340e-12
-set detour [add_buffer $trunk_cell core_clk_detour $trunk_x $trunk_y $root]
+set detour [add_buffer $trunk_cell core_clk_detour $trunk_x $trunk_y $clock_root]
 [[$block findInst core_clk_trunk] findITerm A] disconnect
 [[$block findInst core_clk_trunk] findITerm A] connect $detour
 odb::dbNet_destroy $holding
@@ -213,7 +213,7 @@ if {$latest_low >= $target} {
     $trunk_input disconnect
     odb::dbInst_destroy $detour_inst
     odb::dbNet_destroy $detour
-    $trunk_input connect $root
+    $trunk_input connect $clock_root
     estimate_parasitics -placement
     set latest [lindex [insertion_range core_clk $sinks] 1]
     puts [format "detour: removed, latest sink %.1f ps at SS" [expr {$latest * 1e12}]]

@@ -11,6 +11,9 @@ read_constraints func
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# SLVT buffers and inverters would spread over every repaired net; SLVT is
+# kept for the gates that timing repair swaps on critical paths.
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 
 # SETUP REPAIR
 # Sizing and buffering on placement parasitics, ahead of legalization.

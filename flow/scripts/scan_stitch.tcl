@@ -169,8 +169,7 @@ proc output_net {inst} {
 # cell. The tie is cut there, and a tie cell left without loads is removed.
 proc connect_scan_out {port net} {
     global block
-    set port_net [[$block findBTerm $port] getNet]
-    set sink_net $port_net
+    set sink_net [[$block findBTerm $port] getNet]
     set sink ""
     while {1} {
         set driver [driver_of $sink_net]
@@ -190,22 +189,17 @@ proc connect_scan_out {port net} {
     }
     if {$sink eq ""} {
         [$block findBTerm $port] connect $net
-        if {$driver ne ""} {
-            $driver disconnect
-        }
-        odb::dbNet_destroy $port_net
     } else {
         $sink disconnect
         $sink connect $net
     }
-    if {$driver ne ""} {
-        set tie_net [$driver getNet]
-        if {$tie_net eq "NULL" || ([llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0)} {
-            if {$tie_net ne "NULL"} {
-                odb::dbNet_destroy $tie_net
-            }
+
+    set loads [expr {[llength [$sink_net getITerms]] + [llength [$sink_net getBTerms]] - ($driver ne "")}]
+    if {$loads == 0} {
+        if {$driver ne ""} {
             odb::dbInst_destroy [$driver getInst]
         }
+        odb::dbNet_destroy $sink_net
     }
 }
 

@@ -8,7 +8,8 @@ proc read_libraries {corner} {
     global platform macros
     # The multi-bit flops have Liberty but no LEF.
     suppress_message ORD 2056
-    foreach vt {LVT RVT} {
+    # SLVT is offered to timing repair alone; synthesis maps in LVT.
+    foreach vt {LVT RVT SLVT} {
         foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
             read_liberty $file
         }
@@ -23,6 +24,7 @@ proc read_physical {} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }

@@ -22,10 +22,18 @@ done
 # NETLIST
 cut=""
 [ $bad = 1 ] && cut="source tests/cases/scan/cut_si.tcl"
+# A net named like an instance is illegal Verilog, and the clock-tree stage
+# names its buffers after their output nets. Such nets are renamed here.
 cat > $out/netlist.tcl <<TCL
 read_db $database
 set chain_report $chain_report
 $cut
+set block [ord::get_db_block]
+foreach net [\$block getNets] {
+    if {[\$block findInst [\$net getName]] ne "NULL"} {
+        \$net rename "[\$net getName]_net"
+    }
+}
 write_verilog $out/netlist.v
 TCL
 openroad -no_init -no_splash -exit -threads 4 $out/netlist.tcl > $out/netlist.log 2>&1 \
@@ -38,7 +46,7 @@ openroad -no_init -no_splash -exit -threads 4 $out/netlist.tcl > $out/netlist.lo
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 if [ ! -f build/scan/cells.v ]; then
     reads=""
-    for vt in LVT RVT; do
+    for vt in LVT RVT SLVT; do
         for file in $lib/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_${vt}_SS_nldm_*.lib.gz $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib; do
             reads="$reads read_liberty -ignore_miss_func $file;"
         done

@@ -1,0 +1,87 @@
+Placement runs
+==============
+
+S0: stand-in top
+----------------
+
+The flow was first built and run on a stand-in top with the real ports, all 19 macros behind their wrappers and some registered logic, while the RTL was being written. It placed cleanly and exercised the floorplan, grid, pins, scan swap and the CI checks. Its one finding that carried over was the reset bound: ``core_rst_n`` on the north edge reaches ``soft_tvalid`` on the east edge through the synchronizer's clear arc, with 1,000 - 600 = 400 ps for the path. The flow now times through clear arcs (OpenSTA leaves them out by default), so placement repair sees those paths.
+
+R1: first synthesis of the real RTL
+-----------------------------------
+
+ORFS synthesis of the complete RTL at ``FFE_TAPS`` = 4 gave 102,751 cells, about twice the planned 50,000 (cells per unit below). The plan's 280 x 200 um die was already at 57.7% before any growth, so the die went to 300 x 214 um (1.40:1). With ``FFE_TAPS`` = 3 the synthesis gave 98,226 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (FFE_TAPS 4)
+     - Cells (FFE_TAPS 3, R1)
+   * - ``eq``
+     - 51,382
+     - 47,344
+   * - ``writer``
+     - 23,687
+     - 23,089
+   * - ``estimator``
+     - 21,692
+     - 21,768
+   * - ``deskew``
+     - 1,573
+     - 1,608
+   * - four lane receivers and buffers
+     - 4,372
+     - 4,372
+   * - total
+     - 102,751
+     - 98,226
+
+Detailed placement stopped in setup repair, which reported::
+
+    0* | ... | -1813.646 | -11143.8 | -7535959.5 | 10884 | eq/lookahead/first_q\[145\]$_DFF_P_/SE
+
+Every scan flop's SE pin was an endpoint: ``scan_en`` had a 500 ps input budget in ``func`` and a net to 10,884 pins across the die. In ``func`` the enable never switches, so the functional SDC now holds it at 0 by case analysis, and its net is timed in ``shift``, where it switches. The run was stopped.
+
+R2: placement of the corrected design
+-------------------------------------
+
+At commit 99b8b3d (equalizer with the split feedforward sum, ``FFE_TAPS`` = 3) synthesis gave 92,527 cells (``eq`` 41,829, ``writer`` 23,024, ``estimator`` 21,649). Global placement took about 25 minutes on eight threads, most of it in the timing-driven resizing, and detailed placement with setup repair about 6 minutes. The design area was 31,125 um2, 49% of the core.
+
+.. list-table:: R2, func at SS, ideal clocks (ps)
+   :header-rows: 1
+
+   * - Group or unit
+     - WNS
+     - TNS
+   * - ``core_clk``
+     - -140.7
+     - -11,921.6
+   * - lane clocks
+     - 0
+     - 0
+   * - ``eq``
+     - -37.1
+     -
+   * - ``writer``
+     - -34.3
+     -
+   * - ``estimator``
+     - -1.8
+     -
+
+Hold at ideal clocks was +7.6 ps. ``shift`` met every clock; its one miss was the reset bound (-11.9 ps, ``core_rst_n`` to ``rpt_tvalid`` through the clear arc).
+
+The worst path ran from ``plan_tdata[60]`` to ``plan_tready``::
+
+    500.0  500.0 v input external delay
+     44.5  544.5 v plan_tdata[60] (in)
+     67.5  612.1 v writer/wire1679/Y (BUFx12_ASAP7_75t_R)
+    ...
+     49.9  898.7 v _01_/Y (AND2x4_ASAP7_75t_L)
+     23.0  921.8 v plan_tready (out)
+                 710.0 data required time
+              -211.8 slack (VIOLATED)        (at global placement; -140.7 after repair)
+
+With 500 ps in and 500 ps out, a path from a plan input to ``plan_tready`` has 210 ps, which a port buffer and one gate already use. At global placement 962 endpoints missed on paths from the plan inputs into the writer's report and register logic. The writer now takes every plan beat into an input register before any decode, and ``plan_tready`` comes from registers only.
+
+The ``eq`` path ran from the job's terminal number through the 256-way select of the tap-store valid flags, fanned out to 196 tap bits. The flag is now taken in the cycle of the SRAM read, three cycles before the taps load. The ``estimator`` path was a ripple carry through MAJ cells in the butterfly, and the ``eq`` feedforward products missed by 92 ps at synthesis: ABC had used RVT cells there. Synthesis now maps in LVT alone.

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per physical run, newest last. Timing is at SS with placement parasitics and ideal clocks unless the stage is past the clock tree. Area is cells, taps and macros. The records beside this file give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 18 11 12 9 9 6 17
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - S0
+     - stand-in
+     - detailed placement
+     - -113
+     - -1,097
+     - +7.8
+     - n/a
+     - n/a
+     - stand-in top, 280 x 200 um
+   * - R1
+     - df7d299
+     - detailed placement, stopped
+     - -1,814
+     - -7,535,960
+     - n/a
+     - n/a
+     - n/a
+     - 300 x 214 um die
+   * - R2
+     - 99b8b3d
+     - detailed placement
+     - -140.7
+     - -11,934
+     - +7.6
+     - n/a
+     - n/a
+     - 31,125 um2, 49%
+   * - CTS1
+     - R1 database
+     - clock tree trial
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - see cts_trial.rst
+
+Records: ``placement.rst`` (S0, R1, R2), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).
