@@ -156,7 +156,7 @@ Let E be the estimator's cycles per burst and Q(L) the equalizer's cycles for a 
 - Three short bursts end together at t, and a fourth burst of the same carrier as the last of them ends at t + 2,048. Their preambles were all complete at t - 1,024 for 128-symbol bursts, so the third estimate ends at t - 1,024 + 3E, and that burst is released at t - 1,024 + 3E + Q(128). This must be at most t + 2,048, so 3E + Q(128) must not exceed 3,072 cycles.
 - Four 512-symbol bursts end together. Their estimates were done long before, and the last is released after 4 Q(512) cycles. No other burst may end in the next 8,192 cycles, so the limit is 8,192 and 4 Q(512) must not exceed it.
 
-With the figures of the units' sections, E is 879 cycles with every buffer read granted and 902 with the refusals of the estimator's unit test, and Q(L) is L + 82 cycles. The first case then needs 3 x 902 + 210 = 2,916 cycles against 3,072, and the second 4 x 594 = 2,376 against 8,192. The first case has the smaller margin, 156 cycles, and it is the traffic of the workload run.
+With the figures of the units' sections, E is 879 cycles with every buffer read granted and 902 with the refusals of the estimator's unit test, and Q(L) is L + 84 cycles. The first case then needs 3 x 902 + 212 = 2,918 cycles against 3,072, and the second 4 x 596 = 2,384 against 8,192. The first case has the smaller margin, 154 cycles, and it is the traffic of the workload run.
 
 The per-stage budgets are 1,536 cycles for the estimator and 1,024 for the equalizer on a 512-symbol burst. The workload run measures the most cycles either stage spends on one burst and prints it as ``FIGURE burst_cycles``, against a limit of 2,048.
 

@@ -29,7 +29,7 @@ LLR_SHIFT = 4
 LLR_MAX = 127
 
 # stage of each step, counted in enabled cycles after the symbol's issue
-STAGE_FFE_UPDATE = 12
+STAGE_FFE_UPDATE = 14
 DRAIN_CYCLES = STAGE_FFE_UPDATE
 
 
@@ -150,9 +150,9 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     preamble = preamble_bits()
     sequence = symbol_sequence(length)
     issued = len(sequence)
-    # the table reads the phase in stage 2, so the step back lands as the first
-    # symbol of the second pass leaves stage 1
-    wrap_cycle = PREAMBLE_SYMBOLS + 1
+    # the table reads the phase in stage 3, so the step back lands as the first
+    # symbol of the second pass leaves stage 2
+    wrap_cycle = PREAMBLE_SYMBOLS + 2
 
     data = [(i >> SAMPLE_SHIFT, q >> SAMPLE_SHIFT) for i, q in samples[:2 * length]]
     ffe = [tuple(tap) for tap in taps[:ffe_count]]
@@ -167,6 +167,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     # PIPELINE REGISTERS
     window = [(0, 0)] * ffe_count
     products = [(0, 0, 0, 0)] * ffe_count
+    terms = [(0, 0)] * ffe_count
     halves = (0, 0, 0, 0)
     ffe_out = (0, 0)
     trig_first = (0, 0, 0)
@@ -187,6 +188,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     back_products = (0, 0, 0, 0)
     llr_bytes = []
     back_step = (0, 0)
+    ffe_step = (0, 0)
 
     # LOOP STATE
     phase = 0
@@ -211,18 +213,24 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
             next_phase -= frequency_base << WRAP_SHIFT
         next_phase &= (1 << PHASE_BITS) - 1
 
-        # FEEDFORWARD PRODUCTS AND TABLE LOOKUP
+        # FEEDFORWARD PRODUCTS
+        # the RTL registers partial products here and adds them up in the next stage
         next_products = []
         for k in range(ffe_count):
             tap_i, tap_q = ffe[k][0] >> FFE_TAP_SHIFT, ffe[k][1] >> FFE_TAP_SHIFT
             x_i, x_q = window[k]
             next_products.append((tap_i * x_i, tap_q * x_q, tap_i * x_q, tap_q * x_i))
+
+        # FEEDFORWARD TAP TERMS
+        next_terms = [(p[0] - p[1], p[2] + p[3]) for p in products]
+
+        # FEEDFORWARD HALF SUMS AND TABLE LOOKUP
+        early = (ffe_count + 1) // 2
+        next_halves = (sum(t[0] for t in terms[:early]), sum(t[1] for t in terms[:early]),
+                       sum(t[0] for t in terms[early:]), sum(t[1] for t in terms[early:]))
         next_trig_first = trig_lookup(phase)
 
-        # FEEDFORWARD HALF SUMS AND OCTANT
-        early = (ffe_count + 1) // 2
-        next_halves = (sum(p[0] - p[1] for p in products[:early]), sum(p[2] + p[3] for p in products[:early]),
-                       sum(p[0] - p[1] for p in products[early:]), sum(p[2] + p[3] for p in products[early:]))
+        # OCTANT
         next_trig = trig_octant(*trig_first)
 
         # FEEDFORWARD SUM
@@ -234,16 +242,16 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         y_i, y_q = ffe_out
         cosine, sine = trig
         next_derotation_products = (y_i * cosine, y_q * sine, y_q * cosine, y_i * sine)
-        if token(cycle - 4) is not None:
-            back_trig[cycle - 4] = (cosine >> BACK_TRIG_SHIFT, sine >> BACK_TRIG_SHIFT)
+        if token(cycle - 5) is not None:
+            back_trig[cycle - 5] = (cosine >> BACK_TRIG_SHIFT, sine >> BACK_TRIG_SHIFT)
         p = derotation_products
         next_derotated = ((p[0] + p[1]) >> DEROTATION_SHIFT, (p[2] - p[3]) >> DEROTATION_SHIFT)
 
         # LOOK-AHEAD COEFFICIENTS
         t1 = (dfe[0][0] >> DFE_TAP_SHIFT, dfe[0][1] >> DFE_TAP_SHIFT)
         t2 = (dfe[1][0] >> DFE_TAP_SHIFT, dfe[1][1] >> DFE_TAP_SHIFT)
-        to_common = token(cycle - 5)
-        to_sums = token(cycle - 6)
+        to_common = token(cycle - 6)
+        to_sums = token(cycle - 7)
         n_common = to_common[0] if to_common else 0
         n_sums = to_sums[0] if to_sums else 0
         next_t3 = (dfe[2][0] >> DFE_TAP_SHIFT, dfe[2][1] >> DFE_TAP_SHIFT) if n_common >= 3 else (0, 0)
@@ -258,7 +266,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_sums = [(partial[0] + k1[a][0], partial[1] + k1[a][1]) for a in range(16)]
 
         # SLICER
-        at_slicer = token(cycle - 8)
+        at_slicer = token(cycle - 9)
         next_z = sums[decision]
         if at_slicer is not None and at_slicer[1]:
             i_bit, q_bit = preamble[at_slicer[0]]
@@ -268,10 +276,10 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         else:
             next_decision = 0
         if at_slicer is not None:
-            decisions[cycle - 8] = next_decision
+            decisions[cycle - 9] = next_decision
 
         # ERROR AND PHASE DETECTOR
-        at_error = token(cycle - 9)
+        at_error = token(cycle - 10)
         i_level, q_level = level(decision)
         full_error = (z[0] - LEVEL * i_level, z[1] - LEVEL * q_level)
         next_error = (saturate(full_error[0], ERROR_BITS), saturate(full_error[1], ERROR_BITS))
@@ -283,7 +291,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_raw = llr_raw(z, qam)
 
         # LOOP FILTER, ERROR STEP AND BACK-ROTATION PRODUCTS
-        at_filter = token(cycle - 10)
+        at_filter = token(cycle - 11)
         integrating = at_filter is not None and at_filter[2]
         gained = phase_error << LOOP_GAIN_SHIFT
         proportional = gained >> kp_shift
@@ -292,18 +300,18 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_step = wrap(frequency_base + integrator + proportional, PHASE_BITS)
         next_error_step = ((error[0] << ERROR_GAIN_SHIFT) >> mu_shift,
                            (error[1] << ERROR_GAIN_SHIFT) >> mu_shift)
-        back_cos, back_sin = back_trig.get(cycle - 10, (0, 0))
+        back_cos, back_sin = back_trig.get(cycle - 11, (0, 0))
         next_back_products = (error[0] * back_cos, error[1] * back_sin,
                               error[0] * back_sin, error[1] * back_cos)
         next_llr_bytes = [llr_clamp(value) for value in raw] if (at_filter and not at_filter[1]) else []
 
         # FEEDBACK TAP UPDATE AND BACK-ROTATED STEP
-        at_dfe = token(cycle - 11)
+        at_dfe = token(cycle - 12)
         next_dfe = list(dfe)
         if at_dfe is not None and at_dfe[2]:
             for k in range(1, 4):
                 if at_dfe[0] >= k:
-                    i_level, q_level = level(decisions[cycle - 11 - k])
+                    i_level, q_level = level(decisions[cycle - 12 - k])
                     next_dfe[k - 1] = tap_update(dfe[k - 1], error_step, (sign(i_level), sign(q_level)))
         p = back_products
         back_error = ((p[0] - p[1]) >> BACK_ROTATION_SHIFT, (p[2] + p[3]) >> BACK_ROTATION_SHIFT)
@@ -311,20 +319,24 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
                           (back_error[1] << ERROR_GAIN_SHIFT) >> mu_shift)
         llrs += llr_bytes
 
+        # FEEDFORWARD TAP STEP
+        next_ffe_step = back_step
+
         # FEEDFORWARD TAP UPDATE
-        at_ffe = token(cycle - 12)
+        at_ffe = token(cycle - 14)
         next_ffe = list(ffe)
         if at_ffe is not None and at_ffe[2]:
             n = at_ffe[0]
             for k in range(ffe_count):
                 if k <= 2 * n + 1:
                     x_i, x_q = data[2 * n + 1 - k]
-                    next_ffe[k] = tap_update(ffe[k], back_step, (sign(x_i), sign(x_q)))
+                    next_ffe[k] = tap_update(ffe[k], ffe_step, (sign(x_i), sign(x_q)))
 
         # CLOCK EDGE
         window = next_window
         phase = next_phase
         products = next_products
+        terms = next_terms
         halves = next_halves
         trig_first = next_trig_first
         ffe_out = next_ffe_out
@@ -344,6 +356,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         llr_bytes = next_llr_bytes
         dfe = next_dfe
         back_step = next_back_step
+        ffe_step = next_ffe_step
         ffe = next_ffe
 
     return llrs, ffe + dfe

@@ -30,9 +30,24 @@ module eq_error (
 
     // PHASE DETECTOR
     // Beyond 90 degrees the detector holds its limit, so pull-in from a large
-    // starting phase does not slow down near 180 degrees.
-    wire [18:0] quadrature = $signed(z_q) * $signed(level_i) - $signed(z_i) * $signed(level_q);
-    wire [18:0] in_phase = $signed(z_i) * $signed(level_i) + $signed(z_q) * $signed(level_q);
+    // starting phase does not slow down near 180 degrees. Each product with a level is
+    // z or 3 z, added as its complement plus one when the level is negative.
+    wire [17:0] single_i = {{2{z_i[15]}}, z_i};
+    wire [17:0] single_q = {{2{z_q[15]}}, z_q};
+    wire [17:0] triple_i = single_i + {single_i[16:0], 1'b0};
+    wire [17:0] triple_q = single_q + {single_q[16:0], 1'b0};
+    wire [18:0] q_by_i = {decision[2] ? triple_q[17] : single_q[17], decision[2] ? triple_q : single_q};
+    wire [18:0] i_by_q = {decision[0] ? triple_i[17] : single_i[17], decision[0] ? triple_i : single_i};
+    wire [18:0] i_by_i = {decision[2] ? triple_i[17] : single_i[17], decision[2] ? triple_i : single_i};
+    wire [18:0] q_by_q = {decision[0] ? triple_q[17] : single_q[17], decision[0] ? triple_q : single_q};
+    wire        negate_qi = decision[3];
+    wire        negate_iq = ~decision[1];
+    wire        negate_ii = decision[3];
+    wire        negate_qq = decision[1];
+    wire [18:0] quadrature = (q_by_i ^ {19{negate_qi}}) + (i_by_q ^ {19{negate_iq}})
+        + {18'd0, negate_qi} + {18'd0, negate_iq};
+    wire [18:0] in_phase = (i_by_i ^ {19{negate_ii}}) + (q_by_q ^ {19{negate_qq}})
+        + {18'd0, negate_ii} + {18'd0, negate_qq};
 
     always @(posedge clk) begin
         if (!valid)

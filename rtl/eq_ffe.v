@@ -32,26 +32,51 @@ module eq_ffe #(
         end
     endgenerate
 
-    // TAP PRODUCTS
-    reg [FFE_TAPS*23-1:0] product_ii;
-    reg [FFE_TAPS*23-1:0] product_qq;
-    reg [FFE_TAPS*23-1:0] product_iq;
-    reg [FFE_TAPS*23-1:0] product_qi;
+    // PARTIAL PRODUCTS AND TAP TERMS
+    // Each sample is split into its signed upper 6 bits and unsigned lower 5 bits. The
+    // partial products are registered, and the next cycle adds them into the tap's term.
+    reg [FFE_TAPS*24-1:0] term_i;
+    reg [FFE_TAPS*24-1:0] term_q;
 
     generate
         for (k = 0; k < FFE_TAPS; k = k + 1) begin : tap
+            wire [11:0] tap_i = taps[28*k+27 -: 12];
+            wire [11:0] tap_q = taps[28*k+13 -: 12];
+            wire [10:0] x_i = window[22*k+21 -: 11];
+            wire [10:0] x_q = window[22*k+10 -: 11];
+
+            reg [17:0] high_ii;
+            reg [17:0] high_qq;
+            reg [17:0] high_iq;
+            reg [17:0] high_qi;
+            reg [16:0] low_ii;
+            reg [16:0] low_qq;
+            reg [16:0] low_iq;
+            reg [16:0] low_qi;
+
             always @(posedge clk) begin
-                product_ii[23*k +: 23] <= $signed(taps[28*k+27 -: 12]) * $signed(window[22*k+21 -: 11]);
-                product_qq[23*k +: 23] <= $signed(taps[28*k+13 -: 12]) * $signed(window[22*k+10 -: 11]);
-                product_iq[23*k +: 23] <= $signed(taps[28*k+27 -: 12]) * $signed(window[22*k+10 -: 11]);
-                product_qi[23*k +: 23] <= $signed(taps[28*k+13 -: 12]) * $signed(window[22*k+21 -: 11]);
+                high_ii <= $signed(tap_i) * $signed(x_i[10:5]);
+                high_qq <= $signed(tap_q) * $signed(x_q[10:5]);
+                high_iq <= $signed(tap_i) * $signed(x_q[10:5]);
+                high_qi <= $signed(tap_q) * $signed(x_i[10:5]);
+                low_ii <= $signed(tap_i) * $signed({1'b0, x_i[4:0]});
+                low_qq <= $signed(tap_q) * $signed({1'b0, x_q[4:0]});
+                low_iq <= $signed(tap_i) * $signed({1'b0, x_q[4:0]});
+                low_qi <= $signed(tap_q) * $signed({1'b0, x_i[4:0]});
+            end
+
+            always @(posedge clk) begin
+                term_i[24*k +: 24] <= {high_ii[17], high_ii, 5'd0} + {{7{low_ii[16]}}, low_ii}
+                    - {high_qq[17], high_qq, 5'd0} - {{7{low_qq[16]}}, low_qq};
+                term_q[24*k +: 24] <= {high_iq[17], high_iq, 5'd0} + {{7{low_iq[16]}}, low_iq}
+                    + {high_qi[17], high_qi, 5'd0} + {{7{low_qi[16]}}, low_qi};
             end
         end
     endgenerate
 
     // HALF SUMS
     // The taps are summed in two halves, the early taps and the late ones, so that no
-    // cycle holds more than three tap products per part.
+    // cycle adds more than three tap terms per part.
     localparam EARLY = (FFE_TAPS + 1) / 2;
 
     wire [(FFE_TAPS+1)*26-1:0] partial_i;
@@ -64,12 +89,8 @@ module eq_ffe #(
         for (k = 0; k < FFE_TAPS; k = k + 1) begin : accumulate
             wire [25:0] base_i = (k == EARLY) ? 26'd0 : partial_i[26*k +: 26];
             wire [25:0] base_q = (k == EARLY) ? 26'd0 : partial_q[26*k +: 26];
-            assign partial_i[26*(k+1) +: 26] = base_i
-                + {{3{product_ii[23*k+22]}}, product_ii[23*k +: 23]}
-                - {{3{product_qq[23*k+22]}}, product_qq[23*k +: 23]};
-            assign partial_q[26*(k+1) +: 26] = base_q
-                + {{3{product_iq[23*k+22]}}, product_iq[23*k +: 23]}
-                + {{3{product_qi[23*k+22]}}, product_qi[23*k +: 23]};
+            assign partial_i[26*(k+1) +: 26] = base_i + {{2{term_i[24*k+23]}}, term_i[24*k +: 24]};
+            assign partial_q[26*(k+1) +: 26] = base_q + {{2{term_q[24*k+23]}}, term_q[24*k +: 24]};
         end
     endgenerate
 

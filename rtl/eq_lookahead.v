@@ -100,13 +100,33 @@ module eq_lookahead (
     end
 
     // SUMS: b2 d(n-2), THEN b1 a FOR ALL 16 POINTS
-    wire [13:0] b2_i = k2[14*in_phase_index(decision) +: 14];
-    wire [13:0] b2_q = k2[14*quadrature_index(decision) +: 14];
+    // The decision's two product indexes are kept one-hot beside it, so that the selection
+    // of b2 d(n-2) is a single AND-OR level.
+    reg  [7:0]  select_i;
+    reg  [7:0]  select_q;
+    wire [8*14-1:0] chosen_i;
+    wire [8*14-1:0] chosen_q;
 
-    // The complement's plus one enters below the least significant bit, so that each sum stays
-    // a single two-input adder.
-    wire [16:0] partial_i = {common_i, 1'b1} + {{{2{b2_i[13]}}, b2_i} ^ {16{decision[3]}}, decision[3]};
-    wire [16:0] partial_q = {common_q, 1'b1} + {{{2{b2_q[13]}}, b2_q} ^ {16{decision[1]}}, decision[1]};
+    assign chosen_i[13:0] = k2[13:0] & {14{select_i[0]}};
+    assign chosen_q[13:0] = k2[13:0] & {14{select_q[0]}};
+
+    genvar j;
+    generate
+        for (j = 1; j < 8; j = j + 1) begin : choose
+            assign chosen_i[14*j +: 14] = chosen_i[14*(j-1) +: 14] | k2[14*j +: 14] & {14{select_i[j]}};
+            assign chosen_q[14*j +: 14] = chosen_q[14*(j-1) +: 14] | k2[14*j +: 14] & {14{select_q[j]}};
+        end
+    endgenerate
+
+    wire [13:0] b2_i = chosen_i[14*7 +: 14];
+    wire [13:0] b2_q = chosen_q[14*7 +: 14];
+
+    // The three terms of each sum are added in carry-save form, so that d(n-2) reaches the
+    // one carry-propagate adder through a single full-adder level. The complement's plus one
+    // of b2 d(n-2) fills the free carry position, and that of a negative b1 a enters below the
+    // least significant bit.
+    wire [15:0] b2_term_i = {{2{b2_i[13]}}, b2_i} ^ {16{decision[3]}};
+    wire [15:0] b2_term_q = {{2{b2_q[13]}}, b2_q} ^ {16{decision[1]}};
 
     reg [16*16-1:0] sum_i;
     reg [16*16-1:0] sum_q;
@@ -121,12 +141,20 @@ module eq_lookahead (
             localparam [2:0] INDEX_Q = quadrature_index(POINT);
             wire [13:0] term_i = k1[14*INDEX_I +: 14];
             wire [13:0] term_q = k1[14*INDEX_Q +: 14];
-            wire [15:0] wide_i = {{2{term_i[13]}}, term_i};
-            wire [15:0] wide_q = {{2{term_q[13]}}, term_q};
+            wire [15:0] wide_i = {{2{term_i[13]}}, term_i} ^ {16{POINT[3]}};
+            wire [15:0] wide_q = {{2{term_q[13]}}, term_q} ^ {16{POINT[1]}};
+            wire [15:0] save_i = common_i ^ b2_term_i ^ wide_i;
+            wire [15:0] save_q = common_q ^ b2_term_q ^ wide_q;
+            wire [15:0] carry_i = {common_i[14:0] & b2_term_i[14:0] | common_i[14:0] & wide_i[14:0]
+                                   | b2_term_i[14:0] & wide_i[14:0], decision[3]};
+            wire [15:0] carry_q = {common_q[14:0] & b2_term_q[14:0] | common_q[14:0] & wide_q[14:0]
+                                   | b2_term_q[14:0] & wide_q[14:0], decision[1]};
+            wire [16:0] total_i = {save_i, 1'b1} + {carry_i, POINT[3]};
+            wire [16:0] total_q = {save_q, 1'b1} + {carry_q, POINT[1]};
 
             always @(posedge clk) begin
-                sum_i[16*a +: 16] <= POINT[3] ? partial_i[16:1] - wide_i : partial_i[16:1] + wide_i;
-                sum_q[16*a +: 16] <= POINT[1] ? partial_q[16:1] - wide_q : partial_q[16:1] + wide_q;
+                sum_i[16*a +: 16] <= total_i[16:1];
+                sum_q[16*a +: 16] <= total_q[16:1];
             end
 
             // SLICER: ALL 16 SUMS, THEN d(n-1) PICKS ONE
@@ -139,15 +167,23 @@ module eq_lookahead (
         end
     endgenerate
 
+    reg [3:0] next_decision;
+
+    always @(*) begin
+        if (!slicer_valid)
+            next_decision = 4'd0;
+        else if (slicer_training)
+            next_decision = {preamble[1], 1'b1, preamble[0], 1'b1};
+        else
+            next_decision = sliced[4*decision +: 4];
+    end
+
     always @(posedge clk) begin
         z_i <= sum_i[16*decision +: 16];
         z_q <= sum_q[16*decision +: 16];
-        if (!slicer_valid)
-            decision <= 4'd0;
-        else if (slicer_training)
-            decision <= {preamble[1], 1'b1, preamble[0], 1'b1};
-        else
-            decision <= sliced[4*decision +: 4];
+        decision <= next_decision;
+        select_i <= 8'd1 << in_phase_index(next_decision);
+        select_q <= 8'd1 << quadrature_index(next_decision);
     end
 
 endmodule

@@ -17,17 +17,19 @@ module eq_loop (
     wire [27:0] increment = $signed(gained) >>> ki_shift;
 
     // PI FILTER
+    // The integrator register holds the frequency word plus the integral, which leaves the
+    // step a single adder after the shift.
     reg [23:0] integrator;
     reg [23:0] step;
 
     always @(posedge clk) begin
         if (init) begin
-            integrator <= 24'd0;
+            integrator <= frequency_base;
             step <= frequency_base;
         end else begin
             if (integrating)
                 integrator <= integrator + increment[23:0];
-            step <= frequency_base + integrator + proportional[23:0];
+            step <= integrator + proportional[23:0];
         end
     end
 

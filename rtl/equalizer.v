@@ -43,7 +43,7 @@ module equalizer #(
 );
 
     localparam TAP_BITS = (FFE_TAPS + 3) * 28;
-    localparam DRAIN_CYCLES = 12;
+    localparam DRAIN_CYCLES = 14;
 
     localparam IDLE   = 3'd0;
     localparam READ   = 3'd1;
@@ -271,25 +271,25 @@ module equalizer #(
     localparam PRE_I    = 1;
     localparam PRE_Q    = 0;
 
-    reg  [12:1]   token_valid;
-    reg  [13*9-1:9] token_bits;
-    wire [8:0]    token [1:12];
+    reg  [14:1]   token_valid;
+    reg  [15*9-1:9] token_bits;
+    wire [8:0]    token [1:14];
 
     always @(posedge pipeline_clk) begin
         if (!rst_n)
-            token_valid <= 12'd0;
+            token_valid <= 14'd0;
         else
-            token_valid <= {token_valid[11:1], issue};
+            token_valid <= {token_valid[13:1], issue};
     end
 
     always @(posedge pipeline_clk) begin
-        token_bits <= {token_bits[12*9-1:9], ~first_pass, ~training, last_issue, symbol >= 9'd1,
+        token_bits <= {token_bits[14*9-1:9], ~first_pass, ~training, last_issue, symbol >= 9'd1,
                        symbol >= 9'd2, symbol >= 9'd3, training, preamble_i, preamble_q};
     end
 
     genvar s;
     generate
-        for (s = 1; s <= 12; s = s + 1) begin : stage
+        for (s = 1; s <= 14; s = s + 1) begin : stage
             assign token[s] = token_bits[9*s +: 9];
         end
     endgenerate
@@ -332,9 +332,9 @@ module equalizer #(
     );
 
     // CARRIER LOOP AND DEROTATION
-    // The table reads the phase while the symbol is in stage 2, so the NCO steps back
-    // when the first symbol of the second pass is in stage 1.
-    wire wrap = token_valid[1] & token[1][ADAPTING] & ~token[1][HAS_1];
+    // The table reads the phase while the symbol is in stage 3, so the NCO steps back
+    // when the first symbol of the second pass is in stage 2.
+    wire wrap = token_valid[2] & token[2][ADAPTING] & ~token[2][HAS_1];
     wire [18:0] phase_error;
     wire [8:0]  table_phase;
     wire [10:0] cosine;
@@ -346,7 +346,7 @@ module equalizer #(
         .clk        (pipeline_clk),
         .init       (init),
         .wrap       (wrap),
-        .integrating(token_valid[10] & token[10][ADAPTING]),
+        .integrating(token_valid[11] & token[11][ADAPTING]),
         .phase_error(phase_error),
         .freq       (job_freq),
         .kp_shift   (kp_shift),
@@ -379,12 +379,12 @@ module equalizer #(
     eq_lookahead lookahead (
         .clk            (pipeline_clk),
         .qam            (job_qam),
-        .common_has_3   (token[5][HAS_3]),
-        .sums_has_1     (token[6][HAS_1]),
-        .sums_has_2     (token[6][HAS_2]),
-        .slicer_valid   (token_valid[8]),
-        .slicer_training(token[8][TRAINING]),
-        .preamble       ({token[8][PRE_I], token[8][PRE_Q]}),
+        .common_has_3   (token[6][HAS_3]),
+        .sums_has_1     (token[7][HAS_1]),
+        .sums_has_2     (token[7][HAS_2]),
+        .slicer_valid   (token_valid[9]),
+        .slicer_training(token[9][TRAINING]),
+        .preamble       ({token[9][PRE_I], token[9][PRE_Q]}),
         .derotated_i    (derotated_i),
         .derotated_q    (derotated_q),
         .tap_b1         (taps[28*FFE_TAPS +: 28]),
@@ -401,7 +401,7 @@ module equalizer #(
 
     eq_error slicer_error (
         .clk        (pipeline_clk),
-        .valid      (token_valid[9]),
+        .valid      (token_valid[10]),
         .z_i        (z_i),
         .z_q        (z_q),
         .decision   (decision),
@@ -423,13 +423,13 @@ module equalizer #(
         .sine        (sine),
         .decision    (decision),
         .sample_signs({late[31], late[15], early[31], early[15]}),
-        .dfe_update  (token_valid[11] & token[11][ADAPTING]),
-        .dfe_has_1   (token[11][HAS_1]),
-        .dfe_has_2   (token[11][HAS_2]),
-        .dfe_has_3   (token[11][HAS_3]),
-        .ffe_update  (token_valid[12] & token[12][ADAPTING]),
-        .ffe_has_1   (token[12][HAS_1]),
-        .ffe_has_2   (token[12][HAS_2]),
+        .dfe_update  (token_valid[12] & token[12][ADAPTING]),
+        .dfe_has_1   (token[12][HAS_1]),
+        .dfe_has_2   (token[12][HAS_2]),
+        .dfe_has_3   (token[12][HAS_3]),
+        .ffe_update  (token_valid[14] & token[14][ADAPTING]),
+        .ffe_has_1   (token[14][HAS_1]),
+        .ffe_has_2   (token[14][HAS_2]),
         .taps        (taps)
     );
 
@@ -445,8 +445,8 @@ module equalizer #(
         .qam       (job_qam),
         .z_i       (z_i),
         .z_q       (z_q),
-        .pack      (token_valid[11] & token[11][DATA]),
-        .pack_last (token[11][LAST]),
+        .pack      (token_valid[12] & token[12][DATA]),
+        .pack_last (token[12][LAST]),
         .beat      (beat),
         .beat_ready(beat_ready),
         .beat_last (beat_last)

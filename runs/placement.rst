@@ -85,3 +85,51 @@ The worst path ran from ``plan_tdata[60]`` to ``plan_tready``::
 With 500 ps in and 500 ps out, a path from a plan input to ``plan_tready`` has 210 ps, which a port buffer and one gate already use. At global placement 962 endpoints missed on paths from the plan inputs into the writer's report and register logic. The writer now takes every plan beat into an input register before any decode, and ``plan_tready`` comes from registers only.
 
 The ``eq`` path ran from the job's terminal number through the 256-way select of the tap-store valid flags, fanned out to 196 tap bits. The flag is now taken in the cycle of the SRAM read, three cycles before the taps load. The ``estimator`` path was a ripple carry through MAJ cells in the butterfly, and the ``eq`` feedforward products missed by 92 ps at synthesis: ABC had used RVT cells there. Synthesis now maps in LVT alone.
+
+R3: registered plan port, LVT synthesis, SLVT for repair
+--------------------------------------------------------
+
+At commit e559ec0 the writer takes plan beats into an input register, the tap-store valid flag is taken with the SRAM read, synthesis maps in LVT alone and timing repair may swap critical gates to SLVT (SLVT buffers and inverters are barred). Synthesis gave 92,894 cells and an ideal-wire WNS of -7.2 ps, on the equalizer's feedforward products. After detailed placement every clock and the reset bound met at SS in both modes:
+
+.. list-table:: Placed timing at SS, ideal clocks (ps)
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk`` WNS
+     - lane clocks WNS
+     - reset bound
+     - hold
+   * - ``func``
+     - +9.6
+     - 0 (met)
+     - met
+     - +7.5
+   * - ``shift``
+     - met
+     - met
+     - met
+     - +7.5
+
+.. list-table:: Worst setup slack per unit, func (ps)
+   :header-rows: 1
+
+   * - Unit
+     - R2
+     - R3
+   * - ports
+     - -140.7
+     - +9.0
+   * - ``eq``
+     - -37.1
+     - +9.6
+   * - ``writer``
+     - -34.3
+     - +110.6
+   * - ``estimator``
+     - -1.8
+     - +28.5
+   * - ``deskew``
+     - +107.1
+     - +231.3
+
+The worst path is still the feedforward product (``eq/ffe/product_qi[68]``, +9.6 ps). That leaves nothing for the clock tree, so the products were then split over two register stages (commit after e559ec0); the unit synthesis of the equalizer went from +234 to +371 ps. The decision-feedback loop's worst path in the unit synthesis is the look-ahead sum, 856 ps of arrival, and the carrier loop's is the PI filter's shift, 810 to 850 ps. The SLVT share of R3 has not been measured.

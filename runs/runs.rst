@@ -43,6 +43,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - n/a
      - 31,125 um2, 49%
+   * - R3
+     - e559ec0
+     - detailed placement
+     - +9.6
+     - 0
+     - +7.5
+     - n/a
+     - n/a
+     - 31,051 um2, 49%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -53,4 +62,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).

@@ -11,7 +11,7 @@ A job runs through these steps:
 - The job is taken (``eq_job_valid`` and ``eq_job_ready``). The carrier's tap store is read at the terminal's address, and rows 0 and 1 of the burst are requested.
 - The tap registers are loaded from the tap store when the terminal's valid flag is set, and from ``cfg_default_taps`` otherwise. ``EQ_STEP`` is sampled in the same cycle, and the soft-packet header is queued.
 - The symbols are issued in the order 0 to 63 (first preamble pass), 0 to 63 again (second pass), then 64 to length - 1, one per enabled cycle.
-- The pipeline drains for 12 cycles, until the last symbol's feedforward update is done.
+- The pipeline drains for 14 cycles, until the last symbol's feedforward update is done.
 - The taps are written back to the tap store, the valid flag is set, and ``eq_done_valid`` pulses in the next cycle.
 
 The whole pipeline advances on one enable, ``run``. It drives the enable of the pipeline clock gate, so a stall freezes every register of the datapath, including both loops and all tap updates in flight. ``run`` is low only when the two-entry soft-bit queue could not take a beat in the next cycle. The results therefore never depend on ``soft_tready``, only their timing does. Burst rows are requested ahead of the symbols and are captured into two row slots whose own clock gates open when a row arrives, so a stall never loses a row.
@@ -46,58 +46,66 @@ Each stage takes one enabled cycle. Stage s holds the symbol issued s enabled cy
      - Issue. The sample pair x(2n), x(2n+1) enters the feedforward window.
    * - 1
      - ``eq_ffe``
-     - Tap products.
+     - Partial products. Each tap part is multiplied by the signed upper 6 bits and by the unsigned lower 5 bits of each sample part.
    * - 2
-     - ``eq_ffe``, ``eq_sincos``
-     - Half sums, one over the early taps 0 to ceil(FFE_TAPS/2) - 1 and one over the rest. First table cycle.
+     - ``eq_ffe``
+     - Tap terms. The partial products of each tap are added into its contribution to the in-phase and the quadrature part.
    * - 3
      - ``eq_ffe``, ``eq_sincos``
-     - Sum of the halves, scaling and saturation. Octant swap and signs.
+     - Half sums, one over the early taps 0 to ceil(FFE_TAPS/2) - 1 and one over the rest. First table cycle.
    * - 4
-     - ``eq_derotator``
-     - Derotation products.
+     - ``eq_ffe``, ``eq_sincos``
+     - Sum of the halves, scaling and saturation. Octant swap and signs.
    * - 5
+     - ``eq_derotator``
+     - Derotation partial products. The cosine and sine are split into their signed upper 6 bits and unsigned lower 5 bits.
+   * - 6
      - ``eq_derotator``, ``eq_lookahead``
      - Derotation sums. Single and triple of b3 for the next symbol.
-   * - 6
-     - ``eq_lookahead``
-     - Common term: derotated output plus b3 d(n-3). Point products of b1 and b2 for the next symbol.
    * - 7
      - ``eq_lookahead``
-     - Sums: d(n-2) selects b2 d(n-2), which is added to the common term, and b1 a is added for all 16 points a.
+     - Common term: derotated output plus b3 d(n-3). Point products of b1 and b2 for the next symbol.
    * - 8
      - ``eq_lookahead``
-     - All 16 sums are sliced, d(n-1) selects the output z(n) and the decision d(n).
+     - Sums: d(n-2) selects b2 d(n-2), which is added in carry-save form to the common term and b1 a for all 16 points a.
    * - 9
+     - ``eq_lookahead``
+     - All 16 sums are sliced, d(n-1) selects the output z(n) and the decision d(n).
+   * - 10
      - ``eq_error``, ``eq_llr``
      - Error, phase detector, raw soft values.
-   * - 10
-     - ``eq_loop``, ``eq_adapt``, ``eq_llr``
-     - PI filter and NCO step. Sum and difference of the error step parts. Back-rotation products. LLR scaling and clamp.
    * - 11
-     - ``eq_adapt``, ``eq_llr``
-     - Feedback tap update. Sum and difference of the back-rotated step parts. LLR packing.
+     - ``eq_loop``, ``eq_adapt``, ``eq_llr``
+     - PI filter and NCO step. Feedback tap steps. Back-rotation products. LLR scaling and clamp.
    * - 12
+     - ``eq_adapt``, ``eq_llr``
+     - Feedback tap update. Back-rotated step. LLR packing.
+   * - 13
      - ``eq_adapt``, ``equalizer``
-     - Feedforward tap update. A full beat enters the soft-bit queue.
+     - Feedforward tap steps. A full beat enters the soft-bit queue.
+   * - 14
+     - ``eq_adapt``
+     - Feedforward tap update.
 
-The NCO phase advances on every enabled cycle, and the table reads it while the symbol is in stage 2.
+The NCO phase advances on every enabled cycle, and the table reads it while the symbol is in stage 3.
 
-Decision feedback closes in one cycle. The newest decision d(n-1) only selects one of 16 ready sums and one of 16 ready slicer results. The older decisions each select a ready value with a sign for a single adder. Only eight values are kept per feedback tap, because for a point a with levels l_I = s_I u and l_Q = s_Q v (u and v are 1 or 3) both parts of b a are one of
+The feedforward and derotation multiplications are split over two cycles. In the feedforward filter both halves of the product sit outside the loops, so the split adds a stage. The derotation is part of the carrier loop, so its partial products take the product cycle and their sum takes the sum cycle, and the loop keeps its length.
+
+Decision feedback closes in one cycle. The newest decision d(n-1) only selects one of 16 ready sums and one of 16 ready slicer results. The older decisions each select a ready value with a sign. Beside the decision register the slicer keeps the two product indexes of the decision one-hot, so d(n-2) selects its product through a single AND-OR level, and the sum then needs one full-adder level and one carry-propagate adder. Only eight values are kept per feedback tap, because for a point a with levels l_I = s_I u and l_Q = s_Q v (u and v are 1 or 3) both parts of b a are one of
 
 - b_I u - b_Q v or b_I u + b_Q v (in-phase part, with the sign s_I, the first when s_I = s_Q),
 - b_I v + b_Q u or b_I v - b_Q u (quadrature part, with the sign s_Q, the first when s_I = s_Q).
 
 A negative term is added as its complement with a carry into the least significant bit. For b3 the single and triple of each tap part are kept instead, since d(n-3) is known one stage before the common term is formed.
 
-The carrier loop runs from the slicer error in stage 8 through the phase detector (stage 9), the PI filter (stage 10), the NCO, the two table cycles (stages 2 and 3 of a later symbol) and the two derotation cycles. The corrected derotation is ready 7 cycles after the error. An error of symbol n first affects the derotation of symbol n + 10.
+The carrier loop runs from the slicer error in stage 9 through the phase detector (stage 10), the PI filter (stage 11), the NCO, the two table cycles (stages 3 and 4 of a later symbol) and the two derotation cycles. The corrected derotation is ready 7 cycles after the error. An error of symbol n first affects the derotation of symbol n + 10.
 
-The tap updates land at the end of stage 11 (feedback) and stage 12 (feedforward). The feedforward products of symbol m use the taps after the updates of symbols up to m - 12. The look-ahead reads b3 in stage 5 and b1 and b2 in stage 6, so symbol m uses feedback taps updated by symbols up to m - 7 (b3) and m - 6 (b1, b2). The model steps the same registers cycle by cycle.
+The tap steps are registered one stage ahead of their updates, and the updates land at the end of stage 12 (feedback) and stage 14 (feedforward). The feedforward products of symbol m use the taps after the updates of symbols up to m - 14. The look-ahead reads b3 in stage 6 and b1 and b2 in stage 7, so symbol m uses feedback taps updated by symbols up to m - 7 (b3) and m - 6 (b1, b2). The model steps the same registers cycle by cycle.
 
 Cycle count
 ~~~~~~~~~~~
 
-With ``soft_tready`` always high the queue never fills and ``run`` stays high. A job of L symbols takes L + 82 cycles from the cycle after the handshake up to and including the ``eq_done_valid`` cycle: 1 tap and row read, 2 cycles for the first two rows, 1 load cycle, L + 64 symbols, 12 drain cycles, 1 write-back and the done pulse. A 512-symbol burst takes 594 cycles, against the budget of 1,024. The testbench prints it as ``FIGURE eq_burst_cycles``.
+With ``soft_tready`` always high the queue never fills and ``run`` stays high. A job of L symbols takes L + 84 cycles from the cycle after the handshake up to and including the ``eq_done_valid`` cycle: 1 tap and row read, 2 cycles for the first two rows, 1 load cycle, L + 64 symbols, 14 drain cycles, 1 write-back and the done pulse. A 512-symbol burst takes 596 cycles, against the budget of 1,024. The testbench prints it as ``FIGURE eq_burst_cycles``.
 
 Input level and fixed point
 ---------------------------
@@ -119,6 +127,9 @@ Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 51
    * - Feedforward tap in products
      - 12 bits
      - tap >> 2
+   * - Feedforward tap terms
+     - 24 bits
+     - exact
    * - Feedforward half sums
      - 26 bits
      - exact
@@ -168,7 +179,7 @@ The phase detector is decision directed, Im(z conj d) with the decision in level
 
 - proportional = (pd << 9) >> kp_shift,
 - integrator += (pd << 9) >> ki_shift, from the second pass on,
-- step = frequency word << 8 + integrator + proportional,
+- step = frequency word << 8 + integrator + proportional, where the RTL keeps the first two in one register,
 - phase += step.
 
 With the register defaults the proportional gain is about 0.003 |d|^2 radian per radian, which gives 0.055 on the preamble and the QPSK points and 0.031 on average for 16QAM. The integral gain is 1/256 of that. A loop delay of 10 symbols allows a gain up to about 0.15.
@@ -181,7 +192,7 @@ The taps adapt by sign-data LMS with a step of 2^-mu_shift, as in "QAM carrier r
 - feedback tap k: b_k -= ((e << 3) >> mu_shift) conj(sgn d(n-k)),
 - feedforward tap k: w_k -= ((e_b << 3) >> mu_shift) conj(sgn x(2n+1-k)),
 
-with sgn of each part being -1 or +1 (0 counts as +1). The shift is applied to each part of the error. Each part of a tap then moves by the sum or the difference of the two step parts with a sign, so the step's sum and difference are formed once, one stage ahead of the update, and every tap needs a single adder per part. The feedforward taps sit before the derotation, so they use the error rotated back by the phase of its own symbol, e_b = (e (cos + j sin)) >> 6 with the cosine and sine cut to 7 bits. This back-rotation sits outside the carrier loop. Taps of positions that fall before a pass start, and feedback taps whose decision falls before it, are not updated.
+with sgn of each part being -1 or +1 (0 counts as +1). The shift is applied to each part of the error. Each part of a tap then moves by the sum or the difference of the two step parts with a sign, so the step's sum and difference are formed once. Each tap's selection of them, complemented where the sign is negative, is registered one stage ahead of the update, and every tap update needs a single adder per part. The feedforward taps sit before the derotation, so they use the error rotated back by the phase of its own symbol, e_b = (e (cos + j sin)) >> 6 with the cosine and sine cut to 7 bits. This back-rotation sits outside the carrier loop, and its result is registered after the shift by mu_shift. Taps of positions that fall before a pass start, and feedback taps whose decision falls before it, are not updated.
 
 Soft bits
 ---------
@@ -213,7 +224,7 @@ Verification
 Synthesis
 ---------
 
-The figures come from ``scripts/unit_synth.sh`` (Yosys and ABC with the ASAP7 LVT cells at the slow corner, fanout buffering by OpenROAD ``repair_design`` on the unplaced netlist, OpenSTA at 1.25 ns) with the clock-gate cell and the tap-store SRAMs read as black boxes. Cell counts include the four SRAMs, the three clock gates and about 900 unconnected tie cells that the flow leaves behind. The slack moves by about 20 ps from run to run.
+The figures come from ``scripts/unit_synth.sh`` (Yosys and ABC with the ASAP7 LVT cells at the slow corner, fanout buffering by OpenROAD ``repair_design`` on the unplaced netlist, OpenSTA at 1.25 ns) with the clock-gate cell and the tap-store SRAMs read as black boxes. Cell counts include the four SRAMs, the three clock gates and about 900 unconnected tie cells that the flow leaves behind. The slack moves by 20 to 40 ps from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +232,24 @@ The figures come from ``scripts/unit_synth.sh`` (Yosys and ABC with the ASAP7 LV
    * - ``FFE_TAPS``
      - Cells
      - Worst slack (ps)
+     - Longest path (ps)
    * - 3
-     - 29,593
-     - +231
+     - 30,415
+     - +371
+     - 856
    * - 4
-     - 32,994
-     - +221
+     - 33,997
+     - +347
+     - 879
    * - 5
-     - 36,492
-     - +161
+     - 37,724
+     - +356
+     - 872
    * - 6
-     - 39,792
-     - +180
+     - 41,188
+     - +337
+     - 889
 
-At every size the worst paths are the look-ahead sums of stage 7, from d(n-2) through the selection of b2 d(n-2) and two 16-bit adders. The tap products, the derotation products and the back-rotated step follow within about 80 ps. There is no placement, no scan flop and no on-chip variation in these figures, and placement is expected to cost 100 to 200 ps.
+At every size the longest paths are the look-ahead sums of stage 8. They sit inside the one-cycle decision feedback, from the one-hot selects of d(n-2) through the AND-OR selection, one full-adder level and a 16-bit adder, which ABC maps as a ripple chain because the path meets its 1,250 ps target. Next come the shifts by ``kp_shift`` and ``ki_shift`` in the PI filter (800 to 850 ps), whose shift amounts only change at a job start, and the feedforward partial products (780 to 830 ps). Every other register-to-register path is below about 810 ps. With all products in one cycle the longest paths were about 990 ps, and the tap products, the derotation products, the phase detector, the PI filter and the back-rotated step all lay between 910 and 945 ps.
+
+There is no placement, no scan flop and no on-chip variation in these figures, and placement is expected to cost 100 to 200 ps.

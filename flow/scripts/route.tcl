@@ -38,7 +38,7 @@ proc slack_table {title} {
         foreach {side corner} {max SS min FF} {
             set wns 0.0
             set tns 0.0
-            foreach path [find_timing_paths -path_group $group -path_delay $side -scenes $corner \
+            foreach path [find_timing_paths -path_group [list $group] -path_delay $side -scenes $corner \
                     -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
                 set slack [get_property $path slack]
                 set wns [expr {min($wns, $slack)}]
@@ -65,8 +65,7 @@ set report [open $build/5_route.rpt w]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -guide_file $build/5_1_grt.guide \
     -congestion_iterations 50 \
-    -congestion_report_file $build/5_1_grt_congestion.rpt
-write_db $build/5_1_grt.odb
+    -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 puts $report [slack_table "global route, mode func, global-route parasitics"]
@@ -82,17 +81,15 @@ if {[worst max SS] < 0 || [worst min FF] < 0} {
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     check_placement
-    global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental_congestion.rpt -verbose
     estimate_parasitics -global_routing
     puts $report [slack_table "\nafter incremental repair, mode func, global-route parasitics"]
 }
 flush $report
+write_db $build/5_1_grt.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $max_signal_layer \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $build/5_2_route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $build/5_2_route_drc.rpt]]

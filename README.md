@@ -1,17 +1,39 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency, equalizes and tracks the carrier, and sends max-log soft bits to the LDPC decoder. It is built flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
 
-The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review of the plan is doc/design_review.rst.
+![Placed tile](runs/layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Work in progress: see the table below for what is measured.
+The RTL, the reference model, the testbench and the flow through detailed placement are complete. The tile is **not signed off**: the flow has not yet been taken through routing, and the full `signoff run` has not been made. The RTL is not frozen.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Testbench on RTL, seven runs | pass | pass | function run of commit e559ec0 (`runs/function.rst`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same |
+| Coverage, lines / branches | 90% / 90% | 97.85% / 97.34% | same |
+| `burst_cycles`, longest stage per 512-symbol burst | 2,048 cycles | 881 (estimator), 594 (equalizer) | workload run, same |
+| Cells after synthesis | about 50,000 planned, 150,000 ceiling | 92,894 | synthesis of R3 (`runs/placement.rst`) |
+| `core_clk` setup WNS, placed, SS, func / shift | within 5% of the period (-62 ps) | +9.6 ps / met; lane clocks and reset bound met | R3 (`runs/placement.rst`) |
+| Core clock insertion, SS / FF | 280 to 350 ps | 237 to 374 / 162 to 277 ps, skew 137 / 115 ps (miss) | CTS1 (`runs/cts_trial.rst`) |
+| Lane clock insertion and skew | 250 ps, 80 ps | 119 to 139 ps, 17 ps at SS | CTS1 |
+| Gray pointer buses, spread / from launch | 300 ps / 1.0 ns | 74 ps / 414 ps at SS, all eight pass at both corners | CTS1 |
+| Scan chains | 16, one clock each | 16 stitched, shift simulation passes | scan stage on R2 (`doc/units/scan.rst`) |
+| Reset four-state simulation | no unknown control output | pass | `make reset-x` |
+| Utilization, aspect | 53%, about 1.4:1 | 49% placed, 300 x 214 um (1.40:1) | R2 |
+| Routing, DRC, LVS, IR drop, SLVT share | see limits | not run yet | |
+
+Open items are listed in [signoff/pending](signoff/pending).
 
 ## Tools
 
-The build needs OpenROAD-flow-scripts ($FLOW_HOME) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` counts as signed off.
+The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` counts as signed off.
 
 ## Test command
 
-`make ci` runs what CI runs (`.ci/run` calls it).
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan check with its failing case. It takes about an hour, most of it synthesis and timing-driven global placement of about 90,000 cells.
+
+Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them.
