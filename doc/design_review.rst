@@ -16,89 +16,89 @@ The plan was reviewed against the requirements before design work, by reading al
      - The PHY's word boundary can sit at any octet phase. With lane 0 two octets off, the deskew pairs I1(t) with Q0(t) for the whole session, and a 5-octet skew leaves a quarter-word error after word deskew.
      - serious
      - Each lane receiver takes the octet position of the first ILAS /R/ and rotates every word to frame alignment before the buffer.
-     - bench run ``deskew``: lane 0 two octets off, lane 3 skewed by 5 octets, lane skews of 0 and 12 words, soft bits checked against the model
+     - bench run ``deskew``: lane 0 two octets off, lane 3 skewed by 5 octets, lane skews of 0 and 12 words, soft bits checked against the model; passes at commit 270f4bb
    * - DR-2
      - The feedforward taps sit before the derotation but adapted on the derotated error. At a 1 MHz offset the update direction turns 7.2 degrees per symbol and the taps never train.
      - serious
      - The feedforward update uses the error rotated back by the NCO phase of its symbol, outside the 7-cycle loop.
-     - bench run ``frequency``: bursts at 1 MHz and 5 MHz from several starting phases, soft bits equal to the model; equalizer unit test for bit errors at high SNR
+     - bench run ``frequency``: bursts at 1 MHz and 5 MHz from several starting phases, soft bits equal to the model; equalizer unit test for bit errors at high SNR; both pass at commit 270f4bb
    * - DR-3
      - The first look-ahead still put a shift-add product, a three-term sum, 16 adders and the 16QAM compares behind d(n-2) in one cycle.
      - serious
      - Three-cycle look-ahead: sums with b1 a and b3 d(n-3) in n-2, one selected b2 term added in n-1, slice and select in n.
-     - placed timing of the decision-feedback loop at SS, worst path quoted in runs/
+     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst)
    * - DR-4
      - At the wrap into the second training pass the NCO is 64 symbols ahead (101 degrees at 1 MHz), and about 13 degrees remain at the first data symbol.
      - serious
      - Subtract 64 times the frequency word from the phase at the wrap, and restart the delay line and feedback registers as at the first pass.
-     - bench run ``frequency``: 16QAM burst at 1 MHz with two training passes, bit for bit against the model
+     - bench run ``frequency``: 16QAM burst at 1 MHz with two training passes, bit for bit against the model; passes
    * - DR-5
      - Carrier 0 alone with one burst every 2,048 cycles needs buffer A back 2,048 cycles after it fills, but the estimator and equalizer held it for about 2,560.
      - serious
      - The estimator starts once the preamble is written, during the fill. The traffic contract is at most four burst ends in any 8,192 cycles and one carrier's ends at least 2,048 apart.
-     - bench run ``workload``: four simultaneous 512-symbol ends and back-to-back 128-symbol bursts, no burst dropped, release margin printed
+     - bench run ``workload``: four simultaneous 512-symbol ends and back-to-back 128-symbol bursts, no burst dropped, release margin printed; passes, ``burst_cycles`` 881
    * - DR-6
      - A core reset alone re-armed lanes that never saw a new ILAS, sent no link-down report, and left descriptors waiting. A 2-cycle reset pulse ends before a lane synchronizer sees ``arm`` fall.
      - serious
      - The tile leaves a core reset in the link-down state and reports it first. ``arm`` stays low until every lane acknowledges it low.
-     - bench run ``core_resets``: core reset in mid-traffic, descriptor in the first cycle after reset, link-down report, link restart, samples resume; a 2-cycle pulse too
+     - bench run ``core_resets``: core reset in mid-traffic, descriptor in the first cycle after reset, link-down report, link restart, samples resume; a 2-cycle pulse too; passes
    * - DR-7
      - The tap-store unused flag lived in the SRAM word, which no reset clears, so after power-up about half the terminals' first bursts start from random taps.
      - serious
      - The 4 x 64 entry-valid flags are flops cleared by the core reset.
-     - bench run ``config``: a terminal's first burst from the default taps, then its second from the written-back taps; gate-level simulation from random starts (sign-off)
+     - bench run ``config``: a terminal's first burst from the default taps, then its second from the written-back taps (passes); gate-level simulation from random starts (sign-off, not run yet)
    * - DR-8
      - With synchronous resets, ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are still high at the first edge under reset.
      - serious
      - Those outputs are ANDed with the asynchronously asserted reset-synchronizer output, and that path is bounded.
-     - bench assertion in every run that no handshake completes at an edge while ``core_rst_n`` is low
+     - bench assertion in every run that no handshake completes at an edge while ``core_rst_n`` is low; passes
    * - DR-9
      - An unsigned start-time compare starts a burst 1,024 samples early across the 2^32 wrap, and an equality compare holds a late descriptor for 42.9 s while its queue blocks.
      - serious
      - Signed 32-bit difference, start at zero, drop a late descriptor at once with a late report. The time is loadable by configuration.
-     - bench run ``config``: a descriptor across the time wrap and a late one behind a full queue
+     - bench run ``config``: a descriptor across the time wrap and a late one behind a full queue; passes
    * - DR-10
      - A lane reset cleared the write pointer while the core could still sample a partial Gray value, read a stale entry and complete a burst with it.
      - minor
      - The write pointer is cleared only through the ``arm`` handshake, and an occupancy above 32 takes the link down.
-     - bench run ``lane_resets``: each lane reset alone in mid-traffic
+     - bench run ``lane_resets``: each lane reset alone in mid-traffic; passes
    * - DR-11
      - The core window needs at least 280 ps at FF and at most 350 ps at SS, and a plain 300 ps tree gives about 180 ps at FF.
      - serious
      - Fewest cell levels, best-ratio cells, one shared wire-delay segment, and a clock-tree trial at both corners on the first placement before RTL freeze.
-     - clock-tree trial on the first placement, insertion per corner from the project's own script
+     - clock-tree trial CTS1, insertion per corner from the project's own script: FF 161.6 to 276.6 ps, skew 115 ps; missed and listed in signoff/pending
    * - DR-12
      - Sizing the outline from synthesis area leaves out scan flops, hold buffers and growth, which put sign-off utilization at 56 to 60%.
      - serious
      - First floorplan about 280 x 200 um with the tap stores on the north edge. The outline is frozen from a forecast of routed area, and ``FFE_TAPS`` is set against the placed count.
-     - utilization from the project's own script on the trial route, and the outline derivation in the flow section
+     - utilization from the project's own script on the trial route, and the outline derivation in the flow section; placed utilization 49% in R3, trial route not run yet
    * - DR-13
      - The estimator's work came to about 1,556 cycles against a budget of 1,536.
      - minor
      - Zeros are read above lag address 47 in the first pass, and the peak search runs in the last pass.
-     - ``burst_cycles`` figure of the workload run
+     - ``burst_cycles`` figure of the workload run: 881 against 1,536
    * - R2-1
      - Three carriers end bursts at 0, 2,048, 4,096, 6,144 and 8,192 cycles, which the contract allows. Served third at two cycles per butterfly, one estimate ends after the buffer is needed again, so a burst is lost.
      - serious
      - One butterfly per cycle with two complex points per FFT word, and estimates taken in order of the bursts' end times.
-     - bench run ``workload`` includes this traffic; the release bound is derived in the plan
+     - bench run ``workload`` includes this traffic; the release bound is derived in the plan (154 cycles of margin); passes
    * - R2-2
      - The controller restarts the link at once after the link-down report while the lanes are still in reset. The ILAS passes, no lane ever aligns, and neither trigger for a new report can occur.
      - serious
      - A restart request is sent only when every lane is out of reset and acknowledges ``arm`` high, and repeated after ``LINK_TIMEOUT``.
-     - bench run ``link_recovery``: lanes held in reset longer than a link restart
+     - bench run ``link_recovery``: lanes held in reset longer than a link restart; passes
    * - R2-3
      - After a link restart the sample time could resume, run free or restart, so a descriptor captures different samples under each reading.
      - serious
      - The first user-data frame after each alignment takes ``TIME_BASE``. Descriptors at a queue head while the link is down are dropped with a report.
-     - bench runs ``core_resets`` and ``lane_resets``: a descriptor after the restart captures exactly the samples the model names
+     - bench runs ``core_resets`` and ``lane_resets``: a descriptor after the restart captures exactly the samples the model names; passes
    * - R2-4
      - A core reset inside a report or soft packet leaves it without ``tlast``, and the receiver joins it to the next packet, which can hide the link-down report.
      - serious
      - A first-beat flag (``rpt_tuser``, ``soft_tuser``) opens every packet, and receivers discard an open packet when one arrives. Plan packets are one beat, so a reset cannot cut one.
-     - bench run ``core_resets``: resets inside a report and inside a soft packet
+     - bench run ``core_resets``: resets inside a report and inside a soft packet; passes
    * - R2-5
      - The decoder cannot tell which burst a soft-bit packet belongs to, nor how many LLRs are valid, and a 64-symbol burst has no beat for ``soft_tlast``.
      - serious
      - Every soft packet opens with a header beat holding the tag, carrier, terminal, modulation, LLR count and start time. A 64-symbol burst sends the header alone.
-     - every bench run checks the header of every soft packet; run ``config`` has a 64-symbol burst
+     - every bench run checks the header of every soft packet; run ``config`` has a 64-symbol burst; passes

@@ -132,4 +132,53 @@ At commit e559ec0 the writer takes plan beats into an input register, the tap-st
      - +107.1
      - +231.3
 
+.. list-table:: Worst path of each unit and loop, func at SS (ps)
+   :header-rows: 1
+   :widths: 22 34 34 10
+
+   * - Unit or loop
+     - Start
+     - End
+     - Slack
+   * - decision-feedback loop (DR-3)
+     - ``eq/lookahead/decision[0]``
+     - ``eq/lookahead/sum_q[110]``
+     - +48.5
+   * - slicer error, in the carrier loop
+     - ``eq/lookahead/decision[0]``
+     - ``eq/slicer_error/phase_error[7]``
+     - +43.8
+   * - carrier loop, PI filter
+     - ``eq/ki_shift[2]``
+     - ``eq/carrier_loop/integrator[20]``
+     - +251.3
+   * - carrier loop, derotation
+     - ``eq/sincos/cosine[1]``
+     - ``eq/derotator/q_cosine[22]``
+     - +101.9
+   * - carrier loop, sine and cosine table
+     - ``eq/carrier_loop/phase[17]``
+     - ``eq/sincos/first_sine[5]``
+     - +625.7
+   * - equalizer feedforward
+     - ``eq/adapt/taps``
+     - ``eq/ffe/product_qi[68]``
+     - +9.6
+   * - estimator
+     - ``estimator/lag_scaler/level_weight[2]``
+     - ``estimator/lag_scaler/product[27]``
+     - +28.5
+   * - writer
+     - ``writer/carrier[2].queue/tail[0]``
+     - ``writer/report/group[2][13]``
+     - +110.6
+   * - deskew
+     - ``deskew/read_done``
+     - ``deskew/frame_data[91]``
+     - +380.2
+   * - lane receiver 0
+     - ``lane0_valid`` (port)
+     - ``lanes[0].receiver/in_valid``
+     - +5,614.2
+
 The worst path is still the feedforward product (``eq/ffe/product_qi[68]``, +9.6 ps). That leaves nothing for the clock tree, so the products were then split over two register stages (commit after e559ec0); the unit synthesis of the equalizer went from +234 to +371 ps. The decision-feedback loop's worst path in the unit synthesis is the look-ahead sum, 856 ps of arrival, and the carrier loop's is the PI filter's shift, 810 to 850 ps. The SLVT share of R3 has not been measured.

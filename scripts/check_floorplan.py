@@ -323,7 +323,7 @@ def check_scan(report, design):
     for net, connections in design.nets.items():
         for connection in connections:
             pin_net[connection] = net
-    stitched = any(any(c[0] in flops for c in design.nets.get(pin_net.get(("PIN", f"scan_out[{i}]")), []))
+    stitched = any(drives_from_scan_flop(design, pin_net, pin_net.get(("PIN", f"scan_out[{i}]")), set(flops))
                    for i in range(CHAINS))
     if not stitched:
         report.note("scan/chains", "scan_out is not driven by a scan flop: chains are not stitched, count and clocks not judged")
@@ -339,25 +339,57 @@ def check_scan(report, design):
     report.check(ok, "scan/clocks", f"{core} chains on core_clk, lanes {lanes}")
 
 
+def pins_of(pin_net):
+    """Pins of each component, built once."""
+    if not hasattr(pins_of, "table"):
+        table = {}
+        for component, pin in pin_net:
+            table.setdefault(component, []).append(pin)
+        pins_of.table = table
+    return pins_of.table
+
+
+def drives_from_scan_flop(design, pin_net, net, flops):
+    """Whether the net is driven by a scan flop, directly or through buffers."""
+    for _ in range(16):
+        drivers = [(c, p) for c, p in design.nets.get(net, []) if c != "PIN" and p in OUTPUT_PINS]
+        if not drivers:
+            return False
+        component = drivers[0][0]
+        if component in flops:
+            return True
+        inputs = [p for p in pins_of(pin_net).get(component, []) if p not in OUTPUT_PINS]
+        if len(inputs) != 1:
+            return False
+        net = pin_net.get((component, inputs[0]))
+    return False
+
+
 def trace_chain(design, pin_net, index):
+    """Flops and clock of one chain, from scan_in through SI and QN, passing buffers."""
     net = pin_net.get(("PIN", f"scan_in[{index}]"))
     count = 0
     clocks = set()
     seen = set()
     while net and net not in seen:
         seen.add(net)
+        connections = design.nets.get(net, [])
         following = None
-        for component, pin in design.nets.get(net, []):
-            if component == "PIN":
-                continue
-            master = design.components[component][0]
-            if master.startswith(SCAN_CELLS) and pin == "SI":
+        for component, pin in connections:
+            if component != "PIN" and pin == "SI" and design.components[component][0].startswith(SCAN_CELLS):
                 count += 1
                 clocks.add(trace_clock(design, pin_net, component))
                 following = pin_net.get((component, "QN"))
-            elif not master.startswith(SCAN_CELLS) and pin not in OUTPUT_PINS:
-                outputs = [p for (c, p) in pin_net if c == component and p in OUTPUT_PINS]
-                following = pin_net.get((component, outputs[0])) if outputs else None
+                break
+        if following is None:
+            if any(component == "PIN" and pin.startswith("scan_out") for component, pin in connections):
+                break
+            buffers = [c for c, p in connections if c != "PIN" and p not in OUTPUT_PINS
+                       and not design.components[c][0].startswith(SCAN_CELLS)
+                       and len([q for q in pins_of(pin_net).get(c, []) if q not in OUTPUT_PINS]) == 1]
+            if buffers:
+                outputs = [p for p in pins_of(pin_net).get(buffers[0], []) if p in OUTPUT_PINS]
+                following = pin_net.get((buffers[0], outputs[0])) if outputs else None
         net = following
     clock = clocks.pop() if len(clocks) == 1 else None
     return count, clock
@@ -374,7 +406,7 @@ def trace_clock(design, pin_net, component):
         if not drivers:
             return None
         driver = drivers[0][0]
-        inputs = [p for (c, p) in pin_net if c == driver and p in ("A", "CLK")]
+        inputs = [p for p in pins_of(pin_net).get(driver, []) if p in ("A", "CLK")]
         net = pin_net.get((driver, inputs[0])) if inputs else None
     return None
 

@@ -63,8 +63,8 @@ if placed timing shows paths that LVT cannot close, then measure its share.
 Floorplan
 ---------
 
-Data flows west to east along the long side of a 280 x 200 um die. The core
-is inset by 1.08 um and ends on whole rows and sites (277.8 x 197.6 um). Every
+Data flows west to east along the long side of a 300 x 214 um die. The core
+is inset by 1.08 um and ends on whole rows and sites (297.8 x 211.7 um). Every
 macro is placed with R0 or MY, since their pins are horizontal M4 on one
 vertical edge, and ``place_macro`` puts the mirrored copies on the M4 tracks.
 
@@ -81,23 +81,23 @@ vertical edge, and ``place_macro`` puts the mirrored copies on the M4 tracks.
        east to the lane and deskew logic
    * - 8 burst buffers (``fakeram_256x128``)
      - MY, R0
-     - one row on the south edge, flush with the east edge, from x = 65 um;
+     - one row on the south edge, flush with the east edge, from x = 85 um;
        one carrier's pair (buffers 2c and 2c+1) faces a 20 um pin channel,
        and pairs stand back to back
    * - 3 estimator stores (``fakeram7_128x64``)
      - R0, MY, R0
-     - north edge, x = 19 to 89 um; the first faces west toward the writer,
+     - north edge, x = 39 to 109 um; the first faces west toward the writer,
        the second and third face a 20 um channel
    * - 4 tap stores (``fakeram7_64x256``)
      - MY, R0
-     - north edge, flush with the east edge, from x = 106 um, as two pairs
+     - north edge, flush with the east edge, from x = 126 um, as two pairs
        facing 20 um channels
 
 The tap stores with their two channels are 173 um wide, so they cannot sit
-wholly in the east half; the row starts at x = 106 um and its centre is at
-x = 192 um. The estimator stores end 17 um west of it, and ``core_clk``
+wholly in the east half; the row starts at x = 126 um and its centre is at
+x = 212 um. The estimator stores end 17 um west of it, and ``core_clk``
 enters the north edge in that gap. The middle band between the buffer row
-(top at y = 85 um) and the tap stores (bottom at y = 152 um) is 67 um tall.
+(top at y = 85 um) and the tap stores (bottom at y = 166 um) is 81 um tall.
 
 Rows are cut 1 um around each macro, and a hard placement blockage covers
 each macro and its halo. ``tapcell`` drops every row segment narrower than
@@ -280,12 +280,15 @@ give:
      - 275 x 196 to 287 x 205
      - 297 x 212 to 311 x 222
 
-The first floorplan uses a 280 x 200 um die (core 277.8 x 197.6 um,
+The first floorplan used a 280 x 200 um die (core 277.8 x 197.6 um,
 54,910 um2), which fits the plan's estimate at its low end. The first
-synthesis has 102,751 cells against about 50,000 planned, most of them in the
-equalizer, and its forecast needs a core of about 300 x 215 um. The outline
-is fixed at RTL freeze from the trial route's own figures, and ``FFE_TAPS`` is
-set against the placed instance count.
+synthesis had 102,751 cells against about 50,000 planned, most of them in the
+equalizer, and its forecast needs a core of about 300 x 215 um. The die is
+now 300 x 214 um (1.40:1, core 297.8 x 211.7 um, 63,040 um2). With
+``FFE_TAPS`` at 3, the smallest value, run R3 placed 31,051 um2 of cells,
+taps and macros, 49% of the core, before scan stitching, the clock tree, hold
+repair and routing. The outline is fixed at RTL freeze from the trial route's
+own figures.
 
 Floorplan check
 ---------------
