@@ -275,6 +275,9 @@ report_worst_slack -min
 # Hold is repaired with scan_en free, so shift paths into SI get buffers as
 # well, and so registers behind the clock gates stay timed. HB delay cells
 # are freed for hold: the fakeram inputs need 50 ps at every corner.
+# SLVT stays with the tree and with the gates that setup repair swaps on
+# critical paths, not on every repaired net.
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports scan_en]

@@ -21,6 +21,12 @@ set core [[ord::get_db_block] getCoreArea]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+# place_macro rounds a location to the 48 nm M4 track grid, so a macro flush
+# with the core top is placed one track step below it, never above.
+proc below_top {top height} {
+    return [expr {floor(($top - $height) / 0.048) * 0.048}]
+}
+
 # MACROS
 # Every macro has its pins on M4 along its west edge in R0, so only R0 and MY
 # keep them horizontal. Pairs face their pin edges across a shared channel
@@ -57,7 +63,7 @@ set burst_west $x
 set taps [macros_of fakeram7_64x256]
 set width 33.25
 set tap_west [expr {$core_right - [llength $taps] / 2 * (2 * $width + $pin_channel)}]
-place_pair_row $taps $tap_west [expr {$core_top - 46.8}] $width
+place_pair_row $taps $tap_west [below_top $core_top 46.8] $width
 
 # Estimator stores: a pair facing each other across a channel, then the third
 # back to back with the second, 17 um west of the tap stores so that the core
@@ -65,7 +71,7 @@ place_pair_row $taps $tap_west [expr {$core_top - 46.8}] $width
 # toward the writer.
 set estimator [macros_of fakeram7_128x64]
 set width 16.72
-set y [expr {$core_top - 21.6}]
+set y [below_top $core_top 21.6]
 set clock_gap 17.0
 set x [expr {$tap_west - $clock_gap - 3 * $width - $pin_channel}]
 set estimator_west $x

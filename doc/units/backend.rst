@@ -1,0 +1,123 @@
+Clock tree, routing and hand-off
+================================
+
+After detailed placement and scan stitching, four stages take the tile to
+GDS and to the views that chip integration reads. Each is a make target in
+``flow/route.mk``, reads the database of the stage before it and writes its
+own under ``build/flow``. Every OpenROAD session runs on eight threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Target
+     - Writes
+     - Content
+   * - ``cts``
+     - ``4_1_cts_tree.odb``, ``4_cts.odb``
+     - clock trees, timing repair at SS and FF, detailed placement
+   * - ``route``
+     - ``5_1_grt.odb``, ``final.odb``, ``final.def``, ``final.spef``,
+       ``5_route.rpt``
+     - global route, incremental repair, detailed route, fill, extracted
+       slack per clock and mode
+   * - ``gds``
+     - ``final.gds``
+     - KLayout stream of ``final.def`` with the cells' layout
+   * - ``views``
+     - ``views/``
+     - SPEF and Liberty per corner and mode, netlist, LEF abstract, SDC
+
+The tree stage reads ``3_scan.odb``, which the scan-stitching stage writes
+from ``3_place.odb``. ``FLOW_PLACED=build/flow/3_place.odb`` runs it on an
+unstitched database.
+
+Clock tree stage
+----------------
+
+The core tree is the construction of the clock-tree trial
+(``doc/units/clock_tree.rst``), and the lane trees come from the tree builder
+with their register files' write clocks on the nearest leaf. The stage then
+works as the sign-off flow expects:
+
+- Both corners are loaded (``define_corners SS FF``) with the LVT, RVT and
+  SLVT Liberty of each and the macros' typical views, so that repair sees
+  setup at SS and hold at FF in one pass.
+- ``::clock_tree_built`` is set and the SDC is read again, because the port
+  budgets count from the registers' mean clock arrival, which exists only
+  once the tree is built.
+- Setup is repaired first with 10 ps of margin. Repair may swap cells to
+  SLVT, and the share is measured on the routed design against the 25% limit.
+- Hold is repaired with a margin of 20 ps, which covers the difference
+  between placement estimates and extracted wires. The HB delay cells are
+  freed for this step, since each fakeram input needs 50 ps of hold at
+  every corner and plain buffers would take several cells an input.
+- During hold repair ``scan_en`` is left free. With it held at 0 the shift
+  paths into SI are not timed, and with it held at 1 OpenSTA passes no clock
+  through the clock gates, so their registers would go untimed.
+
+Routing stage
+-------------
+
+- Signals route on M2 to M7 and clocks on M4 to M7, from
+  ``flow/settings.tcl``. Nothing routes above M7, which leaves M8 to the
+  supply straps that form the block's pins.
+- Global routing keeps the platform's 0.25 adjustment on every layer. It
+  fails on overflow left after 50 congestion iterations, and the congestion
+  report then names the edges, so detailed routing never starts on an
+  overflowing guide.
+- Timing is measured on global-route parasitics. Where setup at SS or hold
+  at FF fails, repair runs inside an incremental global route, so only the
+  moved and new cells are routed again.
+- Detailed routing runs up to 64 iterations and writes its remaining
+  markers to ``5_2_route_drc.rpt``.
+- Fill uses the FILLER cells alone. Decap cells placed after routing can
+  break spacing to the M1 wires.
+- The database and DEF are written before extraction, which drops the
+  router's patches. The SPEF is then read once for each corner, since one
+  read annotates only the first.
+
+GDS
+---
+
+``flow/scripts/stream_gds.py`` reads ``final.def`` into KLayout through the
+platform's ``asap7.lyt``, which maps drawn shapes to datatype 0, pins to
+datatype 251 and labels to datatype 2, the numbers that the rule deck and
+sign-off read. The technology and cell LEF files are given with whole paths,
+because the ``.lyt`` resolves relative LEF paths from the DEF's folder and a
+DEF streamed elsewhere would lose its vias. Cells stay instances of the
+kit's cell GDS. The fakeram and fakeregfile macros have no layout and remain
+empty cells (``GDS_ALLOW_EMPTY = fake.*``), so they are black boxes for the
+decks. Any other empty or orphan cell fails the stage.
+
+Hand-off views
+--------------
+
+Each corner has its own OpenROAD session, because with several corners
+loaded every timing model takes the slow corner's clock-to-output. The first
+session of a corner extracts the routed layout with the platform's
+``rcx_patterns.rules`` and writes its SPEF. The kit has one set of rules, so
+the SPEF files of SS and FF are equal.
+
+The timing model of each mode and corner is written from the mode's SDC with
+``set_driving_cell`` ignored. A driving cell on the clock port would be
+counted into every arc of the model (about 25 ps), and the chip's timing
+would then read hold inside the tile better than it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - File under ``build/flow/views``
+     - Content
+   * - ``greigite_bdm.v``
+     - netlist without tap and fill cells
+   * - ``greigite_bdm.lef``
+     - abstract, occupied layers bloated
+   * - ``greigite_bdm_SS.spef``, ``greigite_bdm_FF.spef``
+     - extracted parasitics
+   * - ``greigite_bdm_func_SS.lib`` and the other three
+     - timing model per mode and corner
+   * - ``greigite_bdm_func.sdc``, ``greigite_bdm_shift.sdc``
+     - each mode's constraints as read, with the port budgets resolved
+       against this layout's clock arrival

@@ -1,0 +1,57 @@
+# CLOCK TREE, ROUTING, GDS AND HAND-OFF VIEWS
+# Each stage reads the database of the stage before it and writes its own
+# under $(FLOW_BUILD). The tree starts from the scan-stitched database;
+# FLOW_PLACED=$(FLOW_BUILD)/3_place.odb runs it without scan chains.
+
+ROUTE_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD     ?= $(ROUTE_ROOT)/build/flow
+FLOW_THREADS   ?= 8
+FLOW_PLACED    ?= $(FLOW_BUILD)/3_scan.odb
+ROUTE_SCRIPTS  := $(ROUTE_ROOT)/flow/scripts
+ROUTE_SDC      := $(wildcard $(ROUTE_ROOT)/flow/constraints/*.sdc)
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+ROUTE_ENV      := PROJECT_ROOT=$(ROUTE_ROOT) FLOW_ROOT=$(ROUTE_ROOT) FLOW_BUILD=$(FLOW_BUILD)
+VIEWS          := $(FLOW_BUILD)/views
+VIEW_CORNERS   ?= SS FF
+VIEW_MODES     := func shift
+
+.PHONY: cts route gds views
+
+# CLOCK TREE AND REPAIR
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_PLACED) $(ROUTE_SCRIPTS)/cts.tcl $(ROUTE_ROOT)/flow/cts/session.tcl \
+		$(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_ROOT)/flow/settings.tcl $(ROUTE_SDC)
+	$(ROUTE_ENV) FLOW_PLACED=$(FLOW_PLACED) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/4_cts.log $(ROUTE_SCRIPTS)/cts.tcl
+
+# GLOBAL AND DETAILED ROUTE, FILL
+# Also writes final.def, final.spef and the timing table 5_route.rpt.
+route: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/route.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_route.log $(ROUTE_SCRIPTS)/route.tcl
+
+# GDS
+# The fakeram and fakeregfile macros have no layout and stay empty cells.
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(ROUTE_SCRIPTS)/stream_gds.py
+	GDS_ALLOW_EMPTY='fake.*' python3 $(ROUTE_SCRIPTS)/stream_gds.py $(FLOW_BUILD)/final.def $@ \
+		> $(FLOW_BUILD)/6_gds.log 2>&1 || { tail $(FLOW_BUILD)/6_gds.log; exit 1; }
+
+# HAND-OFF VIEWS, ONE CORNER A SESSION
+# The first corner's session also writes the netlist, the LEF abstract and
+# the SDC of each mode.
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/greigite_bdm_$(corner).spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/greigite_bdm_$(mode)_$(corner).lib))
+
+$(VIEWS)/greigite_bdm_%.spef: $(FLOW_BUILD)/final.odb $(ROUTE_SCRIPTS)/views.tcl
+	@mkdir -p $(VIEWS)
+	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_SHARED=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
+		$(ROUTE_OPENROAD) -log $(VIEWS)/extract_$*.log $(ROUTE_SCRIPTS)/views.tcl
+
+define view_rule
+$(VIEWS)/greigite_bdm_$(1)_$(2).lib: $(VIEWS)/greigite_bdm_$(2).spef $(ROUTE_SDC)
+	$(ROUTE_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) $(ROUTE_OPENROAD) -log $(VIEWS)/$(1)_$(2).log $(ROUTE_SCRIPTS)/views.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
