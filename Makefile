@@ -39,6 +39,8 @@ reset-x:
 test: ci
 
 include flow/flow.mk
+include flow/route.mk
+include flow/cts.mk
 
 clean:
 	rm -rf build/*

@@ -1,29 +1,20 @@
-# CLOCK TREES
-# The tree stages start from a copy of the placed database and write
-# $(CTS_BUILD)/4_cts*.odb. Reports run one corner a session.
+# CLOCK REPORTS
+# Insertion, skew and Gray-bus reports on the clock-tree database, one corner
+# a session, and the tree builder alone for comparison.
 
 CTS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CTS_BUILD    ?= $(CTS_ROOT)/build/cts
-CTS_PLACED   ?= $(CTS_ROOT)/build/flow/3_place.odb
+CTS_BUILD    ?= $(CTS_ROOT)/build/flow
 CTS_DB       ?= $(CTS_BUILD)/4_cts.odb
 CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
 CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)
 
-.PHONY: cts cts-stock clock-report gray-report clock-report-bad gray-report-bad
+.PHONY: cts-stock clock-report gray-report clock-report-bad gray-report-bad
 
-cts: $(CTS_BUILD)/4_cts.odb
+# The tree itself is the cts stage of route.mk (flow/scripts/cts.tcl). The
+# tree builder alone is kept for comparison, on the placed database.
 cts-stock: $(CTS_BUILD)/4_cts_stock.odb
 
-$(CTS_BUILD)/3_place.odb: $(CTS_PLACED)
-	@mkdir -p $(CTS_BUILD)
-	cp $< $@
-
-# Own core tree with a calibrated shared wire segment, lane trees by the tree builder
-$(CTS_BUILD)/4_cts.odb: $(CTS_BUILD)/3_place.odb $(CTS_ROOT)/flow/cts/trial.tcl $(CTS_ROOT)/flow/cts/session.tcl
-	$(CTS_ENV) CTS_STAGE=4_cts $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts.log $(CTS_ROOT)/flow/cts/trial.tcl
-
-# The tree builder alone, for comparison
 $(CTS_BUILD)/4_cts_stock.odb: $(CTS_BUILD)/3_place.odb $(CTS_ROOT)/flow/cts/stock.tcl $(CTS_ROOT)/flow/cts/session.tcl
 	$(CTS_ENV) $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts_stock.log $(CTS_ROOT)/flow/cts/stock.tcl
 

@@ -182,3 +182,56 @@ At commit e559ec0 the writer takes plan beats into an input register, the tap-st
      - +5,614.2
 
 The worst path is still the feedforward product (``eq/ffe/product_qi[68]``, +9.6 ps). That leaves nothing for the clock tree, so the products were then split over two register stages (commit after e559ec0); the unit synthesis of the equalizer went from +234 to +371 ps. The decision-feedback loop's worst path in the unit synthesis is the look-ahead sum, 856 ps of arrival, and the carrier loop's is the PI filter's shift, 810 to 850 ps. The SLVT share of R3 has not been measured.
+
+CI1: first clean-checkout CI run
+--------------------------------
+
+``make ci`` on a fresh clone of commit f13df6b passed the function checks, the unit testbenches and the reset simulation, then failed in the flow's own checks after global placement::
+
+    FAIL: macro eq/tap_store/store\[0\].ram/macro lies outside the core
+    ...
+    FAIL: macro estimator/lag_store/macro lies outside the core
+    ci-place: func, 7 failures
+
+The die had grown to 300 x 214 um, whose core ends at 212.76 um, and ``place_macro`` rounds a location to the 48 nm M4 track grid: the seven north-edge macros were placed flush with the core top and rounded up to 212.784 um. R2 and R3 ran the same floorplan but not ``ci-place``, so nothing had checked it. The floorplan now places those macros at the track step below the core top (212.736 um), and ``ci-place`` passes in both modes on the new floorplan.
+
+CI2: clean-checkout CI run after the fix
+----------------------------------------
+
+``make ci`` on a fresh clone of commit 7377991, with an empty ``HOME``, passed every step in 44 minutes: design 14/14, bench 14/14, coverage 3/3, mutants 2/2 (one survivor, the one argued equivalent), the four unit testbenches, the reset simulation and its failing case, ``ci-place`` in both modes, ``signoff --early`` (placement 2/2, exceptions 3/3, constrained 19/19, sdc 26/26) and the floorplan check (109 items) with its failing case. Synthesis in that run gave 94,588 cells: ``eq`` 43,532, ``writer`` 23,349, ``estimator`` 21,680, ``deskew`` 1,610, four lane receivers 4 x 827, four elastic buffers 4 x 266, synchronizers and top 45. The lock check printed N/A there because the clone had no lock folder beside it.
+
+R4: placement of the CI2 design
+-------------------------------
+
+The global placement of CI2 (commit 7377991, equalizer products over two stages) was taken through detailed placement and the reports. Every clock met at SS in both modes, with hold at +7.5 ps at ideal clocks, and the design area was 31,281 um2, 50% of the core. After repair one placed cell of 91,309 is SLVT, 3,543 are RVT and the rest LVT.
+
+.. list-table:: Worst setup slack per unit, func at SS (ps)
+   :header-rows: 1
+
+   * - Unit
+     - R3
+     - R4
+   * - ports
+     - +9.0
+     - +18.5
+   * - ``eq``
+     - +9.6
+     - +55.4
+   * - ``estimator``
+     - +28.5
+     - +33.9
+   * - ``writer``
+     - +110.6
+     - +129.6
+   * - ``deskew``
+     - +231.3
+     - +224.5
+
+The margin left for the clock tree is small: the trial tree (CTS1) put up to 137 ps of skew on the core sinks, and the routed trial below showed what that costs.
+
+Trial route on the R2 placement
+-------------------------------
+
+The clock-tree, routing and view stages were first run on a copy of the R2 placement (older RTL, with the combinational plan port). After the tree, setup repair and hold repair (2,775 hold buffers, +0.9% area) the worst setup path was ``eq/ffe/product_qq[68]`` at -183.6 ps and hold at FF +15.3 ps. Global routing on M2 to M7 finished with no overflow (M2 27.6%, M3 22.1%, M4 15.7% of resources), and incremental repair brought setup to -79.9 ps, the combinational ``plan_tready`` path that the current RTL no longer has. Detailed routing was then too slow to finish: iteration 0 took 42 minutes and left 34,937 violations, mostly end-of-line keep-out and shorts on M2, iteration 1 had 9,229 at 80%, and the router used about 39 GB. The run was stopped. Hold repair on the unstitched database also delayed the D inputs, since SI shared the D net before stitching; the tree stage now reads the stitched database. The next route should raise the global-route adjustment on M2 and M3 and be judged at global route.
+
+The layout picture of R4 shows the south-west corner, west of the buffer row and south of the lane macros, nearly empty: the lane logic needs little room there. Moving the buffer row west, or the lane buffers south, would let the outline shrink at RTL freeze.

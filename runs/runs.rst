@@ -52,6 +52,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - n/a
      - 31,051 um2, 49%
+   * - R4
+     - 7377991
+     - detailed placement
+     - +18.5
+     - 0
+     - +7.5
+     - n/a
+     - n/a
+     - 31,281 um2, 50%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -62,4 +71,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).

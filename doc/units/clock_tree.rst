@@ -1,11 +1,12 @@
 Clock trees
 ===========
 
-The tile has five clock trees. The core tree is our own construction in
-``flow/cts/trial.tcl``; the four lane trees come from the tree builder. Both
-start from a copy of the placed database and write ``build/cts/4_cts.odb``.
-The tree builder alone (``flow/cts/stock.tcl``, ``4_cts_stock.odb``) is kept
-as the comparison.
+The tile has five clock trees. The core tree is our own construction in the
+clock-tree stage ``flow/scripts/cts.tcl``, with its procedures in
+``flow/cts/session.tcl``; the four lane trees come from the tree builder. The
+stage reads the scan-stitched database and writes ``4_cts.odb``. The tree
+builder alone (``flow/cts/stock.tcl``, ``4_cts_stock.odb``) is kept as the
+comparison.
 
 Core tree
 ---------

@@ -2,31 +2,34 @@
 
 Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
 
-![Placed tile](runs/layout.png)
+![Placed tile, run R4](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed placement are complete. The tile is **not signed off**: the flow has not yet been taken through routing, and the full `signoff run` has not been made. The RTL is not frozen.
+The RTL, the reference model, the testbench and the flow through detailed placement are complete, and placed timing meets every clock at the slow corner in both modes. The scan chains are stitched by a flow stage, and the clock-tree, routing, GDS and view stages are written but have not yet run through on the current design. The tile is **not signed off**: no full `signoff run` has been made, and the RTL is not frozen. Figures below come from commit 7377991 unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on RTL, seven runs | pass | pass | function run of commit e559ec0 (`runs/function.rst`) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same |
-| Coverage, lines / branches | 90% / 90% | 97.85% / 97.34% | same |
-| `burst_cycles`, longest stage per 512-symbol burst | 2,048 cycles | 881 (estimator), 594 (equalizer) | workload run, same |
-| Cells after synthesis | about 50,000 planned, 150,000 ceiling | 92,894 | synthesis of R3 (`runs/placement.rst`) |
-| `core_clk` setup WNS, placed, SS, func / shift | within 5% of the period (-62 ps) | +9.6 ps / met; lane clocks and reset bound met | R3 (`runs/placement.rst`) |
-| Core clock insertion, SS / FF | 280 to 350 ps | 237 to 374 / 162 to 277 ps, skew 137 / 115 ps (miss) | CTS1 (`runs/cts_trial.rst`) |
+| Testbench on RTL, seven runs | pass | pass | CI2 (`runs/placement.rst`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | CI2 |
+| Coverage, lines / branches | 90% / 90% | 97.85% / 97.34% | function run of e559ec0 (`runs/function.rst`) |
+| `burst_cycles`, longest stage per 512-symbol burst | 2,048 cycles | 881 (estimator), 596 (equalizer) | workload run, CI2 |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 94,588 (listed in `signoff/pending`) | CI2 |
+| `core_clk` setup WNS, placed, SS, func | within 5% of the period (-62 ps) | met, worst unit +18.5 ps (ports), `eq` +55.4 ps | R4 (`runs/placement.rst`) |
+| Lane clocks, reset bound, `shift` mode, placed, SS | met | met | R4 |
+| Hold, placed, ideal clocks | met | +7.5 ps | R4 |
+| SLVT share of cells | 25% at most | 1 of 91,309 cells after placement | R4 |
+| Core clock insertion, SS / FF | 280 to 350 ps, skew 80 ps | 237 to 374 / 162 to 277 ps, skew 137 / 115 ps (miss, listed) | CTS1 (`runs/cts_trial.rst`) |
 | Lane clock insertion and skew | 250 ps, 80 ps | 119 to 139 ps, 17 ps at SS | CTS1 |
 | Gray pointer buses, spread / from launch | 300 ps / 1.0 ns | 74 ps / 414 ps at SS, all eight pass at both corners | CTS1 |
-| Scan chains | 16, one clock each | 16 stitched, shift simulation passes | scan stage on R2 (`doc/units/scan.rst`) |
-| Reset four-state simulation | no unknown control output | pass | `make reset-x` |
-| Utilization, aspect | 53%, about 1.4:1 | 49% placed, 300 x 214 um (1.40:1) | R2 |
-| Routing, DRC, LVS, IR drop, SLVT share | see limits | not run yet | |
+| Scan chains | 16, one clock each | 16 stitched (11 x 724, 723, 4 x 254), shift simulation passes | scan stage on the R2 placement (`doc/units/scan.rst`) |
+| Reset four-state simulation | no unknown control output | pass | CI2 |
+| Utilization, aspect | 53%, about 1.4:1 | 50% placed, 300 x 214 um (1.40:1) | R4 |
+| Routing, DRC, LVS, IR drop, power | see limits | not run on the current design | |
 
-Open items are listed in [signoff/pending](signoff/pending).
+Open items are listed in [signoff/pending](signoff/pending) and in the issue notes of the runs.
 
 ## Tools
 
