@@ -37,6 +37,6 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan check with its failing case. It takes about an hour, most of it synthesis and timing-driven global placement of about 90,000 cells.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan check with its failing case. It took 44 minutes on a clean checkout (CI2), most of it synthesis and timing-driven global placement of about 91,000 cells.
 
 Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them.
