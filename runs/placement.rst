@@ -235,3 +235,49 @@ Trial route on the R2 placement
 The clock-tree, routing and view stages were first run on a copy of the R2 placement (older RTL, with the combinational plan port). After the tree, setup repair and hold repair (2,775 hold buffers, +0.9% area) the worst setup path was ``eq/ffe/product_qq[68]`` at -183.6 ps and hold at FF +15.3 ps. Global routing on M2 to M7 finished with no overflow (M2 27.6%, M3 22.1%, M4 15.7% of resources), and incremental repair brought setup to -79.9 ps, the combinational ``plan_tready`` path that the current RTL no longer has. Detailed routing was then too slow to finish: iteration 0 took 42 minutes and left 34,937 violations, mostly end-of-line keep-out and shorts on M2, iteration 1 had 9,229 at 80%, and the router used about 39 GB. The run was stopped. Hold repair on the unstitched database also delayed the D inputs, since SI shared the D net before stitching; the tree stage now reads the stitched database. The next route should raise the global-route adjustment on M2 and M3 and be judged at global route.
 
 The layout picture of R4 shows the south-west corner, west of the buffer row and south of the lane macros, nearly empty: the lane logic needs little room there. Moving the buffer row west, or the lane buffers south, would let the outline shrink at RTL freeze.
+
+R4C: scan chains and clock tree on R4
+-------------------------------------
+
+``make scan cts clock-report`` on the R4 placement stitched the chains and ran the clock-tree stage with its setup and hold repair, on eight threads, in about 25 minutes. With the tree in, setup at SS fell to -125.8 ps (TNS -2,326 ps), and setup repair left 32 endpoints. Hold at FF then failed at 8,800 endpoints, worst -90.5 ps at the burst buffers' write-data pins, whose Liberty asks for 50 ps of hold. Hold repair inserted 8,365 buffers, after which hold was +19.4 ps at FF and setup -61.9 ps at SS (TNS -564 ps), with placement parasitics. The design area rose to 32,358 um2, 51% of the core.
+
+.. list-table:: Clock insertion on R4C, placement parasitics, no derates (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Corner
+     - Sinks
+     - Earliest
+     - Latest
+     - Skew
+     - Result
+   * - ``core_clk``
+     - SS
+     - 9,319
+     - 242.1
+     - 364.7
+     - 122.6
+     - fail
+   * - ``core_clk``
+     - FF
+     - 9,319
+     - 165.6
+     - 278.3
+     - 112.7
+     - fail
+   * - lane clocks
+     - SS
+     - 257 each
+     - 120.6
+     - 141.3
+     - 18.7 at most
+     - pass
+   * - lane clocks
+     - FF
+     - 257 each
+     - 70.6
+     - 85.2
+     - 13.6 at most
+     - pass
+
+The setup miss after the tree comes from the core skew, which is 40 ps over its target and lands directly on register-to-register paths. The hold buffers at the macros' write-data pins (about 8,400, three times the plan's estimate of one to five per driven macro input on average) are the other large cost. Routing, extraction and the sign-off timing run were not made on R4C.

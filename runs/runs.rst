@@ -61,6 +61,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - n/a
      - 31,281 um2, 50%
+   * - R4C
+     - 7377991
+     - scan chains, clock tree, setup and hold repair
+     - -61.9
+     - -564
+     - +19.4 (FF)
+     - n/a
+     - n/a
+     - 32,358 um2, 51%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -71,4 +80,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed placement are complete, and placed timing meets every clock at the slow corner in both modes. The scan chains are stitched by a flow stage, and the clock-tree, routing, GDS and view stages are written but have not yet run through on the current design. The tile is **not signed off**: no full `signoff run` has been made, and the RTL is not frozen. Figures below come from commit 7377991 unless the run says otherwise.
+The RTL, the reference model, the testbench and the flow through detailed placement are complete, and placed timing meets every clock at the slow corner in both modes. The scan chains are stitched and the clock tree is built on the current design; the routing, GDS and view stages are written but have not yet run through on it. The tile is **not signed off**: no full `signoff run` has been made, and the RTL is not frozen. Figures below come from commit 7377991 unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,12 +21,13 @@ The RTL, the reference model, the testbench and the flow through detailed placem
 | Lane clocks, reset bound, `shift` mode, placed, SS | met | met | R4 |
 | Hold, placed, ideal clocks | met | +7.5 ps | R4 |
 | SLVT share of cells | 25% at most | 1 of 91,309 cells after placement | R4 |
-| Core clock insertion, SS / FF | 280 to 350 ps, skew 80 ps | 237 to 374 / 162 to 277 ps, skew 137 / 115 ps (miss, listed) | CTS1 (`runs/cts_trial.rst`) |
-| Lane clock insertion and skew | 250 ps, 80 ps | 119 to 139 ps, 17 ps at SS | CTS1 |
+| Core clock insertion, SS / FF | 280 to 350 ps, skew 80 ps | 242 to 365 / 166 to 278 ps, skew 123 / 113 ps (miss, listed) | R4C (`runs/placement.rst`) |
+| Setup and hold after the clock tree, placement parasitics | met | setup -61.9 ps at SS, hold +19.4 ps at FF, 8,365 hold buffers | R4C |
+| Lane clock insertion and skew | 250 ps, 80 ps | 121 to 141 ps, 19 ps at SS | R4C |
 | Gray pointer buses, spread / from launch | 300 ps / 1.0 ns | 74 ps / 414 ps at SS, all eight pass at both corners | CTS1 |
 | Scan chains | 16, one clock each | 16 stitched (11 x 724, 723, 4 x 254), shift simulation passes | scan stage on the R2 placement (`doc/units/scan.rst`) |
 | Reset four-state simulation | no unknown control output | pass | CI2 |
-| Utilization, aspect | 53%, about 1.4:1 | 50% placed, 300 x 214 um (1.40:1) | R4 |
+| Utilization, aspect | 53%, about 1.4:1 | 51% after the clock tree and hold repair, 300 x 214 um (1.40:1) | R4C |
 | Routing, DRC, LVS, IR drop, power | see limits | not run on the current design | |
 
 Open items are listed in [signoff/pending](signoff/pending) and in the issue notes of the runs.
