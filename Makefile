@@ -41,6 +41,7 @@ test: ci
 include flow/flow.mk
 include flow/route.mk
 include flow/cts.mk
+include flow/signoff.mk
 
 clean:
 	rm -rf build/*

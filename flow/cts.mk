@@ -5,6 +5,7 @@
 CTS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CTS_BUILD    ?= $(CTS_ROOT)/build/flow
 CTS_DB       ?= $(CTS_BUILD)/4_cts.odb
+CTS_SPEF     ?=
 CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
 CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)
@@ -19,11 +20,12 @@ $(CTS_BUILD)/4_cts_stock.odb: $(CTS_BUILD)/3_place.odb $(CTS_ROOT)/flow/cts/stoc
 	$(CTS_ENV) $(CTS_OPENROAD) -log $(CTS_BUILD)/4_cts_stock.log $(CTS_ROOT)/flow/cts/stock.tcl
 
 # INSERTION AND SKEW AT SS AND FF
+# With CTS_SPEF the reports read extracted parasitics, else placement estimates.
 # Both corners run before a miss fails the target.
 clock-report: $(CTS_DB)
 	@status=0; \
 	for corner in SS FF; do \
-		$(CTS_ENV) CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner \
+		$(CTS_ENV) CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CTS_SPEF) \
 		CLOCK_REPORT=$(basename $(CTS_DB))_clock_$$corner.rpt \
 		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_clock_$$corner.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null || status=1; \
 		grep '^CLOCK ' $(basename $(CTS_DB))_clock_$$corner.rpt || { echo "clock-report: no verdict at $$corner"; status=1; }; \
@@ -34,7 +36,7 @@ clock-report: $(CTS_DB)
 gray-report: $(CTS_DB)
 	@status=0; \
 	for corner in SS FF; do \
-		$(CTS_ENV) GRAY_DB=$(CTS_DB) GRAY_CORNER=$$corner \
+		$(CTS_ENV) GRAY_DB=$(CTS_DB) GRAY_CORNER=$$corner GRAY_SPEF=$(CTS_SPEF) \
 		GRAY_REPORT=$(basename $(CTS_DB))_gray_$$corner.rpt \
 		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_gray_$$corner.log $(CTS_ROOT)/scripts/gray_report.tcl > /dev/null || status=1; \
 		grep '^GRAY ' $(basename $(CTS_DB))_gray_$$corner.rpt || { echo "gray-report: no verdict at $$corner"; status=1; }; \

@@ -15,7 +15,7 @@ VIEWS          := $(FLOW_BUILD)/views
 VIEW_CORNERS   ?= SS FF
 VIEW_MODES     := func shift
 
-.PHONY: cts route gds views
+.PHONY: cts global-route route gds views
 
 # CLOCK TREE AND REPAIR
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -24,11 +24,18 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_PLACED) $(ROUTE_SCRIPTS)/cts.tcl $(ROUTE_ROOT)/f
 		$(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_ROOT)/flow/settings.tcl $(ROUTE_SDC)
 	$(ROUTE_ENV) FLOW_PLACED=$(FLOW_PLACED) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/4_cts.log $(ROUTE_SCRIPTS)/cts.tcl
 
-# GLOBAL AND DETAILED ROUTE, FILL
+# GLOBAL ROUTE AND REPAIR
+# Writes 5_1_grt.odb and the timing table 5_1_grt.rpt; any overflow stops it.
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log $(ROUTE_SCRIPTS)/global_route.tcl
+
+# DETAILED ROUTE AND FILL
 # Also writes final.def, final.spef and the timing table 5_route.rpt.
 route: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/route.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_route.log $(ROUTE_SCRIPTS)/route.tcl
 
 # GDS

@@ -280,3 +280,44 @@ proc insertion_range {clock sinks} {
     }
     return [list $early $late]
 }
+
+# BRANCH BALANCING
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# Latest SS arrival of the sinks under each branch-level item, by item name.
+proc item_latest {sinks} {
+    sta::worst_slack_cmd max
+    set latest {}
+    dict for {name pin} $sinks {
+        set arrivals [pin_arrivals $pin rise]
+        if {![dict exists $arrivals core_clk]} {
+            continue
+        }
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set leaf [driver_inst [$iterm getNet]]
+        if {$leaf eq "NULL"} {
+            continue
+        }
+        set input [[$leaf findITerm A] getNet]
+        set item [driver_inst $input]
+        if {$item eq "NULL"} {
+            continue
+        }
+        set name [$item getName]
+        set time [dict get $arrivals core_clk max]
+        if {![dict exists $latest $name] || $time > [dict get $latest $name]} {
+            dict set latest $name $time
+        }
+    }
+    return $latest
+}

@@ -7,19 +7,7 @@ set placed [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "$bui
 
 # LIBRARIES AT SS AND FF
 # Every threshold is read, since the tree is SLVT and repair may swap to it.
-define_corners SS FF
-suppress_message ORD 2056
-set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach corner {SS FF} {
-    foreach vt {LVT RVT SLVT} {
-        dict for {family date} $dates {
-            read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib*]
-        }
-    }
-    foreach macro $macros {
-        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-    }
-}
+read_slow_fast_libraries
 
 # DESIGN
 read_db $placed
@@ -38,12 +26,12 @@ set block [ord::get_db_block]
 # SLVT buffers hold the best ratio of fast to slow delay in the kit.
 set root_cell BUFx24_ASAP7_75t_SL
 set trunk_cell BUFx24_ASAP7_75t_SL
-set mid_cell BUFx24_ASAP7_75t_SL
+set mid_cell BUFx12f_ASAP7_75t_SL ;# near a clock gate with four leaves in delay
 set leaf_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_limit 24                 ;# register clock pins a leaf
 set mid_limit 16                  ;# leaves a mid buffer
-set gate_limit 8                  ;# leaves a clock gate
+set gate_limit 4                  ;# leaves a clock gate
 set branch_limit 8                ;# mid buffers and clock gates a branch buffer
 
 # CORE SINKS
@@ -163,12 +151,17 @@ foreach group $mids {
     lappend branch_items [list $x $y [[$block findInst core_clk_mid_$index] findITerm A]]
     incr index
 }
+# Branch buffers stand 40% of the way from the trunk to their groups, so the
+# trunk net stays short and the long wires hang on eight drivers. Placed at
+# their groups' centroids, they spread the trunk net's arrivals over 62 ps.
 set branches [split_by_position $branch_items $branch_limit]
 lassign [centroid [lmap group $branches {centroid $group}]] trunk_x trunk_y
 set trunk [add_buffer $trunk_cell core_clk_trunk $trunk_x $trunk_y $holding]
 set index 0
 foreach group $branches {
     lassign [centroid $group] x y
+    set x [expr {int($trunk_x + 0.4 * ($x - $trunk_x))}]
+    set y [expr {int($trunk_y + 0.4 * ($y - $trunk_y))}]
     set net [add_buffer $trunk_cell core_clk_branch_$index $x $y $trunk]
     move_sinks $group $net
     incr index
@@ -233,6 +226,48 @@ if {$latest_low >= $target} {
     }
     set latest [place_detour $offset]
     puts [format "detour: %.1f um from the trunk buffer, latest sink %.1f ps at SS" [ord::dbu_to_microns $offset] [expr {$latest * 1e12}]]
+}
+
+# BRANCH BALANCING
+# Each mid buffer and clock gate is an item of the branch level. An item
+# whose latest sink arrives early at SS gets a padding buffer at its input,
+# one a round, until every item lies within the threshold of the latest.
+set pad_cell BUFx4f_ASAP7_75t_SL
+set pad_threshold 12e-12
+set pad_rounds 8
+
+set pad_master [[ord::get_db] findMaster $pad_cell]
+set pad_index 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+    set latest [item_latest $sinks]
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    set early [tcl::mathfunc::min {*}[dict values $latest]]
+    set padded 0
+    dict for {name time} $latest {
+        if {$target - $time <= $pad_threshold} {
+            continue
+        }
+        set item [$block findInst $name]
+        set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
+        set net [$input getNet]
+        lassign [$item getLocation] x y
+        set pad [odb::dbInst_create $block $pad_master core_clk_pad_$pad_index]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set output [odb::dbNet_create $block core_clk_pad_$pad_index]
+        $output setSigType CLOCK
+        $input disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $output
+        $input connect $output
+        incr pad_index
+        incr padded
+    }
+    puts [format "balance round %d: items %.1f to %.1f ps at SS, %d padded" $round [expr {$early * 1e12}] [expr {$target * 1e12}] $padded]
+    if {!$padded} {
+        break
+    }
+    estimate_parasitics -placement
 }
 
 # LANE TREES

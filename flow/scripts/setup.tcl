@@ -19,6 +19,25 @@ proc read_libraries {corner} {
     }
 }
 
+# Both timing corners in one session, every threshold, for tree building,
+# repair and routing.
+proc read_slow_fast_libraries {} {
+    global platform macros
+    define_corners SS FF
+    suppress_message ORD 2056
+    set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    foreach corner {SS FF} {
+        foreach vt {LVT RVT SLVT} {
+            dict for {family date} $dates {
+                read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib*]
+            }
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
+    }
+}
+
 proc read_physical {} {
     global platform macros
     read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,0 +1,75 @@
+# SIGN-OFF
+# make signoff builds every stage from the checked-in sources to GDS and the
+# hand-off views, runs the sign-off command with every group, and then the
+# project's own checks on the routed database. Every check runs even after a
+# failure; the target fails if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+
+SIGNOFF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIGNOFF_BUILD ?= $(SIGNOFF_ROOT)/build/flow
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_ARGS  ?=
+SIGNOFF_LOGS  := build/signoff/own
+ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
+
+OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
+	clock-report clock-report-bad gray-report gray-report-bad \
+	layout-figures layout-figures-bad floorplan-check floorplan-check-bad
+
+.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad
+
+signoff: gds views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
+
+# Each own check writes its log under build/signoff/own; the summary names
+# every check that failed.
+own-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CTS_DB=$(SIGNOFF_BUILD)/final.odb \
+				CTS_SPEF=$(SIGNOFF_BUILD)/final.spef CTS_BUILD=$(SIGNOFF_BUILD) \
+				> $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+			echo "own check $$check: pass"; \
+		else \
+			echo "own check $$check: FAIL (see $(SIGNOFF_LOGS)/$$check.log)"; failed="$$failed $$check"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# SCAN SHIFT ON THE ROUTED NETLIST
+scan-shift-final: $(SIGNOFF_BUILD)/final.odb
+	$(SIGNOFF_ROOT)/tests/scan/run.sh $(SIGNOFF_BUILD)/final.odb
+
+scan-shift-final-bad: $(SIGNOFF_BUILD)/final.odb
+	@if $(SIGNOFF_ROOT)/tests/scan/run.sh --bad $(SIGNOFF_BUILD)/final.odb; then \
+		echo "scan-shift-final-bad: the shift passed a cut chain"; exit 1; fi
+	@echo "scan-shift-final-bad: failed as expected on the cut chain"
+
+# SLVT SHARE, UTILIZATION AND ASPECT RATIO
+layout-figures: $(SIGNOFF_BUILD)/final.odb
+	python3 $(SIGNOFF_ROOT)/scripts/layout_figures.py --def $(SIGNOFF_BUILD)/final.def \
+		--lef "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fake*.lef"
+
+# The check must fail on a tall die with unplaced cells and three SLVT cells
+# in four, and name each fault.
+LAYOUT_BAD := $(SIGNOFF_ROOT)/tests/cases/layout_figures
+layout-figures-bad:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@if python3 $(SIGNOFF_ROOT)/scripts/layout_figures.py --def $(LAYOUT_BAD)/slvt_tall.def \
+		--lef "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fake*.lef" \
+		> $(SIGNOFF_LOGS)/layout_figures_bad.out; then \
+		echo "layout-figures-bad: the check passed a bad layout"; exit 1; fi
+	@while read -r expected; do \
+		grep -qF "$$expected" $(SIGNOFF_LOGS)/layout_figures_bad.out || { echo "layout-figures-bad: missing '$$expected'"; exit 1; }; \
+	done < $(LAYOUT_BAD)/expected.txt
+	@echo "layout-figures-bad: failed as expected on every planted fault"
