@@ -15,7 +15,7 @@ VIEWS          := $(FLOW_BUILD)/views
 VIEW_CORNERS   ?= SS FF
 VIEW_MODES     := func shift
 
-.PHONY: cts global-route route gds views
+.PHONY: cts global-route route eco gds views
 
 # CLOCK TREE AND REPAIR
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -32,11 +32,19 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/global_route
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log $(ROUTE_SCRIPTS)/global_route.tcl
 
 # DETAILED ROUTE AND FILL
-# Also writes final.def, final.spef and the timing table 5_route.rpt.
-route: $(FLOW_BUILD)/final.odb
+# Also writes 5_3_route.def, 5_3_route.spef and the timing table 5_route.rpt.
+route: $(FLOW_BUILD)/5_3_route.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_route.log $(ROUTE_SCRIPTS)/route.tcl
+
+# ECO ON THE ROUTED DATABASE
+# Netlist edits for the last violations, routed again; writes final.odb,
+# final.def, final.spef and the timing table 6_eco.rpt.
+eco: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
 
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay empty cells.

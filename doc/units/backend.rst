@@ -16,11 +16,18 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads.
    * - ``cts``
      - ``4_1_cts_tree.odb``, ``4_cts.odb``
      - clock trees, timing repair at SS and FF, detailed placement
+   * - ``global-route``
+     - ``5_1_grt.odb``, ``5_1_grt.rpt``
+     - global route, incremental repair, slack per clock on global-route
+       parasitics
    * - ``route``
-     - ``5_1_grt.odb``, ``final.odb``, ``final.def``, ``final.spef``,
-       ``5_route.rpt``
-     - global route, incremental repair, detailed route, fill, extracted
-       slack per clock and mode
+     - ``5_2_route.odb``, ``5_3_route.odb``, ``5_3_route.def``,
+       ``5_3_route.spef``, ``5_route.rpt``
+     - detailed route, fill, extracted slack per clock and mode
+   * - ``eco``
+     - ``final.odb``, ``final.def``, ``final.spef``, ``6_eco.rpt``
+     - netlist edits for the last violations on the routed database, their
+       nets routed again, fill, extracted slack per clock and mode
    * - ``gds``
      - ``final.gds``
      - KLayout stream of ``final.def`` with the cells' layout
@@ -62,20 +69,45 @@ Routing stage
 - Signals route on M2 to M7 and clocks on M4 to M7, from
   ``flow/settings.tcl``. Nothing routes above M7, which leaves M8 to the
   supply straps that form the block's pins.
-- Global routing keeps the platform's 0.25 adjustment on every layer. It
-  fails on overflow left after 50 congestion iterations, and the congestion
-  report then names the edges, so detailed routing never starts on an
-  overflowing guide.
+- Global routing reserves 45% of M2 and 30% of M3 and 15% of M4 to M7. The
+  trial route on the R2 placement used the platform's 0.25 everywhere and
+  passed global routing, but the detailed router's first pass then took 42
+  minutes and left 34,937 markers, most of them M2 end-of-line spacing and
+  shorts beside cell pins. It fails on overflow left after 50 congestion
+  iterations, and the congestion report then names the edges. Global routing
+  is a stage of its own, so detailed routing starts only from a database
+  whose guides have been checked.
 - Timing is measured on global-route parasitics. Where setup at SS or hold
   at FF fails, repair runs inside an incremental global route, so only the
   moved and new cells are routed again.
-- Detailed routing runs up to 64 iterations and writes its remaining
-  markers to ``5_2_route_drc.rpt``.
+- Detailed routing runs up to 40 iterations and writes its remaining
+  markers to ``5_2_route_drc.rpt``, which the ECO stage takes up.
 - Fill uses the FILLER cells alone. Decap cells placed after routing can
   break spacing to the M1 wires.
 - The database and DEF are written before extraction, which drops the
   router's patches. The SPEF is then read once for each corner, since one
   read annotates only the first.
+
+ECO stage
+---------
+
+The last violations are fixed on the routed database by
+``flow/scripts/eco.tcl``, so that the placement and the wires of everything
+else stay as routed. Its decisions read the extraction of ``5_3_route.odb``
+at SS and FF.
+
+- Hold repair buffers a driver's output for all of its loads. After global
+  routing, every failing setup path of the core ran through such a buffer on
+  an equalizer tap register, whose loads are the feedforward products
+  (setup-critical) and the tap store's write data (hold-critical, 50 ps at
+  every corner). For each hold buffer on a failing setup path, every load
+  moves back to the driver, and the loads whose hold slack at FF then falls
+  under 15 ps return behind the buffer. A buffer left with no load is
+  removed.
+- The wires of every net whose pins changed are removed, global routing
+  runs incrementally on them, and the detailed router routes them and
+  repairs any marker left by the route stage. Fill then goes back into the
+  sites of removed buffers.
 
 GDS
 ---

@@ -32,10 +32,14 @@ free registers and macros see the same number of stages:
      - centre of the branch buffers
    * - branch
      - BUFx24 SLVT
-     - centre of at most 8 mid buffers and clock gates
+     - 40% of the way from the trunk to the centre of at most 8 mid buffers
+       and clock gates
+   * - padding
+     - BUFx4f SLVT, none to eight in series
+     - at the input of an early mid buffer or clock gate
    * - mid or gate
-     - BUFx24 SLVT, or the clock gate as ICGx4 SLVT
-     - centre of at most 16 leaves (8 for a gate)
+     - BUFx12f SLVT, or the clock gate as ICGx4 SLVT
+     - centre of at most 16 leaves (4 for a gate)
    * - leaf
      - BUFx16f SLVT
      - centre of at most 24 register clock pins, or at one macro clock pin
@@ -50,8 +54,19 @@ at both corners:
   six buffer levels for the same sinks.
 - A clock gate takes the place of a mid buffer, driven by a branch buffer and
   driving leaves of its own, so a gated path has no extra stage. A gate with
-  more than 8 leaves is cloned with the same enable and scan enable (the
-  eight gates of the tile become 33).
+  more than 4 leaves is cloned with the same enable and scan enable (the
+  eight gates of the tile become 61). With 8 leaves an ICGx4 took 78 ps at
+  SS against 36 ps for a BUFx24 mid buffer, so gated registers came 40 ps
+  late. Four leaves a gate and BUFx12f mid buffers bring the two close.
+- Branch buffers placed at their groups' centres left the trunk net long and
+  heavily loaded, and the branch inputs arrived over 62 ps at SS. Moved 40%
+  of the way toward the trunk, they keep the trunk net short and drive the
+  long wires themselves.
+- After the tree is connected, each mid buffer and clock gate is measured
+  by the latest register or macro pin under it at SS. One that arrives more
+  than 12 ps before the latest gets a BUFx4f at its input, one a round for
+  up to eight rounds. This balances what the placement of groups cannot,
+  mostly wire length from the branch buffers.
 - Macro clock pins never reach the tree builder's macro tree. Each gets a leaf
   of its own in the register tree, because its 25 fF load equals about forty
   register clock pins.

@@ -5,8 +5,7 @@ set report [open $build/5_route.rpt w]
 
 # DETAILED ROUTE
 # Markers left after the last pass stay in the report for the ECO stage.
-detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 40 \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 40 -verbose 1
 write_db $build/5_2_route.odb
 set markers 0
 if {[file exists $build/5_2_route_drc.rpt]} {
@@ -22,18 +21,18 @@ global_connect
 check_placement
 
 # The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $build/final.odb
-write_def $build/final.def
+# router's patches. The ECO stage reads them and writes final.odb.
+write_db $build/5_3_route.odb
+write_def $build/5_3_route.def
 
 # EXTRACTED TIMING
 # The platform has one set of extraction rules. The SPEF is read for each
 # corner, since one read serves only the first corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/5_3_route.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/final.spef
+    read_spef -corner $corner $build/5_3_route.spef
 }
 puts $report [slack_table "\nrouted, mode func, extracted"]
 
