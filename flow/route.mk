@@ -31,12 +31,17 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log $(ROUTE_SCRIPTS)/global_route.tcl
 
-# DETAILED ROUTE AND FILL
-# Also writes 5_3_route.def, 5_3_route.spef and the timing table 5_route.rpt.
+# DETAILED ROUTE
+# Writes 5_2_route.odb and the router's remaining markers in 5_2_route_drc.rpt.
 route: $(FLOW_BUILD)/5_3_route.odb
 
-$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
-	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_route.log $(ROUTE_SCRIPTS)/route.tcl
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log $(ROUTE_SCRIPTS)/route.tcl
+
+# FILL AND EXTRACTED TIMING
+# Writes 5_3_route.odb, 5_3_route.def, 5_3_route.spef and the timing table 5_route.rpt.
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log $(ROUTE_SCRIPTS)/fill.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Netlist edits for the last violations, routed again; writes final.odb,

@@ -153,3 +153,46 @@ would then read hold inside the tile better than it is.
    * - ``greigite_bdm_func.sdc``, ``greigite_bdm_shift.sdc``
      - each mode's constraints as read, with the port budgets resolved
        against this layout's clock arrival
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is missing or older than its
+inputs, up to the GDS and the views, and then runs two things whatever the
+outcome of the first:
+
+- ``signoff run signoff/greigite_bdm.toml`` with every group, into
+  ``build/signoff/full``. Only its ``SIGNOFF PASS`` signs the tile off.
+  ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``.
+- The project's own checks (``flow/signoff.mk``), each with its log in
+  ``build/signoff/own``. They measure what the sign-off command does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Own check
+     - Content
+   * - ``scan-shift-final``
+     - the shift simulation of every chain on the routed netlist, hold
+       buffers and clock tree included; ``scan-shift-final-bad`` must fail
+       on the same netlist with chain 5 cut
+   * - ``reset-x``
+     - the four-state reset simulation and its failing case
+   * - ``clock-report``, ``gray-report``
+     - core and lane insertion and skew, and the eight Gray pointer buses,
+       at SS and FF on the extracted ``final.spef``, with their failing
+       cases
+   * - ``layout-figures``
+     - ``scripts/layout_figures.py`` on ``final.def``: SLVT share of the
+       cells (at most 25%), utilization (cells, taps and macros over the
+       core, 51% to 55%) and the die's aspect ratio (1.35:1 to 1.45:1);
+       ``layout-figures-bad`` must fail on a tall die with three SLVT cells
+       in four and an unplaced cell
+   * - ``floorplan-check``
+     - macro rows, pin edges, scan chains and routing layers on the placed
+       design, with its failing case
+
+A miss of either part stands in ``signoff/pending`` with its figure, under
+the check's key for the sign-off command and under a key without a colon for
+an own check.

@@ -92,7 +92,11 @@ if {[file exists $build/6_eco_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $build/6_eco_drc.rpt]]
 }
 puts $report "\ndetailed route after the ECO: $markers violations"
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 write_db $build/final.odb

@@ -1,44 +1,7 @@
 set route_input $::env(FLOW_BUILD)/5_1_grt.odb
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 
-set report [open $build/5_route.rpt w]
-
 # DETAILED ROUTE
 # Markers left after the last pass stay in the report for the ECO stage.
 detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 40 -verbose 1
 write_db $build/5_2_route.odb
-set markers 0
-if {[file exists $build/5_2_route_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type} [exec cat $build/5_2_route_drc.rpt]]
-}
-puts $report "\ndetailed route: $markers violations"
-
-# FILL
-# Filler cells alone: decap cells added after routing can break spacing to
-# the wires already on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches. The ECO stage reads them and writes final.odb.
-write_db $build/5_3_route.odb
-write_def $build/5_3_route.def
-
-# EXTRACTED TIMING
-# The platform has one set of extraction rules. The SPEF is read for each
-# corner, since one read serves only the first corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_route.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/5_3_route.spef
-}
-puts $report [slack_table "\nrouted, mode func, extracted"]
-
-# The shift SDC restates every constraint of func with its own clocks and
-# scan_en held at 1.
-read_constraints shift
-puts $report [slack_table "\nrouted, mode shift, extracted"]
-close $report
-puts [exec cat $build/5_route.rpt]
