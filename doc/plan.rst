@@ -203,6 +203,13 @@ Verification
 
 The reference model in ``model/`` is bit-exact for transport, burst capture, estimator, equalizer and soft bits. Its generator writes the testbench's vectors into ``tests/cases/bench``. The self-checking testbench drives the tile from the ports alone and compares every report and soft packet with the model. The test plan is in the testbench section.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 270f4bb, the last commit that changed ``rtl/``, with ``FFE_TAPS`` at 3. The first full pass to GDS (run R5) was built from it, and no report, review or failing test of that pass called for an RTL change: its timing misses come from the clock tree and from hold repair, which the flow owns. From here on a change to ``rtl/``, to the generated ROMs or to ``FFE_TAPS`` needs a reason from a report, a review or a failing test, named in its commit and in the run record or the design review.
+
+The outline that the frozen RTL calls for is derived from R5's routed database in the flow section: a die of 294.8 x 211.2 um for 53% utilization at 1.40:1. The first full pass used 300 x 214 um, which gives 51.4%.
+
 .. include:: units/link.rst
 
 .. include:: units/burst_writer.rst

@@ -1,6 +1,6 @@
 # SIGN-OFF
 # make signoff builds every stage from the checked-in sources to GDS and the
-# hand-off views, runs the sign-off command with every group, and then the
+# hand-off views, then runs the sign-off command with every group and the
 # project's own checks on the routed database. Every check runs even after a
 # failure; the target fails if any of them failed. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
@@ -18,12 +18,11 @@ OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
 
 .PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad
 
+# The sign-off run and the own checks run side by side; -k lets the second
+# finish when the first fails.
 signoff: gds views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j2 signoff-run own-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \

@@ -4,7 +4,8 @@ Clock tree, routing and hand-off
 After detailed placement and scan stitching, four stages take the tile to
 GDS and to the views that chip integration reads. Each is a make target in
 ``flow/route.mk``, reads the database of the stage before it and writes its
-own under ``build/flow``. Every OpenROAD session runs on eight threads.
+own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed routing of R5 took
+70 minutes and 37.8 GB at its peak, so nothing else large runs beside it.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,10 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads.
      - global route, incremental repair, slack per clock on global-route
        parasitics
    * - ``route``
-     - ``5_2_route.odb``, ``5_3_route.odb``, ``5_3_route.def``,
-       ``5_3_route.spef``, ``5_route.rpt``
-     - detailed route, fill, extracted slack per clock and mode
+     - ``5_2_route.odb``, ``5_2_route_drc.rpt``, then ``5_3_route.odb``,
+       ``5_3_route.def``, ``5_3_route.spef``, ``5_route.rpt``
+     - detailed route; then, as a step of its own, fill and extracted slack
+       per clock and mode
    * - ``eco``
      - ``final.odb``, ``final.def``, ``final.spef``, ``6_eco.rpt``
      - netlist edits for the last violations on the routed database, their
@@ -82,8 +84,10 @@ Routing stage
   moved and new cells are routed again.
 - Detailed routing runs up to 40 iterations and writes its remaining
   markers to ``5_2_route_drc.rpt``, which the ECO stage takes up.
-- Fill uses the FILLER cells alone. Decap cells placed after routing can
-  break spacing to the M1 wires.
+- Fill uses the FILLER cells alone, in all three thresholds, since hold
+  buffers are RVT and the tree is SLVT and the placer matches each gap's
+  implant. Decap cells placed after routing can break spacing to the M1
+  wires.
 - The database and DEF are written before extraction, which drops the
   router's patches. The SPEF is then read once for each corner, since one
   read annotates only the first.

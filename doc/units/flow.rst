@@ -287,8 +287,37 @@ equalizer, and its forecast needs a core of about 300 x 215 um. The die is
 now 300 x 214 um (1.40:1, core 297.8 x 211.7 um, 63,040 um2). With
 ``FFE_TAPS`` at 3, the smallest value, run R3 placed 31,051 um2 of cells,
 taps and macros, 49% of the core, before scan stitching, the clock tree, hold
-repair and routing. The outline is fixed at RTL freeze from the trial route's
-own figures.
+repair and routing.
+
+The outline is fixed at RTL freeze from the routed database of R5, measured
+by ``scripts/layout_figures.py`` on ``5_3_route.def`` (fill excluded):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - standard cells, 100,983 (hold buffers and clock tree included)
+     - 13,254
+   * - taps, 7,483
+     - 218
+   * - macros, 19
+     - 18,952
+   * - total
+     - 32,424
+   * - core at 53%
+     - 61,177
+   * - core at 1.40:1
+     - 292.7 x 209.0 um
+   * - die with the 1.08 um margin
+     - 294.8 x 211.2 um, 62,266 um2
+
+At 300 x 214 um the same design fills 51.4% of the core, and it would reach
+53% there after about 990 um2 of growth from closure (setup repair and more
+hold buffers). The macro rows fit the smaller die. The widest is the south
+row of burst buffers, 213.8 um with its channels, which would leave 79 um of
+the 292.7 um core west of it, where R5 has mostly the scan ports.
 
 Floorplan check
 ---------------
