@@ -45,11 +45,22 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.t
 
 # ECO ON THE ROUTED DATABASE
 # Netlist edits for the last violations, routed again; writes final.odb,
-# final.def, final.spef and the timing table 6_eco.rpt.
+# final.def, final.spef and the timing table 6_eco.rpt. In R5 its detailed
+# route stopped on DRT-1231 (a scan pin without access point on a net that
+# the ECO had not touched), so it runs only with FLOW_ECO=1 until that is
+# mended, and the final database is otherwise the routed one.
+FLOW_ECO ?= 0
 eco: $(FLOW_BUILD)/final.odb
 
+ifeq ($(FLOW_ECO),1)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
+else
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_route.odb
+	cp $(FLOW_BUILD)/5_3_route.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/5_3_route.spef $(FLOW_BUILD)/final.spef
+	cp $< $@
+endif
 
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay empty cells.
