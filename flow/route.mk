@@ -44,23 +44,23 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.t
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log $(ROUTE_SCRIPTS)/fill.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Netlist edits for the last violations, routed again; writes final.odb,
-# final.def, final.spef and the timing table 6_eco.rpt. In R5 its detailed
+# Netlist edits for the last violations, routed again; writes 6_eco.odb,
+# 6_eco.def, 6_eco.spef and the timing table 6_eco.rpt. In R5 its detailed
 # route stopped on DRT-1231 (a scan pin without access point on a net that
 # the ECO had not touched), so it runs only with FLOW_ECO=1 until that is
-# mended, and the final database is otherwise the routed one.
-FLOW_ECO ?= 0
-eco: $(FLOW_BUILD)/final.odb
+# mended, and the final stage otherwise reads the routed database.
+FLOW_ECO    ?= 0
+FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
+eco: $(FLOW_BUILD)/6_eco.odb
 
-ifeq ($(FLOW_ECO),1)
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
-else
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_route.odb
-	cp $(FLOW_BUILD)/5_3_route.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/5_3_route.spef $(FLOW_BUILD)/final.spef
-	cp $< $@
-endif
+
+# FINAL DATABASE
+# Net names made safe for Verilog and SPEF; writes final.odb, final.def,
+# final.spef and the timing table final.rpt.
+$(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SCRIPTS)/final.tcl
+	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final.log $(ROUTE_SCRIPTS)/final.tcl
 
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay empty cells.

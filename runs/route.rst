@@ -118,3 +118,69 @@ four hold buffers on tap registers (``eq/adapt/taps[4]``, ``[62]``, ``[73]``,
 ``[77]``). Detailed routing started from this database, since the cause was
 known and local; the ECO stage (``flow/scripts/eco.tcl``) takes the loads of
 such buffers back to their drivers on the routed database.
+
+Detailed route and fill
+-----------------------
+
+The detailed router took 70 minutes on eight threads, with a peak of
+37.8 GB, and ended with no marker after 9 iterations. Its first pass left
+24,549 markers, against 34,937 in the trial route of R2 with the platform's
+uniform adjustment, most of them still M2 end-of-line keep-out (8,751),
+spacing and shorts beside pins:
+
+.. list-table:: Markers per iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 6
+     - 7
+     - 8
+   * - Markers
+     - 24,549
+     - 2,705
+     - 1,679
+     - 55
+     - 4, 3, 3
+     - 18
+     - 0
+
+Signal wire came to 663,965 um (M2 141,550, M3 208,855, M4 162,361, M5
+47,171, M6 100,747, M7 3,279) with 993,503 vias; nothing is routed above M7.
+
+Fill first stopped on ``DPL-0050 No fillers found for RVTN``: the rows
+hold RVT hold buffers and SLVT tree cells, and only LVT fillers were
+offered. Detailed routing and fill became separate steps (``5_2_route.odb``,
+then ``5_3_route.odb``), so fill restarted from the routed database with the
+fillers of all three thresholds.
+
+Extracted timing of the routed design (``5_route.rpt``)::
+
+    routed, mode func, extracted
+    group         setup_wns    setup_tns   hold_wns     hold_tns
+    core_clk         -121.9      -1784.8      -24.7       -170.2
+
+    routed, mode shift, extracted
+    core_clk            0.0          0.0      -24.7       -158.4
+
+The lane clocks and the bounded crossings meet setup and hold in both modes.
+
+ECO
+---
+
+The ECO stage read the routed database with its extraction, found five
+hold buffers on failing setup paths, moved six of their loads back to the
+drivers and left four (SRAM write-data pins) behind the buffers. Before
+routing, setup at SS went from -121.9 to -98.5 ps (TNS -1,785 to -1,181 ps)
+with the edited nets unannotated. Its detailed route then spent 48 minutes
+in three passes over the whole die (25, then 17 markers) and stopped::
+
+    [ERROR DRT-1231] Pin lanes\[3\].receiver/previous_ctrl\[0\]$_DFFE_PP_/SI does not have access point
+
+The pin belongs to a net that the ECO had not touched. The stage is now run
+only with ``FLOW_ECO=1`` until the wires of such nets are removed and routed
+with the edited ones, and the final database of R5 is the routed
+``5_3_route.odb``. The ECO's edits are therefore not in R5's layout.

@@ -113,6 +113,11 @@ at SS and FF.
   repairs any marker left by the route stage. Fill then goes back into the
   sites of removed buffers.
 
+In R5 the router stopped in the third pass over the die with DRT-1231 on a
+scan pin of a net that the ECO had not touched. Until the stage also removes
+and reroutes the wires of such nets, it runs only with ``FLOW_ECO=1``, and
+``final.odb`` is otherwise a copy of ``5_3_route.odb``.
+
 GDS
 ---
 

@@ -99,15 +99,15 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/6_eco.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/final.spef
+    read_spef -corner $corner $build/6_eco.spef
 }
 puts $report [slack_table "\nafter the ECO, mode func, extracted"]
 read_constraints shift
