@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - The first look-ahead still put a shift-add product, a three-term sum, 16 adders and the 16QAM compares behind d(n-2) in one cycle.
      - serious
      - Three-cycle look-ahead: sums with b1 a and b3 d(n-3) in n-2, one selected b2 term added in n-1, slice and select in n.
-     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst)
+     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst); in the routed R5 sign-off run no failing setup endpoint lies on the loop (the 28 misses are feedforward product registers)
    * - DR-4
      - At the wrap into the second training pass the NCO is 64 symbols ahead (101 degrees at 1 MHz), and about 13 degrees remain at the first data symbol.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - The tap-store unused flag lived in the SRAM word, which no reset clears, so after power-up about half the terminals' first bursts start from random taps.
      - serious
      - The 4 x 64 entry-valid flags are flops cleared by the core reset.
-     - bench run ``config``: a terminal's first burst from the default taps, then its second from the written-back taps (passes); gate-level simulation from random starts (sign-off, not run yet)
+     - bench run ``config``: a terminal's first burst from the default taps, then its second from the written-back taps (passes); gate-level simulation of every run on the synthesized and the routed netlist from three random starts and from all ones (sign-off ``gatesim``, R5): passes
    * - DR-8
      - With synchronous resets, ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are still high at the first edge under reset.
      - serious
@@ -66,12 +66,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - The core window needs at least 280 ps at FF and at most 350 ps at SS, and a plain 300 ps tree gives about 180 ps at FF.
      - serious
      - Fewest cell levels, best-ratio cells, one shared wire-delay segment, and a clock-tree trial at both corners on the first placement before RTL freeze.
-     - clock-tree trial CTS1, insertion per corner from the project's own script: FF 161.6 to 276.6 ps, skew 115 ps; missed and listed in signoff/pending
+     - clock-tree trial CTS1, then the routed tile R5, insertion per corner from the project's own script on extracted parasitics: SS 235.0 to 335.4 ps with 100.4 ps of skew, FF 167.1 to 230.5 ps with 63.4 ps; missed and listed in signoff/pending
    * - DR-12
      - Sizing the outline from synthesis area leaves out scan flops, hold buffers and growth, which put sign-off utilization at 56 to 60%.
      - serious
      - First floorplan about 280 x 200 um with the tap stores on the north edge. The outline is frozen from a forecast of routed area, and ``FFE_TAPS`` is set against the placed count.
-     - utilization from the project's own script on the trial route, and the outline derivation in the flow section; placed utilization 49% in R3, trial route not run yet
+     - utilization from the project's own script on the routed tile R5: 51.4% at 300 x 214 um; the outline for 53% at 1.40:1 (294.8 x 211.2 um) is derived in the flow section
    * - DR-13
      - The estimator's work came to about 1,556 cycles against a budget of 1,536.
      - minor

@@ -52,7 +52,7 @@ clock-report-bad: $(CTS_DB)
 		CLOCK_REPORT=$(CTS_BUILD)/bad_limits_clock.rpt \
 		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_limits_clock.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null; then \
 		echo "clock-report-bad: the report passed lane limits that the tree misses"; exit 1; fi
-	@if $(CTS_ENV) CLOCK_DB=$(CTS_BUILD)/4_cts_cut.odb CLOCK_CORNER=SS \
+	@if $(CTS_ENV) CLOCK_DB=$(basename $(CTS_DB))_cut.odb CLOCK_CORNER=SS \
 		CLOCK_REPORT=$(CTS_BUILD)/bad_cut_clock.rpt \
 		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_cut_clock.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null; then \
 		echo "clock-report-bad: the report passed a register cut off its tree"; exit 1; fi

@@ -40,7 +40,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tc
 
 # FILL AND EXTRACTED TIMING
 # Writes 5_3_route.odb, 5_3_route.def, 5_3_route.spef and the timing table 5_route.rpt.
-$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.tcl
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log $(ROUTE_SCRIPTS)/fill.tcl
 
 # ECO ON THE ROUTED DATABASE
@@ -53,13 +53,13 @@ FLOW_ECO    ?= 0
 FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
 
 # FINAL DATABASE
 # Net names made safe for Verilog and SPEF; writes final.odb, final.def,
 # final.spef and the timing table final.rpt.
-$(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SCRIPTS)/final.tcl
+$(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
 	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final.log $(ROUTE_SCRIPTS)/final.tcl
 
 # GDS

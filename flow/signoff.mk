@@ -49,10 +49,9 @@ own-checks:
 scan-shift-final: $(SIGNOFF_BUILD)/final.odb
 	$(SIGNOFF_ROOT)/tests/scan/run.sh $(SIGNOFF_BUILD)/final.odb
 
+# run.sh --bad itself exits 0 only when the shift fails on the cut chain.
 scan-shift-final-bad: $(SIGNOFF_BUILD)/final.odb
-	@if $(SIGNOFF_ROOT)/tests/scan/run.sh --bad $(SIGNOFF_BUILD)/final.odb; then \
-		echo "scan-shift-final-bad: the shift passed a cut chain"; exit 1; fi
-	@echo "scan-shift-final-bad: failed as expected on the cut chain"
+	$(SIGNOFF_ROOT)/tests/scan/run.sh --bad $(SIGNOFF_BUILD)/final.odb
 
 # SLVT SHARE, UTILIZATION AND ASPECT RATIO
 layout-figures: $(SIGNOFF_BUILD)/final.odb

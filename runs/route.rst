@@ -157,16 +157,27 @@ offered. Detailed routing and fill became separate steps (``5_2_route.odb``,
 then ``5_3_route.odb``), so fill restarted from the routed database with the
 fillers of all three thresholds.
 
-Extracted timing of the routed design (``5_route.rpt``)::
+Extracted timing of the routed design, first as the route stage read it
+(``5_route.rpt``) and then from the final stage (``final.rpt``)::
 
     routed, mode func, extracted
     group         setup_wns    setup_tns   hold_wns     hold_tns
     core_clk         -121.9      -1784.8      -24.7       -170.2
 
-    routed, mode shift, extracted
-    core_clk            0.0          0.0      -24.7       -158.4
+    final, mode func, extracted
+    core_clk          -92.1      -1145.7       -0.2         -0.2
 
-The lane clocks and the bounded crossings meet setup and hold in both modes.
+    final, mode shift, extracted
+    core_clk            0.0          0.0        0.0          0.0
+
+The two differ because the first read of the SPEF lost the core tree's
+wires. The clock-tree stage names each buffer's output net after the
+buffer, and a SPEF reader then takes the net's internal nodes
+(``core_clk_leaf_113:102``) for pins of the instance (STA-1652, seen first
+in the views' session). The final stage (``flow/scripts/final.tcl``)
+renames the 1,084 such nets before extracting, which also keeps the
+netlist legal Verilog. The figures of the final stage are R5's. The lane
+clocks and the bounded crossings meet setup and hold in both modes.
 
 ECO
 ---
@@ -175,7 +186,8 @@ The ECO stage read the routed database with its extraction, found five
 hold buffers on failing setup paths, moved six of their loads back to the
 drivers and left four (SRAM write-data pins) behind the buffers. Before
 routing, setup at SS went from -121.9 to -98.5 ps (TNS -1,785 to -1,181 ps)
-with the edited nets unannotated. Its detailed route then spent 48 minutes
+with the edited nets unannotated; these figures carry the SPEF fault
+described above. Its detailed route then spent 48 minutes
 in three passes over the whole die (25, then 17 markers) and stopped::
 
     [ERROR DRT-1231] Pin lanes\[3\].receiver/previous_ctrl\[0\]$_DFFE_PP_/SI does not have access point
@@ -183,4 +195,122 @@ in three passes over the whole die (25, then 17 markers) and stopped::
 The pin belongs to a net that the ECO had not touched. The stage is now run
 only with ``FLOW_ECO=1`` until the wires of such nets are removed and routed
 with the edited ones, and the final database of R5 is the routed
-``5_3_route.odb``. The ECO's edits are therefore not in R5's layout.
+``5_3_route.odb`` with the renamed nets. The ECO's edits are therefore not
+in R5's layout.
+
+Sign-off run
+------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` ran in the working tree at
+commit 14873e3, whose build folder had started empty this session, so
+every stage was built from the committed sources. It wrote the GDS and the
+views, then ran ``signoff run`` with every group beside the own checks.
+The sign-off run read the pending list as it stood before this pass, so its
+verdict is ``SIGNOFF FAIL`` (24 passed; failed: rtl, slack, clocks,
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record); the misses were then listed in
+``signoff/pending``, and a second run of the failing timing groups alone
+(``--only slack,electrical,clocks``) confirmed that the rows cover them:
+``SIGNOFF PARTIAL`` with slack, clocks and electrical open and nothing
+failed. The ``rtl`` rows were not run again.
+
+.. list-table:: Sign-off groups, R5
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, bench, coverage, mutants
+     - pass
+     - mutants: one control survivor, ``estimate_running``'s reset value
+   * - gatesim
+     - pass
+     - 14 of 14, synthesized and final netlist
+   * - size, structure, crossings, equiv
+     - pass
+     - 94,569 cells after synthesis; final netlist proved equal to it
+   * - rtl
+     - fail
+     - 242 of 10,355 registers differ or are undecided; not diagnosed
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     -
+   * - slack
+     - fail
+     - func setup -92.1 ps at SS (28 endpoints), +231.6 at TT, +320.8 at FF;
+       shift setup +619.8 at SS; hold -8.1, -2.0 and -0.2 ps at SS, TT and
+       FF in both modes, one endpoint each
+   * - clocks
+     - fail
+     - one clock pin at 67.3 ps of slew at TT against 60
+   * - electrical
+     - fail
+     - scan-enable net unbuffered (about 10,500 pins over the slew limit);
+       one output at 107.5 fF against 92.2; 39 ports without a buffer
+   * - placement, macros, grid
+     - pass
+     - 51.4% utilization
+   * - power, ir
+     - pass
+     - 94.0 mW at TT on the workload run (78.5 mW of it the SRAM macros'
+       estimates); static drop 1.52% (10.7 mV) on VDD and on VSS against 2%
+   * - routing
+     - pass
+     - 663,966 um of signal wire, 993,503 vias, no marker after the check's
+       own pass (56 minutes, two regions checked again in smaller tiles)
+   * - drc, lvs
+     - pass
+     - the deck ran on 132 of 660 windows; 57,416 markers in 18 rules that
+       stock blocks also break are not judged; macros are black boxes
+   * - antenna, frozen, rebuilt
+     - not applicable
+     - the kit has no antenna rules; nothing is frozen or rebuilt
+   * - goals
+     - pass
+     - ``burst_cycles`` 881 against 2,048
+   * - record, levels, faults
+     - not applicable
+     - ``runs/signoff.csv`` written by this run (``--record``); no hardened
+       block; no project fault listed
+
+Own checks (``build/signoff/own``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Check
+     - Result
+     - Figure
+   * - scan-shift-final
+     - pass
+     - 16 chains on the routed netlist (10 x 775, 2 x 774, 4 x 254)
+   * - reset-x
+     - pass
+     - no unknown control output after reset; the broken queue fails
+   * - clock-report
+     - fail
+     - core SS 235.0 to 335.4 ps (skew 100.4), FF 167.1 to 230.5 ps (skew
+       63.4); lanes at most 135.1 ps and 23.3 ps of skew
+   * - gray-report
+     - pass
+     - worst spread 124.0 ps and latest arrival 460.1 ps at SS, 67.1 and
+       290.6 ps at FF
+   * - layout-figures
+     - pass
+     - SLVT 1.17% of cells, 51.4%, 1.402:1
+   * - floorplan-check
+     - pass
+     - 109 of 109 items
+   * - the failing cases
+     - pass
+     - every check failed on its bad input; the rules of
+       ``scan-shift-final-bad`` (inverted twice) and ``clock-report-bad``
+       (wrong name for the cut database) were faulty in this run, and both
+       were mended and rerun on the same database
+
+Not done in this pass: the ECO's edits, a buffered scan-enable net, hold
+repair on extracted parasitics, and the window of the core clock. The ECO
+stage, the rename of clock nets and the fill of every threshold were added
+while R5 ran, and the stages after the route were rerun from their saved
+databases.

@@ -70,6 +70,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - n/a
      - 32,358 um2, 51%
+   * - R5
+     - 9924c0f to 14873e3
+     - GDS, views and the full sign-off run; routed, extracted, sign-off timing
+     - -92.1
+     - -1,146
+     - -8.1 (SS), -0.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,424 um2, 51.4%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -80,4 +89,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``function.rst`` (bench, mutation and coverage runs).

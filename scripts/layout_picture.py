@@ -25,6 +25,17 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.load_layout(def_path, options, True)
 view.max_hier()
+
+# PICTURE_LAYERS names the layers to show, for example "M5 M6 M4.OBS"; all
+# are shown without it. On a filled and routed tile the lower layers cover
+# the whole core.
+shown = os.environ.get("PICTURE_LAYERS", "").split()
+if shown:
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        node.visible = node.source.split(" ")[0] in shown
+        layer.next()
 view.zoom_fit()
 view.save_image(png_path, 900, 650)
 print(f"wrote {png_path}")

@@ -27,9 +27,14 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed
      - detailed route; then, as a step of its own, fill and extracted slack
        per clock and mode
    * - ``eco``
-     - ``final.odb``, ``final.def``, ``final.spef``, ``6_eco.rpt``
+     - ``6_eco.odb``, ``6_eco.def``, ``6_eco.spef``, ``6_eco.rpt``
      - netlist edits for the last violations on the routed database, their
-       nets routed again, fill, extracted slack per clock and mode
+       nets routed again, fill, extracted slack per clock and mode; only
+       with ``FLOW_ECO=1``
+   * - (final)
+     - ``final.odb``, ``final.def``, ``final.spef``, ``final.rpt``
+     - clock-tree nets renamed where they share a buffer's name, extracted
+       slack per clock and mode
    * - ``gds``
      - ``final.gds``
      - KLayout stream of ``final.def`` with the cells' layout
@@ -116,7 +121,7 @@ at SS and FF.
 In R5 the router stopped in the third pass over the die with DRT-1231 on a
 scan pin of a net that the ECO had not touched. Until the stage also removes
 and reroutes the wires of such nets, it runs only with ``FLOW_ECO=1``, and
-``final.odb`` is otherwise a copy of ``5_3_route.odb``.
+the final stage otherwise reads ``5_3_route.odb``.
 
 GDS
 ---

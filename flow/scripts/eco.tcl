@@ -1,5 +1,6 @@
 set route_input $::env(FLOW_BUILD)/5_3_route.odb
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
+source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
 
 # The decisions read the routed layout's extraction. Nets whose pins change
 # lose their parasitics, which makes their hold slack pessimistic.
@@ -92,25 +93,9 @@ if {[file exists $build/6_eco_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $build/6_eco_drc.rpt]]
 }
 puts $report "\ndetailed route after the ECO: $markers violations"
-set fillers {}
-foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement
+place_fill
 write_db $build/6_eco.odb
 write_def $build/6_eco.def
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/6_eco.spef
-}
-puts $report [slack_table "\nafter the ECO, mode func, extracted"]
-read_constraints shift
-puts $report [slack_table "\nafter the ECO, mode shift, extracted"]
+extract_and_report 6_eco $report "after the ECO"
 close $report
 puts [exec cat $build/6_eco.rpt]
