@@ -4,8 +4,11 @@ R5: first full pass to GDS
 R5 is the first run of the current design through every stage, from an
 empty build folder: synthesis, floorplan, placement and scan at commit
 9924c0f's sources, the clock tree at c575f80, global and detailed routing
-and the ECO at 75f70b7. The RTL is the same in all three (last changed at
-270f4bb). Every OpenROAD session ran on eight threads.
+and the ECO at 75f70b7, fill at 6de0967 and the final stage at 14873e3. The
+RTL is the same in all of them (last changed at 270f4bb). At 6cfa776 the
+fill and final stages were folded onto one procedure file and run again
+from the saved routed database, and they wrote the same ``final.def`` and
+slack tables. Every OpenROAD session ran on eight threads.
 
 Synthesis and placement
 -----------------------
@@ -202,13 +205,13 @@ Sign-off run
 ------------
 
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran in the working tree at
-commit 14873e3, whose build folder had started empty this session, so
-every stage was built from the committed sources. It wrote the GDS and the
-views, then ran ``signoff run`` with every group beside the own checks.
+commit 14873e3, on the build folder that R5 had filled from empty with the
+stages above. It wrote the GDS and the views, then ran ``signoff run`` with
+every group beside the own checks.
 The sign-off run read the pending list as it stood before this pass, so its
 verdict is ``SIGNOFF FAIL`` (24 passed; failed: rtl, slack, clocks,
-electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record); the misses were then listed in
-``signoff/pending``, and a second run of the failing timing groups alone
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+record); the misses were then listed in ``signoff/pending``, and a second run of the failing timing groups alone
 (``--only slack,electrical,clocks``) confirmed that the rows cover them:
 ``SIGNOFF PARTIAL`` with slack, clocks and electrical open and nothing
 failed. The ``rtl`` rows were not run again.

@@ -23,7 +23,7 @@ The RTL is frozen at commit 270f4bb (declared in `doc/plan.rst`), with `FFE_TAPS
 | `core_clk` setup, func, SS / TT / FF | met | -92.1 ps, 28 endpoints, TNS -1.146 ns (miss, listed) / +231.6 / +320.8 ps | R5 sign-off (`slack`) |
 | Setup, shift, SS / TT / FF | met | +619.8 / +735.5 / +799.0 ps | R5 sign-off (`slack`) |
 | Hold, func and shift, SS / TT / FF | met | -8.1 / -2.0 / -0.2 ps, one endpoint each (miss, listed) | R5 sign-off (`slack`) |
-| Lane clocks, bounded crossings, `shift` setup | met | met | R5 sign-off (`slack`) |
+| Lane clocks and bounded crossings, setup and hold | met | met | R5 sign-off (`slack`) |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | scan-enable net unbuffered (about 10,500 SE pins over), one output at 107.5 fF of 92.2, 39 ports without a buffer (miss, listed) | R5 sign-off (`electrical`) |
 | Clock-pin slew at TT | 60 ps | 67.3 ps on one pin (miss, listed) | R5 sign-off (`clocks`) |
 | Core clock insertion, SS / FF | 280 to 350 ps, skew 80 ps | 235.0 to 335.4 / 167.1 to 230.5 ps, skew 100.4 / 63.4 ps (miss, listed) | R5 own clock report, extracted |
@@ -37,6 +37,8 @@ The RTL is frozen at commit 270f4bb (declared in `doc/plan.rst`), with `FFE_TAPS
 | Static IR drop | 2% per rail | 1.52% (10.7 mV) on VDD and on VSS | R5 sign-off (`ir`) |
 | Power, workload at 800 MHz, TT | reported | 94.0 mW, of which 78.5 mW in the SRAM macros' estimates | R5 sign-off (`power`) |
 
+Closed in R5: scan, clock trees, routing, fill, GDS and views, the full sign-off run, RTL freeze and the outline. Open, each in `signoff/pending`: setup and hold at SS (the hold buffers that hold repair puts on shared driver nets, and skew between clock gates), the unbuffered scan-enable net and 39 unbuffered ports, one clock pin's slew, the `rtl` comparison, the core clock's insertion window, and the cell count against the plan.
+
 The ECO stage (`flow/scripts/eco.tcl`) stopped in its detailed route in R5 and is off until it is mended (`FLOW_ECO=1`), so the routed database is the final one. The two own checks that must fail on bad input (`scan-shift-final-bad`, `clock-report-bad`) had faulty make rules in the R5 run of `make signoff`; both were mended and rerun on the same database, and both fail as they must.
 
 ## Tools
@@ -47,4 +49,4 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 `make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan check with its failing case. It took 44 minutes on a clean checkout in CI2 and 36 minutes on commit 4f66d7f, most of it synthesis and timing-driven global placement of about 91,000 cells.
 
-`make signoff` builds every stage from a clean checkout (about three hours on eight threads, detailed routing 70 minutes and 38 GB) to GDS and the views in `build/flow/views` (netlist, LEF, SPEF, Liberty per mode and corner, SDC), then runs `signoff run signoff/greigite_bdm.toml` with every group and the own checks of `flow/signoff.mk`. Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier.
+`make signoff` builds every stage from a clean checkout (about three and a half hours on eight threads in R5, detailed routing 70 minutes and 38 GB, the sign-off run 60 minutes) to GDS and the views in `build/flow/views` (netlist, LEF, SPEF, Liberty per mode and corner, SDC), then runs `signoff run signoff/greigite_bdm.toml` with every group and the own checks of `flow/signoff.mk`. Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier.
