@@ -29,3 +29,11 @@ export SYNTH_ARGS              = -noabc
 # Keep every module so that reports and constraints can name units.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Kept modules hide unread outputs from each other, so registers that feed
+# only such outputs (104 bits of the writer's RAM read data) would stay and be
+# stitched into the scan chains. Unused ports are pruned across the hierarchy.
+export SYNTH_OPT_HIER          = 1
+
+# State registers keep their RTL encoding
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl

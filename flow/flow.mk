@@ -30,7 +30,7 @@ FLOW_ENV      := PROJECT_ROOT=$(FLOW_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(F
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_canonicalize.tcl $(FLOW_SDC)
 	@mkdir -p $(FLOW_BUILD)
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -92,7 +92,8 @@ flow-clean:
 .PHONY: scan scan-shift scan-shift-bad
 scan: $(FLOW_BUILD)/3_scan.odb
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/setup.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/setup.tcl \
+		$(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/cts/session.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_scan.log $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Shift simulation of the stitched chains; the copy with chain 5 cut must fail.

@@ -28,29 +28,32 @@ module fe_correlator (
     wire [4:0] y1_re_shift = $signed(y_word[63:48]) >>> scale;
     wire [4:0] y1_im_shift = $signed(y_word[47:32]) >>> scale;
 
-    reg [5:0] x0_re;
-    reg [5:0] x0_im;
-    reg [5:0] x1_re;
-    reg [5:0] x1_im;
-    reg [5:0] y0_re;                   // current Y word
-    reg [5:0] y0_im;
-    reg [5:0] y1_re;
-    reg [5:0] y1_im;
-    reg [5:0] yp0_re;                  // previous Y word
-    reg [5:0] yp0_im;
-    reg [5:0] yp1_re;
-    reg [5:0] yp1_im;
+    // Bit 0 of every operand is the constant 1 and is not stored. Held in a
+    // register without reset it started unknown, which synthesis folded to 1
+    // and the rtl check then could not pair with the RTL register.
+    reg [5:1] x0_re;
+    reg [5:1] x0_im;
+    reg [5:1] x1_re;
+    reg [5:1] x1_im;
+    reg [5:1] y0_re;                   // current Y word
+    reg [5:1] y0_im;
+    reg [5:1] y1_re;
+    reg [5:1] y1_im;
+    reg [5:1] yp0_re;                  // previous Y word
+    reg [5:1] yp0_im;
+    reg [5:1] yp1_re;
+    reg [5:1] yp1_im;
 
     always @(posedge clk) begin
         if (read_valid) begin
-            x0_re <= {x0_re_shift, 1'b1};
-            x0_im <= {x0_im_shift, 1'b1};
-            x1_re <= {x1_re_shift, 1'b1};
-            x1_im <= {x1_im_shift, 1'b1};
-            y0_re <= {y0_re_shift, 1'b1};
-            y0_im <= {y0_im_shift, 1'b1};
-            y1_re <= {y1_re_shift, 1'b1};
-            y1_im <= {y1_im_shift, 1'b1};
+            x0_re <= x0_re_shift;
+            x0_im <= x0_im_shift;
+            x1_re <= x1_re_shift;
+            x1_im <= x1_im_shift;
+            y0_re <= y0_re_shift;
+            y0_im <= y0_im_shift;
+            y1_re <= y1_re_shift;
+            y1_im <= y1_im_shift;
             yp0_re <= y0_re;
             yp0_im <= y0_im;
             yp1_re <= y1_re;
@@ -83,6 +86,20 @@ module fe_correlator (
         sum_sweep <= product_sweep;
     end
 
+    // ODD OPERANDS
+    wire [5:0] x0_re_odd = {x0_re, 1'b1};
+    wire [5:0] x0_im_odd = {x0_im, 1'b1};
+    wire [5:0] x1_re_odd = {x1_re, 1'b1};
+    wire [5:0] x1_im_odd = {x1_im, 1'b1};
+    wire [5:0] y0_re_odd = {y0_re, 1'b1};
+    wire [5:0] y0_im_odd = {y0_im, 1'b1};
+    wire [5:0] y1_re_odd = {y1_re, 1'b1};
+    wire [5:0] y1_im_odd = {y1_im, 1'b1};
+    wire [5:0] yp0_re_odd = {yp0_re, 1'b1};
+    wire [5:0] yp0_im_odd = {yp0_im, 1'b1};
+    wire [5:0] yp1_re_odd = {yp1_re, 1'b1};
+    wire [5:0] yp1_im_odd = {yp1_im, 1'b1};
+
     // PRODUCTS Y CONJ(X)
     reg [11:0] p0_re;
     reg [11:0] p0_im;
@@ -94,14 +111,14 @@ module fe_correlator (
     reg [11:0] p3_im;
 
     always @(posedge clk) begin
-        p0_re <= $signed(yp0_re) * $signed(x0_re) + $signed(yp0_im) * $signed(x0_im);
-        p0_im <= $signed(yp0_im) * $signed(x0_re) - $signed(yp0_re) * $signed(x0_im);
-        p1_re <= $signed(yp1_re) * $signed(x1_re) + $signed(yp1_im) * $signed(x1_im);
-        p1_im <= $signed(yp1_im) * $signed(x1_re) - $signed(yp1_re) * $signed(x1_im);
-        p2_re <= $signed(yp1_re) * $signed(x0_re) + $signed(yp1_im) * $signed(x0_im);
-        p2_im <= $signed(yp1_im) * $signed(x0_re) - $signed(yp1_re) * $signed(x0_im);
-        p3_re <= $signed(y0_re) * $signed(x1_re) + $signed(y0_im) * $signed(x1_im);
-        p3_im <= $signed(y0_im) * $signed(x1_re) - $signed(y0_re) * $signed(x1_im);
+        p0_re <= $signed(yp0_re_odd) * $signed(x0_re_odd) + $signed(yp0_im_odd) * $signed(x0_im_odd);
+        p0_im <= $signed(yp0_im_odd) * $signed(x0_re_odd) - $signed(yp0_re_odd) * $signed(x0_im_odd);
+        p1_re <= $signed(yp1_re_odd) * $signed(x1_re_odd) + $signed(yp1_im_odd) * $signed(x1_im_odd);
+        p1_im <= $signed(yp1_im_odd) * $signed(x1_re_odd) - $signed(yp1_re_odd) * $signed(x1_im_odd);
+        p2_re <= $signed(yp1_re_odd) * $signed(x0_re_odd) + $signed(yp1_im_odd) * $signed(x0_im_odd);
+        p2_im <= $signed(yp1_im_odd) * $signed(x0_re_odd) - $signed(yp1_re_odd) * $signed(x0_im_odd);
+        p3_re <= $signed(y0_re_odd) * $signed(x1_re_odd) + $signed(y0_im_odd) * $signed(x1_im_odd);
+        p3_im <= $signed(y0_im_odd) * $signed(x1_re_odd) - $signed(y0_re_odd) * $signed(x1_im_odd);
     end
 
     // ACCUMULATORS

@@ -514,7 +514,7 @@ module freq_estimator (
     reg [15:0] even_peak;
     reg [6:0]  even_position;
     reg [15:0] odd_peak;
-    reg [6:0]  odd_position;
+    reg [6:1]  odd_position;           // bit 0 is always 1, so not stored
     reg [15:0] peak;
     reg [6:0]  peak_position;
     wire       last_pass = fft_valid_5 && pass == 3'd6;
@@ -524,7 +524,7 @@ module freq_estimator (
             even_peak <= 16'h8000;
             even_position <= 7'd0;
             odd_peak <= 16'h8000;
-            odd_position <= 7'd1;
+            odd_position <= 6'd0;
         end else if (last_pass) begin
             if ($signed(sum_out[31:16]) > $signed(even_peak)) begin
                 even_peak <= sum_out[31:16];
@@ -532,7 +532,7 @@ module freq_estimator (
             end
             if ($signed(difference_out[31:16]) > $signed(odd_peak)) begin
                 odd_peak <= difference_out[31:16];
-                odd_position <= {fft_butterfly_5, 1'b1};
+                odd_position <= fft_butterfly_5;
             end
         end
     end
@@ -557,7 +557,7 @@ module freq_estimator (
         if (phase == PEAK && peak_step == 3'd0) begin
             if ($signed(odd_peak) > $signed(even_peak)) begin
                 peak <= odd_peak;
-                peak_position <= odd_position;
+                peak_position <= {odd_position, 1'b1};
             end else begin
                 peak <= even_peak;
                 peak_position <= even_position;
