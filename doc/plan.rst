@@ -1,7 +1,7 @@
 Greigite-BDM plan
 =================
 
-Greigite-BDM is one tile of a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s each, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. Each carrier runs at 50 Msym/s with two samples per symbol. The tile is hardened flat in ASAP7 as one level, ``greigite_bdm``, at an 800 MHz core clock, with 19 SRAM macros and about 50,000 standard-cell instances.
+Greigite-BDM is one tile of a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s each, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. Each carrier runs at 50 Msym/s with two samples per symbol. The tile is hardened flat in ASAP7 as one level, ``greigite_bdm``, at an 800 MHz core clock, with 19 SRAM macros and about 95,000 standard-cell instances.
 
 This note is the specification. What is seen at the ports and in the registers is in the interface note, and each unit's own section follows at the end.
 
@@ -44,6 +44,30 @@ Units
 The wrappers ``ram_32x46_2clk``, ``ram_256x128``, ``ram_128x64``, ``ram_64x256``, ``clock_gate`` (ICGx1 with its SE on ``scan_en``), ``sync_2ff`` and ``reset_sync`` hold every kit cell that the RTL names. The estimator, the equalizer and each carrier's write path have their own clock gate.
 
 ``FFE_TAPS`` sets the size of the equalizer, from 3 to 6. A tap set is ``FFE_TAPS`` + 3 complex taps of 2 x 14 bits, so six feedforward taps (252 bits) still fit one 256-bit tap-store word.
+
+The planned size is 95,000 cells, taken from the first synthesis of the whole RTL with ``FFE_TAPS`` at its smallest value, 3 (run CI2, commit 7377991). That synthesis gave 94,588 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - equalizer
+     - 43,532
+   * - burst writer
+     - 23,349
+   * - frequency estimator
+     - 21,680
+   * - deskew
+     - 1,610
+   * - lane receivers
+     - 4 x 827
+   * - elastic buffers
+     - 4 x 266
+   * - synchronizers and top
+     - 45
+
+The equalizer's multipliers and the writer's and estimator's register files make up most of it. The earlier figure of 50,000 came before any synthesis and is withdrawn. The size ceiling is twice the planned size, 190,000 cells.
 
 Data path
 ---------
@@ -206,7 +230,7 @@ The reference model in ``model/`` is bit-exact for transport, burst capture, est
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 270f4bb, the last commit that changed ``rtl/``, with ``FFE_TAPS`` at 3. The first full pass to GDS (run R5) was built from it, and no report, review or failing test of that pass called for an RTL change: its timing misses come from the clock tree and from hold repair, which the flow owns. From here on a change to ``rtl/``, to the generated ROMs or to ``FFE_TAPS`` needs a reason from a report, a review or a failing test, named in its commit and in the run record or the design review.
+The RTL was frozen at commit 270f4bb with ``FFE_TAPS`` at 3, and the first full pass to GDS (run R5) was built from it. One change has been made since, at commit f325c98, for a finding of the sign-off ``rtl`` check in R5: bit 0 of the correlator's operand registers and of the estimator's odd peak position is always loaded with 1 and has no reset, so synthesis folded it to a constant that the check could not pair with the RTL register. The constant now sits in a wire and the registers are one bit narrower, which changes no output. The freeze stands at f325c98. A change to ``rtl/``, to the generated ROMs or to ``FFE_TAPS`` needs a reason from a report, a review or a failing test, named in its commit and in the run record or the design review.
 
 The outline that the frozen RTL calls for is derived from R5's routed database in the flow section: a die of 294.8 x 211.2 um for 53% utilization at 1.40:1. The first full pass used 300 x 214 um, which gives 51.4%.
 

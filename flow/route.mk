@@ -15,7 +15,7 @@ VIEWS          := $(FLOW_BUILD)/views
 VIEW_CORNERS   ?= SS FF
 VIEW_MODES     := func shift
 
-.PHONY: cts global-route route eco gds views
+.PHONY: cts global-route route eco gds views picture
 
 # CLOCK TREE AND REPAIR
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -44,12 +44,10 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.t
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log $(ROUTE_SCRIPTS)/fill.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Netlist edits for the last violations, routed again; writes 6_eco.odb,
-# 6_eco.def, 6_eco.spef and the timing table 6_eco.rpt. In R5 its detailed
-# route stopped on DRT-1231 (a scan pin without access point on a net that
-# the ECO had not touched), so it runs only with FLOW_ECO=1 until that is
-# mended, and the final stage otherwise reads the routed database.
-FLOW_ECO    ?= 0
+# Slew, setup and hold repair on the extracted routed layout, routed again;
+# writes 6_eco.odb, 6_eco.def, 6_eco.spef and the timing table 6_eco.rpt. It
+# is the last scripted stage, and FLOW_ECO=0 leaves it out.
+FLOW_ECO    ?= 1
 FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
@@ -69,6 +67,15 @@ gds: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(ROUTE_SCRIPTS)/stream_gds.py
 	GDS_ALLOW_EMPTY='fake.*' python3 $(ROUTE_SCRIPTS)/stream_gds.py $(FLOW_BUILD)/final.def $@ \
 		> $(FLOW_BUILD)/6_gds.log 2>&1 || { tail $(FLOW_BUILD)/6_gds.log; exit 1; }
+
+# LAYOUT PICTURE
+# Macros, cell density, the core clock trunk and the upper straps of the final
+# database; PICTURE_TITLE names the run, for example "R6, commit abc1234".
+PICTURE_TITLE ?=
+picture: $(FLOW_BUILD)/layout.png
+
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.odb $(ROUTE_ROOT)/scripts/layout_picture.py
+	python3 $(ROUTE_ROOT)/scripts/layout_picture.py --def $(FLOW_BUILD)/final.def --png $@ --title "$(PICTURE_TITLE)"
 
 # HAND-OFF VIEWS, ONE CORNER A SESSION
 # The first corner's session also writes the netlist, the LEF abstract and

@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/cts/session.tcl
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
-set layer [expr {[info exists ::env(CLOCK_LAYER)] ? $::env(CLOCK_LAYER) : "M5"}]
+set layer [expr {[info exists ::env(CLOCK_LAYER)] ? $::env(CLOCK_LAYER) : {M6 M7}}]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 
 # LIMITS

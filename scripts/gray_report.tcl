@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/cts/session.tcl
 set database $::env(GRAY_DB)
 set corner $::env(GRAY_CORNER)
 set mode [expr {[info exists ::env(GRAY_MODE)] ? $::env(GRAY_MODE) : "func"}]
-set layer [expr {[info exists ::env(GRAY_LAYER)] ? $::env(GRAY_LAYER) : "M5"}]
+set layer [expr {[info exists ::env(GRAY_LAYER)] ? $::env(GRAY_LAYER) : {M6 M7}}]
 set spef [expr {[info exists ::env(GRAY_SPEF)] ? $::env(GRAY_SPEF) : ""}]
 
 # LIMITS

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000 instances
+cells = 190000                     # ceiling: twice the planned 95,000 cells (first synthesis, FFE_TAPS = 3)
 
 [timing]
 max_delay_ns = 1.0                 # Gray pointers and every other crossing or asynchronous input
@@ -82,3 +82,10 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.0, fakeram7_128x64 = 1.5
 [[goal]]
 figure = "bench_burst_cycles"
 max = 2048
+
+# OUTLINE FIXED AT RTL FREEZE
+# 53% utilization at 1.40:1 from the routed areas of the first full pass:
+# core 292.7 x 209.0 um, die 294.8 x 211.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 62300

@@ -42,7 +42,7 @@ free registers and macros see the same number of stages:
      - centre of at most 16 leaves (4 for a gate)
    * - leaf
      - BUFx16f SLVT
-     - centre of at most 24 register clock pins, or at one macro clock pin
+     - centre of at most 20 register clock pins, or at one macro clock pin
 
 We chose the cells and the shape from the window that the core tree must meet
 at both corners:
@@ -76,9 +76,20 @@ at both corners:
   Where the latest sink is already later than that, the detour is removed,
   since it would only add a stage.
 
-Clock nets are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um)
-instead of the platform's 51 ohm/um, since the trunk is meant for M5 and M6.
-Leaves will route lower and come out slower.
+Clock nets are routed on M6 and M7 alone and estimated there, M6 for
+horizontal and M7 for vertical wire (``set_wire_rc -clock -layers {M6 M7}``,
+about 12 ohm/um). Every net above the leaves gets a non-default rule with
+double spacing on both layers (``clock_double_spacing``). In R5 the tree was
+estimated on M5 (19 ohm/um) and routed on M4 to M7: the one mid buffer that
+needed no padding, on the longest branch wire, came out 45 ps early after
+routing, because its wire went to M6 and M7, while the padded branches kept
+their cell delay. That single branch made the whole 100 ps of skew at SS
+(the other 92 items spanned 291 to 335 ps).
+
+Leaves hold at most 20 register clock pins (``clock_leaf_limit`` in
+``flow/settings.tcl``, 24 in R5, where one leaf reached 67 ps of clock slew
+at TT). The scan stage groups flops by the same rule, so that neighbours in
+a chain share a leaf (see the scan chains section).
 
 Window
 ------

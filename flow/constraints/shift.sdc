@@ -11,8 +11,12 @@ foreach lane {0 1 2 3} {
 }
 
 # MODE
-# Scan enable is held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop selects SI for the whole shift. The hold sits on the flops'
+# SE pins, not on the port: a clock gate whose SE is held at 1 passes no clock
+# edge in OpenSTA, which left the 5,176 flops behind the gates untimed in this
+# mode. The port stays free and is timed into the gates' SE pins.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # PORTS, DERATES AND CROSSINGS
 # The flow passes the project root; signoff reads from it.

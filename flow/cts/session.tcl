@@ -20,12 +20,16 @@ proc read_corner_libraries {corner} {
 }
 
 # WIRES
-# Signal nets use the platform's fit. Clock nets are estimated on the trunk
-# layer, which carries most of the tree's length.
-proc set_clock_wires {layer} {
+# Signal nets use the platform's fit. Clock nets are estimated on the layers
+# that they are routed on, horizontal and vertical apart.
+proc set_clock_wires {layers} {
     global platform
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer $layer
+    if {[llength $layers] > 1} {
+        set_wire_rc -clock -layers $layers
+    } else {
+        set_wire_rc -clock -layer $layers
+    }
 }
 
 # CONSTRAINTS

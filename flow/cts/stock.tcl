@@ -3,7 +3,7 @@ set build $::env(CTS_BUILD)
 set_thread_count 4
 
 # DESIGN AT SS
-load_design $build/3_place.odb SS func M5
+load_design $build/3_place.odb SS func {M6 M7}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # TREE

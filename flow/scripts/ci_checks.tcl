@@ -31,16 +31,12 @@ set mode $::env(FLOW_MODE)
 read_sdc $root/flow/constraints/$mode.sdc
 
 # ENDPOINTS CONSTRAINED
-# Judged in func only: with scan_en held high the timer passes no edge
-# through the clock gates, so their registers look unclocked in shift.
-if {$mode eq "func"} {
-    sta::redirect_string_begin
-    check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
-    set text [string trim [sta::redirect_string_end]]
-    if {$text ne ""} {
-        fail "timing: check_setup is not clean"
-        puts $text
-    }
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+set text [string trim [sta::redirect_string_end]]
+if {$text ne ""} {
+    fail "timing: check_setup is not clean"
+    puts $text
 }
 
 # MACROS LEGAL

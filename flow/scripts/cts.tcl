@@ -16,7 +16,7 @@ if {[[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] eq "NULL"} {
 }
 set ::clock_tree_built 1
 read_constraints func
-set_clock_wires M5
+set_clock_wires {M6 M7}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
@@ -29,7 +29,7 @@ set trunk_cell BUFx24_ASAP7_75t_SL
 set mid_cell BUFx12f_ASAP7_75t_SL ;# near a clock gate with four leaves in delay
 set leaf_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
-set leaf_limit 24                 ;# register clock pins a leaf
+set leaf_limit $clock_leaf_limit
 set mid_limit 16                  ;# leaves a mid buffer
 set gate_limit 4                  ;# leaves a clock gate
 set branch_limit 8                ;# mid buffers and clock gates a branch buffer
@@ -306,17 +306,68 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# CLOCK ROUTING RULE
+# Every core tree net above the leaves keeps double spacing on M6 and M7,
+# the layers its delay was estimated on.
+create_ndr -name clock_double_spacing -spacing {M6:0.064 M7:0.064}
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match core_clk_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [string match core_clk_* [$driver getName]]} {
+        assign_ndr -ndr clock_double_spacing -net [$net getName]
+        incr ruled
+    }
+}
+puts "clock routing rule on $ruled nets"
+
+# MACRO INPUTS ALONE
+# A macro input that shares its net with logic gets a buffer of its own, so
+# that the hold delay that the macro's 50 ps asks for never sits on the
+# logic's setup path (R5: tap registers feeding both the tap store and the
+# feedforward products).
+set isolated 0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [info exists done([get_full_name $net])] || [sta::is_clock $pin]} {
+            continue
+        }
+        set done([get_full_name $net]) 1
+        set macro_pins {}
+        set others 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[string match fake* [get_property [get_cells -of_objects $load] ref_name]]} {
+                lappend macro_pins $load
+            } else {
+                incr others
+            }
+        }
+        if {$others} {
+            lassign [[sta::sta_to_db_pin [lindex $macro_pins 0]] getAvgXY] found x y
+            insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L -load_pins $macro_pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr isolated
+        }
+    }
+}
+puts "macro inputs isolated on $isolated nets"
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Hold is repaired with scan_en free, so shift paths into SI get buffers as
 # well, and so registers behind the clock gates stay timed. HB delay cells
 # are freed for hold: the fakeram inputs need 50 ps at every corner.
 # SLVT stays with the tree and with the gates that setup repair swaps on
-# critical paths, not on every repaired net.
+# critical paths, not on every repaired net. Setup keeps 30 ps for what
+# routing takes (R5 lost about that between global route and extraction).
 set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT

@@ -185,8 +185,10 @@ set middle [expr {$tap_west - $clock_gap / 2}]
 set_io_pin_constraint -pin_names [port_names {core_rst_n core_clk}] \
     -region top:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] -group -order
 
+# Soft-bit pins centred on the east edge between the burst and tap rows.
+set middle [expr {($core_margin + 84.0 + [below_top $core_top 46.8]) / 2}]
 set_io_pin_constraint -pin_names [port_names {soft_tvalid soft_tlast soft_tuser soft_tready soft_tdata*}] \
-    -region right:95-145 -group -order
+    -region right:[expr {$middle - 25.0}]-[expr {$middle + 25.0}] -group -order
 
 set east [expr {$burst_west - 5.0}]
 set_io_pin_constraint -pin_names [port_names {scan_en scan_in* scan_out*}] \

@@ -21,13 +21,20 @@ estimate_parasitics -global_routing
 puts $report [slack_table "global route, mode func, global-route parasitics"]
 
 # INCREMENTAL REPAIR
-# Global-route parasitics replace the placement estimate. Only what now
-# fails is repaired, and the moved cells are routed again.
-if {[worst max SS] < 0 || [worst min FF] < 0} {
+# Global-route parasitics replace the placement estimate. Slew, load and
+# hold are repaired on them, setup where it is within 20 ps of failing, and
+# the moved cells are routed again. scan_en is free for the design repair of
+# its own tree and for shift hold.
+set setup_margin 20
+set hold_margin 5
+if {[worst max SS] < $setup_margin || [worst min FF] < $hold_margin || [worst min SS] < $hold_margin} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     check_placement

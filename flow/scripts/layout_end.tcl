@@ -26,6 +26,53 @@ proc extract_and_report {name report title} {
         read_spef -corner $corner $build/$name.spef
     }
     puts $report [slack_table "\n$title, mode func, extracted"]
+    puts $report [hold_cell_count]
     read_constraints shift
     puts $report [slack_table "\n$title, mode shift, extracted"]
+    puts $report [scan_enable_table]
+}
+
+# SCAN ENABLE IN SHIFT
+# The shift mode holds the scan flops' SE pins at 1, so the delay of scan_en
+# to them is timed with that hold lifted: from the port, with the shift
+# mode's input budget, to every scan flop and clock gate, against the 10 ns
+# shift clock.
+proc scan_enable_table {} {
+    set flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+        -filter "lib_pin_name == SE"]
+    unset_case_analysis $flop_enables
+    set enables [get_pins -hierarchical */SE]
+    set lines [list [format "%-24s %6s %10s %10s %10s %8s" "scan_en, shift, lifted" corner setup_wns latest timed pins]]
+    foreach corner {SS FF} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -scenes $corner \
+            -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            error "scan_en: no timed path from the port at $corner"
+        }
+        set latest 0.0
+        foreach path $paths {
+            set latest [expr {max($latest, [get_property $path arrival])}]
+        }
+        lappend lines [format "%-24s %6s %10.1f %10.1f %10d %8d" "" $corner \
+            [get_property [lindex $paths 0] slack] $latest [llength $paths] [llength $enables]]
+    }
+    set_case_analysis 1 $flop_enables
+    return [join $lines \n]
+}
+
+# HOLD CELLS
+# Cells that hold repair inserted: every delay cell, and any buffer that the
+# repair named after itself.
+proc hold_cell_count {} {
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match HB* [$master getName]] || [regexp {(^|/)hold\d+$} [$inst getName]]} {
+            incr count
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "\nhold cells: %d, %.1f um2" $count [expr {$area / $micron / $micron}]]
 }
