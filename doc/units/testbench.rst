@@ -160,9 +160,49 @@ Where the specification leaves a point open, the bench takes the reading below.
 Mutant survivors
 ----------------
 
-The mutation check of the sign-off command leaves one survivor, which we hold to be equivalent:
+The mutation check of the sign-off command leaves one survivor, ``rtl/burst_writer.v:524``, where the next value of ``estimate_running`` is stuck at 1 outside reset. No run of the bench can catch it, because it is equivalent to the design, and ``make mutant-proof`` proves this.
 
-- ``rtl/burst_writer.v:524``, the next value of ``estimate_running`` stuck at 1 outside reset. The flag gates only the count of ``estimate_cycles`` and the update of the estimator field of ``STAGE_CYCLES`` at ``est_done_valid``. The estimator raises ``est_done_valid`` once for each job it accepted, and only for that job, because it leaves its idle phase only while busy and becomes busy only on a handshake. It holds one job at a time, and it is reset by the same synchronized core reset as the writer. So ``est_done_valid`` always finds the flag set in the original design, as in the mutant, and a handshake in the same cycle keeps it set in both. The two designs differ only between a finished job (or a reset) and the next handshake, where the mutant goes on counting. Every handshake loads the count with 1 before the next ``est_done_valid``, so the value that reaches ``STAGE_CYCLES`` is the same for any input.
+The proof compares the burst writer with a copy that carries the same edit. ``tests/equiv/mutate.py`` writes the copy, and the miter ``writer_equiv`` gives both writers the same inputs. The estimator is replaced by its handshake (``estimator_handshake``), in which the end of a job may come in any cycle while a job is out, and the read requests, rows and result are free inputs. A separate check (``estimator_check``) proves that the ready, done and buffer signals of ``freq_estimator`` match this model in every cycle, so the model covers every behaviour of the real estimator. The mutant's buffer RAMs are removed and it reads the data of the original's RAMs, which holds only as long as both drive the same RAM pins. The equalizer side is left free.
+
+Yosys builds both checks into one AIG each, with the behavioural model of the kit's clock gate and ``clk2fflogic`` for the gated clocks. Every register starts at zero, as in the sign-off proof, and the reset is a free input, so it can come in any cycle. ABC runs ``scorr`` (signal correspondence by induction) and then ``dprove``. The check passes only when ABC reports the output unsatisfiable. A counterexample, a time-out or an undecided result fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Holds because
+   * - Outputs equal
+     - The claim. Every output of the writer counts in every cycle, valid or not.
+   * - RAM pins equal
+     - This makes the shared RAM data sound.
+   * - Flag follows the job
+     - In the original, ``estimate_running`` is set exactly while the estimator is busy or its ``est_done_valid`` is high.
+   * - Done only when idle
+     - ``est_done_valid`` and the estimator's busy flag are never high together.
+   * - Counts agree
+     - While the original's flag is set, the mutant's flag is also set and both ``estimate_cycles`` are equal.
+
+The last three assertions strengthen the induction.
+
+The target also runs the proof on the killed sign-off mutant in ``plan_tready`` (``~plan_valid | plan_take`` inverted), and it fails unless ABC finds a counterexample there. With the flag stuck at 0 the writers differ only after a whole burst preamble has been written, which is too deep for the time-out. That run fails without a counterexample and is not part of the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Copy
+     - Result
+     - Time
+   * - ``stuck1`` (the survivor)
+     - proved
+     - 2 min 20 s for both checks
+   * - ``plan_ready`` (killed)
+     - counterexample in frame 1
+     - 2 min 41 s
+   * - ``stuck0`` (flag stuck at 0)
+     - undecided, stopped by the time-out, so a failure
+     - 3 min 11 s
 
 The other survivors of the first mutation run are caught by the ``config`` run (feedforward tap 0 saturating at -8,192), the ``deskew`` and ``config`` report backlogs (report queue read pointer), the ``link_recovery`` abort of carrier 0's second buffer while its estimate runs (buffer release after a late estimate), and the ``STAGE_CYCLES`` windows of the ``frequency`` and ``workload`` runs (equalizer cycle count).
 
