@@ -14,9 +14,11 @@ ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
 OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
 	clock-report clock-report-bad gray-report gray-report-bad \
-	layout-figures layout-figures-bad floorplan-check floorplan-check-bad
+	layout-figures layout-figures-bad floorplan-check floorplan-check-bad \
+	lane-pins lane-pins-bad
 
-.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad
+.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
+	lane-pins lane-pins-bad
 
 # The sign-off run and the own checks run side by side; -k lets the second
 # finish when the first fails.
@@ -71,3 +73,20 @@ layout-figures-bad:
 		grep -qF "$$expected" $(SIGNOFF_LOGS)/layout_figures_bad.out || { echo "layout-figures-bad: missing '$$expected'"; exit 1; }; \
 	done < $(LAYOUT_BAD)/expected.txt
 	@echo "layout-figures-bad: failed as expected on every planted fault"
+
+# LANE PINS FOR THE PHY
+# The table is copied to runs/lane_pins.rst for the PHY lane view.
+lane-pins: $(SIGNOFF_BUILD)/final.odb
+	python3 $(SIGNOFF_ROOT)/scripts/lane_pins.py --def $(SIGNOFF_BUILD)/final.def --out $(SIGNOFF_BUILD)/lane_pins.rst
+
+# The table must fail on a lane pin moved to the east edge and name it.
+LANE_PINS_BAD := $(SIGNOFF_ROOT)/tests/cases/lane_pins
+lane-pins-bad:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@if python3 $(SIGNOFF_ROOT)/scripts/lane_pins.py --def $(LANE_PINS_BAD)/east_edge.def \
+		--out $(SIGNOFF_LOGS)/lane_pins_bad.rst > $(SIGNOFF_LOGS)/lane_pins_bad.out 2>&1; then \
+		echo "lane-pins-bad: the table passed a lane pin on the east edge"; exit 1; fi
+	@while read -r expected; do \
+		grep -qF "$$expected" $(SIGNOFF_LOGS)/lane_pins_bad.out || { echo "lane-pins-bad: missing '$$expected'"; exit 1; }; \
+	done < $(LANE_PINS_BAD)/expected.txt
+	@echo "lane-pins-bad: failed as expected on the east-edge lane pin"

@@ -137,8 +137,10 @@ and exits non-zero on any miss. A check that finds nothing to measure fails.
      - ``scripts/gray_report.tcl``: the six-bit synchronizers inside each
        elastic buffer (the instance above the two-clock register file), their
        launching registers, and per bus the spread of data arrival at the first
-       stage and the latest arrival after the launch edge. The SDC's derates
-       stay on.
+       stage and the latest arrival after the launch edge. For every bit it
+       also lists the launching register, the launch clock's arrival at that
+       register's clock pin and the data arrival at the first stage's D pin.
+       The SDC's derates stay on.
    * - ``make clock-report-bad``
      - the clock report with lane 0 held to 60 ps
        (``tests/cases/clock_tree``), and on a copy of the tree with one lane 0
