@@ -12,7 +12,7 @@ ROUTE_SDC      := $(wildcard $(ROUTE_ROOT)/flow/constraints/*.sdc)
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 ROUTE_ENV      := PROJECT_ROOT=$(ROUTE_ROOT) FLOW_ROOT=$(ROUTE_ROOT) FLOW_BUILD=$(FLOW_BUILD)
 VIEWS          := $(FLOW_BUILD)/views
-VIEW_CORNERS   ?= SS FF
+VIEW_CORNERS   ?= SS TT FF
 VIEW_MODES     := func shift
 
 .PHONY: cts global-route route eco gds views picture

@@ -172,8 +172,10 @@ puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength
 # A detour buffer beside the trunk buffer stretches the wire that every path
 # shares, which adds the same delay at both corners. Its offset is halved
 # until the latest sink at SS lands on the target; where the latest sink is
-# already past the target, the detour is removed.
-set target 340e-12
+# already past the target, the detour is removed. Branch balancing then
+# adds about 10 ps to the latest sink, so the target sits 20 ps under the
+# window's 350 ps.
+set target 330e-12
 set detour [add_buffer $trunk_cell core_clk_detour $trunk_x $trunk_y $clock_root]
 [[$block findInst core_clk_trunk] findITerm A] disconnect
 [[$block findInst core_clk_trunk] findITerm A] connect $detour
