@@ -37,8 +37,9 @@ output, so every flop passes its ``SI`` on through ``QN`` and the bit arrives
 inverted when L is odd. Leaving shift needs a reset of every domain, since the
 flops then hold scan data.
 
-Chain lengths on the placed database of the current RTL (9,703 scan flops)
-are below. Wire is the Manhattan distance from flop to flop, before routing.
+Chain lengths in run R6 (10,154 scan flops) are below. Wire is the
+Manhattan distance from flop to flop before routing, and the longest hop
+includes the hops from ``scan_in`` and to ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -49,24 +50,24 @@ are below. Wire is the Manhattan distance from flop to flop, before routing.
      - Flops each
      - Wire each (um)
      - Longest hop (um)
-   * - 0 to 10
+   * - 0 to 9
      - ``core_clk``
-     - 724
-     - 1,410 to 3,140
-     - 147 to 329
-   * - 11
+     - 762
+     - 1,904 to 4,452
+     - 17 to 83
+   * - 10, 11
      - ``core_clk``
-     - 723
-     - 2,390
-     - 221
+     - 761
+     - 2,686 and 3,006
+     - 88
    * - 12 to 15
      - ``laneN_clk``
-     - 254
-     - 428 to 459
-     - 130 to 257
+     - 253
+     - 415 to 438
+     - 16 to 22
 
-The stage runs in about 4 s. The total wire between flops is 24.1 mm, against
-102 mm with the same chains in the order of the flops' names.
+The stage runs in a few seconds. The total wire between flops is 33.1 mm;
+R5's serpentine gave 24.7 mm with hops of up to 325 um to the ports.
 
 Stitching
 ---------
@@ -82,12 +83,19 @@ Reset synchronizers
    stay off the chains. No scan flop has an asynchronous reset.
 
 Order
-   The flops of a domain are sorted along a serpentine over bands of 16 rows
-   (4.32 um), east along one band and west along the next. Bands of 4, 8, 12,
-   16, 24 and 32 rows gave 36.7, 24.6, 22.1, 22.1, 24.0 and 26.7 mm of wire
-   on an earlier globally placed database, so 16 rows was kept. The core order is cut into
-   twelve runs whose lengths differ by one at most. Each lane domain is one
-   chain.
+   Core flops are grouped as the clock-tree stage groups register clock pins
+   into leaves: per clock net (the core clock, or one clock gate's output),
+   by recursive halving of the pins' positions, at most 20 a group. The
+   groups are sorted from south to north by their centre, the sorted flops
+   are cut into twelve runs whose lengths differ by one at most, and each
+   run is ordered west to east by group centre, and by position inside a
+   group. Neighbours in a chain therefore share a leaf buffer except where
+   the chain passes from one group to the next, so shift paths see almost
+   no clock skew. In R5 the serpentine over bands of rows mixed gated and
+   free flops, and 7,120 of the 8,444 hold cells drove ``SI``
+   paths. The leaf order costs wire: 33.1 mm between flops in R6 against
+   24.7 mm in R5. Each lane domain is one chain, ordered along a serpentine
+   over bands of 16 rows (4.32 um).
 
 Chain end
    A chain must not end on a synchronizer's first stage, because
@@ -99,11 +107,18 @@ Chain end
    15 are reordered so.
 
 Ports
-   ``scan_in[k]`` drives the first ``SI`` directly. The RTL ties ``scan_out``
-   low, and placement buffers each output port, so the port buffer's input
-   is moved from the tie net to the last flop's ``QN``. A tie cell left
-   without loads is removed. The shared tie net of the current netlist also
-   feeds macro pins and stays.
+   Each ``scan_in`` moves to the free point of the die edge nearest the
+   first flop of its chain, and each ``scan_out`` to the one nearest the last
+   flop. A point is free if it lies a micron or more from every other pin,
+   outside the span of a macro that stands against that edge, and 5 um or
+   more from a corner. Core chains therefore start on the west edge and end
+   on the east edge, and lane chains start and end on the west edge beside
+   their lane. ``scan_in[k]`` drives the first ``SI`` through a BUFx4f placed
+   4 um inside the edge. The RTL ties ``scan_out`` low and placement buffers
+   each output port, so that port buffer's input moves from the tie net to
+   the last flop's ``QN``, and the buffer moves next to the new pin. A tie
+   cell left without loads is removed. The port buffers are kept from later
+   sizing and removal.
 
 Scan paths never cross domains, since a chain holds the flops of one clock
 only and the stage checks the clock of every flop that it connects. The
@@ -142,19 +157,19 @@ Timing
 ------
 
 The ``SI`` hold arcs of ``SDFH`` have no condition, so the flow's timing in
-``func`` (``scan_en`` held at 0) already sees every shift path and repairs
-their hold. In ``shift``, OpenSTA passes no clock edge through a clock gate
-whose ``SE`` is held at 1, so the flops behind the gates are untimed there,
-while sign-off times them. Chains mix gated and free flops of ``core_clk``,
-so the skew between those branches appears directly on ``QN`` to ``SI``
-paths.
+``func`` with ``scan_en`` released already sees every shift path and repairs
+their hold. The shift SDC holds the flops' ``SE`` pins at 1, not the
+``scan_en`` port: OpenSTA passes no clock edge through a clock gate whose
+``SE`` is held at 1, and with the port held, 5,176 flops behind the gates
+were untimed in shift in R5 (``check_setup`` listed 10,124 unconstrained
+endpoints). With the hold on the flops' pins, every ``SI`` has a setup and
+hold check in shift, and ``scan_en`` itself is timed into the clock gates'
+``SE`` pins. The delay of ``scan_en`` to every scan flop is reported by the
+fill, ECO and final stages with the flops' hold lifted, against the 10 ns
+shift clock.
 
 Open points
 -----------
 
-- The scan ports sit together on the south edge, west of the burst buffer
-  row, so the hops from ``scan_in`` to the first flop and from the last flop
-  to the ``scan_out`` buffer reach 330 um. They are left to the electrical
-  repair of later stages.
 - Core chains are about three times as long as lane chains, and set the
-  shift time of a pattern (724 cycles).
+  shift time of a pattern (762 cycles).

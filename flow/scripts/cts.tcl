@@ -311,7 +311,7 @@ report_worst_slack -min
 # CLOCK ROUTING RULE
 # Every core tree net above the leaves keeps double spacing on M6 and M7,
 # the layers its delay was estimated on.
-create_ndr -name clock_double_spacing -spacing {M6:0.064 M7:0.064}
+create_ndr -name clock_double_spacing -spacing {M6 0.064 M7 0.064}
 set ruled 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [string match core_clk_leaf_* [$net getName]]} {
@@ -359,13 +359,16 @@ puts "macro inputs isolated on $isolated nets"
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Hold is repaired with scan_en free, so shift paths into SI get buffers as
+# Clock-gate clones share one enable net, which needs its buffers before
+# timing repair (R6: a NAND2x1 drove 64 clones at 2.1 ns of slew). Hold is
+# repaired with scan_en free, so shift paths into SI get buffers as
 # well, and so registers behind the clock gates stay timed. HB delay cells
 # are freed for hold: the fakeram inputs need 50 ps at every corner.
 # SLVT stays with the tree and with the gates that setup repair swaps on
 # critical paths, not on every repaired net. Setup keeps 30 ps for what
 # routing takes (R5 lost about that between global route and extraction).
 set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+repair_design
 repair_timing -setup -setup_margin 30
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports scan_en]
