@@ -330,7 +330,10 @@ puts "clock routing rule on $ruled nets"
 # that the hold delay that the macro's 50 ps asks for never sits on the
 # logic's setup path (R5: tap registers feeding both the tap store and the
 # feedforward products).
+# The buffers are made in the database: insert_buffer crashed on a net with
+# one macro load (R6, a segmentation fault in its naming of the new cell).
 set isolated 0
+set isolation_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
         set net [get_nets -quiet -of_objects $pin]
@@ -342,17 +345,27 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
         set others 0
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             if {[string match fake* [get_property [get_cells -of_objects $load] ref_name]]} {
-                lappend macro_pins $load
+                lappend macro_pins [sta::sta_to_db_pin $load]
             } else {
                 incr others
             }
         }
-        if {$others} {
-            lassign [[sta::sta_to_db_pin [lindex $macro_pins 0]] getAvgXY] found x y
-            insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L -load_pins $macro_pins \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            incr isolated
+        if {!$others} {
+            continue
         }
+        set shared [[lindex $macro_pins 0] getNet]
+        set buffer [odb::dbInst_create $block $isolation_master macro_input_buffer_$isolated]
+        set isolated_net [odb::dbNet_create $block macro_input_$isolated]
+        foreach iterm $macro_pins {
+            $iterm disconnect
+            $iterm connect $isolated_net
+        }
+        [$buffer findITerm A] connect $shared
+        [$buffer findITerm Y] connect $isolated_net
+        lassign [[lindex $macro_pins 0] getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr isolated
     }
 }
 puts "macro inputs isolated on $isolated nets"
