@@ -26,10 +26,11 @@ clock-report: $(CTS_DB)
 	@status=0; \
 	for corner in SS FF; do \
 		$(CTS_ENV) CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CTS_SPEF) \
-		CLOCK_REPORT=$(basename $(CTS_DB))_clock_$$corner.rpt \
+		CLOCK_REPORT=$(basename $(CTS_DB))_clock_$$corner.rpt CLOCK_SINKS=$(basename $(CTS_DB))_clock_$$corner.tsv \
 		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_clock_$$corner.log $(CTS_ROOT)/scripts/clock_report.tcl > /dev/null || status=1; \
 		grep '^CLOCK ' $(basename $(CTS_DB))_clock_$$corner.rpt || { echo "clock-report: no verdict at $$corner"; status=1; }; \
 	done; \
+	python3 $(CTS_ROOT)/scripts/clock_loss.py $(basename $(CTS_DB))_clock_SS.tsv $(basename $(CTS_DB))_clock_FF.tsv || status=1; \
 	exit $$status
 
 # GRAY POINTER BUSES AT SS AND FF

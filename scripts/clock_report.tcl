@@ -43,6 +43,18 @@ dict for {name pin} $sinks {
     }
 }
 
+# Each sink's arrivals, for the loss from SS to FF per path.
+if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
+    set sink_file [open $::env(CLOCK_SINKS) w]
+    dict for {clock rows} $table {
+        foreach row $rows {
+            lassign $row name kind early late
+            puts $sink_file [join [list $clock $name [ps $early] [ps $late]] \t]
+        }
+    }
+    close $sink_file
+}
+
 set out [expr {[info exists ::env(CLOCK_REPORT)] ? [open $::env(CLOCK_REPORT) w] : "stdout"}]
 puts $out "clock insertion: [file tail $database], corner $corner, mode $mode, [expr {$spef ne "" ? "SPEF [file tail $spef]" : "placement parasitics, clock wires on $layer"}], no derates"
 puts $out [format "%-10s %-6s %6s %6s %6s %8s %8s %8s %12s %8s  %s" \

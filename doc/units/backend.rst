@@ -28,9 +28,9 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed
        per clock and mode
    * - ``eco``
      - ``6_eco.odb``, ``6_eco.def``, ``6_eco.spef``, ``6_eco.rpt``
-     - netlist edits for the last violations on the routed database, their
-       nets routed again, fill, extracted slack per clock and mode; only
-       with ``FLOW_ECO=1``
+     - slew, setup and hold repair on the extracted routed database, the
+       touched nets routed again, fill, extracted slack per clock and mode;
+       ``FLOW_ECO=0`` leaves it out
    * - (final)
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.rpt``
      - clock-tree nets renamed where they share a buffer's name, extracted
@@ -60,12 +60,21 @@ works as the sign-off flow expects:
 - ``::clock_tree_built`` is set and the SDC is read again, because the port
   budgets count from the registers' mean clock arrival, which exists only
   once the tree is built.
-- Setup is repaired first with 10 ps of margin. Repair may swap cells to
-  SLVT, and the share is measured on the routed design against the 25% limit.
-- Hold is repaired with a margin of 20 ps, which covers the difference
-  between placement estimates and extracted wires. The HB delay cells are
-  freed for this step, since each fakeram input needs 50 ps of hold at
-  every corner and plain buffers would take several cells an input.
+- Every macro input that shares its net with logic gets a BUFx2 of its own
+  beside the macro pin, made directly in the database. Hold repair then
+  delays only the macro's branch, never the logic's setup path. In R5 one
+  HB4xp67 on each of four equalizer tap registers, for the tap store's 50 ps
+  of hold, sat on all 28 failing setup paths.
+- ``repair_design`` runs first, since the clones of a clock gate share one
+  enable net, and then setup repair with 30 ps of margin, which R5 lost
+  between global route and extraction. Repair may swap cells to SLVT, and
+  the share is measured on the routed design against the 25% limit.
+- Hold is repaired with a margin of 5 ps. The HB delay cells are freed for
+  this step, since each fakeram input needs 50 ps of hold at every corner
+  and plain buffers would take several cells an input. R5 repaired with 20
+  ps of margin and ended with 8,444 hold cells, 7,120 of them on scan
+  inputs; the chains now follow the clock leaves, and the global-route
+  stage and the ECO take up what the smaller margin leaves.
 - During hold repair ``scan_en`` is left free. With it held at 0 the shift
   paths into SI are not timed, and with it held at 1 OpenSTA passes no clock
   through the clock gates, so their registers would go untimed.
@@ -73,8 +82,8 @@ works as the sign-off flow expects:
 Routing stage
 -------------
 
-- Signals route on M2 to M7 and clocks on M4 to M7, from
-  ``flow/settings.tcl``. Nothing routes above M7, which leaves M8 to the
+- Signals route on M2 to M7 and clocks on M6 and M7, from
+  ``flow/settings.tcl``, the layers that the tree's delay is estimated on. Nothing routes above M7, which leaves M8 to the
   supply straps that form the block's pins.
 - Global routing reserves 45% of M2 and 30% of M3 and 15% of M4 to M7. The
   trial route on the R2 placement used the platform's 0.25 everywhere and
@@ -84,9 +93,11 @@ Routing stage
   iterations, and the congestion report then names the edges. Global routing
   is a stage of its own, so detailed routing starts only from a database
   whose guides have been checked.
-- Timing is measured on global-route parasitics. Where setup at SS or hold
-  at FF fails, repair runs inside an incremental global route, so only the
-  moved and new cells are routed again.
+- Timing is measured on global-route parasitics. Slew and load, setup
+  within 20 ps of failing and hold with 5 ps of margin are then repaired
+  inside an incremental global route, so only the moved and new cells are
+  routed again. ``scan_en`` is released for this, so that its own tree and
+  the shift paths are repaired too.
 - Detailed routing runs up to 40 iterations and writes its remaining
   markers to ``5_2_route_drc.rpt``, which the ECO stage takes up.
 - Fill uses the FILLER cells alone, in all three thresholds, since hold
@@ -102,26 +113,22 @@ ECO stage
 
 The last violations are fixed on the routed database by
 ``flow/scripts/eco.tcl``, so that the placement and the wires of everything
-else stay as routed. Its decisions read the extraction of ``5_3_route.odb``
-at SS and FF.
+else stay as routed. It is the last scripted stage, and the final stage
+reads its database.
 
-- Hold repair buffers a driver's output for all of its loads. After global
-  routing, every failing setup path of the core ran through such a buffer on
-  an equalizer tap register, whose loads are the feedforward products
-  (setup-critical) and the tap store's write data (hold-critical, 50 ps at
-  every corner). For each hold buffer on a failing setup path, every load
-  moves back to the driver, and the loads whose hold slack at FF then falls
-  under 15 ps return behind the buffer. A buffer left with no load is
-  removed.
-- The wires of every net whose pins changed are removed, global routing
-  runs incrementally on them, and the detailed router routes them and
-  repairs any marker left by the route stage. Fill then goes back into the
-  sites of removed buffers.
-
-In R5 the router stopped in the third pass over the die with DRT-1231 on a
-scan pin of a net that the ECO had not touched. Until the stage also removes
-and reroutes the wires of such nets, it runs only with ``FLOW_ECO=1``, and
-the final stage otherwise reads ``5_3_route.odb``.
+- The extraction of ``5_3_route.odb`` is read at SS and FF. Fill is removed,
+  and ``repair_design``, setup repair (5 ps of margin) and hold repair (3 ps,
+  ``scan_en`` released) run inside an incremental global route, followed by
+  detailed placement.
+- Every net whose pins or whose cells' places changed loses its wires. The
+  nets are compared by their pins and the places of their cells before and
+  after the edits.
+- The detailed router then routes them. On a routed block it can stop with
+  DRT-1231, a pin without access point on a net that no edit touched (R5: a
+  scan input beside a moved cell). The stage then removes that net's wires
+  too and runs the router again, up to five times, and fails after that.
+- Fill goes back, and the database is extracted and reported as in the
+  route stage.
 
 GDS
 ---
@@ -143,7 +150,7 @@ Each corner has its own OpenROAD session, because with several corners
 loaded every timing model takes the slow corner's clock-to-output. The first
 session of a corner extracts the routed layout with the platform's
 ``rcx_patterns.rules`` and writes its SPEF. The kit has one set of rules, so
-the SPEF files of SS and FF are equal.
+the SPEF files of the three corners are equal.
 
 The timing model of each mode and corner is written from the mode's SDC with
 ``set_driving_cell`` ignored. A driving cell on the clock port would be
@@ -160,10 +167,10 @@ would then read hold inside the tile better than it is.
      - netlist without tap and fill cells
    * - ``greigite_bdm.lef``
      - abstract, occupied layers bloated
-   * - ``greigite_bdm_SS.spef``, ``greigite_bdm_FF.spef``
+   * - ``greigite_bdm_SS.spef``, ``_TT``, ``_FF``
      - extracted parasitics
-   * - ``greigite_bdm_func_SS.lib`` and the other three
-     - timing model per mode and corner
+   * - ``greigite_bdm_func_SS.lib`` and the other five
+     - timing model per mode and corner (SS, TT, FF)
    * - ``greigite_bdm_func.sdc``, ``greigite_bdm_shift.sdc``
      - each mode's constraints as read, with the port budgets resolved
        against this layout's clock arrival

@@ -63,8 +63,9 @@ if placed timing shows paths that LVT cannot close, then measure its share.
 Floorplan
 ---------
 
-Data flows west to east along the long side of a 300 x 214 um die. The core
-is inset by 1.08 um and ends on whole rows and sites (297.8 x 211.7 um). Every
+Data flows west to east along the long side of a 294.8 x 211.2 um die, the
+outline fixed at RTL freeze (below). The core is inset by 1.08 um and ends on
+whole rows and sites (292.6 x 209.0 um). Every
 macro is placed with R0 or MY, since their pins are horizontal M4 on one
 vertical edge, and ``place_macro`` puts the mirrored copies on the M4 tracks.
 
@@ -313,11 +314,13 @@ by ``scripts/layout_figures.py`` on ``5_3_route.def`` (fill excluded):
    * - die with the 1.08 um margin
      - 294.8 x 211.2 um, 62,266 um2
 
-At 300 x 214 um the same design fills 51.4% of the core, and it would reach
-53% there after about 990 um2 of growth from closure (setup repair and more
-hold buffers). The macro rows fit the smaller die. The widest is the south
-row of burst buffers, 213.8 um with its channels, which would leave 79 um of
-the 292.7 um core west of it, where R5 has mostly the scan ports.
+At 300 x 214 um the same design fills 51.4% of the core. The macro rows fit
+the smaller die, and the floorplan stage derives every offset from the core's
+edges, so they move with it: the burst row (213.8 um with its channels) and
+the tap row stay flush with the east edge, which leaves 79 um of core west of
+the burst row, and the soft-bit pins are centred between the burst and tap
+rows. The elastic buffers keep their places on the west edge, 25 um above
+the core's south edge for lane 3. Run R6 is the first on this outline.
 
 Floorplan check
 ---------------
