@@ -371,6 +371,17 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 puts "macro inputs isolated on $isolated nets"
 estimate_parasitics -placement
 
+# PORT NETS
+# A port's net joins the port to its buffer alone. Hold repair must not
+# buffer it: with the port buffer kept from edits it stopped on RSZ-3009 at
+# scan_in[10] (R6), so the net itself is kept from edits too.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+    }
+}
+
 # TIMING REPAIR
 # Clock-gate clones share one enable net, which needs its buffers before
 # timing repair (R6: a NAND2x1 drove 64 clones at 2.1 ns of slew). Hold is
