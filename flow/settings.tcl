@@ -16,5 +16,5 @@ set clock_leaf_limit 20             ;# register clock pins a leaf buffer
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M6-M7
+set clock_layers M4-M7
 set max_signal_layer M7

@@ -309,16 +309,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CLOCK ROUTING RULE
-# Every core tree net above the leaves keeps double spacing on M6 and M7,
-# the layers its delay was estimated on.
+# The long nets of the core tree, from the root to the branch buffers'
+# outputs, keep double spacing on M6 and M7, where global routing puts them
+# and where their delay is estimated. With the rule on all 642 nets above the
+# leaves and every clock net held to M6 and M7, global routing of R6 did not
+# converge.
 create_ndr -name clock_double_spacing -spacing {M6 0.064 M7 0.064}
 set ruled 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match core_clk_leaf_* [$net getName]]} {
-        continue
-    }
     set driver [driver_inst $net]
-    if {$driver ne "NULL" && [string match core_clk_* [$driver getName]]} {
+    if {$driver ne "NULL" && [regexp {^core_clk_(root|detour|trunk|branch_\d+)$} [$driver getName]]} {
         assign_ndr -ndr clock_double_spacing -net [$net getName]
         incr ruled
     }
