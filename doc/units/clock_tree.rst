@@ -72,19 +72,24 @@ at both corners:
   register clock pins.
 - The wire from the root through the detour to the trunk is shared by every
   path. Its length is set in the stage by halving the detour's offset until
-  the latest sink at SS lands at 340 ps, which leaves 10 ps to the limit.
-  Where the latest sink is already later than that, the detour is removed,
-  since it would only add a stage.
+  the latest sink at SS lands at 330 ps. Branch balancing afterwards adds
+  about 10 ps to the latest sink (R6: 339.6 ps), which leaves 10 ps to the
+  limit. Where the latest sink is already later than the target, the detour
+  is removed, since it would only add a stage.
 
-Clock nets are routed on M6 and M7 alone and estimated there, M6 for
-horizontal and M7 for vertical wire (``set_wire_rc -clock -layers {M6 M7}``,
-about 12 ohm/um). Every net above the leaves gets a non-default rule with
-double spacing on both layers (``clock_double_spacing``). In R5 the tree was
-estimated on M5 (19 ohm/um) and routed on M4 to M7: the one mid buffer that
-needed no padding, on the longest branch wire, came out 45 ps early after
-routing, because its wire went to M6 and M7, while the padded branches kept
-their cell delay. That single branch made the whole 100 ps of skew at SS
-(the other 92 items spanned 291 to 335 ps).
+Clock nets are estimated on M6 and M7, M6 for horizontal and M7 for
+vertical wire (``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um), and
+routed on M4 to M7. The root, detour, trunk and branch nets, which carry the
+long wires, get a non-default rule with double spacing on M6 and M7
+(``clock_double_spacing``), and global routing puts them there. In R5 the
+tree was estimated on M5 (19 ohm/um): the one mid buffer that needed no
+padding, on the longest branch wire, came out 45 ps early after routing,
+because its wire went to M6 and M7, while the padded branches kept their
+cell delay. That single branch made the whole 100 ps of skew at SS (the
+other 92 items spanned 291 to 335 ps). With every clock net held to M6 and
+M7 and the rule on all 642 nets above the leaves, global routing of R6 did
+not converge (after 50 extra iterations it began to drop the rule net by
+net), so the leaves and mid nets route on M4 to M7 as before.
 
 Leaves hold at most 20 register clock pins (``clock_leaf_limit`` in
 ``flow/settings.tcl``, 24 in R5, where one leaf reached 67 ps of clock slew

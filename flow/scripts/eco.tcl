@@ -31,11 +31,68 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Slew and load first, then setup, then hold with scan_en free so that shift
-# paths are repaired too.
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# HOLD CELLS ON SETUP PATHS
+# Hold repair delays a driver's output for all its loads. Where such a cell
+# sits on a failing setup path, every load goes back to the driver, and only
+# the loads that then miss hold by the margin return behind it. The driver's
+# net is then kept from further hold repair. In R5 and R6 these were
+# equalizer tap registers, whose loads are the feedforward products
+# (setup-critical) and the tap store's write data (hold-critical).
+set hold_margin 10.0
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst ne "NULL" && [string match HB* [get_property $inst ref_name]]} {
+            dict set hold_cells [get_full_name $inst] [sta::sta_to_db_inst $inst]
+        }
+    }
+}
+set moved 0
+set returned 0
+dict for {name inst} $hold_cells {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[$input isDoNotTouch] || [$output isDoNotTouch] ||
+            [llength [lsearch -all -inline -not [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 0]]} {
+        continue
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach iterm $loads {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || [get_property $pin slack_min] < $hold_margin} {
+            $iterm disconnect
+            $iterm connect $output
+            incr returned
+        } else {
+            incr moved
+        }
+    }
+    if {[llength [$output getITerms]] == 1} {
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    $input setDoNotTouch 1
+}
+puts $report "\nhold cells on failing setup paths: [dict size $hold_cells], loads moved to the driver: $moved, loads left behind the cell: $returned"
+
+# Slew and load first, then setup, then hold with scan_en free so that shift
+# paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
