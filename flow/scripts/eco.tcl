@@ -1,4 +1,5 @@
 set route_input $::env(FLOW_BUILD)/5_3_route.odb
+set hold_margin 5.0
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
 
@@ -37,12 +38,10 @@ global_route -start_incremental
 
 # HOLD CELLS ON SETUP PATHS
 # Hold repair delays a driver's output for all its loads. Where such a cell
-# sits on a failing setup path, every load goes back to the driver, and only
-# the loads that then miss hold by the margin return behind it. The driver's
-# net is then kept from further hold repair. In R5 and R6 these were
+# sits on a failing setup path, every load goes back to the driver, and the
+# driver's net is kept from further hold repair. In R5 and R6 these were
 # equalizer tap registers, whose loads are the feedforward products
-# (setup-critical) and the tap store's write data (hold-critical).
-set hold_margin 10.0
+# (setup-critical) and, through shared buffers, the tap stores' write data.
 set hold_cells {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
@@ -52,44 +51,64 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
         }
     }
 }
-set moved 0
-set returned 0
+set unshared 0
 dict for {name inst} $hold_cells {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[$input isDoNotTouch] || [$output isDoNotTouch] ||
-            [llength [lsearch -all -inline -not [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 0]]} {
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[$input isDoNotTouch] || [$output isDoNotTouch] || [lsearch [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 1] >= 0} {
         continue
     }
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $input
     }
-    foreach iterm $loads {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "" || [get_property $pin slack_min] < $hold_margin} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $input setDoNotTouch 1
+    incr unshared
+}
+puts $report "\nhold cells on failing setup paths removed: $unshared of [dict size $hold_cells]"
+
+# HOLD AT THE MACRO INPUTS
+# A macro input that misses hold gets its delay cell right in front of its
+# pin, on a net of its own, so that no other load is slowed. The pins' setup
+# slack is several hundred ps.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set macro_holds 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold >= $hold_margin || [get_property $pin slack_max] < 250} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set cell [odb::dbInst_create $block $delay_master macro_hold_$macro_holds]
+            set isolated [odb::dbNet_create $block macro_hold_$macro_holds]
             $iterm disconnect
-            $iterm connect $output
-            incr returned
-        } else {
-            incr moved
+            $iterm connect $isolated
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $isolated
+            lassign [$iterm getAvgXY] found x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr macro_holds
+            incr added
         }
     }
-    if {[llength [$output getITerms]] == 1} {
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+    if {!$added} {
+        break
     }
-    $input setDoNotTouch 1
 }
-puts $report "\nhold cells on failing setup paths: [dict size $hold_cells], loads moved to the driver: $moved, loads left behind the cell: $returned"
+puts $report "delay cells at macro inputs: $macro_holds"
 
 # Slew and load first, then setup, then hold with scan_en free so that shift
 # paths are repaired too.
@@ -100,6 +119,10 @@ repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold cells may cost setup where a load shares their net, and removing them
+# again would undo the hold repair.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
 check_placement
 
