@@ -42,22 +42,18 @@ proc scan_enable_table {} {
         -filter "lib_pin_name == SE"]
     unset_case_analysis $flop_enables
     set enables [get_pins -hierarchical */SE]
-    set lines [list [format "%-24s %6s %10s %10s %10s %8s" "scan_en, shift, lifted" corner setup_wns latest timed pins]]
-    foreach corner {SS FF} {
-        set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -scenes $corner \
-            -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
-        if {![llength $paths]} {
-            error "scan_en: no timed path from the port at $corner"
-        }
-        set latest 0.0
-        foreach path $paths {
-            set latest [expr {max($latest, [get_property $path arrival])}]
-        }
-        lappend lines [format "%-24s %6s %10.1f %10.1f %10d %8d" "" $corner \
-            [get_property [lindex $paths 0] slack] $latest [llength $paths] [llength $enables]]
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay max \
+        -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "scan_en: no timed path from the port"
+    }
+    set latest 0.0
+    foreach path $paths {
+        set latest [expr {max($latest, [get_property $path arrival])}]
     }
     set_case_analysis 1 $flop_enables
-    return [join $lines \n]
+    return [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %.1f ps, latest arrival %.1f ps, %d of %d SE pins timed" \
+        [get_property [lindex $paths 0] slack] $latest [llength $paths] [llength $enables]]
 }
 
 # HOLD CELLS
