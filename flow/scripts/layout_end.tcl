@@ -27,6 +27,9 @@ proc extract_and_report {name report title} {
     }
     puts $report [slack_table "\n$title, mode func, extracted"]
     puts $report [hold_cell_count]
+    # The session keeps the func mode's case analysis, which would hold the
+    # scan_en port at 0 under the shift SDC.
+    unset_case_analysis [get_ports scan_en]
     read_constraints shift
     puts $report [slack_table "\n$title, mode shift, extracted"]
     puts $report [scan_enable_table]
