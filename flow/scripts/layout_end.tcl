@@ -52,7 +52,7 @@ proc scan_enable_table {} {
     }
     set latest 0.0
     foreach path $paths {
-        set latest [expr {max($latest, [get_property $path arrival])}]
+        set latest [expr {max($latest, [get_property [lindex [get_property $path points] end] arrival])}]
     }
     set_case_analysis 1 $flop_enables
     return [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %.1f ps, latest arrival %.1f ps, %d of %d SE pins timed" \
