@@ -27,11 +27,13 @@ proc extract_and_report {name report title} {
     }
     puts $report [slack_table "\n$title, mode func, extracted"]
     puts $report [hold_cell_count]
+    flush $report
     # The session keeps the func mode's case analysis, which would hold the
     # scan_en port at 0 under the shift SDC.
     unset_case_analysis [get_ports scan_en]
     read_constraints shift
     puts $report [slack_table "\n$title, mode shift, extracted"]
+    flush $report
     puts $report [scan_enable_table]
 }
 
@@ -54,9 +56,11 @@ proc scan_enable_table {} {
     foreach path $paths {
         set latest [expr {max($latest, [get_property [lindex [get_property $path points] end] arrival])}]
     }
-    set_case_analysis 1 $flop_enables
-    return [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %.1f ps, latest arrival %.1f ps, %d of %d SE pins timed" \
+    # Paths are read before the hold is restored, which invalidates them.
+    set line [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %.1f ps, latest arrival %.1f ps, %d of %d SE pins timed" \
         [get_property [lindex $paths 0] slack] $latest [llength $paths] [llength $enables]]
+    set_case_analysis 1 $flop_enables
+    return $line
 }
 
 # HOLD CELLS
