@@ -403,6 +403,7 @@ proc add_port_buffer {name location} {
     return $inst
 }
 
+set port_buffers {}
 set report [open $build/3_scan_chains.rpt w]
 set wire_total 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -418,7 +419,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set previous [odb::dbNet_create $block scan_in_${chain}_buffered]
     [$buffer findITerm A] connect $in_net
     [$buffer findITerm Y] connect $previous
-    $buffer setDoNotTouch 1
+    lappend port_buffers $buffer
     set wire 0
     set longest [distance $scan_in [lindex $chains($chain) 0]]
     set last ""
@@ -454,7 +455,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         [$buffer findITerm A] connect $chain_net
         [$buffer findITerm Y] connect $out_net
-        $buffer setDoNotTouch 1
+        lappend port_buffers $buffer
     } else {
         [$driver getInst] setLocation {*}[port_buffer_site {*}$site]
         [$driver getInst] setDoNotTouch 1
@@ -468,5 +469,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $report
 puts [format "scan: %.0f um between flops in all chains" $wire_total]
+
+# The new port buffers join the supplies before they are kept from edits,
+# since a kept cell cannot be connected (R6: 32 supply pins left open).
+global_connect
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
 
 write_db $build/3_scan.odb
