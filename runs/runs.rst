@@ -79,6 +79,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,424 um2, 51.4%
+   * - R6
+     - b0d0461 to 1160b7f
+     - final database, partial sign-off run; routed, extracted, sign-off timing
+     - -21.8
+     - -35.9
+     - +19.1 (SS), -9.0 (FF)
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - 31,829 um2, 52.0%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -89,4 +98,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -332,6 +332,8 @@ puts "clock routing rule on $ruled nets"
 # feedforward products).
 # The buffers are made in the database: insert_buffer crashed on a net with
 # one macro load (R6, a segmentation fault in its naming of the new cell).
+# Constant nets are left alone: in R6 one BUFx2 took a tie's 88 unused
+# tap-store data pins and reached 2.7 ns of slew.
 set isolated 0
 set isolation_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
@@ -350,10 +352,11 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
                 incr others
             }
         }
-        if {!$others} {
+        set shared [[lindex $macro_pins 0] getNet]
+        set driver [driver_inst $shared]
+        if {!$others || ($driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]])} {
             continue
         }
-        set shared [[lindex $macro_pins 0] getNet]
         set buffer [odb::dbInst_create $block $isolation_master macro_input_buffer_$isolated]
         set isolated_net [odb::dbNet_create $block macro_input_$isolated]
         foreach iterm $macro_pins {
