@@ -260,7 +260,7 @@ project's scripts on the extracted final database, hold cells and
      - 114.8, 486.5 / 67.1, 325.4
    * - Clock-pin slew at TT
      - 67.3 ps on one pin
-     - CLOCK_SLEW
+     - met (the sign-off ``clocks`` group's only failure was the stale row)
    * - Slew, pins over the limit at SS
      - about 10,500 (``scan_en`` unbuffered)
      - 128, worst 2.74 ns on macro isolation buffers
@@ -297,6 +297,33 @@ project's scripts on the extracted final database, hold cells and
    * - Grid, IR drop
      - pass, 1.52%
      - 32 supply pins open; IR not counted
+
+Sign-off run
+------------
+
+``signoff run signoff/greigite_bdm.toml --only size,structure,crossings,
+equiv,rtl,grid,parasitics,electrical,slack,corners,placement,power,
+exceptions,constrained,clocks,sdc,macros,ir -j 8 --record`` on the final
+database, 29 minutes::
+
+    SIGNOFF FAIL greigite_bdm (not signed off): 12 passed; failed: rtl, grid,
+    ir, clocks, electrical; open: slack; not applicable: record; not run:
+    lock, design, bench, coverage, mutants, gatesim, frozen, routing, antenna,
+    drc, lvs, rebuilt, levels, goals, faults
+
+    FAIL  rtl          6 of 8 items passed
+            fail pending/registers: nothing fails under the pending row
+    FAIL  clocks       34 of 35 items passed
+            fail pending/slew/*: nothing fails under the pending row
+    OPEN  slack        39 of 42 items passed
+            fail setup/func/SS: -0.021824 ns ... 3 of 22641 endpoints miss
+            fail hold/func/FF: -0.009014 ns ... 23 of 22573 endpoints miss
+
+The run read the pending list as it stood before R6. The stale rows of
+``rtl``, ``clocks`` and ``electrical`` are removed, and ``grid``, ``ir``,
+``electrical`` slew, setup and hold stand as rows with R6's figures; the
+run was not repeated with the renewed list. ``runs/signoff.csv`` holds the
+twelve figures it recorded (power 94.8 mW, synthesis 94,012 cells); ``bench_burst_cycles`` and ``wire_length_um`` there are still those of earlier runs.
 
 Not done in this pass
 ---------------------

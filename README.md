@@ -8,14 +8,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The tile is **not signed off**. The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`, one change since 270f4bb for the sign-off `rtl` check), with `FFE_TAPS` = 3. Run R6, the first on the frozen outline of 294.8 x 211.2 um, went from an empty build folder to a routed, filled and extracted final database (synthesis to scan at b0d0461, clock tree at 48bb3d2, routing at 3438d29, fill and final stage at 1160b7f; the ECO stage did not run). The sign-off command ran on it with the groups listed below (`signoff run --only ... --record`), not with every group: `routing`, `drc`, `lvs`, `gatesim`, `bench`, `design`, `coverage`, `mutants`, `liberty`, `rebuilt` and `record` were not run on R6, and no GDS or views were built from it. The remaining misses are small and listed in [signoff/pending](signoff/pending): setup at SS is 21.8 ps short on three equalizer endpoints, hold at FF is 9.0 ps short on burst-buffer write data, five macro isolation buffers break the slew limit, 16 scan-input buffers have open supply pins (fixed in the scan stage since, not yet rerun), and the core clock's latest sink at SS is 19.8 ps past its window. Figures below come from R6 (`build/flow/final.odb`, sign-off out folder `build/signoff/r6`) unless the row says otherwise; R5's are in [runs/route.rst](runs/route.rst).
+The tile is **not signed off**. The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`, one change since 270f4bb for the sign-off `rtl` check), with `FFE_TAPS` = 3. Run R6, the first on the frozen outline of 294.8 x 211.2 um, went from an empty build folder to a routed, filled and extracted final database (synthesis to scan at b0d0461, clock tree at 48bb3d2, routing at 3438d29, fill and final stage at 1160b7f; the ECO stage did not run). The sign-off command ran on it with the groups listed below (`signoff run --only ... --record`, verdict `SIGNOFF FAIL`: 12 passed, failed rtl, grid, ir, clocks and electrical, slack open), not with every group: `routing`, `drc`, `lvs`, `gatesim`, `bench`, `design`, `coverage`, `mutants`, `liberty`, `rebuilt` and `record` were not run on R6, and no GDS or views were built from it. The remaining misses are small and listed in [signoff/pending](signoff/pending): setup at SS is 21.8 ps short on three equalizer endpoints, hold at FF is 9.0 ps short on burst-buffer write data, five macro isolation buffers break the slew limit, 16 scan-input buffers have open supply pins (fixed in the scan stage since, not yet rerun), and the core clock's latest sink at SS is 19.8 ps past its window. That run read the pending list before it was renewed: its only failing items in `rtl` and `clocks` were stale rows, now removed, and the misses of `grid`, `ir`, `electrical` and `slack` now stand as rows; the run was not repeated with the renewed list. Figures below come from R6 (`build/flow/final.odb`, sign-off out folder `build/signoff/r6`) unless the row says otherwise; R5's are in [runs/route.rst](runs/route.rst).
 
 | Target | Limit | R6 | Run |
 |---|---|---|---|
 | Testbench on RTL, seven runs | pass | pass | CI on 3735016 (`bench`) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass (2 of 2 items); the control survivor is proved equivalent by `make mutant-proof` | CI on 3735016 |
 | Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | CI on 3735016 |
-| Cells after synthesis | 95,000 planned, 190,000 ceiling | 94,031 | R6 sign-off (`size`) |
+| Cells after synthesis | 95,000 planned, 190,000 ceiling | 94,012 | R6 sign-off (`size`) |
 | Equivalence, final to synthesized netlist | proved | proved | R6 sign-off (`equiv`) |
 | Final netlist against the RTL | proved | every register and macro input proved (R5: 242 registers open) | R6 sign-off (`rtl`) |
 | Clock-domain crossings | listed schemes | 7 of 7 | R6 sign-off (`crossings`) |
@@ -33,7 +33,8 @@ The tile is **not signed off**. The RTL is frozen at commit f325c98 (declared in
 | Utilization, aspect, die area | 53%, about 1.4:1, 62,300 um2 at most | 52.0% (31,829 of 61,153 um2), 1.396:1, 62,262 um2 | R6 own layout figures |
 | Routing | no marker | 0 markers after the router's own passes; the sign-off `routing`, `drc` and `lvs` checks were not run on R6 | R6 detailed route |
 | Power grid, static IR drop | connected, 2% per rail | 32 supply pins of the scan-input buffers open, so `grid` failed and `ir` could not count their current (listed) | R6 sign-off (`grid`, `ir`) |
-| Power, workload at 800 MHz, TT | reported | 7 of 7 items pass; SRAM power is the macros' estimates | R6 sign-off (`power`) |
+| Clock-pin slew at TT, port registers' clock spread | 60 ps; 30 ps | met (R5: 67.3 ps on one pin) | R6 sign-off (`clocks`) |
+| Power, workload at 800 MHz, TT | reported | 94.8 mW, of which the SRAM macros' share is their Liberty estimate | R6 sign-off (`power`) |
 
 Closed in R6: the `rtl` class, the corrected planned size, the outline, the unbuffered `scan_en` net and unbuffered ports, shift timing of the flops behind clock gates, scan ports at the chain ends, the core skew at both corners, the clock-pin slew of R5's leaf, the hold-cell count, the mutant survivor (proved in CI), and the layout picture. Open: the misses in the first paragraph, the ECO stage (written, not yet run on a routed database), the fast-corner core insertion (every core path loses 91 to 117 ps from SS to FF against the 70 ps that the window allows), and the checks that were not run on R6.
 
