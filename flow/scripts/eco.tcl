@@ -36,84 +36,25 @@ remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
-# HOLD CELLS ON SETUP PATHS
-# Hold repair delays a driver's output for all its loads. Where such a cell
-# sits on a failing setup path, every load goes back to the driver, and the
-# driver's net is kept from further hold repair. In R5 and R6 these were
-# equalizer tap registers, whose loads are the feedforward products
-# (setup-critical) and, through shared buffers, the tap stores' write data.
-set hold_cells {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-        set inst [[get_property $point pin] instance]
-        if {$inst ne "NULL" && [string match HB* [get_property $inst ref_name]]} {
-            dict set hold_cells [get_full_name $inst] [sta::sta_to_db_inst $inst]
-        }
-    }
+# Cells that stand now keep their places: only new and resized cells move in
+# legalization, so that fewer unrouted neighbours are left next to routed
+# pins (the detailed router stopped on DRT-1231 in R5's ECO).
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set unshared 0
-dict for {name inst} $hold_cells {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[$input isDoNotTouch] || [$output isDoNotTouch] || [lsearch [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 1] >= 0} {
-        continue
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    $input setDoNotTouch 1
-    incr unshared
-}
-puts $report "\nhold cells on failing setup paths removed: $unshared of [dict size $hold_cells]"
 
-# HOLD AT THE MACRO INPUTS
-# A macro input that misses hold gets its delay cell right in front of its
-# pin, on a net of its own, so that no other load is slowed. The pins' setup
-# slack is several hundred ps.
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-set macro_holds 0
-for {set round 0} {$round < 3} {incr round} {
-    set added 0
-    foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-            if {[sta::is_clock $pin]} {
-                continue
-            }
-            set hold [get_property $pin slack_min]
-            if {$hold eq "" || $hold >= $hold_margin || [get_property $pin slack_max] < 250} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            set cell [odb::dbInst_create $block $delay_master macro_hold_$macro_holds]
-            set isolated [odb::dbNet_create $block macro_hold_$macro_holds]
-            $iterm disconnect
-            $iterm connect $isolated
-            [$cell findITerm A] connect $net
-            [$cell findITerm Y] connect $isolated
-            lassign [$iterm getAvgXY] found x y
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            incr macro_holds
-            incr added
-        }
-    }
-    if {!$added} {
-        break
-    }
-}
+# HOLD CELLS ON SETUP PATHS AND MACRO INPUTS
+# The procedures are those of the global-route stage (route_session.tcl).
+set unshared [unshare_hold_cells 0]
+set macro_holds [delay_macro_inputs $hold_margin eco_macro_hold]
+puts $report "\nhold cells on failing setup paths given back: $unshared"
 puts $report "delay cells at macro inputs: $macro_holds"
 
 # Slew and load first, then setup, then hold with scan_en free so that shift
 # paths are repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
@@ -123,8 +64,21 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold cells may cost setup where a load shares their net, and removing them
 # again would undo the hold repair.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
+puts $report "legalization: [llength $locked] cells held in place"
 
 set touched {}
 foreach net [$block getNets] {
@@ -149,26 +103,41 @@ flush $report
 
 # DETAILED ROUTE
 # On a routed block the router can stop on a pin left without an access
-# point (DRT-1231), on a net that no edit touched. That net loses its wires
-# too, and the route runs again.
+# point (DRT-1231), on a net that no edit touched. Every net so reported
+# loses its wires too, and the route runs again, up to six times.
+set reported {}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
         break
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $build/6_eco.log]]
-    if {$attempt >= 6 || [llength $pins] < 2 * $attempt} {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $build/6_eco.log]] {
+        if {[lsearch -exact $reported $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    if {$attempt >= 6 || ![llength $pins]} {
         error "ECO route, attempt $attempt: $message"
     }
-    set pin [lindex $pins end]
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    puts "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
-    puts $report "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach pin $pins {
+        lappend reported $pin
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO route, attempt $attempt: no instance for $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        puts "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
+        puts $report "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    flush $report
 }
 set markers 0
 if {[file exists $build/6_eco_drc.rpt]} {
