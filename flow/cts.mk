@@ -1,11 +1,12 @@
 # CLOCK REPORTS
-# Insertion, skew and Gray-bus reports on the clock-tree database, one corner
-# a session, and the tree builder alone for comparison.
+# Insertion, skew and Gray-bus reports, one corner a session, on the final
+# database with its extracted SPEF unless CTS_DB names another, and the tree
+# builder alone for comparison.
 
 CTS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CTS_BUILD    ?= $(CTS_ROOT)/build/flow
-CTS_DB       ?= $(CTS_BUILD)/4_cts.odb
-CTS_SPEF     ?=
+CTS_DB       ?= $(CTS_BUILD)/final.odb
+CTS_SPEF     ?= $(if $(filter %final.odb,$(CTS_DB)),$(basename $(CTS_DB)).spef)
 CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
 CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)

@@ -24,13 +24,29 @@ ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/greigite_bdm/base
 OPENROAD      := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_ENV      := PROJECT_ROOT=$(FLOW_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the hashes of its scripts and
+# settings. The stamp is rewritten only when a hash changes, so a fresh
+# checkout with the same content reuses the stages in the build folder, and
+# any edit redoes the stage whatever the files' dates.
+STAMPS := $(FLOW_BUILD)/stamps
+.PHONY: FORCE
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+endef
+
 
 .PHONY: synth floorplan global-place place place-report ci-place floorplan-check floorplan-check-bad flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_canonicalize.tcl $(FLOW_SDC)
+$(eval $(call content_stamp,synth,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_canonicalize.tcl \
+	$(FLOW_SDC) $(FLOW_SCRIPTS)/report_units.tcl))
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_BUILD)
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -41,18 +57,21 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT
 # FLOORPLAN, GRID, TAPS AND SCAN FLOPS
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
-		$(FLOW_SCRIPTS)/setup.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC)
+$(eval $(call content_stamp,floorplan,$(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
+	$(FLOW_SCRIPTS)/setup.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/floorplan.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
 # PLACEMENT
 global-place: $(FLOW_BUILD)/3_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SCRIPTS)/global_place.tcl
+$(eval $(call content_stamp,global_place,$(FLOW_SCRIPTS)/global_place.tcl))
+$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/global_place.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+$(eval $(call content_stamp,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl))
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(STAMPS)/detail_place.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_place.log $(FLOW_SCRIPTS)/detail_place.tcl
 
 # PLACED TIMING AT SS, ONE SESSION A MODE
@@ -92,8 +111,9 @@ flow-clean:
 .PHONY: scan scan-shift scan-shift-bad
 scan: $(FLOW_BUILD)/3_scan.odb
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/setup.tcl \
-		$(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/cts/session.tcl
+$(eval $(call content_stamp,scan,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/setup.tcl \
+	$(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/cts/session.tcl))
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/scan.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_scan.log $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Shift simulation of the stitched chains; the copy with chain 5 cut must fail.

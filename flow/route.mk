@@ -20,27 +20,31 @@ VIEW_MODES     := func shift
 # CLOCK TREE AND REPAIR
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_PLACED) $(ROUTE_SCRIPTS)/cts.tcl $(ROUTE_ROOT)/flow/cts/session.tcl \
-		$(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_ROOT)/flow/settings.tcl $(ROUTE_SDC)
+$(eval $(call content_stamp,cts,$(ROUTE_SCRIPTS)/cts.tcl $(ROUTE_ROOT)/flow/cts/session.tcl \
+	$(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_ROOT)/flow/settings.tcl $(ROUTE_SDC)))
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_PLACED) $(STAMPS)/cts.sha
 	$(ROUTE_ENV) FLOW_PLACED=$(FLOW_PLACED) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/4_cts.log $(ROUTE_SCRIPTS)/cts.tcl
 
 # GLOBAL ROUTE AND REPAIR
 # Writes 5_1_grt.odb and the timing table 5_1_grt.rpt; any overflow stops it.
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl
+$(eval $(call content_stamp,global_route,$(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl))
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/global_route.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log $(ROUTE_SCRIPTS)/global_route.tcl
 
 # DETAILED ROUTE
 # Writes 5_2_route.odb and the router's remaining markers in 5_2_route_drc.rpt.
 route: $(FLOW_BUILD)/5_3_route.odb
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS)/route.tcl
+$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS)/route.tcl))
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log $(ROUTE_SCRIPTS)/route.tcl
 
 # FILL AND EXTRACTED TIMING
 # Writes 5_3_route.odb, 5_3_route.def, 5_3_route.spef and the timing table 5_route.rpt.
-$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS)/fill.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
+$(eval $(call content_stamp,fill,$(ROUTE_SCRIPTS)/fill.tcl $(ROUTE_SCRIPTS)/layout_end.tcl))
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/fill.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log $(ROUTE_SCRIPTS)/fill.tcl
 
 # ECO ON THE ROUTED DATABASE
@@ -51,20 +55,23 @@ FLOW_ECO    ?= 1
 FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
+$(eval $(call content_stamp,eco,$(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/layout_end.tcl))
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
 
 # FINAL DATABASE
 # Net names made safe for Verilog and SPEF; writes final.odb, final.def,
 # final.spef and the timing table final.rpt.
-$(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl
+$(eval $(call content_stamp,final,$(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl))
+$(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(STAMPS)/final.sha
 	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final.log $(ROUTE_SCRIPTS)/final.tcl
 
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay empty cells.
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(ROUTE_SCRIPTS)/stream_gds.py
+$(eval $(call content_stamp,gds,$(ROUTE_SCRIPTS)/stream_gds.py))
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(STAMPS)/gds.sha
 	GDS_ALLOW_EMPTY='fake.*' python3 $(ROUTE_SCRIPTS)/stream_gds.py $(FLOW_BUILD)/final.def $@ \
 		> $(FLOW_BUILD)/6_gds.log 2>&1 || { tail $(FLOW_BUILD)/6_gds.log; exit 1; }
 
@@ -78,18 +85,48 @@ $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.odb $(ROUTE_ROOT)/scripts/layout_p
 	python3 $(ROUTE_ROOT)/scripts/layout_picture.py --def $(FLOW_BUILD)/final.def --png $@ --title "$(PICTURE_TITLE)"
 
 # HAND-OFF VIEWS, ONE CORNER A SESSION
-# The first corner's session also writes the netlist, the LEF abstract and
-# the SDC of each mode.
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/greigite_bdm_$(corner).spef \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/greigite_bdm_$(mode)_$(corner).lib))
+# The first corner's extraction also writes the netlist and the LEF
+# abstract. Each mode and corner gets a standalone SDC and, from it, a
+# Liberty timing model.
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/greigite_bdm_$(corner).spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/greigite_bdm_$(mode)_$(corner).sdc $(VIEWS)/greigite_bdm_$(mode)_$(corner).lib))
+views: $(VIEW_FILES)
 
-$(VIEWS)/greigite_bdm_%.spef: $(FLOW_BUILD)/final.odb $(ROUTE_SCRIPTS)/views.tcl
+$(eval $(call content_stamp,views,$(ROUTE_SCRIPTS)/views.tcl $(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_SDC)))
+$(VIEWS)/greigite_bdm_%.spef: $(FLOW_BUILD)/final.odb $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
-	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_SHARED=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
+	$(ROUTE_ENV) VIEW_STEP=extract VIEW_CORNER=$* VIEW_SHARED=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
 		$(ROUTE_OPENROAD) -log $(VIEWS)/extract_$*.log $(ROUTE_SCRIPTS)/views.tcl
 
 define view_rule
-$(VIEWS)/greigite_bdm_$(1)_$(2).lib: $(VIEWS)/greigite_bdm_$(2).spef $(ROUTE_SDC)
-	$(ROUTE_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) $(ROUTE_OPENROAD) -log $(VIEWS)/$(1)_$(2).log $(ROUTE_SCRIPTS)/views.tcl
+$(VIEWS)/greigite_bdm_$(1)_$(2).sdc: $(VIEWS)/greigite_bdm_$(2).spef
+	$(ROUTE_ENV) VIEW_STEP=sdc VIEW_CORNER=$(2) VIEW_MODE=$(1) $(ROUTE_OPENROAD) -log $(VIEWS)/sdc_$(1)_$(2).log $(ROUTE_SCRIPTS)/views.tcl
+
+$(VIEWS)/greigite_bdm_$(1)_$(2).lib: $(VIEWS)/greigite_bdm_$(1)_$(2).sdc
+	$(ROUTE_ENV) VIEW_STEP=model VIEW_CORNER=$(2) VIEW_MODE=$(1) $(ROUTE_OPENROAD) -log $(VIEWS)/model_$(1)_$(2).log $(ROUTE_SCRIPTS)/views.tcl
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
+
+# MODEL AGAINST FLAT TIMING
+# A few ports of each interface: the func model's setup, hold and
+# clock-to-output beside the flat layout's at SS and FF.
+PORT_CORNERS := SS FF
+.PHONY: port-timing port-timing-bad
+port-timing: $(foreach corner,$(PORT_CORNERS),$(VIEWS)/greigite_bdm_func_$(corner).lib)
+	@status=0; \
+	for corner in $(PORT_CORNERS); do \
+		$(ROUTE_ENV) PORT_CORNER=$$corner PORT_REPORT=$(VIEWS)/port_timing_$$corner.txt \
+			$(ROUTE_OPENROAD) -log $(VIEWS)/port_timing_$$corner.log $(ROUTE_ROOT)/scripts/port_timing.tcl > /dev/null || status=1; \
+		grep '^PORT TIMING' $(VIEWS)/port_timing_$$corner.txt || { echo "port-timing: no verdict at $$corner"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a model whose plan_tdata[0] setup is 20 ps off.
+port-timing-bad: $(VIEWS)/greigite_bdm_func_SS.lib
+	@python3 $(ROUTE_ROOT)/tests/cases/port_timing/shift_setup.py $< $(VIEWS)/bad_model.lib
+	@if $(ROUTE_ENV) PORT_CORNER=SS PORT_MODEL=$(VIEWS)/bad_model.lib PORT_REPORT=$(VIEWS)/port_timing_bad.txt \
+		$(ROUTE_OPENROAD) -log $(VIEWS)/port_timing_bad.log $(ROUTE_ROOT)/scripts/port_timing.tcl > /dev/null; then \
+		echo "port-timing-bad: the check passed a model with a shifted setup"; exit 1; fi
+	@grep -qF "PORT TIMING FAIL at SS: model and flat timing differ by more than 2 ps on plan_tdata[0] setup" $(VIEWS)/port_timing_bad.txt || \
+		{ echo "port-timing-bad: the shifted setup is not named"; exit 1; }
+	@echo "port-timing-bad: failed as expected on the shifted setup"

@@ -15,10 +15,10 @@ ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
 	clock-report clock-report-bad gray-report gray-report-bad \
 	layout-figures layout-figures-bad floorplan-check floorplan-check-bad \
-	lane-pins lane-pins-bad
+	lane-pins lane-pins-bad port-timing port-timing-bad
 
 .PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
-	lane-pins lane-pins-bad
+	lane-pins lane-pins-bad port-timing port-timing-bad
 
 # The sign-off run and the own checks run side by side; -k lets the second
 # finish when the first fails.
