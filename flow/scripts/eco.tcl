@@ -51,14 +51,47 @@ set macro_holds [delay_macro_inputs $hold_margin eco_macro_hold]
 puts $report "\nhold cells on failing setup paths given back: $unshared"
 puts $report "delay cells at macro inputs: $macro_holds"
 
+# TIE CELLS
+# Synthesis left tie cells that drive up to 177 pins, and repair_design
+# leaves constant nets alone: R7's sign-off found 0.66 ns of slew there, on
+# a tap store's unused data bits. Each load gets a tie cell of its own.
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[regexp {^TIE(HI|LO)} $master -> level]} {
+        repair_tie_fanout $master/[expr {$level eq "HI" ? "H" : "L"}]
+    }
+}
+
+# CLOCK PINS
+# The clock-pin slew limit of 60 ps holds at TT. R7's one miss (61.1 ps at
+# TT, 65.9 ps at SS in the flow) sat on one leaf, so a leaf whose
+# sinks see more than 60 ps at SS is upsized; timing repair below then
+# takes the few ps that its sinks move.
+set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set upsized {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 60} {
+        continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        set leaf [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$leaf getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"
+                && [lsearch -exact $upsized [$leaf getName]] < 0} {
+            $leaf swapMaster $leaf_master
+            lappend upsized [$leaf getName]
+        }
+    }
+}
+puts $report "clock leaves upsized for clock-pin slew: [llength $upsized] ([join $upsized {, }])"
+
 # Slew and load first, then setup, then hold with scan_en free so that shift
-# paths are repaired too.
+# paths are repaired too. Hold keeps 10 ps of margin: R7's sign-off found
+# input-port paths 6.6 ps worse than the flow's own extraction.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold cells may cost setup where a load shares their net, and removing them
