@@ -18,15 +18,53 @@ cases:
 units:
 	bash tests/unit/run_all.sh
 
+# CI: function checks, unit tests, flow through global placement, early sign-off and floorplan checks
+# Every check runs in a make of its own, side by side, with its log in build/ci.
+# The placement checks wait for the one global placement that they share.
+# Placement keeps about one core busy and its sessions take eight threads, so
+# six sign-off jobs beside them keep the run within 15 cores.
+CI_LOGS   := build/ci
+CI_JOBS   ?= 6
+CI_CHECKS := mutant-proof ci-function units reset-x floorplan-check-bad \
+	global-place ci-place ci-early floorplan-check
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_CHECKS)) $(addprefix ci-run-,$(CI_CHECKS)); \
+	passed=0; failed=0; \
+	echo "ci: results after $$(( $$(date +%s) - start )) s"; \
+	for check in $(CI_CHECKS); do \
+		result=$$(cat $(CI_LOGS)/$$check.result 2>/dev/null || echo "not run, a check before it failed"); \
+		printf '    %-20s %s\n' $$check "$$result"; \
+		case $$result in passed*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The placement checks take the database that global-place has just brought
+# up to date as it stands, without a second look at the flow's stamps.
+ci-run-ci-place ci-run-ci-early ci-run-floorplan-check: ci-run-global-place
+ci-run-ci-place ci-run-ci-early ci-run-floorplan-check: private CI_MAKEFLAGS = -o $(FLOW_BUILD)/3_global_place.odb
+
+# The survivor's proof has hard time-outs, so it runs before the sign-off jobs
+# rather than beside them.
+ci-run-ci-function: ci-run-mutant-proof
+
+ci-run-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(CI_MAKEFLAGS) $* > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$$result in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$*.log" | tee $(CI_LOGS)/$*.result | sed 's/^/ci: $* /'; \
+	if [ $$result = FAILED ]; then tail -n 20 $(CI_LOGS)/$*.log | sed 's/^/    $*: /'; exit 1; fi
+
 # FUNCTION SIGN-OFF GROUPS
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/function
 
-# CI: function checks, unit tests, flow through global placement, early sign-off and floorplan checks
-ci: ci-function units reset-x mutant-proof ci-place ci-early floorplan-check floorplan-check-bad
-
-ci-early: ci-place
-	signoff run $(CONFIG) --early build/flow/3_global_place.odb -j $(JOBS) --out build/signoff/early
+# EARLY SIGN-OFF ON THE PLACED DATABASE
+ci-early: global-place
+	signoff run $(CONFIG) --early build/flow/3_global_place.odb -j $(CI_JOBS) --out build/signoff/early
 
 # FOUR-STATE RESET SIMULATION
 reset-x:

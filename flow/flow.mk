@@ -28,14 +28,15 @@ FLOW_ENV      := PROJECT_ROOT=$(FLOW_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(F
 # Each stage depends on a stamp that holds the hashes of its scripts and
 # settings. The stamp is rewritten only when a hash changes, so a fresh
 # checkout with the same content reuses the stages in the build folder, and
-# any edit redoes the stage whatever the files' dates.
+# any edit redoes the stage whatever the files' dates. Each make writes its
+# own temporary file, so makes that run side by side don't mix them.
 STAMPS := $(FLOW_BUILD)/stamps
 .PHONY: FORCE
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp $(1): inputs changed"; fi
 endef
 
 

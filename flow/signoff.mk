@@ -31,12 +31,14 @@ signoff-run:
 	status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
 
 # Each own check writes its log under build/signoff/own; the summary names
-# every check that failed.
+# every check that failed. The checks read the final database as it stands
+# (-o), so that a check started after a stage's scripts changed never
+# remakes the flow beside a run that does.
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check CTS_DB=$(SIGNOFF_BUILD)/final.odb \
+		if $(MAKE) --no-print-directory -o $(SIGNOFF_BUILD)/final.odb $$check CTS_DB=$(SIGNOFF_BUILD)/final.odb \
 				CTS_SPEF=$(SIGNOFF_BUILD)/final.spef CTS_BUILD=$(SIGNOFF_BUILD) \
 				> $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 			echo "own check $$check: pass"; \

@@ -40,6 +40,12 @@ before it and writes its own under ``build/flow``.
 Every OpenROAD stage runs on eight threads, set in ``flow/settings.tcl`` and
 on the command line, so that runs repeat.
 
+Each stage depends on a content stamp under ``build/flow/stamps``, which holds
+the hashes of the stage's scripts, settings and constraints and is rewritten
+only when one of them changes. A fresh checkout with a build folder from the
+same sources therefore redoes nothing, and an edited script redoes its stage
+and every stage after it, whatever the files' dates.
+
 Synthesis
 ---------
 
