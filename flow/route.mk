@@ -92,7 +92,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/greigite_bdm_$(corner).s
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/greigite_bdm_$(mode)_$(corner).sdc $(VIEWS)/greigite_bdm_$(mode)_$(corner).lib))
 views: $(VIEW_FILES)
 
-$(eval $(call content_stamp,views,$(ROUTE_SCRIPTS)/views.tcl $(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_SDC)))
+$(eval $(call content_stamp,views,$(ROUTE_SCRIPTS)/views.tcl $(ROUTE_SCRIPTS)/corner_session.tcl $(ROUTE_SCRIPTS)/setup.tcl $(ROUTE_SDC)))
 $(VIEWS)/greigite_bdm_%.spef: $(FLOW_BUILD)/final.odb $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	$(ROUTE_ENV) VIEW_STEP=extract VIEW_CORNER=$* VIEW_SHARED=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
@@ -109,7 +109,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # MODEL AGAINST FLAT TIMING
 # A few ports of each interface: the func model's setup, hold and
-# clock-to-output beside the flat layout's at SS and FF.
+# clock-to-output beside the flat layout's at SS and FF, and the worst setup
+# and hold that the model asks at each lane's pins. port_timing.txt holds
+# both corners; runs/port_timing.txt is the release run's copy.
 PORT_CORNERS := SS FF
 .PHONY: port-timing port-timing-bad
 port-timing: $(foreach corner,$(PORT_CORNERS),$(VIEWS)/greigite_bdm_func_$(corner).lib)
@@ -119,6 +121,7 @@ port-timing: $(foreach corner,$(PORT_CORNERS),$(VIEWS)/greigite_bdm_func_$(corne
 			$(ROUTE_OPENROAD) -log $(VIEWS)/port_timing_$$corner.log $(ROUTE_ROOT)/scripts/port_timing.tcl > /dev/null || status=1; \
 		grep '^PORT TIMING' $(VIEWS)/port_timing_$$corner.txt || { echo "port-timing: no verdict at $$corner"; status=1; }; \
 	done; \
+	cat $(foreach corner,$(PORT_CORNERS),$(VIEWS)/port_timing_$(corner).txt) > $(VIEWS)/port_timing.txt; \
 	exit $$status
 
 # The check must fail on a model whose plan_tdata[0] setup is 20 ps off.

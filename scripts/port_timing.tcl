@@ -9,17 +9,7 @@ set output_file $::env(PORT_REPORT)
 # LIBRARIES, LAYOUT AND CONSTRAINTS AT ONE CORNER
 # The flat timing reads the same standalone SDC as the model, with the
 # driving cells left out in the same way.
-suppress_message ORD 2056
-set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-    dict for {family date} $dates {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib*]
-    }
-}
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_db $build/final.odb
+source $::env(FLOW_ROOT)/flow/scripts/corner_session.tcl
 read_spef $views/greigite_bdm_$corner.spef
 sta::set_preset_clr_arcs_enabled 1
 sta::set_recovery_removal_checks_enabled 1
@@ -147,6 +137,25 @@ foreach row $rows flat $derated plain $underated {
     if {abs($model - $plain) > 2.0} {
         lappend misses "$port $arc"
     }
+}
+
+# LANE PINS
+# The setup and hold that the model asks at every lane input, related to the
+# rising edge of the lane clock at its pin, as the PHY signs against them.
+puts $report "\nLane inputs, worst over each lane's 37 pins (model, mode $mode, corner $corner)"
+puts $report [format "%-6s %-10s %6s %14s %14s" lane clock pins setup_max_ps hold_max_ps]
+foreach lane {0 1 2 3} {
+    set names [list lane${lane}_valid]
+    for {set bit 0} {$bit < 4} {incr bit} {
+        lappend names "lane${lane}_ctrl\[$bit\]"
+    }
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend names "lane${lane}_data\[$bit\]"
+    }
+    set setups [lmap name $names {model_constraint $name setup_rising}]
+    set holds [lmap name $names {model_constraint $name hold_rising}]
+    puts $report [format "%-6s %-10s %6d %14.1f %14.1f" $lane lane${lane}_clk [llength $names] \
+        [tcl::mathfunc::max {*}$setups] [tcl::mathfunc::max {*}$holds]]
 }
 
 # VERDICT

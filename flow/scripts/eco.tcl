@@ -54,12 +54,51 @@ puts $report "delay cells at macro inputs: $macro_holds"
 # TIE CELLS
 # Synthesis left tie cells that drive up to 177 pins, and repair_design
 # leaves constant nets alone: R7's sign-off found 0.66 ns of slew there, on
-# a tap store's unused data bits. Each load gets a tie cell of its own.
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    if {[regexp {^TIE(HI|LO)} $master -> level]} {
-        repair_tie_fanout $master/[expr {$level eq "HI" ? "H" : "L"}]
+# a tap store's unused data bits. Such a net is split into groups of at most
+# twelve loads in order of place, each with a tie cell of its own at the
+# group's centre. A tie for every load (1,200 cells) crowded the routed pins
+# so that the router stopped on DRT-1231.
+set tie_limit 12
+set tie_index 0
+set ties [lmap inst [$block getInsts] {expr {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach tie $ties {
+    set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $tie_limit} {
+        continue
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    for {set first $tie_limit} {$first < [llength $loads]} {incr first $tie_limit} {
+        set group [lrange $loads $first [expr {$first + $tie_limit - 1}]]
+        set name eco_tie_$tie_index
+        set cell [odb::dbInst_create $block [$tie getMaster] $name]
+        set group_net [odb::dbNet_create $block $name]
+        [$cell findITerm [[$output getMTerm] getName]] connect $group_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $group_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $cell setPlacementStatus PLACED
+        incr tie_index
     }
 }
+puts $report "tie cells added to split constant nets: $tie_index"
 
 # CLOCK PINS
 # The clock-pin slew limit of 60 ps holds at TT. R7's one miss (61.1 ps at
@@ -137,14 +176,19 @@ flush $report
 # DETAILED ROUTE
 # On a routed block the router can stop on a pin left without an access
 # point (DRT-1231), on a net that no edit touched. Every net so reported
-# loses its wires too, and the route runs again, up to six times.
+# loses its wires too, and the route runs again, up to six times. The
+# router's messages are read from a copy of the session's output, since the
+# log file is written in blocks.
 set reported {}
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
     set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $build/6_eco.log]] {
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
         if {[lsearch -exact $reported $pin] < 0} {
             lappend pins $pin
         }
