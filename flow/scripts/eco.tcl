@@ -56,8 +56,8 @@ puts $report "delay cells at macro inputs: $macro_holds"
 # leaves constant nets alone: R7's sign-off found 0.66 ns of slew there, on
 # a tap store's unused data bits. Such a net is split into groups of at most
 # twelve loads in order of place, each with a tie cell of its own at the
-# group's centre. A tie for every load (1,200 cells) crowded the routed pins
-# so that the router stopped on DRT-1231.
+# group's centre. A tie for every load added 1,200 cells beside routed pins,
+# and that pass stopped on DRT-1231.
 set tie_limit 12
 set tie_index 0
 set ties [lmap inst [$block getInsts] {expr {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] ? $inst : [continue]}}]
