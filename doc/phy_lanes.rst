@@ -173,7 +173,38 @@ The constraints put the lane inputs at these delays from the rising edge of thei
 
 A lane input may therefore change at the rising edge of its lane clock at the earliest, and must be settled 4.0 ns after that edge. Once the clock tree is built, the constraints count these delays from the lane clock's mean arrival at the lane's registers. Each lane clock carries 300 ps of setup and 8 ps of hold uncertainty, and the timing derates are 5% on cells and nets. ``laneN_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on its lane clock, and its paths are bounded to 1.0 ns instead of timed against the clock.
 
-The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. They are taken at SS and FF from the release database's views and given in a generated table. That table is not yet part of this note, and no figure stands in its place.
+The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R7 (final database at commit cc931cb, ``runs/port_timing.txt``, generated). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - 0
+     - 92.5 ps
+     - -17.4 ps
+     - 25.4 ps
+     - 8.6 ps
+   * - 1
+     - 88.7 ps
+     - -21.0 ps
+     - 25.0 ps
+     - 6.0 ps
+   * - 2
+     - 94.0 ps
+     - -21.1 ps
+     - 27.1 ps
+     - 5.6 ps
+   * - 3
+     - 97.3 ps
+     - -22.1 ps
+     - 29.7 ps
+     - 4.4 ps
+
+With the 4.0 ns and 0 ns of the constraints, counted from the lane clock's mean arrival at the lane registers, the sign-off timing of the same layout meets setup and hold on every lane input at SS, TT and FF (run R7, ``build/signoff/r7c``).
 
 Pins
 ----
@@ -231,7 +262,6 @@ The following are not given anywhere in the project, and this note makes no assu
 - when and why the PHY drives ``laneN_valid`` low, and what it sends on an 8b/10b code or disparity error
 - how the controller restarts the link through the PHY, and how long that takes
 - the drive strength and transition time of the PHY's outputs (the constraints drive every port with a ``BUFx2_ASAP7_75t_R``)
-- the lane pin positions on the release outline, until the table above is taken from the release database
 
 Verification
 ------------

@@ -1,3 +1,285 @@
+R7: hold cells off the shared nets, and the ECO stage
+=====================================================
+
+R7 starts from R6's placed database (synthesis to detailed placement at
+b0d0461; the only later change among those stages' inputs is the clock
+layers in ``flow/settings.tcl``, which no placement stage routes with) and
+redoes scan stitching, the clock tree, global and detailed routing and fill
+at commit 0e4c9c2. The ECO stage then ran three times on the same routed
+database: at 0e4c9c2, at 9fde7bc (stopped by the router) and at cc931cb,
+whose result went through the final stage and is the final database. Eight
+threads throughout. Detailed routing took 65 minutes to 0 markers (23,984
+after the first pass, 2,812 after the second), and the last ECO pass 51
+minutes.
+
+Setup on the tap registers
+--------------------------
+
+R6's global route showed the cause in its own table: hold repair on
+global-route parasitics took the worst setup slack from -18.4 ps to -37.1 ps.
+The hold cell sat on a repair buffer that fed both the feedforward products
+and the tap store's write data, so the delay that the store's 50 ps of hold
+asked for also slowed the products. R7's global-route stage repeats the same
+repair, and R7 showed the same step::
+
+    after design, setup and hold repair, mode func, global-route parasitics
+    core_clk          -39.4       -104.1        0.0          0.0
+
+Right after hold repair, every hold cell on a path with less than the 20 ps
+setup margin that reaches a macro input through buffers now gives its loads
+back to its input net, and that net is kept from further hold repair. The
+macro input then gets a delay cell of its own (``HB4xp67``) on a net of its
+own, placed at its pin, for every macro input with less than 15 ps of hold
+slack, and setup repair runs again without buffer removal::
+
+    hold cells on paths under 20 ps of setup slack removed: 1 of 1
+    macro input delay cells, round 0: 220
+    macro input delay cells, round 1: 8
+
+    after incremental repair, mode func, global-route parasitics
+    core_clk            0.0          0.0        0.0          0.0
+
+One hold cell was enough to cause the whole setup miss. The same two
+procedures (``route_session.tcl``) run again in the ECO stage on the
+extracted parasitics.
+
+Hold and slew margins
+---------------------
+
+R6 lost hold between global route and extraction (met at global route,
+-12.7 ps at FF on the flow's own extraction). The macro inputs now get
+15 ps of margin at global route, and the ECO stage repairs hold on the
+extracted layout. R6's slew misses were ``SE`` pins up to 36 ps over the
+320 ps limit at FF, which the flow's repair, working to the limit itself,
+had left. ``repair_design`` now keeps 20% of slew margin and 10% of
+capacitance margin at the tree, at global route and in the ECO stage. The
+tree stage leaves constant nets out of the macro isolation (R6: 2.74 ns on
+five isolation buffers driving 88 tie-driven pins each).
+
+The ECO stage
+-------------
+
+The ECO reads the routed, filled database with its extracted SPEF at SS and
+FF, removes the fillers, and edits inside an incremental global route:
+
+- hold cells on failing setup paths that feed a macro are given back (none
+  were found in R7), and macro inputs under 5 ps of hold get a delay cell
+  (one),
+- ``repair_design`` with the same margins (26 slew misses: 4 cells resized,
+  24 buffers),
+- setup repair with 5 ps of margin (none needed), hold repair with 3 ps and
+  ``scan_en`` free (69 endpoints, 40 hold buffers), setup repair again
+  without buffer removal,
+- legalization with every cell that stood before the edits locked (95,442
+  cells), so that only new and resized cells move,
+- each net whose pins or cells changed loses its wires (128 nets), and
+  detailed routing runs on the whole block.
+
+The stage would reroute a net and run the router again on ``DRT-1231`` (a pin
+left without an access point, which stopped R5's ECO); it was not needed in
+R7. The router's first pass found 898 markers, and the ECO route ended at 0
+markers after eight passes, 40 minutes in all, about 38 GB.
+
+First sign-off reading (R7, first ECO pass)
+-------------------------------------------
+
+The sign-off command ran on the first final database with the groups of
+R6's partial run and ``routing`` (``--out build/signoff/r7``), and was
+stopped in ``routing`` to free memory for the second ECO pass. The groups
+that had ended::
+
+    PASS  size, structure, crossings, placement, equiv, rtl, parasitics,
+          corners, power, exceptions, constrained, sdc, macros
+    FAIL  grid         fail pending/pins: nothing fails under the pending row
+    FAIL  ir           fail pending/run: nothing fails under the pending row
+    FAIL  slack        fail pending/setup/func/SS: nothing fails under the pending row
+                       fail hold/func/FF: -0.00869 ns, plan_tdata[38] to
+                       writer/plan_data[38]$_DFFE_PP_/D; 7 of 22573 endpoints miss
+    OPEN  electrical   fail slew/func/SS: 42 pins over; worst
+                       eq/tap_store/store[3].ram/_168_/A 0.6572 ns
+    FAIL  clocks       fail slew/func/TT: 61.067 ps (at most 60),
+                       writer/buffer[6].partial$_DFF_P_/CLK; 1 of 10164 pins over
+
+Setup was met at every corner, the grid was whole and the static drop was
+1.52% on each rail. Three causes were left, each read from the reports:
+
+- The seven hold misses were input-port paths (``plan_tdata`` into the
+  writer's registers), timed from a register near the clock's mean arrival
+  to one 59 ps later at FF. The flow's own extraction read them 6.6 ps
+  better than the sign-off command, so the ECO's hold margin of 3 ps left
+  them. The margin is now 10 ps.
+- The slew misses were the loads of tie cells. Synthesis left a
+  ``TIELOx1`` driving 177 pins (buffers before a tap store's unused data
+  bits), and ``repair_design`` never touches a constant net. The ECO now
+  gives each load of a tie cell its own (``repair_tie_fanout``: 201 high
+  and 999 low).
+- One clock pin saw 61.1 ps at TT (65.9 ps at SS in the flow). The ECO now
+  upsizes a leaf buffer (``BUFx16f`` to ``BUFx24``) whose sinks see more
+  than 60 ps at SS.
+
+The second ECO pass ran from the same routed database with these changes.
+
+Second and third ECO passes
+---------------------------
+
+The second pass gave each load of a tie cell a tie of its own (201 high and
+999 low, 1,200 new cells), took hold to 10 ps of margin (97 hold buffers)
+and upsized one clock leaf. Its router stopped at the start of the third
+pass::
+
+    [ERROR DRT-1231] Pin eq/adapt/taps\[151\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 174 ECO route, attempt 1: DRT-1231
+
+The retry found no pin to reroute, because it read the pin's name from the
+session's log file, which is written in blocks (and which an own check had
+opened and truncated beside the run, see below). The stage now reads the
+router's messages from a tee of the session's output (``utl::teeStringBegin``).
+The third pass splits each constant net into groups of at most twelve loads
+with a tie cell at each group's centre (83 cells in place of 1,200), so that
+fewer new cells stand beside routed pins.
+
+An own check remade the flow
+----------------------------
+
+The own checks were running on the first final database when the ECO script
+changed. ``gray-report-bad`` depends on the final database, so its make found
+the ECO stage out of date and ran it in the same build folder beside the
+second pass; the kernel stopped that copy for memory in its detailed route,
+and the next own check started a third copy, which was stopped by hand. The
+own checks now read the final database as it stands (``make -o``) and never
+remake the flow.
+
+Sign-off reading of the final database
+--------------------------------------
+
+``signoff run signoff/greigite_bdm.toml --only size,structure,crossings,
+equiv,rtl,grid,parasitics,electrical,slack,corners,placement,power,
+exceptions,constrained,clocks,sdc,macros,ir,routing -j 8 --record`` on the
+final database of the third ECO pass (``--out build/signoff/r7c``), with
+the pending list as it stood before R7::
+
+    PASS  size, structure, crossings, equiv, rtl, placement, power,
+          macros, parasitics, corners
+    FAIL  grid         fail pending/pins: nothing fails under the pending row
+    FAIL  ir           fail pending/run: nothing fails under the pending row
+    OPEN  electrical   fail slew/func/SS: 6 pins over; worst
+                       eq/tap_store/place5840/A 0.325 ns (at most 0.32)
+    FAIL  slack        fail pending/setup/func/SS: nothing fails under the pending row
+                       fail hold/func/FF: -0.008495 ns, plan_tdata[38] to
+                       writer/plan_data[38]$_DFFE_PP_/D; 4 of 22573 endpoints miss
+
+    FAIL  clocks       fail slew/func/TT: 60.877 ps (at most 60),
+                       writer/buffer[6].partial$_DFF_P_/CLK; 1 of 10164 pins over
+    PASS  exceptions, constrained, sdc, routing (5 of 5 items)
+
+    SIGNOFF FAIL greigite_bdm (not signed off): 14 passed; failed: grid, ir,
+    slack, clocks; open: electrical; not applicable: record; not run: lock,
+    design, bench, coverage, mutants, gatesim, frozen, antenna, drc, lvs,
+    rebuilt, levels, goals, faults
+
+Setup is met at every corner in both modes (+34.8 ps at SS in func), the
+grid is whole and the static drop is 1.52% on each rail, so the rows of
+setup, grid and IR are removed. Two misses are left, each a few ps:
+
+- Hold at FF on four input-port paths, ``plan_tdata[34]``, ``[35]``,
+  ``[38]`` and ``[45]`` into the writer's registers, -8.5 ps at worst. The
+  capture register is clocked 59 ps after the register near the clock's
+  mean arrival, from which the port's budget counts, and the flow's own
+  extraction reads these paths about 6 ps better than the sign-off command
+  (-2.1 ps at FF in the final stage's report). The ECO's margin of 10 ps
+  was taken against the flow's figure and did not cover the paths.
+- Slew at SS on six pins of repair buffers on tap-store write data, 5 ps
+  over the 320 ps limit at worst; TT and FF are met. The 20% margin of
+  ``repair_design`` was met on the flow's extraction.
+
+- One clock pin, ``writer/buffer[6].partial``, at 60.9 ps of slew at TT
+  against 60. The ECO's leaf upsizing reads the clock-pin slew before its
+  own edits, and on the routed database this pin was still under its
+  threshold of 60 ps at SS, so the leaf kept its size.
+
+The three stay in ``signoff/pending`` with these figures. ``runs/signoff.csv``
+holds the figures that this reading recorded (setup +34.8 ps, hold -8.5 ps,
+power 94.8 mW, wire length 650,671 um, cell area 12,717 um2). The run took
+47 minutes beside the own checks and was not repeated with the renewed
+pending list.
+
+Before and after
+----------------
+
+Figures of R6's final database against R7's. Timing, electrical, grid and
+rtl come from the sign-off command's reports, clocks and Gray buses from
+the project's scripts on the extracted final database, hold cells and
+``scan_en`` from the final stage's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - R6
+     - R7
+   * - Setup, func, SS / TT / FF (ps)
+     - -21.8 (TNS -35.9, three endpoints) / +248.3 / +325.6
+     - +34.8 / +252.0 / +332.9
+   * - Setup, shift, SS / TT / FF (ps)
+     - +614.4 / +733.0 / +796.5
+     - +615.0 / +734.1 / +797.9
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +19.1 / +8.8 / -9.0 (23 endpoints, TNS -83.9)
+     - +26.4 / +8.4 / -8.5 (4 endpoints, TNS -18.5)
+   * - Hold cells
+     - 1,501, 153.1 um2
+     - 1,831, 186.5 um2
+   * - Core insertion SS, skew (ps)
+     - 292.7 to 369.8, 77.1
+     - 293.1 to 366.5, 73.4
+   * - Core insertion FF, skew (ps)
+     - 195.9 to 265.2, 69.3
+     - 196.6 to 261.5, 64.9
+   * - Lane insertion at most, skew at most, SS / FF (ps)
+     - 135.1, 21.2 / 81.7, 15.4
+     - 134.2, 21.8 / 81.6, 16.2
+   * - Gray buses, worst spread and latest, SS / FF (ps)
+     - 114.8, 486.5 / 67.1, 325.4
+     - 115.0, 483.8 / 67.3, 322.7
+   * - Clock-pin slew at TT
+     - met
+     - 60.9 ps on one pin (listed)
+   * - Slew, pins over the limit, SS / TT / FF
+     - 127 / 125 / 284, worst 2.74 ns
+     - 6 / 0 / 0, worst 0.325 ns
+   * - Capacitance, ports without a buffer
+     - none, none
+     - none, none
+   * - rtl
+     - none open
+     - none open
+   * - ``scan_en`` in shift
+     - 10,262 of 10,262 pins, latest 4,927.5 ps
+     - 10,262 of 10,262 pins, latest 5,118.2 ps
+   * - Utilization, SLVT share
+     - 52.0%, 1.63%
+     - 52.1%, 1.62%
+   * - Detailed route, ECO route
+     - 0 markers, 67 min; no ECO; ``routing`` not run
+     - 0 markers, 65 min; ECO route 0 markers; ``routing`` passes
+   * - Grid, IR drop
+     - 32 supply pins open; IR not counted
+     - whole; 1.52% on each rail
+   * - DRC, LVS
+     - not run
+     - not run in this reading
+
+Not done in this reading
+------------------------
+
+The groups ``drc``, ``lvs``, ``gatesim``, ``antenna``, ``frozen``,
+``rebuilt``, ``levels``, ``goals``, ``faults`` and the function groups did not
+run in this reading (the function groups passed in CI on cc931cb). A full
+``make signoff`` from a clean checkout has not run on R7, and no release has
+been made.
+
+
 R6: closure pass on the frozen outline
 ======================================
 

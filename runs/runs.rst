@@ -88,6 +88,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers; DRC and LVS not run
      - 31,829 um2, 52.0%
+   * - R7
+     - 0e4c9c2 to cc931cb
+     - final database after three ECO passes, partial sign-off run; routed, extracted, sign-off timing
+     - +34.8
+     - 0
+     - +26.4 (SS), -8.5 (FF)
+     - 0
+     - 0 router markers, 0 after the ECO route; DRC and LVS in the release run
+     - 31,884 um2, 52.1%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -98,4 +107,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

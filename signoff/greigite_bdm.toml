@@ -72,3 +72,14 @@ from = ["lane*_rst_n"]
 to = ["lanes[*].lane_reset_sync.stage1", "lanes[*].lane_reset_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous lane resets, asserted at once and released through each lane's synchronizer"
+
+# HAND-OFF VIEWS
+# make views writes them from the final database; the committed copies are
+# the release's.
+[[rebuilt]]
+committed = "views/greigite_bdm.lef"
+built = "build/flow/views/greigite_bdm.lef"
+
+[[rebuilt]]
+committed = "views/greigite_bdm_*.lib"
+built = "build/flow/views/greigite_bdm_*.lib"

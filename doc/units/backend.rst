@@ -116,17 +116,30 @@ The last violations are fixed on the routed database by
 else stay as routed. It is the last scripted stage, and the final stage
 reads its database.
 
-- The extraction of ``5_3_route.odb`` is read at SS and FF. Fill is removed,
-  and ``repair_design``, setup repair (5 ps of margin) and hold repair (3 ps,
-  ``scan_en`` released) run inside an incremental global route, followed by
-  detailed placement.
+- The extraction of ``5_3_route.odb`` is read at SS and FF, fill is removed,
+  and the edits run inside an incremental global route.
+- Hold cells on failing setup paths that feed a macro give their loads back,
+  and macro inputs under 5 ps of hold get a delay cell of their own, with
+  the procedures of the global-route stage.
+- Constant nets are split into groups of at most twelve loads with a tie
+  cell each, since ``repair_design`` never buffers a constant net.
+- A clock leaf whose sinks see over 60 ps of slew at SS is upsized to
+  ``BUFx24``. The slew is read before the edits below, so an edit that loads
+  a leaf later is not seen (R7: one pin at 60.9 ps at TT).
+- ``repair_design`` with 20% of slew margin, setup repair (5 ps of margin),
+  hold repair (10 ps, ``scan_en`` released) and setup repair again without
+  buffer removal.
+- Detailed placement moves only new and resized cells: every cell that stood
+  before the edits is locked meanwhile.
 - Every net whose pins or whose cells' places changed loses its wires. The
   nets are compared by their pins and the places of their cells before and
   after the edits.
-- The detailed router then routes them. On a routed block it can stop with
-  DRT-1231, a pin without access point on a net that no edit touched (R5: a
-  scan input beside a moved cell). The stage then removes that net's wires
-  too and runs the router again, up to five times, and fails after that.
+- The detailed router then routes the whole block. On a routed block it can
+  stop with DRT-1231, a pin without access point on a net that no edit
+  touched (R5: a scan input beside a moved cell; R7: a scan-enable pin
+  beside 1,200 new tie cells). The stage reads the pins so named from a tee
+  of the session's output, removes their nets' wires and runs the router
+  again, up to six times in all, and fails after that.
 - Fill goes back, and the database is extracted and reported as in the
   route stage.
 

@@ -1,0 +1,266 @@
+Integration notes
+=================
+
+Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
+SRAM macros inside. The hub chip carries two of them, one per ADC link. This
+note gives what the chip needs to place, supply, clock and time the block.
+Figures are from run R7 (commit cc931cb) unless a line says otherwise.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/flow/views``. The LEF and the Liberty models are also committed under
+``views/`` and the sign-off run compares them with the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``greigite_bdm.lef``
+     - abstract: outline, pins, obstructions on M1 to M7, supply pins on M8
+   * - ``greigite_bdm.v``
+     - final netlist without taps and fillers
+   * - ``greigite_bdm_SS.spef`` and ``_TT``, ``_FF``
+     - extracted parasitics (one set of extraction rules, so the three differ
+       only in name)
+   * - ``greigite_bdm_func_SS.sdc`` and the other five
+     - standalone SDC of each mode and corner, port budgets written as numbers
+       against the clock ports
+   * - ``greigite_bdm_func_SS.lib`` and the other five
+     - Liberty timing model of each mode and corner, one corner a session
+   * - ``final.gds`` (``make gds``)
+     - layout; the SRAM and register-file macros are empty cells
+
+The timing models serve these uses:
+
+- ``greigite_bdm_func_*.lib`` for mission-mode timing of the chip.
+- ``greigite_bdm_shift_*.lib`` for scan shift at 100 MHz on every clock.
+
+Each model is written from its standalone SDC with ``set_driving_cell``
+turned off, because the tool would otherwise count the port's driving cell
+into every arc (about 25 ps on the clock port). The models are written without
+the SDC's 5% derates. The chip applies its own derates to the arcs. Without
+derates a model equals the flat timing of the same layout within 1.2 ps on the
+ports that ``make port-timing`` compares (``runs/port_timing.txt``). With the
+block's derates the flat setup, hold and clock-to-output are up to 28 ps
+larger than the model's.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 294.8 x 211.2 um (62,262 um2), origin at the south-west corner
+   * - Core
+     - inset 1.08 um on every side
+   * - Signal layers
+     - M1 to M7; M8 holds only the supply straps, M9 is free
+   * - Keep-outs
+     - none asked of the chip; inside, every macro has a 1 um halo and a hard
+       placement blockage
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``laneN_clk``, ``laneN_rst_n``, ``laneN_valid``, ``laneN_ctrl``,
+       ``laneN_data``, lane 0 northmost
+     - M4
+   * - north
+     - ``plan_*``, ``rpt_*``, ``core_clk``, ``core_rst_n``
+     - M5
+   * - east
+     - ``soft_*``
+     - M4
+   * - every edge
+     - ``scan_in[k]`` and ``scan_out[k]`` at the points nearest the ends of
+       chain k, ``scan_en``
+     - M4 or M5
+
+The lane pin positions are in the PHY lane view, in a table that
+``scripts/lane_pins.py`` writes from the final database.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``. Its supply pins are the M8
+straps (1.6 um wide at a 21.6 um pitch), which the chip's grid feeds from
+above. Under them the grid has M7 straps (0.544 um at 10.8 um), M5 and M6
+straps at 5.4 um, and M1 and M2 rails. The macros' M4 supply bars take vias
+from the M5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Static IR drop, worst rail
+     - 1.52% on ``VDD`` and on ``VSS``
+     - 2% of the supply
+   * - Power, sustained workload at 800 MHz, TT
+     - 94.8 mW
+     - reported
+
+The drop is computed by the sign-off command with its sources on the M8
+straps. The SRAM macros' power is the estimate that the specification gives
+for each kind, since their views are abstract.
+
+Clocks
+------
+
+The block has five clocks, all entering as ports: ``core_clk`` at 800 MHz and
+``lane0_clk`` to ``lane3_clk`` at 100 MHz, each lane's recovered clock. Every
+pair is asynchronous. The crossings are two-flop synchronizers, and every
+multi-bit crossing is a Gray-coded pointer whose bus is held to 1.0 ns from
+launch and 300 ps of spread (``runs/gray_report.txt``).
+
+The chip balances its neighbours to the insertion delays below, measured on
+the extracted final layout from the clock port to each register's and macro's
+clock pin (``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - SS
+     - FF
+     - Target
+   * - ``core_clk``
+     - 293.1 to 366.5 ps, skew 73.4 ps
+     - 196.6 to 261.5 ps, skew 64.9 ps
+     - 280 to 350 ps, skew 80 ps
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 108.6 to 134.2 ps, skew 21.8 ps at most
+     - 63.7 to 81.6 ps, skew 16.2 ps at most
+     - 250 ps at most, skew 80 ps
+
+Port budgets count from the mean clock arrival at the registers, so a
+neighbour that launches or captures at the block's mean insertion sees exactly
+the budgets in the table of the next section.
+
+Resets
+------
+
+Each of the five reset ports is active low, asserts asynchronously and is
+released through a two-flop synchronizer on its own clock. Each acts on its
+own domain alone.
+
+- ``core_rst_n`` clears the core: queues, burst buffers' state, estimator,
+  equalizer, reports and soft packets in flight, tap-store flags and the
+  configuration registers. While it is low, ``plan_tready``, ``rpt_tvalid``
+  and ``soft_tvalid`` are low. The tile leaves reset with the link down.
+- ``laneN_rst_n`` clears lane N's receiver. The core takes the link down and
+  restarts it once the lane acknowledges again.
+
+Every path from a reset port is bounded to 1.0 ns. The release order of the
+resets is free.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``scan_en`` = 0, ``core_clk`` at 1.25 ns, lane clocks at 10 ns
+   * - ``shift``
+     - ``scan_en`` = 1, every clock at 10 ns (100 MHz)
+
+There are 16 scan chains, each in one clock domain and never ending on a
+synchronizer's first stage. The flops are ASAP7 ``SDFH`` cells, which have only
+an inverted output, so a chain's bits alternate in polarity along it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 36
+
+   * - Chains
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 11
+     - ``core_clk``
+     - 762 (0 to 9), 761 (10, 11)
+     - ``scan_in[0:11]``, ``scan_out[0:11]``
+   * - 12 + N, N = 0 to 3
+     - ``laneN_clk``
+     - 253
+     - ``scan_in[12+N]``, ``scan_out[12+N]``
+
+``scan_en`` drives every scan flop's and clock gate's SE pin through its own
+buffer tree. In the shift mode it reaches the last of its 10,262 pins
+5,118.2 ps after the clock edge, with its 2.0 ns input budget, inside the
+10 ns shift cycle. The block has no test controller: the chip drives
+``scan_en`` and keeps every clock at the shift rate while it is high.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 22 30
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Modes
+   * - ``laneN_data``, ``laneN_ctrl``, ``laneN_valid``
+     - ``laneN_clk``
+     - input 0.0 to 4.0 ns
+     - func, shift
+   * - ``plan_*``, ``rpt_*``
+     - ``core_clk``
+     - 0.0 to 0.5 ns
+     - func, shift
+   * - ``soft_*``
+     - ``core_clk``
+     - 0.0 to 0.6 ns
+     - func, shift
+   * - ``scan_*``
+     - per chain
+     - 0.0 to 2.0 ns (shift), 0.0 to 0.5 ns (func)
+     - func, shift
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads 5 fF in
+the block's own timing. Each port has its own buffer inside the block.
+
+Two tiles
+---------
+
+The two tiles are copies of one block with no signal between them. Each takes
+its own four lanes, clocks, resets, plan, report and soft-bit streams and its
+own scan ports. The lane pins are on the west edge, so each tile's PHY lanes
+come in from that side. Each tile's ``core_clk`` is balanced to the insertion
+delay above on its own, since nothing crosses between the tiles.
+
+Open items
+----------
+
+The block is not signed off. The items below are listed in
+``signoff/pending`` with their figures and causes.
+
+- Hold at FF on four ``plan_tdata`` input-port paths, 8.5 ps short at
+  worst. A chip that drives ``plan_tdata`` with more than 8.5 ps of hold
+  beyond the 0 ns budget covers it.
+- Slew at SS on six internal pins, up to 5 ps over the 320 ps limit.
+- The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
+  FF: the chip must balance to the figures in the clock table, not to the
+  window.
