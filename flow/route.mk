@@ -55,14 +55,14 @@ FLOW_ECO    ?= 1
 FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
-$(eval $(call content_stamp,eco,$(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/layout_end.tcl))
+$(eval $(call content_stamp,eco,$(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/net_names.tcl))
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl
 
 # FINAL DATABASE
 # Net names made safe for Verilog and SPEF; writes final.odb, final.def,
 # final.spef and the timing table final.rpt.
-$(eval $(call content_stamp,final,$(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl))
+$(eval $(call content_stamp,final,$(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/net_names.tcl))
 $(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(STAMPS)/final.sha
 	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final.log $(ROUTE_SCRIPTS)/final.tcl
 

@@ -2,15 +2,24 @@ set route_input $::env(FLOW_BUILD)/5_3_route.odb
 set hold_margin 5.0
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
+source $::env(FLOW_ROOT)/flow/scripts/net_names.tcl
 
-# The decisions read the routed layout's extraction. Nets whose pins change
-# lose their parasitics and are estimated from placement until extraction.
+# The decisions read the routed layout's own extraction, made here after the
+# nets named after instances are renamed. R7's ECO read the route stage's
+# SPEF, where those names hid every clock net's parasitics: a clock pin at
+# 65.7 ps of slew at sign-off read 13 ps there, and its clock arrivals had
+# no wire in them. Nets whose pins change lose their parasitics and are
+# estimated from placement until the last extraction.
 set report [open $build/6_eco.rpt w]
 set block [ord::get_db_block]
+puts $report "nets named after instances renamed: [rename_instance_nets]"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco_input.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/5_3_route.spef
+    read_spef -corner $corner $build/6_eco_input.spef
 }
-puts $report [slack_table "routed, before the ECO, mode func, extracted"]
+puts $report [slack_table "\nrouted, before the ECO, mode func, extracted"]
 flush $report
 
 # CONNECTIONS BEFORE THE EDITS
@@ -82,7 +91,7 @@ foreach tie $ties {
         set group [lrange $loads $first [expr {$first + $tie_limit - 1}]]
         set name eco_tie_$tie_index
         set cell [odb::dbInst_create $block [$tie getMaster] $name]
-        set group_net [odb::dbNet_create $block $name]
+        set group_net [odb::dbNet_create $block ${name}_net]
         [$cell findITerm [[$output getMTerm] getName]] connect $group_net
         set sum_x 0
         set sum_y 0
@@ -101,40 +110,77 @@ foreach tie $ties {
 puts $report "tie cells added to split constant nets: $tie_index"
 
 # CLOCK PINS
-# The clock-pin slew limit of 60 ps holds at TT. R7's one miss (61.1 ps at
-# TT, 65.9 ps at SS in the flow) sat on one leaf, so a leaf whose
-# sinks see more than 60 ps at SS is upsized; timing repair below then
-# takes the few ps that its sinks move.
-set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set upsized {}
+# The clock-pin slew limit of 60 ps holds at TT, about 0.93 of the slew at
+# SS. R7's one miss (60.9 ps at TT, 65.7 ps at SS) was a flop 48 um from
+# the leaf that drove it and its sixteen other sinks, under 55 ps each;
+# the far wire sets that slew, and a BUFx24 in place of the leaf's BUFx16f
+# took only 0.3 ps off. A sink over 58 ps at SS is therefore moved to a new
+# leaf buffer beside it, on the net that feeds its old leaf, so that it
+# keeps that leaf's depth in the tree. Sinks of one leaf share a new
+# buffer. Gated leaves are handled alike, as the new buffer hangs on the
+# gate's own output net.
+set clock_slew_limit 58.0
+set far_sinks {}
 foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] <= 60} {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} {
         continue
     }
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        set leaf [$iterm getInst]
-        if {[$iterm isOutputSignal] && [[$leaf getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"
-                && [lsearch -exact $upsized [$leaf getName]] < 0} {
-            $leaf swapMaster $leaf_master
-            lappend upsized [$leaf getName]
-        }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [lindex [lmap term [[$iterm getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        puts $report "clock pin [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps at SS, driven by [$leaf getName], not a buffer: left"
+        continue
     }
+    dict lappend far_sinks [$leaf getName] $iterm
+    puts $report "clock pin [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps at SS from [$leaf getName]"
 }
-puts $report "clock leaves upsized for clock-pin slew: [llength $upsized] ([join $upsized {, }])"
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set new_leaves 0
+dict for {leaf_name sinks} $far_sinks {
+    set leaf [$block findInst $leaf_name]
+    set parent [[$leaf findITerm A] getNet]
+    set name core_clk_eco_leaf_$new_leaves
+    set cell [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $parent
+    [$cell findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $cell setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $cell setPlacementStatus PLACED
+    puts $report "new leaf $name on [$parent getName] for [llength $sinks] sink(s) of $leaf_name"
+    incr new_leaves
+}
+puts $report "clock leaves added for clock-pin slew: $new_leaves"
 
 # Slew and load first, then setup, then hold with scan_en free so that shift
-# paths are repaired too. Hold keeps 10 ps of margin: R7's sign-off found
-# input-port paths 6.6 ps worse than the flow's own extraction.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+# paths are repaired too. Hold keeps 10 ps of margin for the difference
+# between this extraction and sign-off's. R7's ECO left six pins over the
+# slew limit at SS: eq/tap_store/wire10026, which slew repair put in front
+# of a 70 um wire, is an HB1xp67 delay cell in the final layout (324 ps at
+# the far end), and scan_en's branch to four clock gates' SE reads 322 ps.
+# Slew is therefore repaired again after hold, and then setup once more
+# without undoing hold cells.
+proc repair_slew {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+}
+repair_slew
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
-
-# Hold cells may cost setup where a load shares their net, and removing them
-# again would undo the hold repair.
+repair_slew
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 set locked {}
 foreach inst [$block getInsts] {
@@ -222,8 +268,13 @@ if {[file exists $build/6_eco_drc.rpt]} {
 }
 puts $report "\ndetailed route after the ECO: $markers violations"
 place_fill
+puts $report "nets named after instances renamed: [rename_instance_nets]"
 write_db $build/6_eco.odb
 write_def $build/6_eco.def
 extract_and_report 6_eco $report "after the ECO"
+set over [lmap pin [get_pins -hierarchical */CLK] {
+    expr {[get_property $pin slew_max] > $clock_slew_limit ? [get_full_name $pin] : [continue]}
+}]
+puts $report "clock pins over $clock_slew_limit ps at SS after the ECO: [llength $over] [join $over {, }]"
 close $report
 puts [exec cat $build/6_eco.rpt]
