@@ -27,13 +27,14 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed
      - detailed route; then, as a step of its own, fill and extracted slack
        per clock and mode
    * - ``eco``
-     - ``6_eco.odb``, ``6_eco.def``, ``6_eco.spef``, ``6_eco.rpt``
-     - slew, setup and hold repair on the extracted routed database, the
+     - ``6_eco_input.spef``, ``6_eco.odb``, ``6_eco.def``, ``6_eco.spef``,
+       ``6_eco.rpt``
+     - nets named after instances renamed, slew, setup and hold repair on the extracted routed database, the
        touched nets routed again, fill, extracted slack per clock and mode;
        ``FLOW_ECO=0`` leaves it out
    * - (final)
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.rpt``
-     - clock-tree nets renamed where they share a buffer's name, extracted
+     - nets renamed where they share an instance's name, extracted
        slack per clock and mode
    * - ``gds``
      - ``final.gds``
@@ -116,19 +117,37 @@ The last violations are fixed on the routed database by
 else stay as routed. It is the last scripted stage, and the final stage
 reads its database.
 
-- The extraction of ``5_3_route.odb`` is read at SS and FF, fill is removed,
-  and the edits run inside an incremental global route.
+- Nets named after an instance are renamed first (the clock-tree stage
+  names each buffer's output net after the buffer), and the routed layout,
+  with the same nets renamed, is extracted in a session of its own
+  (``flow/scripts/eco_extract.tcl``) and read at SS and FF. Extraction drops
+  the router's patches from the database it reads, and an ECO that
+  extracted in its own session stopped in the router on a broken net. A SPEF reader
+  takes such a net's internal nodes for pins of the instance and drops its
+  parasitics, so the route stage's SPEF, which R7's ECO read, had no clock
+  wires in it: a clock pin that sign-off reads at 65.7 ps of slew read
+  13 ps, and R7's ECO and route-stage slack tables were taken on clock
+  arrivals without wire delay. The final stage renames nets in the same
+  way (``flow/scripts/net_names.tcl``).
+- Fill is removed, and the edits run inside an incremental global route.
 - Hold cells on failing setup paths that feed a macro give their loads back,
   and macro inputs under 5 ps of hold get a delay cell of their own, with
   the procedures of the global-route stage.
 - Constant nets are split into groups of at most twelve loads with a tie
   cell each, since ``repair_design`` never buffers a constant net.
-- A clock leaf whose sinks see over 60 ps of slew at SS is upsized to
-  ``BUFx24``. The slew is read before the edits below, so an edit that loads
-  a leaf later is not seen (R7: one pin at 60.9 ps at TT).
+- A clock sink over 58 ps of slew at SS (the limit is 60 ps at TT, about
+  0.93 of the slew at SS) moves to a new leaf buffer (``BUFx4f``) placed
+  beside it, on the net that feeds its old leaf, so that it keeps that
+  leaf's depth in the tree; sinks of one leaf share the new buffer. R7's one
+  clock-pin miss was a flop 48 um from the leaf that drove it and sixteen
+  other sinks. Its slew came from that wire: a ``BUFx24`` in place of the
+  leaf's ``BUFx16f`` took 0.3 ps off it.
 - ``repair_design`` with 20% of slew margin, setup repair (5 ps of margin),
-  hold repair (10 ps, ``scan_en`` released) and setup repair again without
-  buffer removal.
+  hold repair (10 ps, ``scan_en`` released), ``repair_design`` once more,
+  since hold cells load their drivers' nets (R7: ``wire10026``, which slew
+  repair added in front of a 70 um wire, is an ``HB1xp67`` delay cell in
+  the final layout, with 324 ps at its far end), and setup repair again
+  without buffer removal.
 - Detailed placement moves only new and resized cells: every cell that stood
   before the edits is locked meanwhile.
 - Every net whose pins or whose cells' places changed loses its wires. The

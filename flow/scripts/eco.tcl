@@ -4,18 +4,16 @@ source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
 source $::env(FLOW_ROOT)/flow/scripts/net_names.tcl
 
-# The decisions read the routed layout's own extraction, made here after the
-# nets named after instances are renamed. R7's ECO read the route stage's
-# SPEF, where those names hid every clock net's parasitics: a clock pin at
-# 65.7 ps of slew at sign-off read 13 ps there, and its clock arrivals had
-# no wire in them. Nets whose pins change lose their parasitics and are
-# estimated from placement until the last extraction.
+# The decisions read the routed layout's extraction (eco_extract.tcl, in a
+# session of its own), made after the nets named after instances are
+# renamed; they are renamed here in the same way. R7's ECO read the route
+# stage's SPEF, where those names hid every clock net's parasitics: a clock
+# pin at 65.7 ps of slew at sign-off read 13 ps there, and its clock
+# arrivals had no wire in them. Nets whose pins change lose their
+# parasitics and are estimated from placement until the last extraction.
 set report [open $build/6_eco.rpt w]
 set block [ord::get_db_block]
 puts $report "nets named after instances renamed: [rename_instance_nets]"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco_input.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_eco_input.spef
 }
