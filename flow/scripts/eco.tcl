@@ -14,12 +14,6 @@ source $::env(FLOW_ROOT)/flow/scripts/net_names.tcl
 set report [open $build/6_eco.rpt w]
 set block [ord::get_db_block]
 puts $report "nets named after instances renamed: [rename_instance_nets]"
-# Placement estimates come first, so that a net that an edit changes is
-# estimated again from placement: without them, the repairs read such nets
-# with no wire at all (EST-0027): in R8's first pass, a BUFx8 that slew
-# repair added to drive 71 of scan_en's SE pins reached 323 ps once routed.
-# The SPEF then replaces the estimates of every net as routed.
-estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_eco_input.spef
 }
@@ -181,12 +175,17 @@ puts $report "clock leaves added for clock-pin slew: $new_leaves"
 # the far end), and scan_en's branch to four clock gates' SE reads 322 ps.
 # Slew is therefore repaired again after hold, and then setup once more
 # without undoing hold cells.
+#
 # Slew repair takes no delay cell as a buffer (R7's wire10026 is an
-# HB1xp67).
+# HB1xp67), and keeps 30% of margin. A net that the repair builds is read
+# with no wire until the last extraction (EST-0027; placement estimates
+# beside the SPEF stop the repair with EST-0104), and in R8's first pass a
+# BUFx8 that it added for 71 of scan_en's SE pins, at 20% of margin,
+# reached 323 ps once routed.
 proc repair_slew {} {
     set_dont_use [get_lib_cells HB*]
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 30 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }
