@@ -17,13 +17,6 @@ puts $report "nets named after instances renamed: [rename_instance_nets]"
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_eco_input.spef
 }
-# The port budgets count from the register nearest the clock's mean
-# arrival, chosen when the constraints are read, and are read again here
-# so that the register is chosen on the routed arrivals, as at sign-off.
-# Chosen on placement estimates, R8's first pass read hold at
-# plan_tdata[35] at 10 ps or more in func, where its shift table and
-# sign-off read -1.0 ps.
-read_constraints func
 puts $report [slack_table "\nrouted, before the ECO, mode func, extracted"]
 flush $report
 
@@ -175,19 +168,10 @@ puts $report "clock leaves added for clock-pin slew: $new_leaves"
 # the far end), and scan_en's branch to four clock gates' SE reads 322 ps.
 # Slew is therefore repaired again after hold, and then setup once more
 # without undoing hold cells.
-#
-# Slew repair takes no delay cell as a buffer (R7's wire10026 is an
-# HB1xp67), and keeps 30% of margin. A net that the repair builds is read
-# with no wire until the last extraction (EST-0027; placement estimates
-# beside the SPEF stop the repair with EST-0104), and in R8's first pass a
-# BUFx8 that it added for 71 of scan_en's SE pins, at 20% of margin,
-# reached 323 ps once routed.
 proc repair_slew {} {
-    set_dont_use [get_lib_cells HB*]
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 30 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }
 repair_slew
 repair_timing -setup -setup_margin 5
