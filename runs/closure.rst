@@ -1,3 +1,210 @@
+R8: the ECO on the routed clock nets, and release 1.0
+=====================================================
+
+R8 redoes only the ECO stage and what follows it (final stage, GDS, views),
+from R7's routed and filled database (``5_3_route.odb``, routing at
+0e4c9c2). The ECO ran to the end once, at abbd035 (R8a); its final database
+went through the final stage, GDS and views, and is the final database of
+release 1.0. A second pass with two more fixes (R8b) stopped in its route
+and was given up for time. Eight threads throughout.
+
+Clock nets without parasitics
+-----------------------------
+
+R7's one clock-pin miss (60.9 ps at TT on
+``writer/buffer[6].partial$_DFF_P_/CLK``) led to the cause of all three of
+R7's misses. Read by OpenROAD on R7's final database, that pin has 65.7 ps
+of slew at SS, the same figure as the sign-off command's; read on the routed
+database with the route stage's SPEF, as R7's ECO read it, it had 13 ps, and
+the SPEF reader warned of pins that it could not find (``STA-1652``, pin
+``core_clk_leaf_613:18 not found``). The clock-tree stage names each
+buffer's output net after the buffer, and a SPEF reader takes such a net's
+internal nodes for pins of the instance: every clock net of the route
+stage's SPEF was read with no parasitics. The final stage renames those
+nets, which is why its SPEF and the sign-off command agreed, but the route
+stage's tables and R7's ECO timed the tree without wires.
+
+The ECO now renames the nets first (``flow/scripts/net_names.tcl``, shared
+with the final stage) and reads an extraction of the renamed routed
+database made in a session of its own (``flow/scripts/eco_extract.tcl``).
+A first try that extracted inside the ECO session stopped in the router
+(``checkConnectivity break, net plan_tdata[14]``, then a crash): extraction
+drops the router's patches from the database that it reads.
+
+With the clock wires read, hold before the ECO reads -1.6 ps at FF (R7's
+ECO read -12.8 ps on the same database).
+
+The far clock sink
+------------------
+
+The pin's leaf, ``core_clk_leaf_579`` (``BUFx16f``), drives seventeen
+sinks; sixteen lie within 10 um of it and read 33 to 54 ps at SS, and this
+flop lies 48 um away at 65.7 ps. A ``BUFx24`` in its place, tried on the
+final database, took 0.3 ps off: the wire sets the slew. The ECO now moves
+each sink over 58 ps at SS (the limit of 60 ps holds at TT, about 0.93 of
+the SS figure) to a new leaf buffer (``BUFx4f``) beside it, on the net that
+feeds its old leaf, so that it keeps the old leaf's depth in the tree::
+
+    clock pin writer/buffer[6].partial$_DFF_P_/CLK: 66.2 ps at SS from core_clk_leaf_579
+    clock pin writer/write_path[2].samples[122]$_DFF_P_/CLK: 58.4 ps at SS from core_clk_leaf_9
+    new leaf core_clk_eco_leaf_0 on core_clk_mid_22_net for 1 sink(s) of core_clk_leaf_579
+    new leaf core_clk_eco_leaf_1 on writer/write_path\[2\].gated_clk for 1 sink(s) of core_clk_leaf_9
+
+After the ECO no clock pin is over 58 ps at SS in the flow's extraction.
+
+R8a
+---
+
+The ECO at abbd035 also repaired slew again after hold repair, and its hold
+repair found 193 endpoints under the 10 ps margin and added 187 hold
+buffers. It added 297 cells in all and rerouted 525 nets; the ECO route
+ended at 0 markers after six passes (1,251 markers after the first, 37
+minutes, 39.2 GB at most). The final stage read func met and
+shift at -1.0 ps of hold at FF on one endpoint. ``make signoff`` ran from a
+clean clone of 4da941d (views from R8a committed) beside
+``signoff run --release``; both were stopped after about 30 minutes, when
+the second ECO pass needed the memory. The groups that had ended::
+
+    PASS  rebuilt, size, structure, design, bench, placement, crossings,
+          coverage, grid, equiv, lvs, gatesim, rtl, power, mutants,
+          parasitics, corners, macros
+    OPEN  slack        fail hold/func/FF: -0.000973 ns, plan_tdata[35] to
+                       writer/plan_data[35]$_DFFE_PP_/D; 1 of 22573 endpoints miss
+                       (the same in shift)
+    OPEN  electrical   fail slew/func/SS: 14 pins over; worst
+                       eq/tap_store/place5840/A 0.3249 ns (at most 0.32)
+
+Two causes, each read from the reports:
+
+- Hold. The port budgets count from the register nearest the clock's mean
+  arrival (``at_mean_arrival``), which is chosen when the constraints are
+  read. The ECO session read them before the SPEF, so the register was
+  chosen on placement estimates, and the ECO's hold repair (10 ps of
+  margin) read ``plan_tdata[35]`` at 10 ps or more, where the final stage's
+  shift table, which reads its constraints after the SPEF, and the sign-off
+  command read -1.0 ps. The ECO now reads the constraints again after the
+  SPEF.
+- Slew. Two of the pins are R7's (``wire10026``, a buffer that slew repair
+  added in front of a 70 um wire, is an ``HB1xp67`` delay cell); twelve
+  are SE pins behind ``wire10041``, a ``BUFx8`` that slew repair added for
+  71 SE pins, at 323 ps. A net that the repair builds is read with no wire
+  until the last extraction (``EST-0027``); placement estimates set beside
+  the SPEF stopped the repair (``EST-0104``). Slew repair now takes no
+  delay cell and keeps 30% of margin in the ECO.
+
+R8b
+---
+
+The second pass (at 78a130d's ``eco.tcl``) read the constraints again after
+the SPEF and repaired slew at 30% of margin without delay cells. Before the
+ECO it read hold at -1.6 ps (TNS -2.9 ps, where R8a read -2.0 ps), and its
+slew repair found 90 misses (R8a: 26), resized 6 cells and added 98 buffers;
+hold repair added 197 hold buffers. It added 381 cells and rerouted 680
+nets. Its route had 2,840 markers after the first pass and 313 after the
+second, and stopped at the start of the third, 38 minutes in, on
+``DRT-1231`` (``estimator/correlator/p2_im[7]$_DFF_P_/SI`` without an
+access point, on a net that no edit touched). The stage removed that net's
+wires and started the router again, as it is written to; that route would
+have taken another 40 minutes, and the pass was stopped so that the release
+could run within the session. A try before it, with placement estimates set
+beside the SPEF so that edited nets would not be read without wire, stopped
+in the first slew repair (``EST-0104``, inconsistent parasitics state).
+``eco.tcl`` is back at the content that made R8a, so that the release
+commit builds R8a's database; R8b's changes are in the history at 78a130d
+and are the next step.
+
+Release reading (R8a)
+---------------------
+
+``make signoff`` from a clean clone of 4ba0e17, whose build folder held
+R8a's stages (every content stamp matched, so no stage was redone), with
+``signoff run signoff/greigite_bdm.toml --release --out
+build/signoff/release`` beside it on the same build::
+
+    make signoff (build/signoff/full, no --record)
+    OPEN  electrical   fail slew/func/SS: 14 pins over; worst
+                       eq/tap_store/place5840/A 0.3249 ns (at most 0.32)
+    OPEN  slack        fail hold/func/FF: -0.000973 ns, plan_tdata[35] to
+                       writer/plan_data[35]$_DFFE_PP_/D; 1 of 22573 endpoints miss
+    PASS  every other group; record 16 of 16 within 2% of runs/signoff.csv
+    SIGNOFF OPEN greigite_bdm (not signed off): 27 passed; open: slack,
+    electrical; not applicable: lock, frozen, antenna, levels, faults
+
+    --release (build/signoff/release)
+    SIGNOFF FAIL greigite_bdm (not signed off): 27 passed; failed: slack,
+    electrical; not applicable: lock, frozen, antenna, levels, faults
+
+The run took 57 minutes, the release run 59, both beside CI. The own checks
+passed but for ``clock-report``: the core window as before, and now the SS
+skew, 89.6 ps against 80. The flop that the ECO moved to a leaf of its own,
+``writer/buffer[6].partial``, arrives at 276.9 ps at SS, 16.2 ps before
+every other sink. Its new ``BUFx4f`` replaced the old leaf's ``BUFx16f``
+and 48 um of wire at the same depth, and the ECO does not match the old
+arrival; without that sink the spread is 73.4 ps, as in R7.
+
+Before and after
+----------------
+
+Sign-off figures of R7's final database (``build/signoff/r7c``) against
+R8a's (``build/signoff/full``); clocks and Gray buses from the project's
+scripts on the final SPEF, hold cells and ``scan_en`` from the final
+stage's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - R7
+     - R8a
+   * - Setup, func, SS / TT / FF (ps)
+     - +34.8 / +252.0 / +332.9
+     - +34.8 / +251.6 / +333.1
+   * - Setup, shift, SS / TT / FF (ps)
+     - +615.0 / +734.1 / +797.9
+     - +615.0 / +734.1 / +797.9
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +26.4 / +8.4 / -8.5 (4 endpoints, TNS -18.5)
+     - +25.4 / +13.3 / -1.0 (1 endpoint)
+   * - Hold cells
+     - 1,831, 186.5 um2
+     - 1,921, 195.7 um2
+   * - Core insertion SS, skew (ps)
+     - 293.1 to 366.5, 73.4
+     - 276.9 to 366.5, 89.6 (73.4 without the moved sink)
+   * - Core insertion FF, skew (ps)
+     - 196.6 to 261.5, 64.9
+     - 189.7 to 261.5, 71.8
+   * - Lane insertion at most, skew at most, SS / FF (ps)
+     - 134.2, 21.8 / 81.6, 16.2
+     - 134.2, 21.8 / 81.6, 16.2
+   * - Gray buses, worst spread and latest, SS / FF (ps)
+     - 115.0, 483.8 / 67.3, 322.7
+     - 115.0, 483.8 / 67.3, 322.7
+   * - Clock-pin slew at TT
+     - 60.9 ps on one pin
+     - 53.2 ps at worst
+   * - Slew, pins over the limit, SS / TT / FF
+     - 6 / 0 / 0, worst 0.325 ns
+     - 14 / 0 / 0, worst 0.325 ns
+   * - Capacitance, ports without a buffer, rtl
+     - none, none, none open
+     - none, none, none open
+   * - ``scan_en`` in shift
+     - 10,262 of 10,262 pins, latest 5,118.2 ps
+     - 10,262 of 10,262 pins, latest 5,119.0 ps
+   * - Utilization, SLVT share
+     - 52.1%, 1.62%
+     - 52.2%, 1.63%
+   * - ECO route; routing, DRC, LVS
+     - 0 markers; ``routing`` passes; DRC and LVS not run
+     - 0 markers; ``routing``, ``drc`` and ``lvs`` pass
+   * - Grid, IR drop, power
+     - whole, 1.52%, 94.8 mW
+     - whole, 1.52%, 94.8 mW
+
+
+
 R7: hold cells off the shared nets, and the ECO stage
 =====================================================
 

@@ -97,6 +97,24 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers, 0 after the ECO route; DRC and LVS in the release run
      - 31,884 um2, 52.1%
+   * - R8a
+     - abbd035 to 4ba0e17
+     - ECO pass on R7's routed database, final database of release 1.0, full sign-off run; routed, extracted, sign-off timing
+     - +34.8
+     - 0
+     - +25.4 (SS), -1.0 (FF)
+     - 0
+     - 0 markers after the ECO route; DRC and LVS pass
+     - 31,893 um2, 52.2%
+   * - R8b
+     - 78a130d
+     - ECO pass stopped in its route (DRT-1231), given up for time
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 313 markers after the second pass
+     - n/a
    * - CTS1
      - R1 database
      - clock tree trial
@@ -107,4 +125,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -162,6 +162,25 @@ reads its database.
 - Fill goes back, and the database is extracted and reported as in the
   route stage.
 
+Weaknesses of the stage as it stands, seen in R8 (``runs/closure.rst``)
+and not yet mended in the release:
+
+- The session reads the constraints before the SPEF, so the register that
+  each port budget counts from (the one nearest the clock's mean arrival)
+  is chosen on placement estimates. Hold repair then read
+  ``plan_tdata[35]`` at 10 ps or more where sign-off reads -1.0 ps. Reading
+  the constraints again after the SPEF is the fix that R8b carried.
+- A net that a repair builds or changes is read with no wire until the last
+  extraction (``EST-0027``), so slew repair and hold repair judge it
+  without its wire: a ``BUFx8`` added for 71 SE pins reached 323 ps once
+  routed. Placement estimates set beside the SPEF stop the repair
+  (``EST-0104``). R8b took a 30% slew margin in the ECO instead; it did not
+  finish.
+- Slew repair may take a delay cell as its buffer (``wire10026`` is an
+  ``HB1xp67``, 324 ps at its far end); R8b kept delay cells out of it.
+- The ECO route can still stop on ``DRT-1231`` on a net that no edit
+  touched (R8b, 38 minutes in), and each retry is a whole new route.
+
 GDS
 ---
 
