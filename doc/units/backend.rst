@@ -176,8 +176,9 @@ and not yet mended in the release:
   routed. Placement estimates set beside the SPEF stop the repair
   (``EST-0104``). R8b took a 30% slew margin in the ECO instead; it did not
   finish.
-- Slew repair may take a delay cell as its buffer (``wire10026`` is an
-  ``HB1xp67``, 324 ps at its far end); R8b kept delay cells out of it.
+- A buffer that slew repair adds can end as a delay cell (``wire10026`` is
+  an ``HB1xp67`` in the layout, 324 ps at its far end); R8b kept delay cells
+  out of slew repair.
 - The ECO route can still stop on ``DRT-1231`` on a net that no edit
   touched (R8b, 38 minutes in), and each retry is a whole new route.
 

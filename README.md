@@ -44,7 +44,7 @@ Closed in R8: the clock-pin slew (a flop 48 um from its leaf moved to a leaf of 
 
 Open, each listed in [signoff/pending](signoff/pending) with its cause:
 - Hold at FF, -1.0 ps on `plan_tdata[35]` into `writer/plan_data[35]` (func and shift). The ECO chooses the register that port budgets count from on placement estimates, since it reads the constraints before its extraction.
-- Slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one is a delay cell that slew repair took as its buffer) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
+- Slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one, added by slew repair, is an HB1xp67 delay cell in the layout) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
 - `core_clk` insertion window at SS and FF and skew at SS (89.6 ps against 80, from the one flop that the ECO gave a leaf of its own; 73.4 ps without it). The window cannot hold at both corners (see the row).
 - A second ECO pass (R8b) with fixes for the first two stopped in its route on `DRT-1231` and could not be finished in the session ([runs/closure.rst](runs/closure.rst)).
 - CI takes about 27 minutes on its longest chain against the 20 minutes aimed for: timing-driven global placement spends 13 minutes in one single-threaded rebuffering pass, and changing it changes the placement and every later stage.
@@ -74,6 +74,6 @@ Other targets: `make cases` regenerates the testbench vectors from the model, `m
 - Signed off by both runs: every function group (design, bench, coverage, mutants, gatesim), size, structure, crossings, equivalence and the final netlist against the RTL, placement, routing, DRC, LVS, parasitics, corners, setup in both modes at SS, TT and FF, clocks (clock-pin slew and port skew), exceptions, constraints, SDC, macros, power, the grid and IR drop, the rebuilt views, the goals and the record.
 - Listed misses, each a row of [signoff/pending](signoff/pending):
   - Hold at FF: -1.0 ps on `plan_tdata[35]` into `writer/plan_data[35]`, in func and shift. Cause: the ECO chose the register that port budgets count from on placement estimates.
-  - Slew at SS: 14 pins, worst 0.325 ns against 0.32. Cause: a delay cell used as a slew-repair buffer, and an ECO buffer on 71 SE pins that the repair judged without its wire.
+  - Slew at SS: 14 pins, worst 0.325 ns against 0.32. Cause: a slew-repair buffer that is an HB1xp67 delay cell in the layout, and an ECO buffer on 71 SE pins that the repair judged without its wire.
   - The core clock insertion window at SS and FF, and the skew at SS (89.6 ps against 80): see the row and doc/units/clock_tree.rst.
 - The hand-off views of the release are in [views/](views/README.rst). The integration notes name what is open for chip integration.
