@@ -38,7 +38,7 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 | Power, workload at 800 MHz, TT | reported | 94.8 mW, of which the SRAM macros' share is their Liberty estimate | release run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 1.1 ps at SS and FF without derates; with the block's derates the flat figures are up to 28 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 29.9 minutes beside the two sign-off runs (about 27 minutes on its longest chain alone, R7); not near 20 (open) | CI on 4ba0e17 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 29.9 minutes beside the two sign-off runs (about 27 minutes on its longest chain alone, on cc931cb); not near 20 (open) | CI on 4ba0e17 |
 
 Closed in R8: the clock-pin slew (a flop 48 um from its leaf moved to a leaf of its own), hold on three of R7's four `plan_tdata` paths, and the cause of the flow's optimistic clock timing (the route stage's SPEF lost every clock net's parasitics to nets named after their buffers; the ECO now reads its own extraction of the renamed nets). Earlier: setup at every corner, the power grid and static drop, the ECO stage as the last scripted stage, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
