@@ -38,7 +38,7 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 | Power, workload at 800 MHz, TT | reported | 94.8 mW, of which the SRAM macros' share is their Liberty estimate | release run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 1.1 ps at SS and FF without derates; with the block's derates the flat figures are up to 28 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 29.9 minutes beside the two sign-off runs (about 27 minutes on its longest chain alone, on cc931cb); not near 20 (open) | CI on 4ba0e17 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 25.6 minutes alone on a clean checkout of 9df713d, 29.9 minutes on 4ba0e17 beside the two sign-off runs; not near 20 (open) | CI on 9df713d and 4ba0e17 |
 
 Closed in R8: the clock-pin slew (a flop 48 um from its leaf moved to a leaf of its own), hold on three of R7's four `plan_tdata` paths, and the cause of the flow's optimistic clock timing (the route stage's SPEF lost every clock net's parasitics to nets named after their buffers; the ECO now reads its own extraction of the renamed nets). Earlier: setup at every corner, the power grid and static drop, the ECO stage as the last scripted stage, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
@@ -47,7 +47,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its cause:
 - Slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one, added by slew repair, is an HB1xp67 delay cell in the layout) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
 - `core_clk` insertion window at SS and FF and skew at SS (89.6 ps against 80, from the one flop that the ECO gave a leaf of its own; 73.4 ps without it). The window cannot hold at both corners (see the row).
 - A second ECO pass (R8b) with fixes for the first two stopped in its route on `DRT-1231` and could not be finished in the session ([runs/closure.rst](runs/closure.rst)).
-- CI takes about 27 minutes on its longest chain against the 20 minutes aimed for: timing-driven global placement spends 13 minutes in one single-threaded rebuffering pass, and changing it changes the placement and every later stage.
+- CI takes 25.6 minutes against the 20 minutes aimed for: timing-driven global placement spends 13 minutes in one single-threaded rebuffering pass, and changing it changes the placement and every later stage.
 
 ## Tools
 
@@ -55,7 +55,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On a clean checkout of the release commit 4ba0e17 with an empty HOME it passed (`ci: 9 passed, 0 failed`) in 29.9 minutes, run with `CI_JOBS=4` beside the two sign-off runs of the release; global placement alone took 27.6 minutes of it. On cc931cb, alone, its longest chain (synthesis, floorplan, global placement in 23.8 minutes, then the early sign-off run) took about 27 minutes, against the 20 minutes aimed for. Synthesis and timing-driven global placement of about 93,000 cells take about 24 of those minutes, and most of placement is one pass of the placer's rebuffering, which runs on one thread.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On a clean checkout of 9df713d (the release's documents on top of 4ba0e17) with an empty HOME it passed (`ci: 9 passed, 0 failed`) in 25.6 minutes, 23.9 of them in synthesis, floorplan and global placement; on the release commit 4ba0e17, run with `CI_JOBS=4` beside the two sign-off runs, it passed in 29.9 minutes. On cc931cb, alone, its longest chain (synthesis, floorplan, global placement in 23.8 minutes, then the early sign-off run) took about 27 minutes, against the 20 minutes aimed for. Synthesis and timing-driven global placement of about 93,000 cells take about 24 of those minutes, and most of placement is one pass of the placer's rebuffering, which runs on one thread.
 
 ## Build and views
 
