@@ -17,6 +17,13 @@ puts $report "nets named after instances renamed: [rename_instance_nets]"
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_eco_input.spef
 }
+# The port budgets count from the register nearest the clock's mean
+# arrival, chosen when the constraints are read, and are read again here
+# so that the register is chosen on the routed arrivals, as at sign-off.
+# Chosen on placement estimates, R8's first pass read hold at
+# plan_tdata[35] at 10 ps or more in func, where its shift table and
+# sign-off read -1.0 ps.
+read_constraints func
 puts $report [slack_table "\nrouted, before the ECO, mode func, extracted"]
 flush $report
 
@@ -112,12 +119,24 @@ puts $report "tie cells added to split constant nets: $tie_index"
 # SS. R7's one miss (60.9 ps at TT, 65.7 ps at SS) was a flop 48 um from
 # the leaf that drove it and its sixteen other sinks, under 55 ps each;
 # the far wire sets that slew, and a BUFx24 in place of the leaf's BUFx16f
-# took only 0.3 ps off. A sink over 58 ps at SS is therefore moved to a new
-# leaf buffer beside it, on the net that feeds its old leaf, so that it
-# keeps that leaf's depth in the tree. Sinks of one leaf share a new
-# buffer. Gated leaves are handled alike, as the new buffer hangs on the
-# gate's own output net.
+# took only 0.3 ps off. A sink over 58 ps at SS is therefore given a buffer
+# of its own. In R8a that buffer hung on the net that feeds the old leaf and
+# stood beside the sink: without the far wire the sink arrived 16.2 ps
+# before every other core sink at SS and the skew went from 73.4 to 89.6 ps.
+# The buffer now hangs on the old leaf's own net, two fifths of the way from
+# the sink to the leaf, so that the sink keeps most of its old wire delay
+# and gains one buffer's: it arrives a little later than before, inside the
+# tree's spread, and the leaf's far wire is shorter. Sinks of one leaf share
+# a buffer. Gated leaves are handled alike.
 set clock_slew_limit 58.0
+# The latest clock arrival at a clock pin, at the session's slow corner.
+proc clock_arrival {pin} {
+    set path [lindex [find_timing_paths -from $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+        return "none"
+    }
+    return [format %.1f [get_property [lindex [get_property $path points] 0] arrival]]
+}
 set far_sinks {}
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $clock_slew_limit} {
@@ -130,32 +149,38 @@ foreach pin [get_pins -hierarchical */CLK] {
         puts $report "clock pin [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps at SS, driven by [$leaf getName], not a buffer: left"
         continue
     }
-    dict lappend far_sinks [$leaf getName] $iterm
+    dict lappend far_sinks [$leaf getName] [list $iterm $pin [clock_arrival $pin]]
     puts $report "clock pin [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps at SS from [$leaf getName]"
 }
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set new_leaves 0
+set moved_sinks {}
 dict for {leaf_name sinks} $far_sinks {
     set leaf [$block findInst $leaf_name]
-    set parent [[$leaf findITerm A] getNet]
+    set leaf_net [[$leaf findITerm Y] getNet]
     set name core_clk_eco_leaf_$new_leaves
     set cell [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$cell findITerm A] connect $parent
-    [$cell findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
-    foreach iterm $sinks {
+    foreach sink $sinks {
+        lassign $sink iterm pin arrival
         lassign [$iterm getAvgXY] found x y
+        lappend moved_sinks [list $pin $arrival]
         $iterm disconnect
         $iterm connect $net
         incr sum_x $x
         incr sum_y $y
     }
-    $cell setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    [$cell findITerm A] connect $leaf_net
+    [$cell findITerm Y] connect $net
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set sink_x [expr {$sum_x / [llength $sinks]}]
+    set sink_y [expr {$sum_y / [llength $sinks]}]
+    $cell setLocation [expr {round($sink_x + 0.4 * ($leaf_x - $sink_x))}] [expr {round($sink_y + 0.4 * ($leaf_y - $sink_y))}]
     $cell setPlacementStatus PLACED
-    puts $report "new leaf $name on [$parent getName] for [llength $sinks] sink(s) of $leaf_name"
+    puts $report "new leaf $name on [$leaf_net getName] (the net of $leaf_name) for [llength $sinks] sink(s)"
     incr new_leaves
 }
 puts $report "clock leaves added for clock-pin slew: $new_leaves"
@@ -168,18 +193,107 @@ puts $report "clock leaves added for clock-pin slew: $new_leaves"
 # the far end), and scan_en's branch to four clock gates' SE reads 322 ps.
 # Slew is therefore repaired again after hold, and then setup once more
 # without undoing hold cells.
+#
+# Slew repair takes no delay cell as a buffer (R7's wire10026 is an
+# HB1xp67), and keeps 30% of margin. A net that the repair builds is read
+# with no wire until the last extraction (EST-0027; placement estimates
+# beside the SPEF stop the repair with EST-0104), and in R8's first pass a
+# BUFx8 that it added for 71 of scan_en's SE pins, at 20% of margin,
+# reached 323 ps once routed.
+#
+# Each net that an edit made or changed is therefore given, before each
+# repair, a wire capacitance for the wire that routing will add: its pins'
+# Steiner length, taken as the larger of the bounding box's half-perimeter
+# and 0.75 * sqrt(pins * box area), times the platform's signal wire
+# capacitance of 0.173 fF/um. Clock nets are left alone. The loads are
+# taken off before the extraction that ends the stage.
+proc estimate_edited_wires {} {
+    global signature report
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set name [$db_net getName]
+        if {[info exists signature($name)] && $signature($name) eq [net_signature $db_net]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$db_net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $micron}]
+        set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+        set length [expr {max($width + $height, 0.75 * sqrt([llength $xs] * $width * $height))}]
+        set_load [expr {0.173 * $length}] $net
+        incr count
+    }
+    puts $report "edited nets given a wire capacitance: $count"
+    flush $report
+}
 proc repair_slew {} {
+    estimate_edited_wires
+    set_dont_use [get_lib_cells HB*]
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 30 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }
 repair_slew
+estimate_edited_wires
 repair_timing -setup -setup_margin 5
+estimate_edited_wires
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_slew
+estimate_edited_wires
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+# Hold repair can leave a few endpoints in each round (RSZ-0064). Each
+# endpoint still under 2 ps of hold slack, func or shift, whose setup slack
+# exceeds 40 ps, gets an HB1xp67 delay cell in front of it.
+estimate_edited_wires
+unset_case_analysis [get_ports scan_en]
+set late_holds 0
+# The paths are read out before any edit or new search, which would free
+# them.
+set late_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend late_endpoints [list [get_property $path endpoint] [format %.1f [get_property $path slack]]]
+}
+foreach late $late_endpoints {
+    lassign $late endpoint slack
+    set setup [get_property $endpoint slack_max]
+    if {$setup eq "INF" || $setup > 40.0} {
+        set name eco_late_hold_$late_holds
+        if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $endpoint \
+                -buffer_name $name -net_name ${name}_net} message]} {
+            puts $report "hold $slack ps at [get_full_name $endpoint] left: $message"
+            continue
+        }
+        puts $report "hold $slack ps at [get_full_name $endpoint] (setup $setup ps): $name"
+        incr late_holds
+    } else {
+        puts $report "hold $slack ps at [get_full_name $endpoint] left: setup $setup ps"
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts $report "delay cells for hold left by repair: $late_holds"
+foreach sink $moved_sinks {
+    lassign $sink pin arrival
+    puts $report "clock arrival at SS, [get_full_name $pin]: $arrival ps before, [clock_arrival $pin] ps on its new leaf (estimated)"
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -206,12 +320,67 @@ foreach net [$block getNets] {
         lappend touched $net
     }
 }
-foreach net $touched {
+
+# NEIGHBOURS OF THE EDITS
+# R8b's route stopped in its third pass on DRT-1231 at a scan flop's SI pin
+# on a net that no edit touched: the router had ripped up its old wire and
+# found no access point for the pin. The sign-off tool's notes on closing
+# report the same stop on a routed block, ended by taking those nets' wires
+# off too before routing again. So every signal net (clock
+# nets aside) with a pin on a cell within 1 um sideways and one row up or
+# down of a new or resized cell (only those move in legalization) loses its
+# wires as well.
+set micron [$block getDbUnitsPerMicron]
+set reach_x [expr {1 * $micron}]
+set reach_y [expr {round(0.27 * $micron)}]
+set bin [expr {4 * $micron}]
+set bins {}
+set changed {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $reach_y}]"
+    dict lappend bins $key $inst
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set neighbour_nets {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $reach_y - 1}]} {$by <= $y1 / $reach_y} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $bins "$bx,$by"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                        dict set neighbour_nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+}
+set neighbours 0
+foreach net [concat $touched [dict values $neighbour_nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr neighbours
     }
 }
+puts $report "cells new or resized: [llength $changed]; nets that lose their wires, edited and neighbouring: $neighbours"
 global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
 puts $report "\nECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $touched] nets rerouted"
 puts $report [slack_table "\nafter the edits, mode func, extracted, edited nets estimated"]
@@ -269,10 +438,5 @@ place_fill
 puts $report "nets named after instances renamed: [rename_instance_nets]"
 write_db $build/6_eco.odb
 write_def $build/6_eco.def
-extract_and_report 6_eco $report "after the ECO"
-set over [lmap pin [get_pins -hierarchical */CLK] {
-    expr {[get_property $pin slew_max] > $clock_slew_limit ? [get_full_name $pin] : [continue]}
-}]
-puts $report "clock pins over $clock_slew_limit ps at SS after the ECO: [llength $over] [join $over {, }]"
 close $report
 puts [exec cat $build/6_eco.rpt]
