@@ -130,57 +130,76 @@ reads its database.
   arrivals without wire delay. The final stage renames nets in the same
   way (``flow/scripts/net_names.tcl``).
 - Fill is removed, and the edits run inside an incremental global route.
+- The constraints are read again after the SPEF. The port budgets count
+  from the register nearest the clock's mean arrival, chosen when the
+  constraints are read; chosen on placement estimates (R7, R8a), hold repair
+  read ``plan_tdata[35]`` at 10 ps or more where sign-off read -1.0 ps.
 - Hold cells on failing setup paths that feed a macro give their loads back,
   and macro inputs under 5 ps of hold get a delay cell of their own, with
   the procedures of the global-route stage.
 - Constant nets are split into groups of at most twelve loads with a tie
   cell each, since ``repair_design`` never buffers a constant net.
 - A clock sink over 58 ps of slew at SS (the limit is 60 ps at TT, about
-  0.93 of the slew at SS) moves to a new leaf buffer (``BUFx4f``) placed
-  beside it, on the net that feeds its old leaf, so that it keeps that
-  leaf's depth in the tree; sinks of one leaf share the new buffer. R7's one
-  clock-pin miss was a flop 48 um from the leaf that drove it and sixteen
-  other sinks. Its slew came from that wire: a ``BUFx24`` in place of the
-  leaf's ``BUFx16f`` took 0.3 ps off it.
-- ``repair_design`` with 20% of slew margin, setup repair (5 ps of margin),
-  hold repair (10 ps, ``scan_en`` released), ``repair_design`` once more,
-  since hold cells load their drivers' nets (R7: ``wire10026``, which slew
-  repair added in front of a 70 um wire, is an ``HB1xp67`` delay cell in
-  the final layout, with 324 ps at its far end), and setup repair again
-  without buffer removal.
+  0.93 of the slew at SS) gets a buffer of its own (``BUFx4f``) on its old
+  leaf's net, two fifths of the way from the sink to the leaf; sinks of one
+  leaf share it. R7's one clock-pin miss was a flop 48 um from the leaf
+  that drove it and sixteen other sinks, and its slew came from that wire:
+  a ``BUFx24`` in place of the leaf's ``BUFx16f`` took 0.3 ps off it. In
+  R8a the new buffer hung on the net that feeds the old leaf and stood
+  beside the sink; without the far wire the sink arrived 16.2 ps before
+  every other core sink at SS and the skew went from 73.4 to 89.6 ps. On
+  the leaf's own net the sink keeps most of its old wire delay and gains a
+  buffer's. The session reports the sink's clock arrival before and after.
+- Each net that an edit made or changed is given, before each repair, a
+  wire capacitance by ``set_load`` for the wire that routing will add: the
+  larger of its pins' bounding-box half-perimeter and
+  0.75 * sqrt(pins * box area), times the platform's 0.173 fF/um. Such a
+  net has no parasitics until the last extraction (``EST-0027``), and in
+  R8a a ``BUFx8`` that slew repair added for 71 SE pins, judged without its
+  wire, reached 323 ps once routed. Placement estimates set beside the SPEF
+  stop the repair (``EST-0104``). Clock nets whose pins change (a far
+  sink's old leaf and its new buffer) get the same load, so that the clock
+  arrivals at their sinks keep a wire's load. OpenSTA gives a net's
+  ``set_load`` precedence over its SPEF, so the routed result is extracted
+  and reported in a session of its own (``flow/scripts/eco_report.tcl``).
+- ``repair_design`` with 30% of slew margin and without delay cells as
+  buffers (R7's and R8a's ``wire10026``, added by slew repair in front of a
+  70 um wire, is an ``HB1xp67`` in the layout, 324 ps at its far end), setup
+  repair (5 ps of margin), hold repair (10 ps, ``scan_en`` released),
+  ``repair_design`` once more, since hold cells load their drivers' nets,
+  and setup repair again without buffer removal.
+- Hold repair can leave a few endpoints in each round (``RSZ-0064``): each
+  endpoint still under 2 ps of hold slack whose setup slack exceeds 40 ps
+  gets an ``HB1xp67`` in front of it by ``insert_buffer``.
 - Detailed placement moves only new and resized cells: every cell that stood
   before the edits is locked meanwhile.
-- Every net whose pins or whose cells' places changed loses its wires. The
-  nets are compared by their pins and the places of their cells before and
-  after the edits.
-- The detailed router then routes the whole block. On a routed block it can
-  stop with DRT-1231, a pin without access point on a net that no edit
-  touched (R5: a scan input beside a moved cell; R7: a scan-enable pin
-  beside 1,200 new tie cells). The stage reads the pins so named from a tee
-  of the session's output, removes their nets' wires and runs the router
-  again, up to six times in all, and fails after that.
-- Fill goes back, and the database is extracted and reported as in the
-  route stage.
+- Every net whose pins or whose cells' places changed is routed again in
+  the incremental global route. The nets are compared by their pins and
+  the places of their cells before and after the edits.
+- Every net then loses its wires and keeps its global-route guides, and
+  the detailed router routes the whole block again, as in the route stage.
+  On a routed block the router can stop with ``DRT-1231``, a pin without
+  access point on a net that no edit touched, when a later pass rips up
+  that net's old wire near a violation (R5: a scan input beside a moved
+  cell; R7: a scan-enable pin beside 1,200 new tie cells; R8b: a scan
+  input, in the third pass after 38 minutes of detailed routing; R9a: a
+  scan input, in the third pass after 48 minutes, although R9a had taken
+  the wires off 8,044 nets, the edited ones and every signal net with a pin
+  within 1 um of an edited cell, and those routed). R9a's second route in
+  the same session, with the stopped net's wires taken off too, ended with
+  669 markers that its last 36 passes left as they were, many on nets that
+  no edit touched (lane clocks against VSS at the west edge), so a stopped
+  route is not tried again in its session. A route that leaves a marker
+  fails the stage.
+- Fill goes back, the database is written, and ``eco_report.tcl`` extracts
+  and reports it as in the route stage.
 
-Weaknesses of the stage as it stands, seen in R8 (``runs/closure.rst``)
-and not yet mended in the release:
+Weaknesses of the stage as it stands:
 
-- The session reads the constraints before the SPEF, so the register that
-  each port budget counts from (the one nearest the clock's mean arrival)
-  is chosen on placement estimates. Hold repair then read
-  ``plan_tdata[35]`` at 10 ps or more where sign-off reads -1.0 ps. Reading
-  the constraints again after the SPEF is the fix that R8b carried.
-- A net that a repair builds or changes is read with no wire until the last
-  extraction (``EST-0027``), so slew repair and hold repair judge it
-  without its wire: a ``BUFx8`` added for 71 SE pins reached 323 ps once
-  routed. Placement estimates set beside the SPEF stop the repair
-  (``EST-0104``). R8b took a 30% slew margin in the ECO instead; it did not
-  finish.
-- A buffer that slew repair adds can end as a delay cell (``wire10026`` is
-  an ``HB1xp67`` in the layout, 324 ps at its far end); R8b kept delay cells
-  out of slew repair.
-- The ECO route can still stop on ``DRT-1231`` on a net that no edit
-  touched (R8b, 38 minutes in), and each retry is a whole new route.
+- A net's ``set_load`` stands for its wire's capacitance only, not its
+  resistance, so the far end of a long edited net is judged a little early.
+- Each ECO route is a whole detailed route of the block, about an hour at
+  eight threads, since every net is routed again.
 
 GDS
 ---

@@ -205,15 +205,18 @@ puts $report "clock leaves added for clock-pin slew: $new_leaves"
 # repair, a wire capacitance for the wire that routing will add: its pins'
 # Steiner length, taken as the larger of the bounding box's half-perimeter
 # and 0.75 * sqrt(pins * box area), times the platform's signal wire
-# capacitance of 0.173 fF/um. Clock nets are left alone. The loads are
-# taken off before the extraction that ends the stage.
+# capacitance of 0.173 fF/um. Clock nets whose pins change (a far sink's
+# old leaf and its new buffer) are given the same, so that the clock
+# arrivals at their sinks keep a wire's load. OpenSTA gives a net's set_load
+# precedence over its SPEF, so the routed result is extracted and reported
+# in a session of its own (eco_report.tcl).
 proc estimate_edited_wires {} {
     global signature report
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach net [get_nets -hierarchical *] {
         set db_net [sta::sta_to_db_net $net]
-        if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} {
+        if {$db_net eq "NULL" || [$db_net isSpecial]} {
             continue
         }
         set name [$db_net getName]
@@ -321,119 +324,57 @@ foreach net [$block getNets] {
     }
 }
 
-# NEIGHBOURS OF THE EDITS
-# R8b's route stopped in its third pass on DRT-1231 at a scan flop's SI pin
-# on a net that no edit touched: the router had ripped up its old wire and
-# found no access point for the pin. The sign-off tool's notes on closing
-# report the same stop on a routed block, ended by taking those nets' wires
-# off too before routing again. So every signal net (clock
-# nets aside) with a pin on a cell within 1 um sideways and one row up or
-# down of a new or resized cell (only those move in legalization) loses its
-# wires as well.
-set micron [$block getDbUnitsPerMicron]
-set reach_x [expr {1 * $micron}]
-set reach_y [expr {round(0.27 * $micron)}]
-set bin [expr {4 * $micron}]
-set bins {}
-set changed {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $reach_y}]"
-    dict lappend bins $key $inst
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-set neighbour_nets {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $reach_y - 1}]} {$by <= $y1 / $reach_y} {incr by} {
-            if {![dict exists $bins "$bx,$by"]} {
-                continue
-            }
-            foreach other [dict get $bins "$bx,$by"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                        dict set neighbour_nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-}
-set neighbours 0
-foreach net [concat $touched [dict values $neighbour_nets]] {
+foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr neighbours
     }
 }
-puts $report "cells new or resized: [llength $changed]; nets that lose their wires, edited and neighbouring: $neighbours"
 global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
-puts $report "\nECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $touched] nets rerouted"
+
+# EVERY NET ROUTED AGAIN ON ITS GUIDES
+# On a routed block the detailed router can stop with DRT-1231, a pin
+# without access point, on a net that no edit touched, when a later pass
+# rips up that net's old wire near a violation: R5 (a scan input beside a
+# moved cell), R7 (a scan-enable pin beside 1,200 new tie cells), R8b (a
+# scan input, third pass, after 38 minutes of detailed routing) and R9a (a
+# scan input, third pass, after 48 minutes), although R9a had taken the
+# wires off 8,044 nets, the edited ones and every signal net with a pin
+# within 1 um of an edited cell, and those routed. Routing again in the
+# same session, with the stopped net's wires taken off too, ended with 669
+# violations that the last 36 passes left as they were, many on nets that
+# no edit touched (lane clocks against VSS at the west edge), so a stopped
+# route is not tried again in its session. Every net loses its wires and
+# keeps its global-route guides, and the whole block is routed as in the
+# route stage, where no pin lacked an access point.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts $report "nets that lose their wires and keep their guides: $unwired"
+puts $report "\nECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $touched] nets changed"
 puts $report [slack_table "\nafter the edits, mode func, extracted, edited nets estimated"]
 flush $report
 
 # DETAILED ROUTE
-# On a routed block the router can stop on a pin left without an access
-# point (DRT-1231), on a net that no edit touched. Every net so reported
-# loses its wires too, and the route runs again, up to six times. The
-# router's messages are read from a copy of the session's output, since the
-# log file is written in blocks.
-set reported {}
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-        if {[lsearch -exact $reported $pin] < 0} {
-            lappend pins $pin
-        }
-    }
-    if {$attempt >= 6 || ![llength $pins]} {
-        error "ECO route, attempt $attempt: $message"
-    }
-    foreach pin $pins {
-        lappend reported $pin
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
-        }
-        if {$inst eq "NULL"} {
-            error "ECO route, attempt $attempt: no instance for $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-        puts "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
-        puts $report "ECO route, attempt $attempt: $pin without access point, net [$net getName] rerouted"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    flush $report
-}
+file delete -force $build/6_eco_drc.rpt
+detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
 set markers 0
 if {[file exists $build/6_eco_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $build/6_eco_drc.rpt]]
 }
 puts $report "\ndetailed route after the ECO: $markers violations"
+if {$markers > 0} {
+    close $report
+    error "ECO route: $markers violations left (6_eco_drc.rpt)"
+}
 place_fill
 puts $report "nets named after instances renamed: [rename_instance_nets]"
 write_db $build/6_eco.odb
