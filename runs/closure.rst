@@ -1,3 +1,154 @@
+R10: the flow from an empty build folder on a new machine
+=========================================================
+
+R10 ran the flow from an empty build folder at b79b6a4, on a new machine
+(Intel Xeon at 2.0 GHz, 15 cores, 48 GB), eight threads throughout, through
+synthesis, floorplan, placement, scan, the clock tree, global and detailed
+routing and fill (``make route``). The stages up to fill have the same
+scripts as the ones that made R7's routed database, which release 1.0's ECO
+read (their content stamps are unchanged since; b79b6a4 changed only the ECO
+stage), so R10 shows whether ``make`` rebuilds that database from committed
+files on another machine.
+
+The figures that R7 recorded came out the same::
+
+    global route, after design, setup and hold repair, mode func
+    core_clk          -39.4       -104.1        0.0          0.0
+    hold cells on paths under 20 ps of setup slack removed: 1 of 1
+    macro input delay cells, round 0: 220
+    macro input delay cells, round 1: 8
+    detailed route: 23,984 markers after the first pass, 2,812 after the
+    second, 0 at the end
+    routed, mode func, the route stage's extraction: hold -12.8 ps
+    (R7's ECO read -12.8 ps on R7's routed database)
+
+Wall times on this machine, against R7's where they were recorded:
+synthesis 5 minutes, global placement 20.5 minutes, the clock tree 18
+minutes, global route 13 minutes, detailed route 1 hour 55 minutes with
+7 minutes of pin access (R7: 65 minutes; the first pass took 40.7 minutes
+against R7's 20), fill and extraction 8 minutes: 3 hours from synthesis to
+the filled database. CI on a clean clone of b79b6a4 with an empty HOME
+passed beside it in 29.3 minutes (``ci: 9 passed, 0 failed``), 26.9 of
+them in synthesis, floorplan and global placement.
+
+The ECO stage (``make eco``, ``eco.tcl`` as in R9b) then ran on R10's
+filled database, eight threads, and ran to the end for the first time in
+its present form. Its edits are R9b's, figure for figure (384 cells added,
+681 nets changed, 96,541 nets lose their wires and keep their guides). The
+route of the whole block had 24,263 markers after its first pass, 2,821
+after the second, 1,700 after the third (the route stage: 23,984, 2,812,
+1,709), 38 after the fourth and 0 at the end; no pin lacked an access point.
+The stage took 2 hours 19 minutes, 1 hour 50 minutes of it in detailed
+routing, at 39.9 GB at most. Its report, from ``eco_report.tcl`` on the
+ECO's own extraction (the worse of SS and FF)::
+
+    routed, before the ECO, mode func: hold -1.6 ps (TNS -2.9 ps)
+    after the ECO, mode func, extracted: setup and hold met in every group
+    after the ECO, mode shift, extracted: setup and hold met in every group
+    hold cells: 1930, 196.6 um2
+    scan_en in shift: latest arrival 5122.3 ps, 10262 of 10262 SE pins timed
+    clock pins over 58.0 ps at SS after the ECO: 11
+        writer/plan_data[34], [35], [38], [51], [61] and
+        writer/write_path[2].samples[99], [100], [101], [103], [108], [109]
+
+The eleven clock pins are a new weakness. Before the ECO only the two far
+sinks read over 58 ps; the new buffer now hangs on the old leaf's own net,
+so its input pin and the wire to it load that leaf, and the leaf's other
+sinks' slew rises. The limit is 60 ps at TT, and the flow's 58 ps at SS is a
+margin on it. A probe session (not a committed check: ``6_eco.odb`` with
+``6_eco.spef``, the libraries of one corner, ``func`` constraints, every
+core clock pin's slew) read at TT six pins over the limit, the sinks of
+``core_clk_leaf_9``, whose far sink got the buffer::
+
+    TT  writer/write_path[2].samples[108]   62.8 ps
+        writer/write_path[2].samples[99]    62.2 ps
+        writer/write_path[2].samples[101]   61.8 ps
+        writer/write_path[2].samples[100]   61.3 ps
+        writer/write_path[2].samples[103]   60.8 ps
+        writer/write_path[2].samples[109]   60.3 ps
+    SS  the same six at 63.5 to 65.9 ps, five writer/plan_data registers
+        (the sinks of core_clk_leaf_579) at 58.6 to 59.2 ps
+
+So R10's ECO would miss the clock-pin slew at TT (R8a: 53.2 ps at worst),
+unless sign-off reads these pins otherwise. The fix to try is to keep the
+far sink's buffer off the old leaf's net where that leaf's other sinks are
+near the limit, or to size that leaf up with its new load.
+
+The final stage, GDS, views and the sign-off run were not run on R10's ECO
+database in this session: the ECO ended about five and a half hours into
+the session, and the sign-off run takes about an hour more. Release 1.0
+stays the release; the next step is ``make signoff`` at a commit whose ECO
+is R10's, from the saved ``6_eco.odb`` where the build folder is kept.
+
+
+R9: the ECO stage with R8's weaknesses mended
+=============================================
+
+R9 ran the ECO stage twice on R7's routed and filled database (the one that
+R8a's ECO read), at eight threads. Neither pass reached a final database:
+R9a stopped in its route, and R9b was cut off in its route when its machine
+was shut down. What they showed shaped the ECO that R10 ran.
+
+R9a
+---
+
+The ECO at de296f8 read the constraints again after the SPEF, repaired slew
+at 30% of margin without delay cells, gave each edited net a wire
+capacitance by ``set_load`` before each repair (the larger of its pins'
+half-perimeter and 0.75 * sqrt(pins * box area), times 0.173 fF/um), hung
+the far clock sinks' new buffers on their old leaf's net instead of the net
+above it, and put a delay cell before each hold endpoint that repair left.
+It added 384 cells, changed 681 nets, and took the wires off 8,044 nets:
+the edited ones and every signal net with a pin within 1 um of an edited
+cell. The route had 14,654 markers after its first pass (21.5 minutes) and
+1,033 after its second (23.4 minutes), and stopped in its third, after
+about 48 minutes of detailed routing, on ``DRT-1231``: the scan input
+``eq/lookahead/k1[11]$_SDFF_PN0_/SI``, on a net that no edit touched, had
+no access point. The stage then took that net's wires off and routed again
+in the same session, as it was written to: 15,324 markers after the first
+pass, then 1,698, 1,108, 681 and 669 after the fifth pass (iteration 4),
+and 669 at every pass from there to iteration 40, many of them on nets that
+no edit touched (``lane0_clk`` and ``clknet_0_lane2_clk`` against VSS at
+the west edge). The run was stopped there.
+
+R9b
+---
+
+``eco.tcl`` at b79b6a4 drops the in-session retry and instead takes the
+wires off every signal net, keeping the global-route guides, so that the
+detailed router routes the whole block as in the route stage, where no pin
+lacked an access point. A route that leaves a marker fails the stage. Its
+report, up to the route::
+
+    routed, before the ECO: hold -1.6 ps at FF (TNS -2.9 ps)
+    slew repair: 90 misses, 6 cells resized, 98 buffers added
+    hold repair: 205 endpoints, 197 hold buffers
+    second slew repair: 2 misses
+    tie cells added to split constant nets: 83
+    delay cells at macro inputs: 1
+    new leaf core_clk_eco_leaf_0 on core_clk_leaf_579_net (1 sink)
+    new leaf core_clk_eco_leaf_1 on core_clk_leaf_9_net (1 sink)
+    late hold: writer/est_rd_data[3]/SE -4.2 ps, writer/est_rd_data[14]/SE -4.1 ps,
+               each given an HB1xp67 (eco_late_hold_0, _1)
+    moved sinks, SS arrival before and on the new leaf (estimated):
+               514.4 -> 513.0 ps and 447.4 -> 449.2 ps
+    ECO: 384 cells added, 681 nets changed; 96,541 nets lose their wires
+
+Without the wire loads on the clock nets (R9a) the two moved sinks read
+500.5 and 435.8 ps on their new leaves, 14 and 12 ps early; with them, within
+2 ps of their old arrivals (the ECO session's own estimates at SS, before
+routing). The route's first pass
+ended at 24,263 markers after 17.4 minutes (the route stage's first pass:
+23,984 after 20 minutes). The machine was shut down about an hour into the
+route; its result is not known, and none of R9's work had landed.
+
+A check made in R9b's preparation: OpenSTA gives ``set_load`` on a net
+precedence over its SPEF. On one edited net, the slew at its far pin read
+37.8 ps with the SPEF alone, 238.9 ps with ``set_load 40`` and 12.1 ps with
+``set_load 0``, so the ECO's report after the route is made in a session of
+its own (``flow/scripts/eco_report.tcl``).
+
+
 R8: the ECO on the routed clock nets, and release 1.0
 =====================================================
 

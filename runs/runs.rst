@@ -115,6 +115,33 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 313 markers after the second pass
      - n/a
+   * - R9a
+     - de296f8
+     - ECO pass on R7's routed database, stopped in its route (DRT-1231); the retry in its session stayed at 669 markers
+     - n/a
+     - n/a
+     - -1.6 (FF), before the ECO
+     - 0
+     - 669 markers, stopped
+     - n/a
+   * - R9b
+     - b79b6a4
+     - ECO pass on R7's routed database, every net routed again; cut off in its route when the machine was shut down
+     - n/a
+     - n/a
+     - -1.6 (FF), before the ECO
+     - 0
+     - 24,263 markers after the first pass, result not known
+     - n/a
+   * - R10
+     - b79b6a4
+     - synthesis to fill from an empty build folder on a new machine (R7's global-route table and router markers again), then the ECO stage to its end; final stage and sign-off not run
+     - met (ECO's own extraction, SS and FF)
+     - 0
+     - met (ECO's own extraction); -12.8 before the ECO in the route stage's table
+     - 0
+     - 0 router markers, 0 after the ECO route
+     - 31,866 um2, 52.1% before the ECO
    * - CTS1
      - R1 database
      - clock tree trial
@@ -125,4 +152,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -199,7 +199,14 @@ Weaknesses of the stage as it stands:
 - A net's ``set_load`` stands for its wire's capacitance only, not its
   resistance, so the far end of a long edited net is judged a little early.
 - Each ECO route is a whole detailed route of the block, about an hour at
-  eight threads, since every net is routed again.
+  eight threads on R9b's machine and 1 hour 50 minutes on R10's, since
+  every net is routed again.
+- A far sink's new buffer loads its old leaf's net with its input pin and
+  the wire to it. In R10 the leaves' other sinks rose over the stage's
+  58 ps at SS: 11 clock pins after the ECO, where only the two far sinks
+  read over it before, and six of them over the 60 ps limit at TT (worst
+  62.8 ps, a probe session on the ECO's database). The stage does not yet
+  check the old leaf's other sinks after the move.
 
 GDS
 ---

@@ -46,7 +46,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its cause:
 - Hold at FF, -1.0 ps on `plan_tdata[35]` into `writer/plan_data[35]` (func and shift). The ECO chooses the register that port budgets count from on placement estimates, since it reads the constraints before its extraction.
 - Slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one, added by slew repair, is an HB1xp67 delay cell in the layout) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
 - `core_clk` insertion window at SS and FF and skew at SS (89.6 ps against 80, from the one flop that the ECO gave a leaf of its own; 73.4 ps without it). The window cannot hold at both corners (see the row).
-- A second ECO pass (R8b) with fixes for the first two stopped in its route on `DRT-1231` and could not be finished in the session ([runs/closure.rst](runs/closure.rst)).
+- The ECO stage that mends the first three has run to the end once in its present form, in R10, and its result has not yet been through the final stage, the views or a sign-off run ([runs/closure.rst](runs/closure.rst)). R8b and R9a had stopped in their routes on `DRT-1231`, a pin without an access point on a net that no edit touched, and R9b was cut off in its route when its machine was shut down. The stage at HEAD (since b79b6a4) takes every net's wires off and keeps the guides, so that the whole block is routed again as in the route stage. In R10 that route ended at 0 markers, and the ECO's own extraction reads setup and hold met in func and shift at SS and FF, with 1,930 hold cells. It also reads 11 clock pins over the flow's 58 ps at SS, the other sinks of the two leaves whose far sinks got a buffer on the leaf's own net, and a probe session read six of them at TT over the 60 ps limit, worst 62.8 ps (R8a: 53.2 ps at worst), so this ECO would miss the clock-pin slew (a new weakness). Until a sign-off run reads it, a checkout of HEAD builds an ECO that no sign-off run has read, and release 1.0's database is built by its own commit, 4ba0e17.
+- R10 rebuilt the flow from an empty build folder on a new, slower machine at b79b6a4. Its global-route table and the detailed router's markers after each pass are those of R7, whose routed database release 1.0's ECO read, so `make` rebuilt that database from committed files. Detailed routing took 1 hour 55 minutes there (R7: 65 minutes), and the ECO stage 2 hours 19 minutes.
 - CI takes 25.6 minutes against the 20 minutes aimed for: timing-driven global placement spends 13 minutes in one single-threaded rebuffering pass, and changing it changes the placement and every later stage.
 
 ## Tools
@@ -55,11 +56,11 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On a clean checkout of 9df713d (the release's documents on top of 4ba0e17) with an empty HOME it passed (`ci: 9 passed, 0 failed`) in 25.6 minutes, 23.9 of them in synthesis, floorplan and global placement; on the release commit 4ba0e17, run with `CI_JOBS=4` beside the two sign-off runs, it passed in 29.9 minutes. On cc931cb, alone, its longest chain (synthesis, floorplan, global placement in 23.8 minutes, then the early sign-off run) took about 27 minutes, against the 20 minutes aimed for. Synthesis and timing-driven global placement of about 93,000 cells take about 24 of those minutes, and most of placement is one pass of the placer's rebuffering, which runs on one thread.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On a clean checkout of 9df713d (the release's documents on top of 4ba0e17) with an empty HOME it passed (`ci: 9 passed, 0 failed`) in 25.6 minutes, 23.9 of them in synthesis, floorplan and global placement; on the release commit 4ba0e17, run with `CI_JOBS=4` beside the two sign-off runs, it passed in 29.9 minutes. On b79b6a4, on R10's slower machine beside R10's flow, a clean clone with an empty HOME passed in 29.3 minutes. On cc931cb, alone, its longest chain (synthesis, floorplan, global placement in 23.8 minutes, then the early sign-off run) took about 27 minutes, against the 20 minutes aimed for. Synthesis and timing-driven global placement of about 93,000 cells take about 24 of those minutes, and most of placement is one pass of the placer's rebuffering, which runs on one thread.
 
 ## Build and views
 
-`make signoff` builds every stage to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. From an empty build folder the flow takes about three and a half hours to the views on eight threads, and the sign-off run about an hour more; detailed routing takes about 65 minutes and 36 GB, and the ECO stage about 40 to 50 minutes and 38 GB.
+`make signoff` builds every stage to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. From an empty build folder the flow took about three and a half hours to the views on eight threads up to R8, and the sign-off run about an hour more; detailed routing took about 65 minutes and 36 GB. On R10's machine (a 2.0 GHz Xeon) synthesis to the filled database took 3 hours, 1 hour 55 minutes of it in detailed routing, and the ECO stage, which routes the whole block again, 2 hours 19 minutes at 39.9 GB at most.
 
 `make views` writes the hand-off views into `build/flow/views`: the netlist, the LEF abstract, SPEF at SS, TT and FF, a standalone SDC for each mode and corner, and a Liberty timing model for each mode and corner, each written in a session of its own from that SDC with the driving cells left out. The LEF and the six models are committed in [views/](views/README.rst), and the sign-off run compares them with the rebuilt ones. `make port-timing` sets the models beside the flat timing of the same layout ([runs/port_timing.txt](runs/port_timing.txt)), `make gray-report` and `make clock-report` measure the Gray pointer buses and the clock trees on the final SPEF, and `make lane-pins` writes the lane pin table of the PHY lane view. [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
 
