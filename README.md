@@ -43,9 +43,9 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 Closed in R8: the clock-pin slew (a flop 48 um from its leaf moved to a leaf of its own), hold on three of R7's four `plan_tdata` paths, and the cause of the flow's optimistic clock timing (the route stage's SPEF lost every clock net's parasitics to nets named after their buffers; the ECO now reads its own extraction of the renamed nets). Earlier: setup at every corner, the power grid and static drop, the ECO stage as the last scripted stage, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open, each listed in [signoff/pending](signoff/pending) with its cause:
-- Hold at FF, -1.0 ps on `plan_tdata[35]` into `writer/plan_data[35]` (func and shift). The ECO chooses the register that port budgets count from on placement estimates, since it reads the constraints before its extraction.
-- Slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one, added by slew repair, is an HB1xp67 delay cell in the layout) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
-- `core_clk` insertion window at SS and FF and skew at SS (89.6 ps against 80, from the one flop that the ECO gave a leaf of its own; 73.4 ps without it). The window cannot hold at both corners (see the row).
+- Release 1.0: hold at FF, -1.0 ps on `plan_tdata[35]` into `writer/plan_data[35]` (func and shift). Release 1.0's ECO chose the register that port budgets count from on placement estimates, since it read the constraints before its extraction.
+- Release 1.0: slew at SS on 14 pins, worst 0.325 ns against 0.32: two tap-store write-data buffers (one, added by slew repair, is an HB1xp67 delay cell in the layout) and 12 SE pins behind a buffer that the ECO's slew repair added and judged without its wire. TT and FF are met.
+- Release 1.0: `core_clk` insertion window at SS and FF and skew at SS (89.6 ps against 80, from the one flop that the ECO gave a leaf of its own; 73.4 ps without it). The window cannot hold at both corners (see the row).
 - The ECO stage that mends the first three has run to the end once in its present form, in R10, and its result has not yet been through the final stage, the views or a sign-off run ([runs/closure.rst](runs/closure.rst)). R8b and R9a had stopped in their routes on `DRT-1231`, a pin without an access point on a net that no edit touched, and R9b was cut off in its route when its machine was shut down. The stage at HEAD (since b79b6a4) takes every net's wires off and keeps the guides, so that the whole block is routed again as in the route stage. In R10 that route ended at 0 markers, and the ECO's own extraction reads setup and hold met in func and shift at SS and FF, with 1,930 hold cells. It also reads 11 clock pins over the flow's 58 ps at SS, the other sinks of the two leaves whose far sinks got a buffer on the leaf's own net, and a probe session read six of them at TT over the 60 ps limit, worst 62.8 ps (R8a: 53.2 ps at worst), so this ECO would miss the clock-pin slew (a new weakness). Until a sign-off run reads it, a checkout of HEAD builds an ECO that no sign-off run has read, and release 1.0's database is built by its own commit, 4ba0e17.
 - R10 rebuilt the flow from an empty build folder on a new, slower machine at b79b6a4. Its global-route table and the detailed router's markers after each pass are those of R7, whose routed database release 1.0's ECO read, so `make` rebuilt that database from committed files. Detailed routing took 1 hour 55 minutes there (R7: 65 minutes), and the ECO stage 2 hours 19 minutes.
 - CI takes 25.6 minutes against the 20 minutes aimed for: timing-driven global placement spends 13 minutes in one single-threaded rebuffering pass, and changing it changes the placement and every later stage.
