@@ -70,9 +70,16 @@ core clock pin's slew) read at TT six pins over the limit, the sinks of
         (the sinks of core_clk_leaf_579) at 58.6 to 59.2 ps
 
 So R10's ECO would miss the clock-pin slew at TT (R8a: 53.2 ps at worst),
-unless sign-off reads these pins otherwise. The fix to try is to keep the
-far sink's buffer off the old leaf's net where that leaf's other sinks are
-near the limit, or to size that leaf up with its new load.
+unless sign-off reads these pins otherwise. A second probe in the same
+kind of session put other cells in ``core_clk_leaf_9``'s place (a
+``BUFx16f``, 17 loads): ``BUFx24`` (RVT) left six pins over at TT, worst
+64.0 ps, and ``BUFx24`` (SLVT) five, worst 62.3 ps. The wire sets the slew,
+as it did in R7. The new buffer ``core_clk_eco_leaf_1`` stands at (168.3,
+69.4) um, 36 um west and 10 um north of the leaf at (204.7, 58.9) um, so the
+leaf's net gained a branch of about 46 um. The fix to try next is to place
+the buffer beside the old leaf, so that the leaf's net gains only a stub and
+the buffer drives the long wire to the far sink, and to check every sink of
+the old leaf after the move.
 
 The final stage, GDS, views and the sign-off run were not run on R10's ECO
 database in this session: the ECO ended about five and a half hours into
