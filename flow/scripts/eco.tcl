@@ -123,11 +123,18 @@ puts $report "tie cells added to split constant nets: $tie_index"
 # of its own. In R8a that buffer hung on the net that feeds the old leaf and
 # stood beside the sink: without the far wire the sink arrived 16.2 ps
 # before every other core sink at SS and the skew went from 73.4 to 89.6 ps.
-# The buffer now hangs on the old leaf's own net, two fifths of the way from
-# the sink to the leaf, so that the sink keeps most of its old wire delay
-# and gains one buffer's: it arrives a little later than before, inside the
-# tree's spread, and the leaf's far wire is shorter. Sinks of one leaf share
-# a buffer. Gated leaves are handled alike.
+# In R10 the buffer hung on the old leaf's own net two fifths of the way
+# from the sink to the leaf: that branch (46 um for core_clk_leaf_9) loaded
+# the leaf's net, and six of its other sinks went over 60 ps at TT (62.8 ps
+# at worst). The buffer is now a sibling of the leaf: it hangs on the net
+# that feeds the old leaf and stands beside the leaf, so that the net above
+# gains one input pin and a short stub, the leaf's net loses its far wire,
+# and the far sink keeps its wire and one buffer's delay in place of the
+# leaf's. It is a BUFx12f, since it drives alone the far wire that the
+# leaf's BUFx16f drove with the rest of its net; a placement estimate could
+# not rank the sizes (under 9 ps at the far sink for every size, against
+# 58 to 66 ps routed). Sinks of one leaf share a buffer. Gated leaves are
+# handled alike.
 set clock_slew_limit 58.0
 # The latest clock arrival at a clock pin, at the session's slow corner.
 proc clock_arrival {pin} {
@@ -152,35 +159,28 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend far_sinks [$leaf getName] [list $iterm $pin [clock_arrival $pin]]
     puts $report "clock pin [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps at SS from [$leaf getName]"
 }
-set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set new_leaves 0
 set moved_sinks {}
 dict for {leaf_name sinks} $far_sinks {
     set leaf [$block findInst $leaf_name]
-    set leaf_net [[$leaf findITerm Y] getNet]
     set name core_clk_eco_leaf_$new_leaves
     set cell [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
     foreach sink $sinks {
         lassign $sink iterm pin arrival
-        lassign [$iterm getAvgXY] found x y
         lappend moved_sinks [list $pin $arrival]
         $iterm disconnect
         $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
     }
-    [$cell findITerm A] connect $leaf_net
+    set feed_net [[$leaf findITerm A] getNet]
+    [$cell findITerm A] connect $feed_net
     [$cell findITerm Y] connect $net
-    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
-    set sink_x [expr {$sum_x / [llength $sinks]}]
-    set sink_y [expr {$sum_y / [llength $sinks]}]
-    $cell setLocation [expr {round($sink_x + 0.4 * ($leaf_x - $sink_x))}] [expr {round($sink_y + 0.4 * ($leaf_y - $sink_y))}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $cell setLocation [expr {$leaf_x + round(2 * [$block getDbUnitsPerMicron])}] $leaf_y
     $cell setPlacementStatus PLACED
-    puts $report "new leaf $name on [$leaf_net getName] (the net of $leaf_name) for [llength $sinks] sink(s)"
+    puts $report "new leaf $name on [$feed_net getName] (the net that feeds $leaf_name), beside it, for [llength $sinks] sink(s)"
     incr new_leaves
 }
 puts $report "clock leaves added for clock-pin slew: $new_leaves"
