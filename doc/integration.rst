@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R8a (final database of release 1.0, commit 4ba0e17) unless a line says otherwise.
+Figures are from run R11 (final database of release 1.0, commit b6d7a40) unless a line says otherwise.
 
 Views
 -----
@@ -43,7 +43,7 @@ Each model is written from its standalone SDC with ``set_driving_cell``
 turned off, because the tool would otherwise count the port's driving cell
 into every arc (about 25 ps on the clock port). The models are written without
 the SDC's 5% derates. The chip applies its own derates to the arcs. Without
-derates a model equals the flat timing of the same layout within 1.1 ps on the
+derates a model equals the flat timing of the same layout within 1.2 ps on the
 ports that ``make port-timing`` compares (``runs/port_timing.txt``). With the
 block's derates the flat setup, hold and clock-to-output are up to 28 ps
 larger than the model's.
@@ -141,13 +141,12 @@ clock pin (``make clock-report``).
      - FF
      - Target
    * - ``core_clk``
-     - 276.9 to 366.5 ps, skew 89.6 ps (one sink at 276.9 ps, the
-       rest from 293.1 ps)
-     - 189.7 to 261.5 ps, skew 71.8 ps
+     - 292.0 to 369.6 ps, skew 77.6 ps
+     - 195.3 to 265.4 ps, skew 70.1 ps
      - 280 to 350 ps, skew 80 ps
    * - ``lane0_clk`` to ``lane3_clk``
-     - 108.6 to 134.2 ps, skew 21.8 ps at most
-     - 63.7 to 81.6 ps, skew 16.2 ps at most
+     - 109.0 to 134.3 ps, skew 21.9 ps at most
+     - 63.6 to 81.6 ps, skew 16.1 ps at most
      - 250 ps at most, skew 80 ps
 
 Port budgets count from the mean clock arrival at the registers, so a
@@ -208,7 +207,7 @@ an inverted output, so a chain's bits alternate in polarity along it.
 
 ``scan_en`` drives every scan flop's and clock gate's SE pin through its own
 buffer tree. In the shift mode it reaches the last of its 10,262 pins
-5,119.0 ps after the clock edge, with its 2.0 ns input budget, inside the
+5,100.0 ps after the clock edge, with its 2.0 ns input budget, inside the
 10 ns shift cycle. The block has no test controller: the chip drives
 ``scan_en`` and keeps every clock at the shift rate while it is high.
 
@@ -255,16 +254,11 @@ delay above on its own, since nothing crosses between the tiles.
 Open items
 ----------
 
-The block is not signed off. The items below are listed in
-``signoff/pending`` with their figures and causes.
+Release 1.0's sign-off groups all pass (see the README's release section).
+One own check misses, listed in ``signoff/pending``:
 
-- Hold at FF on one ``plan_tdata`` input-port path (``plan_tdata[35]``),
-  1.0 ps short. A chip that drives ``plan_tdata`` with more than 1.0 ps of
-  hold beyond the 0 ns budget covers it.
-- Slew at SS on 14 internal pins (two tap-store write-data buffers and 12
-  scan-enable pins), up to 5 ps over the 320 ps limit.
-- ``core_clk`` skew at SS is 89.6 ps against 80: one flop,
-  ``writer/buffer[6].partial``, is clocked 16.2 ps before the rest.
 - The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
-  FF: the chip must balance to the figures in the clock table, not to the
-  window.
+  FF: at SS the latest sink arrives at 369.6 ps, and at FF the whole tree
+  lies at 195.3 to 265.4 ps. The skew, 77.6 ps at SS and 70.1 ps at FF, is
+  within its 80 ps. The chip must balance to the figures in the clock
+  table, not to the window.

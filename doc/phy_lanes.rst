@@ -173,7 +173,7 @@ The constraints put the lane inputs at these delays from the rising edge of thei
 
 A lane input may therefore change at the rising edge of its lane clock at the earliest, and must be settled 4.0 ns after that edge. Once the clock tree is built, the constraints count these delays from the lane clock's mean arrival at the lane's registers. Each lane clock carries 300 ps of setup and 8 ps of hold uncertainty, and the timing derates are 5% on cells and nets. ``laneN_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on its lane clock, and its paths are bounded to 1.0 ns instead of timed against the clock.
 
-The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R8a (the final database of release 1.0, commit 4ba0e17, ``runs/port_timing.txt``, generated; R7's models gave the same figures). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
+The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R11 (the final database of release 1.0, commit b6d7a40, ``runs/port_timing.txt``, generated; R8a's models were within 0.6 ps of these). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +184,27 @@ The setup and hold that the tile's timing model (the Liberty view of the ``func`
      - Setup, FF
      - Hold, FF
    * - 0
-     - 92.5 ps
-     - -17.4 ps
-     - 25.4 ps
-     - 8.6 ps
+     - 93.1 ps
+     - -17.2 ps
+     - 25.6 ps
+     - 8.8 ps
    * - 1
-     - 88.7 ps
-     - -21.0 ps
-     - 25.0 ps
-     - 6.0 ps
+     - 88.9 ps
+     - -21.2 ps
+     - 25.2 ps
+     - 5.7 ps
    * - 2
-     - 94.0 ps
+     - 94.2 ps
      - -21.1 ps
-     - 27.1 ps
+     - 27.3 ps
      - 5.6 ps
    * - 3
-     - 97.3 ps
-     - -22.1 ps
-     - 29.7 ps
-     - 4.4 ps
+     - 97.9 ps
+     - -21.9 ps
+     - 29.9 ps
+     - 4.6 ps
 
-With the 4.0 ns and 0 ns of the constraints, counted from the lane clock's mean arrival at the lane registers, the sign-off timing of the same layout meets setup and hold on every lane input at SS, TT and FF (run R7, ``build/signoff/r7c``; in release 1.0's sign-off run, ``build/signoff/full``, the one hold miss is on ``plan_tdata[35]`` and no lane input misses).
+With the 4.0 ns and 0 ns of the constraints, counted from the lane clock's mean arrival at the lane registers, the sign-off timing of the same layout meets setup and hold on every lane input at SS, TT and FF (run R7, ``build/signoff/r7c``, and release 1.0's sign-off run on R11's database, ``build/signoff/full``, where setup and hold are met at every endpoint).
 
 Pins
 ----

@@ -142,6 +142,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers, 0 after the ECO route
      - 31,866 um2, 52.1% before the ECO
+   * - R11
+     - 3c2394f (ECO), b6d7a40 (release)
+     - ECO stage on R10's routed database (a far clock sink's buffer beside its old leaf), final stage, GDS, views, release reading
+     - +25.6 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0 router markers after the ECO route; ``drc`` 3 of 3
+     - 31,922 um2, 52.2%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -152,4 +161,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R11 with release 1.0's reading, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

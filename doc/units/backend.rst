@@ -140,16 +140,21 @@ reads its database.
 - Constant nets are split into groups of at most twelve loads with a tie
   cell each, since ``repair_design`` never buffers a constant net.
 - A clock sink over 58 ps of slew at SS (the limit is 60 ps at TT, about
-  0.93 of the slew at SS) gets a buffer of its own (``BUFx4f``) on its old
-  leaf's net, two fifths of the way from the sink to the leaf; sinks of one
-  leaf share it. R7's one clock-pin miss was a flop 48 um from the leaf
-  that drove it and sixteen other sinks, and its slew came from that wire:
-  a ``BUFx24`` in place of the leaf's ``BUFx16f`` took 0.3 ps off it. In
-  R8a the new buffer hung on the net that feeds the old leaf and stood
-  beside the sink; without the far wire the sink arrived 16.2 ps before
-  every other core sink at SS and the skew went from 73.4 to 89.6 ps. On
-  the leaf's own net the sink keeps most of its old wire delay and gains a
-  buffer's. The session reports the sink's clock arrival before and after.
+  0.93 of the slew at SS) gets a buffer of its own (``BUFx12f``), a sibling
+  of its old leaf: on the net that feeds the leaf, placed beside the leaf.
+  Sinks of one leaf share it. R7's one clock-pin miss was a flop 48 um from
+  the leaf that drove it and sixteen other sinks, and its slew came from
+  that wire: a ``BUFx24`` in place of the leaf's ``BUFx16f`` took 0.3 ps
+  off it. In R8a the new buffer hung on the net that feeds the old leaf and
+  stood beside the sink; without the far wire the sink arrived 16.2 ps
+  before every other core sink at SS and the skew went from 73.4 to
+  89.6 ps. In R10 it hung on the leaf's own net two fifths of the way from
+  the sink, and its 46 um branch pushed six other sinks of that leaf over
+  60 ps at TT. Beside the leaf, the leaf's net loses its far wire, the net
+  above gains one input pin and a stub, and the far sink keeps its wire
+  (R11: SS skew 77.6 ps, 4 clock pins over 58 ps at SS, the clock-pin
+  slew at TT met). The session reports the sink's clock arrival before and
+  after, the latter estimated without the wire's resistance.
 - Each net that an edit made or changed is given, before each repair, a
   wire capacitance by ``set_load`` for the wire that routing will add: the
   larger of its pins' bounding-box half-perimeter and
@@ -201,12 +206,13 @@ Weaknesses of the stage as it stands:
 - Each ECO route is a whole detailed route of the block, about an hour at
   eight threads on R9b's machine and 1 hour 50 minutes on R10's, since
   every net is routed again.
-- A far sink's new buffer loads its old leaf's net with its input pin and
-  the wire to it. In R10 the leaves' other sinks rose over the stage's
-  58 ps at SS: 11 clock pins after the ECO, where only the two far sinks
-  read over it before, and six of them over the 60 ps limit at TT (worst
-  62.8 ps, a probe session on the ECO's database). The stage does not yet
-  check the old leaf's other sinks after the move.
+- The far sink's clock arrival after the edit is estimated without its
+  wire's resistance (R11: 451.0 ps against 514.4 ps before for
+  ``writer/buffer[6].partial``), so the estimate does not show where the
+  sink lands in the tree; only the clock report on the final SPEF does.
+- Four sinks of ``core_clk_leaf_579`` stay over the stage's 58 ps at SS in
+  R11 (under the 60 ps limit at TT, read by the sign-off run); the stage
+  gives a buffer only to sinks over 58 ps before its edits.
 
 GDS
 ---
