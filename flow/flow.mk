@@ -47,10 +47,14 @@ synth: $(FLOW_BUILD)/1_synth.v
 
 $(eval $(call content_stamp,synth,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_canonicalize.tcl \
 	$(FLOW_SDC) $(FLOW_SCRIPTS)/report_units.tcl))
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a
+# parallel make (CI runs its checks with -j) ran two Yosys sessions on the
+# same files at once, and one of them could fail. Its synthesis steps run one
+# after another anyway, so the ORFS make runs serially.
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_BUILD)
-	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) -j1 clean_synth
+	$(ORFS) -j1 synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_BUILD)/orfs/reports/asap7/greigite_bdm/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/1_synth_units.log $(FLOW_SCRIPTS)/report_units.tcl
