@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R11 (final database of release 1.0, commit b6d7a40) unless a line says otherwise.
+Figures are from run R11 (final database of release 1.0, commit 2227994; read at b6d7a40 and again at 2227994 with equal figures) unless a line says otherwise.
 
 Views
 -----

@@ -173,7 +173,7 @@ The constraints put the lane inputs at these delays from the rising edge of thei
 
 A lane input may therefore change at the rising edge of its lane clock at the earliest, and must be settled 4.0 ns after that edge. Once the clock tree is built, the constraints count these delays from the lane clock's mean arrival at the lane's registers. Each lane clock carries 300 ps of setup and 8 ps of hold uncertainty, and the timing derates are 5% on cells and nets. ``laneN_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on its lane clock, and its paths are bounded to 1.0 ns instead of timed against the clock.
 
-The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R11 (the final database of release 1.0, commit b6d7a40, ``runs/port_timing.txt``, generated; R8a's models were within 0.6 ps of these). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
+The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R11 (the final database of release 1.0, commit 2227994, ``runs/port_timing.txt``, generated; R8a's models were within 0.6 ps of these). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
 
 .. list-table::
    :header-rows: 1

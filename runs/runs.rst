@@ -143,7 +143,7 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0 router markers, 0 after the ECO route
      - 31,866 um2, 52.1% before the ECO
    * - R11
-     - 3c2394f (ECO), b6d7a40 (release)
+     - 3c2394f (ECO), b6d7a40 and 2227994 (release readings)
      - ECO stage on R10's routed database (a far clock sink's buffer beside its old leaf), final stage, GDS, views, release reading
      - +25.6 (sign-off, SS)
      - 0
