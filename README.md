@@ -38,13 +38,13 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 | Power, workload at 800 MHz, TT | reported | 94.8 mW, of which the SRAM macros' share is their Liberty estimate | release run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 1.2 ps at SS and FF without derates; with the block's derates the flat figures are up to 28 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; on this machine 34.4 minutes on a clean clone of 2227994 beside a four-thread placement probe (synthesis, floorplan and global placement 31.8 minutes of it), 30.5 minutes on 3c2394f beside R11's ECO; 25.6 minutes alone on an earlier machine (9df713d); not near 20 (open) | CI on 2227994, 3c2394f and 9df713d |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; on this machine 34.4 minutes on a clean clone of 2227994 beside a four-thread placement probe (synthesis, floorplan and global placement 31.8 minutes of it), 32.4 minutes on b8ed6a8 (documents on top of 2227994) beside R12's tree and global-route stages, 30.5 minutes on 3c2394f beside R11's ECO; 25.6 minutes alone on an earlier machine (9df713d); not near 20 (open) | CI on 2227994, b8ed6a8, 3c2394f and 9df713d |
 
 Closed in R11: hold at every corner (R8a: -1.0 ps at FF on `plan_tdata[35]`; the ECO now reads the constraints again after its extraction), slew at every corner (R8a: 14 pins at SS; the ECO's repair keeps 30% of margin, takes no delay cell as a buffer and judges each edited net with a wire load), the core clock skew at SS (77.6 ps; the far clock sink's buffer is now a sibling of its old leaf, beside it), and the ECO stage as the last scripted stage without a stop on `DRT-1231` (every net is routed again from its guides). Earlier (R8 and before): setup at every corner, the clock-pin slew, the cause of the flow's optimistic clock timing, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): at SS the latest sink, `estimator/correlator/product_first`, arrives at 369.6 ps, 19.6 ps late, and the spread of 77.6 ps is wider than the 70 ps window; at FF every core path loses 90.9 to 117.2 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Three constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
-- CI takes 34.4 minutes on this machine (2227994, beside a placement probe) and took 25.6 minutes alone on the earlier machine, against the 20 minutes aimed for. A timed probe of the flow's global placement (four threads, on R10's floorplan) found the cause: the placer's first timing-driven pass strips and rebuilds every buffer tree, one net at a time on one thread, and took about 1,000 of the stage's 1,341 s while it removed 8,047 buffers and inserted 2,616. A second probe removed synthesis's 7,083 buffers before placement: the stage took 511 s, and the placed `core_clk` slack at SS with ideal clocks was +29.3 ps against +30.8 ps. That change alters the placement and every stage after it, so it is not in release 1.0 and not in this repository's flow: it is run as R12 outside the release (global placement took 8 minutes at eight threads beside the release reading), and only a closed R12 with a release reading of its own would bring it in.
+- CI takes 34.4 minutes on this machine (2227994, beside a placement probe) and took 25.6 minutes alone on the earlier machine, against the 20 minutes aimed for. A timed probe of the flow's global placement (four threads, on R10's floorplan) found the cause: the placer's first timing-driven pass strips and rebuilds every buffer tree, one net at a time on one thread, and took about 1,000 of the stage's 1,341 s while it removed 8,047 buffers and inserted 2,616. A second probe removed synthesis's 7,083 buffers before placement: the stage took 511 s, and the placed `core_clk` slack at SS with ideal clocks was +29.3 ps against +30.8 ps. That change alters the placement and every stage after it, so it is not in release 1.0 and not in this repository's flow. It is run as R12 outside the release, with the output port buffers released while `repair_design` runs (the weakness below). In R12 global placement took 8 minutes at eight threads, the tree stage ended with worst setup slack +30.5 ps and hold +4.9 ps in its own report on placement estimates (R10: +30.2 and +4.6), and global route with repair ended with setup and hold met in func (as R10's did). R12's detailed route ended with no marker (23,992 after the first pass, 2,569 after the second; 1 hour 59 minutes). Routed and extracted, setup is met in func and shift and hold misses by 27.3 ps (TNS -124.6 ps; R10 before its ECO: -12.8 ps, TNS -386.3 ps), which is what the ECO stage repairs. CI on a clean clone of R12's scripts passed (9 of 9) in 18.3 minutes, beside R12's detailed route, with the chain of synthesis, floorplan and global placement at 15.6 minutes. R12's ECO stage, final stage, sign-off and a release reading of its own have not run; only those would bring the change in.
 - The ECO estimates a far clock sink's arrival after its edit without the wire's resistance, and four sinks of `core_clk_leaf_579` stay over the flow's 58 ps at SS (58.5 ps at worst in the sign-off run's SS table; the limit is 60 ps at TT, where they read 53.7 ps at worst). See the ECO section of [doc/units/backend.rst](doc/units/backend.rst).
 - A weakness that R12 found in the flow: from global placement on the port buffers are kept from edits, and `repair_design` stops (`RSZ-3006`) where it would put a buffer in front of a kept output port buffer. Release 1.0's run never met it; R12's tree stage did, on an INVx1 106 um from the buffer of `rpt_tdata[17]`. R12's scripts release the output port buffers while `repair_design` runs; release 1.0's flow does not.
 - On this machine (a 2.0 GHz Xeon) detailed routing takes 1 hour 55 minutes and the ECO stage, which routes the whole block again, about 2 hours; `make signoff` from an empty build folder takes about six and a half hours (synthesis to fill 3 hours, the ECO stage 2 hours 5 minutes, final stage, GDS and views 21 minutes, the sign-off run about an hour).
