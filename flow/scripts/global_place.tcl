@@ -15,6 +15,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # kept for the gates that timing repair swaps on critical paths.
 set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 
+# SYNTHESIS BUFFERS
+# Timing-driven placement strips and rebuilds every buffer tree in its first
+# pass, one net at a time on one thread: with synthesis's 7,083 buffers in,
+# that pass took about 1,000 of placement's 1,340 s in a probe at four
+# threads. Without them it took about 60 s, and the placed core_clk slack at
+# SS with ideal clocks was +29.3 ps against +30.8 ps.
+remove_buffers
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
