@@ -29,7 +29,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_PLACED) $(STAMPS)/cts.sha
 # Writes 5_1_grt.odb and the timing table 5_1_grt.rpt; any overflow stops it.
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(eval $(call content_stamp,global_route,$(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl))
+$(eval $(call content_stamp,global_route,$(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/route_session.tcl $(ROUTE_SCRIPTS)/setup.tcl))
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/global_route.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log $(ROUTE_SCRIPTS)/global_route.tcl
 
@@ -56,7 +56,8 @@ FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
 $(eval $(call content_stamp,eco,$(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/eco_extract.tcl $(ROUTE_SCRIPTS)/layout_end.tcl \
-	$(ROUTE_SCRIPTS)/net_names.tcl $(ROUTE_SCRIPTS)/eco_report.tcl))
+	$(ROUTE_SCRIPTS)/net_names.tcl $(ROUTE_SCRIPTS)/eco_report.tcl \
+	$(ROUTE_SCRIPTS)/route_session.tcl $(ROUTE_SCRIPTS)/setup.tcl))
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log $(ROUTE_SCRIPTS)/eco_extract.tcl
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco.log $(ROUTE_SCRIPTS)/eco.tcl

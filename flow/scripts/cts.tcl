@@ -395,7 +395,7 @@ foreach bterm [$block getBTerms] {
 # critical paths, not on every repaired net. Setup keeps 30 ps for what
 # routing takes (R5 lost about that between global route and extraction).
 set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_beside_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 30
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports scan_en]

@@ -248,7 +248,7 @@ proc repair_slew {} {
     estimate_edited_wires
     set_dont_use [get_lib_cells HB*]
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 30 -cap_margin 10
+    repair_design_beside_ports -slew_margin 30 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }

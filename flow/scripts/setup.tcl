@@ -63,3 +63,32 @@ proc read_constraints {mode} {
     sta::set_preset_clr_arcs_enabled 1
     sta::set_recovery_removal_checks_enabled 1
 }
+
+# ELECTRICAL REPAIR BESIDE THE PORT BUFFERS
+# Port buffers are kept from edits from global placement on. repair_design
+# buffers a long net in front of its loads, and a kept load stops it
+# (RSZ-3006 in R12's tree stage: an INVx1 106 um from the buffer of
+# rpt_tdata[17]). The output port buffers are released while it runs. Their
+# port nets stay kept, so the buffers themselves are neither resized nor
+# removed.
+proc repair_design_beside_ports {args} {
+    set released {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend released $inst
+            }
+        }
+    }
+    repair_design {*}$args
+    foreach inst $released {
+        $inst setDoNotTouch 1
+    }
+    puts "repair_design: [llength $released] output port buffers released while it ran"
+}
