@@ -68,7 +68,11 @@ works as the sign-off flow expects:
   of hold, sat on all 28 failing setup paths.
 - ``repair_design`` runs first, since the clones of a clock gate share one
   enable net, and then setup repair with 30 ps of margin, which R5 lost
-  between global route and extraction. Repair may swap cells to SLVT, and
+  between global route and extraction. Every ``repair_design`` of the tree,
+  global-route and ECO stages releases the output port buffers while it runs
+  (``repair_design_beside_ports``, ``doc/units/flow.rst``, Global
+  placement); in R12's routed database all 119 output port drivers are still
+  the kept ``BUFx4f`` on kept port nets. Repair may swap cells to SLVT, and
   the share is measured on the routed design against the 25% limit.
 - Hold is repaired with a margin of 5 ps. The HB delay cells are freed for
   this step, since each fakeram input needs 50 ps of hold at every corner

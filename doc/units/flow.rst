@@ -164,6 +164,31 @@ threshold by odb, before the grid is built. ``SE`` joins ``scan_en``, and
 synchronizers keep their ``DFFASRHQN`` flops and stay off the chains. The
 chain plan is 16 chains, twelve on ``core_clk`` and one on each lane clock.
 
+Global placement
+----------------
+
+The stage (``flow/scripts/global_place.tcl``) removes the buffers that
+synthesis left (7,083 of them) before ``global_placement -timing_driven``.
+The placer's first timing-driven pass strips and rebuilds every buffer tree
+one net at a time on one thread. In a timed probe on R10's floorplan at four
+threads the stage took 1,341 s, about 1,000 of them in that pass, which
+removed 8,047 buffers and inserted 2,616. With synthesis's buffers removed
+first, the same probe took 511 s, and the placed ``core_clk`` slack at SS
+with ideal clocks was +29.3 ps against +30.8 ps. Run R12 is the first full
+run with this stage, and its CI runs are the ones that fall near 20 minutes
+(``runs/closure.rst``).
+
+After placement every port gets a ``BUFx4f`` (``scan_en`` by hand, since
+``buffer_ports`` leaves out inputs under case analysis), electrical repair
+runs with ``scan_en`` released, and the port buffers are kept from later
+sizing and buffer removal. Later ``repair_design`` calls (tree, global
+route, ECO) go through ``repair_design_beside_ports`` in
+``flow/scripts/setup.tcl``: it releases the output port buffers while
+``repair_design`` runs and keeps them again after. Without it R12's tree
+stage stopped on ``RSZ-3006``, where ``repair_design`` would buffer an
+``INVx1``'s 106 um net in front of the kept buffer of ``rpt_tdata[17]``.
+The port nets themselves stay kept.
+
 Constraints
 -----------
 
