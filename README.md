@@ -43,6 +43,7 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 Closed in R11: hold at every corner (R8a: -1.0 ps at FF on `plan_tdata[35]`; the ECO now reads the constraints again after its extraction), slew at every corner (R8a: 14 pins at SS; the ECO's repair keeps 30% of margin, takes no delay cell as a buffer and judges each edited net with a wire load), the core clock skew at SS (77.6 ps; the far clock sink's buffer is now a sibling of its old leaf, beside it), and the ECO stage as the last scripted stage without a stop on `DRT-1231` (every net is routed again from its guides). Earlier (R8 and before): setup at every corner, the clock-pin slew, the cause of the flow's optimistic clock timing, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
+- Head of the repository after the release (98bb858 and 6964e4b): the flow of R12 is merged (global placement without synthesis's buffers; `repair_design` beside the kept output port buffers), and `views/`, `runs/port_timing.txt`, `runs/gray_report.txt`, `runs/lane_pins.rst` and `runs/layout.png` are R12's, from its final database. R12's ECO stage ran on its routed database (2 hours 29 minutes; 367 cells added, 692 nets changed; router markers 24,266, 2,749, 1,686, 19, 1, 1, 0), and its table shows setup and hold met in func and shift at SS and FF, hold cells 2,025 (206.4 um2), and no clock pin over 58 ps at SS. Own clock report on R12's final SPEF: core_clk SS 291.5 to 383.4 ps (skew 91.9 ps, over the 80 ps target: the estimator's sinks arrive up to 13.8 ps later than in R11), FF 206.9 to 280.8 ps (skew 73.9); lanes SS at most 131.7 ps. Gray buses: all eight pass, worst spread 93.2 ps and latest 466.7 ps at SS. Wire length 639,717 um from final.def. CI on a clean clone of 98bb858 with an empty HOME passed (9 of 9) in 921 s (15.4 minutes), beside R12's ECO stage; global placement took 811 s of it. A release reading of 6964e4b on R12's build (make signoff and `--release`) was started and had not ended when this was written, so release 1.0 stays at 2227994 (R11), and the tile that the head's flow builds (R12) has no sign-off verdict yet.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): at SS the latest sink, `estimator/correlator/product_first`, arrives at 369.6 ps, 19.6 ps late, and the spread of 77.6 ps is wider than the 70 ps window; at FF every core path loses 90.9 to 117.2 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Three constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - CI takes 34.4 minutes on this machine (2227994, beside a placement probe) and took 25.6 minutes alone on the earlier machine, against the 20 minutes aimed for. A timed probe of the flow's global placement (four threads, on R10's floorplan) found the cause: the placer's first timing-driven pass strips and rebuilds every buffer tree, one net at a time on one thread, and took about 1,000 of the stage's 1,341 s while it removed 8,047 buffers and inserted 2,616. A second probe removed synthesis's 7,083 buffers before placement: the stage took 511 s, and the placed `core_clk` slack at SS with ideal clocks was +29.3 ps against +30.8 ps. That change alters the placement and every stage after it, so it is not in release 1.0 and not in this repository's flow. It is run as R12 outside the release, with the output port buffers released while `repair_design` runs (the weakness below). In R12 global placement took 8 minutes at eight threads, the tree stage ended with worst setup slack +30.5 ps and hold +4.9 ps in its own report on placement estimates (R10: +30.2 and +4.6), and global route with repair ended with setup and hold met in func (as R10's did). R12's detailed route ended with no marker (23,992 after the first pass, 2,569 after the second; 1 hour 59 minutes). Routed and extracted, setup is met in func and shift and hold misses by 27.3 ps (TNS -124.6 ps; R10 before its ECO: -12.8 ps, TNS -386.3 ps), which is what the ECO stage repairs. CI on a clean clone of R12's scripts passed (9 of 9) in 18.3 minutes, beside R12's detailed route, with the chain of synthesis, floorplan and global placement at 15.6 minutes. R12's ECO stage, final stage, sign-off and a release reading of its own have not run; only those would bring the change in.
 - The ECO estimates a far clock sink's arrival after its edit without the wire's resistance, and four sinks of `core_clk_leaf_579` stay over the flow's 58 ps at SS (58.5 ps at worst in the sign-off run's SS table; the limit is 60 ps at TT, where they read 53.7 ps at worst). See the ECO section of [doc/units/backend.rst](doc/units/backend.rst).
