@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - The first look-ahead still put a shift-add product, a three-term sum, 16 adders and the 16QAM compares behind d(n-2) in one cycle.
      - serious
      - Three-cycle look-ahead: sums with b1 a and b3 d(n-3) in n-2, one selected b2 term added in n-1, slice and select in n.
-     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst); in the routed R5 sign-off run no failing setup endpoint lies on the loop (the 28 misses are feedforward product registers); in R6 (commit 1160b7f) none either (the three misses are feedforward product registers); in R7 (final database at cc931cb) setup is met at every corner, +34.8 ps at SS; in R8a (release 1.0's first declaration, commit 4ba0e17) setup is met at every corner, +34.8 ps at SS; in R11 (release 1.0, commit 2227994) setup is met at every corner, +25.6 ps at SS
+     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst); in the routed R5 sign-off run no failing setup endpoint lies on the loop (the 28 misses are feedforward product registers); in R6 (commit 1160b7f) none either (the three misses are feedforward product registers); in R7 (final database at cc931cb) setup is met at every corner, +34.8 ps at SS; in R8a (release 1.0's first declaration, commit 4ba0e17) setup is met at every corner, +34.8 ps at SS; in R11 (release 1.0's earlier declaration, commit 2227994) setup is met at every corner, +25.6 ps at SS; in R12 (release 1.0, commit 9827cd6) setup is met at every corner, +32.5 ps at SS
    * - DR-4
      - At the wrap into the second training pass the NCO is 64 symbols ahead (101 degrees at 1 MHz), and about 13 degrees remain at the first data symbol.
      - serious
@@ -66,12 +66,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - The core window needs at least 280 ps at FF and at most 350 ps at SS, and a plain 300 ps tree gives about 180 ps at FF.
      - serious
      - Fewest cell levels, best-ratio cells, one shared wire-delay segment, and a clock-tree trial at both corners on the first placement before RTL freeze.
-     - clock-tree trial CTS1, then the routed tile R5, insertion per corner from the project's own script on extracted parasitics: SS 235.0 to 335.4 ps with 100.4 ps of skew, FF 167.1 to 230.5 ps with 63.4 ps; R6 (commit 1160b7f): SS 292.7 to 369.8 ps with 77.1 ps, FF 195.9 to 265.2 ps with 69.3 ps; R7 (cc931cb): SS 293.1 to 366.5 ps with 73.4 ps, FF 196.6 to 261.5 ps with 64.9 ps, so the skew is met at both corners and the window is missed at SS by 16.5 ps and at FF by the cell delay that FF saves (91 to 118 ps a path); R8a (release 1.0's first declaration, commit 4ba0e17): SS 276.9 to 366.5 ps with 89.6 ps, FF 189.7 to 261.5 ps with 71.8 ps, the SS skew missed by one flop that the ECO gave a clock leaf of its own (73.4 ps without it); R11 (release 1.0, commit 2227994): SS 292.0 to 369.6 ps with 77.6 ps, FF 195.3 to 265.4 ps with 70.1 ps, so the skew is met at both corners again and the window is missed at SS by 19.6 ps and at FF by 91 to 117 ps a path; listed in signoff/pending
+     - clock-tree trial CTS1, then the routed tile R5, insertion per corner from the project's own script on extracted parasitics: SS 235.0 to 335.4 ps with 100.4 ps of skew, FF 167.1 to 230.5 ps with 63.4 ps; R6 (commit 1160b7f): SS 292.7 to 369.8 ps with 77.1 ps, FF 195.9 to 265.2 ps with 69.3 ps; R7 (cc931cb): SS 293.1 to 366.5 ps with 73.4 ps, FF 196.6 to 261.5 ps with 64.9 ps, so the skew is met at both corners and the window is missed at SS by 16.5 ps and at FF by the cell delay that FF saves (91 to 118 ps a path); R8a (release 1.0's first declaration, commit 4ba0e17): SS 276.9 to 366.5 ps with 89.6 ps, FF 189.7 to 261.5 ps with 71.8 ps, the SS skew missed by one flop that the ECO gave a clock leaf of its own (73.4 ps without it); R11 (release 1.0's earlier declaration, commit 2227994): SS 292.0 to 369.6 ps with 77.6 ps, FF 195.3 to 265.4 ps with 70.1 ps, so the skew is met at both corners again and the window is missed at SS by 19.6 ps and at FF by 91 to 117 ps a path; R12 (release 1.0, commit 9827cd6): SS 291.5 to 383.4 ps with 91.9 ps, FF 206.9 to 280.8 ps with 73.9 ps, so the window is missed at both corners and the skew at SS, by the frequency estimator's sinks on the far end of the trunk net (runs/closure.rst, R12); listed in signoff/pending
    * - DR-12
      - Sizing the outline from synthesis area leaves out scan flops, hold buffers and growth, which put sign-off utilization at 56 to 60%.
      - serious
      - First floorplan about 280 x 200 um with the tap stores on the north edge. The outline is frozen from a forecast of routed area, and ``FFE_TAPS`` is set against the placed count.
-     - utilization from the project's own script on the routed tile R5: 51.4% at 300 x 214 um; the outline for 53% at 1.40:1 (294.8 x 211.2 um) is derived in the flow section; R6 on that outline (commit 1160b7f): 52.0%, 1.396:1; R7 (cc931cb): 52.1%; R8a (4ba0e17): 52.2%; R11 (b6d7a40): 52.2%, 1.396:1
+     - utilization from the project's own script on the routed tile R5: 51.4% at 300 x 214 um; the outline for 53% at 1.40:1 (294.8 x 211.2 um) is derived in the flow section; R6 on that outline (commit 1160b7f): 52.0%, 1.396:1; R7 (cc931cb): 52.1%; R8a (4ba0e17): 52.2%; R11 (b6d7a40): 52.2%, 1.396:1; R12 (9827cd6): 52.1%, 1.396:1
    * - DR-13
      - The estimator's work came to about 1,556 cycles against a budget of 1,536.
      - minor

@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R11 (final database of release 1.0, commit 2227994; read at b6d7a40 and again at 2227994 with equal figures) unless a line says otherwise.
+Figures are from run R12 (final database of release 1.0, commit 9827cd6, its release reading from an empty build folder) unless a line says otherwise.
 
 Views
 -----
@@ -43,9 +43,9 @@ Each model is written from its standalone SDC with ``set_driving_cell``
 turned off, because the tool would otherwise count the port's driving cell
 into every arc (about 25 ps on the clock port). The models are written without
 the SDC's 5% derates. The chip applies its own derates to the arcs. Without
-derates a model equals the flat timing of the same layout within 1.2 ps on the
+derates a model equals the flat timing of the same layout within 2 ps on the
 ports that ``make port-timing`` compares (``runs/port_timing.txt``). With the
-block's derates the flat setup, hold and clock-to-output are up to 28 ps
+block's derates the flat setup, hold and clock-to-output are up to 28.5 ps
 larger than the model's.
 
 Outline and pins
@@ -112,7 +112,7 @@ from the M5 straps that cross them.
      - 1.52% on ``VDD`` and on ``VSS``
      - 2% of the supply
    * - Power, sustained workload at 800 MHz, TT
-     - 94.8 mW
+     - 94.6 mW
      - reported
 
 The drop is computed by the sign-off command with its sources on the M8
@@ -141,12 +141,12 @@ clock pin (``make clock-report``).
      - FF
      - Target
    * - ``core_clk``
-     - 292.0 to 369.6 ps, skew 77.6 ps
-     - 195.3 to 265.4 ps, skew 70.1 ps
+     - 291.5 to 383.4 ps, skew 91.9 ps
+     - 206.9 to 280.8 ps, skew 73.9 ps
      - 280 to 350 ps, skew 80 ps
    * - ``lane0_clk`` to ``lane3_clk``
-     - 109.0 to 134.3 ps, skew 21.9 ps at most
-     - 63.6 to 81.6 ps, skew 16.1 ps at most
+     - 108.3 to 131.7 ps, skew 23.2 ps at most
+     - 63.1 to 80.4 ps, skew 17.3 ps at most
      - 250 ps at most, skew 80 ps
 
 Port budgets count from the mean clock arrival at the registers, so a
@@ -207,7 +207,7 @@ an inverted output, so a chain's bits alternate in polarity along it.
 
 ``scan_en`` drives every scan flop's and clock gate's SE pin through its own
 buffer tree. In the shift mode it reaches the last of its 10,262 pins
-5,100.0 ps after the clock edge, with its 2.0 ns input budget, inside the
+4,693.6 ps after the clock edge, with its 2.0 ns input budget, inside the
 10 ns shift cycle. The block has no test controller: the chip drives
 ``scan_en`` and keeps every clock at the shift rate while it is high.
 
@@ -258,7 +258,17 @@ Release 1.0's sign-off groups all pass (see the README's release section).
 One own check misses, listed in ``signoff/pending``:
 
 - The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
-  FF: at SS the latest sink arrives at 369.6 ps, and at FF the whole tree
-  lies at 195.3 to 265.4 ps. The skew, 77.6 ps at SS and 70.1 ps at FF, is
-  within its 80 ps. The chip must balance to the figures in the clock
-  table, not to the window.
+  FF: at SS the latest sink arrives at 383.4 ps, and at FF the tree lies at
+  206.9 to 280.8 ps. The skew at SS, 91.9 ps, is over its 80 ps (73.9 ps at
+  FF is within it); the late sinks are the frequency estimator's, fed from
+  the far end of the trunk net (``runs/closure.rst``, R12). The chip must
+  balance to the figures in the clock table, not to the window.
+
+A weakness, not measured here:
+
+- The worst hold slack inside the block is 5.6 ps at FF (at
+  ``writer/ram[3].memory/macro/wd_in[19]``), 17.3 ps at TT and 27.8 ps at
+  SS. The sign-off command's help on closing reports that, in ASAP7, hold
+  inside a block read 4 to 6 ps worse in the chip's flat timing than in the
+  block alone. The chip's flat timing may therefore find hold misses inside
+  this block at FF, which the block's own reading does not show.

@@ -151,6 +151,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers after the ECO route; ``drc`` 3 of 3
      - 31,922 um2, 52.2%
+   * - R12
+     - 98bb858 (flow), 9827cd6 (release reading)
+     - global placement without synthesis's buffers, repair beside the port buffers; synthesis to GDS, views and sign-off, run twice from an empty build folder (the second on a new machine, figure for figure the first, and release 1.0's reading)
+     - +32.5 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 router markers after the ECO route; ``drc`` 3 of 3
+     - 31,850 um2, 52.1%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -161,4 +170,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R11 with release 1.0's reading, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
