@@ -39,7 +39,7 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 | Power, workload at 800 MHz, TT | reported | 94.6 mW, of which the SRAM macros' share is their Liberty estimate | release reading (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 28.5 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release reading (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.9 minutes alone on a clean clone of 9827cd6 on the present machine (global placement 437 s of it); 15.4 minutes on 98bb858 on the earlier machine beside R12's ECO stage | CI on 9827cd6 and 98bb858 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.9 minutes alone on a clean clone of 9827cd6 on the present machine (global placement 437 s of it), 9.7 minutes on 988ac89 (the documents that declare the release); 15.4 minutes on 98bb858 on the earlier machine beside R12's ECO stage | CI on 9827cd6, 988ac89 and 98bb858 |
 
 Closed in R12: CI near 20 minutes (global placement no longer rebuilds synthesis's buffer trees one net at a time), the port-buffer weakness that R12's first tree stage met (`RSZ-3006`; `repair_design` now runs beside the kept output port buffers), and no clock pin over the ECO's 58 ps at SS (R11: four, under 60 ps at TT). Earlier: hold and slew at every corner, setup at every corner, the clock-pin slew, the cause of the flow's optimistic clock timing, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
@@ -55,7 +55,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 9827cd6, the release commit, with an empty HOME passed (`ci: 9 passed, 0 failed`) in 534 s (8.9 minutes) alone, after the release reading: global placement 437 s, then the early sign-off run 96 s beside the placement checks (41 s), with the mutant proof (118 s) and then the function sign-off groups (165 s) beside that chain. On the earlier Intel Xeon machine a clean clone of 98bb858 with an empty HOME passed in 15.4 minutes beside R12's ECO stage (global placement 811 s of it), and one of R12's branch in 18.3 minutes beside R12's detailed route. Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes (34.4 minutes on a clean clone of 2227994, the earlier declaration of release 1.0, beside a placement probe; 30.5 on 3c2394f; 29.3 on b79b6a4; 25.6 alone on 9df713d); those runs are in [runs/closure.rst](runs/closure.rst). Before 2227994 the ORFS synthesis make ran under CI's parallel make, which started two Yosys sessions on the same files, and the CI of 3dcb5f6 failed in synthesis there; it now runs with `-j1`.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 9827cd6, the release commit, with an empty HOME passed (`ci: 9 passed, 0 failed`) in 534 s (8.9 minutes) alone, after the release reading: global placement 437 s, then the early sign-off run 96 s beside the placement checks (41 s), with the mutant proof (118 s) and then the function sign-off groups (165 s) beside that chain. A clean clone of 988ac89 (the documents that declare the release, on top of 9827cd6) passed the same way in 583 s (9.7 minutes). On the earlier Intel Xeon machine a clean clone of 98bb858 with an empty HOME passed in 15.4 minutes beside R12's ECO stage (global placement 811 s of it), and one of R12's branch in 18.3 minutes beside R12's detailed route. Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes (34.4 minutes on a clean clone of 2227994, the earlier declaration of release 1.0, beside a placement probe; 30.5 on 3c2394f; 29.3 on b79b6a4; 25.6 alone on 9df713d); those runs are in [runs/closure.rst](runs/closure.rst). Before 2227994 the ORFS synthesis make ran under CI's parallel make, which started two Yosys sessions on the same files, and the CI of 3dcb5f6 failed in synthesis there; it now runs with `-j1`.
 
 ## Build and views
 
