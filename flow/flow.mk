@@ -71,7 +71,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/floorplan.sha
 global-place: $(FLOW_BUILD)/3_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(eval $(call content_stamp,global_place,$(FLOW_SCRIPTS)/global_place.tcl))
+$(eval $(call content_stamp,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/spares.tcl))
 $(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/global_place.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
 

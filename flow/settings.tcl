@@ -13,6 +13,7 @@ set threads 8
 
 # CLOCK TREE
 set clock_leaf_limit 20             ;# register clock pins a leaf buffer
+set clock_leaf_span 25.0            ;# um, half-perimeter of a leaf's registers
 
 # ROUTING
 set signal_layers M2-M7

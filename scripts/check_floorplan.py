@@ -316,13 +316,17 @@ def check_scan(report, design):
     missing = [n for n in expected if n not in design.pins]
     report.check(not missing, "scan/ports", f"{len(expected) - len(missing)} of {len(expected)} present")
     flops = [n for n, c in design.components.items() if c[0].startswith(SCAN_CELLS)]
-    plain = [n for n, c in design.components.items() if c[0].startswith("DFFHQN")]
-    report.check(not plain, "scan/flops", f"{len(flops)} scan flops, {len(plain)} plain DFFHQN left")
-
     pin_net = {}
     for net, connections in design.nets.items():
         for connection in connections:
             pin_net[connection] = net
+
+    # Spare flops stay plain, with D on a spare tie net
+    plain = [n for n, c in design.components.items() if c[0].startswith("DFFHQN")]
+    spares = [n for n in plain if n.startswith("spare_") and re.fullmatch(r"spare_\d+_lo_\d+", pin_net.get((n, "D"), ""))]
+    left = sorted(set(plain) - set(spares))
+    report.check(not left, "scan/flops", f"{len(flops)} scan flops, {len(spares)} spare flops, "
+                 f"{len(left)} other plain DFFHQN left" + (f" ({', '.join(left[:5])})" if left else ""))
     stitched = any(drives_from_scan_flop(design, pin_net, pin_net.get(("PIN", f"scan_out[{i}]")), set(flops))
                    for i in range(CHAINS))
     if not stitched:

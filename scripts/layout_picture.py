@@ -20,13 +20,14 @@ KINDS = {
 }
 OTHER_MACRO = ("macro", (0.45, 0.45, 0.45))
 CLOCK_COLOUR = (0.89, 0.07, 0.15)
+SPARE_COLOUR = (0.98, 0.80, 0.10)
 STRAP_COLOUR = (0.30, 0.45, 0.70)
 CELL_DARKEST = np.array((0.32, 0.35, 0.42))
 TEXT_COLOUR = (0.10, 0.10, 0.12)
 
 # Upper nets of the core clock tree, found by their driver; the final stage
 # renames a net that shares its buffer's name to <buffer>_net.
-CLOCK_DRIVERS = r"core_clk_(?:root|detour|trunk|branch_\d+|mid_\d+)"
+CLOCK_DRIVERS = r"core_clk_(?:root|feed|h\d_\d+|branch_\d+)"
 
 FONT = db.TextGenerator.default_generator()
 
@@ -80,6 +81,7 @@ def read_def(path, sizes, classes, clock_pattern):
     straps = []
     clock_wires = []
     clock_nets = set()
+    spares = {}
     driver = re.compile(r"\(\s*(" + clock_pattern + r")\s+Y\s*\)")
     by_name = re.compile(clock_pattern + r"(?:_net)?$")
     missing = set()
@@ -133,6 +135,9 @@ def read_def(path, sizes, classes, clock_pattern):
                     macros.append((words[1], master, x, y, x + width, y + height))
                 else:
                     cells.append((x + width / 2, y + height / 2, width * height))
+                    cluster = re.match(r"spare_(\d+)_", words[1])
+                    if cluster:
+                        spares.setdefault(int(cluster.group(1)), []).append((x + width / 2, y + height / 2))
 
             # POWER STRAPS
             elif section == "SPECIALNETS":
@@ -166,7 +171,9 @@ def read_def(path, sizes, classes, clock_pattern):
     if units is None or die is None or not rows:
         raise SystemExit(f"{path}: no units, die area or rows")
     return dict(design=design, units=units, die=die, rows=rows, macros=macros, cells=cells,
-                straps=straps, clock_wires=clock_wires, clock_nets=clock_nets)
+                straps=straps, clock_wires=clock_wires, clock_nets=clock_nets,
+                spares=[(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                        for points in spares.values()])
 
 
 class Canvas:
@@ -403,6 +410,11 @@ def main():
         canvas.box(min(to_x(x0), to_x(x1)) - 0.9, min(to_y(y0), to_y(y1)) - 0.9,
                    max(to_x(x0), to_x(x1)) + 0.9, max(to_y(y0), to_y(y1)) + 0.9, CLOCK_COLOUR)
 
+    # SPARE CELL CLUSTERS
+    for x, y in layout["spares"]:
+        canvas.box(to_x(x) - 3.5, to_y(y) - 3.5, to_x(x) + 3.5, to_y(y) + 3.5, SPARE_COLOUR)
+        canvas.frame(to_x(x) - 3.5, to_y(y) - 3.5, to_x(x) + 3.5, to_y(y) + 3.5, TEXT_COLOUR, 0.8)
+
     # LABELS BESIDE SMALL MACROS
     outside_labels(canvas, unlabelled, (to_x(die_left), to_y(die_top), to_x(die_right), to_y(die_bottom)))
 
@@ -428,19 +440,23 @@ def main():
         canvas.text(f"{count} x {master}", x + 28, y + size + 4, 8, TEXT_COLOUR)
         x += column
     size = 9
-    labels = ["cell density", f"clock trunk, {len(layout['clock_nets'])} nets",
-              "straps " + " ".join(arguments.strap_layers), "die, core"]
+    labels = ["cell density", f"clock H-tree, {len(layout['clock_nets'])} nets",
+              "straps " + " ".join(arguments.strap_layers), "die, core",
+              f"spares, {len(layout['spares'])} clusters"]
     x, y = plot_left, y + 32
     for level in range(8):
         value = (level + 1) / 8
         canvas.box(x + level * 2.75, y, x + level * 2.75 + 2.75, y + size + 2,
                    tuple((1.0 - value) + value * CELL_DARKEST), 1.0)
     canvas.frame(x, y, x + 22, y + size + 2, (0.6, 0.6, 0.6), 0.6)
-    anchors = [plot_left + number * column for number in range(len(labels))]
+    step = (width - 2 * plot_left) / len(labels)
+    anchors = [plot_left + number * step for number in range(len(labels))]
     canvas.box(anchors[1], y + size / 2 - 0.5, anchors[1] + 22, y + size / 2 + 2.5, CLOCK_COLOUR)
     canvas.box(anchors[2], y + size / 2, anchors[2] + 22, y + size / 2 + 2, STRAP_COLOUR, 0.35)
     canvas.frame(anchors[3], y, anchors[3] + 22, y + size + 2, TEXT_COLOUR, 1.5)
     canvas.frame(anchors[3] + 4, y + 3, anchors[3] + 18, y + size - 1, (0.35, 0.35, 0.38), 1.0)
+    canvas.box(anchors[4] + 7, y + 1, anchors[4] + 15, y + size + 1, SPARE_COLOUR)
+    canvas.frame(anchors[4] + 7, y + 1, anchors[4] + 15, y + size + 1, TEXT_COLOUR, 0.8)
     for anchor, label in zip(anchors, labels):
         canvas.text(label, anchor + 28, y + 1, size, TEXT_COLOUR)
 

@@ -29,8 +29,10 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed
    * - ``eco``
      - ``6_eco_input.spef``, ``6_eco.odb``, ``6_eco.def``, ``6_eco.spef``,
        ``6_eco.rpt``
-     - nets named after instances renamed, slew, setup and hold repair on the extracted routed database, the
-       touched nets routed again, fill, extracted slack per clock and mode;
+     - routed-database repair and whole-block reroute: nets named after
+       instances renamed, slew, setup and hold repair on the extracted
+       routed database, every net's wires taken off and the block routed
+       again on its guides, fill, extracted slack per clock and mode;
        ``FLOW_ECO=0`` leaves it out
    * - (final)
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.rpt``
@@ -46,6 +48,63 @@ own under ``build/flow``. Every OpenROAD session runs on eight threads. Detailed
 The tree stage reads ``3_scan.odb``, which the scan-stitching stage writes
 from ``3_place.odb``. ``FLOW_PLACED=build/flow/3_place.odb`` runs it on an
 unstitched database.
+
+Spare cells
+-----------
+
+From R13 on, the base layers carry spare gates for metal-only changes after
+tape-out. They are placed by ``flow/scripts/spares.tcl`` at the end of the
+global-placement stage, after its electrical repair, in clusters at the
+points of a 27 um grid over the core. A grid point whose cluster would lie
+within 3 um of a macro is left out, and detailed placement legalizes the
+rest with the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inversion, select of a multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 4
+     - gating, decoding, masking a register's feedback
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - set and clear terms
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - parity, compare, count bits
+   * - ``AO22x1``
+     - 2
+     - two-input multiplexer with an inverter (the kit has no MUX2)
+   * - ``BUFx2``, ``BUFx4f``
+     - 1, 1
+     - repair of a patched net's slew or hold
+   * - ``DFFHQNx1``
+     - 2
+     - a new register on ``core_clk``
+   * - ``TIELOx1``
+     - 4
+     - ties for the cluster's inputs, at most ten each
+
+Every input is tied low. The gates, their ties and the tie nets are kept
+from repair and buffer removal (dont_touch), after ``global_connect`` has
+joined their supplies, since a kept cell can be neither connected nor
+reached by ``global_connect``. The flip-flops stay free of dont_touch,
+because the tree builder stops on a kept flop (``ODB-0370``), and their
+clock pins are on ``core_clk``: with the clock pin tied, ``check_setup``
+reports them as unclocked registers, which fails the sign-off check of
+constraints. The core tree then clocks them like any register, so a new
+register needs no new clock wire. They are plain ``DFFHQN`` with ``D``
+tied, so the scan stage leaves them out of the chains, and the
+floorplan check admits a plain flop only with its ``D`` on a spare tie net.
+
+In R13 the grid gave 51 clusters (19 points lay on macros), 1,224 cells and
+130.1 um2, 1.0% of the standard-cell area.
 
 Clock tree stage
 ----------------
@@ -99,7 +158,8 @@ Routing stage
   is a stage of its own, so detailed routing starts only from a database
   whose guides have been checked.
 - Timing is measured on global-route parasitics. Slew and load, setup
-  within 20 ps of failing and hold with 5 ps of margin are then repaired
+  within 20 ps of failing and hold with 10 ps of margin (5 ps until R12)
+  are then repaired
   inside an incremental global route, so only the moved and new cells are
   routed again. ``scan_en`` is released for this, so that its own tree and
   the shift paths are repaired too.
@@ -113,13 +173,19 @@ Routing stage
   router's patches. The SPEF is then read once for each corner, since one
   read annotates only the first.
 
-ECO stage
----------
+Routed-database repair and whole-block reroute
+----------------------------------------------
 
-The last violations are fixed on the routed database by
-``flow/scripts/eco.tcl``, so that the placement and the wires of everything
-else stay as routed. It is the last scripted stage, and the final stage
-reads its database.
+The last violations are fixed on the extracted routed database by
+``flow/scripts/eco.tcl`` (make target ``eco``, files ``6_eco.*``), and the
+whole block is then routed a second time. The edits keep every existing
+cell in place, but the route is not incremental: every signal and clock net
+loses its wires and keeps its global-route guides, because a detailed route
+of the touched nets alone stopped on ``DRT-1231`` in four runs (see below).
+The stage is therefore a second detailed route, 46.5 of its 65 minutes in
+R12's release reading, at 39.4 GB. It is the last scripted stage, and the
+final stage reads its database. A metal-only change after tape-out needs an
+incremental route of the touched nets alone, which this stage does not do.
 
 - Nets named after an instance are renamed first (the clock-tree stage
   names each buffer's output net after the buffer), and the routed layout,
@@ -139,7 +205,7 @@ reads its database.
   constraints are read; chosen on placement estimates (R7, R8a), hold repair
   read ``plan_tdata[35]`` at 10 ps or more where sign-off read -1.0 ps.
 - Hold cells on failing setup paths that feed a macro give their loads back,
-  and macro inputs under 5 ps of hold get a delay cell of their own, with
+  and macro inputs under 15 ps of hold (5 ps until R12) get a delay cell of their own, with
   the procedures of the global-route stage.
 - Constant nets are split into groups of at most twelve loads with a tie
   cell each, since ``repair_design`` never buffers a constant net.
@@ -174,11 +240,11 @@ reads its database.
 - ``repair_design`` with 30% of slew margin and without delay cells as
   buffers (R7's and R8a's ``wire10026``, added by slew repair in front of a
   70 um wire, is an ``HB1xp67`` in the layout, 324 ps at its far end), setup
-  repair (5 ps of margin), hold repair (10 ps, ``scan_en`` released),
+  repair (5 ps of margin), hold repair (15 ps, 10 ps until R12, ``scan_en`` released),
   ``repair_design`` once more, since hold cells load their drivers' nets,
   and setup repair again without buffer removal.
 - Hold repair can leave a few endpoints in each round (``RSZ-0064``): each
-  endpoint still under 2 ps of hold slack whose setup slack exceeds 40 ps
+  endpoint still under 12 ps of hold slack (2 ps until R12) whose setup slack exceeds 40 ps
   gets an ``HB1xp67`` in front of it by ``insert_buffer``.
 - Detailed placement moves only new and resized cells: every cell that stood
   before the edits is locked meanwhile.

@@ -11,8 +11,9 @@ comparison.
 Core tree
 ---------
 
-Every core path passes the same chain of cells, so that gated registers,
-free registers and macros see the same number of stages:
+From R13 on, the core tree is distributed by an H-tree. Every core path
+passes the same chain of stages, so that gated registers, free registers
+and macros see the same number of cells:
 
 .. list-table::
    :header-rows: 1
@@ -23,73 +24,148 @@ free registers and macros see the same number of stages:
      - Placement and load
    * - root
      - BUFx24 SLVT
-     - at the ``core_clk`` pin, so the port drives only its input
-   * - detour
+     - 2 um south of the ``core_clk`` pin on the north edge (114.2 um), so
+       the port drives only its input
+   * - feed
      - BUFx24 SLVT
-     - east or west of the trunk buffer at a calibrated offset, or none
-   * - trunk
+     - halfway from the root to the centre of the core
+   * - H-tree, four levels
      - BUFx24 SLVT
-     - centre of the branch buffers
+     - centre of the core, then two matched arms a level: a quarter of the
+       core's width east and west, a quarter of its height north and south,
+       an eighth of the width, and an eighth of the height to the taps
    * - branch
      - BUFx24 SLVT
-     - 40% of the way from the trunk to the centre of at most 8 mid buffers
-       and clock gates
+     - at one of the 16 taps, driving at most 6 mid buffers and clock gates
+       of the tap's nearest items; a tap with more items has more branch
+       buffers side by side
    * - padding
-     - BUFx4f SLVT, none to eight in series
-     - at the input of an early mid buffer or clock gate
+     - BUFx4f SLVT, none or more in series
+     - at the input of an early mid buffer or clock gate, judged on a trial
+       global route
    * - mid or gate
      - BUFx12f SLVT, or the clock gate as ICGx4 SLVT
-     - centre of at most 16 leaves (4 for a gate)
+     - centre of at most 16 leaves (4 for a gate) within 50 um of
+       half-perimeter
    * - leaf
      - BUFx16f SLVT
-     - centre of at most 20 register clock pins, or at one macro clock pin
+     - centre of at most 20 register clock pins within 25 um of
+       half-perimeter, or at one macro clock pin
 
-We chose the cells and the shape from the window that the core tree must meet
-at both corners:
+H-tree
+~~~~~~
+
+R12's trunk was one BUFx24 driving 28 branch buffers over a 146 um star
+net. Each branch's arrival depended on where it tapped that net: the
+frequency estimator's branches, on its far end, saw 160 ps of slew and came
+15 to 17 ps after the earliest branch, and the tree stage had padded them on
+placement estimates that put the net 12 ps short. The skew at SS came out at
+91.9 ps against R11's 77.6 ps (runs/closure.rst, R12). A trunk whose delays
+depend on where a placement puts its taps moves with every placement change,
+so R13 replaces it with a structure whose delays are fixed by construction.
+
+The sink map chose the shape. On R12's scan-stitched placement the core
+clock has 9,144 register clock pins and 19 macro clock pins:
+
+- Registers cover the whole core. The densest band is y = 80 to 160 um
+  across the full width, where the equalizer's pipeline (2,856 registers
+  behind one clock gate) and the free registers of the deskew and writer
+  units lie. The frequency estimator's 1,312 gated registers fill the
+  north-west corner (x = 17 to 109 um, y = 107 to 210 um, 1,309 registers
+  and the three estimator stores), up to the west edge. About 1,300 registers stand south of y = 85 um in the channels
+  between the burst buffers and in the west, beside the elastic buffers.
+- Macro clock pins lie on three edges of the logic: the four tap stores and
+  three estimator stores on the north edge (y = 209 um), the eight burst
+  buffers facing north at y = 84 um, and the four elastic buffers' read
+  clocks on the west edge (x = 7 um).
+
+No spine reaches that map with matched taps: a spine along the dense band
+leaves the north-west corner and the south channels 60 to 100 um from any
+tap. An H-tree over the whole core gives 16 taps at the centres of a 4 x 4
+grid of cells of 73.2 by 52.2 um, so that no item lies more than about
+60 um (Manhattan) from its tap, and every path from the centre to a tap has
+the same length (73.2 + 52.2 + 36.6 + 26.1 um) and the same four buffers.
+Each H-tree buffer drives two loads; each branch buffer at most eight.
+
+Three points of the grid fall on macros and move to the nearest free point
+along an axis, with their subtrees: the lower-right quadrant's two
+third-level buffers (x = 184 um lies on burst buffers 3 and 4, and
+x = 257 um on the clearance of burst buffer 6) go 15.9 um west and 1.9 um
+east, and the north tap at x = 184 um goes 12 um west, off tap store 1.
+The lower-right second-level net therefore carries arms of 52.4 and
+38.4 um where the others carry two of 36.6 um, and its branch inputs
+arrive a few picoseconds apart; the balancing below takes that up.
+
+The arms of the first two levels are longer than 60 um (146.3 um and
+105.6 um of net for the two arms together). A repeater in each would add a
+stage to every path, about 30 ps at SS, where the latest sink already
+misses the window's 350 ps; with two loads of 2.3 fF each, those nets keep
+their slew well under the 80 ps that the tree's nets are held to (52 ps
+and 36 ps at SS on R13's trial route). The root's net to the centre,
+136 um with one load, read 100 ps of slew at SS on R13's first trial
+route, so a feed buffer halfway splits it into two nets of 67 um (38 ps).
+Taps in the dense band take up to 36 items, and their third-level buffers
+then drive up to ten branch buffers on a 54 to 67 um net. The tree stage
+prints every tree net's loads, length and worst load slew at SS on its
+trial route.
+
+Branch balancing
+~~~~~~~~~~~~~~~~
+
+After the core and lane trees are built and legalized, the stage routes
+the whole block globally, with the layer adjustments of the global-route
+stage, and reads the tree's delays from those routes
+(``estimate_parasitics -global_routing``). Each mid buffer and clock gate
+is then measured by the latest register or macro pin under it at SS. The
+target is the latest item before balancing, and an early item gets as
+many BUFx4f in series at its input as its gap holds, rounded to the
+nearest (a BUFx4f adds about 15 ps at SS). A second round adds one more
+where more than half a buffer is left. Each round routes the new nets
+incrementally before it reads the delays again. R12 padded on placement
+estimates, one buffer a round wherever an item was more than 12 ps early;
+on R13's first trial route that rule raised the target with its
+overshoots from 381.2 to 421.5 ps in seven rounds.
+
+The rest of the tree keeps R12's rules:
 
 - SLVT buffers keep the highest fast-to-slow delay ratio in the kit (0.62 to
   0.66 for BUFx16f and BUFx24, against 0.55 to 0.59 for LVT and RVT).
 - Sinks are grouped by recursive halving of their bounding box, so one leaf
-  and one mid level reach every register. The tree builder's H-tree needed
-  six buffer levels for the same sinks.
+  and one mid level reach every register.
 - A clock gate takes the place of a mid buffer, driven by a branch buffer and
   driving leaves of its own, so a gated path has no extra stage. A gate with
-  more than 4 leaves is cloned with the same enable and scan enable (the
-  eight gates of the tile become 61). With 8 leaves an ICGx4 took 78 ps at
-  SS against 36 ps for a BUFx24 mid buffer, so gated registers came 40 ps
-  late. Four leaves a gate and BUFx12f mid buffers bring the two close.
-- Branch buffers placed at their groups' centres left the trunk net long and
-  heavily loaded, and the branch inputs arrived over 62 ps at SS. Moved 40%
-  of the way toward the trunk, they keep the trunk net short and drive the
-  long wires themselves.
-- After the tree is connected, each mid buffer and clock gate is measured
-  by the latest register or macro pin under it at SS. One that arrives more
-  than 12 ps before the latest gets a BUFx4f at its input, one a round for
-  up to eight rounds. This balances what the placement of groups cannot,
-  mostly wire length from the branch buffers.
+  more than 4 leaves is cloned with the same enable and scan enable. With 8
+  leaves an ICGx4 took 78 ps at SS against 36 ps for a BUFx24 mid buffer, so
+  gated registers came 40 ps late. Four leaves a gate and BUFx12f mid
+  buffers bring the two close.
 - Macro clock pins never reach the tree builder's macro tree. Each gets a leaf
   of its own in the register tree, because its 25 fF load equals about forty
   register clock pins.
-- The wire from the root through the detour to the trunk is shared by every
-  path. Its length is set in the stage by halving the detour's offset until
-  the latest sink at SS lands at 330 ps. Branch balancing afterwards adds
-  about 10 ps to the latest sink (R6: 339.6 ps), which leaves 10 ps to the
-  limit. Where the latest sink is already later than the target, the detour
-  is removed, since it would only add a stage.
+- Leaves and mid buffers are halved until they hold at most 20 registers
+  within 25 um of half-perimeter, or 16 leaves within 50 um. Halved by
+  count alone, in R12 and in R13's first trial, some mid nets reached
+  145 to 175 um (a tap store's leaf 214 ps of slew at SS) and some leaf
+  nets over 100 um. The scan stage groups flops by the same rule.
+- The spare flip-flops (see the spare cells section of
+  ``doc/units/backend.rst``) are left out of the grouping and join the
+  nearest free leaf once the tree stands. Grouped like registers, 20 of
+  their 51 clusters lay more than 15 um from any core register and made
+  leaves and mid buffers of spares alone, the earliest items of the tree.
+- R12's wire detour beside the trunk buffer, which set the latest sink at
+  330 ps on placement estimates, is gone: the H-tree sets the insertion.
 
 Clock nets are estimated on M6 and M7, M6 for horizontal and M7 for
 vertical wire (``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um), and
-routed on M4 to M7. The root, detour, trunk and branch nets, which carry the
-long wires, get a non-default rule with double spacing on M6 and M7
-(``clock_double_spacing``), and global routing puts them there. In R5 the
-tree was estimated on M5 (19 ohm/um): the one mid buffer that needed no
-padding, on the longest branch wire, came out 45 ps early after routing,
-because its wire went to M6 and M7, while the padded branches kept their
-cell delay. That single branch made the whole 100 ps of skew at SS (the
-other 92 items spanned 291 to 335 ps). With every clock net held to M6 and
-M7 and the rule on all 642 nets above the leaves, global routing of R6 did
-not converge (after 50 extra iterations it began to drop the rule net by
-net), so the leaves and mid nets route on M4 to M7 as before.
+routed on M4 to M7. The root, H-tree and branch nets, which carry the long
+wires, get a non-default rule with double spacing on M6 and M7
+(``clock_double_spacing``). In R5 the tree was estimated on M5
+(19 ohm/um): the one mid buffer that needed no padding, on the longest
+branch wire, came out 45 ps early after routing, because its wire went to
+M6 and M7, while the padded branches kept their cell delay. With every
+clock net held to M6 and M7 and the rule on all 642 nets above the leaves,
+global routing of R6 did not converge (after 50 extra iterations it began
+to drop the rule net by net), so the leaves and mid nets route on M4 to M7
+as before.
 
 Leaves hold at most 20 register clock pins (``clock_leaf_limit`` in
 ``flow/settings.tcl``, 24 in R5, where one leaf reached 67 ps of clock slew

@@ -176,18 +176,24 @@ proc attach_macro_clocks {detached} {
 
 # TREE BUILDING
 # Sinks and buffers are lists of {x y object} in DBU.
-proc split_by_position {items limit} {
-    if {[llength $items] <= $limit} {
+# A group is halved until it holds at most limit items and, where a span
+# is given (um), its bounding box's half-perimeter is within the span.
+proc split_by_position {items limit {span 0}} {
+    if {[llength $items] <= 1} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set reach [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {[llength $items] <= $limit && ($span == 0 || $width + $height <= $reach)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_position [lrange $sorted $half end] $limit]]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_position [lrange $sorted $half end] $limit $span]]
 }
 
 proc centroid {items} {

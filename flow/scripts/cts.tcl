@@ -30,17 +30,24 @@ set mid_cell BUFx12f_ASAP7_75t_SL ;# near a clock gate with four leaves in delay
 set leaf_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_limit $clock_leaf_limit
+set leaf_span $clock_leaf_span
 set mid_limit 16                  ;# leaves a mid buffer
+set mid_span 50.0                 ;# um, half-perimeter of a mid buffer's or gate's leaves
 set gate_limit 4                  ;# leaves a clock gate
-set branch_limit 8                ;# mid buffers and clock gates a branch buffer
+set branch_limit 6                ;# mid buffers and clock gates a branch buffer
 
 # CORE SINKS
 # Macro clock pins hang on the register tree, each on a leaf of its own,
-# because one macro clock pin loads a leaf like forty registers.
+# because one macro clock pin loads a leaf like forty registers. Spare
+# flops are left out of the grouping and join the nearest leaf once the
+# tree stands: grouped like registers, 20 of their 51 clusters lie more than
+# 15 um from any core register and gave leaves and mid buffers of spares
+# alone, the earliest items of the tree.
 set root_net [[$block findBTerm core_clk] getNet]
 set registers {}
 set macro_pins {}
 set gates {}
+set spare_clocks {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -48,13 +55,15 @@ foreach iterm [$root_net getITerms] {
         lappend macro_pins [iterm_position $iterm]
     } elseif {[string match ICG* $master]} {
         lappend gates $inst
+    } elseif {[string match *DF* $master] && [string match spare_* [$inst getName]]} {
+        lappend spare_clocks $iterm
     } elseif {[string match *DF* $master]} {
         lappend registers [iterm_position $iterm]
     } elseif {[$iterm isInputSignal]} {
         error "core tree: [$inst getName] ($master) on the clock net is neither register, macro nor clock gate"
     }
 }
-puts "core tree: [llength $registers] register pins, [llength $macro_pins] macro pins, [llength $gates] clock gates"
+puts "core tree: [llength $registers] register pins, [llength $macro_pins] macro pins, [llength $gates] clock gates, [llength $spare_clocks] spare flops"
 
 # ROOT
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -71,7 +80,7 @@ set holding [odb::dbNet_create $block core_clk_holding]
 # LEAVES
 set leaves {}
 set index 0
-foreach cluster [split_by_position $registers $leaf_limit] {
+foreach cluster [split_by_position $registers $leaf_limit $leaf_span] {
     lappend leaves [list {*}[centroid $cluster] $cluster]
 }
 foreach macro $macro_pins {
@@ -101,7 +110,7 @@ foreach gate $gates {
         }
     }
     set gate_leaves {}
-    foreach cluster [concat [split_by_position $gated $leaf_limit] [lmap macro $gated_macros {list $macro}]] {
+    foreach cluster [concat [split_by_position $gated $leaf_limit $leaf_span] [lmap macro $gated_macros {list $macro}]] {
         lassign [centroid $cluster] x y
         set net [add_buffer $leaf_cell core_clk_leaf_$index $x $y $holding]
         move_sinks $cluster $net
@@ -109,7 +118,7 @@ foreach gate $gates {
         incr index
     }
     set copies 0
-    foreach group [split_by_position $gate_leaves $gate_limit] {
+    foreach group [split_by_position $gate_leaves $gate_limit $mid_span] {
         lassign [centroid $group] x y
         if {$copies == 0} {
             set copy $gate
@@ -140,8 +149,8 @@ foreach leaf $leaves {
     incr index
 }
 
-# MIDS, BRANCHES AND TRUNK
-set mids [split_by_position $mid_items $mid_limit]
+# MIDS
+set mids [split_by_position $mid_items $mid_limit $mid_span]
 set branch_items $gate_pins
 set index 0
 foreach group $mids {
@@ -151,126 +160,209 @@ foreach group $mids {
     lappend branch_items [list $x $y [[$block findInst core_clk_mid_$index] findITerm A]]
     incr index
 }
-# Branch buffers stand 40% of the way from the trunk to their groups, so the
-# trunk net stays short and the long wires hang on eight drivers. Placed at
-# their groups' centroids, they spread the trunk net's arrivals over 62 ps.
-set branches [split_by_position $branch_items $branch_limit]
-lassign [centroid [lmap group $branches {centroid $group}]] trunk_x trunk_y
-set trunk [add_buffer $trunk_cell core_clk_trunk $trunk_x $trunk_y $holding]
-set index 0
-foreach group $branches {
-    lassign [centroid $group] x y
-    set x [expr {int($trunk_x + 0.4 * ($x - $trunk_x))}]
-    set y [expr {int($trunk_y + 0.4 * ($y - $trunk_y))}]
-    set net [add_buffer $trunk_cell core_clk_branch_$index $x $y $trunk]
-    move_sinks $group $net
-    incr index
-}
-puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength $gate_pins] clock gates, [llength $branches] branch buffers"
 
-# SHARED SEGMENT
-# A detour buffer beside the trunk buffer stretches the wire that every path
-# shares, which adds the same delay at both corners. Its offset is halved
-# until the latest sink at SS lands on the target; where the latest sink is
-# already past the target, the detour is removed. Branch balancing then
-# adds about 10 ps to the latest sink, so the target sits 20 ps under the
-# window's 350 ps.
-set target 330e-12
-set detour [add_buffer $trunk_cell core_clk_detour $trunk_x $trunk_y $clock_root]
-[[$block findInst core_clk_trunk] findITerm A] disconnect
-[[$block findInst core_clk_trunk] findITerm A] connect $detour
-odb::dbNet_destroy $holding
+# H-TREE
+# The core clock is distributed by an H-tree over the core area, fed from
+# the root buffer at the core_clk pin on the north edge. Its centre buffer
+# drives two buffers a quarter of the core's width east and west; each of
+# them drives two a quarter of the height north and south; each of those
+# two an eighth of the width east and west; and each of those drives the
+# branch buffers at two taps an eighth of the height north and south. Every
+# tree buffer thus drives two matched arms (73.2, 52.2, 36.6 and 26.1 um on
+# the frozen outline), and the 16 taps stand at the centres of a 4 x 4 grid
+# of equal cells. Each mid buffer and clock gate joins the branch buffers
+# of its nearest tap, at most eight to a branch buffer, and all branch
+# buffers of a tap stand at the tap. A point that falls on a macro (with
+# the clearance below) moves to the nearest free point on a line through
+# it along either axis; the moves are printed, since they unmatch the arm.
+# The reasons, and the sink map that chose the grid, are in the clock-tree
+# section of doc/units/clock_tree.rst.
+set tree_cell BUFx24_ASAP7_75t_SL
+set tree_clearance [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set core_box [$block getCoreArea]
-set east_room [expr {[$core_box xMax] - 5000 - $trunk_x}]
-set west_room [expr {$trunk_x - [$core_box xMin] - 5000}]
-set direction [expr {$east_room >= $west_room ? 1 : -1}]
-set room [expr {max($east_room, $west_room)}]
-set detour_inst [$block findInst core_clk_detour]
-set sinks [clock_sinks]
-
-# The window belongs to the tree, so derates stay off while it is measured.
-unset_timing_derate
-
-proc place_detour {offset} {
-    global detour_inst trunk_x trunk_y direction sinks
-    $detour_inst setLocation [expr {$trunk_x + $direction * int($offset)}] $trunk_y
-    estimate_parasitics -placement
-    return [lindex [insertion_range core_clk $sinks] 1]
-}
-
-set low 0
-set high $room
-set latest_low [place_detour $low]
-set latest_high [place_detour $high]
-puts [format "detour: latest sink %.1f ps at 0 um, %.1f ps at %.1f um" [expr {$latest_low * 1e12}] [expr {$latest_high * 1e12}] [ord::dbu_to_microns $high]]
-if {$latest_low >= $target} {
-    set trunk_input [[$block findInst core_clk_trunk] findITerm A]
-    $trunk_input disconnect
-    odb::dbInst_destroy $detour_inst
-    odb::dbNet_destroy $detour
-    $trunk_input connect $clock_root
-    estimate_parasitics -placement
-    set latest [lindex [insertion_range core_clk $sinks] 1]
-    puts [format "detour: removed, latest sink %.1f ps at SS" [expr {$latest * 1e12}]]
-} else {
-    if {$latest_high <= $target} {
-        set offset $high
-    } else {
-        for {set step 0} {$step < 8} {incr step} {
-            set offset [expr {($low + $high) / 2}]
-            if {[place_detour $offset] > $target} {
-                set high $offset
-            } else {
-                set low $offset
-            }
-        }
-        set offset $low
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $tree_clearance}] [expr {[$box yMin] - $tree_clearance}] \
+            [expr {[$box xMax] + $tree_clearance}] [expr {[$box yMax] + $tree_clearance}]]
     }
-    set latest [place_detour $offset]
-    puts [format "detour: %.1f um from the trunk buffer, latest sink %.1f ps at SS" [ord::dbu_to_microns $offset] [expr {$latest * 1e12}]]
 }
-
-# BRANCH BALANCING
-# Each mid buffer and clock gate is an item of the branch level. An item
-# whose latest sink arrives early at SS gets a padding buffer at its input,
-# one a round, until every item lies within the threshold of the latest.
-set pad_cell BUFx4f_ASAP7_75t_SL
-set pad_threshold 12e-12
-set pad_rounds 8
-
-set pad_master [[ord::get_db] findMaster $pad_cell]
-set pad_index 0
-for {set round 0} {$round < $pad_rounds} {incr round} {
-    set latest [item_latest $sinks]
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
-    set early [tcl::mathfunc::min {*}[dict values $latest]]
-    set padded 0
-    dict for {name time} $latest {
-        if {$target - $time <= $pad_threshold} {
+proc blocked {x y} {
+    global keepouts
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $box
+        }
+    }
+    return ""
+}
+# Nearest free point along x or y, within the core.
+proc free_point {x y} {
+    global core_box
+    set box [blocked $x $y]
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    set best ""
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+        set px $x
+        set py $y
+        for {set step 0} {$step < 20} {incr step} {
+            set box [blocked $px $py]
+            if {$box eq ""} {
+                break
+            }
+            lassign $box x0 y0 x1 y1
+            if {$dx < 0} {set px [expr {$x0 - 1}]}
+            if {$dx > 0} {set px [expr {$x1 + 1}]}
+            if {$dy < 0} {set py [expr {$y0 - 1}]}
+            if {$dy > 0} {set py [expr {$y1 + 1}]}
+        }
+        if {$px < [$core_box xMin] || $px > [$core_box xMax] || $py < [$core_box yMin] || $py > [$core_box yMax]
+                || [blocked $px $py] ne ""} {
             continue
         }
-        set item [$block findInst $name]
-        set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
-        set net [$input getNet]
-        lassign [$item getLocation] x y
-        set pad [odb::dbInst_create $block $pad_master core_clk_pad_$pad_index]
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        set output [odb::dbNet_create $block core_clk_pad_$pad_index]
-        $output setSigType CLOCK
-        $input disconnect
-        [$pad findITerm A] connect $net
-        [$pad findITerm Y] connect $output
-        $input connect $output
-        incr pad_index
-        incr padded
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $px $py $distance]
+        }
     }
-    puts [format "balance round %d: items %.1f to %.1f ps at SS, %d padded" $round [expr {$early * 1e12}] [expr {$target * 1e12}] $padded]
-    if {!$padded} {
-        break
+    if {$best eq ""} {
+        error "core tree: no free point near [ord::dbu_to_microns $x], [ord::dbu_to_microns $y]"
     }
-    estimate_parasitics -placement
+    return [lrange $best 0 1]
 }
+proc tree_point {name x y} {
+    lassign [free_point $x $y] px py
+    if {$px != $x || $py != $y} {
+        puts [format "core tree: %s moves %.1f um off a macro, from %.1f, %.1f to %.1f, %.1f" $name \
+            [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+            [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+    }
+    return [list $px $py]
+}
+
+set span_x [expr {[$core_box xMax] - [$core_box xMin]}]
+set span_y [expr {[$core_box yMax] - [$core_box yMin]}]
+set arms [list [list [expr {$span_x / 4}] 0] [list 0 [expr {$span_y / 4}]] \
+    [list [expr {$span_x / 8}] 0] [list 0 [expr {$span_y / 8}]]]
+# Each node is {x y net}. Arms start from where the node stands, so that a
+# node moved off a macro takes its whole subtree along and keeps its own
+# arms matched.
+set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set centre_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+lassign [tree_point core_clk_h0_0 $centre_x $centre_y] px py
+set nodes [list [list $px $py [add_buffer $tree_cell core_clk_h0_0 $px $py $holding]]]
+for {set level 1} {$level < 4} {incr level} {
+    lassign [lindex $arms [expr {$level - 1}]] arm_x arm_y
+    set next {}
+    set index 0
+    foreach node $nodes {
+        lassign $node x y net
+        foreach side {-1 1} {
+            set nx [expr {$x + $side * $arm_x}]
+            set ny [expr {$y + $side * $arm_y}]
+            set name core_clk_h${level}_$index
+            lassign [tree_point $name $nx $ny] px py
+            lappend next [list $px $py [add_buffer $tree_cell $name $px $py $net]]
+            incr index
+        }
+    }
+    set nodes $next
+}
+lassign [lindex $arms 3] arm_x arm_y
+set taps {}
+foreach node $nodes {
+    lassign $node x y net
+    foreach side {-1 1} {
+        lappend taps [list [expr {$x + $side * $arm_x}] [expr {$y + $side * $arm_y}] $net]
+    }
+}
+
+# BRANCH BUFFERS AT THE TAPS
+set tap_items {}
+foreach item $branch_items {
+    lassign $item x y
+    set best 0
+    set best_distance ""
+    set tap_index 0
+    foreach tap $taps {
+        set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $tap_index
+            set best_distance $distance
+        }
+        incr tap_index
+    }
+    dict lappend tap_items $best $item
+}
+set index 0
+set tap_index 0
+foreach tap $taps {
+    lassign $tap x y net
+    if {![dict exists $tap_items $tap_index]} {
+        puts "core tree: tap $tap_index at [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] has no mid buffer or clock gate"
+        incr tap_index
+        continue
+    }
+    lassign [tree_point "tap $tap_index" $x $y] px py
+    set groups [split_by_position [dict get $tap_items $tap_index] $branch_limit]
+    foreach group $groups {
+        set branch_net [add_buffer $tree_cell core_clk_branch_$index $px $py $net]
+        move_sinks $group $branch_net
+        incr index
+    }
+    puts [format "core tree: tap %d at %.1f, %.1f: %d mid buffers and clock gates on %d branch buffers" $tap_index \
+        [ord::dbu_to_microns $px] [ord::dbu_to_microns $py] [llength [dict get $tap_items $tap_index]] [llength $groups]]
+    incr tap_index
+}
+
+# Tree buffers left without loads are taken out, lowest level first.
+for {set level 3} {$level >= 0} {incr level -1} {
+    foreach inst [$block getInsts] {
+        if {![string match core_clk_h${level}_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1} {
+            puts "core tree: [$inst getName] drives nothing and is removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+}
+# The root stands at the pin on the north edge, 136 um from the centre. A
+# feed buffer halfway keeps the slew at the centre's input under 80 ps at SS
+# (100 ps with one net in R13's first trial route).
+lassign [[$block findInst core_clk_root] getLocation] root_x root_y
+lassign [[$block findInst core_clk_h0_0] getLocation] centre_x centre_y
+set feed [add_buffer $tree_cell core_clk_feed [expr {($root_x + $centre_x) / 2}] [expr {($root_y + $centre_y) / 2}] $clock_root]
+[[$block findInst core_clk_h0_0] findITerm A] disconnect
+[[$block findInst core_clk_h0_0] findITerm A] connect $feed
+odb::dbNet_destroy $holding
+puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength $gate_pins] clock gates, $index branch buffers at [dict size $tap_items] taps"
+
+# SPARE FLOPS
+set free_leaves [leaf_nets core_clk]
+set longest 0
+foreach iterm $spare_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $free_leaves {
+        lassign $leaf net found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    set longest [expr {max($longest, $best_distance)}]
+}
+puts [format "core tree: %d spare flops on the nearest leaf, %.1f um from its buffer at most" \
+    [llength $spare_clocks] [ord::dbu_to_microns $longest]]
 
 # LANE TREES
 # The tree builder serves the small lane trees. Each register file's write
@@ -292,9 +384,142 @@ clock_tree_synthesis -clk_nets $lane_nets -root_buf $root_cell \
     -buf_list [list $leaf_cell $mid_cell] -sink_clustering_enable
 attach_macro_clocks $detached
 
+# CLOCK ROUTING RULE
+# The long nets of the core tree, from the root to the branch buffers'
+# outputs, keep double spacing on M6 and M7, where global routing puts them
+# and where their delay is estimated. With the rule on all 642 nets above the
+# leaves and every clock net held to M6 and M7, global routing of R6 did not
+# converge.
+create_ndr -name clock_double_spacing -spacing {M6 0.064 M7 0.064}
+set ruled 0
+foreach net [$block getNets] {
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [regexp {^core_clk_(root|feed|h\d_\d+|branch_\d+)$} [$driver getName]]} {
+        assign_ndr -ndr clock_double_spacing -net [$net getName]
+        incr ruled
+    }
+}
+puts "clock routing rule on $ruled nets"
+
 # LEGALIZE THE TREE
 estimate_parasitics -placement
 detailed_placement
+
+# TRIAL GLOBAL ROUTE
+# Branch balancing reads the tree's delays from a global route of the whole
+# block, with the layer adjustments of the global-route stage, and not from
+# placement estimates: R12's tree stage padded on estimates that put the
+# trunk net's far end 12 ps early, and its skew at SS came out at 91.9 ps.
+# The routes serve only this stage; the global-route stage routes again.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+set sinks [clock_sinks]
+
+# The window belongs to the tree, so derates stay off while it is measured.
+unset_timing_derate
+
+# TREE NETS
+# Length and loads of every net from the root to the branch buffers'
+# outputs, and the slew at their loads at SS.
+proc tree_nets_report {} {
+    set block [ord::get_db_block]
+    foreach net [lsort -dictionary -index 0 [lmap n [$block getNets] {list [$n getName] $n}]] {
+        lassign $net name db_net
+        set driver [driver_inst $db_net]
+        if {$driver eq "NULL" || ![regexp {^core_clk_(root|feed|h\d_\d+|branch_\d+)$} [$driver getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set loads 0
+        foreach iterm [$db_net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        puts [format "tree net %-26s loads %2d hpwl %6.1f um worst load slew %5.1f ps at SS" $name $loads \
+            [ord::dbu_to_microns $hpwl] $worst]
+    }
+}
+sta::worst_slack_cmd max
+if {[catch {tree_nets_report} message]} {puts $::errorInfo; error $message}
+
+# BRANCH BALANCING
+# Each mid buffer and clock gate is an item of the branch level, measured by
+# the latest register or macro pin under it at SS. The target is the latest
+# item before balancing, and an early item gets as many BUFx4f in series at
+# its input as its gap holds, rounded to the nearest (about 15 ps each at
+# SS). A later round adds one more where a gap of more than half a buffer
+# is left. Each round routes the new nets incrementally and reads the
+# delays again. In R13's first trial each round padded every item more than
+# 12 ps early with one buffer and took the latest as the target, and the
+# overshoots raised the target round by round (381.2 to 421.5 ps in seven
+# rounds).
+set pad_cell BUFx4f_ASAP7_75t_SL
+set pad_delay 15e-12
+set pad_rounds 4
+
+set pad_master [[ord::get_db] findMaster $pad_cell]
+set pad_index 0
+set latest [item_latest $sinks]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+puts [format "core tree before balancing: items %.1f to %.1f ps at SS, global-route parasitics" \
+    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {$target * 1e12}]]
+write_db $build/4_1_cts_unbalanced.odb
+set ranked [lsort -real -stride 2 -index 1 $latest]
+foreach {name time} [concat [lrange $ranked 0 19] [lrange $ranked end-19 end]] {
+    puts [format "item %-40s latest sink %.1f ps at SS" $name [expr {$time * 1e12}]]
+}
+for {set round 0} {$round < $pad_rounds} {incr round} {
+    set padded 0
+    global_route -start_incremental
+    dict for {name time} $latest {
+        set count [expr {$round == 0 ? int(round(($target - $time) / $pad_delay)) : ($target - $time > $pad_delay / 2)}]
+        set item [$block findInst $name]
+        lassign [$item getLocation] x y
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
+            set net [$input getNet]
+            set cell [odb::dbInst_create $block $pad_master core_clk_pad_$pad_index]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set output [odb::dbNet_create $block core_clk_pad_$pad_index]
+            $output setSigType CLOCK
+            $input disconnect
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $output
+            $input connect $output
+            incr pad_index
+            incr padded
+        }
+    }
+    if {$padded} {
+        detailed_placement
+    }
+    global_route -end_incremental
+    if {$padded} {
+        estimate_parasitics -global_routing
+    }
+    set latest [item_latest $sinks]
+    puts [format "balance round %d: %d padding buffers added, items %.1f to %.1f ps at SS" $round $padded \
+        [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}]]
+    if {!$padded} {
+        break
+    }
+}
+puts [format "core tree after balancing: items %.1f to %.1f ps at SS, global-route parasitics, %d padding buffers" \
+    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}] $pad_index]
 write_db $build/4_1_cts_tree.odb
 
 # CONSTRAINTS AFTER THE TREE
@@ -307,23 +532,6 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-
-# CLOCK ROUTING RULE
-# The long nets of the core tree, from the root to the branch buffers'
-# outputs, keep double spacing on M6 and M7, where global routing puts them
-# and where their delay is estimated. With the rule on all 642 nets above the
-# leaves and every clock net held to M6 and M7, global routing of R6 did not
-# converge.
-create_ndr -name clock_double_spacing -spacing {M6 0.064 M7 0.064}
-set ruled 0
-foreach net [$block getNets] {
-    set driver [driver_inst $net]
-    if {$driver ne "NULL" && [regexp {^core_clk_(root|detour|trunk|branch_\d+)$} [$driver getName]]} {
-        assign_ndr -ndr clock_double_spacing -net [$net getName]
-        incr ruled
-    }
-}
-puts "clock routing rule on $ruled nets"
 
 # MACRO INPUTS ALONE
 # A macro input that shares its net with logic gets a buffer of its own, so

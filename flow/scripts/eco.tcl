@@ -1,5 +1,11 @@
 set route_input $::env(FLOW_BUILD)/5_3_route.odb
-set hold_margin 5.0
+# Hold margin of the routed-database repair, general and at macro inputs.
+# Sign-off hold is to stay at least 10 ps above zero at every corner, since
+# hold inside a block read 4 to 6 ps worse in a chip's flat timing than in
+# the block alone (the sign-off command's notes on closing, ASAP7). R12
+# repaired macro inputs to 5 ps here and general paths to 10 ps, and
+# sign-off read 5.6 ps at FF on a burst buffer's write data.
+set hold_margin 15.0
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
 source $::env(FLOW_ROOT)/flow/scripts/net_names.tcl
@@ -186,8 +192,8 @@ dict for {leaf_name sinks} $far_sinks {
 puts $report "clock leaves added for clock-pin slew: $new_leaves"
 
 # Slew and load first, then setup, then hold with scan_en free so that shift
-# paths are repaired too. Hold keeps 10 ps of margin for the difference
-# between this extraction and sign-off's. R7's ECO left six pins over the
+# paths are repaired too. Hold keeps the margin above, for the difference
+# between this extraction and sign-off's and for the chip's flat timing. R7's ECO left six pins over the
 # slew limit at SS: eq/tap_store/wire10026, which slew repair put in front
 # of a 70 um wire, is an HB1xp67 delay cell in the final layout (324 ps at
 # the far end), and scan_en's branch to four clock gates' SE reads 322 ps.
@@ -257,14 +263,14 @@ estimate_edited_wires
 repair_timing -setup -setup_margin 5
 estimate_edited_wires
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_slew
 estimate_edited_wires
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # Hold repair can leave a few endpoints in each round (RSZ-0064). Each
-# endpoint still under 2 ps of hold slack, func or shift, whose setup slack
+# endpoint still under 12 ps of hold slack, func or shift, whose setup slack
 # exceeds 40 ps, gets an HB1xp67 delay cell in front of it.
 estimate_edited_wires
 unset_case_analysis [get_ports scan_en]
@@ -272,7 +278,7 @@ set late_holds 0
 # The paths are read out before any edit or new search, which would free
 # them.
 set late_endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 12.0 -group_path_count 100 -endpoint_path_count 1] {
     lappend late_endpoints [list [get_property $path endpoint] [format %.1f [get_property $path slack]]]
 }
 foreach late $late_endpoints {

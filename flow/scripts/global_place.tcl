@@ -41,6 +41,12 @@ insert_buffer -net $scan_enable -buffer_cell BUFx4f_ASAP7_75t_L \
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
+
+# SPARE CELLS
+# After repair, so that no repair sees them; detailed placement legalizes
+# them with the rest (spares.tcl).
+source $root/flow/scripts/spares.tcl
+spare_cells
 global_connect
 
 set port_buffers {}

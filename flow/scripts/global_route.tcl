@@ -24,17 +24,18 @@ puts $report [slack_table "global route, mode func, global-route parasitics"]
 # Global-route parasitics replace the placement estimate. Slew and load are
 # repaired with 20% of margin (R6's sign-off found scan-enable pins up to
 # 36 ps over the 320 ps limit), setup where it is within 20 ps of failing,
-# and hold with 5 ps. Hold cells that then sit on a path within the setup
-# margin and feed a macro give their loads back (R6: -37.1 ps after hold
-# repair, from -18.4 before it, on the tap registers), and macro inputs get
-# their own delay cells with 15 ps of margin, since R6's hold went from met
-# at global route to -12.7 ps at FF on the flow's extraction, at macro
-# write-data pins first. The moved cells are routed
-# again. scan_en is free for the design repair of its own tree and for
-# shift hold.
+# and hold with 10 ps (5 ps until R12), so that the routed-database repair
+# starts near its own 15 ps. Hold cells that then sit on a path within the
+# setup margin and feed a macro give their loads back (R6: -37.1 ps after
+# hold repair, from -18.4 before it, on the tap registers), and macro
+# inputs get their own delay cells with 20 ps of margin (15 ps until R12),
+# since R6's hold went from met at global route to -12.7 ps at FF on the
+# flow's extraction, at macro write-data pins first. The moved cells are
+# routed again. scan_en is free for the design repair of its own tree and
+# for shift hold.
 set setup_margin 20
-set hold_margin 5
-set macro_hold_margin 15
+set hold_margin 10
+set macro_hold_margin 20
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design_beside_ports -slew_margin 20 -cap_margin 10

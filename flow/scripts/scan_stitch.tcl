@@ -139,17 +139,17 @@ foreach iterm [$root_net getITerms] {
                 lappend gated [iterm_position $load]
             }
         }
-        lappend leaves {*}[split_by_position $gated $clock_leaf_limit]
+        lappend leaves {*}[split_by_position $gated $clock_leaf_limit $clock_leaf_span]
     }
 }
 set free {}
 foreach iterm [$root_net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [string match *DF* [$master getName]]} {
+    if {![$master isBlock] && [string match *DF* [$master getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
         lappend free [iterm_position $iterm]
     }
 }
-set leaves [concat [split_by_position $free $clock_leaf_limit] $leaves]
+set leaves [concat [split_by_position $free $clock_leaf_limit $clock_leaf_span] $leaves]
 
 set keyed {}
 set index 0

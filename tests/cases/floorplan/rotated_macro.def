@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 280000 200000 ) ;
 ROW ROW_1_1 asap7sc7p5t 1080 1080 N DO 5145 BY 1 STEP 54 0 ;
 ROW ROW_732_1 asap7sc7p5t 1080 198450 FS DO 5145 BY 1 STEP 54 0 ;
-COMPONENTS 19 ;
+COMPONENTS 24 ;
     - burst[0].ram/macro fakeram_256x128 + FIXED ( 65150 1104 ) FN ;
     - burst[1].ram/macro fakeram_256x128 + FIXED ( 101870 1104 ) N ;
     - burst[2].ram/macro fakeram_256x128 + FIXED ( 118590 1104 ) FN ;
@@ -26,6 +26,11 @@ COMPONENTS 19 ;
     - tap[1].ram/macro fakeram7_64x256 + FIXED ( 159160 151920 ) N ;
     - tap[2].ram/macro fakeram7_64x256 + FIXED ( 192410 151920 ) S ;
     - tap[3].ram/macro fakeram7_64x256 + FIXED ( 245660 151920 ) N ;
+    - spare_0_dffhqnx1_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 140000 100000 ) N ;
+    - spare_0_tie_0 TIELOx1_ASAP7_75t_L + PLACED ( 141080 100000 ) N ;
+    - spare_1_dffhqnx1_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 150000 100000 ) N ;
+    - deskew/count_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 160000 100000 ) N ;
+    - deskew/count_next NAND2x1_ASAP7_75t_L + PLACED ( 161080 100000 ) N ;
 END COMPONENTS
 PINS 8 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PLACED ( 99324 199958 ) N ;
@@ -37,4 +42,8 @@ PINS 8 ;
     - soft_tvalid + NET soft_tvalid + DIRECTION OUTPUT + USE SIGNAL + PLACED ( 279958 101532 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + PLACED ( 5000 42 ) N ;
 END PINS
+NETS 2 ;
+    - spare_0_lo_0 ( spare_0_tie_0 L ) ( spare_0_dffhqnx1_0 D ) ;
+    - deskew/count_d ( deskew/count_next Y ) ( deskew/count_reg D ) ( spare_1_dffhqnx1_0 D ) ;
+END NETS
 END DESIGN
