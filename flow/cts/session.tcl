@@ -154,20 +154,26 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# {net distance} of the leaf whose driver is nearest to the pin.
+proc nearest_leaf {leaves iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 proc attach_macro_clocks {detached} {
     foreach entry $detached {
         lassign $entry iterm root
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_distance 0
-        foreach leaf [leaf_nets $root] {
-            lassign $leaf net found leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
+        lassign [nearest_leaf [leaf_nets $root] $iterm] best best_distance
         $iterm connect $best
         puts [format "macro clock %s/%s on %s, %.1f um from its driver" \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]

@@ -348,16 +348,7 @@ puts "core tree: [llength $leaves] leaves, [llength $mids] mid buffers, [llength
 set free_leaves [leaf_nets core_clk]
 set longest 0
 foreach iterm $spare_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach leaf $free_leaves {
-        lassign $leaf net found leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_leaf $free_leaves $iterm] best best_distance
     $iterm connect $best
     set longest [expr {max($longest, $best_distance)}]
 }
@@ -453,7 +444,7 @@ proc tree_nets_report {} {
     }
 }
 sta::worst_slack_cmd max
-if {[catch {tree_nets_report} message]} {puts $::errorInfo; error $message}
+tree_nets_report
 
 # BRANCH BALANCING
 # Each mid buffer and clock gate is an item of the branch level, measured by
