@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. The last column names the test or run that covers each row, with its result where it has been run.
+The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. A review of R13's core clock plan (the H-tree in ``doc/units/clock_tree.rst``), read against R12's sink map and the macros' clock pins with a rebuild of the tree's geometry in Python and no tool run, added the rows R13-1 to R13-7; the first R13 tree-stage trial routes were read beside it. The last column names the test or run that covers each row, with its result where it has been run.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - The first look-ahead still put a shift-add product, a three-term sum, 16 adders and the 16QAM compares behind d(n-2) in one cycle.
      - serious
      - Three-cycle look-ahead: sums with b1 a and b3 d(n-3) in n-2, one selected b2 term added in n-1, slice and select in n.
-     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst); in the routed R5 sign-off run no failing setup endpoint lies on the loop (the 28 misses are feedforward product registers); in R6 (commit 1160b7f) none either (the three misses are feedforward product registers); in R7 (final database at cc931cb) setup is met at every corner, +34.8 ps at SS; in R8a (release 1.0's first declaration, commit 4ba0e17) setup is met at every corner, +34.8 ps at SS; in R11 (release 1.0's earlier declaration, commit 2227994) setup is met at every corner, +25.6 ps at SS; in R12 (release 1.0, commit 9827cd6) setup is met at every corner, +32.5 ps at SS
+     - placed timing of the decision-feedback loop at SS: +48.5 ps in R3 (runs/placement.rst); in the routed R5 sign-off run no failing setup endpoint lies on the loop (the 28 misses are feedforward product registers); in R6 (commit 1160b7f) none either (the three misses are feedforward product registers); in R7 (final database at cc931cb) setup is met at every corner, +34.8 ps at SS; in R8a (release 1.0's first declaration, commit 4ba0e17) setup is met at every corner, +34.8 ps at SS; in R11 (release 1.0's earlier declaration, commit 2227994) setup is met at every corner, +25.6 ps at SS; in R12 (release 1.0, commit 9827cd6) setup is met at every corner, +32.5 ps at SS; in R13 (b37b77c) setup is met at every corner, +44.0 ps at SS
    * - DR-4
      - At the wrap into the second training pass the NCO is 64 symbols ahead (101 degrees at 1 MHz), and about 13 degrees remain at the first data symbol.
      - serious
@@ -66,12 +66,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - The core window needs at least 280 ps at FF and at most 350 ps at SS, and a plain 300 ps tree gives about 180 ps at FF.
      - serious
      - Fewest cell levels, best-ratio cells, one shared wire-delay segment, and a clock-tree trial at both corners on the first placement before RTL freeze.
-     - clock-tree trial CTS1, then the routed tile R5, insertion per corner from the project's own script on extracted parasitics: SS 235.0 to 335.4 ps with 100.4 ps of skew, FF 167.1 to 230.5 ps with 63.4 ps; R6 (commit 1160b7f): SS 292.7 to 369.8 ps with 77.1 ps, FF 195.9 to 265.2 ps with 69.3 ps; R7 (cc931cb): SS 293.1 to 366.5 ps with 73.4 ps, FF 196.6 to 261.5 ps with 64.9 ps, so the skew is met at both corners and the window is missed at SS by 16.5 ps and at FF by the cell delay that FF saves (91 to 118 ps a path); R8a (release 1.0's first declaration, commit 4ba0e17): SS 276.9 to 366.5 ps with 89.6 ps, FF 189.7 to 261.5 ps with 71.8 ps, the SS skew missed by one flop that the ECO gave a clock leaf of its own (73.4 ps without it); R11 (release 1.0's earlier declaration, commit 2227994): SS 292.0 to 369.6 ps with 77.6 ps, FF 195.3 to 265.4 ps with 70.1 ps, so the skew is met at both corners again and the window is missed at SS by 19.6 ps and at FF by 91 to 117 ps a path; R12 (release 1.0, commit 9827cd6): SS 291.5 to 383.4 ps with 91.9 ps, FF 206.9 to 280.8 ps with 73.9 ps, so the window is missed at both corners and the skew at SS, by the frequency estimator's sinks on the far end of the trunk net (runs/closure.rst, R12); listed in signoff/pending
+     - clock-tree trial CTS1, then the routed tile R5, insertion per corner from the project's own script on extracted parasitics: SS 235.0 to 335.4 ps with 100.4 ps of skew, FF 167.1 to 230.5 ps with 63.4 ps; R6 (commit 1160b7f): SS 292.7 to 369.8 ps with 77.1 ps, FF 195.9 to 265.2 ps with 69.3 ps; R7 (cc931cb): SS 293.1 to 366.5 ps with 73.4 ps, FF 196.6 to 261.5 ps with 64.9 ps, so the skew is met at both corners and the window is missed at SS by 16.5 ps and at FF by the cell delay that FF saves (91 to 118 ps a path); R8a (release 1.0's first declaration, commit 4ba0e17): SS 276.9 to 366.5 ps with 89.6 ps, FF 189.7 to 261.5 ps with 71.8 ps, the SS skew missed by one flop that the ECO gave a clock leaf of its own (73.4 ps without it); R11 (release 1.0's earlier declaration, commit 2227994): SS 292.0 to 369.6 ps with 77.6 ps, FF 195.3 to 265.4 ps with 70.1 ps, so the skew is met at both corners again and the window is missed at SS by 19.6 ps and at FF by 91 to 117 ps a path; R12 (release 1.0, commit 9827cd6): SS 291.5 to 383.4 ps with 91.9 ps, FF 206.9 to 280.8 ps with 73.9 ps, so the window is missed at both corners and the skew at SS, by the frequency estimator's sinks on the far end of the trunk net (runs/closure.rst, R12); R13 (b37b77c, H-tree): SS 313.6 to 368.6 ps with 55.0 ps, FF 214.2 to 255.4 ps with 41.2 ps, so the skew is met at both corners and the window is missed at SS by 18.6 ps and at FF by 100.3 to 117.5 ps a path; listed in signoff/pending
    * - DR-12
      - Sizing the outline from synthesis area leaves out scan flops, hold buffers and growth, which put sign-off utilization at 56 to 60%.
      - serious
      - First floorplan about 280 x 200 um with the tap stores on the north edge. The outline is frozen from a forecast of routed area, and ``FFE_TAPS`` is set against the placed count.
-     - utilization from the project's own script on the routed tile R5: 51.4% at 300 x 214 um; the outline for 53% at 1.40:1 (294.8 x 211.2 um) is derived in the flow section; R6 on that outline (commit 1160b7f): 52.0%, 1.396:1; R7 (cc931cb): 52.1%; R8a (4ba0e17): 52.2%; R11 (b6d7a40): 52.2%, 1.396:1; R12 (9827cd6): 52.1%, 1.396:1
+     - utilization from the project's own script on the routed tile R5: 51.4% at 300 x 214 um; the outline for 53% at 1.40:1 (294.8 x 211.2 um) is derived in the flow section; R6 on that outline (commit 1160b7f): 52.0%, 1.396:1; R7 (cc931cb): 52.1%; R8a (4ba0e17): 52.2%; R11 (b6d7a40): 52.2%, 1.396:1; R12 (9827cd6): 52.1%, 1.396:1; R13 (b37b77c, with 130.1 um2 of spare cells): 52.4%, 1.396:1
    * - DR-13
      - The estimator's work came to about 1,556 cycles against a budget of 1,536.
      - minor
@@ -102,3 +102,38 @@ The plan was reviewed against the requirements before design work, by reading al
      - serious
      - Every soft packet opens with a header beat holding the tag, carrier, terminal, modulation, LLR count and start time. A 64-symbol burst sends the header alone.
      - every bench run checks the header of every soft packet; run ``config`` has a 64-symbol burst; passes
+   * - R13-1
+     - Branch balancing misjudges the tree. The stage loads SS and FF together, so its printed early figure was an FF arrival (220.6 ps, 0.66 of the earliest item's 332.8 ps at SS). Padding one buffer a round to the latest item let each overshoot raise the target (381.2 to 421.5 ps in seven rounds of the second trial), and the loop ended without a word with items still early.
+     - serious
+     - Balancing reads the latest SS arrival under each item and prints item ranges only. The target is fixed at the latest item before balancing, each item gets the number of BUFx4f that its gap holds, rounded to the nearest, and one correcting round follows.
+     - tree stage of R13: items 316.7 to 383.6 ps before balancing and 376.4 to 392.2 ps after, 376 padding buffers in two rounds; own clock report on R13's final database: SS 313.6 to 368.6 ps with 55.0 ps of skew, FF 214.2 to 255.4 ps with 41.2 ps, so the skew is met at both corners (runs/closure.rst, R13)
+   * - R13-2
+     - Halving by count alone gave mid buffers with macro clock pins 70 to 90 um away (a tap store's leaf at 214 ps of slew on the first trial route, mid nets of 145 to 175 um) and leaves that straddle macros.
+     - serious
+     - Leaves are halved to at most 25 um of half-perimeter and mid buffers and clock gates to 50 um, in the tree stage and the scan stage alike.
+     - tree stage of R13: 364 leaves, 67 mid buffers, 138 clock gates; on R13's final database every macro clock pin arrives at 328.9 to 362.6 ps at SS, inside the registers' 313.6 to 368.6 ps
+   * - R13-3
+     - On the first trial route the root's net (136 um, one load) read 100.0 ps of slew at SS and one branch net 91.4 ps, over the 80 ps that the tree's nets are held to.
+     - serious
+     - A feed buffer halfway from the root to the centre, and at most six items a branch buffer in place of eight.
+     - tree stage of R13, trial route: root and feed nets 37.7 and 37.2 ps, H-tree nets 25.4 to 56.5 ps, branch nets at most 77.3 ps at SS; R13's final database: root, feed and H-tree nets at most 54.2 ps and branch nets at most 56.9 ps at SS; sign-off clock-pin slew at TT 54.2 ps at worst, 0 of 10,266 pins over 60 ps
+   * - R13-4
+     - The 102 spare flops, grouped like registers, made 34 leaves and 8 mid buffers of spares alone, the earliest items of the tree, and 20 of the 51 clusters lie more than 15 um from any core register.
+     - moderate
+     - Spare flops are left out of the grouping, in the tree stage and the scan stage, and join the nearest free leaf once the tree stands.
+     - tree stage of R13: 102 spare flops on the nearest leaf, at most 73.0 um from its buffer. The five spare flops of that leaf read 66.7 to 101.4 ps of clock slew at SS on the routed database and got a leaf of their own in the repair stage; the worst clock pin of the sign-off run at TT is still one of them (54.2 ps, under 60). Not fixed: a spare cluster far from any leaf should get a leaf of its own in the tree stage
+   * - R13-5
+     - The H-tree is not matched after its moves: the lower-right second-level net carries arms of 52.4 and 38.4 um, tap 13 keeps the items chosen from its ideal point, and taps in the dense band take up to 34 items, so their third-level buffers drive up to ten branch buffers.
+     - moderate
+     - Left as it is and taken up by branch balancing on the trial route. Mirrored moves, macro-aware tap assignment and fewest-group splitting are not done.
+     - tree stage of R13, trial route: branch inputs spread over about 14 ps at SS before balancing (third-level nets of 3 to 10 loads, 25.4 to 56.5 ps of slew); R13's final database: branch inputs of the earliest and latest sinks at 228.5 and 248.0 ps at SS (runs/closure.rst, R13, trace)
+   * - R13-6
+     - Halving to a span leaves groups of unequal load (free leaves of 1 to 18 registers, mid buffers of 1 to 13 leaves), whose spread inside an item no padding removes.
+     - minor
+     - Not changed in R13.
+     - own clock report on R13's final database: 55.0 ps of skew at SS and 41.2 ps at FF, part of it this spread inside items
+   * - R13-7
+     - The H-tree section did not describe the code as it stood during the review (no span limits, branch limit 8, no feed buffer, counts that included the estimator stores).
+     - minor
+     - The section was rewritten from R13's tree-stage log.
+     - ``doc/units/clock_tree.rst``, H-tree and branch balancing

@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R12 (final database of release 1.0, commit 9827cd6, its release reading from an empty build folder) unless a line says otherwise.
+Figures are from run R13 (final database of the flow of commit b37b77c, its sign-off run) unless a line says otherwise. Release 1.0 (commit 9827cd6, run R12) is still the declared release; R13 becomes release 1.1 once its reading from an empty build folder passes (see the README).
 
 Views
 -----
@@ -45,7 +45,7 @@ into every arc (about 25 ps on the clock port). The models are written without
 the SDC's 5% derates. The chip applies its own derates to the arcs. Without
 derates a model equals the flat timing of the same layout within 2 ps on the
 ports that ``make port-timing`` compares (``runs/port_timing.txt``). With the
-block's derates the flat setup, hold and clock-to-output are up to 28.5 ps
+block's derates the flat setup, hold and clock-to-output are up to 27.9 ps
 larger than the model's.
 
 Outline and pins
@@ -112,7 +112,7 @@ from the M5 straps that cross them.
      - 1.52% on ``VDD`` and on ``VSS``
      - 2% of the supply
    * - Power, sustained workload at 800 MHz, TT
-     - 94.6 mW
+     - 95.8 mW
      - reported
 
 The drop is computed by the sign-off command with its sources on the M8
@@ -141,12 +141,12 @@ clock pin (``make clock-report``).
      - FF
      - Target
    * - ``core_clk``
-     - 291.5 to 383.4 ps, skew 91.9 ps
-     - 206.9 to 280.8 ps, skew 73.9 ps
+     - 313.6 to 368.6 ps, skew 55.0 ps
+     - 214.2 to 255.4 ps, skew 41.2 ps
      - 280 to 350 ps, skew 80 ps
    * - ``lane0_clk`` to ``lane3_clk``
-     - 108.3 to 131.7 ps, skew 23.2 ps at most
-     - 63.1 to 80.4 ps, skew 17.3 ps at most
+     - 108.7 to 131.9 ps, skew 23.2 ps at most
+     - 63.4 to 80.5 ps, skew 17.1 ps at most
      - 250 ps at most, skew 80 ps
 
 Port budgets count from the mean clock arrival at the registers, so a
@@ -206,8 +206,8 @@ an inverted output, so a chain's bits alternate in polarity along it.
      - ``scan_in[12+N]``, ``scan_out[12+N]``
 
 ``scan_en`` drives every scan flop's and clock gate's SE pin through its own
-buffer tree. In the shift mode it reaches the last of its 10,262 pins
-4,693.6 ps after the clock edge, with its 2.0 ns input budget, inside the
+buffer tree. In the shift mode it reaches the last of its 10,292 pins
+4,664.0 ps after the clock edge, with its 2.0 ns input budget, inside the
 10 ns shift cycle. The block has no test controller: the chip drives
 ``scan_en`` and keeps every clock at the shift rate while it is high.
 
@@ -251,24 +251,39 @@ own scan ports. The lane pins are on the west edge, so each tile's PHY lanes
 come in from that side. Each tile's ``core_clk`` is balanced to the insertion
 delay above on its own, since nothing crosses between the tiles.
 
+Spare cells
+-----------
+
+From R13 on the base layers carry 51 clusters of spare gates on a 27 um grid
+(1,224 cells, 130.1 um2; the spare cells section of
+``doc/units/backend.rst``), so that a functional fix after tape-out can be
+made in metal and vias alone. They change nothing at the pins or in the
+views: their inputs are tied, their outputs are open, and their flip-flops
+are clocked by ``core_clk`` with ``D`` tied, so they are core clock sinks
+without a data path. The spare flops are not on the scan chains.
+
+Hold margin for flat timing
+---------------------------
+
+The worst hold slack inside the block is 12.9 ps at FF
+(``estimator/butterfly_unit/held_sum_re[4]``), 22.8 ps at TT and 38.1 ps at
+SS, in both modes (R13's sign-off run). The sign-off command's notes on
+closing report that, in ASAP7, hold inside a block read 4 to 6 ps worse in
+the chip's flat timing than in the block alone, and advise leaving that
+margin in the block. The flow repairs hold to 15 ps on its own extraction
+of the routed layout, and the sign-off reading keeps at least 10 ps at every
+corner, so the block leaves at least 10 ps, against the 4 to 6 ps of that
+report, for the chip's flat timing. It has not been measured here, since
+there is no top. Release 1.0 (R12) left 5.6 ps.
+
 Open items
 ----------
 
-Release 1.0's sign-off groups all pass (see the README's release section).
-One own check misses, listed in ``signoff/pending``:
+R13's sign-off groups all pass (see the README). One own check misses,
+listed in ``signoff/pending``:
 
 - The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
-  FF: at SS the latest sink arrives at 383.4 ps, and at FF the tree lies at
-  206.9 to 280.8 ps. The skew at SS, 91.9 ps, is over its 80 ps (73.9 ps at
-  FF is within it); the late sinks are the frequency estimator's, fed from
-  the far end of the trunk net (``runs/closure.rst``, R12). The chip must
-  balance to the figures in the clock table, not to the window.
-
-A weakness, not measured here:
-
-- The worst hold slack inside the block is 5.6 ps at FF (at
-  ``writer/ram[3].memory/macro/wd_in[19]``), 17.3 ps at TT and 27.8 ps at
-  SS. The sign-off command's help on closing reports that, in ASAP7, hold
-  inside a block read 4 to 6 ps worse in the chip's flat timing than in the
-  block alone. The chip's flat timing may therefore find hold misses inside
-  this block at FF, which the block's own reading does not show.
+  FF: at SS the latest sink arrives at 368.6 ps, and at FF the tree lies at
+  214.2 to 255.4 ps. The skew is met at both corners (55.0 ps at SS,
+  41.2 ps at FF). The chip must balance to the figures in the clock table,
+  not to the window.

@@ -160,6 +160,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers after the ECO route; ``drc`` 3 of 3
      - 31,850 um2, 52.1%
+   * - R13
+     - b37b77c (flow)
+     - core clock H-tree from a feed buffer to 16 taps, padding on a trial global route, spare cells, hold margins of 10 and 15 ps; global placement to GDS, views and sign-off on R12's synthesis and floorplan
+     - +44.0 (sign-off, SS)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0 router markers after the repair stage's route; ``drc`` 3 of 3
+     - 32,064 um2, 52.4%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -170,4 +179,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R13 with its tree-stage trials and sign-off run, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -1,15 +1,15 @@
 name,figure,value
 greigite_bdm,bench_burst_cycles,881
-greigite_bdm,cell_area_um2,12717.2
+greigite_bdm,cell_area_um2,12897.9
 greigite_bdm,core_area_um2,61153
 greigite_bdm,die_area_um2,62261.8
 greigite_bdm,excepted_endpoints,312
 greigite_bdm,exceptions,8
-greigite_bdm,hold_slack_ns,-0.008495
+greigite_bdm,hold_slack_ns,0.012946
 greigite_bdm,max_delays_ns,1
 greigite_bdm,period_ns,1.25
-greigite_bdm,power_mw,94.767
-greigite_bdm,setup_slack_ns,0.034803
+greigite_bdm,power_mw,95.8379
+greigite_bdm,setup_slack_ns,0.044016
 greigite_bdm,synth_cells,94012
-greigite_bdm,timed_endpoints,45648
-greigite_bdm,wire_length_um,650671
+greigite_bdm,timed_endpoints,45738
+greigite_bdm,wire_length_um,638161

@@ -449,8 +449,9 @@ def main():
         canvas.box(x + level * 2.75, y, x + level * 2.75 + 2.75, y + size + 2,
                    tuple((1.0 - value) + value * CELL_DARKEST), 1.0)
     canvas.frame(x, y, x + 22, y + size + 2, (0.6, 0.6, 0.6), 0.6)
-    step = (width - 2 * plot_left) / len(labels)
-    anchors = [plot_left + number * step for number in range(len(labels))]
+    anchors = [plot_left]
+    for label in labels[:-1]:
+        anchors.append(anchors[-1] + 28 + text_width(label, size) + 26)
     canvas.box(anchors[1], y + size / 2 - 0.5, anchors[1] + 22, y + size / 2 + 2.5, CLOCK_COLOUR)
     canvas.box(anchors[2], y + size / 2, anchors[2] + 22, y + size / 2 + 2, STRAP_COLOUR, 0.35)
     canvas.frame(anchors[3], y, anchors[3] + 22, y + size + 2, TEXT_COLOUR, 1.5)

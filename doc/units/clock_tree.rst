@@ -104,7 +104,7 @@ their slew well under the 80 ps that the tree's nets are held to (52 ps
 and 36 ps at SS on R13's trial route). The root's net to the centre,
 136 um with one load, read 100 ps of slew at SS on R13's first trial
 route, so a feed buffer halfway splits it into two nets of 67 um (38 ps).
-Taps in the dense band take up to 36 items, and their third-level buffers
+Taps in the dense band take up to 34 items, and their third-level buffers
 then drive up to ten branch buffers on a 54 to 67 um net. The tree stage
 prints every tree net's loads, length and worst load slew at SS on its
 trial route.
@@ -125,6 +125,14 @@ incrementally before it reads the delays again. R12 padded on placement
 estimates, one buffer a round wherever an item was more than 12 ps early;
 on R13's first trial route that rule raised the target with its
 overshoots from 381.2 to 421.5 ps in seven rounds.
+
+In R13 the stage padded 376 buffers in two rounds and left the items at
+376.4 to 392.2 ps at SS on its trial route (316.7 to 383.6 ps before). On
+the final database the core tree reads 313.6 to 368.6 ps at SS (55.0 ps of
+skew) and 214.2 to 255.4 ps at FF (41.2 ps), and its root, feed, H-tree and
+branch nets carry at most 56.9 ps of slew at SS (``runs/closure.rst``,
+R13). The routed delays came out lower than the trial route's, by about
+20 ps at the latest sink, and alike across the tree, so the balance held.
 
 The rest of the tree keeps R12's rules:
 
@@ -187,6 +195,13 @@ next buffer at SS more than at FF. The window therefore cannot be met by a
 tree of this kit under this SDC, and the detour buys FF insertion with wire
 only as far as the SS limit allows. The figures and the cause are in
 ``runs/cts_trial.rst``. The fast-corner insertion stays a listed miss.
+
+R13's H-tree passes more stages (root, feed, four tree levels, branch,
+padding, mid buffer or gate, leaf), and every core path loses 100.3 to
+117.5 ps from SS to FF. At SS its latest sink arrives at 368.6 ps, 18.6 ps
+over the window, because the padding brings every item up to the latest
+one, a clock gate under the dense band's heaviest third-level net. R11's
+latest sink arrived at 369.6 ps and R12's at 383.4 ps.
 
 Lane trees
 ----------

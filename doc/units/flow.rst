@@ -189,6 +189,12 @@ stage stopped on ``RSZ-3006``, where ``repair_design`` would buffer an
 ``INVx1``'s 106 um net in front of the kept buffer of ``rpt_tdata[17]``.
 The port nets themselves stay kept.
 
+From R13 on, the stage ends by placing the spare-cell clusters
+(``flow/scripts/spares.tcl``) after electrical repair, so that no repair
+sees them; the detailed-placement stage legalizes them with the rest. The
+clusters and their rules are in the spare cells section of
+``doc/units/backend.rst``.
+
 Constraints
 -----------
 
