@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. The head's final database is run R13's: the flow of b37b77c from global placement to GDS and views on R12's synthesis and floorplan (the same RTL and outline), eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Commit 96e3c95 then folded a repeated search of the tree stage into one procedure, meant to leave the result as it is; the release reading will rebuild from it. Figures below come from R13's sign-off run (`signoff run signoff/greigite_bdm.toml --record`, out folder `build/signoff/full`, on R13's build in the working tree of b37b77c with R13's views in `views/`) and the own checks beside it, unless the row says otherwise. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst).
+The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. The head's final database is run R13's: the flow of b37b77c from global placement to GDS and views on R12's synthesis and floorplan (the same RTL and outline), eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Commit 96e3c95 then folded a repeated search of the tree stage into one procedure, and the tree stage rerun with its scripts on R13's scan database gave databases byte-equal to R13's; the release reading rebuilds from an empty folder. Figures below come from R13's sign-off run (`signoff run signoff/greigite_bdm.toml --record`, out folder `build/signoff/full`, on R13's build in the working tree of b37b77c with R13's views in `views/`) and the own checks beside it, unless the row says otherwise. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst).
 
 | Target | Limit | R13 (release 1.1 candidate) | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS
 | Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | R13 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | R13 sign-off run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.1 minutes on a clean clone of b37b77c beside R13's global-route stage (global placement 402 s of it); 8.9 minutes alone on 9827cd6 | CI on b37b77c and 9827cd6 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 5.8 minutes alone on a clean clone of fdcd772 (global placement 290 s of it); 8.1 minutes on b37b77c beside R13's global-route stage | CI on fdcd772 and b37b77c |
 
 Closed in R13: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
@@ -60,7 +60,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of b37b77c (R13's flow) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 483 s (8.1 minutes) beside R13's global-route stage: global placement 402 s, then the early sign-off run 80 s beside the placement checks (35 s), with the mutant proof (129 s) and then the function sign-off groups (142 s) beside that chain. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of fdcd772 (R13's flow, views and records) with an empty HOME passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
