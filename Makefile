@@ -26,7 +26,7 @@ units:
 CI_LOGS   := build/ci
 CI_JOBS   ?= 6
 CI_CHECKS := mutant-proof ci-function units reset-x floorplan-check-bad \
-	global-place ci-place ci-early floorplan-check
+	global-place ci-place ci-early floorplan-check rev1-function rev1-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -51,6 +51,9 @@ ci-run-ci-place ci-run-ci-early ci-run-floorplan-check: private CI_MAKEFLAGS = -
 # The survivor's proof has hard time-outs, so it runs before the sign-off jobs
 # rather than beside them.
 ci-run-ci-function: ci-run-mutant-proof
+
+# Revision 1's function groups follow release 1.1's, for the same cores.
+ci-run-rev1-function: ci-run-ci-function
 
 ci-run-%:
 	@start=$$(date +%s); \
@@ -93,6 +96,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/cts.mk
 include flow/signoff.mk
+include eco/rev1/eco.mk
 
 clean:
 	rm -rf build/*

@@ -179,6 +179,11 @@ While the link is down, the time does not advance, and every descriptor that rea
 Registers
 ---------
 
+This is register-map revision 1, which the ``ID`` register names in its
+bits [15:8]. Revision 0 (releases 1.0 and 1.1) differs in two rows: its
+``ID`` reads 0x6B0D_00nn, and its ``LANE_ERRORS`` keeps counting across
+reads and is cleared only at an alignment.
+
 Configuration writes take effect in stream order, before any later beat is handled, so a read returns the value after every earlier write in the stream. Addresses not listed give an error report and change nothing. Writes to read-only registers are ignored without a report.
 
 .. list-table::
@@ -193,8 +198,8 @@ Configuration writes take effect in stream order, before any later beat is handl
    * - 0x00
      - ``ID``
      - RO
-     - 0x6B0D_00nn
-     - Tile identification. nn is ``FFE_TAPS``.
+     - 0x6B0D_01nn
+     - Tile identification. [15:8] is the register-map revision, 1. nn is ``FFE_TAPS``.
    * - 0x01
      - ``TIME_BASE``
      - RW
@@ -224,7 +229,7 @@ Configuration writes take effect in stream order, before any later beat is handl
      - ``LANE_ERRORS``
      - RO
      - 0
-     - Byte N counts lane N's alignment and character errors since the last alignment, saturating at 255.
+     - Byte N counts lane N's alignment and character errors since the later of the last read of this register and the last alignment, saturating at 255. A read returns the counts and clears them: an error counted in the cycle in which the read takes the value is counted after the clear, so no error is lost. Reads of other registers leave the counts alone.
    * - 0x07
      - ``STAGE_CYCLES``
      - RO

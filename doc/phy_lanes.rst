@@ -150,7 +150,7 @@ Lane errors
    * - four invalid words in a row (any synchronized state), or four all-/K/ words in a row (ILAS or user data)
      - the lane drops out of its frame stream and is in fault until its next /R/; once aligned, the link goes down with cause [10]
 
-``LANE_ERRORS`` byte N counts lane N's alignment and character errors since the last alignment and saturates at 255. Faults are not checked while the tile waits for alignment, because the PHY is expected to send invalid words and /K/ while it restarts the link.
+``LANE_ERRORS`` byte N counts lane N's alignment and character errors since the later of the last read of the register and the last alignment, and saturates at 255 (register-map revision 1; revision 0 cleared it only at an alignment). Faults are not checked while the tile waits for alignment, because the PHY is expected to send invalid words and /K/ while it restarts the link.
 
 Clocks and timing at the pins
 -----------------------------

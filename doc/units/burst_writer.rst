@@ -73,7 +73,9 @@ A beat is decoded in the register and handled in the cycle in which it leaves it
 
 A queue entry stays held after a drop until its report has been read out, so a stalled report port can also keep a queue full. A beat is handled in the cycle after its handshake at the earliest, so a configuration write is in its register two cycles after the handshake.
 
-The ``EQ_STEP`` reserved bits [11:8] read as zero. ``LINK_TIMEOUT`` keeps 16 bits. Reads of ``LINK_STATUS`` and ``LANE_ERRORS`` return the deskew's values.
+The ``EQ_STEP`` reserved bits [11:8] read as zero. ``LINK_TIMEOUT`` keeps 16 bits. Reads of ``LINK_STATUS`` and ``LANE_ERRORS`` return the deskew's values. The register-map revision that ``ID`` [15:8] reports is a constant in ``bw_registers``.
+
+From register-map revision 1 on, a ``LANE_ERRORS`` read clears the deskew's error counts. The writer's output ``lane_errors_clear`` is high in the cycle in which the read captures the register value, and it is decoded from ``plan_reading`` and the reply address without a flop of its own. Reads of other registers, writes and error reports leave it low.
 
 Reports
 -------
@@ -127,7 +129,7 @@ The plan latencies hold when no beat waits, and the report latencies when the re
 Verification
 ------------
 
-The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written. It counts the beats that the port has taken, so a case can check how many wait outside the writer, and it can send a run of beats without gaps and check that they are taken on consecutive cycles.
+The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written. It counts the beats that the port has taken, so a case can check how many wait outside the writer, and it can send a run of beats without gaps and check that they are taken on consecutive cycles. Every cycle with ``lane_errors_clear`` high is paired in order with one ``LANE_ERRORS`` reply, whose value must be the ``lane_errors`` input of that cycle. A case can make ``lane_errors`` change in every cycle, and the pairing then also fixes the cycle of the clear.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -153,3 +155,5 @@ The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``t
      - ``STAGE_CYCLES`` against the testbench's own count, saturation
    * - ``reset``
      - a core reset in mid-traffic and a read in the first cycle after it
+   * - ``lane_errors_clear``
+     - revision 1: the clear strobe in the capture cycle of every ``LANE_ERRORS`` read, alone or back to back, with the report port stalled, among link events and after a reset, and never for reads of neighbouring addresses, a write to 0x06 or error beats

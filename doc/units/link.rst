@@ -163,7 +163,7 @@ If no alignment follows a restart request within ``LINK_TIMEOUT`` x 1,024 cycles
 
 The first released frame after an alignment gets ``cfg_time_base`` as sampled at its release, and each later frame one more, modulo 2^32. The transport rebuilds carrier c as {Ic, Qc}, with Ic from lane c/2 and Qc from lane 2 + c/2, each converter taken from octets 0 and 1 (first converter) or 2 and 3 (second), most significant octet first.
 
-``LANE_ERRORS`` byte N adds the alignment and character errors of every lane N frame read in states 3 and 4, saturating at 255, and is cleared when the four first /A/ frames are read.
+``LANE_ERRORS`` byte N adds the alignment and character errors of every lane N frame read in states 3 and 4 and saturates at 255. The counts are cleared when the four first /A/ frames are read and, from register-map revision 1 on, by every read of ``LANE_ERRORS``. The writer raises ``lane_errors_clear`` in the cycle in which its reply takes the register value, so the reply holds the counts before the clear. A frame whose errors are counted in that same cycle starts the new count with its own errors, and no error is lost. The strobe forces the count to zero at the adder input and adds no flop, because revision 1 is made in metal from spare cells.
 
 Latency
 -------
@@ -189,6 +189,8 @@ Verification
 
 ``tests/unit/link/run.sh`` builds ``tests/unit/link/link_bench.sv`` with Verilator around a harness that holds the same lane section as the top level, checks that the two sections match, and runs every case in ``tests/cases/link``. ``tests/unit/link/make_case.py`` turns each case's stream line into PHY words through the transmitter of ``model/link.py`` and into the expected frames through its receiver. The testbench uses four lane clocks of 10.000, 10.002, 9.998 and 10.004 ns at unrelated phases and a 1.25 ns core clock. It answers every restart request 400 ns later by replaying each lane's stream from its /K/ words, checks every released frame's data and time against the model, checks every link event in order, and fails on a lane stream that runs out. The script exits non-zero on any mismatch.
 
+In revision 1's patch (``eco/rev1``), a case can also play the writer's ``LANE_ERRORS`` read. The testbench raises ``lane_errors_clear`` for one cycle of a chosen kind (no frame counted, a frame counted without errors, or a frame with errors on a given lane) and checks the counts read and the counts after that edge. It finds that cycle by looking at the deskew's ``error_valid`` and per-lane step registers.
+
 .. list-table:: Cases
    :header-rows: 1
 
@@ -210,6 +212,8 @@ Verification
      - an unanswered restart request repeated with cause [13] after ``LINK_TIMEOUT`` x 1,024 cycles
    * - ``lane_errors``
      - a stray /K/ counted in ``LANE_ERRORS``, a misplaced /F/ taking the link down with cause [12], the count cleared at the next alignment
+   * - ``lane_error_reads``
+     - ``LANE_ERRORS`` reads in a cycle without a frame, with an error-free frame and with a frame that has errors on lane 0 or 1, counts that restart after each read, 255 held over 300 errors on lanes 1 and 3 and cleared by a read, and the clear at the next alignment after a lane reset
 
 A Gray pointer sampled mid-change cannot occur in this simulation, since the synchronizers are ideal flops. The DR-10 case therefore checks the behaviour (link down, no stale frame released, clean restart), and the crossing itself rests on the Gray registers and the delay bounds on the pointer buses.
 

@@ -19,7 +19,7 @@ Vectors
    * - ``sessions.hex``
      - Per link session: first line in ``samples.hex``, octet delay of each lane, /K/ frames before the ILAS, length.
    * - ``ops.hex``
-     - The controller's script: plan beats, waits, resets, back-pressure, stalls and error injection.
+     - The controller's script: plan beats, waits, resets, back-pressure, stalls, error injection and checks of the lane-error sums.
    * - ``reports.hex``
      - Expected reports, grouped by ordering class, with masks, reset epoch and flags.
    * - ``packets.hex``, ``soft.hex``
@@ -50,7 +50,7 @@ Lanes
 
 Each lane clock runs at 10.0 ns with its own phase (0.3, 5.5, 5.7 and 8.3 ns). Until the first restart the lanes carry /K/. When the bench reads a restart-request report it starts the next session on all four lanes, each at its first clock edge after a common 10 ns mark: 16 frames of /K/ (with invalid words carrying random data mixed into the first half, which must be ignored), the four ILAS multiframes, then user data from ``samples.hex``. The ILAS multiframes start with /R/ and end with /A/, the second carries /Q/ as octet 0 of its second frame, and the other octets are a ramp. In user data the last octet of a frame is replaced by /F/, or by /A/ in the last frame of a multiframe, when it equals the last octet of the previous frame. Samples between bursts are made very quiet in some runs, so that replacement happens often.
 
-Errors are injected into one lane's user data at a set frame. A character error puts /K/ in octet 1 of the frame. An alignment error puts /A/ in octet 3 of a frame that does not end a multiframe. A loss of code-group synchronization replaces four frames in a row with all-/K/ words.
+Errors are injected into a lane's user data from a set frame, and every lane keeps its own setting. A character error puts /K/ in octet 1 of the frame, and it can be repeated on a number of frames a set distance apart. An alignment error puts /A/ in octet 3 of a frame that does not end a multiframe. A loss of code-group synchronization replaces four frames in a row with all-/K/ words.
 
 The PHY word boundary and the lane skew are one octet delay per lane, applied to the octet stream after framing. A delay of 4q + r octets puts the lane q words late with its frames r octets off the PHY word. The skew seen by the tile is the set one plus the lane clock phase difference. In the ``deskew`` run lane 2 is 48 octets late and starts 0.2 ns after lane 1, so the earliest and latest lanes arrive 12.04 words apart.
 
@@ -83,7 +83,7 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
    * - aborted bursts
      - carrier order within one link-down event
 
-Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). The first report after every core reset must be a link-down event with cause [8].
+Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). ``LANE_ERRORS`` is checked byte by byte, each lane's count against its own window. The first report after every core reset must be a link-down event with cause [8].
 
 A descriptor that the model expects to find its carrier's queue full is taken into the tile's input register and waits there. The plan beat behind it, of any kind and for any carrier, must not be taken before the transmitter has reached the start time of that queue's head. The descriptor itself must be taken before the transmitter reaches that frame, when the beat ahead of it was a descriptor that went into its queue and so left the register empty. The bench sees the core's time only through the transmitter, which can be up to 40 frames ahead of it, so this check is set only where the queue stays full for more than 40 frames after the descriptor is offered.
 
@@ -97,6 +97,8 @@ A core reset starts a new epoch. Reports and packets of the old epoch that had n
 
 An assertion, and an explicit check that does not depend on assertions being compiled in, fail the run when a transfer on the plan, report or soft-bit stream would complete at a rising edge of ``core_clk`` while ``core_rst_n`` is low. Both are active in every run.
 
+Some runs also check that no lane error is lost or counted twice. The ``LANE_ERRORS`` replies that the script marks as counted are added up per lane, and at a check point, after a wait for every reply, the sums must equal the numbers of errors that the transmitter sent between the first and the last of those reads.
+
 Reference model
 ---------------
 
@@ -106,8 +108,16 @@ Reference model
 
 The model follows the tap store per carrier and terminal, cleared by a core reset, and applies ``EQ_STEP`` and default-tap writes to the bursts whose equalization starts after them.
 
+For ``LANE_ERRORS`` we take a lane error as counted at the sample time of its frame. A read issued at transmitter frame f takes its value at a time between f - 42 and f + 4, and the upper end moves on by one frame for every eight cycles of beats and waits since the last wait on the transmitter. Reads are handled in stream order, so no read can be earlier than the one before it. A lane's count is then at least the number of errors after the previous read's window and before this read's window, and at most the number from the start of the previous window to the end of this one, both saturated at 255. The counts start again at every alignment and core reset. At a check point the model expects exactly the errors between the window of the read before the counted reads and the window of the last counted read. It refuses a scenario with an error inside either of those windows, and one in which a counted read could saturate. A script that runs on past these windows fails at its next wait, because each wait checks how far the transmitter has slipped.
+
 Runs
 ----
+
+The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS``
+windows and sums belong to register-map revision 1. They are part of the patch
+in ``eco/rev1``, which ``make rev1-source`` applies to a copy of the tree, and
+run there against revision 1's RTL (release 1.2). The head's own bench is
+release 1.1's, revision 0, and has the other seven runs.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +147,9 @@ Runs
    * - ``config``
      - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
      - DR-7, DR-9
+   * - ``lane_errors``
+     - Register-map revision 1. ``ID`` must read 0x6B0D_0103. Character errors on three lanes are read exactly, after reads of ``TIME_NOW``, ``ID`` and ``LINK_STATUS`` and a write to ``LANE_ERRORS`` that must not clear them. A second read shows only the errors since the first. Lane 0 then gets 255 errors, lane 3 gets 256 and lane 2 gets 300, so the next read must show 255 on all three, and the read after it zero. Nine errors left unread when a lane reset takes the link down must be gone after the next alignment. In the new session every lane has an error on every frame for 300 to 360 frames, while 193 ``LANE_ERRORS`` reads and 36 ``LINK_STATUS`` reads go on in twelve groups, 1 to 15 cycles apart inside a group. The spacings put reads at every phase of the eight-cycle frame period, so some reads take their value in a cycle in which an error is counted. The ports cannot show which reads those are. What they do show is the sum of every read, which must equal the errors sent since the alignment on each lane, so an error lost or counted twice in such a cycle fails the run.
+     - none
 
 Readings of the specification
 -----------------------------
@@ -153,6 +166,7 @@ Where the specification leaves a point open, the bench takes the reading below.
 - The specification does not say whether the four all-/K/ words that lose synchronization are counted as received or after frame alignment. The bench sends them on a lane whose PHY word boundary is the frame boundary, where both counts agree.
 - No lane is in fault while the link is up, since a fault takes the link down. ``LINK_STATUS`` is checked for [0], [7:4] (all ones), [11:8] (all ones), [19:16] (zero) and [26:24] (4) while the link is up, for [0], [7:4] and [26:24] (2) while the tile waits for an ILAS after a restart request, and for [0] alone at other times while the link is down.
 - Bits [31:16] of ``LINK_TIMEOUT`` and [31:28] of a default tap are not checked on a read.
+- A frame with /K/ in one octet of user data is one character error. The bench never puts more than one error in a frame.
 - ``STAGE_CYCLES`` is zero until a burst has been taken since the last core reset. The bench checks the zero only while no descriptor has been taken with the link up, and otherwise only where a run says so.
 - After a core reset the filling and waiting bursts are cleared without any report.
 - A write to ``EQ_STEP`` or a default tap that is accepted before a burst's last sample arrives applies to that burst.
