@@ -319,6 +319,33 @@ dict for {cluster iterms} $clear_loads {
     }
 }
 
+# A tie net whose loads have all been taken drives nothing: its tie cell's
+# output is left open, as every unused spare's is.
+set emptied 0
+dict for {name net} $changed {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [$net getITerms]
+    if {[llength $loads] || ![llength $pins]} {
+        continue
+    }
+    set driver [[lindex $pins 0] getInst]
+    if {![string match TIE* [[$driver getMaster] getName]]} {
+        continue
+    }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set tie [$iterm getInst]
+        set kept [$tie isDoNotTouch]
+        $tie setDoNotTouch 0
+        $iterm disconnect
+        $tie setDoNotTouch $kept
+    }
+    dict unset changed $name
+    odb::dbNet_destroy $net
+    incr emptied
+}
+puts $report "tie nets left without a load and removed: $emptied"
+
 puts $report "\nspare gates used: [llength $used]"
 set kinds {}
 foreach row $used {
@@ -357,8 +384,23 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $build/eco_rev1_congestion.rpt
 set route_start [clock seconds]
-file delete -force $build/eco_rev1_drc.rpt
-detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1
+set unreachable {}
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $build/eco_rev1_drc.rpt
+    if {![catch {detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+        break
+    }
+    if {$attempt > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+        error "ECO route: $message"
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    lappend unreachable [$net getName]
+    mark $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "DRT-1231 at $inst_name/$pin_name: [$net getName] loses its wires as well"
+}
 set markers 0
 if {[file exists $build/eco_rev1_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $build/eco_rev1_drc.rpt]]
@@ -368,6 +410,9 @@ if {$markers > 0} {
     close $report
     error "ECO route: $markers violations left (eco_rev1_drc.rpt)"
 }
+set listing [open $build/eco_rev1_nets.txt w]
+puts $listing [join [lsort [dict keys $changed]] \n]
+close $listing
 write_db $build/final.odb
 write_def $build/final.def
 extract_and_report final $report "after the ECO"
