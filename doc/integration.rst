@@ -262,6 +262,20 @@ views: their inputs are tied, their outputs are open, and their flip-flops
 are clocked by ``core_clk`` with ``D`` tied, so they are core clock sinks
 without a data path. The spare flops are not on the scan chains.
 
+Register map revision 1 (release 1.2)
+-------------------------------------
+
+Release 1.2 changes the register map and nothing at the pins. ``ID`` reads
+0x6B0D_0103, its revision byte [15:8] being 1, and a read of
+``LANE_ERRORS`` clears the counts that it returns (Registers section of the
+interface specification). Software that took the difference of two
+``LANE_ERRORS`` reads must use each read's value as the count since the read
+before it. The change is made in metal and vias from release 1.1's spare
+cells: the LEF outline, pins and obstructions stay as they were, and the
+Liberty models change only where the routed nets inside the block move a
+port path. Release 1.2's LEF and models are committed in ``views/rev1``
+beside release 1.1's in ``views/``.
+
 Hold margin for flat timing
 ---------------------------
 

@@ -284,6 +284,52 @@ Weaknesses of the stage as it stands:
   R11 (under the 60 ps limit at TT, read by the sign-off run); the stage
   gives a buffer only to sinks over 58 ps before its edits.
 
+Metal-only change (release 1.2)
+-------------------------------
+
+Register-map revision 1 is made on release 1.1's final database without a
+new base layer. ``make rev1-eco`` runs ``eco/rev1/patch.tcl`` on
+``build/flow/final.odb`` and writes ``build/rev1/flow/final.odb``; the
+stages of GDS and views then run on that database with
+``FLOW_BUILD=build/rev1/flow``. The head's ``rtl/`` and ``flow/`` are
+release 1.1's, so ``build/flow/final.odb`` is release 1.1's final database,
+and a build folder without it rebuilds it first.
+
+The change needs two read strobes and a mask on the 32 error-count bits:
+
+- The clear strobe is ``plan_reading`` with ``plan_report_address`` at 0x06,
+  decoded from the registers' ``QN`` outputs in NAND2, NOR2 and inverters
+  beside them. The strobe for an ``ID`` read (address 0x00) shares the
+  decode, and an AO22 sets ``plan_value[8]``'s ``D`` when it is high.
+- Each count bit's next-state logic reads the count through the mask. Where
+  a gate reads ``QN``, it now reads ``QN | clear`` (an AO22 with its pins
+  paired, or an inverter after the masked count). Where it reads the count
+  through an inverter, it reads ``count & ~clear`` (a NOR2 or an AOI21 on
+  ``QN`` and the clear). The read path to the writer and the scan chain keep
+  the flop's own output, so a read returns the count before its clear.
+- The clear drives a BUFx4f of each cluster that holds three or more of its
+  loads.
+
+The script sorts each load of a count bit's ``QN`` by its fan-out (count
+registers' ``D`` pins, other endpoints, or both, which only an inverter or
+buffer may do), takes for each gate the nearest free spare among the forms
+that give its function, and lifts ``dont_touch`` only while it rewires a
+spare, its tie or the tie net. A tie net whose loads have all been taken is
+removed and its tie output left open. Every net whose pins changed loses its
+wires, and only those are routed again: ``global_route -start_incremental``
+and ``-end_incremental`` around the edits, then ``detailed_route``. A
+DRT-1231 stop would name a pin without an access point; its net then loses
+its wires too and the route runs again, as the sign-off command's notes on
+closing advise for ASAP7.
+
+``signoff/greigite_bdm_rev1.toml`` holds the limits, the same modes, macros,
+scan ports and crossings (``signoff/greigite_bdm_common.toml``), the
+synthesized netlist of revision 1's RTL as ``files.synth``, and a
+``[frozen]`` table whose start is release 1.1's final database and which
+keeps the base layers, the pins, their order, the outline and the clock
+tree. ``make rev1-signoff`` runs it beside the own checks of the final
+database.
+
 GDS
 ---
 

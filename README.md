@@ -8,51 +8,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. The head's final database is run R13's: the flow of b37b77c from global placement to GDS and views on R12's synthesis and floorplan (the same RTL and outline), eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Commit 96e3c95 then folded a repeated search of the tree stage into one procedure, and the tree stage rerun with its scripts on R13's scan database gave databases byte-equal to R13's; the release reading rebuilds from an empty folder. Figures below come from R13's sign-off run (`signoff run signoff/greigite_bdm.toml --record`, out folder `build/signoff/full`, on R13's build in the working tree of b37b77c with R13's views in `views/`) and the own checks beside it, unless the row says otherwise. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst).
+The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. **Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs** (see Release). Its final database is run R13's: the flow of b37b77c, with the fold of 96e3c95, eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Figures below come from release 1.1's reading: `make signoff` on a clean clone of df6c0ab beside the locked limits with an empty build folder (out folder `build/signoff/full`) and the own checks beside it, unless the row says otherwise. They equal, figure for figure, those of R13's first sign-off run (`--record`, on a build that started from R12's synthesis and floorplan at b37b77c), and the rebuilt views, port timing, Gray report and lane pin table equal the committed ones byte for byte. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst). Register-map revision 1 (release 1.2, a metal-only change on release 1.1's spare cells) is in progress; the head carries its specification, patch, ECO script and sign-off configuration, and what is open is listed below.
 
-| Target | Limit | R13 (release 1.1 candidate) | Run |
+| Target | Limit | R13 (release 1.1) | Run |
 |---|---|---|---|
-| Testbench on RTL, seven runs | pass | pass | R13 sign-off run (`bench`) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass; the control survivor is proved equivalent by `make mutant-proof` | R13 sign-off run (`mutants`), CI |
-| Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | R13 sign-off run (`coverage`) |
-| Cells after synthesis | 95,000 planned, 190,000 ceiling | 94,012 | R13 sign-off run (`size`) |
-| Equivalence, final to synthesized netlist | proved | proved, spare cells in | R13 sign-off run (`equiv`) |
-| Final netlist against the RTL | proved | every register and macro input proved (6 of 6) | R13 sign-off run (`rtl`) |
-| Gate-level simulation of the final netlist | pass | pass (14 of 14 items) | R13 sign-off run (`gatesim`) |
-| Clock-domain crossings | listed schemes | 7 of 7 | R13 sign-off run (`crossings`) |
-| `core_clk` setup, func, SS / TT / FF | met | +44.0 / +292.6 / +356.4 ps (R12: +32.5 / +276.7 / +345.8) | R13 sign-off run (`slack`) |
-| Setup, shift, SS / TT / FF | met | +623.0 / +737.2 / +800.4 ps | R13 sign-off run (`slack`) |
-| Hold, func and shift, SS / TT / FF | met; at least +10 ps left for the chip's flat timing | +38.1 / +22.8 / +12.9 ps (R12: +27.8 / +17.3 / +5.6) | R13 sign-off run (`slack`) |
+| Testbench on RTL, seven runs | pass | pass | release 1.1 sign-off run (`bench`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass; the control survivor is proved equivalent by `make mutant-proof` | release 1.1 sign-off run (`mutants`), CI |
+| Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | release 1.1 sign-off run (`coverage`) |
+| Cells after synthesis | 95,000 planned, 190,000 ceiling | 94,012 | release 1.1 sign-off run (`size`) |
+| Equivalence, final to synthesized netlist | proved | proved, spare cells in | release 1.1 sign-off run (`equiv`) |
+| Final netlist against the RTL | proved | every register and macro input proved (6 of 6) | release 1.1 sign-off run (`rtl`) |
+| Gate-level simulation of the final netlist | pass | pass (14 of 14 items) | release 1.1 sign-off run (`gatesim`) |
+| Clock-domain crossings | listed schemes | 7 of 7 | release 1.1 sign-off run (`crossings`) |
+| `core_clk` setup, func, SS / TT / FF | met | +44.0 / +292.6 / +356.4 ps (R12: +32.5 / +276.7 / +345.8) | release 1.1 sign-off run (`slack`) |
+| Setup, shift, SS / TT / FF | met | +623.0 / +737.2 / +800.4 ps | release 1.1 sign-off run (`slack`) |
+| Hold, func and shift, SS / TT / FF | met; at least +10 ps left for the chip's flat timing | +38.1 / +22.8 / +12.9 ps (R12: +27.8 / +17.3 / +5.6) | release 1.1 sign-off run (`slack`) |
 | Hold cells | as few as the design needs | 2,236 cells, 228.1 um2 (R12: 2,025, 206.4 um2) | R13 repair stage |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | clean at SS, TT and FF (worst slew 244.7 ps of 320 at SS); every port buffered | R13 sign-off run (`electrical`) |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | clean at SS, TT and FF (worst slew 244.7 ps of 320 at SS); every port buffered | release 1.1 sign-off run (`electrical`) |
 | `scan_en` to every scan flop and clock gate in shift | within the 10 ns shift cycle | 10,292 of 10,292 pins, latest 4,664.0 ps with the 2 ns input budget | R13 repair stage |
 | Core clock insertion, SS / FF | 280 to 350 ps, skew 80 ps | 313.6 to 368.6 ps, skew 55.0 / 214.2 to 255.4 ps, skew 41.2 (skew met at both corners; window missed at both, listed) (R12: skew 91.9 / 73.9) | own clock report, extracted |
 | Core clock tree nets (root, feed, H-tree, branch) | 80 ps of slew at SS (clock-tree section) | 56.9 ps at most, 64 nets | tree-net report on the final database ([runs/closure.rst](runs/closure.rst)) |
 | Lane clock insertion and skew, SS / FF | 250 ps, 80 ps | 131.9 / 80.5 ps at most, skew 23.2 / 17.1 ps at most | own clock report, extracted |
 | Gray pointer buses, spread / from launch, SS / FF | 300 ps / 1.0 ns | worst spread 95.1 ps and latest 471.7 ps at SS, 55.8 and 301.3 ps at FF; all eight pass | own Gray report ([runs/gray_report.txt](runs/gray_report.txt)) |
-| Clock-pin slew at TT | 60 ps | 54.2 ps at worst, the spare flop `spare_46_dffhqnx1_0`; 0 of 10,266 pins over (R12: 47.6 ps) | R13 sign-off run (`clocks`) |
-| Port skew of `core_clk` registers | 62.5 ps | 18.3 / 15.0 / 13.4 ps at SS / TT / FF (R12: 34.7 / 36.5 / 38.2) | R13 sign-off run (`clocks`) |
+| Clock-pin slew at TT | 60 ps | 54.2 ps at worst, the spare flop `spare_46_dffhqnx1_0`; 0 of 10,266 pins over (R12: 47.6 ps) | release 1.1 sign-off run (`clocks`) |
+| Port skew of `core_clk` registers | 62.5 ps | 18.3 / 15.0 / 13.4 ps at SS / TT / FF (R12: 34.7 / 36.5 / 38.2) | release 1.1 sign-off run (`clocks`) |
 | Scan chains | 16, one clock each | 16 (10 x 762, 2 x 761, 4 x 253); shift simulation on the final netlist passes | own checks |
 | Spare cells | about 1% of the standard-cell area, clusters at most about 40 um apart | 51 clusters on a 27 um grid, 1,224 cells, 130.1 um2 (1.0%) | R13 global placement |
 | SLVT share of cells | 25% at most | 1,556 of 96,388 cells, 1.61% | own layout figures |
 | Utilization, aspect, die area | 53%, about 1.4:1, 62,300 um2 at most | 52.4% (32,064 of 61,153 um2), 1.396:1, 62,262 um2 | own layout figures |
-| Routing, DRC, LVS | no marker, clean | 0 markers after the repair stage's route; `routing` 5 of 5 (wire length 638,161 um), `drc` 3 of 3 on 132 of the die's 660 windows (55,870 markers in 19 rules that stock blocks also break are not judged; the macros are black boxes), `lvs` 7 of 7 | R13 sign-off run (`routing`, `drc`, `lvs`) |
-| Power grid, static IR drop | connected, 2% per rail | whole; 1.52% on each rail | R13 sign-off run (`grid`, `ir`) |
-| Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | R13 sign-off run (`power`) |
+| Routing, DRC, LVS | no marker, clean | 0 markers after the repair stage's route; `routing` 5 of 5 (wire length 638,161 um), `drc` 3 of 3 on 132 of the die's 660 windows (55,870 markers in 19 rules that stock blocks also break are not judged; the macros are black boxes), `lvs` 7 of 7 | release 1.1 sign-off run (`routing`, `drc`, `lvs`) |
+| Power grid, static IR drop | connected, 2% per rail | whole; 1.52% on each rail | release 1.1 sign-off run (`grid`, `ir`) |
+| Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | release 1.1 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
-| Hand-off views rebuilt against the committed ones | equal | 7 of 7 | R13 sign-off run (`rebuilt`) |
+| Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release 1.1 sign-off run (`rebuilt`) |
 | CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 5.8 minutes alone on a clean clone of fdcd772 (global placement 290 s of it); 8.1 minutes on b37b77c beside R13's global-route stage | CI on fdcd772 and b37b77c |
 
-Closed in R13: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
+Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.1's reading: `make signoff` from a clean clone of the release commit beside the locked limits, with an empty build folder, and `--release` on the same build. Until both end `SIGNOFF PASS`, release 1.0 (9827cd6) stays the declared release, and R13's figures are those of a development run on a build that started from R12's synthesis and floorplan.
+- Release 1.2, register-map revision 1 as a metal-only change on release 1.1's spare cells (the Registers section of [doc/interface.rst](doc/interface.rst)). Done: the specification; the change to the RTL, the model, the testbench (a new run, `lane_errors`) and the unit tests as a patch, [eco/rev1/rev1.patch](eco/rev1/rev1.patch), which `make rev1-source` applies to a copy of the tree; the bench fails on release 1.1's RTL and passes on revision 1's, and revision 1's lock, design, bench, mutants and coverage pass (`make rev1-function`, in CI); the ECO script [eco/rev1/patch.tcl](eco/rev1/patch.tcl), whose edits on release 1.1's scan database (73 spare gates, 150 nets) `signoff`'s `equiv` and `rtl` prove against revision 1's synthesis and RTL, while the unpatched database fails `equiv` on 33 registers; and [signoff/greigite_bdm_rev1.toml](signoff/greigite_bdm_rev1.toml) with its `[frozen]` table. Not done: the incremental route on release 1.1's final database (a first try was stopped before its first iteration, since the detailed router held 38.6 GB for the whole block beside release 1.1's reading), release 1.2's GDS, views (`views/rev1`), sign-off runs and reading, and `make signoff` at the head, which still signs off release 1.1 (`make rev1-signoff` is the target for 1.2). See [doc/units/backend.rst](doc/units/backend.rst), section on the metal-only change.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, and prints no arrival for a sink without a data path (the spare flops). See [doc/units/backend.rst](doc/units/backend.rst).
-- The repair stage routes the whole block a second time (54 minutes in R13). A metal-only change after tape-out needs an incremental route of the touched nets alone, which no stage does yet.
-- `make signoff` from an empty build folder takes about 3 hours 15 minutes on the present machine (see Build and views).
+- The repair stage routes the whole block a second time (44 minutes of route in R13, 74 minutes for the whole stage in release 1.1's reading). The metal-only change of release 1.2 routes only its changed nets, but has not run to the end yet (above).
+- `make signoff` from an empty build folder takes about 3 hours 15 minutes on the present machine when it runs alone (release 1.0's reading); release 1.1's took 4 hours 48 minutes of wall time with a restart (see Release and Build and views).
 
 ## Tools
 
@@ -60,7 +60,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of fdcd772 (R13's flow, views and records) with an empty HOME passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2) the same function groups on the patched copy (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of fdcd772 (R13's flow, views and records) with an empty HOME passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
@@ -68,12 +68,16 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 `make views` writes the hand-off views into `build/flow/views`: the netlist, the LEF abstract, SPEF at SS, TT and FF, a standalone SDC for each mode and corner, and a Liberty timing model for each mode and corner, each written in a session of its own from that SDC with the driving cells left out. The LEF and the six models are committed in [views/](views/README.rst), and the sign-off run compares them with the rebuilt ones. `make port-timing` sets the models beside the flat timing of the same layout ([runs/port_timing.txt](runs/port_timing.txt)), `make gray-report` and `make clock-report` measure the Gray pointer buses and the clock trees on the final SPEF, and `make lane-pins` writes the lane pin table of the PHY lane view. [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
 
+Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views` and `make rev1-signoff`. Only the first four and the edits of `rev1-eco` have run so far.
+
 Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier, and `make picture` draws the layout picture.
 
 ## Release
 
-**Release 1.0 is commit 9827cd6 (run R12), signed off by both sign-off runs, and is still the declared release.** `make signoff` ran from a clean clone of 9827cd6 with an empty build folder (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults`; 3 hours 14 minutes), and `signoff run signoff/greigite_bdm.toml --release` on the same build ended `SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults`. Its figures, views and listed misses are in [runs/closure.rst](runs/closure.rst) (R12, release reading). To rebuild it alone: `git clone` the repository, `git checkout 9827cd6`, and `make signoff` with an empty build folder; its views are the ones committed at that commit. It replaced the declarations at 2227994 (R11), b6d7a40 and 4ba0e17, whose readings are kept in the same record.
+**Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs.** A clean clone of df6c0ab, placed beside the locked limits as CI's checkout is (so that `lock` is judged), ran `make signoff` with an empty build folder, without `--record`, and ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (`record` 16 of 16 within 2% of `runs/signoff.csv`). `signoff run signoff/greigite_bdm.toml --release --out build/signoff/release` on the same build ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (52 minutes). The figures of both runs equal those of R13's first sign-off run, and the rebuilt LEF, six Liberty models, port timing, Gray report and lane pin table equal the committed ones byte for byte. Its listed miss is the own check `clock-report`, the core insertion window (row `clock_insertion_core`), so `make signoff` exits with an error after the sign-off verdict. The build took 4 hours 48 minutes of wall time: the detailed route was stopped once by the machine's memory, when side jobs beside it took the last free gigabytes, and the same make resumed from the global-route database; the sign-off run took 51 minutes beside the `--release` run. The record is in [runs/closure.rst](runs/closure.rst) (R13, release 1.1's reading). To rebuild release 1.1 alone: `git clone` the repository, `git checkout df6c0ab`, and `make signoff` with an empty build folder. At the head, `make signoff` builds the same database, since `rtl/` and `flow/` are unchanged since df6c0ab.
 
-**Release 1.1 is not declared yet.** Its candidate is the head: R13's flow (b37b77c, with the fold of 96e3c95), views and reports. It is declared once `make signoff` from a clean clone of the head placed beside the locked limits (so that `lock` is judged), with an empty build folder, and `signoff run signoff/greigite_bdm.toml --release` on the same build both end `SIGNOFF PASS`, and the rebuilt views equal the committed ones. R13's own sign-off run, on a build that started from R12's synthesis and floorplan, ended `SIGNOFF PASS greigite_bdm: 29 passed; not applicable: frozen, antenna, levels, faults, record`; its listed miss is the own check `clock-report` (the core insertion window, row `clock_insertion_core`).
+Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
-- The hand-off views of the head (R13) are in [views/](views/README.rst). The integration notes name what is open for chip integration.
+Release 1.2 (register-map revision 1) is not declared: see Open above.
+
+- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst). The integration notes name what is open for chip integration.
