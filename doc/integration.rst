@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R13 (final database of the flow of commit b37b77c, its sign-off run) unless a line says otherwise. Release 1.0 (commit 9827cd6, run R12) is still the declared release; R13 becomes release 1.1 once its reading from an empty build folder passes (see the README).
+Figures are from run R13, release 1.1 (commit df6c0ab), and its release reading unless a line says otherwise. Release 1.0 was commit 9827cd6 (run R12).
 
 Views
 -----
@@ -272,9 +272,10 @@ interface specification). Software that took the difference of two
 ``LANE_ERRORS`` reads must use each read's value as the count since the read
 before it. The change is made in metal and vias from release 1.1's spare
 cells: the LEF outline, pins and obstructions stay as they were, and the
-Liberty models change only where the routed nets inside the block move a
-port path. Release 1.2's LEF and models are committed in ``views/rev1``
-beside release 1.1's in ``views/``.
+Liberty models can change only where the routed nets inside the block move a
+port path. Release 1.2's LEF and models are to be committed in
+``views/rev1`` beside release 1.1's in ``views/``; they are not built yet,
+since release 1.2's route has not run to the end (see the README).
 
 Hold margin for flat timing
 ---------------------------

@@ -179,4 +179,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R13 with its tree-stage trials and sign-off run, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

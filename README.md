@@ -1,6 +1,6 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.0 (commit 9827cd6, run R12) is signed off and is still the declared release.** The head carries run R13's flow, views and reports (release 1.1's candidate): the core clock distributed by an H-tree, at least 10 ps of hold margin at every corner for the chip's flat timing, and 51 clusters of spare cells in the base layers. R13's sign-off run on its own build ended `SIGNOFF PASS greigite_bdm: 29 passed; not applicable: frozen, antenna, levels, faults, record` (with `--record`, and `lock` judged), with the core clock skew met at both corners (55.0 ps at SS, 41.2 ps at FF) and hold +12.9 ps at FF. Release 1.1 is declared only once `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both end `SIGNOFF PASS`; that reading has not run yet. The listed miss is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). The listed miss is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
 
 ![Run R13, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
 
