@@ -41,7 +41,7 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 | Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | release 1.1 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release 1.1 sign-off run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 5.8 minutes alone on a clean clone of fdcd772 (global placement 290 s of it); 8.1 minutes on b37b77c beside R13's global-route stage | CI on fdcd772 and b37b77c |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 11.6 minutes on a clean clone of ab7657f, revision 1's checks included, beside release 1.2's ECO session (global placement 598 s of it); 5.8 minutes alone on fdcd772 | CI on ab7657f and fdcd772 |
 
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
@@ -60,7 +60,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2) the same function groups on the patched copy (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of fdcd772 (R13's flow, views and records) with an empty HOME passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2) the same function groups on the patched copy (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
