@@ -322,6 +322,13 @@ DRT-1231 stop would name a pin without an access point; its net then loses
 its wires too and the route runs again, as the sign-off command's notes on
 closing advise for ASAP7.
 
+The detailed router loads the whole block for this route, however few nets
+have lost their wires: on release 1.1's final database it held 38.6 GB and
+had spent over 20 minutes on pin access and track setup before its first
+pass. The stage therefore cannot run beside another large job on this
+machine. Its route time against the whole-block reroute's has not been
+measured yet.
+
 ``signoff/greigite_bdm_rev1.toml`` holds the limits, the same modes, macros,
 scan ports and crossings (``signoff/greigite_bdm_common.toml``), the
 synthesized netlist of revision 1's RTL as ``files.synth``, and a
