@@ -326,7 +326,12 @@ The detailed router loads the whole block for this route, however few nets
 have lost their wires: on release 1.1's final database it held 38.6 GB and
 had spent over 20 minutes on pin access and track setup before its first
 pass. The stage therefore cannot run beside another large job on this
-machine. Its route time against the whole-block reroute's has not been
+machine. The first full try stopped 42 minutes in, after the second pass
+(385 markers after the first, 39 after the second), on DRT-1231 at the scan
+input of ``lanes[2].receiver/previous_last[3]``, a net that the change had
+not touched. The message read "Pin ... does not have access point", which
+the retry did not match; it now matches both wordings, and has not run
+since. The route's time against the whole-block reroute's is therefore not
 measured yet.
 
 ``signoff/greigite_bdm_rev1.toml`` holds the limits, the same modes, macros,

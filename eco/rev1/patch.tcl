@@ -390,7 +390,8 @@ for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
         break
     }
-    if {$attempt > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+    if {$attempt > 3 || !([regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]
+            || [regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name])} {
         error "ECO route: $message"
     }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]

@@ -46,7 +46,7 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.2, register-map revision 1 as a metal-only change on release 1.1's spare cells (the Registers section of [doc/interface.rst](doc/interface.rst)). Done: the specification; the change to the RTL, the model, the testbench (a new run, `lane_errors`) and the unit tests as a patch, [eco/rev1/rev1.patch](eco/rev1/rev1.patch), which `make rev1-source` applies to a copy of the tree; the bench fails on release 1.1's RTL and passes on revision 1's, and revision 1's lock, design, bench, mutants and coverage pass (`make rev1-function`, in CI); the ECO script [eco/rev1/patch.tcl](eco/rev1/patch.tcl), whose edits on release 1.1's scan database (73 spare gates, 150 nets) `signoff`'s `equiv` and `rtl` prove against revision 1's synthesis and RTL, while the unpatched database fails `equiv` on 33 registers; and [signoff/greigite_bdm_rev1.toml](signoff/greigite_bdm_rev1.toml) with its `[frozen]` table. Not done: the incremental route on release 1.1's final database (the detailed router loads the whole block, about 38 GB, and spends over 20 minutes on its setup before its first pass: a first try was stopped beside release 1.1's reading, and a second was still in that setup when this record was written), release 1.2's GDS, views (`views/rev1`), sign-off runs and reading, and `make signoff` at the head, which still signs off release 1.1 (`make rev1-signoff` is the target for 1.2). See [doc/units/backend.rst](doc/units/backend.rst), section on the metal-only change.
+- Release 1.2, register-map revision 1 as a metal-only change on release 1.1's spare cells (the Registers section of [doc/interface.rst](doc/interface.rst)). Done: the specification; the change to the RTL, the model, the testbench (a new run, `lane_errors`) and the unit tests as a patch, [eco/rev1/rev1.patch](eco/rev1/rev1.patch), which `make rev1-source` applies to a copy of the tree; the bench fails on release 1.1's RTL and passes on revision 1's, and revision 1's lock, design, bench, mutants and coverage pass (`make rev1-function`, in CI); the ECO script [eco/rev1/patch.tcl](eco/rev1/patch.tcl), whose edits on release 1.1's scan database (73 spare gates, 150 nets) `signoff`'s `equiv` and `rtl` prove against revision 1's synthesis and RTL, while the unpatched database fails `equiv` on 33 registers; and [signoff/greigite_bdm_rev1.toml](signoff/greigite_bdm_rev1.toml) with its `[frozen]` table. Not done: the incremental route on release 1.1's final database (the detailed router loads the whole block, about 38 GB, and spends over 20 minutes on its setup before its first pass: a first try was stopped beside release 1.1's reading; the second stopped 42 minutes in, after its second pass with 39 markers left, on DRT-1231 at the scan input of `lanes[2].receiver/previous_last[3]`, a pin of a net that the change did not touch, because the script's retry did not know that wording of the message; the retry now reads it, and has not run), release 1.2's GDS, views (`views/rev1`), sign-off runs and reading, and `make signoff` at the head, which still signs off release 1.1 (`make rev1-signoff` is the target for 1.2). See [doc/units/backend.rst](doc/units/backend.rst), section on the metal-only change.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
