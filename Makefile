@@ -26,7 +26,7 @@ units:
 CI_LOGS   := build/ci
 CI_JOBS   ?= 6
 CI_CHECKS := mutant-proof ci-function units reset-x floorplan-check-bad \
-	global-place ci-place ci-early floorplan-check rev1-function rev1-units
+	global-place ci-place ci-early floorplan-check rev1-source rev1-mutant-proof rev1-function rev1-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -50,9 +50,11 @@ ci-run-ci-place ci-run-ci-early ci-run-floorplan-check: private CI_MAKEFLAGS = -
 
 # The survivor's proof has hard time-outs, so it runs before the sign-off jobs
 # rather than beside them.
-ci-run-ci-function: ci-run-mutant-proof
+ci-run-ci-function: ci-run-mutant-proof ci-run-rev1-mutant-proof
 
-# Revision 1's function groups follow release 1.1's, for the same cores.
+# Revision 1's checks share one patched copy, made once before them. Its
+# function groups follow release 1.1's, for the same cores.
+ci-run-rev1-mutant-proof ci-run-rev1-function ci-run-rev1-units: ci-run-rev1-source
 ci-run-rev1-function: ci-run-ci-function
 
 ci-run-%:

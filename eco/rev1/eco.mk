@@ -12,16 +12,18 @@ REV1_FLOW   := $(REV1)/flow
 REV1_CONFIG := signoff/greigite_bdm_rev1.toml
 REV1_OWN    := $(REV1_ROOT)/build/signoff/rev1_own
 
-.PHONY: rev1-function rev1-source rev1-synth rev1-eco rev1-gds rev1-views rev1-units rev1-signoff rev1-signoff-run rev1-own-checks
+.PHONY: rev1-function rev1-source rev1-synth rev1-eco rev1-gds rev1-views rev1-units rev1-mutant-proof rev1-signoff rev1-signoff-run rev1-own-checks
 
 # PATCHED COPY
 # The copy holds every tracked file but build/; the bench vectors are
 # written again by the model in the copy.
 rev1-source: $(REV1)/src/.patched
 
-$(eval $(call content_stamp,rev1_source,$(wildcard $(REV1_ROOT)/rtl/*.v) $(wildcard $(REV1_ROOT)/tb/*.sv) \
-	$(wildcard $(REV1_ROOT)/model/*.py) $(REV1_ROOT)/design.json $(REV1_ROOT)/eco/rev1/rev1.patch \
-	$(REV1_ROOT)/eco/rev1/relocate_design.py))
+# The copy is made again when any file that a check in it reads changes:
+# the sources, tests, scripts, flow and make files.
+REV1_COPIED := $(shell cd $(REV1_ROOT) && find rtl tb model sim tests scripts flow eco signoff -type f | sort)
+$(eval $(call content_stamp,rev1_source,$(addprefix $(REV1_ROOT)/,$(REV1_COPIED)) $(REV1_ROOT)/Makefile \
+	$(REV1_ROOT)/design.json))
 $(REV1)/src/.patched: $(STAMPS)/rev1_source.sha
 	rm -rf $(REV1)/src
 	mkdir -p $(REV1)/src
@@ -36,13 +38,32 @@ $(REV1)/src/.patched: $(STAMPS)/rev1_source.sha
 # what equiv and rtl prove the patched layout against.
 rev1-synth: $(REV1_FLOW)/1_synth.v
 
+# The rules for build/rev1/flow's netlist and final database are given only
+# to the outer make: the inner makes that they call run the flow's own rules
+# with FLOW_BUILD set to build/rev1/flow.
+ifneq ($(abspath $(FLOW_BUILD)),$(REV1_FLOW))
 $(REV1_FLOW)/1_synth.v: $(REV1)/src/.patched
 	$(MAKE) --no-print-directory -C $(REV1_ROOT) synth FLOW_BUILD=$(REV1_FLOW) \
 		FLOW_VERILOG="$$(ls $(REV1)/src/rtl/*.v | sort | tr '\n' ' ')"
+endif
 
 # UNIT TESTS OF REVISION 1
 rev1-units: $(REV1)/src/.patched
 	cd $(REV1)/src && bash tests/unit/run_all.sh
+
+# EQUIVALENCE OF THE SURVIVING MUTANT, REVISION 1
+# The copy's own mutant-proof (the survivor's proof and the inverted
+# plan_tready) on revision 1's writer, whose miter also compares the new
+# clear output; and a failing case on that output: a writer whose clear
+# decodes address 0x07. Release 1.1's miter, which leaves the output open,
+# passes that copy.
+rev1-mutant-proof: $(REV1)/src/.patched
+	@$(MAKE) --no-print-directory -C $(REV1)/src mutant-proof
+	@cd $(REV1)/src && if bash tests/equiv/run.sh clear_address build/equiv > build/equiv_clear.log 2>&1; then \
+		echo "rev1-mutant-proof: the proof passed a writer whose LANE_ERRORS clear decodes 0x07"; exit 1; fi; \
+	grep -q "Networks are not equivalent" build/equiv_clear.log || \
+		{ echo "rev1-mutant-proof: no counterexample for the clear at 0x07 (build/rev1/src/build/equiv_clear.log)"; exit 1; }; \
+	echo "rev1-mutant-proof: failed as expected on the clear at 0x07"
 
 # FUNCTION SIGN-OFF GROUPS OF REVISION 1
 rev1-function: $(REV1)/src/.patched
@@ -51,12 +72,21 @@ rev1-function: $(REV1)/src/.patched
 # METAL-ONLY CHANGE
 rev1-eco: $(REV1_FLOW)/final.odb
 
-$(eval $(call content_stamp,rev1_eco,eco/rev1/patch.tcl $(ROUTE_SCRIPTS)/route_session.tcl \
+ifneq ($(abspath $(FLOW_BUILD)),$(REV1_FLOW))
+# The stage exits with status 3 when the router names a net in DRT-1231;
+# that net is listed in the build folder and the stage runs again, at most
+# four times in all.
+$(eval $(call content_stamp,rev1_eco,eco/rev1/patch.tcl eco/rev1/drt1231_nets.txt $(ROUTE_SCRIPTS)/route_session.tcl \
 	$(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/setup.tcl))
 $(REV1_FLOW)/final.odb: $(FLOW_BUILD)/final.odb $(STAMPS)/rev1_eco.sha
 	@mkdir -p $(REV1_FLOW)
-	$(ROUTE_ENV) FLOW_BUILD=$(REV1_FLOW) ECO_START=$(FLOW_BUILD)/final.odb \
-		$(ROUTE_OPENROAD) -log $(REV1_FLOW)/eco_rev1.log $(REV1_ROOT)/eco/rev1/patch.tcl
+	rm -f $(REV1_FLOW)/eco_rev1_drt1231.txt
+	for try in 1 2 3 4; do \
+		$(ROUTE_ENV) FLOW_BUILD=$(REV1_FLOW) ECO_START=$(FLOW_BUILD)/final.odb \
+			$(ROUTE_OPENROAD) -log $(REV1_FLOW)/eco_rev1_try$$try.log $(REV1_ROOT)/eco/rev1/patch.tcl; \
+		status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	done; echo "rev1-eco: DRT-1231 on four tries"; exit 1
+endif
 
 # GDS AND VIEWS OF RELEASE 1.2
 # The stages of release 1.1 run on the patched database; -o keeps make from
@@ -68,6 +98,13 @@ rev1-views: $(REV1_FLOW)/final.odb
 	$(MAKE) --no-print-directory -C $(REV1_ROOT) views FLOW_BUILD=$(REV1_FLOW) -o $(REV1_FLOW)/final.odb
 
 # SIGN-OFF OF RELEASE 1.2
+# make signoff at the head signs off release 1.2. It builds release 1.1's
+# final database where the build folder lacks it, then the change, its GDS
+# and views, and runs the sign-off command and the own checks on them.
+# Release 1.1's own sign-off on the same build is make signoff-rel11.
+.PHONY: signoff
+signoff: rev1-signoff
+
 # The sign-off run and the own checks of the final database run side by
 # side, as for release 1.1.
 rev1-signoff: rev1-synth rev1-gds rev1-views
@@ -78,13 +115,20 @@ rev1-signoff-run:
 	signoff run $(REV1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/rev1 > $(REV1_OWN)/signoff.log 2>&1; \
 	status=$$?; tail -1 $(REV1_OWN)/signoff.log; exit $$status
 
-# The checks of the final database, on the patched one. The floorplan check
-# and the checks' failing cases stay with release 1.1, since the cells and
-# the check scripts are the same; the four-state reset simulation runs on the
-# patched RTL.
-REV1_OWN_CHECKS := scan-shift-final clock-report gray-report layout-figures lane-pins port-timing
+# The checks of the final database, with their failing cases, on the patched
+# one; the floorplan check on release 1.1's placed database, which the
+# change leaves as it was; and the four-state reset simulation, with its
+# failing case, on the patched RTL in the copy.
+REV1_OWN_CHECKS := scan-shift-final scan-shift-final-bad clock-report clock-report-bad \
+	gray-report gray-report-bad layout-figures layout-figures-bad lane-pins lane-pins-bad \
+	port-timing port-timing-bad
 rev1-own-checks: $(REV1)/src/.patched
-	@$(MAKE) --no-print-directory -C $(REV1_ROOT) own-checks OWN_CHECKS="$(REV1_OWN_CHECKS)" \
-		SIGNOFF_BUILD=$(REV1_FLOW) SIGNOFF_LOGS=$(REV1_OWN) FLOW_BUILD=$(REV1_FLOW) -o $(REV1_FLOW)/final.odb
-	cd $(REV1)/src && bash tests/reset_x/run.sh > $(REV1_OWN)/reset-x.log 2>&1 || { echo "own check reset-x: FAIL"; exit 1; }
-	@echo "own check reset-x (revision 1): pass"
+	@status=0; \
+	$(MAKE) --no-print-directory -C $(REV1_ROOT) own-checks OWN_CHECKS="$(REV1_OWN_CHECKS)" \
+		SIGNOFF_BUILD=$(REV1_FLOW) SIGNOFF_LOGS=$(REV1_OWN) FLOW_BUILD=$(REV1_FLOW) -o $(REV1_FLOW)/final.odb || status=1; \
+	$(MAKE) --no-print-directory -C $(REV1_ROOT) own-checks OWN_CHECKS="floorplan-check floorplan-check-bad" \
+		SIGNOFF_LOGS=$(REV1_OWN) -o $(FLOW_BUILD)/3_global_place.odb || status=1; \
+	if $(MAKE) --no-print-directory -C $(REV1)/src reset-x > $(REV1_OWN)/reset-x.log 2>&1; then \
+		echo "own check reset-x (revision 1): pass"; \
+	else echo "own check reset-x (revision 1): FAIL (see $(REV1_OWN)/reset-x.log)"; status=1; fi; \
+	exit $$status

@@ -374,7 +374,32 @@ if {!$route} {
 # Only the changed nets lose their wires. DRT-1231 (a pin without an
 # access point) can stop the router on nets that weren't touched, as the
 # sign-off command's notes on closing report for ASAP7; those nets lose
-# their wires as well and the route runs again.
+# their wires as well and the route runs again in a new session. The nets
+# that it named on the recorded runs are listed in eco/rev1/drt1231_nets.txt
+# and lose their wires from the start; one named in this build is appended
+# to eco_rev1_drt1231.txt in the build folder, and the stage exits with
+# status 3, on which the make recipe runs it again.
+set unreachable {}
+foreach list [list $::env(FLOW_ROOT)/eco/rev1/drt1231_nets.txt $build/eco_rev1_drt1231.txt] {
+    if {![file exists $list]} {
+        continue
+    }
+    foreach name [split [string trim [exec cat $list]] \n] {
+        if {[string match #* $name] || $name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO route: net $name of $list not found"
+        }
+        lappend unreachable $name
+        mark $net
+    }
+}
+puts $report "nets named by DRT-1231 on earlier tries, rerouted as well: [llength $unreachable]"
+foreach name $unreachable {
+    puts $report "  $name"
+}
 global_route -start_incremental
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -384,23 +409,24 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $build/eco_rev1_congestion.rpt
 set route_start [clock seconds]
-set unreachable {}
-for {set attempt 1} {1} {incr attempt} {
-    file delete -force $build/eco_rev1_drc.rpt
-    if {![catch {detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
-        break
-    }
-    if {$attempt > 3 || !([regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]
+file delete -force $build/eco_rev1_drc.rpt
+if {[catch {detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+    if {!([regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]
             || [regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name])} {
         error "ECO route: $message"
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    lappend unreachable [$net getName]
-    mark $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "ECO route: DRT-1231 names $inst_name, which is not in the block"
     }
-    puts $report "DRT-1231 at $inst_name/$pin_name: [$net getName] loses its wires as well"
+    set net [[$inst findITerm $pin_name] getNet]
+    puts $report "DRT-1231 at $inst_name/$pin_name after [expr {[clock seconds] - $route_start}] s: [$net getName] loses its wires on the next try"
+    close $report
+    set listing [open $build/eco_rev1_drt1231.txt a]
+    puts $listing [$net getName]
+    close $listing
+    puts stderr "ECO route: DRT-1231 on [$net getName]; run the stage again"
+    exit 3
 }
 set markers 0
 if {[file exists $build/eco_rev1_drc.rpt]} {
