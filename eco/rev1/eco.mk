@@ -78,7 +78,7 @@ ifneq ($(abspath $(FLOW_BUILD)),$(REV1_FLOW))
 # four times in all. The change leaves the scan chains as they were, so
 # release 1.1's chain report serves the scan shift check of the patched
 # netlist.
-$(eval $(call content_stamp,rev1_eco,eco/rev1/patch.tcl eco/rev1/drt1231_nets.txt $(ROUTE_SCRIPTS)/route_session.tcl \
+$(eval $(call content_stamp,rev1_eco,eco/rev1/patch.tcl eco/rev1/routed_check.tcl eco/rev1/drt1231_nets.txt $(ROUTE_SCRIPTS)/route_session.tcl \
 	$(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/setup.tcl))
 $(REV1_FLOW)/final.odb: $(FLOW_BUILD)/final.odb $(STAMPS)/rev1_eco.sha
 	@mkdir -p $(REV1_FLOW)
@@ -94,11 +94,16 @@ endif
 
 # GDS AND VIEWS OF RELEASE 1.2
 # The stages of release 1.1 run on the patched database; -o keeps make from
-# rebuilding that database by release 1.1's final stage.
+# rebuilding that database by release 1.1's final stage, and so also from
+# seeing that it is newer than the GDS and the views' extraction. Those
+# older than the database are therefore removed first.
 rev1-gds: $(REV1_FLOW)/final.odb
+	find $(REV1_FLOW) -maxdepth 1 -name final.gds ! -newer $(REV1_FLOW)/final.odb -delete
 	$(MAKE) --no-print-directory -C $(REV1_ROOT) gds FLOW_BUILD=$(REV1_FLOW) -o $(REV1_FLOW)/final.odb
 
 rev1-views: $(REV1_FLOW)/final.odb
+	if [ -d $(REV1_FLOW)/views ]; then \
+		find $(REV1_FLOW)/views -name 'greigite_bdm_*.spef' ! -newer $(REV1_FLOW)/final.odb -delete; fi
 	$(MAKE) --no-print-directory -C $(REV1_ROOT) views FLOW_BUILD=$(REV1_FLOW) -o $(REV1_FLOW)/final.odb
 
 # SIGN-OFF OF RELEASE 1.2

@@ -7,6 +7,7 @@
 set route_input $::env(ECO_START)
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
+source $::env(FLOW_ROOT)/eco/rev1/routed_check.tcl
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -81,6 +82,13 @@ proc nearest {master point} {
     }
     return [list $best $best_distance]
 }
+
+# The global router follows the edits from here on, so that each net that
+# they create or change gets new guides at -end_incremental; a net made
+# before this call would get none and the detailed router would leave it
+# without wires (the first routed try, which signoff's routing, lvs and
+# parasitics groups failed on 73 open nets).
+global_route -start_incremental
 
 # EDITS
 # Each gate takes the nearest free spare among the forms that give its
@@ -400,7 +408,6 @@ puts $report "nets named by DRT-1231 on earlier tries, rerouted as well: [llengt
 foreach name $unreachable {
     puts $report "  $name"
 }
-global_route -start_incremental
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -408,6 +415,11 @@ dict for {name net} $changed {
     }
 }
 global_route -end_incremental -congestion_report_file $build/eco_rev1_congestion.rpt
+set unguided [eco_unfinished $block [dict keys $changed] guides]
+if {[llength $unguided]} {
+    close $report
+    error "ECO route: [llength $unguided] changed nets have no global-route guides: [lrange $unguided 0 4]"
+}
 set route_start [clock seconds]
 file delete -force $build/eco_rev1_drc.rpt
 if {[catch {detailed_route -output_drc $build/eco_rev1_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
@@ -437,6 +449,12 @@ if {$markers > 0} {
     close $report
     error "ECO route: $markers violations left (eco_rev1_drc.rpt)"
 }
+set unrouted [eco_unfinished $block [dict keys $changed] wires]
+if {[llength $unrouted]} {
+    close $report
+    error "ECO route: [llength $unrouted] changed nets have no wires: [lrange $unrouted 0 4]"
+}
+puts $report "changed nets with guides and wires: [dict size $changed]"
 set listing [open $build/eco_rev1_nets.txt w]
 puts $listing [join [lsort [dict keys $changed]] \n]
 close $listing
