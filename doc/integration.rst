@@ -272,10 +272,28 @@ interface specification). Software that took the difference of two
 ``LANE_ERRORS`` reads must use each read's value as the count since the read
 before it. The change is made in metal and vias from release 1.1's spare
 cells: the LEF outline, pins and obstructions stay as they were, and the
-Liberty models can change only where the routed nets inside the block move a
-port path. Release 1.2's LEF and models are to be committed in
-``views/rev1`` beside release 1.1's in ``views/``; they are not built yet,
-since release 1.2's route has not run to the end (see the README).
+Liberty models change only where the routed nets inside the block move a
+port path.
+
+Release 1.2's views are in ``views/rev1``, beside release 1.1's in
+``views/``, built by ``make rev1-views`` from the patched database (run R14):
+
+- ``greigite_bdm.lef`` is byte-equal to release 1.1's: the same outline,
+  pins, pin order and obstructions.
+- The six Liberty models keep every cell, pin and arc. Their values move by
+  at most 2.9 ps at SS, 2.2 ps at TT and 1.7 ps at FF, on
+  ``rpt_tdata[10]``'s clock-to-output arc. At SS, 63 pins move by more than
+  0.5 ps, all on the two register interfaces: the 32 ``rpt_tdata`` bits (up
+  to 2.9 ps), 24 ``plan_tdata`` bits (up to 1.3 ps) and the valid, ready and
+  last pins of both streams. The other pins move by parts of a picosecond
+  (the models are compared value by value, release 1.1's against release
+  1.2's).
+- Nothing else at the pins changes: the same ports, clocks, modes, scan
+  chains and SDC budgets.
+
+For the chip, release 1.2 is a drop-in replacement of release 1.1 with the
+register-map change above; its hold and setup at the ports are in the
+README's release 1.2 table.
 
 Hold margin for flat timing
 ---------------------------

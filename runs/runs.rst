@@ -169,6 +169,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers after the repair stage's route; ``drc`` 3 of 3
      - 32,064 um2, 52.4%
+   * - R14
+     - 77bfc10 (ECO)
+     - release 1.2: register-map revision 1 wired from release 1.1's spare cells (73 gates) on R13's final database, 152 nets rerouted incrementally; GDS, views and sign-off
+     - +44.0 (sign-off, SS)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0 router markers; ``drc`` 3 of 3; ``electrical`` failed on the clear net's slew at SS (480.8 ps)
+     - 32,064 um2, 52.4% (unchanged)
    * - CTS1
      - R1 database
      - clock tree trial
@@ -179,4 +188,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R14, release 1.2's metal-only change, R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

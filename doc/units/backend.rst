@@ -315,32 +315,78 @@ registers' ``D`` pins, other endpoints, or both, which only an inverter or
 buffer may do), takes for each gate the nearest free spare among the forms
 that give its function, and lifts ``dont_touch`` only while it rewires a
 spare, its tie or the tie net. A tie net whose loads have all been taken is
-removed and its tie output left open. Every net whose pins changed loses its
-wires, and only those are routed again: ``global_route -start_incremental``
-and ``-end_incremental`` around the edits, then ``detailed_route``. A
-DRT-1231 stop would name a pin without an access point; its net then loses
-its wires too and the route runs again, as the sign-off command's notes on
-closing advise for ASAP7.
+removed and its tie output left open.
 
-The detailed router loads the whole block for this route, however few nets
-have lost their wires: on release 1.1's final database it held 38.6 GB and
-had spent over 20 minutes on pin access and track setup before its first
-pass. The stage therefore cannot run beside another large job on this
-machine. The first full try stopped 42 minutes in, after the second pass
-(385 markers after the first, 39 after the second), on DRT-1231 at the scan
-input of ``lanes[2].receiver/previous_last[3]``, a net that the change had
-not touched. The message read "Pin ... does not have access point", which
-the retry did not match; it now matches both wordings, and has not run
-since. The route's time against the whole-block reroute's is therefore not
-measured yet.
+The route is incremental. ``global_route -start_incremental`` is called
+before the edits, so that the global router follows them and gives each new
+or changed net its guides at ``-end_incremental``. Every net whose pins
+changed loses its wires (``odb::dbWire_destroy``) and only those nets are
+routed again by ``detailed_route``; the rest keep their wires. Before the
+detailed route every changed net must have guides, and after it every one
+must have wires (``eco/rev1/routed_check.tcl``); either miss stops the
+stage. A DRT-1231 stop names a pin without an access point, on a net that
+the change may not have touched, as the sign-off command's notes on closing
+report for ASAP7. That net is appended to ``eco_rev1_drt1231.txt`` in the
+build folder, the stage exits with status 3, and the make recipe runs it
+again in a new session with that net's wires taken off too, at most four
+times. The nets that the recorded runs named are listed in
+``eco/rev1/drt1231_nets.txt`` and lose their wires from the start: one so
+far, ``lanes[2].receiver/_0065_``, the scan input of
+``lanes[2].receiver/previous_last[3]``. After the route the stage copies
+release 1.1's scan chain report beside the patched database, since the
+change leaves the chains as they were, for the scan shift check.
+
+The detailed router loads and sweeps the whole block, however few nets have
+lost their wires: 38.9 GB at its peak, about 5 minutes of pin access and
+guide setup, and 14 to 15 minutes for each of its first two passes, which
+visit every tile. The stage therefore cannot run beside another large job on
+this machine. Its runs on release 1.1's final database, eight threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Try
+     - Route
+     - Outcome
+   * - 1
+     - the edits before ``-start_incremental``
+     - stopped 42 minutes in, after the second pass (385, then 39 markers),
+       on DRT-1231 at ``lanes[2].receiver/previous_last[3]/SI``, whose
+       wording the retry did not then match
+   * - 2
+     - the same, with that net's wires taken off
+     - 0 markers after six passes (385, 39, 26, 5, 5, 0); detailed route
+       37.2 minutes, stage 42.7 minutes. But the 73 nets that the edits
+       created had no guides and got no wires: the router reported nothing,
+       and the sign-off run's ``routing``, ``lvs`` and ``parasitics``
+       groups failed on 73 open nets (``eco/rev1/routed_check.tcl`` fails on
+       that database in the same way)
+   * - 3
+     - ``-start_incremental`` before the edits; guide and wire checks
+     - 152 nets rerouted (151 whose pins changed and the DRT-1231 net), 0
+       markers after six passes (522, 24, 24, 1, 1, 0); detailed route
+       33.5 minutes (2,010 s), stage 38.6 minutes, against the whole-block
+       route stage's 65 minutes
+
+Two faults of the change itself stand open after R14 (``runs/closure.rst``,
+R14). The clear net is driven by one spare INVx1 across nine spares in
+clusters 20 to 42, and its slew reads 480.8 ps at SS against 320: a free
+spare BUFx4f beside the inverter, as its only load driving the rest, is the
+planned fix. And the four tie cells whose loads were all taken are left
+without a connection, which ``frozen`` counts as four cells removed although
+they stand in the layout; keeping each on a net of its own is the planned
+fix. The stage's report prints setup and hold by clock group, not slew, so
+only the sign-off run showed the first.
 
 ``signoff/greigite_bdm_rev1.toml`` holds the limits, the same modes, macros,
 scan ports and crossings (``signoff/greigite_bdm_common.toml``), the
 synthesized netlist of revision 1's RTL as ``files.synth``, and a
 ``[frozen]`` table whose start is release 1.1's final database and which
 keeps the base layers, the pins, their order, the outline and the clock
-tree. ``make rev1-signoff`` runs it beside the own checks of the final
-database.
+tree. ``make signoff`` (``rev1-signoff``) runs it beside the own checks
+of the patched database; ``make signoff-rel11`` is release 1.1's sign-off on
+the same build.
 
 GDS
 ---
@@ -390,9 +436,11 @@ would then read hold inside the tile better than it is.
 Sign-off
 --------
 
-``make signoff`` builds every stage that is missing or older than its
-inputs, up to the GDS and the views, and then runs two things whatever the
-outcome of the first:
+``make signoff-rel11`` (release 1.1's sign-off; ``make signoff`` was this
+target up to release 1.1, and now signs off release 1.2 as described in the
+section on the metal-only change) builds every stage that is missing or
+older than its inputs, up to the GDS and the views, and then runs two things
+whatever the outcome of the first:
 
 - ``signoff run signoff/greigite_bdm.toml`` with every group, into
   ``build/signoff/full``. Only its ``SIGNOFF PASS`` signs the tile off.

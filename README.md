@@ -1,6 +1,6 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). The listed miss is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R14) is built but not signed off: its sign-off run fails `electrical` on one net's slew, and it has had no clean-clone reading (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
 
 ![Run R13, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
 
@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. **Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs** (see Release). Its final database is run R13's: the flow of b37b77c, with the fold of 96e3c95, eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Figures below come from release 1.1's reading: `make signoff` on a clean clone of df6c0ab beside the locked limits with an empty build folder (out folder `build/signoff/full`) and the own checks beside it, unless the row says otherwise. They equal, figure for figure, those of R13's first sign-off run (`--record`, on a build that started from R12's synthesis and floorplan at b37b77c), and the rebuilt views, port timing, Gray report and lane pin table equal the committed ones byte for byte. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst). Register-map revision 1 (release 1.2, a metal-only change on release 1.1's spare cells) is in progress; the head carries its specification, patch, ECO script and sign-off configuration, and what is open is listed below.
+The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. **Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs** (see Release). Its final database is run R13's: the flow of b37b77c, with the fold of 96e3c95, eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Figures below come from release 1.1's reading: `make signoff` on a clean clone of df6c0ab beside the locked limits with an empty build folder (out folder `build/signoff/full`) and the own checks beside it, unless the row says otherwise. They equal, figure for figure, those of R13's first sign-off run (`--record`, on a build that started from R12's synthesis and floorplan at b37b77c), and the rebuilt views, port timing, Gray report and lane pin table equal the committed ones byte for byte. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst). Release 1.2 (register-map revision 1, a metal-only change on release 1.1's spare cells) is run R14; its figures are in the Release section beside release 1.1's, and what is open is listed below.
 
 | Target | Limit | R13 (release 1.1) | Run |
 |---|---|---|---|
@@ -41,43 +41,61 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 | Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | release 1.1 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release 1.1 sign-off run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 11.6 minutes on a clean clone of ab7657f, revision 1's checks included, beside release 1.2's ECO session (global placement 598 s of it); 5.8 minutes alone on fdcd772 | CI on ab7657f and fdcd772 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.9 minutes on a clean clone of 6b1b827 (13 checks, revision 1's mutant proof, function groups and unit tests included) beside a sign-off run; 5.8 minutes alone on fdcd772 | CI on 6b1b827 and fdcd772 |
 
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.2, register-map revision 1 as a metal-only change on release 1.1's spare cells (the Registers section of [doc/interface.rst](doc/interface.rst)). Done: the specification; the change to the RTL, the model, the testbench (a new run, `lane_errors`) and the unit tests as a patch, [eco/rev1/rev1.patch](eco/rev1/rev1.patch), which `make rev1-source` applies to a copy of the tree; the bench fails on release 1.1's RTL and passes on revision 1's, and revision 1's lock, design, bench, mutants and coverage pass (`make rev1-function`, in CI); the ECO script [eco/rev1/patch.tcl](eco/rev1/patch.tcl), whose edits on release 1.1's scan database (73 spare gates, 150 nets) `signoff`'s `equiv` and `rtl` prove against revision 1's synthesis and RTL, while the unpatched database fails `equiv` on 33 registers; and [signoff/greigite_bdm_rev1.toml](signoff/greigite_bdm_rev1.toml) with its `[frozen]` table. Not done: the incremental route on release 1.1's final database (the detailed router loads the whole block, about 38 GB, and spends over 20 minutes on its setup before its first pass: a first try was stopped beside release 1.1's reading; the second stopped 42 minutes in, after its second pass with 39 markers left, on DRT-1231 at the scan input of `lanes[2].receiver/previous_last[3]`, a pin of a net that the change did not touch, because the script's retry did not know that wording of the message; the retry now reads it, and has not run), release 1.2's GDS, views (`views/rev1`), sign-off runs and reading, and `make signoff` at the head, which still signs off release 1.1 (`make rev1-signoff` is the target for 1.2). See [doc/units/backend.rst](doc/units/backend.rst), section on the metal-only change.
+- Release 1.2 is not signed off. R14's sign-off run (`make signoff`, the head's target for release 1.2) failed `electrical`: 12 pins over the 320 ps slew limit at SS, all on the clear net `eco_rev1_10_clear`, which one spare INVx1 drives to nine spares over clusters 20 to 42 (480.8 ps at worst; listed in [signoff/pending](signoff/pending)). The fix, not run yet: a free spare BUFx4f beside the inverter as its only load, driving the rest. `frozen` passed, but its figures count 4 cells removed, the tie cells whose loads the change all took and whose outputs it left open; the issue asks for 0, and keeping each on a net of its own is not run yet. After both, release 1.2 needs its reading: `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database is rebuilt first).
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, and prints no arrival for a sink without a data path (the spare flops). See [doc/units/backend.rst](doc/units/backend.rst).
-- The repair stage routes the whole block a second time (44 minutes of route in R13, 74 minutes for the whole stage in release 1.1's reading). The metal-only change of release 1.2 routes only its changed nets, but has not run to the end yet (above).
+- The repair stage routes the whole block a second time (44 minutes of route in R13, 74 minutes for the whole stage in release 1.1's reading). Release 1.2's metal-only change routes only its 152 changed nets, but the detailed router still loads and sweeps the whole block in its first two passes (38.9 GB, 33.5 minutes of detailed route), so it cannot run beside another large job.
 - `make signoff` from an empty build folder takes about 3 hours 15 minutes on the present machine when it runs alone (release 1.0's reading); release 1.1's took 4 hours 48 minutes of wall time with a restart (see Release and Build and views).
 
 ## Tools
 
-The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` counts as signed off.
+The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` (release 1.1) or `signoff run signoff/greigite_bdm_rev1.toml` (release 1.2) counts as signed off.
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2) the same function groups on the patched copy (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2), on one patched copy made first (`make rev1-source`), the survivor's proof on revision 1's writer with a failing case on the new clear output (`make rev1-mutant-proof`), the same function groups (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 6b1b827 with an empty HOME passed (`ci: 13 passed, 0 failed`) in 531 s (8.9 minutes) beside a sign-off run: global placement 451 s, revision 1's mutant proof 105 s beside release 1.1's 98 s, revision 1's function groups 156 s. A clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
-`make signoff` builds every stage to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. R13, from global placement on, at eight threads on the present machine (AMD EPYC, 15 cores, 48 GB): global placement 3.3 minutes, the tree 8 (its trial global route and branch padding included), global route 7, detailed route 51 (36.8 GB at most), fill and extraction 4.5, the routed-database repair stage (`make eco`: slew, setup and hold repair on the extracted layout, then every net's wires taken off and the whole block routed again) 59 (its route 44 minutes, 39.3 GB at most), the final stage 4.5, GDS and views 15, and the sign-off run 33 beside the own checks. Release 1.0's reading from an empty build folder took 3 hours 14 minutes on this machine (synthesis 3 minutes) and about six and a half hours on the earlier Intel Xeon machine.
+`make signoff` signs off release 1.2: it builds release 1.1's stages to the final database where the build folder lacks them, then the metal-only change, its GDS and views, and runs `signoff run signoff/greigite_bdm_rev1.toml` beside the own checks on the patched database. `make signoff-rel11` builds every stage of release 1.1 to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. R13, from global placement on, at eight threads on the present machine (AMD EPYC, 15 cores, 48 GB): global placement 3.3 minutes, the tree 8 (its trial global route and branch padding included), global route 7, detailed route 51 (36.8 GB at most), fill and extraction 4.5, the routed-database repair stage (`make eco`: slew, setup and hold repair on the extracted layout, then every net's wires taken off and the whole block routed again) 59 (its route 44 minutes, 39.3 GB at most), the final stage 4.5, GDS and views 15, and the sign-off run 33 beside the own checks. Release 1.0's reading from an empty build folder took 3 hours 14 minutes on this machine (synthesis 3 minutes) and about six and a half hours on the earlier Intel Xeon machine.
 
 `make views` writes the hand-off views into `build/flow/views`: the netlist, the LEF abstract, SPEF at SS, TT and FF, a standalone SDC for each mode and corner, and a Liberty timing model for each mode and corner, each written in a session of its own from that SDC with the driving cells left out. The LEF and the six models are committed in [views/](views/README.rst), and the sign-off run compares them with the rebuilt ones. `make port-timing` sets the models beside the flat timing of the same layout ([runs/port_timing.txt](runs/port_timing.txt)), `make gray-report` and `make clock-report` measure the Gray pointer buses and the clock trees on the final SPEF, and `make lane-pins` writes the lane pin table of the PHY lane view. [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
 
-Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views` and `make rev1-signoff`. Only the first four and the edits of `rev1-eco` have run so far.
+Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views`, `make rev1-mutant-proof` and `make rev1-signoff` (what `make signoff` runs). On release 1.1's database at eight threads, `rev1-eco` took 38.6 minutes (33.5 of detailed route, 38.9 GB at most), `rev1-views` 14, and the sign-off run 36 beside the own checks (R14).
 
 Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier, and `make picture` draws the layout picture.
 
 ## Release
 
-**Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs.** A clean clone of df6c0ab, placed beside the locked limits as CI's checkout is (so that `lock` is judged), ran `make signoff` with an empty build folder, without `--record`, and ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (`record` 16 of 16 within 2% of `runs/signoff.csv`). `signoff run signoff/greigite_bdm.toml --release --out build/signoff/release` on the same build ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (52 minutes). The figures of both runs equal those of R13's first sign-off run, and the rebuilt LEF, six Liberty models, port timing, Gray report and lane pin table equal the committed ones byte for byte. Its listed miss is the own check `clock-report`, the core insertion window (row `clock_insertion_core`), so `make signoff` exits with an error after the sign-off verdict. The build took 4 hours 48 minutes of wall time: the detailed route was stopped once by the machine's memory, when side jobs beside it took the last free gigabytes, and the same make resumed from the global-route database; the sign-off run took 51 minutes beside the `--release` run. The record is in [runs/closure.rst](runs/closure.rst) (R13, release 1.1's reading). To rebuild release 1.1 alone: `git clone` the repository, `git checkout df6c0ab`, and `make signoff` with an empty build folder. At the head, `make signoff` builds the same database, since `rtl/` and `flow/` are unchanged since df6c0ab.
+**Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs.** A clean clone of df6c0ab, placed beside the locked limits as CI's checkout is (so that `lock` is judged), ran `make signoff` with an empty build folder, without `--record`, and ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (`record` 16 of 16 within 2% of `runs/signoff.csv`). `signoff run signoff/greigite_bdm.toml --release --out build/signoff/release` on the same build ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (52 minutes). The figures of both runs equal those of R13's first sign-off run, and the rebuilt LEF, six Liberty models, port timing, Gray report and lane pin table equal the committed ones byte for byte. Its listed miss is the own check `clock-report`, the core insertion window (row `clock_insertion_core`), so `make signoff` exits with an error after the sign-off verdict. The build took 4 hours 48 minutes of wall time: the detailed route was stopped once by the machine's memory, when side jobs beside it took the last free gigabytes, and the same make resumed from the global-route database; the sign-off run took 51 minutes beside the `--release` run. The record is in [runs/closure.rst](runs/closure.rst) (R13, release 1.1's reading). To rebuild release 1.1 alone: `git clone` the repository, `git checkout df6c0ab`, and `make signoff` with an empty build folder. At the head, `make signoff-rel11` builds and signs off the same database, since `rtl/` and `flow/` are unchanged since df6c0ab; `make signoff` at the head signs off release 1.2.
 
 Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
-Release 1.2 (register-map revision 1) is not declared: see Open above.
+**Release 1.2 (register-map revision 1, run R14) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R14 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of 77bfc10) on a build whose release 1.1 database came from release 1.1's reading:
 
-- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst). The integration notes name what is open for chip integration.
+- Spares used: 73 of 918 free gates: 14 INVx1, 7 INVx2, 21 NOR2x1, 4 NAND2x1, 16 AO22x1, 4 AOI21x1 and 7 BUFx4f, each 3.5 to 59.6 um from the centre of its loads; every cone was built from spares.
+- Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers; detailed route 33.5 minutes, stage 38.6 minutes, against the whole-block route stage's 65 minutes. `frozen` counts 217 nets rerouted: the router's repair passes ripped up and rerouted 65 more beside them.
+- `frozen`: 5 of 5 (base layers, pins, pin order, outline, clock tree: 0 changes each); cells added 0, resized 0, moved 0, **removed 4** (tie cells left without a connection; open).
+- Sign-off (`make signoff SIGNOFF_ARGS=--record`, `build/signoff/rev1`, on that build, beside the locked limits): `SIGNOFF FAIL greigite_bdm_rev1 (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record` (`record` wrote release 1.2's first row of `runs/signoff.csv`). `electrical` fails on the clear net's slew at SS, now listed in `signoff/pending`. `equiv`, `rtl` (against revision 1's synthesis and RTL) and `gatesim` (with `lane_errors`) pass. No `--release` run and no clean-clone reading yet.
+
+| Sign-off figure | Release 1.1 (R13, its reading) | Release 1.2 (R14) |
+|---|---|---|
+| Setup, func, SS / TT / FF | +44.0 / +292.6 / +356.4 ps | +44.0 / +292.9 / +356.7 ps |
+| Setup, shift, SS / TT / FF | +623.0 / +737.2 / +800.4 ps | +622.8 / +737.1 / +800.3 ps |
+| Hold, func, SS / TT / FF | +38.1 / +22.8 / +12.9 ps | +38.1 / +22.8 / +12.9 ps |
+| Hold, shift, SS / TT / FF | +38.1 / +22.8 / +12.9 ps | +38.1 / +22.8 / +12.9 ps |
+| Slew at SS, worst | 244.7 ps of 320 | 480.8 ps of 320 (the clear net; fails) |
+| Core clock, SS / FF | 313.6 to 368.6 ps, skew 55.0 / 214.2 to 255.4, skew 41.2 | 313.7 to 368.7 ps, skew 55.0 / 214.3 to 255.5, skew 41.2 |
+| Wire length, power, IR drop | 638,161 um, 95.8 mW, 1.52% | 641,676 um, 95.8 mW, 1.52% |
+| Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF FAIL` (`electrical`), dev build |
+
+Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 2.9 ps. The record is in [runs/closure.rst](runs/closure.rst) (R14). To rebuild release 1.1 alone: `make signoff-rel11` at the head (the same database), or `git checkout df6c0ab` and `make signoff` with an empty build folder.
+
+- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst), release 1.2's (R14) in [views/rev1](views/README.rst). The integration notes name what is open for chip integration.
