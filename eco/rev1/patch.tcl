@@ -315,6 +315,7 @@ foreach iterm [$clear getITerms] {
         dict lappend clear_loads $cluster $iterm
     }
 }
+set local_nets {}
 dict for {cluster iterms} $clear_loads {
     if {[llength $iterms] < 3} {
         continue
@@ -325,10 +326,35 @@ dict for {cluster iterms} $clear_loads {
     foreach iterm $iterms {
         hook [$iterm getInst] [[$iterm getMTerm] getName] $local
     }
+    dict set local_nets $cluster $local
 }
 
-# A tie net whose loads have all been taken drives nothing: its tie cell's
-# output is left open, as every unused spare's is.
+# CLEAR ROOT
+# One spare inverter cannot drive the clear's trunk to the cluster buffers
+# and the loads left on it: R14 read 480.8 ps of slew on every pin of that
+# net at SS, against 320. The inverter's own cluster has a clear buffer
+# beside it; the inverter now drives that buffer alone, and the buffer
+# drives its cluster's loads and the trunk. Where the inverter's cluster has
+# no clear buffer, the nearest free BUFx4f takes that place.
+set clear_driver [lindex [lmap iterm [$clear getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+regexp {^spare_(\d+)_} [$clear_driver getName] -> driver_cluster
+if {[dict exists $local_nets $driver_cluster]} {
+    set clear_root [dict get $local_nets $driver_cluster]
+} else {
+    set clear_root [gate clear_root [location $clear_driver] [list [list BUFx4f_ASAP7_75t_L [list A $clear]]]]
+}
+set root_driver [lindex [lmap iterm [$clear_root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+foreach iterm [$clear getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root_driver} {
+        hook [$iterm getInst] [[$iterm getMTerm] getName] $clear_root
+    }
+}
+puts $report "clear trunk driven by [$root_driver getName], the clear inverter [$clear_driver getName] drives it alone"
+
+# A tie net whose loads have all been taken keeps its tie cell as its only
+# pin and loses its wires: a tie with no net at all counts as a removed cell
+# in signoff's frozen figures (R14 counted four), though it stands in the
+# layout.
 set emptied 0
 dict for {name net} $changed {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -340,19 +366,16 @@ dict for {name net} $changed {
     if {![string match TIE* [[$driver getMaster] getName]]} {
         continue
     }
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-        set tie [$iterm getInst]
-        set kept [$tie isDoNotTouch]
-        $tie setDoNotTouch 0
-        $iterm disconnect
-        $tie setDoNotTouch $kept
+    if {[$net getWire] ne "NULL"} {
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        odb::dbWire_destroy [$net getWire]
+        $net setDoNotTouch $kept
     }
     dict unset changed $name
-    odb::dbNet_destroy $net
     incr emptied
 }
-puts $report "tie nets left without a load and removed: $emptied"
+puts $report "tie nets left without a load, kept on their tie cell alone without wires: $emptied"
 
 puts $report "\nspare gates used: [llength $used]"
 set kinds {}
