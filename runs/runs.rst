@@ -178,6 +178,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers; ``drc`` 3 of 3; ``electrical`` failed on the clear net's slew at SS (480.8 ps)
      - 32,064 um2, 52.4% (unchanged)
+   * - R15
+     - ff64d1f (ECO)
+     - R14's change with the clear trunk driven by a cluster buffer and emptied tie nets kept; route only (152 nets), no sign-off run
+     - no miss (stage report)
+     - 0
+     - no miss (stage report)
+     - 0
+     - 0 router markers; clear trunk 171.1 ps of slew at SS
+     - unchanged
    * - CTS1
      - R1 database
      - clock tree trial

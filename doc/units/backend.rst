@@ -372,11 +372,12 @@ this machine. Its runs on release 1.1's final database, eight threads:
 Two faults of the change itself stand open after R14 (``runs/closure.rst``,
 R14). The clear net is driven by one spare INVx1 across nine spares in
 clusters 20 to 42, and its slew reads 480.8 ps at SS against 320: a free
-spare BUFx4f beside the inverter, as its only load driving the rest, is the
-planned fix. And the four tie cells whose loads were all taken are left
-without a connection, which ``frozen`` counts as four cells removed although
-they stand in the layout; keeping each on a net of its own is the planned
-fix. The stage's report prints setup and hold by clock group, not slew, so
+fix (ff64d1f) has the inverter drive only its own cluster's clear buffer,
+which drives the trunk: R15's route read 171.1 ps there. And the four tie
+cells whose loads were all taken were left without a connection, which
+``frozen`` counts as four cells removed although they stand in the layout;
+ff64d1f keeps each on its old net, without wires. R15's sign-off has not
+run. The stage's report prints setup and hold by clock group, not slew, so
 only the sign-off run showed the first.
 
 ``signoff/greigite_bdm_rev1.toml`` holds the limits, the same modes, macros,

@@ -41,12 +41,12 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 | Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | release 1.1 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release 1.1 sign-off run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.9 minutes on a clean clone of 6b1b827 (13 checks, revision 1's mutant proof, function groups and unit tests included) beside a sign-off run; 5.8 minutes alone on fdcd772 | CI on 6b1b827 and fdcd772 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.3 minutes on a clean clone of 6d7c409 and 8.9 on 6b1b827 (13 checks, revision 1's mutant proof, function groups and unit tests included), beside other runs; 5.8 minutes alone on fdcd772 | CI on 6d7c409, 6b1b827 and fdcd772 |
 
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.2 is not signed off. R14's sign-off run (`make signoff`, the head's target for release 1.2) failed `electrical`: 12 pins over the 320 ps slew limit at SS, all on the clear net `eco_rev1_10_clear`, which one spare INVx1 drives to nine spares over clusters 20 to 42 (480.8 ps at worst; listed in [signoff/pending](signoff/pending)). The fix, not run yet: a free spare BUFx4f beside the inverter as its only load, driving the rest. `frozen` passed, but its figures count 4 cells removed, the tie cells whose loads the change all took and whose outputs it left open; the issue asks for 0, and keeping each on a net of its own is not run yet. After both, release 1.2 needs its reading: `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database is rebuilt first).
+- Release 1.2 is not signed off. R14's sign-off run (`make signoff`, the head's target for release 1.2) failed `electrical`: 12 pins over the 320 ps slew limit at SS, all on the clear net `eco_rev1_10_clear`, which one spare INVx1 drove to nine spares over clusters 20 to 42 (480.8 ps at worst; listed in [signoff/pending](signoff/pending)). Its `frozen` figures also counted 4 cells removed: the tie cells whose loads the change all took and whose nets it removed. ff64d1f fixes both in [eco/rev1/patch.tcl](eco/rev1/patch.tcl): the inverter drives only its cluster's clear buffer, which drives the trunk, and emptied tie nets keep their tie cells. R15 routed that script on the same build (152 nets, 0 markers, 36.8 minutes of detailed route), and an STA session on its extraction read the trunk at 171.1 ps; a copy of R14's database with the ties so kept read 0 cells removed in `frozen`. R15's GDS, views and sign-off run have not run, so `views/rev1` are still R14's and a `make signoff` at the head would rebuild views that may differ from them. After R15's sign-off, release 1.2 needs its reading: `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database is rebuilt first).
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
@@ -78,7 +78,7 @@ Other targets: `make cases` regenerates the testbench vectors from the model, `m
 
 Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
-**Release 1.2 (register-map revision 1, run R14) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R14 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of 77bfc10) on a build whose release 1.1 database came from release 1.1's reading:
+**Release 1.2 (register-map revision 1, run R14) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R14 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of 77bfc10; the head's ff64d1f adds the two fixes under Open, routed in R15 and not signed off) on a build whose release 1.1 database came from release 1.1's reading:
 
 - Spares used: 73 of 918 free gates: 14 INVx1, 7 INVx2, 21 NOR2x1, 4 NAND2x1, 16 AO22x1, 4 AOI21x1 and 7 BUFx4f, each 3.5 to 59.6 um from the centre of its loads; every cone was built from spares.
 - Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers; detailed route 33.5 minutes, stage 38.6 minutes, against the whole-block route stage's 65 minutes. `frozen` counts 217 nets rerouted: the router's repair passes ripped up and rerouted 65 more beside them.
