@@ -276,18 +276,23 @@ Liberty models change only where the routed nets inside the block move a
 port path.
 
 Release 1.2's views are in ``views/rev1``, beside release 1.1's in
-``views/``, built by ``make rev1-views`` from the patched database (run R14):
+``views/``, built by ``make rev1-views`` from the patched database (run R15):
 
 - ``greigite_bdm.lef`` is byte-equal to release 1.1's: the same outline,
   pins, pin order and obstructions.
 - The six Liberty models keep every cell, pin and arc. Their values move by
-  at most 2.9 ps at SS, 2.2 ps at TT and 1.7 ps at FF, on
-  ``rpt_tdata[10]``'s clock-to-output arc. At SS, 63 pins move by more than
-  0.5 ps, all on the two register interfaces: the 32 ``rpt_tdata`` bits (up
-  to 2.9 ps), 24 ``plan_tdata`` bits (up to 1.3 ps) and the valid, ready and
-  last pins of both streams. The other pins move by parts of a picosecond
-  (the models are compared value by value, release 1.1's against release
-  1.2's).
+  at most 4.0 ps at SS, 3.2 ps at TT and 2.6 ps at FF, on
+  ``rpt_tdata[10]``'s clock-to-output arc. At SS, 118 pins move by more
+  than 0.5 ps, all on core clock interfaces: the 32 ``rpt_tdata`` bits (up
+  to 4.0 ps), the 64 ``plan_tdata`` bits (up to 2.4 ps), the valid, ready,
+  last and user pins of both register streams, ``soft_tvalid``,
+  ``core_rst_n`` and 12 ``scan_in`` pins (up to 1.3 ps). The other pins
+  move by parts of a picosecond (the models are compared value by value,
+  release 1.1's against release 1.2's). The core clock's mean arrival at
+  SS moves from 340.6 to 341.5 ps (sign-off's figure), and the register
+  behind ``rpt_tdata[10]`` is clocked 2.5 ps later: the H-tree keeps its
+  wires, and its first net reads 0.67 fF more in extraction (R15 record in
+  the closure runs).
 - Nothing else at the pins changes: the same ports, clocks, modes, scan
   chains and SDC budgets.
 

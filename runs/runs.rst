@@ -180,13 +180,13 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 32,064 um2, 52.4% (unchanged)
    * - R15
      - ff64d1f (ECO)
-     - R14's change with the clear trunk driven by a cluster buffer and emptied tie nets kept; route only (152 nets), no sign-off run
-     - no miss (stage report)
+     - R14's change with the clear trunk driven by a cluster buffer and emptied tie nets kept; 152 nets rerouted; GDS, views and sign-off at 92bc09b (29 passed; ``electrical`` failed only on its two stale pending rows, since removed)
+     - +44.0 (sign-off, SS)
      - 0
-     - no miss (stage report)
+     - +12.9 (sign-off, FF)
      - 0
-     - 0 router markers; clear trunk 171.1 ps of slew at SS
-     - unchanged
+     - 0 router markers; ``drc`` 3 of 3; ``electrical`` slew 244.7 ps at SS; ``frozen`` 0 added, removed, resized, moved
+     - 32,064 um2, 52.4% (unchanged)
    * - CTS1
      - R1 database
      - clock tree trial

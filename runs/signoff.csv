@@ -19,11 +19,11 @@ greigite_bdm_rev1,core_area_um2,61153
 greigite_bdm_rev1,die_area_um2,62261.8
 greigite_bdm_rev1,excepted_endpoints,312
 greigite_bdm_rev1,exceptions,8
-greigite_bdm_rev1,hold_slack_ns,0.01292
+greigite_bdm_rev1,hold_slack_ns,0.012909
 greigite_bdm_rev1,max_delays_ns,1
 greigite_bdm_rev1,period_ns,1.25
-greigite_bdm_rev1,power_mw,95.8423
-greigite_bdm_rev1,setup_slack_ns,0.04402
+greigite_bdm_rev1,power_mw,95.8432
+greigite_bdm_rev1,setup_slack_ns,0.044019
 greigite_bdm_rev1,synth_cells,94052
 greigite_bdm_rev1,timed_endpoints,45738
-greigite_bdm_rev1,wire_length_um,641676
+greigite_bdm_rev1,wire_length_um,641663

@@ -1,6 +1,6 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R14) is built but not signed off: its sign-off run fails `electrical` on one net's slew, and it has had no clean-clone reading (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R15) is built and passes every sign-off group on a development build (its run failed only on two pending rows that nothing failed under any more, since removed), but it is not signed off until its clean-clone reading (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
 
 ![Run R13, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
 
@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. **Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs** (see Release). Its final database is run R13's: the flow of b37b77c, with the fold of 96e3c95, eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Figures below come from release 1.1's reading: `make signoff` on a clean clone of df6c0ab beside the locked limits with an empty build folder (out folder `build/signoff/full`) and the own checks beside it, unless the row says otherwise. They equal, figure for figure, those of R13's first sign-off run (`--record`, on a build that started from R12's synthesis and floorplan at b37b77c), and the rebuilt views, port timing, Gray report and lane pin table equal the committed ones byte for byte. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst). Release 1.2 (register-map revision 1, a metal-only change on release 1.1's spare cells) is run R14; its figures are in the Release section beside release 1.1's, and what is open is listed below.
+The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`), with `FFE_TAPS` = 3. **Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs** (see Release). Its final database is run R13's: the flow of b37b77c, with the fold of 96e3c95, eight threads, on the present machine (AMD EPYC, 15 cores, 48 GB). R13 changes three stages against R12's flow: the tree stage distributes `core_clk` by an H-tree from a feed buffer to 16 taps and pads its branch items on a trial global route ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)); global placement ends with 51 spare-cell clusters on a 27 um grid (spare cells section of [doc/units/backend.rst](doc/units/backend.rst)); and hold is repaired with 10 ps of margin at global route and 15 ps on the routed database. Figures below come from release 1.1's reading: `make signoff` on a clean clone of df6c0ab beside the locked limits with an empty build folder (out folder `build/signoff/full`) and the own checks beside it, unless the row says otherwise. They equal, figure for figure, those of R13's first sign-off run (`--record`, on a build that started from R12's synthesis and floorplan at b37b77c), and the rebuilt views, port timing, Gray report and lane pin table equal the committed ones byte for byte. R12's (release 1.0) are in the same rows in parentheses, and all earlier runs are in [runs/closure.rst](runs/closure.rst) and [runs/route.rst](runs/route.rst). Release 1.2 (register-map revision 1, a metal-only change on release 1.1's spare cells) is run R15 (R14 was its first try); its figures are in the Release section beside release 1.1's, and what is open is listed below.
 
 | Target | Limit | R13 (release 1.1) | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.2 is not signed off. R14's sign-off run (`make signoff`, the head's target for release 1.2) failed `electrical`: 12 pins over the 320 ps slew limit at SS, all on the clear net `eco_rev1_10_clear`, which one spare INVx1 drove to nine spares over clusters 20 to 42 (480.8 ps at worst; listed in [signoff/pending](signoff/pending)). Its `frozen` figures also counted 4 cells removed: the tie cells whose loads the change all took and whose nets it removed. ff64d1f fixes both in [eco/rev1/patch.tcl](eco/rev1/patch.tcl): the inverter drives only its cluster's clear buffer, which drives the trunk, and emptied tie nets keep their tie cells. R15 routed that script on the same build (152 nets, 0 markers, 36.8 minutes of detailed route), and an STA session on its extraction read the trunk at 171.1 ps; a copy of R14's database with the ties so kept read 0 cells removed in `frozen`. R15's GDS, views and sign-off run have not run, so `views/rev1` are still R14's and a `make signoff` at the head would rebuild views that may differ from them. After R15's sign-off, release 1.2 needs its reading: `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database is rebuilt first).
+- Release 1.2 is not signed off. R15's sign-off run on a development build (`make signoff JOBS=7 SIGNOFF_ARGS=--record` at 92bc09b, `build/signoff/rev1`) passed every check of every group (`frozen`: 0 cells added, removed, resized or moved; `electrical`: worst slew 244.7 ps of 320), but ended `SIGNOFF FAIL` because two rows of [signoff/pending](signoff/pending), R14's clear-net slew miss, had nothing failing under them; they are removed. Release 1.2's reading, `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database rebuilt first), has not ended.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
@@ -68,7 +68,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 `make views` writes the hand-off views into `build/flow/views`: the netlist, the LEF abstract, SPEF at SS, TT and FF, a standalone SDC for each mode and corner, and a Liberty timing model for each mode and corner, each written in a session of its own from that SDC with the driving cells left out. The LEF and the six models are committed in [views/](views/README.rst), and the sign-off run compares them with the rebuilt ones. `make port-timing` sets the models beside the flat timing of the same layout ([runs/port_timing.txt](runs/port_timing.txt)), `make gray-report` and `make clock-report` measure the Gray pointer buses and the clock trees on the final SPEF, and `make lane-pins` writes the lane pin table of the PHY lane view. [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
 
-Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views`, `make rev1-mutant-proof` and `make rev1-signoff` (what `make signoff` runs). On release 1.1's database at eight threads, `rev1-eco` took 38.6 minutes (33.5 of detailed route, 38.9 GB at most), `rev1-views` 14, and the sign-off run 36 beside the own checks (R14).
+Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views`, `make rev1-mutant-proof` and `make rev1-signoff` (what `make signoff` runs). On release 1.1's database at eight threads, `rev1-eco` took 42.9 minutes (36.8 of detailed route; R14's took 38.6, 38.9 GB at most), `rev1-gds` and `rev1-views` 26 together, and the sign-off run 47 beside the own checks (R15, with a clean-clone build's early stages beside it).
 
 Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier, and `make picture` draws the layout picture.
 
@@ -78,24 +78,24 @@ Other targets: `make cases` regenerates the testbench vectors from the model, `m
 
 Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
-**Release 1.2 (register-map revision 1, run R14) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R14 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of 77bfc10; the head's ff64d1f adds the two fixes under Open, routed in R15 and not signed off) on a build whose release 1.1 database came from release 1.1's reading:
+**Release 1.2 (register-map revision 1, run R15) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R15 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of ff64d1f) on a build whose release 1.1 database came from release 1.1's reading; `make rev1-gds rev1-views` and `make signoff JOBS=7 SIGNOFF_ARGS=--record` followed at 92bc09b:
 
-- Spares used: 73 of 918 free gates: 14 INVx1, 7 INVx2, 21 NOR2x1, 4 NAND2x1, 16 AO22x1, 4 AOI21x1 and 7 BUFx4f, each 3.5 to 59.6 um from the centre of its loads; every cone was built from spares.
-- Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers; detailed route 33.5 minutes, stage 38.6 minutes, against the whole-block route stage's 65 minutes. `frozen` counts 217 nets rerouted: the router's repair passes ripped up and rerouted 65 more beside them.
-- `frozen`: 5 of 5 (base layers, pins, pin order, outline, clock tree: 0 changes each); cells added 0, resized 0, moved 0, **removed 4** (tie cells left without a connection; open).
-- Sign-off (`make signoff SIGNOFF_ARGS=--record`, `build/signoff/rev1`, on that build, beside the locked limits): `SIGNOFF FAIL greigite_bdm_rev1 (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record` (`record` wrote release 1.2's first row of `runs/signoff.csv`). `electrical` fails on the clear net's slew at SS, now listed in `signoff/pending`. `equiv`, `rtl` (against revision 1's synthesis and RTL) and `gatesim` (with `lane_errors`) pass. No `--release` run and no clean-clone reading yet.
+- Spares used: 73 of 918 free gates: 14 INVx1, 7 INVx2, 21 NOR2x1, 4 NAND2x1, 16 AO22x1, 4 AOI21x1 and 7 BUFx4f, each 3.5 to 59.6 um from the centre of its loads; every cone was built from spares. The clear inverter drives one cluster buffer, which drives the clear trunk.
+- Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers; detailed route 36.8 minutes, stage 42.9 minutes, against the whole-block route stage's 65 minutes. `frozen` counts 216 nets rerouted: the router's repair passes ripped up and rerouted 64 more beside them.
+- `frozen`: 5 of 5 (base layers, pins, pin order, outline, clock tree: 0 changes each); cells added 0, removed 0, resized 0, moved 0.
+- Sign-off (`build/signoff/rev1`, beside the locked limits): `SIGNOFF FAIL greigite_bdm_rev1 (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record`. Every slew and capacitance item of `electrical` passed (worst slew 244.7 ps of 320 at SS); it failed on its two pending rows, under which nothing failed any more, and those rows are removed. `equiv`, `rtl` (against revision 1's synthesis and RTL), `gatesim` (with `lane_errors`), `rebuilt` (against the committed `views/rev1`), `routing`, `drc` and `lvs` pass. Own checks pass but `clock-report` (the listed window). No clean-clone reading and no `--release` run yet.
 
-| Sign-off figure | Release 1.1 (R13, its reading) | Release 1.2 (R14) |
+| Sign-off figure | Release 1.1 (R13, its reading) | Release 1.2 (R15, development build) |
 |---|---|---|
-| Setup, func, SS / TT / FF | +44.0 / +292.6 / +356.4 ps | +44.0 / +292.9 / +356.7 ps |
+| Setup, func, SS / TT / FF | +44.0 / +292.6 / +356.4 ps | +44.0 / +291.7 / +355.6 ps |
 | Setup, shift, SS / TT / FF | +623.0 / +737.2 / +800.4 ps | +622.8 / +737.1 / +800.3 ps |
 | Hold, func, SS / TT / FF | +38.1 / +22.8 / +12.9 ps | +38.1 / +22.8 / +12.9 ps |
 | Hold, shift, SS / TT / FF | +38.1 / +22.8 / +12.9 ps | +38.1 / +22.8 / +12.9 ps |
-| Slew at SS, worst | 244.7 ps of 320 | 480.8 ps of 320 (the clear net; fails) |
-| Core clock, SS / FF | 313.6 to 368.6 ps, skew 55.0 / 214.2 to 255.4, skew 41.2 | 313.7 to 368.7 ps, skew 55.0 / 214.3 to 255.5, skew 41.2 |
-| Wire length, power, IR drop | 638,161 um, 95.8 mW, 1.52% | 641,676 um, 95.8 mW, 1.52% |
-| Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF FAIL` (`electrical`), dev build |
+| Slew at SS, worst | 244.7 ps of 320 | 244.7 ps of 320 |
+| Core clock, SS / FF | 313.6 to 368.6 ps, skew 55.0 / 214.2 to 255.4, skew 41.2 | 313.8 to 368.8 ps, skew 55.0 / 214.4 to 255.5, skew 41.1 |
+| Wire length, power, IR drop | 638,161 um, 95.8 mW, 1.52% | 641,663 um, 95.8 mW, 1.52% |
+| Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF FAIL` on two stale pending rows (removed), development build |
 
-Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 2.9 ps. The record is in [runs/closure.rst](runs/closure.rst) (R14). To rebuild release 1.1 alone: `make signoff-rel11` at the head (the same database), or `git checkout df6c0ab` and `make signoff` with an empty build folder.
+R14, the first try, failed `electrical` on the clear net (480.8 ps of slew at SS, one spare INVx1 driving the whole trunk) and counted 4 tie cells removed; its figures are in [runs/closure.rst](runs/closure.rst). Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 4.0 ps ([doc/integration.rst](doc/integration.rst)). To rebuild release 1.1 alone: `make signoff-rel11` at the head (the same database), or `git checkout df6c0ab` and `make signoff` with an empty build folder.
 
-- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst), release 1.2's (R14) in [views/rev1](views/README.rst). The integration notes name what is open for chip integration.
+- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst), release 1.2's (R15) in [views/rev1](views/README.rst). The integration notes name what is open for chip integration.
