@@ -180,7 +180,7 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 32,064 um2, 52.4% (unchanged)
    * - R15
      - ff64d1f (ECO)
-     - R14's change with the clear trunk driven by a cluster buffer and emptied tie nets kept; 152 nets rerouted; GDS, views and sign-off at 92bc09b (29 passed; ``electrical`` failed only on its two stale pending rows, since removed)
+     - R14's change with the clear trunk driven by a cluster buffer and emptied tie nets kept; 152 nets rerouted; GDS, views and sign-off at 92bc09b (29 passed; ``electrical`` failed only on its two stale pending rows, since removed); release 1.2's reading at 1cd15b5: ``SIGNOFF PASS`` in ``make signoff`` and ``--release``
      - +44.0 (sign-off, SS)
      - 0
      - +12.9 (sign-off, FF)
@@ -197,4 +197,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R14, release 1.2's metal-only change, R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R14 and R15, release 1.2's metal-only change with its reading, R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -1,6 +1,6 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R15) is built and passes every sign-off group on a development build (its run failed only on two pending rows that nothing failed under any more, since removed), but it is not signed off until its clean-clone reading (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). **Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R15) is commit 1cd15b5, signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder ended `SIGNOFF PASS greigite_bdm_rev1: 31 passed; not applicable: antenna, levels, faults`, and `--release` on the same build ended the same.** Its `frozen` figures are 0 cells added, removed, resized and moved (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
 
 ![Run R13, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
 
@@ -41,17 +41,17 @@ The RTL of release 1.1 is frozen at commit f325c98 (declared in `doc/plan.rst`),
 | Power, workload at 800 MHz, TT | reported | 95.8 mW (R12: 94.6), of which the SRAM macros' share is their Liberty estimate | release 1.1 sign-off run (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each without derates; with the block's derates the flat figures are up to 27.9 ps larger | `make port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | 7 of 7 | release 1.1 sign-off run (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.3 minutes on a clean clone of 6d7c409 and 8.9 on 6b1b827 (13 checks, revision 1's mutant proof, function groups and unit tests included), beside other runs; 5.8 minutes alone on fdcd772 | CI on 6d7c409, 6b1b827 and fdcd772 |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 10.7 minutes on a clean clone of 1cd15b5 (13 of 13, beside release 1.2's views), 8.3 minutes on a clean clone of 6d7c409 and 8.9 on 6b1b827 (13 checks, revision 1's mutant proof, function groups and unit tests included), beside other runs; 5.8 minutes alone on fdcd772 | CI on 1cd15b5, 6d7c409, 6b1b827 and fdcd772 |
 
 Closed in R13, now release 1.1: the core clock skew at SS (55.0 ps against R12's 91.9), the hold margin inside the block (12.9 ps at FF against 5.6), and spare cells for metal-only changes. The routed-database repair stage (`make eco`) is now documented for what it is, a repair followed by a second detailed route of the whole block ([doc/units/backend.rst](doc/units/backend.rst)). Earlier: CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Release 1.2 is not signed off. R15's sign-off run on a development build (`make signoff JOBS=7 SIGNOFF_ARGS=--record` at 92bc09b, `build/signoff/rev1`) passed every check of every group (`frozen`: 0 cells added, removed, resized or moved; `electrical`: worst slew 244.7 ps of 320), but ended `SIGNOFF FAIL` because two rows of [signoff/pending](signoff/pending), R14's clear-net slew miss, had nothing failing under them; they are removed. Release 1.2's reading, `make signoff` and `--release` from a clean clone with an empty build folder (release 1.1's database rebuilt first), has not ended.
+- Release 1.2's metal-only change is routed by an incremental detailed route that still loads and sweeps the whole block in its first two passes (39.2 GB at most, 44.7 minutes of detailed route in its reading against 36.8 in R15 on the development build), so it cannot run beside another large job, and its time does not follow the 152 nets it reroutes.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 368.6 ps at SS, and at FF every core path loses 100.3 to 117.5 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners. Four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to 73 um away; five of them needed a leaf of their own in the repair stage, and the worst clock pin at TT is a spare flop (54.2 ps, under 60). A spare cluster far from any leaf should get a leaf of its own in the tree stage (design review row R13-4).
 - The H-tree's third-level nets carry 3 to 11 branch buffers, and the moves off macros unmatch two arms, so its branch inputs arrive over about 20 ps at SS; the branch padding takes that up (design review rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, and prints no arrival for a sink without a data path (the spare flops). See [doc/units/backend.rst](doc/units/backend.rst).
-- The repair stage routes the whole block a second time (44 minutes of route in R13, 74 minutes for the whole stage in release 1.1's reading). Release 1.2's metal-only change routes only its 152 changed nets, but the detailed router still loads and sweeps the whole block in its first two passes (38.9 GB, 33.5 minutes of detailed route), so it cannot run beside another large job.
+- The repair stage routes the whole block a second time (44 minutes of route in R13, 74 minutes for the whole stage in release 1.1's reading).
 - `make signoff` from an empty build folder takes about 3 hours 15 minutes on the present machine when it runs alone (release 1.0's reading); release 1.1's took 4 hours 48 minutes of wall time with a restart (see Release and Build and views).
 
 ## Tools
@@ -60,7 +60,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2), on one patched copy made first (`make rev1-source`), the survivor's proof on revision 1's writer with a failing case on the new clear output (`make rev1-mutant-proof`), the same function groups (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 6b1b827 with an empty HOME passed (`ci: 13 passed, 0 failed`) in 531 s (8.9 minutes) beside a sign-off run: global placement 451 s, revision 1's mutant proof 105 s beside release 1.1's 98 s, revision 1's function groups 156 s. A clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2), on one patched copy made first (`make rev1-source`), the survivor's proof on revision 1's writer with a failing case on the new clear output (`make rev1-mutant-proof`), the same function groups (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 1cd15b5 (release 1.2) with an empty HOME passed (`ci: 13 passed, 0 failed`) in 642 s (10.7 minutes) beside release 1.2's views. A clean clone of 6b1b827 with an empty HOME passed (`ci: 13 passed, 0 failed`) in 531 s (8.9 minutes) beside a sign-off run: global placement 451 s, revision 1's mutant proof 105 s beside release 1.1's 98 s, revision 1's function groups 156 s. A clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
@@ -78,14 +78,16 @@ Other targets: `make cases` regenerates the testbench vectors from the model, `m
 
 Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
-**Release 1.2 (register-map revision 1, run R15) is not declared.** The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. R15 wired it into release 1.1's final database with [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of ff64d1f) on a build whose release 1.1 database came from release 1.1's reading; `make rev1-gds rev1-views` and `make signoff JOBS=7 SIGNOFF_ARGS=--record` followed at 92bc09b:
+**Release 1.2 is commit 1cd15b5 (register-map revision 1, run R15), signed off by both sign-off runs.** A clean clone (of 92bc09b, fast-forwarded to 1cd15b5 during release 1.1's detailed route, before any stage that reads the files 1cd15b5 changes), beside the locked limits (so that `lock` is judged), ran `make signoff` with an empty build folder, which rebuilt release 1.1's database first (synthesis to the final stage in 3 hours 11 minutes of work, plus 36 minutes held after global route while another sign-off run ended; its route and repair reports equal those of release 1.1's reading), then the change (51.9 minutes), its GDS and views (21 minutes), at eight threads, and the sign-off run with `JOBS=7` (53 minutes beside the own checks), without `--record`: `SIGNOFF PASS greigite_bdm_rev1: 31 passed; not applicable: antenna, levels, faults` (`lock`, `frozen` and `record`, 16 of 16 within 2% of `runs/signoff.csv`, judged). `signoff run signoff/greigite_bdm_rev1.toml --release -j 7 --out build/signoff/release` on the same build, beside it, ended `SIGNOFF PASS greigite_bdm_rev1: 31 passed; not applicable: antenna, levels, faults` (49 minutes). Every figure in the table below came out equal in both runs and in R15's run on the development build, and the rebuilt LEF and six models equal the committed `views/rev1` (`rebuilt` 7 of 7). The own checks pass but `clock-report` (the listed window), so `make signoff` exits with an error after the verdict. The record is in [runs/closure.rst](runs/closure.rst) (R15, release 1.2's reading).
+
+The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS` clears the counts it returns, an error in the read's cycle counted after it (Registers section of [doc/interface.rst](doc/interface.rst)); the RTL, model, testbench and unit-test change is [eco/rev1/rev1.patch](eco/rev1/rev1.patch), and the bench's new `lane_errors` run fails on release 1.1's RTL and passes on revision 1's. [eco/rev1/patch.tcl](eco/rev1/patch.tcl) (scripts of ff64d1f) wires it into release 1.1's final database. Figures from release 1.2's reading unless the line says otherwise:
 
 - Spares used: 73 of 918 free gates: 14 INVx1, 7 INVx2, 21 NOR2x1, 4 NAND2x1, 16 AO22x1, 4 AOI21x1 and 7 BUFx4f, each 3.5 to 59.6 um from the centre of its loads; every cone was built from spares. The clear inverter drives one cluster buffer, which drives the clear trunk.
-- Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers; detailed route 36.8 minutes, stage 42.9 minutes, against the whole-block route stage's 65 minutes. `frozen` counts 216 nets rerouted: the router's repair passes ripped up and rerouted 64 more beside them.
+- Route: 152 nets lost their wires and were routed again (151 whose pins changed, and one that DRT-1231 named on an earlier try); 0 markers after four passes (551, 34, 29, 0); detailed route 44.7 minutes, stage 51.9 minutes (39.2 GB at most), against the whole-block route stage's 65 minutes (R15 on the development build: 36.8 and 42.9). `frozen` counts 216 nets rerouted: the router's repair passes ripped up and rerouted 64 more beside them.
 - `frozen`: 5 of 5 (base layers, pins, pin order, outline, clock tree: 0 changes each); cells added 0, removed 0, resized 0, moved 0.
-- Sign-off (`build/signoff/rev1`, beside the locked limits): `SIGNOFF FAIL greigite_bdm_rev1 (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record`. Every slew and capacitance item of `electrical` passed (worst slew 244.7 ps of 320 at SS); it failed on its two pending rows, under which nothing failed any more, and those rows are removed. `equiv`, `rtl` (against revision 1's synthesis and RTL), `gatesim` (with `lane_errors`), `rebuilt` (against the committed `views/rev1`), `routing`, `drc` and `lvs` pass. Own checks pass but `clock-report` (the listed window). No clean-clone reading and no `--release` run yet.
+- Sign-off: `equiv` and `rtl` prove the patched layout against revision 1's synthesis (94,052 cells) and RTL; `gatesim` 16 of 16 runs the patched netlist with the new `lane_errors` run; `electrical` 13 of 13 (worst slew 244.7 ps of 320 at SS); `routing` (0 router markers, 641,663 um), `drc` and `lvs` pass. R15's first sign-off run, on the development build at 92bc09b, passed every group's checks but failed on two pending rows (R14's clear-net slew miss) with nothing left under them; 1cd15b5 removes them.
 
-| Sign-off figure | Release 1.1 (R13, its reading) | Release 1.2 (R15, development build) |
+| Sign-off figure | Release 1.1 (R13, its reading) | Release 1.2 (R15, its reading) |
 |---|---|---|
 | Setup, func, SS / TT / FF | +44.0 / +292.6 / +356.4 ps | +44.0 / +291.7 / +355.6 ps |
 | Setup, shift, SS / TT / FF | +623.0 / +737.2 / +800.4 ps | +622.8 / +737.1 / +800.3 ps |
@@ -94,7 +96,7 @@ Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS 
 | Slew at SS, worst | 244.7 ps of 320 | 244.7 ps of 320 |
 | Core clock, SS / FF | 313.6 to 368.6 ps, skew 55.0 / 214.2 to 255.4, skew 41.2 | 313.8 to 368.8 ps, skew 55.0 / 214.4 to 255.5, skew 41.1 |
 | Wire length, power, IR drop | 638,161 um, 95.8 mW, 1.52% | 641,663 um, 95.8 mW, 1.52% |
-| Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF FAIL` on two stale pending rows (removed), development build |
+| Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF PASS` (both runs, clean clone) |
 
 R14, the first try, failed `electrical` on the clear net (480.8 ps of slew at SS, one spare INVx1 driving the whole trunk) and counted 4 tie cells removed; its figures are in [runs/closure.rst](runs/closure.rst). Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 4.0 ps ([doc/integration.rst](doc/integration.rst)). To rebuild release 1.1 alone: `make signoff-rel11` at the head (the same database), or `git checkout df6c0ab` and `make signoff` with an empty build folder.
 
