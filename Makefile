@@ -26,7 +26,7 @@ units:
 CI_LOGS   := build/ci
 CI_JOBS   ?= 6
 CI_CHECKS := mutant-proof ci-function units reset-x floorplan-check-bad \
-	global-place ci-place ci-early floorplan-check rev1-source rev1-mutant-proof rev1-function rev1-units
+	global-place ci-place ci-early floorplan-check
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -50,12 +50,7 @@ ci-run-ci-place ci-run-ci-early ci-run-floorplan-check: private CI_MAKEFLAGS = -
 
 # The survivor's proof has hard time-outs, so it runs before the sign-off jobs
 # rather than beside them.
-ci-run-ci-function: ci-run-mutant-proof ci-run-rev1-mutant-proof
-
-# Revision 1's checks share one patched copy, made once before them. Its
-# function groups follow release 1.1's, for the same cores.
-ci-run-rev1-mutant-proof ci-run-rev1-function ci-run-rev1-units: ci-run-rev1-source
-ci-run-rev1-function: ci-run-ci-function
+ci-run-ci-function: ci-run-mutant-proof
 
 ci-run-%:
 	@start=$$(date +%s); \
@@ -79,18 +74,26 @@ reset-x:
 	@echo "reset-x: failed as expected on the broken queue"
 
 # EQUIVALENCE OF THE SURVIVING MUTANT
-# The survivor's proof and the failing case on a killed mutant run side by side.
+# The survivor's proof and two failing cases run side by side: a killed
+# mutant (plan_tready inverted), and a writer whose LANE_ERRORS clear
+# decodes address 0x07, which the miter's compare of the clear output must
+# catch.
 mutant-proof:
 	@mkdir -p build
 	@bash tests/equiv/run.sh plan_ready > build/equiv_bad.log 2>&1 & bad=$$!; \
+	bash tests/equiv/run.sh clear_address build/equiv_clear > build/equiv_clear.log 2>&1 & clear=$$!; \
 	bash tests/equiv/run.sh stuck1 > build/equiv.log 2>&1; good=$$?; \
-	wait $$bad; bad=$$?; \
+	wait $$bad; bad=$$?; wait $$clear; clear=$$?; \
 	tail -1 build/equiv.log; \
 	if [ $$good -ne 0 ]; then echo "mutant-proof: the survivor's proof failed (build/equiv.log)"; exit 1; fi; \
 	if [ $$bad -eq 0 ]; then echo "mutant-proof: the proof passed a writer whose plan_tready is inverted"; exit 1; fi; \
 	grep -q "Networks are not equivalent" build/equiv_bad.log || \
 		{ echo "mutant-proof: no counterexample for the inverted plan_tready"; exit 1; }; \
-	echo "mutant-proof: failed as expected on the inverted plan_tready"
+	echo "mutant-proof: failed as expected on the inverted plan_tready"; \
+	if [ $$clear -eq 0 ]; then echo "mutant-proof: the proof passed a writer whose LANE_ERRORS clear decodes 0x07"; exit 1; fi; \
+	grep -q "Networks are not equivalent" build/equiv_clear.log || \
+		{ echo "mutant-proof: no counterexample for the clear at 0x07 (build/equiv_clear.log)"; exit 1; }; \
+	echo "mutant-proof: failed as expected on the clear at 0x07"
 
 test: ci
 
@@ -98,7 +101,6 @@ include flow/flow.mk
 include flow/route.mk
 include flow/cts.mk
 include flow/signoff.mk
-include eco/rev1/eco.mk
 
 clean:
 	rm -rf build/*

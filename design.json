@@ -77,7 +77,8 @@
       "+test=core_resets",
       "+test=lane_resets",
       "+test=link_recovery",
-      "+test=config"
+      "+test=config",
+      "+test=lane_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
 # SIGN-OFF
-# make signoff-rel11 builds every stage of release 1.1 from the checked-in
+# make signoff builds every stage from the checked-in
 # sources to GDS and the hand-off views, then runs the sign-off command with
 # every group and the project's own checks on the routed database. Every check runs even after a
 # failure; the target fails if any of them failed. SIGNOFF_ARGS=--record
@@ -17,13 +17,12 @@ OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
 	layout-figures layout-figures-bad floorplan-check floorplan-check-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
-.PHONY: signoff-rel11 signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
+.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
 # The sign-off run and the own checks run side by side; -k lets the second
-# finish when the first fails. This is release 1.1's sign-off, on
-# build/flow; make signoff signs off release 1.2 (eco/rev1/eco.mk).
-signoff-rel11: gds views
+# finish when the first fails.
+signoff: gds views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -k -j2 signoff-run own-checks
 

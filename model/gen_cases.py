@@ -45,9 +45,17 @@ OP_PHY_QUIET = 11
 OP_INJECT = 12
 OP_END = 13
 OP_HOLD_REPORTS = 14
+OP_CHECK_ERRORS = 15
 
 FLAG_HELD = 2
 FLAG_WHILE_FULL = 4
+
+REPORT_OPTIONAL = 1
+REPORT_RANGE = 2
+REPORT_FIGURE = 4
+REPORT_FIELD_WINDOWS = 8
+REPORT_BYTE_WINDOWS = 16
+REPORT_COUNTED = 32
 
 INJECT_CHARACTER = 1
 INJECT_ALIGNMENT = 2
@@ -73,11 +81,16 @@ class Scenario:
         self.idle_points = []
         self.plan_ops = {}
         self.measure_release = False
+        self.cycles_since_wait = 0
+        self.spans = {}
+        self.tallies = []
 
     # OPERATIONS
     def _op(self, code, argument=0, data=0):
         self.tile.op_index = len(self.ops)
         self.ops.append((code, argument, data))
+        if code == OP_PLAN:
+            self.cycles_since_wait += 1
 
     def power_up(self):
         self._op(OP_CORE_RESET, 24)
@@ -99,6 +112,7 @@ class Scenario:
     def at(self, frame, slip=tile.SLIP):
         assert frame >= self.frame, f"{self.name}: schedule goes back from {self.frame} to {frame}"
         self.frame = frame
+        self.cycles_since_wait = 0
         session = self.tile.session.index
         self._op(OP_WAIT_TX, (slip << 48) | (session << 32) | frame)
 
@@ -107,8 +121,11 @@ class Scenario:
         self.frame = max(self.frame, frame)
 
     def raw(self, beat, tlast=True):
+        # the transmitter may have moved on by the cycles spent since the last wait on it
+        ahead = -(-self.cycles_since_wait // tile.CYCLES_PER_FRAME)
         self._op(OP_PLAN, 1 if tlast else 0, beat)
-        result = self.tile.plan(beat, self.frame if self.tile.link_up else None, tlast)
+        frame = self.frame if self.tile.link_up else None
+        result = self.tile.plan(beat, frame, tlast, None if frame is None else frame + ahead)
         if isinstance(result, tile.Descriptor):
             self.plan_ops[len(self.ops) - 1] = result
         return result
@@ -118,6 +135,25 @@ class Scenario:
 
     def read(self, address):
         return self.raw((2 << 62) | ((address & 63) << 56))
+
+    def catch_up(self):
+        """Wait for the frame that the beats since the last wait were assumed to be sent by."""
+        self.at(self.frame + -(-self.cycles_since_wait // tile.CYCLES_PER_FRAME))
+
+    def read_lane_errors(self, counted=False):
+        report = self.read(REG_LANE_ERRORS)
+        report.counted = counted
+        return report
+
+    def check_lane_errors(self):
+        """The counted LANE_ERRORS reads since the last check must add up to the errors between them."""
+        self.idle()
+        self._op(OP_CHECK_ERRORS)
+        self.tallies.append((len(self.ops) - 1, self.tile.tally_lane_errors()))
+
+    def span(self, frames):
+        """Samples for at least `frames` frames of the current session."""
+        self.spans[self.tile.session.index] = frames
 
     def stage_cycles(self, longest, figure=False):
         """STAGE_CYCLES after bursts of at most `longest` symbols, the longest among them.
@@ -166,6 +202,7 @@ class Scenario:
 
     def wait_cycles(self, cycles):
         self._op(OP_WAIT_CYCLES, cycles)
+        self.cycles_since_wait += cycles
 
     def ready(self, report_random, soft_random, percent=50):
         self._op(OP_READY, (percent << 8) | (int(soft_random) << 1) | int(report_random))
@@ -203,10 +240,12 @@ class Scenario:
     def phy_quiet(self, quiet):
         self._op(OP_PHY_QUIET, int(quiet))
 
-    def inject(self, lane, kind, frame):
-        self._op(OP_INJECT, (frame << 16) | (kind << 4) | lane)
+    def inject(self, lane, kind, frame, count=1, stride=1):
+        """Errors on `lane` from session frame `frame`; character errors on `count` frames `stride` apart."""
+        assert frame > self.frame + tile.SLIP, f"{self.name}: error at frame {frame} set after the transmitter"
+        self._op(OP_INJECT, (frame << 16) | (kind << 4) | lane, (stride << 32) | count)
         if kind == INJECT_CHARACTER:
-            self.tile.inject_character_error(lane, frame)
+            self.tile.inject_character_errors(lane, frame, count, stride)
         else:
             self.tile.link_down(tile.CAUSE_ALIGNMENT if kind == INJECT_ALIGNMENT else tile.CAUSE_SYNC, frame)
             self.tile.restart_request()
@@ -220,7 +259,7 @@ class Scenario:
         offset = 0
         for session in self.tile.sessions:
             placements = self.placements[session.index]
-            last = 0
+            last = self.spans.get(session.index, 0)
             for _, _, first, length, *_ in placements:
                 last = max(last, first + 2 * length)
             for carrier, first, count in self.quiet[session.index]:
@@ -247,6 +286,9 @@ class Scenario:
     def generate(self):
         total_frames = self._build_streams()
         reports, packets = self.tile.finish()
+        for op_index, tally in self.tallies:
+            code, argument, _ = self.ops[op_index]
+            self.ops[op_index] = (code, argument, sum(count << (16 * lane) for lane, count in enumerate(tally)))
         directory = os.path.join(OUTPUT, self.name)
         os.makedirs(directory, exist_ok=True)
         header = f"// Generated by model/gen_cases.py ({self.name}); do not edit."
@@ -280,8 +322,13 @@ class Scenario:
             for report in ordered:
                 beats = report.beats + [0] * (3 - len(report.beats))
                 masks = report.masks + [0] * (3 - len(report.masks))
-                flags = int(report.optional) | (int(report.range_high is not None) << 1) | (int(report.figure) << 2) \
-                    | (int(report.field_windows) << 3)
+                flags = 0
+                for flag, wanted in ((REPORT_OPTIONAL, report.optional),
+                                     (REPORT_RANGE, report.range_high is not None and not report.byte_windows),
+                                     (REPORT_FIGURE, report.figure), (REPORT_FIELD_WINDOWS, report.field_windows),
+                                     (REPORT_BYTE_WINDOWS, report.byte_windows), (REPORT_COUNTED, report.counted)):
+                    if wanted:
+                        flags |= flag
                 high = report.range_high or 0
                 fields = [report.group, report.epoch, flags, len(report.beats)]
                 line = "".join(f"{v:02x}" for v in fields) + "".join(f"{v:08x}" for v in beats + masks + [high])
@@ -751,7 +798,72 @@ def config():
     return sc
 
 
-RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, config]
+def lane_errors():
+    sc = Scenario("lane_errors", 81)
+    sc.power_up()
+    sc.link_up(delays=(1, 6, 0, 3))
+    sc.span(900)
+    sc.at(60)
+    sc.read(REG_ID)
+    sc.read_lane_errors()
+
+    # errors on three lanes, then reads and a write of other registers before the count is read
+    sc.inject(0, INJECT_CHARACTER, 100, count=5, stride=3)
+    sc.inject(1, INJECT_CHARACTER, 104, count=7, stride=2)
+    sc.inject(3, INJECT_CHARACTER, 110, count=2, stride=9)
+    sc.at(180)
+    sc.read(REG_TIME_NOW)
+    sc.read(REG_ID)
+    sc.write(REG_LANE_ERRORS, 0)
+    sc.read(REG_LINK_STATUS)
+    sc.read_lane_errors()
+
+    # the second read shows only the errors since the first
+    sc.inject(0, INJECT_CHARACTER, 200, count=3, stride=5)
+    sc.inject(1, INJECT_CHARACTER, 210)
+    sc.inject(2, INJECT_CHARACTER, 205, count=4, stride=4)
+    sc.at(280)
+    sc.read_lane_errors()
+
+    # lane 0 reaches 255 exactly, lanes 2 and 3 go past it, and the read after clears
+    sc.inject(0, INJECT_CHARACTER, 300, count=255)
+    sc.inject(2, INJECT_CHARACTER, 310, count=300)
+    sc.inject(3, INJECT_CHARACTER, 320, count=256)
+    sc.at(680)
+    sc.read_lane_errors()
+    sc.read_lane_errors()
+
+    # errors left unread when the link goes down are cleared by the next alignment
+    sc.inject(1, INJECT_CHARACTER, 700, count=9)
+    sc.at(780)
+    sc.lane_reset(3, 16)
+
+    # Errors on every frame of every lane while reads go on. The varied read spacing puts reads at
+    # every phase of the eight-cycle frame period, so some read meets a frame whose error is counted
+    # in its cycle. Only the sum of the reads can show that no such error was lost.
+    sc.link_up(delays=(1, 6, 0, 3))
+    first = 100
+    for lane in range(4):
+        sc.inject(lane, INJECT_CHARACTER, first + lane, count=360 - 20 * lane)
+    sc.span(first + 460)
+    gaps = (2, 4, 0, 6, 2, 10, 4, 8, 0, 12, 6, 2, 14, 4, 0, 8)
+    sc.at(first - 20)
+    for group in range(12):
+        for index, gap in enumerate(gaps):
+            sc.read_lane_errors(counted=True)
+            if index % 5 == 4:
+                sc.read(REG_LINK_STATUS)
+            sc.wait_cycles(gap)
+        sc.catch_up()
+        sc.at(first - 20 + 32 * (group + 1))
+    sc.at(first + 420)
+    sc.read_lane_errors(counted=True)
+    sc.check_lane_errors()
+    sc.end()
+    return sc
+
+
+RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, config, lane_errors]
 
 
 def main():

@@ -12,6 +12,7 @@ CYCLES_PER_FRAME = 8
 ESTIMATE_BOUND = 224
 REPORT_SLACK = 32
 LINK_DOWN_SLIP = 4
+ERROR_MARGIN = 1
 
 # REGISTERS
 REG_ID = 0x00
@@ -23,6 +24,8 @@ REG_EQ_STEP = 0x05
 REG_LANE_ERRORS = 0x06
 REG_STAGE_CYCLES = 0x07
 REG_DEFAULT_TAP = 0x08
+REGISTER_MAP_REVISION = 1
+LANE_ERRORS_LIMIT = 255
 
 # REPORT GROUPS
 GROUP_LINK = 0
@@ -93,6 +96,8 @@ class Report:
         self.range_high = None
         self.field_windows = False
         self.figure = False
+        self.byte_windows = False
+        self.counted = False
         self.order = 0
         self.key = None
         self.session_index = None
@@ -160,7 +165,7 @@ class Tile:
         self.order = 0
         self.taps = {}
         self.config_log = []
-        self.lane_errors = [0, 0, 0, 0]
+        self.lane_events = []
         self.cut_marks = []
         self.idle_ops = []
         self.idle_since_session = True
@@ -202,7 +207,7 @@ class Tile:
         self.stage_clear = True
         self.registers = default_registers(self.ffe_taps)
         self.link_up = False
-        self.lane_errors = [0, 0, 0, 0]
+        self.lane_events.append(("clear",))
         # fault and acknowledge fields are open at a core reset
         self._link_event(EVENT_DOWN, CAUSE_CORE_RESET, masks=0xFF00FFFF)
         self._link_event(EVENT_RESTART, 0, masks=0xFF0FFFFF)
@@ -222,7 +227,7 @@ class Tile:
         self.sessions.append(self.session)
         self.link_up = True
         self.time_reset = False
-        self.lane_errors = [0, 0, 0, 0]
+        self.lane_events.append(("clear",))
         self._link_event(EVENT_UP, 0)
         return self.session
 
@@ -230,11 +235,18 @@ class Tile:
         self.idle_since_session = True
         self.idle_ops.append(op_index)
 
-    def inject_character_error(self, lane, frame):
-        self.lane_errors[lane] = min(255, self.lane_errors[lane] + 1)
+    def inject_character_errors(self, lane, frame, count=1, stride=1):
+        frames = [frame + stride * k for k in range(count)]
+        self.lane_events.append(("errors", self.session, lane, frames))
+
+    def tally_lane_errors(self):
+        """Totals that the counted LANE_ERRORS reads since the last tally must add up to."""
+        tally = [0, 0, 0, 0]
+        self.lane_events.append(("tally", tally))
+        return tally
 
     # PLAN STREAM
-    def plan(self, beat, frame, tlast=True):
+    def plan(self, beat, frame, tlast=True, frame_high=None):
         """A plan beat issued at transmitter frame `frame` of the current session (None while down)."""
         position = (self.session.index, frame) if self.link_up else (len(self.sessions), None)
         kind = (beat >> 62) & 3
@@ -287,7 +299,7 @@ class Tile:
             report = self._error(ERROR_ADDRESS, address)
             self._stamp(report, position, 4)
             return report
-        report = self._read(address, frame)
+        report = self._read(address, frame, frame if frame_high is None else frame_high)
         self._stamp(report, position, 4)
         return report
 
@@ -297,10 +309,10 @@ class Tile:
         report.due_frame = None if frame is None else frame + delay
         report.session_index = session_index
 
-    def _read(self, address, frame):
+    def _read(self, address, frame, frame_high):
         mask = MASK32
         if address == REG_ID:
-            value = 0x6B0D0000 | self.ffe_taps
+            value = 0x6B0D0000 | (REGISTER_MAP_REVISION << 8) | self.ffe_taps
         elif address == REG_TIME_NOW:
             if self.link_up:
                 low = (self.session.time_base + frame - LATENCY - 1) & MASK32
@@ -323,7 +335,15 @@ class Tile:
         elif address == REG_LINK_TIMEOUT:
             value, mask = self.registers[address], 0x0000FFFF
         elif address == REG_LANE_ERRORS:
-            value = sum(count << (8 * lane) for lane, count in enumerate(self.lane_errors))
+            # counts are worked out per byte once the sessions' ends are known
+            report = self._register_reply(address, 0)
+            report.byte_windows = True
+            if self.link_up:
+                window = (frame - LATENCY - 1 - ERROR_MARGIN, frame_high + SLIP + 1 + ERROR_MARGIN)
+            else:
+                window = (INFINITY, INFINITY)
+            self.lane_events.append(("read", report, window))
+            return report
         elif address == REG_STAGE_CYCLES:
             # zero until a burst can have been taken since reset, open after that
             value, mask = 0, MASK32 if self.stage_clear else 0
@@ -349,6 +369,7 @@ class Tile:
     def finish(self):
         for session in self.sessions:
             self._resolve_session(session)
+        self._resolve_lane_errors()
         self._equalize_all()
         self._apply_cuts()
         return self.reports, self.packets
@@ -482,6 +503,77 @@ class Tile:
             for position, descriptor in enumerate(ordered):
                 if position + 2 < len(ordered):
                     descriptor.next_after_next = ordered[position + 2].start_frame
+
+    def _resolve_lane_errors(self):
+        """LANE_ERRORS read windows, byte by byte, from the error frames and the read windows.
+
+        An error is counted at the sample time of its frame. A read clears the counts, and an
+        error counted in the same cycle belongs to the next read. Sample times are session frames.
+        """
+        segments = [[]]
+        for event in self.lane_events:
+            if event[0] == "clear":
+                segments.append([])
+            else:
+                segments[-1].append(event)
+        for segment in segments:
+            self._resolve_lane_segment(segment)
+
+    def _resolve_lane_segment(self, events):
+        # every error between two clears, wherever its inject op stands among the reads
+        errors = [[] for _ in range(4)]
+        for event in events:
+            if event[0] != "errors":
+                continue
+            _, session, lane, frames = event
+            for frame in frames:
+                if session.end != INFINITY:
+                    if frame > session.end + LINK_DOWN_SLIP:
+                        continue
+                    if frame >= session.end - LATENCY - 1:
+                        raise AmbiguousCase(f"lane {lane} error at frame {frame} near the link going down")
+                errors[lane].append(frame)
+
+        def between(lane, low, high):
+            return sum(low <= frame <= high for frame in errors[lane])
+
+        previous = (-INFINITY, -INFINITY)
+        group_start = previous
+        group_end = None
+        for event in events:
+            if event[0] == "tally":
+                tally = event[1]
+                if group_end is None:
+                    raise AmbiguousCase("a LANE_ERRORS tally without counted reads")
+                for lane in range(4):
+                    if between(lane, *group_start) or between(lane, *group_end):
+                        raise AmbiguousCase(f"lane {lane} error near the first or last read of a tally")
+                    tally[lane] = sum(group_start[1] < frame < group_end[0] for frame in errors[lane])
+                group_start = group_end
+                group_end = None
+                continue
+            if event[0] != "read":
+                continue
+
+            _, report, window = event
+            low = max(window[0], previous[0])
+            high = max(window[1], low)
+            sure = [sum(previous[1] < frame < low for frame in errors[lane]) for lane in range(4)]
+            possible = [between(lane, previous[0], high) for lane in range(4)]
+            if report.counted:
+                group_end = (low, high)
+                if max(possible) > LANE_ERRORS_LIMIT:
+                    raise AmbiguousCase("a counted LANE_ERRORS read may saturate")
+            elif group_end is not None:
+                raise AmbiguousCase("an uncounted LANE_ERRORS read inside a tally")
+            else:
+                group_start = (low, high)
+            report.beats[1] = sum(min(LANE_ERRORS_LIMIT, count) << (8 * lane) for lane, count in enumerate(sure))
+            report.range_high = sum(min(LANE_ERRORS_LIMIT, count) << (8 * lane)
+                                    for lane, count in enumerate(possible))
+            previous = (low, high)
+        if group_end is not None:
+            raise AmbiguousCase("counted LANE_ERRORS reads without a tally")
 
     def _config_at(self, descriptor):
         """EQ_STEP and default taps in force when the burst's equalization starts."""

@@ -30,6 +30,7 @@ module burst_writer #(
     input  wire [7:0]                   link_event_lanes,
     input  wire [31:0]                  link_status,
     input  wire [31:0]                  lane_errors,
+    output wire                         lane_errors_clear,
     output wire [31:0]                  cfg_time_base,
     output wire [15:0]                  cfg_link_timeout,
 
@@ -666,6 +667,10 @@ module burst_writer #(
         if (plan_reading)
             plan_value <= register_value;
     end
+
+    // A read of LANE_ERRORS (0x06) clears the counts at the edge that takes its value.
+    // The strobe is decoded from existing flops, so that the change needs spare gates only.
+    assign lane_errors_clear = plan_reading & (plan_report_address == 6'h06);
 
     // REGISTERS
     bw_registers #(

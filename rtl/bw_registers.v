@@ -88,7 +88,7 @@ module bw_registers #(
     // READ
     always @(*) begin
         case (read_address)
-            ID:           read_value = 32'h6B0D_0000 | FFE_TAPS;
+            ID:           read_value = 32'h6B0D_0100 | FFE_TAPS;
             TIME_BASE:    read_value = cfg_time_base;
             TIME_NOW:     read_value = time_now;
             LINK_STATUS:  read_value = link_status;

@@ -25,7 +25,8 @@ module deskew_transport (
     output reg  [5:0]   link_event_cause,
     output reg  [7:0]   link_event_lanes,
     output reg  [31:0]  link_status,
-    output wire [31:0]  lane_errors
+    output wire [31:0]  lane_errors,
+    input  wire         lane_errors_clear
 );
 
     localparam [2:0] DOWN    = 3'd0;
@@ -249,7 +250,8 @@ module deskew_transport (
         for (n = 0; n < 4; n = n + 1) begin : errors
             reg  [3:0] step;
             reg  [7:0] count;
-            wire [8:0] sum = {1'b0, count} + {5'd0, step};
+            wire [7:0] kept = count & {8{~lane_errors_clear}};  // a read restarts from this cycle's step
+            wire [8:0] sum = {1'b0, kept} + {5'd0, step};
 
             always @(posedge clk) begin
                 step <= {1'b0, lane_words[46*n + 34 +: 3]} + {3'd0, lane_words[46*n + 33]};
@@ -260,6 +262,8 @@ module deskew_transport (
                     count <= 8'd0;
                 else if (error_valid)
                     count <= sum[8] ? 8'hFF : sum[7:0];
+                else if (lane_errors_clear)
+                    count <= 8'd0;
             end
 
             assign error_counts[8*n +: 8] = count;

@@ -76,6 +76,7 @@ module greigite_bdm #(
     wire [7:0]   link_event_lanes;
     wire [31:0]  link_status;
     wire [31:0]  lane_errors;
+    wire         lane_errors_clear;
     wire [31:0]  cfg_time_base;     // from the writer's registers
     wire [15:0]  cfg_link_timeout;
 
@@ -167,7 +168,8 @@ module greigite_bdm #(
         .link_event_cause(link_event_cause),
         .link_event_lanes(link_event_lanes),
         .link_status     (link_status),
-        .lane_errors     (lane_errors)
+        .lane_errors     (lane_errors),
+        .lane_errors_clear(lane_errors_clear)
     );
 
     // BURST WRITER
@@ -231,6 +233,7 @@ module greigite_bdm #(
         .link_event_lanes  (link_event_lanes),
         .link_status       (link_status),
         .lane_errors       (lane_errors),
+        .lane_errors_clear (lane_errors_clear),
         .cfg_time_base     (cfg_time_base),
         .cfg_link_timeout  (cfg_link_timeout),
         .est_job_valid     (est_job_valid),

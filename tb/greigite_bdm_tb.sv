@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// The vector folder, relative to the project root. Release 1.2 reads the
+// vectors of its patched copy.
+`ifndef BENCH_VECTORS
+`define BENCH_VECTORS "tests/cases/bench/"
+`endif
+
 // Self-checking top-level testbench: plays the JESD204B transmitter and the burst controller
 module greigite_bdm_tb;
 
@@ -26,6 +32,7 @@ module greigite_bdm_tb;
     localparam int OP_INJECT = 12;
     localparam int OP_END = 13;
     localparam int OP_HOLD_REPORTS = 14;
+    localparam int OP_CHECK_ERRORS = 15;
 
     // VECTORS
     string        test_name;
@@ -117,10 +124,11 @@ module greigite_bdm_tb;
     int           link_ups = 0;
     int           ignore_restarts = 0;
     logic         phy_quiet = 1'b0;
-    int           inject_session = -1;
-    int           inject_frame = -1;
+    int           inject_session [0:3];
+    int           inject_frame [0:3];
+    int           inject_count [0:3];
+    int           inject_stride [0:3];
     logic [3:0]   inject_kind [0:3];
-    int           inject_lane = 0;
     logic         report_random = 1'b0;
     logic         soft_random = 1'b0;
     int           ready_percent = 100;
@@ -192,8 +200,10 @@ module greigite_bdm_tb;
             .restart_count (restart_count),
             .session_entry (session_table[restart_count > 0 ? restart_count - 1 : 0]),
             .quiet         (phy_quiet),
-            .inject_session(inject_lane == lane ? inject_session : -1),
-            .inject_frame  (inject_frame),
+            .inject_session(inject_session[lane]),
+            .inject_frame  (inject_frame[lane]),
+            .inject_count  (inject_count[lane]),
+            .inject_stride (inject_stride[lane]),
             .inject_kind   (inject_kind[lane]),
             .data          (lane_data[lane]),
             .ctrl          (lane_ctrl[lane]),
@@ -265,6 +275,7 @@ module greigite_bdm_tb;
     int           link_events = 0;
     int           figure_cycles = -1;
     int           status_counts [0:15];
+    int           lane_error_sum [0:3];
     logic         trace = 1'b0;
 
     function automatic logic [7:0] report_field(input int index, input int field);
@@ -354,6 +365,13 @@ module greigite_bdm_tb;
                         || report_beats[1][31:16] < expected[31:16] || report_beats[1][31:16] > high[31:16])
                         fail($sformatf("report %s: fields of %08h outside %08h to %08h", text, report_beats[1],
                                        expected, high));
+                end else if (b == 1 && (report_field(index, 2) & 8'h10) != 0) begin
+                    // four 8-bit counts, each in its own window
+                    for (int k = 0; k < 4; k++)
+                        if (report_beats[1][8 * k +: 8] < expected[8 * k +: 8]
+                            || report_beats[1][8 * k +: 8] > high[8 * k +: 8])
+                            fail($sformatf("report %s: byte %0d of %08h outside %02h to %02h", text, k,
+                                           report_beats[1], expected[8 * k +: 8], high[8 * k +: 8]));
                 end else if (b == 1 && (report_field(index, 2) & 8'h02) != 0) begin
                     if (report_beats[1] - expected > report_word(index, 6) - expected)
                         fail($sformatf("report %s: value %08h outside %08h to %08h", text, report_beats[1],
@@ -370,6 +388,9 @@ module greigite_bdm_tb;
                          report_beats[1][15:0], report_beats[1][31:16]);
                 $display("FIGURE burst_cycles %0d", figure_cycles);
             end
+            if ((report_field(index, 2) & 8'h20) != 0 && report_beat_count > 1)
+                for (int k = 0; k < 4; k++)
+                    lane_error_sum[k] += int'(report_beats[1][8 * k +: 8]);
             group_head[group]++;
             reports_checked++;
         end
@@ -595,17 +616,23 @@ module greigite_bdm_tb;
             status_counts[s] = 0;
         for (int i = 0; i < MAX_FRAMES; i++)
             stamp[i] = 0;
-        for (int lane = 0; lane < 4; lane++)
+        for (int lane = 0; lane < 4; lane++) begin
+            inject_session[lane] = -1;
+            inject_frame[lane] = -1;
+            inject_count[lane] = 0;
+            inject_stride[lane] = 1;
             inject_kind[lane] = 4'h0;
+            lane_error_sum[lane] = 0;
+        end
 
         #0.1;
-        $readmemh({"tests/cases/bench/", test_name, "/meta.hex"}, meta);
-        $readmemh({"tests/cases/bench/", test_name, "/ops.hex"}, ops);
-        $readmemh({"tests/cases/bench/", test_name, "/reports.hex"}, expected_reports);
-        $readmemh({"tests/cases/bench/", test_name, "/packets.hex"}, expected_packets);
-        $readmemh({"tests/cases/bench/", test_name, "/soft.hex"}, expected_beats);
-        $readmemh({"tests/cases/bench/", test_name, "/sessions.hex"}, session_table);
-        $readmemh({"tests/cases/bench/", test_name, "/idle.hex"}, idle_table);
+        $readmemh({`BENCH_VECTORS, test_name, "/meta.hex"}, meta);
+        $readmemh({`BENCH_VECTORS, test_name, "/ops.hex"}, ops);
+        $readmemh({`BENCH_VECTORS, test_name, "/reports.hex"}, expected_reports);
+        $readmemh({`BENCH_VECTORS, test_name, "/packets.hex"}, expected_packets);
+        $readmemh({`BENCH_VECTORS, test_name, "/soft.hex"}, expected_beats);
+        $readmemh({`BENCH_VECTORS, test_name, "/sessions.hex"}, session_table);
+        $readmemh({`BENCH_VECTORS, test_name, "/idle.hex"}, idle_table);
         op_count = int'(meta[0]);
         report_count = int'(meta[1]);
         packet_count = int'(meta[2]);
@@ -685,12 +712,24 @@ module greigite_bdm_tb;
                 OP_IGNORE_RESTARTS: ignore_restarts = int'(argument);
                 OP_PHY_QUIET: phy_quiet = argument[0];
                 OP_INJECT: begin
-                    inject_lane = int'(argument[1:0]);
                     inject_kind[argument[1:0]] = 4'(argument[7:4]);
-                    inject_frame = int'(argument[47:16]);
-                    inject_session = tx_session[0];
+                    inject_frame[argument[1:0]] = int'(argument[47:16]);
+                    inject_count[argument[1:0]] = int'(op[31:0]);
+                    inject_stride[argument[1:0]] = int'(op[63:32]);
+                    inject_session[argument[1:0]] = tx_session[0];
                 end
                 OP_HOLD_REPORTS: report_hold_end = core_cycle + int'(argument[31:0]);
+                OP_CHECK_ERRORS: begin
+                    // counted LANE_ERRORS reads since the last check against the errors sent between them
+                    for (int k = 0; k < 4; k++) begin
+                        $display("lane %0d: LANE_ERRORS reads add up to %0d, errors sent %0d", k, lane_error_sum[k],
+                                 op[16 * k +: 16]);
+                        if (lane_error_sum[k] != int'(op[16 * k +: 16]))
+                            fail($sformatf("LANE_ERRORS reads of lane %0d add up to %0d, but %0d errors were sent",
+                                           k, lane_error_sum[k], op[16 * k +: 16]));
+                        lane_error_sum[k] = 0;
+                    end
+                end
                 OP_END: finish_run();
                 default: fail($sformatf("unknown operation %0d", code));
             endcase

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// The vector folder, relative to the project root. Release 1.2 reads the
+// vectors of its patched copy.
+`ifndef BENCH_VECTORS
+`define BENCH_VECTORS "tests/cases/bench/"
+`endif
+
 // JESD204B transmitter and PHY word boundary for one lane of the bench
 module lane_transmitter #(
     parameter int LANE = 0
@@ -10,6 +16,8 @@ module lane_transmitter #(
     input  logic         quiet,          // PHY held: no valid words
     input  int           inject_session,
     input  int           inject_frame,
+    input  int           inject_count,   // character errors only, on frames inject_stride apart
+    input  int           inject_stride,
     input  logic [3:0]   inject_kind,
     output logic [31:0]  data,
     output logic [3:0]   ctrl,
@@ -40,7 +48,7 @@ module lane_transmitter #(
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
-        $readmemh({"tests/cases/bench/", test_name, "/samples.hex"}, samples);
+        $readmemh({`BENCH_VECTORS, test_name, "/samples.hex"}, samples);
         for (int i = 0; i < 16; i++)
             history[i] = {4'hF, 32'hBCBCBCBC};
         session = -1;
@@ -156,11 +164,14 @@ module lane_transmitter #(
                         flags = 4'hF;
                         previous_last = 8'hBC;
                     end
+                    if (session == inject_session && inject_kind == 4'd1 && frame >= inject_frame
+                        && (frame - inject_frame) % inject_stride == 0
+                        && (frame - inject_frame) / inject_stride < inject_count) begin
+                        octets[15:8] = 8'hBC;
+                        flags[1] = 1'b1;
+                    end
                     if (session == inject_session && frame == inject_frame) begin
-                        if (inject_kind == 4'd1) begin
-                            octets[15:8] = 8'hBC;
-                            flags[1] = 1'b1;
-                        end else if (inject_kind == 4'd2 && frame % 32 != 31) begin
+                        if (inject_kind == 4'd2 && frame % 32 != 31) begin
                             octets[31:24] = 8'h7C;
                             flags[3] = 1'b1;
                         end

@@ -13,6 +13,9 @@ EDITS = {
     "stuck0": (RUNNING, "            estimate_running <= 1'b0;\n"),
     "plan_ready": ("plan_open & (~plan_valid | plan_take) & rst_n",
                    "plan_open & ~(~plan_valid | plan_take) & rst_n"),
+    # register map revision 1: the LANE_ERRORS read's clear on another address
+    "clear_address": ("assign lane_errors_clear = plan_reading & (plan_report_address == 6'h06);",
+                      "assign lane_errors_clear = plan_reading & (plan_report_address == 6'h07);"),
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in EDITS:

@@ -34,7 +34,7 @@ module writer_equiv (
 );
 
     localparam OUT = 1 + 32 + 3 + 32 + 16 + 1 + 3 + 1 + 128 + 1 + 3 + 2 + 6 + 1 + 10 + 11 + 32 + 16 + 128
-                   + 4 + 5 + 5 + 7 * 28;
+                   + 4 + 5 + 5 + 7 * 28 + 1;
 
     // ESTIMATOR HANDSHAKE
     wire       original_est_job_valid;
@@ -83,7 +83,8 @@ module writer_equiv (
         .eq_rd_data(original_out[426:299]),
         .eq_done_valid(eq_done_valid), .eq_done_buffer(eq_done_buffer),
         .cfg_mu_shift(original_out[430:427]), .cfg_kp_shift(original_out[435:431]),
-        .cfg_ki_shift(original_out[440:436]), .cfg_default_taps(original_out[OUT-1:441])
+        .cfg_ki_shift(original_out[440:436]), .cfg_default_taps(original_out[OUT-2:441]),
+        .lane_errors_clear(original_out[OUT-1])
     );
 
     assign original_out[84] = original_est_job_valid;
@@ -114,7 +115,8 @@ module writer_equiv (
         .eq_rd_data(mutant_out[426:299]),
         .eq_done_valid(eq_done_valid), .eq_done_buffer(eq_done_buffer),
         .cfg_mu_shift(mutant_out[430:427]), .cfg_kp_shift(mutant_out[435:431]),
-        .cfg_ki_shift(mutant_out[440:436]), .cfg_default_taps(mutant_out[OUT-1:441])
+        .cfg_ki_shift(mutant_out[440:436]), .cfg_default_taps(mutant_out[OUT-2:441]),
+        .lane_errors_clear(mutant_out[OUT-1])
     );
 
     // RAM PORTS

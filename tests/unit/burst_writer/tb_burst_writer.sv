@@ -41,7 +41,10 @@ module tb_burst_writer;
     reg  [5:0]          link_event_cause = 6'd0;
     reg  [7:0]          link_event_lanes = 8'd0;
     reg  [31:0]         link_status = 32'h0000_0000;
-    reg  [31:0]         lane_errors = 32'h0000_0000;
+    reg  [31:0]         status_errors = 32'h0000_0000;
+    reg  [31:0]         running_errors = 32'h0000_0000;
+    wire [31:0]         lane_errors;
+    wire                lane_errors_clear;
     wire [31:0]         cfg_time_base;
     wire [15:0]         cfg_link_timeout;
     wire                est_job_valid;
@@ -101,6 +104,7 @@ module tb_burst_writer;
         .link_event_lanes(link_event_lanes),
         .link_status     (link_status),
         .lane_errors     (lane_errors),
+        .lane_errors_clear(lane_errors_clear),
         .cfg_time_base   (cfg_time_base),
         .cfg_link_timeout(cfg_link_timeout),
         .est_job_valid   (est_job_valid),
@@ -286,6 +290,7 @@ module tb_burst_writer;
     // Reports come in the order of the case file, except that those between
     // "set" and "end_set" may come in any order among themselves.
     reg [95:0] expect_value [0:MAX_EXPECT-1];
+    reg [95:0] expect_mask [0:MAX_EXPECT-1];
     integer    expect_beats [0:MAX_EXPECT-1];
     integer    expect_group [0:MAX_EXPECT-1];
     reg        expect_used [0:MAX_EXPECT-1];
@@ -297,6 +302,7 @@ module tb_burst_writer;
 
     task automatic add_expect(input [95:0] value, input integer beats);
         expect_value[expect_count] = value;
+        expect_mask[expect_count] = {96{1'b1}};
         expect_beats[expect_count] = beats;
         expect_group[expect_count] = group_adding;
         expect_used[expect_count] = 1'b0;
@@ -319,7 +325,7 @@ module tb_burst_writer;
             group_current = group_current + 1;
         for (int i = 0; i < expect_count; i = i + 1)
             if (found < 0 && !expect_used[i] && expect_group[i] == group_current
-                && expect_beats[i] == beats && expect_value[i] == value)
+                && expect_beats[i] == beats && (expect_value[i] & expect_mask[i]) == (value & expect_mask[i]))
                 found = i;
         if (found >= 0) begin
             expect_used[found] = 1'b1;
@@ -332,6 +338,37 @@ module tb_burst_writer;
                     $display("  waiting for %0d beats %h %h %h", expect_beats[i],
                              expect_value[i][95:64], expect_value[i][63:32], expect_value[i][31:0]);
         end
+    endtask
+
+    // LANE_ERRORS CLEAR
+    // Each cycle with lane_errors_clear high pairs, in order, with one LANE_ERRORS
+    // reply, whose value must be lane_errors of that cycle. With errors_running,
+    // lane_errors differs in every cycle, so the pair also fixes the cycle.
+    reg        errors_running = 1'b0;
+    reg [31:0] clear_values [$];
+    integer    clears = 0;
+
+    always @(posedge clk) begin
+        if (lane_errors_clear === 1'bx)
+            fail("lane_errors_clear unknown");
+        if (rst_n && lane_errors_clear) begin
+            clear_values.push_back(lane_errors);
+            clears = clears + 1;
+        end
+        running_errors <= {8'hE5, cycle[23:0]};
+    end
+
+    assign lane_errors = errors_running ? running_errors : status_errors;
+
+    task automatic check_clear(input [31:0] value);
+        reg [31:0] taken;
+        if (clear_values.size() == 0) begin
+            fail($sformatf("LANE_ERRORS reply %h without lane_errors_clear", value));
+            return;
+        end
+        taken = clear_values.pop_front();
+        if (taken != value)
+            fail($sformatf("LANE_ERRORS reply %h, lane_errors was %h in the clear cycle", value, taken));
     endtask
 
     // REPORT MONITOR
@@ -364,6 +401,8 @@ module tb_burst_writer;
                 else
                     match_report({packet[0], packet_beats > 1 ? packet[1] : 32'd0,
                                   packet_beats > 2 ? packet[2] : 32'd0}, packet_beats);
+                if (packet_beats == 2 && packet[0] == {4'd3, 22'd0, 6'h06})
+                    check_clear(packet[1]);
                 packet_beats = 0;
             end
         end
@@ -655,6 +694,7 @@ module tb_burst_writer;
                     plan_read = plan_write;
                     repeat (a1) step();
                     plan_accepted = plan_write;     // beats cut by the reset are gone
+                    clear_values.delete();
                     rst_n = 1'b1;
                 end
                 "up": up_request = 1'b1;
@@ -719,6 +759,16 @@ module tb_burst_writer;
                 "expect_reg": begin
                     void'($sscanf(line, "%s %h %h", command, h1, h2));
                     add_expect({4'd3, 22'd0, h1[5:0], h2, 32'd0}, 2);
+                end
+                "expect_reg_any": begin
+                    // the value is checked against the clear cycle
+                    void'($sscanf(line, "%s %h", command, h1));
+                    add_expect({4'd3, 22'd0, h1[5:0], 64'd0}, 2);
+                    expect_mask[expect_count - 1] = {32'hFFFF_FFFF, 32'd0, 32'hFFFF_FFFF};
+                end
+                "errors_running": begin
+                    void'($sscanf(line, "%s %d", command, a1));
+                    errors_running = a1[0];
                 end
                 "expect_stage": begin
                     h1 = equalize_most > 65535 ? 32'hFFFF : equalize_most;
@@ -812,7 +862,7 @@ module tb_burst_writer;
                 "status": begin
                     void'($sscanf(line, "%s %h %h", command, h1, h2));
                     link_status = h1;
-                    lane_errors = h2;
+                    status_errors = h2;
                 end
                 default: fail($sformatf("unknown command %s", command));
             endcase
@@ -826,8 +876,10 @@ module tb_burst_writer;
             fail($sformatf("%0d of %0d estimator jobs seen", estimate_order_seen, estimate_order_count));
         if (equalize_order_seen != equalize_order_count)
             fail($sformatf("%0d of %0d equalizer jobs seen", equalize_order_seen, equalize_order_count));
-        $display("%s: %0d reports, %0d estimator jobs, %0d equalizer jobs, %0d refused reads, %0d cycles",
-                 case_name, expect_matched, estimate_jobs, equalize_jobs, refused, cycle);
+        if (clear_values.size() != 0)
+            fail($sformatf("%0d lane_errors_clear cycles without a LANE_ERRORS reply", clear_values.size()));
+        $display("%s: %0d reports, %0d estimator jobs, %0d equalizer jobs, %0d refused reads, %0d lane error clears, %0d cycles",
+                 case_name, expect_matched, estimate_jobs, equalize_jobs, refused, clears, cycle);
         if (errors == 0)
             $display("PASS %s", case_name);
         else

@@ -26,6 +26,7 @@ module link_bench;
     logic [3:0]   lane_valid = 4'd0;
     logic [31:0]  cfg_time_base = 32'd0;
     logic [15:0]  cfg_link_timeout = 16'd64;
+    logic         lane_errors_clear = 1'b0;
 
     wire          frame_valid;
     wire [31:0]   frame_time;
@@ -72,7 +73,8 @@ module link_bench;
         .link_event_cause(link_event_cause),
         .link_event_lanes(link_event_lanes),
         .link_status     (link_status),
-        .lane_errors     (lane_errors)
+        .lane_errors     (lane_errors),
+        .lane_errors_clear(lane_errors_clear)
     );
 
     int errors = 0;
@@ -240,6 +242,48 @@ module link_bench;
         core_rst_n = 1'b1;
     endtask
 
+    // LANE_ERRORS READ
+    // The writer's read strobe, raised for one cycle of the given kind: no frame
+    // counted, a frame counted without errors, or a frame with errors on lane N.
+    // The deskew's count registers are looked at to find that cycle.
+    function automatic bit read_cycle(input string kind);
+        logic [15:0] steps = {dut.deskew.errors[3].step, dut.deskew.errors[2].step,
+                              dut.deskew.errors[1].step, dut.deskew.errors[0].step};
+        if (kind == "idle")
+            return !dut.deskew.error_valid;
+        if (kind == "frame")
+            return dut.deskew.error_valid && steps == 16'd0;
+        return dut.deskew.error_valid && steps[4 * kind.substr(4, 4).atoi() +: 4] != 4'd0;
+    endfunction
+
+    task automatic read_errors(input string value, input string after, input string kind);
+        logic [31:0] taken;
+        longint      deadline = $time + 400_000_000;
+        if (kind != "idle" && kind != "frame" && !(kind.len() == 5 && kind.substr(0, 3) == "lane" && kind[4] inside {"0", "1", "2", "3"})) begin
+            fail({"unknown read cycle ", kind});
+            return;
+        end
+        @(posedge core_clk);
+        #300;
+        while (!read_cycle(kind) && $time < deadline) begin
+            @(posedge core_clk);
+            #300;
+        end
+        if (!read_cycle(kind)) begin
+            fail({"no ", kind, " cycle for a LANE_ERRORS read"});
+            return;
+        end
+        taken = lane_errors;
+        lane_errors_clear = 1'b1;
+        @(posedge core_clk);
+        #300;
+        lane_errors_clear = 1'b0;
+        if (taken !== value.atohex())
+            fail($sformatf("LANE_ERRORS read %h, expected %s", taken, value));
+        if (lane_errors !== after.atohex())
+            fail($sformatf("LANE_ERRORS %h after the read (%s cycle), expected %s", lane_errors, kind, after));
+    endtask
+
     // Splits a script line at blanks into a command and up to three arguments.
     task automatic split(input string line, output string command, output string arguments [3], output int fields);
         string word = "";
@@ -317,6 +361,7 @@ module link_bench;
                     if (lane_errors !== arguments[0].atohex())
                         fail($sformatf("LANE_ERRORS %h, expected %s", lane_errors, arguments[0]));
                 end
+                "read": read_errors(arguments[0], arguments[1], arguments[2]);
                 "status": begin
                     if ((link_status & arguments[1].atohex()) !== arguments[0].atohex())
                         fail($sformatf("LINK_STATUS %h, expected %s under mask %s", link_status, arguments[0], arguments[1]));

@@ -33,7 +33,8 @@ module link_harness (
     output wire [5:0]   link_event_cause,
     output wire [7:0]   link_event_lanes,
     output wire [31:0]  link_status,
-    output wire [31:0]  lane_errors
+    output wire [31:0]  lane_errors,
+    input  wire         lane_errors_clear
 );
 
     wire core_sync_rst_n;

@@ -87,5 +87,6 @@
         .link_event_cause(link_event_cause),
         .link_event_lanes(link_event_lanes),
         .link_status     (link_status),
-        .lane_errors     (lane_errors)
+        .lane_errors     (lane_errors),
+        .lane_errors_clear(lane_errors_clear)
     );

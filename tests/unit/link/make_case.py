@@ -24,6 +24,11 @@ def stream_settings(case_path):
                 elif key == "corrupt":
                     settings["corrupt"].append(tuple(int(value, 0) for value in fields[index + 1:index + 6]))
                     index += 6
+                elif key == "corrupt_run":
+                    lane, first, count, position, octet, control = (int(value, 0) for value in fields[index + 1:index + 7])
+                    for frame in range(first, first + count):
+                        settings["corrupt"].append((lane, frame, position, octet, control))
+                    index += 7
                 else:
                     settings[key] = int(fields[index + 1])
                     index += 2
