@@ -8,15 +8,17 @@ module link_bench;
     localparam [31:0] IDLE_WORD = 32'hBCBCBCBC;
 
     // CLOCKS
-    // Four unrelated lane clocks near 100 MHz and the 800 MHz core clock.
+    // Four unrelated lane clocks near 100 MHz and the 800 MHz core clock. A stopped
+    // lane clock stays low and restarts with a whole high phase.
     logic       core_clk = 1'b0;
     logic [3:0] lane_clk = 4'd0;
+    logic [3:0] lane_clock_on = 4'hF;
 
     always #625 core_clk = ~core_clk;
-    initial begin #1300; forever #5000 lane_clk[0] = ~lane_clk[0]; end
-    initial begin #3700; forever #5001 lane_clk[1] = ~lane_clk[1]; end
-    initial begin #7100; forever #4999 lane_clk[2] = ~lane_clk[2]; end
-    initial begin #2900; forever #5002 lane_clk[3] = ~lane_clk[3]; end
+    initial begin #1300; forever #5000 lane_clk[0] = ~lane_clk[0] & lane_clock_on[0]; end
+    initial begin #3700; forever #5001 lane_clk[1] = ~lane_clk[1] & lane_clock_on[1]; end
+    initial begin #7100; forever #4999 lane_clk[2] = ~lane_clk[2] & lane_clock_on[2]; end
+    initial begin #2900; forever #5002 lane_clk[3] = ~lane_clk[3] & lane_clock_on[3]; end
 
     // DEVICE
     logic         core_rst_n = 1'b0;
@@ -85,16 +87,20 @@ module link_bench;
     endtask
 
     // RESTART RESPONDER
-    // The controller restarts the link through the PHY some time after a restart request.
+    // The controller restarts the link through the PHY a fixed time after every restart
+    // request, however many are outstanding. Lane N starts each restart that much later
+    // again (restart_skew), as a PHY with lane skew would.
     int     ignore_restarts = 0;
-    longint restart_at = 0;
+    longint restart_latency = 400000;
+    longint restart_skew [4] = '{0, 0, 0, 0};
+    longint restart_times [$];
 
     always @(posedge core_clk) begin
         if (link_event && link_event_code == 4'd1) begin
             if (ignore_restarts > 0)
                 ignore_restarts--;
             else
-                restart_at = $time + 400000;
+                restart_times.push_back($time + restart_latency);
         end
     end
 
@@ -107,7 +113,7 @@ module link_bench;
             logic [36:0] words [MAX_WORDS];
             int          index = 0;
             bit          streaming = 0;
-            longint      started_at = 0;
+            int          restarts = 0;
 
             initial begin
                 string path;
@@ -118,8 +124,8 @@ module link_bench;
             end
 
             always @(posedge lane_clk[n]) begin
-                if (restart_at != 0 && $time >= restart_at && started_at != restart_at) begin
-                    started_at = restart_at;
+                if (restarts < restart_times.size() && $time >= restart_times[restarts] + restart_skew[n]) begin
+                    restarts++;
                     streaming = 1;
                     index = 0;
                 end
@@ -200,6 +206,46 @@ module link_bench;
                 $display("%0t ns: LINK_STATUS %h LANE_ERRORS %h", $time / 1000, link_status, lane_errors);
             end
     end
+
+    // POWER-UP STATE
+    // Random values in the lane-side flops of every lane, standing for the state that
+    // a lane holds after power-up until its clock first runs.
+    int unsigned random_state;
+
+    function automatic int unsigned draw(input int bits);
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state & ((1 << bits) - 1);
+    endfunction
+
+`define DEPOSIT_LANE(n) \
+        dut.lanes[n].buffer.arm_sync.stage1 = 1'(draw(1)); \
+        dut.lanes[n].buffer.arm_sync.stage2 = 1'(draw(1)); \
+        dut.lanes[n].buffer.write_ack = 1'(draw(1)); \
+        dut.lanes[n].buffer.write_pointer = 6'(draw(6)); \
+        dut.lanes[n].buffer.write_gray = 6'(draw(6)); \
+        dut.lanes[n].buffer.write_overflow = 1'(draw(1)); \
+        dut.lanes[n].buffer.read_pointer_sync.stage1 = 6'(draw(6)); \
+        dut.lanes[n].buffer.read_pointer_sync.stage2 = 6'(draw(6)); \
+        dut.lanes[n].receiver.in_sync = 1'(draw(1)); \
+        dut.lanes[n].receiver.fault = 1'(draw(1)); \
+        $display("%0t ns: lane %0d arm %b%b ack %b pointer %h gray %h overflow %b read %h %h in_sync %b fault %b", \
+                 $time / 1000, n, dut.lanes[n].buffer.arm_sync.stage1, dut.lanes[n].buffer.arm_sync.stage2, \
+                 dut.lanes[n].buffer.write_ack, dut.lanes[n].buffer.write_pointer, dut.lanes[n].buffer.write_gray, \
+                 dut.lanes[n].buffer.write_overflow, dut.lanes[n].buffer.read_pointer_sync.stage1, \
+                 dut.lanes[n].buffer.read_pointer_sync.stage2, dut.lanes[n].receiver.in_sync, dut.lanes[n].receiver.fault);
+
+    // Only lanes whose clocks are stopped take the values, so that they hold them.
+    task automatic deposit(input int seed);
+        random_state = 32'h9E3779B9 ^ seed;
+        if (lane_clock_on != 4'd0)
+            fail("deposit with a lane clock running");
+        `DEPOSIT_LANE(0)
+        `DEPOSIT_LANE(1)
+        `DEPOSIT_LANE(2)
+        `DEPOSIT_LANE(3)
+    endtask
 
     // SCRIPT
     task automatic wait_ns(input longint ns);
@@ -284,18 +330,18 @@ module link_bench;
             fail($sformatf("LANE_ERRORS %h after the read (%s cycle), expected %s", lane_errors, kind, after));
     endtask
 
-    // Splits a script line at blanks into a command and up to three arguments.
-    task automatic split(input string line, output string command, output string arguments [3], output int fields);
+    // Splits a script line at blanks into a command and up to four arguments.
+    task automatic split(input string line, output string command, output string arguments [4], output int fields);
         string word = "";
         fields = 0;
         command = "";
-        arguments = '{"", "", ""};
+        arguments = '{"", "", "", ""};
         for (int i = 0; i <= line.len(); i++) begin
             if (i == line.len() || line[i] == " " || line[i] == "\n" || line[i] == "\t") begin
                 if (word.len() != 0) begin
                     if (fields == 0)
                         command = word;
-                    else if (fields <= 3)
+                    else if (fields <= 4)
                         arguments[fields - 1] = word;
                     fields++;
                     word = "";
@@ -309,7 +355,7 @@ module link_bench;
         string case_path;
         string line;
         string command;
-        string arguments [3];
+        string arguments [4];
         int    file;
         int    fields;
 
@@ -334,6 +380,11 @@ module link_bench;
                 "time_base": cfg_time_base = arguments[0].atohex();
                 "timeout": cfg_link_timeout = arguments[0].atoi();
                 "ignore": ignore_restarts = arguments[0].atoi();
+                "latency": restart_latency = longint'(arguments[0].atoi()) * 1000;
+                "restart_skew": for (int n = 0; n < 4; n++)
+                    restart_skew[n] = longint'(arguments[n].atoi()) * 1000;
+                "clocks": lane_clock_on = 4'(arguments[0].atohex());
+                "deposit": deposit(arguments[0].atoi());
                 "wait": wait_ns(arguments[0].atoi());
                 "core_release": core_rst_n = 1'b1;
                 "core_reset": core_reset(arguments[0].atoi());

@@ -13,7 +13,7 @@ if section not in open(sys.argv[2]).read():
     sys.exit("rtl/greigite_bdm.v: lane section differs from " + sys.argv[1])
 PY
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
     --top-module link_bench -Mdir $build/obj -o link_bench \
     -Itests/unit/link \
     tests/unit/link/link_bench.sv tests/unit/link/link_harness.v \
