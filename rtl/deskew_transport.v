@@ -8,6 +8,7 @@ module deskew_transport (
     // ELASTIC BUFFERS
     input  wire [3:0]   lane_available,
     input  wire [3:0]   lane_ack,
+    input  wire [3:0]   lane_released,
     input  wire [3:0]   lane_in_sync,
     input  wire [3:0]   lane_fault,
     input  wire [3:0]   lane_overflow,
@@ -49,6 +50,11 @@ module deskew_transport (
     reg        repeat_request;
     reg [3:0]  alignment_fault;
 
+    // LANE HANDSHAKE
+    // An acknowledge counts only while the lane is seen out of reset.
+    wire [3:0] lane_armed = lane_ack & lane_released;
+    wire [3:0] lane_cleared = ~lane_ack & lane_released;
+
     // BUFFER HEADS
     wire [3:0] head_first;
     wire [3:0] head_misaligned;
@@ -73,7 +79,7 @@ module deskew_transport (
     wire [5:0] cause;
 
     assign cause[0] = 1'b0;
-    assign cause[1] = reading & ~(&lane_ack);
+    assign cause[1] = reading & ~(&lane_armed);
     assign cause[2] = framed & (|lane_fault);
     assign cause[3] = reading & (|lane_overflow);
     assign cause[4] = reading & (|new_alignment_fault);
@@ -113,24 +119,24 @@ module deskew_transport (
             link_event <= 1'b1;
             link_event_code <= EVENT_DOWN;
             link_event_cause <= 6'b000001;
-            link_event_lanes <= {fault_lanes, ~lane_ack};
+            link_event_lanes <= {fault_lanes, ~lane_armed};
         end else begin
             read_done <= read;
             link_event <= 1'b0;
             link_event_code <= EVENT_DOWN;
             link_event_cause <= 6'b000001;
-            link_event_lanes <= {fault_lanes, ~lane_ack};
+            link_event_lanes <= {fault_lanes, ~lane_armed};
 
             case (state)
                 DOWN: begin
-                    if (~|lane_ack) begin
+                    if (&lane_cleared) begin
                         state <= ARMING;
                         arm <= 1'b1;
                     end
                 end
 
                 ARMING: begin
-                    if (&lane_ack) begin
+                    if (&lane_armed) begin
                         state <= WAITING;
                         repeat_request <= 1'b0;
                         link_event <= 1'b1;
@@ -277,7 +283,7 @@ module deskew_transport (
         if (!rst_n)
             link_status <= 32'd0;
         else
-            link_status <= {5'd0, state, 4'd0, lane_fault | alignment_fault, 4'd0, lane_in_sync, lane_ack, 3'd0, link_up};
+            link_status <= {5'd0, state, 4'd0, lane_fault | alignment_fault, 4'd0, lane_in_sync, lane_armed, 3'd0, link_up};
     end
 
 endmodule

@@ -16,6 +16,7 @@ module elastic_buffer (
     output wire [45:0] read_data,
     output reg         available,
     output wire        ack,
+    output wire        released,        // lane out of reset
     output wire        in_sync,
     output wire        fault,
     output wire        overflow
@@ -69,8 +70,12 @@ module elastic_buffer (
             write_overflow <= 1'b1;
     end
 
+    // The acknowledge follows arm in reset as well, so that a lane in reset still
+    // clears its pointers before arm rises again. The core trusts it only while it
+    // sees the lane released, because a lane clock that has not run since power-up
+    // leaves it unknown.
     always @(posedge write_clk) begin
-        write_ack <= write_arm & write_rst_n;
+        write_ack <= write_arm;
     end
 
     sync_2ff #(.WIDTH(6)) read_pointer_sync (
@@ -125,10 +130,12 @@ module elastic_buffer (
     end
 
     // LANE STATUS INTO THE CORE DOMAIN
-    sync_2ff #(.WIDTH(4)) status_sync (
+    // write_rst_n comes straight from the lane's reset synchronizer, which asserts
+    // without a lane clock edge.
+    sync_2ff #(.WIDTH(5)) status_sync (
         .clk     (read_clk),
-        .async_in({write_ack, write_overflow, write_fault, write_in_sync}),
-        .sync_out({ack, overflow, fault, in_sync})
+        .async_in({write_rst_n, write_ack, write_overflow, write_fault, write_in_sync}),
+        .sync_out({released, ack, overflow, fault, in_sync})
     );
 
 endmodule

@@ -91,6 +91,7 @@ module greigite_bdm #(
     wire [183:0] lane_words;
     wire [3:0]   lane_available;
     wire [3:0]   lane_ack;
+    wire [3:0]   lane_released;
     wire [3:0]   lane_in_sync;
     wire [3:0]   lane_fault;
     wire [3:0]   lane_overflow;
@@ -139,6 +140,7 @@ module greigite_bdm #(
                 .read_data    (lane_words[46*lane +: 46]),
                 .available    (lane_available[lane]),
                 .ack          (lane_ack[lane]),
+                .released     (lane_released[lane]),
                 .in_sync      (lane_in_sync[lane]),
                 .fault        (lane_fault[lane]),
                 .overflow     (lane_overflow[lane])
@@ -153,6 +155,7 @@ module greigite_bdm #(
         .cfg_link_timeout(cfg_link_timeout),
         .lane_available  (lane_available),
         .lane_ack        (lane_ack),
+        .lane_released   (lane_released),
         .lane_in_sync    (lane_in_sync),
         .lane_fault      (lane_fault),
         .lane_overflow   (lane_overflow),

@@ -47,8 +47,8 @@ reason = "alignment arm level from the deskew unit, held until each lane acknowl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes[*].buffer.write_ack", "lanes[*].buffer.write_overflow", "lanes[*].receiver.fault", "lanes[*].receiver.in_sync"]
-reason = "lane status levels into the core: arm acknowledge, overflow, code fault and character lock"
+from = ["lanes[*].buffer.write_ack", "lanes[*].buffer.write_overflow", "lanes[*].receiver.fault", "lanes[*].receiver.in_sync", "lanes[*].lane_reset_sync.stage2"]
+reason = "lane status levels into the core: arm acknowledge, overflow, code fault, character lock and the lane's reset level"
 
 [[crossing]]
 scheme = "reset"
