@@ -48,6 +48,7 @@ module deskew_transport (
     reg        read_done;               // buffer heads are on lane_words
     reg [6:0]  skip_count;
     reg        repeat_request;
+    reg        after_failure;           // down since a failure, not a timeout or core reset
     reg [3:0]  alignment_fault;
 
     // LANE HANDSHAKE
@@ -108,6 +109,34 @@ module deskew_transport (
         end
     end
 
+    // RESTART UNDER WAY
+    // A lane in code-group sync with its fault set has left its frame stream and now
+    // receives /K/, as at the start of a PHY restart. If every lane has shown this
+    // since a failure, the request is withheld and the link aligns on that restart's
+    // own ILAS, so that a surplus request costs one realignment and not a new request.
+    // The /K/ runs can reach the lanes up to 12 words apart, so once one lane shows
+    // it, arming waits up to 128 cycles for the others.
+    wire [3:0] lane_restarting = lane_in_sync & lane_fault & lane_released;
+    reg  [3:0] restart_seen;
+    reg  [7:0] arming_cycles;
+
+    wire restart_running = after_failure & (&restart_seen);
+    wire restart_partial = after_failure & (|restart_seen) & ~(&restart_seen) & ~arming_cycles[7];
+
+    always @(posedge clk) begin
+        if (!rst_n || !(state == DOWN || state == ARMING))
+            restart_seen <= 4'd0;
+        else
+            restart_seen <= (restart_seen | lane_restarting) & lane_released;
+    end
+
+    always @(posedge clk) begin
+        if (state != ARMING)
+            arming_cycles <= 8'd0;
+        else if (!arming_cycles[7])
+            arming_cycles <= arming_cycles + 8'd1;
+    end
+
     // LINK STATE
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -115,6 +144,7 @@ module deskew_transport (
             arm <= 1'b0;
             read_done <= 1'b0;
             repeat_request <= 1'b0;
+            after_failure <= 1'b0;
             link_up <= 1'b0;
             link_event <= 1'b1;
             link_event_code <= EVENT_DOWN;
@@ -136,12 +166,15 @@ module deskew_transport (
                 end
 
                 ARMING: begin
-                    if (&lane_armed) begin
+                    if (&lane_armed && !restart_partial) begin
                         state <= WAITING;
                         repeat_request <= 1'b0;
-                        link_event <= 1'b1;
-                        link_event_code <= EVENT_RESTART;
-                        link_event_cause <= {repeat_request, 5'd0};
+                        after_failure <= 1'b0;
+                        if (!restart_running) begin
+                            link_event <= 1'b1;
+                            link_event_code <= EVENT_RESTART;
+                            link_event_cause <= {repeat_request, 5'd0};
+                        end
                     end
                 end
 
@@ -149,6 +182,7 @@ module deskew_transport (
                     if (failure) begin
                         state <= DOWN;
                         arm <= 1'b0;
+                        after_failure <= 1'b1;
                         link_event <= 1'b1;
                         link_event_cause <= cause;
                     end else if (timed_out) begin
@@ -164,6 +198,7 @@ module deskew_transport (
                     if (failure) begin
                         state <= DOWN;
                         arm <= 1'b0;
+                        after_failure <= 1'b1;
                         link_up <= 1'b0;
                         link_event <= 1'b1;
                         link_event_cause <= cause;
