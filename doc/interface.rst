@@ -300,7 +300,7 @@ The frequency estimate is zero in every report but a demodulated one.
    * - 0
      - Link down. The cause bits say why: [8] core reset, [9] a lane in reset or not acknowledging, [10] a lane lost code-group synchronization, [11] a buffer overflow, [12] an alignment error.
    * - 1
-     - Restart request. Every lane is out of reset and armed, and the tile waits for an ILAS. The controller restarts the link through the PHY when it reads this report. Cause [13] is set when the request is repeated because no alignment followed within ``LINK_TIMEOUT``.
+     - Restart request. Every lane is out of reset and armed, and the tile waits for an ILAS. The controller restarts the link through the PHY when it reads this report. Cause [13] is set when the request is repeated because no alignment followed within ``LINK_TIMEOUT``. After a link down, no request is sent if every lane is already receiving the /K/ words of a PHY restart by the end of arming, and the link aligns on that restart instead. A controller that restarts the PHY once for every request it reads, with any latency, therefore gets the link up after the restart that follows the last failure.
    * - 2
      - Link up. All four lanes are aligned and the first user-data frame has been released.
 
@@ -355,8 +355,9 @@ Resets
 
 Each of the five reset ports acts on its own domain alone.
 
-- A core reset clears the core side: descriptor queues, burst buffers' state, the estimator and equalizer, the reports and soft packets in flight, and the tap-store valid flags, so every terminal's next burst starts from the default taps. The configuration registers return to their reset values. The tile leaves reset with the link down and sends a link-down report with cause [8] as its first report. It then sends a restart request once every lane acknowledges.
-- A reset of lane N clears that lane's receiver, which returns to code-group search. The core sees the lane stop acknowledging and takes the link down with cause [9], aborts the bursts that are filling, and sends a restart request once every lane acknowledges again.
+- A core reset clears the core side: descriptor queues, burst buffers' state, the estimator and equalizer, the reports and soft packets in flight, and the tap-store valid flags, so every terminal's next burst starts from the default taps. The configuration registers return to their reset values. The tile leaves reset with the link down and sends a link-down report with cause [8] as its first report. It then sends a restart request once every lane is out of reset and acknowledges.
+- A reset of lane N clears that lane's receiver, which returns to code-group search. The core sees the lane in reset and takes the link down with cause [9], aborts the bursts that are filling, and sends one restart request once every lane is out of reset and acknowledges again. A lane reset of any length, on one lane or on all four together, gives one link down and one request.
+- Whenever a lane clock has been stopped, as at power-up before the PHY has locked, the lane reset must be asserted before the clock runs again and stay asserted for as many running clock edges as the PHY lane view gives (Reset and link restart).
 - While ``core_rst_n`` is low, ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are low at every clock edge. A report or soft packet that was cut by a core reset is not finished. The next packet opens with ``rpt_tuser`` or ``soft_tuser`` high, and a receiver must discard an open packet when it sees a first beat.
 - Lane words are ignored while the lane or the core is in reset.
 

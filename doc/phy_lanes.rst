@@ -227,10 +227,10 @@ Reset and link restart
 
 The tile has no SYNC~ output. It asks the burst-time-plan controller for a link restart with a report, and the controller restarts the link through the PHY. The path from the controller to the PHY is outside the tile and is not described in the project.
 
-The core raises ``arm`` to all four lanes, and each lane returns an acknowledge, which is its own view of ``arm`` while the lane is out of reset. A lane's write pointer is cleared only while ``arm`` is low in its domain. From a core reset, a link failure or a lane reset, the link comes up as follows:
+The core raises ``arm`` to all four lanes, and each lane returns an acknowledge, which is its own view of ``arm``. A lane keeps sampling ``arm`` in reset as long as its clock runs, and the core counts its acknowledge only while it sees the lane out of reset. A lane's write pointer is cleared only while ``arm`` is low in its domain. From a core reset, a link failure or a lane reset, the link comes up as follows:
 
-1. Link down: ``arm`` is low. The tile waits until every lane acknowledges low.
-2. Arming: ``arm`` goes high. The tile waits until every lane acknowledges high, then sends the restart request (link event 1).
+1. Link down: ``arm`` is low. The tile waits until every lane is out of reset and acknowledges low, so every lane has cleared its write pointer before ``arm`` rises again.
+2. Arming: ``arm`` goes high. The tile waits until every lane is out of reset and acknowledges high, then sends the restart request (link event 1), unless a PHY restart is already under way (below).
 3. Waiting for alignment: the PHY sends /K/ for code-group synchronization and then the ILAS on all four lanes. Each lane writes its buffer from its first /A/ frame.
 4. Aligned: all four buffer heads carry the first /A/ frame. The rest of the ILAS is discarded.
 5. Up: the 97th frame after the first /A/ frame is released as the first user-data frame, and the tile sends link up (link event 2).
@@ -244,13 +244,17 @@ If no alignment follows a restart request within ``LINK_TIMEOUT`` x 1,024 core c
    * - Event
      - Tile's response
    * - ``laneN_rst_n`` low
-     - Lane N returns to code-group search, stops writing and stops acknowledging, and its words are ignored. The core takes the link down with cause [9] and aborts the bursts that are filling. The sequence restarts at step 1, and the restart request waits until the lane is out of reset and acknowledges.
+     - Lane N returns to code-group search and stops writing, and its words are ignored. The core takes the link down with cause [9] and aborts the bursts that are filling. The sequence restarts at step 1 and stays there until the lane is out of reset, and the one restart request waits until every lane is out of reset and acknowledges.
    * - ``core_rst_n`` low
      - The core side is cleared. The tile leaves reset with the link down, its first report is link down with cause [8], and ``arm`` stays low until every lane has acknowledged low, which also covers a reset pulse shorter than a lane synchronizer.
    * - Lane fault, overflow or alignment error
      - The link goes down in the same cycle with its cause, the failing frame is not released, and the sequence restarts at step 1.
 
 The tile sends a restart request only when every lane is out of reset and has acknowledged ``arm`` high. A restart that the PHY completes while a lane is still in reset would leave that lane searching for /K/ in user data, with nothing left to trigger a new request.
+
+A PHY restart whose /K/ words reach the link once it is aligned or up takes the link down with cause [10], like any loss of the frame stream. So that one surplus request does not keep a restart in flight for ever, the tile does not ask again for a restart that is already under way. From a failure to the end of arming, it notes each lane that it sees in code-group sync without an /R/ yet after dropping out of its frame stream. If every lane has been seen so, arming ends without the request and the link aligns on that restart's own ILAS. If only some lanes have, the tile waits up to 128 core cycles from the start of arming for the rest, because the /K/ words can reach the lanes up to 12 words apart, and then sends the request. After a ``LINK_TIMEOUT`` repeat or a core reset the request is always sent. A controller that restarts the PHY once for every request it reads, with any latency, therefore gets the link up after the restart that follows the last failure, and a surplus request costs one link-down report and one realignment.
+
+Whenever a lane clock has been stopped, as at power-up until the PHY has locked, the lane reset must be asserted before the clock runs again and stay asserted for at least four rising edges of the running lane clock before it is released. The lane's flops hold unknown or stale values while the clock is stopped. With this limit the lane has sampled ``arm`` low, which the core holds while any lane is in reset, and cleared its pointers and acknowledge before the core sees it out of reset.
 
 Not fixed by the project
 ------------------------
@@ -266,4 +270,4 @@ The following are not given anywhere in the project, and this note makes no assu
 Verification
 ------------
 
-The lane path is covered by the link unit testbench. It drives PHY words made by the reference model's JESD204B transmitter into a harness that holds the same lane section as the top level, and checks every released frame and link event against the model. Its cases cover lanes off the word boundary, 12 words of skew, lane and core resets of many lengths, lanes held in reset, the restart timeout and lane errors. It uses ideal synchronizers, so a Gray pointer sampled mid-change does not occur there, and the crossings rest on the Gray registers and the delay bounds on the pointer buses. The testbench's PHY is the model, so the tile has not been run against a PHY's own model or netlist.
+The lane path is covered by the link unit testbench. It drives PHY words made by the reference model's JESD204B transmitter into a harness that holds the same lane section as the top level, and checks every released frame and link event against the model. Its cases cover lanes off the word boundary, 12 words of skew, lane and core resets of many lengths, lanes held in reset, the restart timeout and lane errors. Further cases cover the controller answering restart requests late (1,500 core cycles), with lane skew in the PHY restart, all four lane resets together from 1 ns to 200 ns, and power-up from random lane states with the lane clocks stopped and the lane resets asserted, released 100 lane cycles after the clocks start or after the least number of edges given above. It uses ideal synchronizers, so a Gray pointer sampled mid-change does not occur there, and the crossings rest on the Gray registers and the delay bounds on the pointer buses. The testbench's PHY is the model, so the tile has not been run against a PHY's own model or netlist.

@@ -151,9 +151,10 @@ Each domain has its own active-low reset port (``core_rst_n``, ``lane0_rst_n`` t
 
 A reset of one domain alone is a supported event:
 
-- Lane reset. The lane returns to code-group search and stops writing. The core sees the lane stop acknowledging, stops all four read pointers, aborts the bursts that are filling, reports the link down, drops ``arm`` to all four lanes and raises it again once all four acknowledge low. A lane's write pointer and its Gray register are cleared only through this handshake, never by the lane reset, so the core never sees a pointer jump. The core also takes the link down when a buffer's occupancy reads above 32.
+- Lane reset. The lane returns to code-group search and stops writing. The core sees the lane in reset through a synchronized copy of the lane reset synchronizer's output, stops all four read pointers, aborts the bursts that are filling, reports the link down, drops ``arm`` to all four lanes and raises it again only once all four are out of reset and acknowledge low. A lane acknowledges its own view of ``arm`` and keeps sampling it in reset while its clock runs, so ``arm`` rises again only after every lane has seen it low. A lane's write pointer and its Gray register are cleared only through this handshake, never by the lane reset, so the core never sees a pointer jump. The core also takes the link down when a buffer's occupancy reads above 32.
+- Stopped lane clock. A lane clock may be stopped, as at power-up before the PHY has locked. The lane reset must then be asserted before the clock runs again and stay asserted for the number of running clock edges that the PHY lane view gives, so that the lane clears its pointers and acknowledge before the core sees it out of reset.
 - Core reset. The core side is cleared. The tile leaves reset with the link down and its first report is link down, so the controller knows that the link must be restarted. ``arm`` stays low until every lane has acknowledged it low, which also covers a reset pulse shorter than a lane synchronizer.
-- Link restart. The tile has no SYNC~ output, so the controller restarts the link through the PHY. The tile asks for that with a restart-request report, which it sends only when every lane is out of reset and has acknowledged ``arm`` high, because a restart that completes while a lane is still in reset would leave that lane searching for /K/ in user data with nothing left to trigger a new report. If no alignment follows within ``LINK_TIMEOUT``, the request is repeated.
+- Link restart. The tile has no SYNC~ output, so the controller restarts the link through the PHY. The tile asks for that with a restart-request report, which it sends only when every lane is out of reset and has acknowledged ``arm`` high, because a restart that completes while a lane is still in reset would leave that lane searching for /K/ in user data with nothing left to trigger a new report. If no alignment follows within ``LINK_TIMEOUT``, the request is repeated. A PHY restart that reaches an aligned link is itself a failure, so after a failure the tile sends no request when every lane has been seen receiving that restart's /K/ words by the end of arming, and aligns on it instead. One surplus request then costs one realignment rather than a restart in flight for ever.
 - Sample time. The first user-data frame after each alignment takes the value of ``TIME_BASE``, and the time advances by one per frame. A descriptor therefore means the same samples whatever happened to the link before. Descriptors that reach the head of a queue while the link is down are dropped with a report each.
 
 No port accepts a transfer while the logic behind it is in reset. ``plan_tready``, ``rpt_tvalid`` and ``soft_tvalid`` are ANDed with the asynchronously asserted output of the core ``reset_sync``, so they are low at every edge that reset covers, and the path from ``core_rst_n`` to those ports is bounded by ``set_max_delay``. A packet that a core reset cuts short is never finished, so the report and soft-bit streams mark every packet's first beat with ``tuser``, and a receiver discards an open packet when a first beat arrives.

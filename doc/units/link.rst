@@ -65,7 +65,8 @@ Each buffer is one ``ram_32x46_2clk`` written on the lane clock and read on ``co
 - The write pointer and its Gray register are cleared only while ``arm`` is low in the lane domain. A lane reset stops the writes but leaves the pointer alone, so the core never samples a pointer that jumps.
 - The read pointer and its Gray register are cleared while ``arm`` is low in the core domain.
 - The lane side compares its write pointer with the synchronized read pointer. A write that would raise the occupancy above 32 is dropped and sets ``overflow``, which stays set until ``arm`` falls. The synchronized read pointer lags, so the check errs on the safe side and an unread entry is never overwritten.
-- ``ack`` is the lane's view of ``arm`` ANDed with the lane being out of reset, registered in the lane domain and synchronized to the core.
+- ``ack`` is the lane's view of ``arm``, registered in the lane domain whether or not the lane is in reset, and synchronized to the core. A lane in reset therefore still clears its pointers when ``arm`` falls, as long as its clock runs.
+- ``released`` is the output of the lane's reset synchronizer, synchronized to the core. It falls as soon as the lane reset is asserted, with or without a lane clock. The core counts a lane's ``ack`` only while the lane is released, because a lane whose clock has not run since power-up holds an unknown ``ack``.
 
 .. list-table:: Clock-domain crossings, per lane
    :header-rows: 1
@@ -90,10 +91,10 @@ Each buffer is one ``ram_32x46_2clk`` written on the lane clock and read on ``co
      - lane to core
      - ``buffer.write_gray``
      - ``buffer.write_pointer_sync``
-   * - ``ack``, ``overflow``, ``fault``, ``in_sync``
-     - 4 levels
+   * - ``released``, ``ack``, ``overflow``, ``fault``, ``in_sync``
+     - 5 levels
      - lane to core
-     - ``buffer.write_ack``, ``buffer.write_overflow``, ``receiver.fault``, ``receiver.in_sync``
+     - ``lane_reset_sync.stage2``, ``buffer.write_ack``, ``buffer.write_overflow``, ``receiver.fault``, ``receiver.in_sync``
      - ``buffer.status_sync``
 
 There is no other path between the domains, and no multicycle or false path inside one clock.
@@ -113,11 +114,11 @@ The link state is kept in ``deskew_transport`` and shown in ``LINK_STATUS`` [26:
    * - 0
      - down
      - low
-     - every lane acknowledges low
+     - every lane is released and acknowledges low
    * - 1
      - arming
      - high
-     - every lane acknowledges high, with a restart request (event 1)
+     - every lane is released and acknowledges high, with a restart request (event 1) unless a restart is already under way
    * - 2
      - waiting for alignment
      - high
@@ -131,7 +132,9 @@ The link state is kept in ``deskew_transport`` and shown in ``LINK_STATUS`` [26:
      - high
      - a failure
 
-A core reset puts the state machine in down, with ``arm`` low, and its first event is link down with cause [8]. Because ``arm`` is raised again only after every lane has acknowledged it low, a core reset pulse shorter than a lane synchronizer still clears every write pointer before the next alignment.
+A lane's acknowledge counts only while the core sees the lane released, so ``arm`` rises again only after every lane has sampled it low in its own domain and cleared its write pointer and Gray register, whether or not the lane was in reset meanwhile. A lane held in reset keeps the link in down. A core reset puts the state machine in down, with ``arm`` low, and its first event is link down with cause [8]. Because ``arm`` is raised again only after every lane has acknowledged it low, a core reset pulse shorter than a lane synchronizer still clears every write pointer before the next alignment.
+
+A lane whose clock is stopped at power-up holds unknown lane-side flops until the clock runs, which is why the PHY lane view requires its reset to stay asserted for a minimum number of rising edges of the running lane clock. ``arm`` is low all that time, since the core stays in down while the lane is in reset. The acknowledge, write pointer, Gray register and overflow flag are cleared at the third edge (two synchronizer stages, then the flops), and ``released`` rises two edges after the reset is released, so the core never acts on an acknowledge that is still unknown. The limit of four edges leaves one edge to spare.
 
 In waiting, aligned and up, the buffers are read whenever all four show a word. The read goes to the four buffers in the same cycle, and the next read waits one cycle so that every ``available`` flag has seen the new read pointer. Lanes may arrive up to 12 words apart. In the 12-word test case the earliest lane's buffer holds at most 12 words as seen by the core, which leaves 20 words of margin for clock phase and synchronizer delay.
 
@@ -145,7 +148,7 @@ In waiting, aligned and up, the buffers are read whenever all four show a word. 
      - core reset
      - first event after reset
    * - [9]
-     - a lane does not acknowledge (lane reset)
+     - a lane in reset or not acknowledging
      - 2, 3, 4
    * - [10]
      - a lane receiver fault
@@ -158,6 +161,8 @@ In waiting, aligned and up, the buffers are read whenever all four show a word. 
      - 2, 3, 4
 
 Faults are not checked while the tile waits for alignment, because the PHY is expected to send invalid words and /K/ while it restarts the link. A failure takes the state to down in the same cycle as the link-down event, drops ``link_up`` and ``arm``, and the frame that failed is not released. Several causes can be set in one event. The event's lane field is {lanes in fault, lanes not acknowledging}. A lane stays in fault after an alignment error until the next alignment, so the next restart request and ``LINK_STATUS`` [19:16] still name it.
+
+A PHY restart that reaches the link in state 3 or 4 is itself a failure with cause [10], because its /K/ words put the lanes in fault. To keep one surplus restart request from starting a new request with every realignment, the core watches for a restart that is already under way. From a failure to the end of arming, it records every released lane that it sees in code-group sync with its fault set, which is a lane that has left its frame stream and receives /K/ again. If all four lanes have been recorded when they acknowledge high, arming ends without the request and the link aligns on that restart's own ILAS. If only some have, arming waits up to 128 cycles from its start for the others, since the /K/ runs can reach the lanes up to 12 words apart, and then sends the request. The record is kept from the failure on and not read at the end of arming alone, because a short /K/ run can be over before arming ends. After a timeout or a core reset the request is always sent.
 
 If no alignment follows a restart request within ``LINK_TIMEOUT`` x 1,024 cycles, the state goes to down without an event, the lanes are re-armed (which empties the buffers), and the next restart request has cause [13]. A ``LINK_TIMEOUT`` of zero repeats the request as soon as the lanes have acknowledged again.
 
@@ -187,7 +192,9 @@ Latency
 Verification
 ------------
 
-``tests/unit/link/run.sh`` builds ``tests/unit/link/link_bench.sv`` with Verilator around a harness that holds the same lane section as the top level, checks that the two sections match, and runs every case in ``tests/cases/link``. ``tests/unit/link/make_case.py`` turns each case's stream line into PHY words through the transmitter of ``model/link.py`` and into the expected frames through its receiver. The testbench uses four lane clocks of 10.000, 10.002, 9.998 and 10.004 ns at unrelated phases and a 1.25 ns core clock. It answers every restart request 400 ns later by replaying each lane's stream from its /K/ words, checks every released frame's data and time against the model, checks every link event in order, and fails on a lane stream that runs out. The script exits non-zero on any mismatch.
+``tests/unit/link/run.sh`` builds ``tests/unit/link/link_bench.sv`` with Verilator around a harness that holds the same lane section as the top level, checks that the two sections match, and runs every case in ``tests/cases/link``. ``tests/unit/link/make_case.py`` turns each case's stream line into PHY words through the transmitter of ``model/link.py`` and into the expected frames through its receiver. The testbench uses four lane clocks of 10.000, 10.002, 9.998 and 10.004 ns at unrelated phases and a 1.25 ns core clock. It answers every restart request with its own PHY restart, which replays each lane's stream from its /K/ words. The answer comes 400 ns after the request unless the case sets another latency, and a case can delay each lane's restart further to model lane skew. It checks every released frame's data and time against the model, checks every link event in order, and fails on a lane stream that runs out. The script exits non-zero on any mismatch.
+
+A case can also stop the lane clocks, which then stay low, and deposit random values into the lane-side flops of every lane while they are stopped: the ``arm`` synchronizer, ``write_ack``, the write pointer and its Gray register, the overflow flag, the read pointer synchronizer, and the receiver's ``in_sync`` and ``fault``. This stands for the state that a lane holds after power-up until its clock first runs.
 
 In revision 1's patch (``eco/rev1``), a case can also play the writer's ``LANE_ERRORS`` read. The testbench raises ``lane_errors_clear`` for one cycle of a chosen kind (no frame counted, a frame counted without errors, or a frame with errors on a given lane) and checks the counts read and the counts after that edge. It finds that cycle by looking at the deskew's ``error_valid`` and per-lane step registers.
 
@@ -214,13 +221,23 @@ In revision 1's patch (``eco/rev1``), a case can also play the writer's ``LANE_E
      - a stray /K/ counted in ``LANE_ERRORS``, a misplaced /F/ taking the link down with cause [12], the count cleared at the next alignment
    * - ``lane_error_reads``
      - ``LANE_ERRORS`` reads in a cycle without a frame, with an error-free frame and with a frame that has errors on lane 0 or 1, counts that restart after each read, 255 held over 300 errors on lanes 1 and 3 and cleared by a read, and the clear at the next alignment after a lane reset
+   * - ``lane_resets_all``
+     - all four lane resets together for 1 ns to 200 ns, 15 times at different lane clock phases, each with one link down (cause [9]), one restart request and the link up after the restart
+   * - ``power_up_states``
+     - 28 power-ups with the lane clocks stopped and the lane resets asserted, each from a random lane-side state: the core leaves reset, the lane clocks start 3,000 cycles later and the resets are released 100 lane cycles after that (after the PHY lane view's least number of edges in the last four), with no link down other than the core reset's before the link comes up
+   * - ``restart_surplus``
+     - a restart latency of 1,500 cycles, lane 0 reset for 20 ns and lane 1 reset for 15 ns while the link waits for alignment, so that the second restart takes the aligned link down with cause [10], then the link up on that restart's own ILAS without a further request, and 100 us without an event
+   * - ``restart_surplus_skewed``
+     - as ``restart_surplus``, with each PHY restart reaching the lanes up to 12 words apart
+   * - ``k_run_one_lane``
+     - four /K/ words on one lane in user data: link down with cause [10], one restart request after arming has waited for the other lanes, and the link up after the restart
 
 A Gray pointer sampled mid-change cannot occur in this simulation, since the synchronizers are ideal flops. The DR-10 case therefore checks the behaviour (link down, no stale frame released, clean restart), and the crossing itself rests on the Gray registers and the delay bounds on the pointer buses.
 
 Synthesis
 ---------
 
-``scripts/unit_synth.sh`` at 1.25 ns, ASAP7 LVT, slow corner, without buffering of high-fanout nets:
+``scripts/unit_synth.sh`` at 1.25 ns, ASAP7 LVT, slow corner, with fanout buffering and no placement, so the slack is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +246,10 @@ Synthesis
      - Cells
      - Worst slack
    * - ``deskew_transport``
-     - 1,421
-     - +292 ps
+     - 1,509
+     - +681 ps
    * - ``lane_receiver``
      - 655
-     - +790 ps
+     - +915 ps
 
-The worst ``deskew_transport`` path runs from the state register through the read and failure logic to the link state. Paths that start at the buffer read data keep +458 ps with a 240 ps macro clock-to-output delay on ``lane_words``.
+The worst ``deskew_transport`` path is the carry of the 32-bit sample time increment, from ``frame_time`` to ``next_time``.
