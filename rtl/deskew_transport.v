@@ -52,9 +52,11 @@ module deskew_transport (
     reg [3:0]  alignment_fault;
 
     // LANE HANDSHAKE
-    // An acknowledge counts only while the lane is seen out of reset.
+    // Lane levels count only while the lane is seen out of reset.
     wire [3:0] lane_armed = lane_ack & lane_released;
     wire [3:0] lane_cleared = ~lane_ack & lane_released;
+    wire [3:0] lane_faulted = lane_fault & lane_released;
+    wire [3:0] lane_synced = lane_in_sync & lane_released;
 
     // BUFFER HEADS
     wire [3:0] head_first;
@@ -81,13 +83,13 @@ module deskew_transport (
 
     assign cause[0] = 1'b0;
     assign cause[1] = reading & ~(&lane_armed);
-    assign cause[2] = framed & (|lane_fault);
+    assign cause[2] = framed & (|lane_faulted);
     assign cause[3] = reading & (|lane_overflow);
     assign cause[4] = reading & (|new_alignment_fault);
     assign cause[5] = 1'b0;
 
     wire failure = |cause;
-    wire [3:0] fault_lanes = lane_fault | alignment_fault | new_alignment_fault;
+    wire [3:0] fault_lanes = lane_faulted | alignment_fault | new_alignment_fault;
     wire aligning = (state == WAITING) & read_done & ~failure;
     wire release_frame = framed & read_done & ~failure & ((state == UP) | (skip_count == 7'd0));
 
@@ -116,7 +118,7 @@ module deskew_transport (
     // own ILAS, so that a surplus request costs one realignment and not a new request.
     // The /K/ runs can reach the lanes up to 12 words apart, so once one lane shows
     // it, arming waits up to 128 cycles for the others.
-    wire [3:0] lane_restarting = lane_in_sync & lane_fault & lane_released;
+    wire [3:0] lane_restarting = lane_synced & lane_faulted;
     reg  [3:0] restart_seen;
     reg  [7:0] arming_cycles;
 
@@ -318,7 +320,7 @@ module deskew_transport (
         if (!rst_n)
             link_status <= 32'd0;
         else
-            link_status <= {5'd0, state, 4'd0, lane_fault | alignment_fault, 4'd0, lane_in_sync, lane_armed, 3'd0, link_up};
+            link_status <= {5'd0, state, 4'd0, lane_faulted | alignment_fault, 4'd0, lane_synced, lane_armed, 3'd0, link_up};
     end
 
 endmodule

@@ -134,7 +134,7 @@ The link state is kept in ``deskew_transport`` and shown in ``LINK_STATUS`` [26:
 
 A lane's acknowledge counts only while the core sees the lane released, so ``arm`` rises again only after every lane has sampled it low in its own domain and cleared its write pointer and Gray register, whether or not the lane was in reset meanwhile. A lane held in reset keeps the link in down. A core reset puts the state machine in down, with ``arm`` low, and its first event is link down with cause [8]. Because ``arm`` is raised again only after every lane has acknowledged it low, a core reset pulse shorter than a lane synchronizer still clears every write pointer before the next alignment.
 
-A lane whose clock is stopped at power-up holds unknown lane-side flops until the clock runs, which is why the PHY lane view requires its reset to stay asserted for a minimum number of rising edges of the running lane clock. ``arm`` is low all that time, since the core stays in down while the lane is in reset. The acknowledge, write pointer, Gray register and overflow flag are cleared at the third edge (two synchronizer stages, then the flops), and ``released`` rises two edges after the reset is released, so the core never acts on an acknowledge that is still unknown. The limit of four edges leaves one edge to spare.
+A lane whose clock is stopped at power-up holds unknown lane-side flops until the clock runs, which is why the PHY lane view requires its reset to stay asserted for a minimum number of rising edges of the running lane clock. ``arm`` is low all that time, since the core stays in down while the lane is in reset. The acknowledge, write pointer, Gray register and overflow flag are cleared at the third edge (two synchronizer stages, then the flops), and ``released`` rises two edges after the reset is released, so two edges in reset would be enough and the limit of four leaves two to spare. ``fault`` and ``in_sync`` are also counted only while the lane is released, so the link-down event and ``LINK_STATUS`` carry no unknown lane bits while a lane clock has not yet run.
 
 In waiting, aligned and up, the buffers are read whenever all four show a word. The read goes to the four buffers in the same cycle, and the next read waits one cycle so that every ``available`` flag has seen the new read pointer. Lanes may arrive up to 12 words apart. In the 12-word test case the earliest lane's buffer holds at most 12 words as seen by the core, which leaves 20 words of margin for clock phase and synchronizer delay.
 
