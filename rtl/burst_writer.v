@@ -138,6 +138,8 @@ module burst_writer #(
     wire [7:0]   estimate_done;
     wire [7:0]   equalize_taken;
     wire [479:0] descriptor;                // buffer b at [60b+59:60b]
+    wire [31:0]  owner;                     // buffer b at [4b+3:4b], one-hot carrier
+    wire [15:0]  carrier_number;            // buffer b at [2b+1:2b]
     wire [127:0] frequency;
     wire [63:0]  row_address;
     wire [7:0]   row_partial;
@@ -154,9 +156,9 @@ module burst_writer #(
     wire [3:0]   queue_occupied;
     wire [3:0]   queue_unsettled;
     wire [3:0]   queue_push;
-    wire [3:0]   queue_start;
+    wire [3:0]   queue_due;
     wire [3:0]   queue_drop;
-    wire [3:0]   side_free;
+    wire [3:0]   buffer_left;
     wire [239:0] head_descriptor;
     wire [3:0]   drop_release;
     wire [3:0]   drop_ready;
@@ -166,8 +168,6 @@ module burst_writer #(
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : carrier
-            assign side_free[c] = ~busy[2*c] | ~busy[2*c+1];
-
             bw_queue queue (
                 .clk              (clk),
                 .rst_n            (rst_n),
@@ -179,9 +179,9 @@ module burst_writer #(
                 .time_next        (time_next),
                 .frame            (write_frame),
                 .link_up          (link_level),
-                .side_free        (side_free[c]),
+                .buffer_free      (buffer_left[c]),
                 .drop_allowed     (report_room),
-                .start            (queue_start[c]),
+                .due              (queue_due[c]),
                 .drop             (queue_drop[c]),
                 .head_descriptor  (head_descriptor[60*c +: 60]),
                 .report_release   (drop_release[c]),
@@ -192,17 +192,73 @@ module burst_writer #(
         end
     endgenerate
 
+    // BUFFER ALLOCATION
+    // The eight buffers are one pool. The carriers due on a frame take the
+    // lowest free buffers in carrier order, so carrier c takes the k-th free
+    // buffer when k lower carriers are due. Both counts are thermometer codes
+    // (bit j set for more than j) of the buffers or carriers below, built from
+    // registers and the queue flags only to keep the start decision shallow.
+    wire [35:0] free_count;
+    wire [11:0] due_count;
+    wire [31:0] free_order;                 // [8k+b]: buffer b is the k-th free buffer
+    wire [15:0] due_rank;                   // [4c+k]: carrier c is the k-th due carrier
+    wire [31:0] take;                       // [8c+b]: carrier c takes buffer b
+    wire [15:0] taker_number;               // buffer b at [2b+1:2b]
+
+    assign free_count[3:0] = 4'd0;
+    assign due_count[2:0] = 3'd0;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : free_rank
+            wire [3:0] below = free_count[4*b +: 4];
+
+            assign free_count[4*b+4 +: 4] = below | ({below[2:0], 1'b1} & {4{~busy[b]}});
+            assign free_order[b]      = ~busy[b] & ~below[0];
+            assign free_order[8 + b]  = ~busy[b] & below[0] & ~below[1];
+            assign free_order[16 + b] = ~busy[b] & below[1] & ~below[2];
+            assign free_order[24 + b] = ~busy[b] & below[2] & ~below[3];
+        end
+
+        for (c = 0; c < 4; c = c + 1) begin : due_rank_of
+            wire [2:0] below = due_count[3*c +: 3];
+
+            if (c < 3) begin : next
+                assign due_count[3*c+3 +: 3] = below | ({below[1:0], 1'b1} & {3{queue_due[c]}});
+            end
+
+            assign due_rank[4*c +: 4] = {below[2], below[1] & ~below[2], below[0] & ~below[1], ~below[0]};
+        end
+
+        for (c = 0; c < 4; c = c + 1) begin : grant
+            wire [3:0] rank = due_rank[4*c +: 4];
+
+            for (b = 0; b < 8; b = b + 1) begin : slot
+                assign take[8*c + b] = queue_due[c]
+                                     & |(rank & {free_order[24+b], free_order[16+b], free_order[8+b], free_order[b]});
+            end
+
+            // more free buffers than lower carriers due
+            assign buffer_left[c] = |(rank & free_count[35:32]);
+        end
+    endgenerate
+
     // SAMPLE HISTORY
     // The last four samples of each carrier, newest at the top, form the row
     // that is written when a burst's sample index is 3 modulo 4. Each carrier
-    // has its own clock gate, open for a frame while the carrier fills a burst
-    // or has a descriptor waiting.
+    // has its own clock gate, open for a frame while a buffer of the carrier
+    // fills or the carrier has a descriptor waiting.
     wire [511:0] history;
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : write_path
             wire gated_clk;
-            wire active = (|filling[2*c +: 2]) | queue_occupied[c];
+            wire [7:0] own;
+
+            for (b = 0; b < 8; b = b + 1) begin : member
+                assign own[b] = owner[4*b + c];
+            end
+
+            wire active = (|(filling & own)) | queue_occupied[c];
             reg [127:0] samples;
 
             clock_gate gate (
@@ -232,17 +288,24 @@ module burst_writer #(
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : buffer
-            localparam C = b / 2;
-            localparam SIDE = b % 2;
+            wire [3:0] taker = {take[24+b], take[16+b], take[8+b], take[b]};
+            wire [59:0] head_taken;
 
-            // side 0 first
-            if (SIDE == 0) begin : first_side
-                assign allocate[b] = queue_start[C] & ~busy[b];
-            end else begin : second_side
-                assign allocate[b] = queue_start[C] & busy[b-1];
-            end
+            assign allocate[b] = |taker;
+            assign taker_number[2*b +: 2] = {taker[3] | taker[2], taker[3] | taker[1]};
+
+            // the head of the carrier that takes the buffer
+            bw_select #(
+                .WIDTH(60),
+                .COUNT(4)
+            ) head_select (
+                .select(taker),
+                .data  (head_descriptor),
+                .out   (head_taken)
+            );
 
             reg [59:0] fields;
+            reg [3:0]  holder;                  // one-hot carrier
             reg [15:0] estimate;
             reg [9:0]  count;
             reg        due;
@@ -282,15 +345,14 @@ module burst_writer #(
                 preamble_end <= count == 10'd127;
             end
 
-            // a free buffer follows its carrier's queue head, so it holds the
-            // descriptor when it is allocated
             always @(posedge clk) begin
-                if (!in_use)
-                    fields <= head_descriptor[60*C +: 60];
-                if (allocate[b])
+                if (allocate[b]) begin
+                    fields <= head_taken;
+                    holder <= taker;
                     count <= 10'd1;
-                else if (fill_step)
+                end else if (fill_step) begin
                     count <= count_next[9:0];
+                end
                 if (estimate_end & ~cut)
                     estimate <= est_done_freq;
             end
@@ -349,6 +411,8 @@ module burst_writer #(
             assign estimate_done[b] = estimate_in;
             assign equalize_taken[b] = equalize_out;
             assign descriptor[60*b +: 60] = fields;
+            assign owner[4*b +: 4] = holder;
+            assign carrier_number[2*b +: 2] = {holder[3] | holder[2], holder[3] | holder[1]};
             assign frequency[16*b +: 16] = estimate;
             assign row_address[8*b +: 8] = count[9:2];
             assign row_partial[b] = partial;
@@ -362,6 +426,7 @@ module burst_writer #(
         .clk               (clk),
         .rst_n             (rst_n),
         .allocate          (allocate),
+        .carrier           (carrier_number),
         .start_time        (start_time),
         .length            (burst_length),
         .complete          (complete_now),
@@ -405,17 +470,17 @@ module burst_writer #(
         end
     end
 
-    wire [607:0] job_words;
-    wire [75:0]  job_choice;
+    wire [623:0] job_words;
+    wire [77:0]  job_choice;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : job_word
-            assign job_words[76*b +: 76] = {frequency[16*b +: 16], descriptor[60*b +: 60]};
+            assign job_words[78*b +: 78] = {carrier_number[2*b +: 2], frequency[16*b +: 16], descriptor[60*b +: 60]};
         end
     endgenerate
 
     bw_select #(
-        .WIDTH(76),
+        .WIDTH(78),
         .COUNT(8)
     ) job_select (
         .select(equalize_head),
@@ -426,7 +491,7 @@ module burst_writer #(
     assign eq_job_buffer = {|equalize_head[7:4],
                             equalize_head[7] | equalize_head[6] | equalize_head[3] | equalize_head[2],
                             equalize_head[7] | equalize_head[5] | equalize_head[3] | equalize_head[1]};
-    assign eq_job_carrier = eq_job_buffer[2:1];
+    assign eq_job_carrier = job_choice[77:76];
     assign eq_job_terminal = job_choice[58:53];
     assign eq_job_mod = job_choice[59];
     assign eq_job_length = job_choice[52:43];
@@ -441,11 +506,19 @@ module burst_writer #(
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : ram
-            localparam C = b / 2;
-
             wire estimate_hit = est_rd_req & (est_rd_buffer == b);
             wire equalize_hit = eq_rd_en & (eq_rd_buffer == b);
-            wire [127:0] row = history[128*C +: 128];
+            wire [127:0] row;
+
+            // the buffer's own carrier
+            bw_select #(
+                .WIDTH(128),
+                .COUNT(4)
+            ) history_select (
+                .select(owner[4*b +: 4]),
+                .data  (history),
+                .out   (row)
+            );
 
             // a last row of two samples keeps them in the low half
             wire [127:0] write_data = row_partial[b] ? {row[127:64], row[127:64]} : row;
@@ -707,6 +780,9 @@ module burst_writer #(
         .link_fields      (link_fields),
         .drop_token       (queue_drop),
         .buffer_token     (buffer_token),
+        .buffer_start     (allocate),
+        .start_carrier    (taker_number),
+        .buffer_carrier   (carrier_number),
         .plan_token       (plan_report),
         .room             (report_room),
         .drop_ready       (drop_ready),

@@ -5,6 +5,7 @@ module bw_order (
 
     // BUFFERS
     input  wire [7:0]   allocate,
+    input  wire [15:0]  carrier,            // buffer b at [2b+1:2b]
     input  wire [255:0] start_time,         // buffer b at [32b+31:32b]
     input  wire [79:0]  length,             // buffer b at [10b+9:10b]
     input  wire [7:0]   complete,           // pulse: the burst's last row is written
@@ -26,7 +27,6 @@ module bw_order (
     reg        own_step;
     reg [7:0]  selected;
     reg [7:0]  subject;
-    reg [2:0]  subject_number;
     reg        compare_valid;
     reg [7:0]  compare_index;
     reg        compare_first;
@@ -50,9 +50,6 @@ module bw_order (
     always @(posedge clk) begin
         if (scan_begin) begin
             subject <= needed_first;
-            subject_number <= {|needed_first[7:4],
-                               needed_first[7] | needed_first[6] | needed_first[3] | needed_first[2],
-                               needed_first[7] | needed_first[5] | needed_first[3] | needed_first[1]};
             selected <= needed_first;
             own_step <= 1'b1;
         end else begin
@@ -62,25 +59,26 @@ module bw_order (
     end
 
     // select
+    // A tie of end times goes by carrier, then by buffer, so the key is {carrier, buffer}.
     reg        read_valid;
     reg        read_own;
     reg [7:0]  read_index;
-    reg [2:0]  read_number;
+    reg [4:0]  read_key;
     reg [31:0] read_start;
     reg [9:0]  read_length;
 
-    wire [41:0] choice;
-    wire [335:0] timing;
+    wire [43:0] choice;
+    wire [351:0] timing;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : timing_word
-            assign timing[42*b +: 42] = {length[10*b +: 10], start_time[32*b +: 32]};
+            assign timing[44*b +: 44] = {carrier[2*b +: 2], length[10*b +: 10], start_time[32*b +: 32]};
         end
     endgenerate
 
     bw_select #(
-        .WIDTH(42),
+        .WIDTH(44),
         .COUNT(8)
     ) timing_select (
         .select(selected),
@@ -95,7 +93,7 @@ module bw_order (
     always @(posedge clk) begin
         read_own <= own_step;
         read_index <= selected;
-        read_number <= number_choice;
+        read_key <= {choice[43:42], number_choice};
         read_start <= choice[31:0];
         read_length <= choice[41:32];
     end
@@ -104,14 +102,15 @@ module bw_order (
     reg        sum_valid;
     reg        sum_own;
     reg [7:0]  sum_index;
-    reg [2:0]  sum_number;
+    reg [4:0]  sum_key;
     reg [31:0] sum_end;
     reg [31:0] subject_end;
+    reg [4:0]  subject_key;
 
     always @(posedge clk) begin
         sum_own <= read_own;
         sum_index <= read_index;
-        sum_number <= read_number;
+        sum_key <= read_key;
         sum_end <= read_start + {21'd0, read_length, 1'b0};
     end
 
@@ -130,11 +129,13 @@ module bw_order (
     // compare
     wire [31:0] end_difference = subject_end - sum_end;
     wire same_end = subject_end == sum_end;
-    wire subject_first = end_difference[31] | (same_end & (subject_number < sum_number));
+    wire subject_first = end_difference[31] | (same_end & (subject_key < sum_key));
 
     always @(posedge clk) begin
-        if (sum_valid & sum_own)
+        if (sum_valid & sum_own) begin
             subject_end <= sum_end;
+            subject_key <= sum_key;
+        end
     end
 
     always @(posedge clk) begin
@@ -186,10 +187,10 @@ module bw_order (
                 end else begin : pair
                     reg earlier;
 
-                    // buffers that finish together go in buffer order, which is carrier order
+                    // bursts that finish together go in carrier order
                     always @(posedge clk) begin
                         if (complete[a])
-                            earlier <= complete[b];
+                            earlier <= complete[b] & (carrier[2*a +: 2] <= carrier[2*b +: 2]);
                         else if (complete[b])
                             earlier <= 1'b1;
                     end

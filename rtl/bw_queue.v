@@ -14,11 +14,11 @@ module bw_queue (
     input  wire [31:0] time_next,           // time of the next frame to be written
     input  wire        frame,               // a frame is in the write stage
     input  wire        link_up,
-    input  wire        side_free,
+    input  wire        buffer_free,         // a buffer is left for this head
     input  wire        drop_allowed,
 
     // HEAD
-    output wire        start,
+    output wire        due,                 // the head starts on this frame if a buffer is left
     output wire        drop,
     output wire [59:0] head_descriptor,
 
@@ -62,10 +62,11 @@ module bw_queue (
 
     wire link_drop = waiting & ~link_up;
     wire late = waiting & flags_valid & early & link_up;
-    wire due = waiting & flags_valid & equal & frame & link_up;
-    wire overrun = due & ~side_free;
+    assign due = waiting & flags_valid & equal & frame & link_up;
 
-    assign start = due & side_free;
+    wire start = due & buffer_free;
+    wire overrun = due & ~buffer_free;
+
     assign drop = drop_allowed & (link_drop | late | overrun);
 
     wire pop = start | drop;

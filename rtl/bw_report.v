@@ -8,6 +8,9 @@ module bw_report (
     input  wire [17:0]  link_fields,        // {event, lanes, cause}
     input  wire [3:0]   drop_token,
     input  wire [7:0]   buffer_token,
+    input  wire [7:0]   buffer_start,       // pulse: the buffer is allocated
+    input  wire [15:0]  start_carrier,      // carrier taking the buffer, with buffer_start
+    input  wire [15:0]  buffer_carrier,     // buffer b at [2b+1:2b]
     input  wire         plan_token,
     output wire         room,               // waitable sources may add a report
 
@@ -61,12 +64,55 @@ module bw_report (
 
     assign room = group_count <= 5'd3;
 
+    // ABORT ORDER
+    // Aborts of one cycle go by carrier, and a carrier's own by start. The
+    // order of each pair of buffers is kept in a flop, set when either is
+    // allocated, so the pick below sees registers only.
+    wire [63:0] report_before;              // [a][b]: buffer a's abort leaves before buffer b's
+    wire [7:0]  abort_waiting = head[12:5] & buffer_aborted;
+    wire [7:0]  abort_first;
+
+    genvar a;
+    genvar b;
+    generate
+        for (a = 0; a < 8; a = a + 1) begin : order_row
+            for (b = 0; b < 8; b = b + 1) begin : order_column
+                if (a == b) begin : same
+                    assign report_before[8*a + b] = 1'b0;
+                end else if (a > b) begin : mirror
+                    assign report_before[8*a + b] = ~report_before[8*b + a];
+                end else begin : pair
+                    wire [1:0] carrier_a = buffer_start[a] ? start_carrier[2*a +: 2] : buffer_carrier[2*a +: 2];
+                    wire [1:0] carrier_b = buffer_start[b] ? start_carrier[2*b +: 2] : buffer_carrier[2*b +: 2];
+                    reg earlier;
+
+                    // on a carrier tie the buffer allocated now is the newer one
+                    always @(posedge clk) begin
+                        if (buffer_start[a] | buffer_start[b])
+                            earlier <= (carrier_a < carrier_b) | ((carrier_a == carrier_b) & buffer_start[b]);
+                    end
+
+                    assign report_before[8*a + b] = earlier;
+                end
+            end
+        end
+
+        for (b = 0; b < 8; b = b + 1) begin : abort_pick
+            wire [7:0] ahead;
+
+            for (a = 0; a < 8; a = a + 1) begin : other
+                assign ahead[a] = report_before[8*a + b];
+            end
+
+            assign abort_first[b] = abort_waiting[b] & ~|(abort_waiting & ahead);
+        end
+    endgenerate
+
     // NEXT SOURCE
-    // Same-cycle order: link, drops by carrier, aborts by buffer, demodulated
-    // bursts, plan.
+    // Same-cycle order: link, drops by carrier, aborts, demodulated bursts, plan.
     wire [21:0] ranked = {head[13],
                           head[12:5] & ~buffer_aborted,
-                          head[12:5] & buffer_aborted,
+                          abort_first,
                           head[4:1],
                           head[0]};
     wire [21:0] earlier_ranked;
@@ -103,10 +149,9 @@ module bw_report (
             assign burst_words[81*n +: 81] = {CARRIER, drop_status[3*n +: 3], 16'd0, drop_descriptor[60*n +: 60]};
         end
         for (n = 0; n < 8; n = n + 1) begin : buffer_word
-            localparam [1:0] CARRIER = n / 2;
             wire cut = buffer_aborted[n];
 
-            assign burst_words[81*(n+4) +: 81] = {CARRIER, cut ? 3'd2 : 3'd0,
+            assign burst_words[81*(n+4) +: 81] = {buffer_carrier[2*n +: 2], cut ? 3'd2 : 3'd0,
                                                   cut ? 16'd0 : buffer_frequency[16*n +: 16],
                                                   buffer_descriptor[60*n +: 60]};
         end

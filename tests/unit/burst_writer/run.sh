@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../../.."
 out=${BW_OUT:-build/bw/unit}
 mkdir -p $out
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I. \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -I. \
     --top-module tb_burst_writer -Mdir $out/obj \
     tests/unit/burst_writer/tb_burst_writer.sv \
     rtl/burst_writer.v rtl/bw_queue.v rtl/bw_order.v rtl/bw_report.v rtl/bw_registers.v rtl/bw_select.v \

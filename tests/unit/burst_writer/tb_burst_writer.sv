@@ -430,10 +430,12 @@ module tb_burst_writer;
     integer    estimate_most = 0;
     integer    estimate_jobs = 0;
     reg [31:0] estimate_first;
+    reg [1:0]  estimate_carrier;            // from the first sample, since any buffer can hold any carrier
     reg [1:0]  estimate_pipe_valid = 2'd0;
     integer    estimate_pipe_row [0:1];
     reg [15:0] estimate_result [0:7];
     reg [29:0] estimate_time [0:7];
+    reg [1:0]  estimate_source [0:7];
 
     always @(posedge clk) begin
         est_done_valid <= 1'b0;
@@ -450,12 +452,11 @@ module tb_burst_writer;
                     got = est_rd_data[32*j +: 32];
                     if (estimate_pipe_row[1] == 0 && j == 0) begin
                         estimate_first = got;
-                        if (got[31:30] != estimate_buffer[2:1])
-                            fail($sformatf("estimator row 0 of buffer %0d holds carrier %0d", estimate_buffer, got[31:30]));
-                    end else if (got != sample(estimate_buffer[2:1], estimate_first + 4*estimate_pipe_row[1] + j)) begin
+                        estimate_carrier = got[31:30];
+                    end else if (got != sample(estimate_carrier, estimate_first + 4*estimate_pipe_row[1] + j)) begin
                         fail($sformatf("estimator buffer %0d row %0d sample %0d: %h, expected %h", estimate_buffer,
                                        estimate_pipe_row[1], j, got,
-                                       sample(estimate_buffer[2:1], estimate_first + 4*estimate_pipe_row[1] + j)));
+                                       sample(estimate_carrier, estimate_first + 4*estimate_pipe_row[1] + j)));
                     end
                 end
                 estimate_checked = estimate_checked + 1;
@@ -484,10 +485,10 @@ module tb_burst_writer;
                 1: begin
                     if (estimate_checked == 32) begin
                         if (estimate_order_seen < estimate_order_count) begin
-                            if (estimate_order[estimate_order_seen][33:32] != estimate_buffer[2:1]
+                            if (estimate_order[estimate_order_seen][33:32] != estimate_carrier
                                 || estimate_order[estimate_order_seen][29:0] != estimate_first[29:0])
                                 fail($sformatf("estimator job %0d is carrier %0d start %h, expected carrier %0d start %h",
-                                               estimate_order_seen, estimate_buffer[2:1], estimate_first[29:0],
+                                               estimate_order_seen, estimate_carrier, estimate_first[29:0],
                                                estimate_order[estimate_order_seen][33:32],
                                                estimate_order[estimate_order_seen][31:0]));
                             estimate_order_seen = estimate_order_seen + 1;
@@ -512,6 +513,7 @@ module tb_burst_writer;
                         est_done_freq <= estimate_first[15:0] ^ 16'h5A5A;
                         estimate_result[estimate_buffer] = estimate_first[15:0] ^ 16'h5A5A;
                         estimate_time[estimate_buffer] = estimate_first[29:0];
+                        estimate_source[estimate_buffer] = estimate_carrier;
                         if (cycle + 1 - estimate_start > estimate_most)
                             estimate_most = cycle + 1 - estimate_start;
                         estimate_state = 0;
@@ -528,6 +530,7 @@ module tb_burst_writer;
     integer    equalize_delay = 30;
     integer    equalize_state = 0;
     reg [2:0]  equalize_buffer;
+    reg [1:0]  equalize_carrier;
     reg [31:0] equalize_time;
     integer    equalize_length = 0;
     integer    equalize_row = 0;
@@ -553,9 +556,9 @@ module tb_burst_writer;
                     integer index;
                     index = 4*equalize_pipe_row[1] + j;
                     if (index < 2*equalize_length
-                        && eq_rd_data[32*j +: 32] != sample(equalize_buffer[2:1], equalize_time + index))
+                        && eq_rd_data[32*j +: 32] != sample(equalize_carrier, equalize_time + index))
                         fail($sformatf("equalizer buffer %0d sample %0d: %h, expected %h", equalize_buffer, index,
-                                       eq_rd_data[32*j +: 32], sample(equalize_buffer[2:1], equalize_time + index)));
+                                       eq_rd_data[32*j +: 32], sample(equalize_carrier, equalize_time + index)));
                 end
                 equalize_checked = equalize_checked + 1;
             end
@@ -568,6 +571,7 @@ module tb_burst_writer;
                 0: begin
                     if (eq_job_valid && eq_job_ready) begin
                         equalize_buffer = eq_job_buffer;
+                        equalize_carrier = eq_job_carrier;
                         equalize_time = eq_job_time;
                         equalize_length = eq_job_length;
                         equalize_rows = (2*eq_job_length + 3) / 4;
@@ -577,8 +581,9 @@ module tb_burst_writer;
                         equalize_jobs = equalize_jobs + 1;
                         equalize_state = 1;
                         eq_job_ready <= 1'b0;
-                        if (eq_job_carrier != eq_job_buffer[2:1])
-                            fail("equalizer job carrier does not match its buffer");
+                        if (eq_job_carrier != estimate_source[eq_job_buffer])
+                            fail($sformatf("equalizer job carrier %0d, the estimator read carrier %0d's samples",
+                                           eq_job_carrier, estimate_source[eq_job_buffer]));
                         if (eq_job_freq != estimate_result[eq_job_buffer])
                             fail($sformatf("equalizer job frequency %h, estimate was %h", eq_job_freq,
                                            estimate_result[eq_job_buffer]));
