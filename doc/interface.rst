@@ -172,7 +172,7 @@ The head of each carrier queue is compared with the current sample time as the s
 - A difference greater than zero waits.
 - A difference of zero starts the burst. The first sample of the burst is the sample with that time, and the burst takes 2 x length samples of its carrier.
 - A negative difference drops the descriptor at once with a late report. Since the comparison is signed, a start time just past the 2^32 wrap is in the future, and a late descriptor never stalls its queue.
-- When a burst should start but both of the carrier's burst buffers are busy, the descriptor is dropped with an overrun report.
+- The tile has eight burst buffers, which all carriers share. When a burst should start and no buffer is free for it, the descriptor is dropped with an overrun report. Bursts that start at the same time take the free buffers in carrier order.
 
 While the link is down, the time does not advance, and every descriptor that reaches the head of a queue is dropped with a link-down report. When the link goes down, the bursts that are still filling are aborted with a report each.
 
@@ -287,7 +287,7 @@ Reports are packets of 32-bit beats, with ``rpt_tuser`` on the first beat and ``
      - Link down when the descriptor reached the head of its queue
      - none
    * - 4
-     - Overrun: both burst buffers of the carrier were busy at the start time
+     - Overrun: no burst buffer was free for it at the start time
      - none
 
 The frequency estimate is zero in every report but a demodulated one.

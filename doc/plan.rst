@@ -31,7 +31,7 @@ Units
    * - Burst writer
      - ``burst_writer``
      - ``core_clk``
-     - Parses the plan stream, keeps the registers, queues four descriptors per carrier, matches start times, fills a ping-pong pair of burst buffers per carrier, schedules the estimator and equalizer, and builds the reports.
+     - Parses the plan stream, keeps the registers, queues four descriptors per carrier, matches start times, fills eight burst buffers shared by the four carriers, schedules the estimator and equalizer, and builds the reports.
    * - Frequency estimator
      - ``freq_estimator``
      - ``core_clk``
@@ -173,16 +173,29 @@ Samples arrive at 100 Msample/s per carrier, one every eight core cycles, so a b
 - at most four bursts end in any window of 8,192 core cycles, and
 - one carrier's bursts end at least 2,048 cycles apart.
 
-A burst X of carrier c that ends at time t holds its buffer until the equalizer releases it. Carrier c's burst after next fills the same buffer and cannot start before the next burst of c ends, which is at t + 2,048 or later. The buffer must therefore be released within 2,048 cycles of t.
+The contract bounds end times only, so bursts of one carrier may overlap. Up to four of them can fill at once, for example with ends at t, t + 2,048, t + 4,096 and t + 6,144, the last one 512 symbols long and started at t - 2,048. The eight burst buffers are therefore one pool that every carrier draws from, and a burst is dropped as an overrun only when all eight are held.
 
-Let E be the estimator's cycles per burst and Q(L) the equalizer's cycles for a burst of L symbols. Both figures are given in the units' sections. The estimator takes bursts in order of their end times, so a burst's estimate waits only for bursts that end no later than it does. The equalizer takes complete bursts in the order in which they ended. Two cases bound the release:
+A burst holds its buffer from its first sample until its report has left. The buffers held at any time are those of the bursts that are filling and of the bursts that have ended but are not yet released:
 
-- Three short bursts end together at t, and a fourth burst of the same carrier as the last of them ends at t + 2,048. Their preambles were all complete at t - 1,024 for 128-symbol bursts, so the third estimate ends at t - 1,024 + 3E, and that burst is released at t - 1,024 + 3E + Q(128). This must be at most t + 2,048, so 3E + Q(128) must not exceed 3,072 cycles.
-- Four 512-symbol bursts end together. Their estimates were done long before, and the last is released after 4 Q(512) cycles. No other burst may end in the next 8,192 cycles, so the limit is 8,192 and 4 Q(512) must not exceed it.
+- A filling burst ends within the next 8,192 cycles, so at most four are filling.
+- If every burst is released within R cycles of its end, the ended ones that are still held all end within the last R cycles. With R at most 8,192 there are at most four of them.
 
-With the figures of the units' sections, E is 879 cycles with every buffer read granted and 902 with the refusals of the estimator's unit test, and Q(L) is L + 84 cycles. The first case then needs 3 x 902 + 212 = 2,918 cycles against 3,072, and the second 4 x 596 = 2,384 against 8,192. The first case has the smaller margin, 154 cycles, and it is the traffic of the workload run.
+Eight buffers then suffice for all traffic inside the contract. What remains is to bound R.
 
-The per-stage budgets are 1,536 cycles for the estimator and 1,024 for the equalizer on a 512-symbol burst. The workload run measures the most cycles either stage spends on one burst and prints it as ``FIGURE burst_cycles``, against a limit of 2,048.
+Let E be the estimator's cycles per burst and Q(L) the equalizer's cycles for a burst of L symbols. Both figures are given in the units' sections. The estimator works on one burst at a time and never leaves a burst it has taken. Whenever it is free, it takes the burst that ends first among those whose preambles are complete. The equalizer takes complete bursts in the order in which they ended, each once its estimate is back.
+
+The estimate of a burst X that ends at t is done by t + 4E. Let s be the last time, no later than the completion of X's preamble, at which the estimator was idle or took a burst that ends after X. From s until X's estimate is done, it works only on that one burst and on bursts that end no later than X and whose preambles completed at s or later. A burst taken at s had its preamble complete by then, so it ends by s + 7,168, and X ends before it. All of these bursts then end within 8,192 cycles of s, so there are at most four of them, X included, and the estimate is done by s + 4E, at most t + 4E. If the estimator was idle at s and X ends more than 8,192 cycles later, each further window adds at most four jobs (4E cycles) while t moves on by 8,192, so the bound holds as well.
+
+The equalizer then adds the bursts ahead of X in its queue. Let j be the first burst of the equalizer's busy run that ends with X, and S the sum of Q over the run from j to X. The run starts at most 4E after j ends, so X's equalization is done at most 4E + S - (t - t_j) after t, where t_j is j's end. The bursts of the run end no more than four in any 8,192 cycles, and four jobs take at most 4 Q(512), well under 8,192 cycles, so S - (t - t_j) stays below 4 Q(512). Adding a report and the job hand-overs gives the bound R <= 4E + 4 Q(512) + 150. A report leaves within four cycles of the one before it while ``rpt_tready`` is high, and at most 29 reports can wait ahead of a burst's report (four link events, 16 dropped descriptors, eight buffers and one reply), so the 150 cycles cover the report and the hand-overs.
+
+The two large terms cannot both be reached, because an estimate waits 4E only when four bursts end in one window, and those are then the only bursts the equalizer run can hold. The longest release that we have found follows from the estimator's order:
+
+- A 65-symbol burst completes its preamble and is taken by the estimator 16 cycles before its end. One frame later three 64-symbol bursts of the other carriers end, each completing its preamble at its end. Their estimates follow the long one, so the last of them is done 4E after they end. The equalizer takes them in end order and the 65-symbol burst after them, which is released 4E + Q(64) + Q(65) - 16 cycles after its end.
+- Four 512-symbol bursts end together, their estimates done long before. The last one is released 4 Q(512) after its end.
+
+With the figures of the units' sections, E is 879 cycles with every buffer read granted and 902 with the refusals of the estimator's unit test, and Q(L) is L + 84 cycles (148 for 64 symbols, 596 for 512). The bound is then 4 x 902 + 4 x 596 + 150 = 6,142 cycles against 8,192, a margin of 2,050 cycles. The first pattern above takes 4 x 902 + 148 + 149 - 16 + 150 = 4,039 cycles and the second 4 x 596 + 150 = 2,534.
+
+The per-stage budgets are 1,536 cycles for the estimator and 1,024 for the equalizer on a 512-symbol burst. They split the rate of one burst every 2,048 cycles between the stages, and the bound above does not follow from them (it would give 10,390 cycles). The contract therefore rests on the stages' own figures, and a stage that grows must be checked against the bound as well as its budget. The workload run measures the most cycles either stage spends on one burst and prints it as ``FIGURE burst_cycles``, against a limit of 2,048. That limit checks the rate alone.
 
 Loops
 -----

@@ -1,7 +1,7 @@
 Burst writer
 ============
 
-The burst writer sits between the deskew and the two processing stages. It takes the plan stream, keeps a queue of four descriptors for each carrier, matches each queue head against the sample time of the frames, and packs the samples of a burst into one of the carrier's two burst buffers. It hands complete preambles to the frequency estimator and complete bursts to the equalizer, serves their read ports, keeps the configuration registers and sends every report. It is ``burst_writer`` with the sub-modules ``bw_queue`` (one per carrier), ``bw_order``, ``bw_report``, ``bw_registers`` and ``bw_select``.
+The burst writer sits between the deskew and the two processing stages. It takes the plan stream, keeps a queue of four descriptors for each carrier, matches each queue head against the sample time of the frames, and packs the samples of a burst into one of eight burst buffers, which the four carriers share. It hands complete preambles to the frequency estimator and complete bursts to the equalizer, serves their read ports, keeps the configuration registers and sends every report. It is ``burst_writer`` with the sub-modules ``bw_queue`` (one per carrier), ``bw_order``, ``bw_report``, ``bw_registers`` and ``bw_select``.
 
 Frames and the start of a burst
 -------------------------------
@@ -14,16 +14,16 @@ In every cycle each queue head is compared with ``time_next`` and the result reg
 
 - a negative difference drops the head with a late report, in any cycle;
 - a zero difference starts the burst in the write stage of the next frame, whose time it is, so that frame's sample is sample 0;
-- if both buffers of the carrier are busy at that frame, the head is dropped with an overrun report.
+- if no free buffer is left for the head at that frame, it is dropped with an overrun report.
 
 While ``link_up`` is low, every head is dropped with a link-down report, one per carrier and cycle. A descriptor at the head of an empty queue is settled two cycles after it leaves the plan input register (three when a frame falls in between), and a head that follows a start or a drop one cycle after it. Since the compare of a head is known again one cycle after each frame, frames must be at least two cycles apart, or a burst that is due on the second frame is reported late. The deskew spaces its reads by at least two cycles, so it keeps to this.
 
-A start takes side 0 of the carrier if it is free and side 1 otherwise (buffer = 2 x carrier + side). Two bursts of one carrier may fill at once, one in each buffer. When ``link_up`` falls, every filling burst is aborted in that cycle.
+The eight buffers are one pool. A start takes the lowest-numbered free buffer, and carriers that start on the same frame take the free buffers in carrier order, so carrier c takes free buffer number k, counting from 0 at the lowest, when k lower carriers are due on that frame. Up to eight bursts of one carrier may fill at once, and a head is dropped as an overrun only when every buffer is held. The decision uses only the registered busy flags and the queue heads' flags. The free buffers below each buffer and the due carriers below each carrier are counted as thermometer codes, so no chain runs through the eight buffers. When ``link_up`` falls, every filling burst is aborted in that cycle.
 
 Burst buffers
 -------------
 
-Each buffer has the descriptor of its burst, its sample count and a few state bits. A free buffer copies its carrier's queue head in every cycle, so it holds the descriptor when it is taken.
+Each buffer has the descriptor of its burst, its carrier, its sample count and a few state bits. At a start the buffer records its carrier (one-hot) and copies that carrier's queue head through a four-way select. Its rows are written from the sample history of its own carrier through a second four-way select, 128 bits wide. A carrier's clock gate is open while any buffer of that carrier fills or its queue holds a descriptor. The recorded carrier also gives ``eq_job_carrier`` and the carrier field of the buffer's report.
 
 .. list-table:: Buffer life
    :header-rows: 1
@@ -44,16 +44,16 @@ Each buffer has the descriptor of its burst, its sample count and a few state bi
    * - last beat of its report loaded
      - freed, or freed when the running estimate comes back
 
-A buffer is not freed before its report has left the writer's report logic. A stalled report port therefore keeps buffers busy, and later bursts of that carrier overrun.
+A buffer is not freed before its report has left the writer's report logic. A stalled report port therefore keeps buffers busy, and once all eight are held, later bursts overrun.
 
 Each RAM is written from the write stage. A row write takes the RAM's port, and an estimator read of the same RAM in that cycle is not granted. Equalizer reads are always served, since the equalizer only reads complete bursts. Read data of both ports is the RAM output selected by the one-hot buffer of the request and registered, so it is valid exactly two cycles after the request.
 
 Jobs
 ----
 
-Estimator jobs go by the end time of the burst (start plus two samples a symbol), earliest first and in carrier order on a tie, among the bursts whose preambles are complete. The writer keeps the order as a matrix "burst a ends before burst b", one bit for each pair of buffers. A newly started burst computes its end time and compares it with the seven others, one per cycle, through a four-stage pipeline, long before its preamble is complete. The offer ``est_job_valid``, ``est_job_buffer`` is refreshed in every cycle, so it can switch to a burst that ends earlier until the estimator takes it. The estimator must take the buffer that is on offer in the cycle of the handshake. Valid is low in the cycle after a handshake.
+Estimator jobs go by the end time of the burst (start plus two samples a symbol), earliest first and in carrier order on a tie, among the bursts whose preambles are complete. A tie compares the recorded carriers, and the buffer number only separates two bursts of one carrier that end on the same frame, which the traffic contract excludes. The writer keeps the order as a matrix "burst a ends before burst b", one bit for each pair of buffers. A newly started burst computes its end time and compares it with the seven others, one per cycle, through a four-stage pipeline, long before its preamble is complete. The offer ``est_job_valid``, ``est_job_buffer`` is refreshed in every cycle, so it can switch to a burst that ends earlier until the estimator takes it. The estimator must take the buffer that is on offer in the cycle of the handshake. Valid is low in the cycle after a handshake.
 
-Equalizer jobs go in the order in which the bursts finished filling, in carrier order for bursts that finish at the same frame. A second matrix of the same form, "burst a finished before burst b", is written when bursts complete. The oldest complete burst is registered as the head, and the job fields are selected from that register. ``eq_job_valid`` is high once the head's estimate is back, and low for two cycles after a handshake. The head waits for its own estimate, so soft packets keep the finishing order.
+Equalizer jobs go in the order in which the bursts finished filling, in carrier order for bursts that finish at the same frame. A second matrix of the same form, "burst a finished before burst b", is written from the recorded carriers when bursts complete. The oldest complete burst is registered as the head, and the job fields are selected from that register. ``eq_job_valid`` is high once the head's estimate is back, and low for two cycles after a handshake. The head waits for its own estimate, so soft packets keep the finishing order.
 
 ``STAGE_CYCLES`` counts from the cycle of a job handshake to the cycle of its done pulse, so a done pulse ``n`` cycles after the handshake counts ``n``. Each field keeps its largest value since reset and saturates at 65,535. The count assumes that each stage works on one job at a time.
 
@@ -80,7 +80,7 @@ From register-map revision 1 on, a ``LANE_ERRORS`` read clears the deskew's erro
 Reports
 -------
 
-Every report waits at its source until it is read out: the link event in a queue of four, a dropped descriptor in its queue entry, an aborted or demodulated burst in its buffer, and a reply or error in the plan report register. The report logic records, for every cycle in which reports arose, one entry with a bit for each source (link, drop 0 to 3, buffer 0 to 7, plan). Entries are served oldest first. Within an entry the order is link, drops by carrier, aborted buffers by buffer, demodulated buffers, plan, which is the same-cycle order of the specification. The beats go out through the port register and a skid register, so ``rpt_tready`` only steers those two, and ``rpt_tvalid`` is also gated by the reset. One cycle passes between the last beat of a report and the first of the next.
+Every report waits at its source until it is read out: the link event in a queue of four, a dropped descriptor in its queue entry, an aborted or demodulated burst in its buffer, and a reply or error in the plan report register. The report logic records, for every cycle in which reports arose, one entry with a bit for each source (link, drop 0 to 3, buffer 0 to 7, plan). Entries are served oldest first. Within an entry the order is link, drops by carrier, aborted buffers, demodulated buffers, plan, which is the same-cycle order of the specification. Aborted buffers go by carrier and, for one carrier, in the order in which their bursts started, which is the carrier's queue order. A flop for each pair of buffers holds that order. It is written when either buffer is allocated, so the pick reads registers only. The beats go out through the port register and a skid register, so ``rpt_tready`` only steers those two, and ``rpt_tvalid`` is also gated by the reset. One cycle passes between the last beat of a report and the first of the next.
 
 The entry ring has 16 places. Link events and buffers cannot wait: at most four link events (the queue) and eight buffer reports can be outstanding, so they need at most twelve entries. Drops and plan reports can wait, and they add an entry only while at most three are in use. An entry holding one of them is therefore added at a count of at most four, and at most twelve follow it, so 16 places never overflow. Drops and plan beats that find no room stay where they are. A start time that passes while its overrun cannot be reported is still reported as an overrun.
 
@@ -129,7 +129,7 @@ The plan latencies hold when no beat waits, and the report latencies when the re
 Verification
 ------------
 
-The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time of the burst. Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written. It counts the beats that the port has taken, so a case can check how many wait outside the writer, and it can send a run of beats without gaps and check that they are taken on consecutive cycles. Every cycle with ``lane_errors_clear`` high is paired in order with one ``LANE_ERRORS`` reply, whose value must be the ``lane_errors`` input of that cycle. A case can make ``lane_errors`` change in every cycle, and the pairing then also fixes the cycle of the clear.
+The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``tests/unit/burst_writer/run.sh`` (Verilator), which runs every case in ``tests/cases/burst_writer/`` and exits non-zero on a failure. The testbench plays the deskew (a frame every 8 cycles, or 5 to 11 with jitter, carrier ``c``'s sample at time ``t`` being ``{c, t[29:0]}``, and the link events), drives the plan stream with random gaps and the report port with a random or held ``rpt_tready``. Its estimator stand-in reads the 32 preamble rows of every job with random gaps and retries, and its equalizer stand-in reads every row of every job. Both check every sample against the time and carrier of the burst. Since any buffer can hold any carrier, the estimator stand-in takes the carrier from the first sample, and the equalizer stand-in takes it from ``eq_job_carrier``, which must match the carrier that the estimator read from that buffer. Both stand-ins can be slowed to about the real stages' times (``est_delay``, ``eq_delay``). Reports are checked in order, and the estimator and equalizer jobs against an expected order. It also checks that no handshake completes at an edge in reset, that a report beat holds until it is taken, and that an estimator read is refused only in a cycle where that RAM is written. It counts the beats that the port has taken, so a case can check how many wait outside the writer, and it can send a run of beats without gaps and check that they are taken on consecutive cycles. Every cycle with ``lane_errors_clear`` high is paired in order with one ``LANE_ERRORS`` reply, whose value must be the ``lane_errors`` input of that cycle. A case can make ``lane_errors`` change in every cycle, and the pairing then also fixes the cycle of the clear.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -140,17 +140,19 @@ The unit testbench is ``tests/unit/burst_writer/tb_burst_writer.sv``, run by ``t
    * - ``registers``
      - reset values, writes, read-only registers, the ``cfg_*`` outputs, every error report, 16 back-to-back writes taken on consecutive cycles
    * - ``bursts``
-     - four carriers, lengths 64, 65, 101, 128 and 512, estimator order by end time with a held estimator, ties, back-to-back and overlapping bursts of one carrier, frame jitter
+     - four carriers, lengths 64, 65, 101, 128 and 512, estimator order by end time with a held estimator, ties in carrier order where buffer order differs, back-to-back and overlapping bursts of one carrier, four carriers starting on one frame around busy buffers, frame jitter
+   * - ``contract``
+     - four patterns inside the traffic contract that need more than two buffers for one carrier, with the stand-ins at about 900 cycles an estimate: a 64-symbol burst ending where a 512-symbol burst of its carrier starts, with a 64-symbol burst inside that one, four bursts of one carrier filling at once, three 64-symbol bursts ending together and then two more of one of their carriers, and three 128-symbol bursts ending together and then a 512-symbol burst of one of their carriers with a 64-symbol burst inside it
    * - ``wrap``
      - start times after, across and before the 2^32 wrap
    * - ``late_full``
      - a late descriptor for a full queue waiting in the input register and holding the stream, a run of late heads ahead of a start, a late drop ahead of a register reply
    * - ``overrun``
-     - both buffers busy at the start time, twice in a row
+     - all eight buffers busy at the start time, for a carrier that holds one buffer and for one that holds three, two carriers due on one frame with one buffer left, then four bursts of one carrier at once
    * - ``link_down``
-     - aborts while filling with the estimator on one of the buffers, link-down drops, restart on a new time base reusing every buffer
+     - aborts while filling with the estimator on one of the buffers, link-down drops, restart on a new time base reusing every buffer, aborts by carrier and by start within a carrier when a newer burst holds a lower buffer
    * - ``backpressure``
-     - reports of every kind during a stalled port, the stream held for room with a read waiting in the input register, buffers held by their reports, random stalls
+     - reports of every kind during a stalled port, the stream held for room with a read waiting in the input register, eight buffers held by their reports and a ninth burst overrun whose report waits for room, random stalls
    * - ``stage_cycles``
      - ``STAGE_CYCLES`` against the testbench's own count, saturation
    * - ``reset``
