@@ -246,7 +246,13 @@ RTL freeze
 
 The RTL was frozen at commit 270f4bb with ``FFE_TAPS`` at 3, and the first full pass to GDS (run R5) was built from it. One change has been made since, at commit f325c98, for a finding of the sign-off ``rtl`` check in R5: bit 0 of the correlator's operand registers and of the estimator's odd peak position is always loaded with 1 and has no reset, so synthesis folded it to a constant that the check could not pair with the RTL register. The constant now sits in a wire and the registers are one bit narrower, which changes no output. The freeze stands at f325c98. A change to ``rtl/``, to the generated ROMs or to ``FFE_TAPS`` needs a reason from a report, a review or a failing test, named in its commit and in the run record or the design review.
 
-Register-map revision 1 changes the frozen RTL once more, for a change of the specification, not for timing: ``ID`` [15:8] becomes 1 and ``LANE_ERRORS`` is cleared by a read (Registers section of the interface specification). Counters that only clear at an alignment leave the chip's software to difference two reads that can wrap at the 255 saturation, so a count since the last read is what the register's users need. The change is built as a metal-only change on release 1.1's routed database from its spare cells (release 1.2), not by a new implementation; release 1.1's RTL stays at its commit.
+Register-map revision 1 changes the frozen RTL once more, for a change of the specification, not for timing: ``ID`` [15:8] becomes 1 and ``LANE_ERRORS`` is cleared by a read (Registers section of the interface specification). Counters that only clear at an alignment leave the chip's software to difference two reads that can wrap at the 255 saturation, so a count since the last read is what the register's users need. Release 1.2 built it as a metal-only change on release 1.1's routed database from its spare cells. Its patch and scripts stay in ``eco/rev1`` and run at commit 1cd15b5.
+
+Release 1.3 is a new implementation whose RTL carries revision 1 and three mends, each for a failing test (design review rows R16-1 to R16-3):
+
+- the eight burst buffers form one pool shared by the four carriers, so that every burst inside the traffic contract finds a buffer (Throughput);
+- a link that sees every lane receive a PHY restart's /K/ words after a failure waits for that restart's ILAS instead of asking for another restart (link section);
+- ``arm`` rises again only after every lane, in reset or not, has sampled it low in its own domain (Resets).
 
 The outline that the frozen RTL calls for is derived from R5's routed database in the flow section: a die of 294.8 x 211.2 um for 53% utilization at 1.40:1. The first full pass used 300 x 214 um, which gives 51.4%.
 
