@@ -171,7 +171,7 @@ foreach group $mids {
 # tree buffer thus drives two matched arms (73.2, 52.2, 36.6 and 26.1 um on
 # the frozen outline), and the 16 taps stand at the centres of a 4 x 4 grid
 # of equal cells. Each mid buffer and clock gate joins the branch buffers
-# of its nearest tap, at most eight to a branch buffer, and all branch
+# of its nearest tap, at most six to a branch buffer, and all branch
 # buffers of a tap stand at the tap. A point that falls on a macro (with
 # the clearance below) moves to the nearest free point on a line through
 # it along either axis; the moves are printed, since they unmatch the arm.
