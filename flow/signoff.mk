@@ -12,12 +12,13 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_LOGS  := build/signoff/own
 ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
-OWN_CHECKS := scan-shift-final scan-shift-final-bad reset-x \
+OWN_CHECKS := scan-shift-final scan-shift-final-bad scan-enable scan-enable-bad reset-x \
 	clock-report clock-report-bad gray-report gray-report-bad \
 	layout-figures layout-figures-bad floorplan-check floorplan-check-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
 .PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
+	scan-enable scan-enable-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
 # The sign-off run and the own checks run side by side; -k lets the second
@@ -56,6 +57,28 @@ scan-shift-final: $(SIGNOFF_BUILD)/final.odb
 # run.sh --bad itself exits 0 only when the shift fails on the cut chain.
 scan-shift-final-bad: $(SIGNOFF_BUILD)/final.odb
 	$(SIGNOFF_ROOT)/tests/scan/run.sh --bad $(SIGNOFF_BUILD)/final.odb
+
+# SCAN ENABLE IN SHIFT
+# scan_en to every scan flop and clock gate within the 10 ns shift cycle, on
+# CTS_DB with CTS_SPEF, or with placement parasitics where there is no SPEF.
+SCAN_ENV    := FLOW_ROOT=$(SIGNOFF_ROOT) PROJECT_ROOT=$(SIGNOFF_ROOT) FLOW_BUILD=$(CTS_BUILD)
+SCAN_REPORT := $(basename $(CTS_DB))_scan_enable.rpt
+scan-enable: $(CTS_DB)
+	@rm -f $(SCAN_REPORT); $(SCAN_ENV) SCAN_DB=$(CTS_DB) SCAN_SPEF=$(CTS_SPEF) SCAN_REPORT=$(SCAN_REPORT) \
+		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_scan_enable.log $(SIGNOFF_ROOT)/scripts/scan_enable.tcl > /dev/null; \
+	status=$$?; cat $(SCAN_REPORT) 2>/dev/null || echo "scan-enable: no report"; exit $$status
+
+# The check must fail on a 9 ns input budget, which leaves too little of the
+# shift cycle, and name the slack.
+scan-enable-bad: $(CTS_DB)
+	@rm -f $(CTS_BUILD)/bad_scan_enable.rpt
+	@if $(SCAN_ENV) SCAN_DB=$(CTS_DB) SCAN_SPEF=$(CTS_SPEF) SCAN_BUDGET=9000 SCAN_REPORT=$(CTS_BUILD)/bad_scan_enable.rpt \
+		$(CTS_OPENROAD) -log $(CTS_BUILD)/bad_scan_enable.log $(SIGNOFF_ROOT)/scripts/scan_enable.tcl > /dev/null; then \
+		echo "scan-enable-bad: the check passed a 9 ns input budget"; exit 1; fi
+	@cat $(CTS_BUILD)/bad_scan_enable.rpt
+	@grep -q "^SCAN_EN FAIL: setup slack -" $(CTS_BUILD)/bad_scan_enable.rpt || \
+		{ echo "scan-enable-bad: the negative slack is not named"; exit 1; }
+	@echo "scan-enable-bad: failed as expected on the 9 ns input budget"
 
 # SLVT SHARE, UTILIZATION AND ASPECT RATIO
 layout-figures: $(SIGNOFF_BUILD)/final.odb

@@ -459,6 +459,11 @@ whatever the outcome of the first:
      - the shift simulation of every chain on the routed netlist, hold
        buffers and clock tree included; ``scan-shift-final-bad`` must fail
        on the same netlist with chain 5 cut
+   * - ``scan-enable``
+     - ``scan_en`` to every scan flop and clock gate within the 10 ns
+       shift cycle, on ``final.spef`` at SS and FF: no negative slack and
+       every ``SE`` pin timed; ``scan-enable-bad`` must fail on a 9 ns
+       input budget
    * - ``reset-x``
      - the four-state reset simulation and its failing case
    * - ``clock-report``, ``gray-report``

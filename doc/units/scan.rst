@@ -164,9 +164,17 @@ their hold. The shift SDC holds the flops' ``SE`` pins at 1, not the
 were untimed in shift in R5 (``check_setup`` listed 10,124 unconstrained
 endpoints). With the hold on the flops' pins, every ``SI`` has a setup and
 hold check in shift, and ``scan_en`` itself is timed into the clock gates'
-``SE`` pins. The delay of ``scan_en`` to every scan flop is reported by the
-fill, ECO and final stages with the flops' hold lifted, against the 10 ns
-shift clock.
+``SE`` pins.
+
+Neither sign-off mode times ``scan_en`` into the scan flops' ``SE`` pins,
+so the fill, ECO and final stages time it with the flops' hold lifted, from
+the port with the shift mode's 2 ns input budget to every scan flop and
+clock gate, against the 10 ns shift clock. Each stage's report ends the
+table with a verdict, and the own check ``make scan-enable`` gives the same
+verdict on the final database with its SPEF at SS and FF. It fails on
+negative setup slack, on an ``SE`` pin without a timed path from the port,
+and on no path at all. Its failing case, ``make scan-enable-bad``, gives
+the port a 9 ns budget and must fail on the slack.
 
 Open points
 -----------

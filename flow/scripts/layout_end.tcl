@@ -41,25 +41,53 @@ proc extract_and_report {name report title} {
 # The shift mode holds the scan flops' SE pins at 1, so the delay of scan_en
 # to them is timed with that hold lifted: from the port, with the shift
 # mode's input budget, to every scan flop and clock gate, against the 10 ns
-# shift clock.
-proc scan_enable_table {} {
+# shift clock. The line ends in a verdict, which fails on negative slack, on
+# an SE pin without a timed path, or on no path at all. A budget in ps, if
+# given, replaces the port's input delay.
+proc scan_enable_table {{budget ""}} {
     set flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
         -filter "lib_pin_name == SE"]
     unset_case_analysis $flop_enables
+    if {$budget ne ""} {
+        set_input_delay {*}[at_mean_arrival core_clk] -max $budget [get_ports scan_en]
+    }
     set enables [get_pins -hierarchical */SE]
-    set paths [find_timing_paths -from [get_ports scan_en] -path_delay max \
-        -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
-    if {![llength $paths]} {
-        error "scan_en: no timed path from the port"
-    }
-    set latest 0.0
-    foreach path $paths {
-        set latest [expr {max($latest, [get_property [lindex [get_property $path points] end] arrival])}]
-    }
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -sort_by_slack \
+        -group_path_count [expr {2 * [llength $enables] + 100}] -endpoint_path_count 1]
+
     # Paths are read before the hold is restored, which invalidates them.
-    set line [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %.1f ps, latest arrival %.1f ps, %d of %d SE pins timed" \
-        [get_property [lindex $paths 0] slack] $latest [llength $paths] [llength $enables]]
+    set worst ""
+    set latest 0.0
+    set timed {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        set latest [expr {max($latest, [get_property [lindex [get_property $path points] end] arrival])}]
+        dict set timed [get_full_name [get_property $path endpoint]] 1
+    }
+    set untimed [lmap pin $enables {
+        expr {[dict exists $timed [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+    }]
     set_case_analysis 1 $flop_enables
+
+    set faults {}
+    if {![llength $paths]} {
+        lappend faults "no timed path from the port"
+    } elseif {$worst < 0.0} {
+        lappend faults [format "setup slack %.1f ps" $worst]
+    }
+    if {[llength $untimed]} {
+        lappend faults "[llength $untimed] SE pins untimed, first [lrange $untimed 0 2]"
+    }
+    set line [format "\nscan_en in shift, flops' hold lifted, worst corner: setup WNS %s, latest arrival %.1f ps, %d of %d SE pins timed%s" \
+        [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}] $latest \
+        [expr {[llength $enables] - [llength $untimed]}] [llength $enables] \
+        [expr {$budget eq "" ? "" : ", input budget $budget ps"}]]
+    if {[llength $faults]} {
+        append line "\nSCAN_EN FAIL: [join $faults {; }]"
+    } else {
+        append line "\nSCAN_EN PASS"
+    }
     return $line
 }
 
