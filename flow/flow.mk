@@ -91,19 +91,25 @@ ci-place: $(FLOW_BUILD)/3_global_place.odb
 	$(FLOW_ENV) FLOW_MODE=func $(OPENROAD) -log $(FLOW_BUILD)/ci_func.log $(FLOW_SCRIPTS)/ci_checks.tcl
 	$(FLOW_ENV) FLOW_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/ci_shift.log $(FLOW_SCRIPTS)/ci_checks.tcl
 
-# Placed design and settings against the floorplan and scan targets.
+# Placed design and settings against the floorplan and scan targets. The RTL
+# is frozen, so utilization is judged as measured, within one point.
 floorplan-check: $(FLOW_BUILD)/3_global_place.odb
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/3_global_place.def \
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOW_BUILD)/3_global_place.def \
 		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk
 
 # The check must fail on a floorplan with a rotated macro, a lane pin on the
-# east edge and signals up to M8, and name each of them.
+# east edge and signals up to M8, and name each of them. It must also fail
+# on a core filled to 51.8%, which the forecast's five points would pass.
 FLOORPLAN_BAD := $(FLOW_ROOT)/tests/cases/floorplan
 floorplan-check-bad:
 	@mkdir -p $(FLOW_BUILD)
-	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/rotated_macro.def \
+	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOORPLAN_BAD)/rotated_macro.def \
 		--settings $(FLOORPLAN_BAD)/settings.tcl > $(FLOW_BUILD)/floorplan_bad.log; then \
 		echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
+	@python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase pre-freeze -v --def $(FLOORPLAN_BAD)/utilization_low.def \
+		--settings $(FLOORPLAN_BAD)/settings.tcl >> $(FLOW_BUILD)/floorplan_bad.log || true
+	@python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOORPLAN_BAD)/utilization_low.def \
+		--settings $(FLOORPLAN_BAD)/settings.tcl >> $(FLOW_BUILD)/floorplan_bad.log || true
 	@while read -r expected; do \
 		grep -qF "$$expected" $(FLOW_BUILD)/floorplan_bad.log || { echo "floorplan-check-bad: missing '$$expected'"; exit 1; }; \
 	done < $(FLOORPLAN_BAD)/expected.txt

@@ -189,9 +189,10 @@ def check_utilization(report, design, sizes, phase):
     forecast = (cell_area * GROWTH + HOLD_BUFFER_UM2 + macro_area) / core_area
     measured = forecast if phase == "pre-freeze" else placed
     tolerance = TOLERANCE[phase]
-    report.check(abs(measured - UTILIZATION) <= tolerance, "utilization",
-                 f"{phase}: {'forecast routed' if phase == 'pre-freeze' else 'measured'} {measured:.1%} "
-                 f"against {UTILIZATION:.0%} +/- {tolerance:.0%} (placed {placed:.1%}, cells {cell_area:.0f} um2, "
+    # The band is closed: a figure on its edge passes, whatever the rounding.
+    report.check(abs(measured - UTILIZATION) <= tolerance + 1e-9, "utilization",
+                 f"{phase}: {'forecast routed' if phase == 'pre-freeze' else 'measured'} {measured:.2%} "
+                 f"against {UTILIZATION:.0%} +/- {tolerance:.0%} (placed {placed:.2%}, cells {cell_area:.0f} um2, "
                  f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
     width, height = core[2] - core[0], core[3] - core[1]
     report.check(1.3 <= width / height <= 1.5, "aspect", f"core {width:.1f} x {height:.1f} um, {width / height:.2f}:1")

@@ -477,8 +477,9 @@ whatever the outcome of the first:
        ``layout-figures-bad`` must fail on a tall die with three SLVT cells
        in four and an unplaced cell
    * - ``floorplan-check``
-     - macro rows, pin edges, scan chains and routing layers on the placed
-       design, with its failing case
+     - macro rows, pin edges, scan chains, routing layers and utilization
+       within one point of 53% on the globally placed design, with its
+       failing case
 
 A miss of either part stands in ``signoff/pending`` with its figure, under
 the check's key for the sign-off command and under a key without a colon for

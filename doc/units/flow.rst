@@ -31,7 +31,7 @@ before it and writes its own under ``build/flow``.
      - fails on an SDC query that matches nothing, an unconstrained
        endpoint, an illegal or overlapping macro or an open supply pin
    * - ``floorplan-check``
-     - reads ``3_place.def``
+     - reads ``3_global_place.def``
      - floorplan and scan targets (``scripts/check_floorplan.py``)
    * - ``floorplan-check-bad``
      - ``tests/cases/floorplan``
@@ -366,12 +366,17 @@ Floorplan check
 ``flow/settings.tcl`` and ``flow/config.mk``, and prints every failed item
 (``-v`` prints passed ones too).
 
-- Utilization: before RTL freeze the check forecasts the routed figure as
-  placed cell area times 1.16 (the middle of the 8 to 24% growth) plus two
-  BUFx2 on each of the 2,575 macro inputs, and accepts 53% plus or minus five
-  points. The RTL is still moving by more than that (``FFE_TAPS`` may be 3 to
-  6), and the growth band alone spans three points. Once frozen
-  (``--phase frozen``) the measured figure must lie within one point.
+- Utilization: the RTL is frozen, so CI and the own checks run the check
+  with ``--phase frozen``. Cells, taps and macros over the core, as placed
+  in ``3_global_place.def``, must lie within one point of 53% (52% to 54%,
+  edges included). Note that this is the figure before the clock tree, hold
+  repair and the later repair steps, which added 1.2 points on release 1.1
+  (51.2% at global placement, 52.4% routed). Before freeze
+  (``--phase pre-freeze``) the check forecast the routed figure as placed
+  cell area times 1.16 (the middle of the 8 to 24% growth) plus two BUFx2
+  on each of the 2,575 macro inputs, and accepted five points either way,
+  because the RTL was moving by more than that (``FFE_TAPS`` 3 to 6) and
+  the growth band alone spans three points.
 - Aspect ratio of the core between 1.3 and 1.5.
 - Macro count, placement, R0 or MY, no overlap, a keep-out blockage and no row
   within the halo of each macro.
@@ -387,6 +392,8 @@ Floorplan check
 - Routing: no signal or clock layer above M7 in the flow settings.
 
 ``tests/cases/floorplan`` holds a trimmed floorplan with tap store 2 in R180,
-``lane2_clk`` on the east edge and signal layers up to M8. The target
-``floorplan-check-bad`` runs the check on it, requires it to fail and requires
-each planted fault among the failures listed in ``expected.txt``.
+``lane2_clk`` on the east edge and signal layers up to M8, and a core that
+the macros alone fill to 51.8%. The target ``floorplan-check-bad`` runs the
+frozen check on both, requires the first to fail, and requires each planted
+fault among the lines listed in ``expected.txt``. The second core must pass
+the pre-freeze forecast (52.8%) and fail the frozen band.
