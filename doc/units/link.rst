@@ -192,7 +192,7 @@ Latency
 Verification
 ------------
 
-``tests/unit/link/run.sh`` builds ``tests/unit/link/link_bench.sv`` with Verilator around a harness that holds the same lane section as the top level, checks that the two sections match, and runs every case in ``tests/cases/link``. ``tests/unit/link/make_case.py`` turns each case's stream line into PHY words through the transmitter of ``model/link.py`` and into the expected frames through its receiver. The testbench uses four lane clocks of 10.000, 10.002, 9.998 and 10.004 ns at unrelated phases and a 1.25 ns core clock. It answers every restart request with its own PHY restart, which replays each lane's stream from its /K/ words. The answer comes 400 ns after the request unless the case sets another latency, and a case can delay each lane's restart further to model lane skew. It checks every released frame's data and time against the model, checks every link event in order, and fails on a lane stream that runs out. The script exits non-zero on any mismatch.
+``tests/unit/link/run.sh`` builds ``tests/unit/link/link_bench.sv`` with Verilator around a harness that holds the same lane section as the top level, checks that the two sections match, and runs every case in ``tests/cases/link``. ``tests/unit/link/make_case.py`` turns each case's stream line into PHY words through the transmitter of ``model/link.py`` and into the expected frames through its receiver. The cases ``lane_resets_all`` and ``power_up_states`` are written from fixed seeds by ``tests/unit/link/gen_reset_cases.py``, and are changed by rerunning it rather than by hand. The testbench uses four lane clocks of 10.000, 10.002, 9.998 and 10.004 ns at unrelated phases and a 1.25 ns core clock. It answers every restart request with its own PHY restart, which replays each lane's stream from its /K/ words. The answer comes 400 ns after the request unless the case sets another latency, and a case can delay each lane's restart further to model lane skew. It checks every released frame's data and time against the model, checks every link event in order, and fails on a lane stream that runs out. The script exits non-zero on any mismatch.
 
 A case can also stop the lane clocks, which then stay low, and deposit random values into the lane-side flops of every lane while they are stopped: the ``arm`` synchronizer, ``write_ack``, the write pointer and its Gray register, the overflow flag, the read pointer synchronizer, and the receiver's ``in_sync`` and ``fault``. This stands for the state that a lane holds after power-up until its clock first runs.
 
