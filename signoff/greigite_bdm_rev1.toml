@@ -1,6 +1,7 @@
 # Release 1.2: register-map revision 1 as a metal-only change on release
-# 1.1's final database (eco/rev1). The limits and the design's modes,
-# macros, scan ports and crossings are release 1.1's.
+# 1.1's final database (eco/rev1). It runs at commit 1cd15b5, where
+# eco/rev1/eco.mk builds what it reads; later commits change the common file
+# with the head's RTL.
 include = ["signoff/greigite_bdm.limits.toml", "signoff/greigite_bdm_common.toml"]
 design = "build/rev1/design.json"
 patience = 4

@@ -287,13 +287,14 @@ Weaknesses of the stage as it stands:
 Metal-only change (release 1.2)
 -------------------------------
 
-Register-map revision 1 is made on release 1.1's final database without a
-new base layer. ``make rev1-eco`` runs ``eco/rev1/patch.tcl`` on
-``build/flow/final.odb`` and writes ``build/rev1/flow/final.odb``; the
-stages of GDS and views then run on that database with
-``FLOW_BUILD=build/rev1/flow``. The head's ``rtl/`` and ``flow/`` are
-release 1.1's, so ``build/flow/final.odb`` is release 1.1's final database,
-and a build folder without it rebuilds it first.
+Release 1.2 made register-map revision 1 on release 1.1's final database
+without a new base layer. The scripts stay in ``eco/rev1`` and run at
+commit 1cd15b5, whose ``Makefile`` includes ``eco/rev1/eco.mk``; the head's
+RTL carries revision 1 itself, and its build and CI no longer include them.
+At 1cd15b5, ``make rev1-eco`` runs ``eco/rev1/patch.tcl`` on
+``build/flow/final.odb`` (release 1.1's final database) and writes
+``build/rev1/flow/final.odb``; the stages of GDS and views then run on that
+database with ``FLOW_BUILD=build/rev1/flow``.
 
 The change needs two read strobes and a mask on the 32 error-count bits:
 
@@ -385,9 +386,8 @@ scan ports and crossings (``signoff/greigite_bdm_common.toml``), the
 synthesized netlist of revision 1's RTL as ``files.synth``, and a
 ``[frozen]`` table whose start is release 1.1's final database and which
 keeps the base layers, the pins, their order, the outline and the clock
-tree. ``make signoff`` (``rev1-signoff``) runs it beside the own checks
-of the patched database; ``make signoff-rel11`` is release 1.1's sign-off on
-the same build.
+tree. At 1cd15b5, ``make signoff`` (``rev1-signoff``) runs it beside the
+own checks of the patched database.
 
 GDS
 ---
@@ -437,9 +437,7 @@ would then read hold inside the tile better than it is.
 Sign-off
 --------
 
-``make signoff-rel11`` (release 1.1's sign-off; ``make signoff`` was this
-target up to release 1.1, and now signs off release 1.2 as described in the
-section on the metal-only change) builds every stage that is missing or
+``make signoff`` builds every stage that is missing or
 older than its inputs, up to the GDS and the views, and then runs two things
 whatever the outcome of the first:
 

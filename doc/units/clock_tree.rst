@@ -85,7 +85,7 @@ tap. An H-tree over the whole core gives 16 taps at the centres of a 4 x 4
 grid of cells of 73.2 by 52.2 um, so that no item lies more than about
 60 um (Manhattan) from its tap, and every path from the centre to a tap has
 the same length (73.2 + 52.2 + 36.6 + 26.1 um) and the same four buffers.
-Each H-tree buffer drives two loads; each branch buffer at most eight.
+Each H-tree buffer drives two loads; each branch buffer at most six.
 
 Three points of the grid fall on macros and move to the nearest free point
 along an axis, with their subtrees: the lower-right quadrant's two

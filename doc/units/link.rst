@@ -196,7 +196,7 @@ Verification
 
 A case can also stop the lane clocks, which then stay low, and deposit random values into the lane-side flops of every lane while they are stopped: the ``arm`` synchronizer, ``write_ack``, the write pointer and its Gray register, the overflow flag, the read pointer synchronizer, and the receiver's ``in_sync`` and ``fault``. This stands for the state that a lane holds after power-up until its clock first runs.
 
-In revision 1's patch (``eco/rev1``), a case can also play the writer's ``LANE_ERRORS`` read. The testbench raises ``lane_errors_clear`` for one cycle of a chosen kind (no frame counted, a frame counted without errors, or a frame with errors on a given lane) and checks the counts read and the counts after that edge. It finds that cycle by looking at the deskew's ``error_valid`` and per-lane step registers.
+A case can also play the writer's ``LANE_ERRORS`` read. The testbench raises ``lane_errors_clear`` for one cycle of a chosen kind (no frame counted, a frame counted without errors, or a frame with errors on a given lane) and checks the counts read and the counts after that edge. It finds that cycle by looking at the deskew's ``error_valid`` and per-lane step registers.
 
 .. list-table:: Cases
    :header-rows: 1
