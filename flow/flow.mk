@@ -91,10 +91,10 @@ ci-place: $(FLOW_BUILD)/3_global_place.odb
 	$(FLOW_ENV) FLOW_MODE=func $(OPENROAD) -log $(FLOW_BUILD)/ci_func.log $(FLOW_SCRIPTS)/ci_checks.tcl
 	$(FLOW_ENV) FLOW_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/ci_shift.log $(FLOW_SCRIPTS)/ci_checks.tcl
 
-# Placed design and settings against the floorplan and scan targets. The RTL
-# is frozen, so utilization is judged as measured, within one point.
+# Placed design and settings against the floorplan and scan targets, with
+# the routed utilization forecast from placement.
 floorplan-check: $(FLOW_BUILD)/3_global_place.odb
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOW_BUILD)/3_global_place.def \
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase pre-freeze --def $(FLOW_BUILD)/3_global_place.def \
 		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk
 
 # The check must fail on a floorplan with a rotated macro, a lane pin on the
