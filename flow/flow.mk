@@ -97,19 +97,24 @@ floorplan-check: $(FLOW_BUILD)/3_global_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase pre-freeze --def $(FLOW_BUILD)/3_global_place.def \
 		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk
 
-# The check must fail on a floorplan with a rotated macro, a lane pin on the
-# east edge and signals up to M8, and name each of them. It must also fail
-# on a core filled to 51.8%, which the forecast's five points would pass.
+# Every run below must fail, and each planted fault must be among the lines
+# in expected.txt, each line prefixed with its case and phase. Pre-freeze: a
+# rotated macro, a lane pin on the east edge and signals up to M8. Frozen:
+# the same placed floorplan, a routed core that its macros fill to 51.77%,
+# and a routed core at 50% whose fill would lift it to 53% if it counted.
 FLOORPLAN_BAD := $(FLOW_ROOT)/tests/cases/floorplan
+FLOORPLAN_BAD_RUNS := rotated_macro:pre-freeze rotated_macro:frozen utilization_low:frozen \
+	routed_fill:frozen routed_fill:pre-freeze
 floorplan-check-bad:
 	@mkdir -p $(FLOW_BUILD)
-	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOORPLAN_BAD)/rotated_macro.def \
-		--settings $(FLOORPLAN_BAD)/settings.tcl > $(FLOW_BUILD)/floorplan_bad.log; then \
-		echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
-	@python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase pre-freeze -v --def $(FLOORPLAN_BAD)/utilization_low.def \
-		--settings $(FLOORPLAN_BAD)/settings.tcl >> $(FLOW_BUILD)/floorplan_bad.log || true
-	@python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase frozen --def $(FLOORPLAN_BAD)/utilization_low.def \
-		--settings $(FLOORPLAN_BAD)/settings.tcl >> $(FLOW_BUILD)/floorplan_bad.log || true
+	@rm -f $(FLOW_BUILD)/floorplan_bad.log
+	@for run in $(FLOORPLAN_BAD_RUNS); do \
+		name=$${run%%:*}; phase=$${run#*:}; \
+		python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase $$phase -v --def $(FLOORPLAN_BAD)/$$name.def \
+			--settings $(FLOORPLAN_BAD)/settings.tcl > $(FLOW_BUILD)/floorplan_bad.run; status=$$?; \
+		sed "s/^/$$name $$phase: /" $(FLOW_BUILD)/floorplan_bad.run >> $(FLOW_BUILD)/floorplan_bad.log; \
+		if [ $$status -eq 0 ]; then echo "floorplan-check-bad: the $$phase check passed $$name.def"; exit 1; fi; \
+	done
 	@while read -r expected; do \
 		grep -qF "$$expected" $(FLOW_BUILD)/floorplan_bad.log || { echo "floorplan-check-bad: missing '$$expected'"; exit 1; }; \
 	done < $(FLOORPLAN_BAD)/expected.txt

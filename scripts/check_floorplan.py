@@ -16,6 +16,7 @@ CHAINS = 16
 CORE_CHAINS = 12
 MAX_SIGNAL_LAYER = 7
 SCAN_CELLS = ("SDFH", "SDFL")
+FILL_CELLS = ("FILLER", "DECAP")
 
 ELASTIC = "fakeregfile_32x46"
 BURST = "fakeram_256x128"
@@ -58,21 +59,19 @@ class Design:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.routed_nets = 0
 
 
-def statements(lines):
-    text = []
-    for line in lines:
-        text.append(line)
-        if line.rstrip().endswith(";"):
-            yield " ".join(text)
-            text = []
+SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES", "NETS")
+WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
 
 
 def read_def(path):
     design = Design()
     section = None
-    body = []
+    text = []
+    options = False
+    routed = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -88,43 +87,56 @@ def read_def(path):
                 elif key == "ROW":
                     x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                     design.rows.append((x / design.units, y / design.units, (x + count * step) / design.units))
-                elif key in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                elif key in SECTIONS:
                     section = key
-                    body = []
-            elif key == "END" and len(words) > 1 and words[1] == section:
-                parse_section(design, section, body)
+                    text = []
+                continue
+            if key == "END" and len(words) > 1 and words[1] == section:
                 section = None
-            elif section in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
-                body.append(line.strip())
+                continue
+
+            # A net keeps its connections, which come before its first
+            # option; its wiring is only counted.
+            if section == "NETS":
+                if not options:
+                    head, plus, _ = line.partition("+")
+                    text.append(head)
+                    options = bool(plus)
+                routed = routed or bool(WIRING.search(line))
+            else:
+                text.append(line)
+            if line.rstrip().endswith(";"):
+                parse_statement(design, section, " ".join(text))
+                design.routed_nets += routed
+                text = []
+                options = routed = False
     return design
 
 
-def parse_section(design, section, body):
+def parse_statement(design, section, statement):
     units = design.units
-    for statement in statements(body):
-        if section == "COMPONENTS":
-            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
-            if match:
-                name, master, _, x, y, orient = match.groups()
-                design.components[unescape(name)] = (master, float(x) / units, float(y) / units, orient)
-            else:
-                match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
-                design.components[unescape(match.group(1))] = (match.group(2), None, None, None)
-        elif section == "PINS":
-            name = unescape(statement.split()[1])
-            match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-            if match:
-                design.pins[name] = (float(match.group(2)) / units, float(match.group(3)) / units)
-            else:
-                design.pins[name] = None
-        elif section == "BLOCKAGES":
-            if "PLACEMENT" in statement:
-                numbers = [float(n) / units for n in re.findall(r"-?\d+", statement.split("RECT", 1)[1])[:4]]
-                design.blockages.append(numbers)
-        elif section == "NETS":
-            head = statement.split("+", 1)[0]
-            name = unescape(head.split()[1])
-            design.nets[name] = [tuple(unescape(part).split()) for part in re.findall(r"\(\s*([^()]*?)\s*\)", head)]
+    if section == "COMPONENTS":
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design.components[unescape(name)] = (master, float(x) / units, float(y) / units, orient)
+        else:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+            design.components[unescape(match.group(1))] = (match.group(2), None, None, None)
+    elif section == "PINS":
+        name = unescape(statement.split()[1])
+        match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if match:
+            design.pins[name] = (float(match.group(2)) / units, float(match.group(3)) / units)
+        else:
+            design.pins[name] = None
+    elif section == "BLOCKAGES":
+        if "PLACEMENT" in statement:
+            numbers = [float(n) / units for n in re.findall(r"-?\d+", statement.split("RECT", 1)[1])[:4]]
+            design.blockages.append(numbers)
+    elif section == "NETS":
+        name = unescape(statement.split()[1])
+        design.nets[name] = [tuple(unescape(part).split()) for part in re.findall(r"\(\s*([^()]*?)\s*\)", statement)]
 
 
 # SETTINGS
@@ -174,6 +186,7 @@ def check_utilization(report, design, sizes, phase):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     cell_area = 0.0
+    fill_area = 0.0
     unknown = set()
     for master, *_ in design.components.values():
         if master not in sizes:
@@ -182,18 +195,37 @@ def check_utilization(report, design, sizes, phase):
         width, height = sizes[master]
         if master in MACRO_COUNTS:
             macro_area += width * height
+        elif master.startswith(FILL_CELLS):
+            fill_area += width * height
         else:
             cell_area += width * height
     report.check(not unknown, "utilization/masters", f"{len(unknown)} masters without a LEF size {sorted(unknown)[:5]}")
-    placed = (cell_area + macro_area) / core_area
-    forecast = (cell_area * GROWTH + HOLD_BUFFER_UM2 + macro_area) / core_area
-    measured = forecast if phase == "pre-freeze" else placed
+
+    # The forecast starts from placement, the frozen figure is the routed one.
+    nets = len(design.nets)
+    if phase == "pre-freeze":
+        report.check(not design.routed_nets, "utilization/database",
+                     f"placed, {nets} nets without wires" if not design.routed_nets else
+                     f"{design.routed_nets} of {nets} nets routed, but the forecast starts from the placed design")
+    else:
+        report.check(design.routed_nets, "utilization/database",
+                     f"routed, {design.routed_nets} of {nets} nets with wires" if design.routed_nets else
+                     f"no routed net among {nets}, but the frozen phase measures the routed design")
+
     tolerance = TOLERANCE[phase]
+    measured = (cell_area + macro_area) / core_area
+    if phase == "pre-freeze":
+        forecast = (cell_area * GROWTH + HOLD_BUFFER_UM2 + macro_area) / core_area
+        detail = f"forecast routed {forecast:.2%}"
+        areas = f"placed {measured:.2%}, cells {cell_area:.0f} um2"
+        measured = forecast
+    else:
+        detail = f"measured {measured:.2%}"
+        areas = f"cells and taps {cell_area:.0f} um2, fill {fill_area:.0f} um2 or {fill_area / core_area:.2%} left out"
     # The band is closed: a figure on its edge passes, whatever the rounding.
     report.check(abs(measured - UTILIZATION) <= tolerance + 1e-9, "utilization",
-                 f"{phase}: {'forecast routed' if phase == 'pre-freeze' else 'measured'} {measured:.2%} "
-                 f"against {UTILIZATION:.0%} +/- {tolerance:.0%} (placed {placed:.2%}, cells {cell_area:.0f} um2, "
-                 f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+                 f"{phase}: {detail} against {UTILIZATION:.0%} +/- {tolerance:.0%} "
+                 f"({areas}, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
     width, height = core[2] - core[0], core[3] - core[1]
     report.check(1.3 <= width / height <= 1.5, "aspect", f"core {width:.1f} x {height:.1f} um, {width / height:.2f}:1")
     return core
@@ -271,7 +303,7 @@ def check_pairs(report, label, row, orient):
                      f"{west} ({orient[west]}) and {east} ({orient[east]}) with {channel:.1f} um between them")
 
 
-def check_pins(report, design, rows, core):
+def check_pins(report, design, rows, core, stitched):
     die = design.die
     edges = {}
     for name, place in design.pins.items():
@@ -308,19 +340,34 @@ def check_pins(report, design, rows, core):
            f"between x = {estimator_east:.1f} and {tap_west:.1f} um")
     expect("soft", [n for n in edges if n.startswith("soft_")], "east",
            lambda e: burst_top <= e[2] <= tap_bottom, f"between y = {burst_top:.1f} and {tap_bottom:.1f} um")
-    expect("scan", [n for n in edges if n.startswith("scan_")], "south",
+    # Stitching moves each scan_in and scan_out to the edge nearest its chain.
+    chain_ports = ("scan_in", "scan_out") if stitched else ()
+    expect("scan", [n for n in edges if n.startswith("scan_") and not n.startswith(chain_ports)], "south",
            lambda e: e[1] < burst_west, f"west of x = {burst_west:.1f} um")
+    if stitched:
+        report.note("pins/scan_chains", "chains are stitched, so scan_in and scan_out stand at the chain ends "
+                    "and only scan_en is judged for its edge")
 
 
-def check_scan(report, design):
-    expected = ["scan_en"] + [f"scan_in[{i}]" for i in range(CHAINS)] + [f"scan_out[{i}]" for i in range(CHAINS)]
-    missing = [n for n in expected if n not in design.pins]
-    report.check(not missing, "scan/ports", f"{len(expected) - len(missing)} of {len(expected)} present")
-    flops = [n for n, c in design.components.items() if c[0].startswith(SCAN_CELLS)]
+def pin_nets(design):
     pin_net = {}
     for net, connections in design.nets.items():
         for connection in connections:
             pin_net[connection] = net
+    return pin_net
+
+
+def is_stitched(design, pin_net):
+    flops = {n for n, c in design.components.items() if c[0].startswith(SCAN_CELLS)}
+    return any(drives_from_scan_flop(design, pin_net, pin_net.get(("PIN", f"scan_out[{i}]")), flops)
+               for i in range(CHAINS))
+
+
+def check_scan(report, design, pin_net, stitched, phase):
+    expected = ["scan_en"] + [f"scan_in[{i}]" for i in range(CHAINS)] + [f"scan_out[{i}]" for i in range(CHAINS)]
+    missing = [n for n in expected if n not in design.pins]
+    report.check(not missing, "scan/ports", f"{len(expected) - len(missing)} of {len(expected)} present")
+    flops = {n for n, c in design.components.items() if c[0].startswith(SCAN_CELLS)}
 
     # Spare flops stay plain, with D on a spare tie net
     plain = [n for n, c in design.components.items() if c[0].startswith("DFFHQN")]
@@ -328,10 +375,11 @@ def check_scan(report, design):
     left = sorted(set(plain) - set(spares))
     report.check(not left, "scan/flops", f"{len(flops)} scan flops, {len(spares)} spare flops, "
                  f"{len(left)} other plain DFFHQN left" + (f" ({', '.join(left[:5])})" if left else ""))
-    stitched = any(drives_from_scan_flop(design, pin_net, pin_net.get(("PIN", f"scan_out[{i}]")), set(flops))
-                   for i in range(CHAINS))
     if not stitched:
-        report.note("scan/chains", "scan_out is not driven by a scan flop: chains are not stitched, count and clocks not judged")
+        if phase == "frozen":
+            report.check(False, "scan/chains", "scan_out is not driven by a scan flop: the routed design has no chains")
+        else:
+            report.note("scan/chains", "scan_out is not driven by a scan flop: chains are not stitched, count and clocks not judged")
         return
     clocks = []
     for index in range(CHAINS):
@@ -441,7 +489,8 @@ def main():
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = arguments.lef or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_[LR]_1x_*.lef"))) + \
+    lefs = arguments.lef or [path for vt in ("L", "R", "SL")
+                             for path in sorted(glob.glob(os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_*.lef")))] + \
         [os.path.join(platform, f"{m}.lef") for m in MACRO_COUNTS]
     sizes = read_lef_sizes(lefs)
     design = read_def(arguments.def_file)
@@ -450,8 +499,10 @@ def main():
     report = Report(arguments.verbose)
     core = check_utilization(report, design, sizes, arguments.phase)
     rows = check_macros(report, design, sizes, core, settings)
-    check_pins(report, design, rows, core)
-    check_scan(report, design)
+    pin_net = pin_nets(design)
+    stitched = is_stitched(design, pin_net)
+    check_pins(report, design, rows, core, stitched)
+    check_scan(report, design, pin_net, stitched, arguments.phase)
     check_layers(report, settings, arguments.config)
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -28,4 +28,8 @@ COMPONENTS 19 ;
     - tap[2].ram/macro fakeram7_64x256 + FIXED ( 192410 151920 ) N ;
     - tap[3].ram/macro fakeram7_64x256 + FIXED ( 245660 151920 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - tap_clock ( tap[0].ram/macro clk ) ( tap[1].ram/macro clk ) + USE SIGNAL
+      + ROUTED M4 ( 110000 160000 ) ( 160000 * ) ;
+END NETS
 END DESIGN
