@@ -383,7 +383,7 @@ def check_scan(report, design, pin_net, stitched, phase):
         return
     clocks = []
     for index in range(CHAINS):
-        chain, clock = trace_chain(design, pin_net, index)
+        chain, clock = trace_chain(design, pin_net, flops, index)
         clocks.append(clock)
         report.check(chain > 0 and clock is not None, f"scan/chain/{index}", f"{chain} flops on {clock}")
     core = sum(1 for c in clocks if c == "core_clk")
@@ -418,34 +418,51 @@ def drives_from_scan_flop(design, pin_net, net, flops):
     return False
 
 
-def trace_chain(design, pin_net, index):
-    """Flops and clock of one chain, from scan_in through SI and QN, passing buffers."""
+def trace_chain(design, pin_net, flops, index):
+    """Flops and clock of one chain, from scan_in through SI and QN."""
     net = pin_net.get(("PIN", f"scan_in[{index}]"))
     count = 0
     clocks = set()
     seen = set()
     while net and net not in seen:
         seen.add(net)
-        connections = design.nets.get(net, [])
-        following = None
-        for component, pin in connections:
-            if component != "PIN" and pin == "SI" and design.components[component][0].startswith(SCAN_CELLS):
-                count += 1
-                clocks.add(trace_clock(design, pin_net, component))
-                following = pin_net.get((component, "QN"))
-                break
-        if following is None:
-            if any(component == "PIN" and pin.startswith("scan_out") for component, pin in connections):
-                break
-            buffers = [c for c, p in connections if c != "PIN" and p not in OUTPUT_PINS
-                       and not design.components[c][0].startswith(SCAN_CELLS)
-                       and len([q for q in pins_of(pin_net).get(c, []) if q not in OUTPUT_PINS]) == 1]
-            if buffers:
-                outputs = [p for p in pins_of(pin_net).get(buffers[0], []) if p in OUTPUT_PINS]
-                following = pin_net.get((buffers[0], outputs[0])) if outputs else None
-        net = following
+        flop = next_scan_flop(design, pin_net, flops, net)
+        if flop is None:
+            break
+        count += 1
+        clocks.add(trace_clock(design, pin_net, flop))
+        net = pin_net.get((flop, "QN"))
     clock = clocks.pop() if len(clocks) == 1 else None
     return count, clock
+
+
+def next_scan_flop(design, pin_net, flops, net):
+    """The scan flop whose SI the net drives, directly or through one-input cells.
+
+    The search goes breadth first, since a QN net that feeds hold buffers on
+    its way to SI also feeds functional inverters and buffers.
+    """
+    frontier = [net]
+    seen = set()
+    for _ in range(16):
+        following = []
+        for current in frontier:
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            connections = design.nets.get(current, [])
+            for component, pin in connections:
+                if pin == "SI" and component in flops:
+                    return component
+            for component, pin in connections:
+                if component == "PIN" or component in flops or pin in OUTPUT_PINS:
+                    continue
+                pins = pins_of(pin_net).get(component, [])
+                outputs = [p for p in pins if p in OUTPUT_PINS]
+                if len(pins) - len(outputs) == 1 and outputs:
+                    following.append(pin_net.get((component, outputs[0])))
+        frontier = following
+    return None
 
 
 def trace_clock(design, pin_net, component):
