@@ -92,7 +92,8 @@ ci-place: $(FLOW_BUILD)/3_global_place.odb
 	$(FLOW_ENV) FLOW_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/ci_shift.log $(FLOW_SCRIPTS)/ci_checks.tcl
 
 # Placed design and settings against the floorplan and scan targets, with
-# the routed utilization forecast from placement.
+# the routed utilization forecast from placement. The routed figure itself
+# is judged on the final database (floorplan-check-frozen).
 floorplan-check: $(FLOW_BUILD)/3_global_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --phase pre-freeze --def $(FLOW_BUILD)/3_global_place.def \
 		--settings $(FLOW_ROOT)/flow/settings.tcl --config $(FLOW_ROOT)/flow/config.mk

@@ -14,10 +14,11 @@ ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
 OWN_CHECKS := scan-shift-final scan-shift-final-bad scan-enable scan-enable-bad reset-x \
 	clock-report clock-report-bad gray-report gray-report-bad \
-	layout-figures layout-figures-bad floorplan-check floorplan-check-bad \
+	layout-figures layout-figures-bad floorplan-check floorplan-check-frozen floorplan-check-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
-.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad scan-shift-final scan-shift-final-bad \
+.PHONY: signoff signoff-run own-checks layout-figures layout-figures-bad floorplan-check-frozen \
+	scan-shift-final scan-shift-final-bad \
 	scan-enable scan-enable-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
@@ -98,6 +99,13 @@ layout-figures-bad:
 		grep -qF "$$expected" $(SIGNOFF_LOGS)/layout_figures_bad.out || { echo "layout-figures-bad: missing '$$expected'"; exit 1; }; \
 	done < $(LAYOUT_BAD)/expected.txt
 	@echo "layout-figures-bad: failed as expected on every planted fault"
+
+# FLOORPLAN CHECK ON THE ROUTED DESIGN
+# Every floorplan item again, and the routed utilization (fill left out)
+# within one point of 53%. Its failing cases are in floorplan-check-bad.
+floorplan-check-frozen: $(SIGNOFF_BUILD)/final.odb
+	python3 $(SIGNOFF_ROOT)/scripts/check_floorplan.py --phase frozen --def $(SIGNOFF_BUILD)/final.def \
+		--settings $(SIGNOFF_ROOT)/flow/settings.tcl --config $(SIGNOFF_ROOT)/flow/config.mk
 
 # LANE PINS FOR THE PHY
 # The table is copied to runs/lane_pins.rst for the PHY lane view.
