@@ -477,9 +477,14 @@ whatever the outcome of the first:
        ``layout-figures-bad`` must fail on a tall die with three SLVT cells
        in four and an unplaced cell
    * - ``floorplan-check``
-     - macro rows, pin edges, scan chains, routing layers and utilization
-       within one point of 53% on the globally placed design, with its
-       failing case
+     - macro rows, pin edges, scan ports, routing layers and the forecast
+       of the routed utilization (53% plus or minus five points) on the
+       globally placed design
+   * - ``floorplan-check-frozen``
+     - the same items on ``final.def`` with the stitched chains, and the
+       routed utilization (cells, taps and macros over the core, fill left
+       out) within one point of 53%; ``floorplan-check-bad`` must fail on
+       the bad cases of both phases
 
 A miss of either part stands in ``signoff/pending`` with its figure, under
 the check's key for the sign-off command and under a key without a colon for

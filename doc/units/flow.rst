@@ -32,10 +32,11 @@ before it and writes its own under ``build/flow``.
        endpoint, an illegal or overlapping macro or an open supply pin
    * - ``floorplan-check``
      - reads ``3_global_place.def``
-     - floorplan and scan targets (``scripts/check_floorplan.py``)
+     - floorplan and scan targets and the forecast of the routed
+       utilization (``scripts/check_floorplan.py --phase pre-freeze``)
    * - ``floorplan-check-bad``
      - ``tests/cases/floorplan``
-     - the same check on a bad floorplan, which must fail
+     - the same check on bad floorplans in both phases, which must fail
 
 Every OpenROAD stage runs on eight threads, set in ``flow/settings.tcl`` and
 on the command line, so that runs repeat.
@@ -362,21 +363,39 @@ the core's south edge for lane 3. Run R6 is the first on this outline.
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` reads the placed DEF, the platform LEFs,
+``scripts/check_floorplan.py`` reads a DEF, the platform LEFs,
 ``flow/settings.tcl`` and ``flow/config.mk``, and prints every failed item
-(``-v`` prints passed ones too).
+(``-v`` prints passed ones too). It runs in one of two phases, which differ
+in the database they read and in the utilization item:
 
-- Utilization: the RTL is frozen, so CI and the own checks run the check
-  with ``--phase frozen``. Cells, taps and macros over the core, as placed
-  in ``3_global_place.def``, must lie within one point of 53% (52% to 54%,
-  edges included). Note that this is the figure before the clock tree, hold
-  repair and the later repair steps, which added 1.2 points on release 1.1
-  (51.2% at global placement, 52.4% routed). Before freeze
-  (``--phase pre-freeze``) the check forecast the routed figure as placed
-  cell area times 1.16 (the middle of the 8 to 24% growth) plus two BUFx2
-  on each of the 2,575 macro inputs, and accepted five points either way,
-  because the RTL was moving by more than that (``FFE_TAPS`` 3 to 6) and
-  the growth band alone spans three points.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Target
+     - Phase, DEF
+     - Utilization
+   * - ``floorplan-check``, in CI
+     - ``pre-freeze``, ``3_global_place.def``
+     - forecast of the routed figure, 53% plus or minus five points
+   * - ``floorplan-check-frozen``, in the own checks of ``make signoff``
+     - ``frozen``, ``final.def``
+     - routed figure as measured, 53% plus or minus one point
+
+The binding utilization figure is the frozen check on the final DEF in
+``make signoff``. CI stops at global placement and has no routed database,
+so its figure is a forecast. Release 1.1 read 51.2% at global placement, a
+forecast of 55.1% and 52.4% routed; the clock tree, hold repair and the
+later repair steps make up the difference.
+
+- Utilization: cells, taps and macros over the core (the bounding box of
+  the rows), with fill and decap cells (``FILLER*``, ``DECAP*``) left out,
+  as in ``scripts/layout_figures.py``. The frozen phase compares this figure
+  with 52% to 54%, edges included, and fails on a DEF without routed nets.
+  The pre-freeze phase forecasts the routed figure as placed cell area times
+  1.16 (the middle of the 8 to 24% growth) plus two BUFx2 on each of the
+  2,575 macro inputs, accepts five points either way, because the growth
+  band alone spans three points, and fails on a routed DEF.
 - Aspect ratio of the core between 1.3 and 1.5.
 - Macro count, placement, R0 or MY, no overlap, a keep-out blockage and no row
   within the halo of each macro.
@@ -384,16 +403,27 @@ Floorplan check
   the south edge; estimator stores on the north edge west of the middle; tap
   stores on the north edge east of them with their centre in the east half;
   burst and tap pairs facing a channel of at least 16 um.
-- Pin edges as in the table above, and the lanes in order from north to south.
+- Pin edges as in the table above, and the lanes in order from north to
+  south. Stitching moves every ``scan_in`` and ``scan_out`` to the edge
+  point nearest its chain, so once the chains are stitched only ``scan_en``
+  is judged for its edge, and a note says so.
 - Scan: all 33 scan ports, no plain ``DFFHQN`` left and, once ``scan_out`` is
   driven by a scan flop, 16 chains with twelve on ``core_clk`` and one on each
-  lane clock. Before stitching the chain count and clocks are printed as not
-  judged.
+  lane clock. Each chain is traced from ``scan_in`` through ``SI`` and ``QN``,
+  past hold and repair buffers. Before stitching the chain count and clocks
+  are printed as not judged in the pre-freeze phase, and fail in the frozen
+  phase.
 - Routing: no signal or clock layer above M7 in the flow settings.
 
-``tests/cases/floorplan`` holds a trimmed floorplan with tap store 2 in R180,
-``lane2_clk`` on the east edge and signal layers up to M8, and a core that
-the macros alone fill to 51.8%. The target ``floorplan-check-bad`` runs the
-frozen check on both, requires the first to fail, and requires each planted
-fault among the lines listed in ``expected.txt``. The second core must pass
-the pre-freeze forecast (52.8%) and fail the frozen band.
+``tests/cases/floorplan`` holds three cases. The target
+``floorplan-check-bad``, in CI and in the own checks, runs five checks on
+them, requires each to fail, and requires every line of ``expected.txt``
+(case, phase and output line) in their output:
+
+- a trimmed floorplan with tap store 2 in R180, ``lane2_clk`` on the east
+  edge and signal layers up to M8, in both phases (the frozen run must also
+  name the missing wiring and chains);
+- a routed core that the macros alone fill to 51.77%, in the frozen phase;
+- a routed 14.58 um2 core at 50.00% with 3.00% of fill and decap, which
+  would read 53.00% if fill counted, in both phases (the pre-freeze run must
+  reject the routed DEF).
