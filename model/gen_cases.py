@@ -46,6 +46,11 @@ OP_INJECT = 12
 OP_END = 13
 OP_HOLD_REPORTS = 14
 OP_CHECK_ERRORS = 15
+OP_RESTART_DELAY = 16
+OP_LANE_PULSE = 17
+OP_LANE_RESETS = 18
+OP_LANE_CLOCKS = 19
+OP_LANE_PHASE = 20
 
 FLAG_HELD = 2
 FLAG_WHILE_FULL = 4
@@ -56,6 +61,8 @@ REPORT_FIGURE = 4
 REPORT_FIELD_WINDOWS = 8
 REPORT_BYTE_WINDOWS = 16
 REPORT_COUNTED = 32
+
+META_LANES_IDLE = 1
 
 INJECT_CHARACTER = 1
 INJECT_ALIGNMENT = 2
@@ -84,6 +91,7 @@ class Scenario:
         self.cycles_since_wait = 0
         self.spans = {}
         self.tallies = []
+        self.lanes_idle = False
 
     # OPERATIONS
     def _op(self, code, argument=0, data=0):
@@ -92,16 +100,26 @@ class Scenario:
         if code == OP_PLAN:
             self.cycles_since_wait += 1
 
-    def power_up(self):
+    def power_up(self, lanes_idle=0):
+        """Core reset at power-up. With `lanes_idle`, the lane clocks stay stopped and the lanes in
+        reset until that many cycles after it, and the lanes leave reset 100 cycles later."""
         self._op(OP_CORE_RESET, 24)
         self.tile.core_reset(None)
+        if lanes_idle:
+            self.lanes_idle = True
+            self.wait_cycles(lanes_idle)
+            self._op(OP_LANE_CLOCKS, 0x1F)
+            self.wait_cycles(100)
+            self._op(OP_LANE_RESETS, 0x1F)
 
     def link_up(self, delays=(0, 0, 0, 0), ignore=0, k_frames=K_FRAMES):
         for _ in range(ignore):
             self.tile.restart_request(repeated=True)
-        self.session_plans.append({"delays": delays, "k_frames": k_frames})
+        self.session_plans.append({"delays": delays, "k_frames": k_frames, "session": None})
         self.tile.op_index = len(self.ops)
         session = self.tile.start_session()
+        session.transmitter_index = len(self.session_plans) - 1
+        self.session_plans[-1]["session"] = session
         self.link_ups += 1
         self._op(OP_WAIT_LINKUP, self.link_ups)
         self.frame = 0
@@ -113,7 +131,7 @@ class Scenario:
         assert frame >= self.frame, f"{self.name}: schedule goes back from {self.frame} to {frame}"
         self.frame = frame
         self.cycles_since_wait = 0
-        session = self.tile.session.index
+        session = self.tile.session.transmitter_index
         self._op(OP_WAIT_TX, (slip << 48) | (session << 32) | frame)
 
     def assume_frame(self, frame):
@@ -234,6 +252,45 @@ class Scenario:
         for beat in access:
             self.raw(beat)
 
+    def restart_delay(self, cycles):
+        """The controller restarts the PHY this many cycles after it reads a restart request."""
+        self._op(OP_RESTART_DELAY, cycles)
+
+    def lane_pulse(self, lanes, nanoseconds):
+        """Lane resets asserted together for a time, then released together."""
+        self._op(OP_LANE_PULSE, (int(round(nanoseconds * 1000)) << 16) | lanes)
+        self._lanes_down(lanes)
+
+    def _lanes_down(self, lanes):
+        # the lanes not acknowledging are known only for one lane alone
+        not_ack = lanes if lanes in (1, 2, 4, 8) else None
+        if self.tile.link_up:
+            self.tile.link_down(tile.CAUSE_LANE_RESET, self.frame, not_ack=not_ack)
+        else:
+            self.tile.link_down_waiting(tile.CAUSE_LANE_RESET, not_ack=not_ack)
+        self.tile.restart_request()
+
+    def relock(self, lanes, stopped, held=100):
+        """A PHY relock: the lanes' resets assert, each lane clock makes one more rising edge and
+        stops for `stopped` cycles, and the resets release `held` cycles after the clocks start."""
+        self._op(OP_LANE_RESETS, lanes)
+        self._op(OP_LANE_CLOCKS, (1 << 5) | lanes)
+        self.wait_cycles(stopped)
+        self._op(OP_LANE_CLOCKS, (1 << 4) | lanes)
+        self.wait_cycles(held)
+        self._op(OP_LANE_RESETS, (1 << 4) | lanes)
+        self._lanes_down(lanes)
+
+    def lane_phase(self, lane, nanoseconds):
+        """Delay one lane clock by a step, once."""
+        self._op(OP_LANE_PHASE, (int(round(nanoseconds * 1000)) << 16) | lane)
+
+    def restart_reaches_aligned_link(self, delays=(0, 0, 0, 0)):
+        """A PHY restart that aligns the link and is cut short by the next one, whose /K/ words take
+        the aligned link down. The tile then waits for that restart's own ILAS, with no request."""
+        self.session_plans.append({"delays": delays, "k_frames": K_FRAMES, "session": None})
+        self.tile.link_down_waiting(tile.CAUSE_SYNC)
+
     def ignore_restarts(self, count):
         self._op(OP_IGNORE_RESTARTS, count)
 
@@ -305,11 +362,18 @@ class Scenario:
 
         with open(os.path.join(directory, "sessions.hex"), "w") as handle:
             handle.write(header + "\n")
-            for session, plan in zip(self.tile.sessions, self.session_plans):
+            offset = 0
+            for plan in self.session_plans:
+                # a session that never comes up sends the next one's samples, if it gets that far
+                session = plan["session"]
+                if session is not None:
+                    offset = session.offset
+                frames = session.frames if session is not None else 0
                 delays = 0
                 for lane, delay in enumerate(plan["delays"]):
                     delays |= (delay & 0xFF) << (8 * lane)
-                handle.write(f"{session.offset:08x}{delays:08x}{plan['k_frames']:08x}{session.frames:08x}\n")
+                handle.write(f"{offset:08x}{delays:08x}{plan['k_frames']:08x}{frames:08x}\n")
+                offset += frames
 
         ordered = sorted(reports, key=lambda r: (r.group, r.key))
         group_start = []
@@ -335,7 +399,6 @@ class Scenario:
                 handle.write(line + "\n")
 
         beats_total = 0
-        margins = []
         with open(os.path.join(directory, "packets.hex"), "w") as packet_file, \
                 open(os.path.join(directory, "soft.hex"), "w") as beat_file:
             packet_file.write(header + "\n")
@@ -347,7 +410,6 @@ class Scenario:
                     session, frame = packet.release_frame
                     margin_index = session.offset + frame
                     flags |= 2
-                    margins.append((frame - packet.descriptor.end_frame - 1) * tile.CYCLES_PER_FRAME)
                 packet_file.write(f"{packet.epoch:02x}{flags:02x}{beats_total:08x}{len(packet.beats):04x}"
                                   f"{margin_index:08x}{0:08x}\n")
                 for beat in packet.beats:
@@ -368,10 +430,10 @@ class Scenario:
                         packet_need = index + 1
                 handle.write("".join(f"{v:04x}" for v in needed) + f"{packet_need:04x}\n")
 
-        schedule_margin = min(margins) if margins else 0
-        watchdog_us = int(total_frames * 0.010 * 3 + 40 * len(self.tile.sessions) + 200)
-        meta = [len(self.ops), len(ordered), len(packets), beats_total, total_frames, len(self.tile.sessions),
-                watchdog_us, FFE_TAPS, schedule_margin & 0xFFFFFFFF, len(self.idle_points)] + group_start
+        watchdog_us = int(total_frames * 0.010 * 3 + 40 * len(self.session_plans) + 200)
+        meta = [len(self.ops), len(ordered), len(packets), beats_total, total_frames, len(self.session_plans),
+                watchdog_us, FFE_TAPS, 0, len(self.idle_points)] + group_start \
+            + [META_LANES_IDLE if self.lanes_idle else 0]
         with open(os.path.join(directory, "meta.hex"), "w") as handle:
             handle.write(header + "\n")
             for value in meta:
@@ -382,7 +444,7 @@ class Scenario:
             for code, argument, data in self.ops:
                 handle.write(f"{code:02x}{argument & ((1 << 56) - 1):014x}{data & ((1 << 64) - 1):016x}\n")
 
-        return self._summary(reports, packets, schedule_margin)
+        return self._summary(reports, packets)
 
     def _mark_waits(self):
         """Flag the plan beats around a descriptor that waits in the input register for its queue.
@@ -415,7 +477,7 @@ class Scenario:
             self.ops[index] = (code, argument, data)
             ahead = descriptor
 
-    def _summary(self, reports, packets, schedule_margin):
+    def _summary(self, reports, packets):
         errors = 0
         symbols = 0
         for packet in packets:
@@ -429,25 +491,15 @@ class Scenario:
         for descriptor in self.tile.descriptors:
             statuses[descriptor.status] = statuses.get(descriptor.status, 0) + 1
         return (f"{self.name}: {len(self.ops)} ops, {len(reports)} reports, {len(packets)} packets, "
-                f"bit errors {errors} of {symbols}, outcomes {statuses}, schedule margin {schedule_margin}")
+                f"bit errors {errors} of {symbols}, outcomes {statuses}")
 
 
 def contract_note(scenario):
-    """Burst ends against the traffic contract: 2,048 cycles per carrier, four per 8,192 cycles."""
+    """Burst ends against the traffic contract, per session."""
     notes = []
     for session in scenario.tile.sessions:
-        ends = sorted((d.end_frame, d.carrier) for d in session.chain)
-        for carrier in range(4):
-            own = [end for end, c in ends if c == carrier]
-            for first, second in zip(own, own[1:]):
-                if second - first < 256:
-                    notes.append(f"session {session.index} carrier {carrier} ends {second - first} frames apart")
-        times = [end for end, _ in ends]
-        for index, end in enumerate(times):
-            window = [t for t in times if end <= t < end + 1024]
-            if len(window) > 4:
-                notes.append(f"session {session.index}: {len(window)} ends within 8,192 cycles from {end}")
-                break
+        ends = [(d.end_frame, d.carrier) for d in session.chain]
+        notes.extend(f"session {session.index}: {breach}" for breach in tile.contract_breaches(ends))
     return notes
 
 
@@ -485,6 +537,32 @@ def workload():
     sc.burst(3, zero, 128, QAM16, terminal=20)
     sc.burst(3, zero + 256, 384, QPSK, terminal=20)
     sc.at(zero + 1100)
+    sc.idle()
+
+    # Three 64-symbol bursts end together, then carrier 2 ends a 64-symbol burst 2,048 cycles
+    # later and a 512-symbol burst 8,208 cycles later, so three of its bursts hold buffers at once.
+    ends = 6200
+    for carrier in range(3):
+        sc.burst(carrier, ends - 128, 64, carrier % 2, terminal=24 + carrier)
+    sc.burst(2, ends + 128, 64, QAM16, terminal=27)
+    sc.burst(2, ends + 258, 512, QPSK, terminal=28)
+
+    # Carrier 1 alone: a short burst, a long one, and a short one nested in the long one's data.
+    # A nested burst is a second descriptor over samples of the long burst, with no signal of its own.
+    ends = 7730
+    sc.at(ends - 500)
+    sc.burst(1, ends - 128, 64, QPSK, terminal=32)
+    sc.burst(1, ends, 512, QAM16, terminal=33)
+    sc.descriptor(1, sc.tile.session.time_base + ends + 128, 64, QPSK, terminal=34)
+
+    # three 128-symbol bursts end together, then carrier 2 has a long burst with a short one nested
+    ends = 9520
+    sc.at(ends - 600)
+    for carrier in range(3):
+        sc.burst(carrier, ends - 256, 128, QPSK, terminal=36 + carrier)
+    sc.burst(2, ends + 2, 512, QAM16, terminal=39)
+    sc.descriptor(2, sc.tile.session.time_base + ends + 130, 64, QPSK, terminal=40)
+    sc.at(ends + 1150)
     sc.idle()
     sc.stage_cycles(512, figure=True)
     sc.end()
@@ -770,30 +848,30 @@ def config():
     sc.burst(0, 2700, 128, QPSK, terminal=12)
     sc.read(REG_ID)
 
-    # overrun: four bursts end together, then carrier 3 has a short burst and one more at once
+    # Overrun: two bursts of every carrier fill at once, so a ninth start finds every buffer busy.
+    # The second burst of a carrier is a window into the first one's data.
     sc.at(2000)
     for carrier in range(4):
-        sc.burst(carrier, 3000, 512, QPSK, terminal=20 + carrier)
-    sc.at(3100)
-    sc.burst(3, 4024, 64, QPSK, terminal=30)
-    sc.burst(3, 4152, 64, QPSK, terminal=31)
+        sc.burst(carrier, 3300, 512, QPSK, terminal=20 + carrier)
+        sc.descriptor(carrier, time_base + 3420, 64, QPSK, terminal=30 + carrier)
+    sc.descriptor(3, time_base + 3500, 64, QPSK, terminal=34)
     # lengths that leave a part-filled last beat, and all-ones descriptor fields
-    sc.at(4300)
+    sc.at(5100)
     sc.read(REG_TIME_NOW)
-    sc.burst(1, 4400, 67, QPSK, terminal=40)
-    sc.burst(3, 4420, 131, QAM16, terminal=63, tag=0x7FF)
+    sc.burst(1, 5200, 67, QPSK, terminal=40)
+    sc.burst(3, 5220, 131, QAM16, terminal=63, tag=0x7FF)
 
     # feedforward tap 0 starts at the negative limit of its quadrature part, and a large step
     # pushes it past that limit
-    sc.at(5260)
+    sc.at(6060)
     sc.write(REG_DEFAULT_TAP, -8192 & 0x3FFF)
     sc.write(REG_EQ_STEP, 0x0D060003)
-    sc.burst(2, 5300, 128, QPSK, terminal=50)
-    sc.at(6000)
+    sc.burst(2, 6100, 128, QPSK, terminal=50)
+    sc.at(6800)
     sc.write(REG_DEFAULT_TAP, 0)
     sc.write(REG_EQ_STEP, 0x0D060009)
     sc.report_backlog()
-    sc.at(6150)
+    sc.at(6950)
     sc.end()
     return sc
 

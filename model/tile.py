@@ -59,6 +59,31 @@ ERROR_LENGTH = 4
 MASK32 = 0xFFFFFFFF
 INFINITY = float("inf")
 
+# TRAFFIC CONTRACT
+# Burst ends in sample times: four in any 1,024 frames, one carrier's 256 frames apart.
+BUFFERS = 8
+CONTRACT_WINDOW = 1024
+CONTRACT_WINDOW_ENDS = 4
+CONTRACT_CARRIER_GAP = 256
+
+
+def contract_breaches(ends):
+    """What breaks the traffic contract among burst ends given as (end frame, carrier)."""
+    breaches = []
+    ordered = sorted(ends)
+    for carrier in range(4):
+        own = [end for end, c in ordered if c == carrier]
+        for first, second in zip(own, own[1:]):
+            if second - first < CONTRACT_CARRIER_GAP:
+                breaches.append(f"carrier {carrier} ends {second - first} frames apart")
+    times = [end for end, _ in ordered]
+    for end in times:
+        window = [t for t in times if end <= t < end + CONTRACT_WINDOW]
+        if len(window) > CONTRACT_WINDOW_ENDS:
+            breaches.append(f"{len(window)} ends within 8,192 cycles from {end}")
+            break
+    return breaches
+
 
 class AmbiguousCase(Exception):
     """The scenario puts an event inside the timing uncertainty of the model."""
@@ -121,7 +146,6 @@ class Descriptor:
         self.packet = None
         self.llrs = None
         self.taps_from_default = None
-        self.next_after_next = None
         self.blocked_until = None
         self.accept = None
 
@@ -216,8 +240,13 @@ class Tile:
         assert self.link_up
         self.session.end = frame
         self.link_up = False
-        mask = 0xFF0FFFFF if cause == CAUSE_LANE_RESET else 0xFF00FFFF
-        self._link_event(EVENT_DOWN, cause, not_ack=not_ack, masks=mask)
+        self.link_down_waiting(cause, not_ack)
+
+    def link_down_waiting(self, cause, not_ack=0):
+        """A link-down report while the link is down already (waiting for alignment or aligned)."""
+        # lanes not acknowledging are checked only for one lane's reset
+        known = cause == CAUSE_LANE_RESET and not_ack is not None
+        self._link_event(EVENT_DOWN, cause, not_ack=not_ack or 0, masks=0xFF0FFFFF if known else 0xFF00FFFF)
 
     def restart_request(self, repeated=False):
         self._link_event(EVENT_RESTART, CAUSE_TIMEOUT if repeated else 0, masks=0xFF0FFFFF)
@@ -428,7 +457,7 @@ class Tile:
         # buffers and the estimator and equalizer chain, in time order
         starts = sorted((d for d in session.items if d.status == "start"), key=lambda d: (d.start_frame, d.carrier))
         chain = []
-        buffers = {carrier: [] for carrier in range(4)}
+        pool = []
         state = {"estimate": -INFINITY, "equalize_low": -INFINITY, "equalize_high": -INFINITY}
 
         def release_until(time):
@@ -452,16 +481,19 @@ class Tile:
         for descriptor in starts:
             start = descriptor.start_frame
             release_until(start)
-            busy_sure = 0
-            for other in buffers[descriptor.carrier]:
-                low = other.release[0] if other.release else INFINITY
-                busy_sure += low > start
-            # Below two surely busy buffers the tile must keep up, as long as the traffic keeps to
-            # one burst end per 2,048 cycles per carrier and four per 8,192 cycles.
-            if busy_sure >= 2:
+            end = start + 2 * descriptor.length - 1
+            # A start takes any free buffer of the pool. The lower release bound shows an overrun,
+            # the upper one a free buffer, and between them the plan's worst case over the traffic
+            # contract holds a buffer free for traffic inside the contract.
+            busy_sure = sum((other.release[0] if other.release else INFINITY) > start for other in pool)
+            busy_possible = sum((other.release[1] if other.release else INFINITY) > start for other in pool)
+            if busy_sure >= BUFFERS:
                 descriptor.status = STATUS_OVERRUN
                 continue
-            end = start + 2 * descriptor.length - 1
+            if busy_possible >= BUFFERS:
+                ends = [(d.end_frame, d.carrier) for d in pool] + [(end, descriptor.carrier)]
+                if contract_breaches(ends):
+                    raise AmbiguousCase(f"descriptor {descriptor.index} may find every buffer busy")
             descriptor.end_frame = end
             if end > down_high:
                 descriptor.status = STATUS_ABORT
@@ -472,7 +504,7 @@ class Tile:
                 descriptor.status = STATUS_DEMOD
                 descriptor.release = None
                 session.bursts.append(descriptor)
-            buffers[descriptor.carrier].append(descriptor)
+            pool.append(descriptor)
         release_until(INFINITY)
         session.chain = chain
 
@@ -495,14 +527,6 @@ class Tile:
                     descriptor.report.key = (session.epoch, session.index, carrier)
                     descriptor.report.due_frame = down_high + 4
                     descriptor.report.session_index = session.index
-
-        # release margin of each burst: first sample of the carrier's burst after next
-        for carrier in range(4):
-            ordered = [d for d in chain if d.carrier == carrier]
-            ordered.sort(key=lambda d: d.start_frame)
-            for position, descriptor in enumerate(ordered):
-                if position + 2 < len(ordered):
-                    descriptor.next_after_next = ordered[position + 2].start_frame
 
     def _resolve_lane_errors(self):
         """LANE_ERRORS read windows, byte by byte, from the error frames and the read windows.
@@ -638,8 +662,7 @@ class Tile:
             packet = Packet(descriptor, beats, descriptor.epoch)
             packet.due_frame = descriptor.report.due_frame
             packet.session_index = descriptor.session.index
-            if descriptor.next_after_next is not None:
-                packet.release_frame = (descriptor.session, descriptor.next_after_next)
+            packet.release_frame = (descriptor.session, descriptor.end_frame)
             descriptor.packet = packet
             self.packets.append(packet)
 

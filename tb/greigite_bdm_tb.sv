@@ -17,6 +17,7 @@ module greigite_bdm_tb;
     localparam int MAX_SESSIONS = 64;
     localparam int MAX_IDLE = 256;
     localparam int GROUPS = 8;
+    localparam int IDLE_LIMIT = 20000;
 
     localparam int OP_PLAN = 1;
     localparam int OP_WAIT_TX = 2;
@@ -33,6 +34,11 @@ module greigite_bdm_tb;
     localparam int OP_END = 13;
     localparam int OP_HOLD_REPORTS = 14;
     localparam int OP_CHECK_ERRORS = 15;
+    localparam int OP_RESTART_DELAY = 16;
+    localparam int OP_LANE_PULSE = 17;
+    localparam int OP_LANE_RESETS = 18;
+    localparam int OP_LANE_CLOCKS = 19;
+    localparam int OP_LANE_PHASE = 20;
 
     // VECTORS
     string        test_name;
@@ -47,8 +53,8 @@ module greigite_bdm_tb;
     int           op_count;
     int           report_count;
     int           packet_count;
-    int           schedule_margin;
     int           group_start [0:GROUPS];
+    int           session_count;
 
     // DUT PORTS
     logic         core_clk = 1'b0;
@@ -123,6 +129,8 @@ module greigite_bdm_tb;
     int           restart_count = 0;
     int           link_ups = 0;
     int           ignore_restarts = 0;
+    int           restart_delay = 0;
+    int           restarts_asked = 0;
     logic         phy_quiet = 1'b0;
     int           inject_session [0:3];
     int           inject_frame [0:3];
@@ -157,21 +165,30 @@ module greigite_bdm_tb;
         forever #(period_ns / 2.0) core_clk = ~core_clk;
     end
 
-    initial begin
-        #0.3;
-        forever #5.0 lane_clk[0] = ~lane_clk[0];
-    end
-    initial begin
-        #5.5;
-        forever #5.0 lane_clk[1] = ~lane_clk[1];
-    end
-    initial begin
-        #5.7;
-        forever #5.0 lane_clk[2] = ~lane_clk[2];
-    end
-    initial begin
-        #8.3;
-        forever #5.0 lane_clk[3] = ~lane_clk[3];
+    // Each lane clock keeps its own phase until a phase step moves it. A stopped clock stays low
+    // and starts again on its own grid.
+    logic [3:0]   lane_clock_stop = 4'h0;
+    logic [3:0]   lane_stop_after_edge = 4'h0;
+    real          lane_phase_step [0:3] = '{0.0, 0.0, 0.0, 0.0};
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
+        initial begin
+            #(lane == 0 ? 0.3 : lane == 1 ? 5.5 : lane == 2 ? 5.7 : 8.3);
+            forever begin
+                #5.0;
+                if (lane_clk[lane]) begin
+                    lane_clk[lane] = 1'b0;
+                end else if (!lane_clock_stop[lane]) begin
+                    lane_clk[lane] = 1'b1;
+                    lane_clock_stop[lane] = lane_stop_after_edge[lane];
+                    lane_stop_after_edge[lane] = 1'b0;
+                end
+                if (lane_phase_step[lane] > 0.0) begin
+                    #(lane_phase_step[lane]);
+                    lane_phase_step[lane] = 0.0;
+                end
+            end
+        end
     end
 
     always @(posedge core_clk)
@@ -214,7 +231,7 @@ module greigite_bdm_tb;
         );
     end
 
-    // first transmission of each frame, for the release margin
+    // first transmission of each frame, for the buffer hold
     always @(posedge lane_clk[0]) begin
         if (tx_index[0] >= 0 && tx_index[0] < MAX_FRAMES && stamp[tx_index[0]] == 0)
             stamp[tx_index[0]] <= core_cycle;
@@ -260,6 +277,7 @@ module greigite_bdm_tb;
     // REPORT AND SOFT-BIT RECEIVERS
     int           group_head [0:GROUPS-1];
     int           packet_head = 0;
+    int           last_arrival = 0;
     logic [31:0]  report_beats [0:2];
     int           report_beat_count = 0;
     logic         report_open = 1'b0;
@@ -308,6 +326,11 @@ module greigite_bdm_tb;
         flushed_epoch = epoch;
     endtask
 
+    function automatic logic burst_report_matches(input int index);
+        return report_beat_count > 1 && ((report_beats[0] ^ report_word(index, 0)) & report_word(index, 3)) == 0
+               && report_beats[1] == report_word(index, 1);
+    endfunction
+
     task automatic check_report();
         int          group;
         int          index;
@@ -347,6 +370,21 @@ module greigite_bdm_tb;
         end
 
         index = group_head[group];
+        // A burst report that matches a later entry of its group, and not the head, means the
+        // entries between are missing. Checking goes on from the matching entry.
+        if (kind == 1 && index < group_start[group + 1] && !burst_report_matches(index)) begin
+            for (int later = index + 1; later < group_start[group + 1]; later++) begin
+                if (int'(report_field(later, 1)) == epoch && burst_report_matches(later)) begin
+                    for (int missing = index; missing < later; missing++)
+                        if (!report_optional(missing))
+                            fail($sformatf("expected report %0d (group %0d, first beat %08h) missing, report %s came in its place",
+                                           missing, group, report_word(missing, 0), text));
+                    index = later;
+                    group_head[group] = later;
+                    break;
+                end
+            end
+        end
         if (trace)
             $display("report at core cycle %0d: %s (group %0d, entry %0d)", core_cycle, text, group, index);
         if (index >= group_start[group + 1] || int'(report_field(index, 1)) != epoch) begin
@@ -406,12 +444,31 @@ module greigite_bdm_tb;
                 if (ignore_restarts > 0) begin
                     ignore_restarts--;
                 end else begin
-                    restart_pending = 1'b1;
+                    // a request past the run's last link session is a surplus, and repeats can go on for ever
+                    restarts_asked++;
+                    if (restarts_asked > session_count) begin
+                        fail($sformatf("restart request %0d, but the run has %0d link sessions", restarts_asked,
+                                       session_count));
+                        $display("%0d errors", errors);
+                        $display("BENCH FAIL");
+                        $finish;
+                    end
+                    restart_later(restart_delay);
                 end
             end
             if (report_beats[0][27:24] == 4'd2)
                 link_ups++;
         end
+    endtask
+
+    // the controller restarts the PHY a set number of core cycles after reading the request
+    task automatic restart_later(input int cycles);
+        fork
+            begin
+                repeat (cycles) @(posedge core_clk);
+                restart_pending = 1'b1;
+            end
+        join_none
     endtask
 
     always @(posedge core_clk) begin
@@ -438,6 +495,9 @@ module greigite_bdm_tb;
                 first_after_reset = 1'b1;
             end
         end else begin
+            if ((rpt_tvalid && rpt_tready) || (soft_tvalid && soft_tready))
+                last_arrival = core_cycle;
+
             // report stream
             if (rpt_tvalid && rpt_tready) begin
                 if (rpt_tuser) begin
@@ -469,6 +529,18 @@ module greigite_bdm_tb;
                     if (soft_open)
                         fail("soft packet opened inside another packet");
                     soft_open = 1'b0;
+                    // a header that matches a later packet means the packets between are missing
+                    if (packet_head < packet_count && soft_tdata != expected_beats[int'(expected_packets[packet_head][111:80])])
+                        for (int later = packet_head + 1; later < packet_count; later++)
+                            if (int'(expected_packets[later][127:120]) == epoch
+                                && soft_tdata == expected_beats[int'(expected_packets[later][111:80])]) begin
+                                for (int missing = packet_head; missing < later; missing++)
+                                    if (!expected_packets[missing][112])
+                                        fail($sformatf("expected soft packet %0d missing, packet with header %016h came in its place",
+                                                       missing, soft_tdata));
+                                packet_head = later;
+                                break;
+                            end
                     if (packet_head >= packet_count || int'(expected_packets[packet_head][127:120]) != epoch) begin
                         fail($sformatf("unexpected soft packet, header %016h", soft_tdata));
                     end else begin
@@ -566,8 +638,33 @@ module greigite_bdm_tb;
         lane_in_reset[lane] = 1'b0;
     endtask
 
+    // lanes reset together for a time in picoseconds, from and back to the input slot
+    task automatic lane_pulse(input logic [3:0] lanes, input int picoseconds);
+        lane_rst_n = lane_rst_n & ~lanes;
+        lane_in_reset = lane_in_reset | lanes;
+        #(picoseconds / 1000.0);
+        lane_rst_n = lane_rst_n | lanes;
+        lane_in_reset = lane_in_reset & ~lanes;
+        step();
+    endtask
+
+    // Start or stop lane clocks. A stop can wait for one more rising edge of each lane, so a lane
+    // reset asserted just before it reaches the lane's flops once.
+    task automatic lane_clocks(input logic [3:0] lanes, input logic run, input logic one_edge);
+        if (run) begin
+            lane_clock_stop = lane_clock_stop & ~lanes;
+        end else if (one_edge) begin
+            lane_stop_after_edge = lane_stop_after_edge | lanes;
+            while ((lane_clock_stop & lanes) != lanes)
+                step();
+        end else begin
+            lane_clock_stop = lane_clock_stop | lanes;
+        end
+        step();
+    endtask
+
     task automatic finish_run();
-        int margin;
+        int hold;
         int index;
         repeat (4000) step();
         for (int g = 0; g < GROUPS; g++)
@@ -579,12 +676,12 @@ module greigite_bdm_tb;
             if (!expected_packets[p][112])
                 fail($sformatf("expected soft packet %0d never came", p));
 
-        margin = 32'h7FFFFFFF;
+        hold = -1;
         for (int p = 0; p < packet_count; p++) begin
             if (expected_packets[p][113] && packet_done_cycle[p] > 0) begin
                 index = int'(expected_packets[p][63:32]);
-                if (stamp[index] > 0 && stamp[index] - packet_done_cycle[p] < margin)
-                    margin = stamp[index] - packet_done_cycle[p];
+                if (stamp[index] > 0 && packet_done_cycle[p] - stamp[index] > hold)
+                    hold = packet_done_cycle[p] - stamp[index];
             end
         end
 
@@ -592,9 +689,9 @@ module greigite_bdm_tb;
                  reports_checked, packets_checked, llrs_checked, link_events, link_ups);
         $display("burst reports by status: demodulated %0d, late %0d, aborted %0d, link down %0d, overrun %0d",
                  status_counts[0], status_counts[1], status_counts[2], status_counts[3], status_counts[4]);
-        if (margin != 32'h7FFFFFFF)
-            $display("release margin: %0d cycles from a soft packet's end to the transmission of its carrier's burst after next (schedule %0d cycles from last sample to first sample)",
-                     margin, schedule_margin);
+        if (hold >= 0)
+            $display("buffer hold: at most %0d cycles from the transmission of a burst's last sample to the end of its soft packet",
+                     hold);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -637,7 +734,7 @@ module greigite_bdm_tb;
         report_count = int'(meta[1]);
         packet_count = int'(meta[2]);
         watchdog_us = int'(meta[6]);
-        schedule_margin = int'(meta[8]);
+        session_count = int'(meta[5]);
         for (int g = 0; g <= GROUPS; g++)
             group_start[g] = int'(meta[10 + g]);
         for (int g = 0; g < GROUPS; g++)
@@ -650,16 +747,23 @@ module greigite_bdm_tb;
         fork
             begin
                 #(watchdog_us * 1000.0);
-                fail($sformatf("watchdog: run still going after %0d us", watchdog_us));
+                errors++;
+                $display("ERROR at %0.2f ns (core cycle %0d): watchdog, run still going after %0d us; %0d errors",
+                         $realtime, core_cycle, watchdog_us, errors);
                 $display("BENCH FAIL");
                 $finish;
             end
         join_none
 
-        // power-up: lanes leave reset first, the core stays in reset until the first operation
-        repeat (6) @(posedge lane_clk[3]);
-        lane_rst_n = 4'hF;
-        lane_in_reset = 4'h0;
+        // Power-up: lanes leave reset first, and the core stays in reset until the first operation.
+        // A run may instead start with the lane clocks stopped and the lanes held in reset.
+        if (meta[19][0]) begin
+            lane_clock_stop = 4'hF;
+        end else begin
+            repeat (6) @(posedge lane_clk[3]);
+            lane_rst_n = 4'hF;
+            lane_in_reset = 4'h0;
+        end
         step();
 
         for (int n = 0; n < op_count; n++) begin
@@ -696,8 +800,14 @@ module greigite_bdm_tb;
                 OP_CORE_RESET: core_reset(int'(argument), n + 1);
                 OP_LANE_RESET: lane_reset(int'(argument[1:0]), int'(argument[47:16]));
                 OP_WAIT_IDLE: begin
-                    while (!idle_reached(int'(argument)))
+                    // a wait that sees nothing arrive for this long has lost an expected report or packet
+                    while (!idle_reached(int'(argument))) begin
+                        if (core_cycle - last_arrival > IDLE_LIMIT) begin
+                            fail($sformatf("wait point %0d: nothing arrived for %0d cycles", argument, IDLE_LIMIT));
+                            break;
+                        end
                         step();
+                    end
                 end
                 OP_READY: begin
                     report_random = argument[0];
@@ -730,6 +840,19 @@ module greigite_bdm_tb;
                         lane_error_sum[k] = 0;
                     end
                 end
+                OP_RESTART_DELAY: restart_delay = int'(argument);
+                OP_LANE_PULSE: lane_pulse(4'(argument[3:0]), int'(argument[47:16]));
+                OP_LANE_RESETS: begin
+                    if (argument[4]) begin
+                        lane_rst_n = lane_rst_n | 4'(argument[3:0]);
+                        lane_in_reset = lane_in_reset & ~4'(argument[3:0]);
+                    end else begin
+                        lane_rst_n = lane_rst_n & ~4'(argument[3:0]);
+                        lane_in_reset = lane_in_reset | 4'(argument[3:0]);
+                    end
+                end
+                OP_LANE_CLOCKS: lane_clocks(4'(argument[3:0]), argument[4], argument[5]);
+                OP_LANE_PHASE: lane_phase_step[argument[1:0]] = real'(argument[47:16]) / 1000.0;
                 OP_END: finish_run();
                 default: fail($sformatf("unknown operation %0d", code));
             endcase
