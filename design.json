@@ -78,7 +78,10 @@
       "+test=lane_resets",
       "+test=link_recovery",
       "+test=config",
-      "+test=lane_errors"
+      "+test=lane_errors",
+      "+test=restart_latency",
+      "+test=lane_pulses",
+      "+test=lane_clocks"
     ]
   },
   "spec": "doc/plan.rst",

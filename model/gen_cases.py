@@ -941,7 +941,90 @@ def lane_errors():
     return sc
 
 
-RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, config, lane_errors]
+def restart_latency():
+    sc = Scenario("restart_latency", 91)
+    sc.restart_delay(1500)
+    sc.power_up()
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.burst(0, 100, 128, QPSK, terminal=1)
+    sc.at(400)
+    sc.idle()
+
+    # Lane 0 resets, and lane 1 resets while the link waits for the first restart, so two
+    # requests are out. The second restart reaches the link aligned on the first one.
+    sc.lane_pulse(1, 20.0)
+    sc.wait_cycles(700)
+    sc.lane_pulse(2, 15.0)
+    sc.restart_reaches_aligned_link(delays=(0, 2, 1, 3))
+
+    # the link stays up on the second restart through several restart latencies
+    sc.link_up(delays=(0, 2, 1, 3))
+    sc.at(60)
+    sc.read(REG_LINK_STATUS)
+    sc.burst(1, 100, 128, QAM16, terminal=2)
+    sc.burst(2, 400, 128, QPSK, terminal=3)
+    sc.burst(3, 700, 128, QPSK, terminal=4)
+    sc.at(1000)
+    sc.read(REG_LINK_STATUS)
+    sc.end()
+    return sc
+
+
+def lane_pulses():
+    sc = Scenario("lane_pulses", 101)
+    sc.power_up()
+    sc.link_up(delays=(1, 0, 2, 3))
+
+    # All four lane resets together, as at a PHY relock, at four lengths and at reset frames
+    # 16 apart, so the write pointers that a lane could keep cover both halves of the buffer.
+    # The lane clocks step to new phases after each reset.
+    steps = [(3.1, 7.7, 1.9, 0.0), (0.0, 4.4, 9.2, 6.3), (8.8, 0.0, 2.6, 5.1), None]
+    for index, nanoseconds in enumerate((1.0, 7.3, 60.0, 200.0)):
+        sc.at(60)
+        sc.burst(index, 100, 128, QPSK, terminal=index)
+        sc.burst((index + 1) % 4, 300, 512, QAM16, terminal=8 + index)
+        sc.at(500 + 16 * index)
+        sc.lane_pulse(0xF, nanoseconds)
+        if steps[index]:
+            for lane, step in enumerate(steps[index]):
+                if step:
+                    sc.lane_phase(lane, step)
+        sc.link_up(delays=(1, 0, 2, 3))
+
+    sc.at(60)
+    sc.burst(0, 100, 128, QAM16, terminal=4)
+    sc.at(420)
+    sc.end()
+    return sc
+
+
+def lane_clocks():
+    sc = Scenario("lane_clocks", 111)
+    # lane clocks start 3,000 cycles after the core arms, and the lanes leave reset 100 later
+    sc.power_up(lanes_idle=3000)
+    sc.link_up(delays=(2, 1, 0, 3))
+
+    # A PHY relock with the lane clocks stopped: every lane reset asserts, each lane clock makes
+    # one more rising edge and stops. At reset frames 32 apart one of the two relocks leaves a
+    # stale write pointer in the upper half of the buffer, if a lane kept it.
+    for index in range(2):
+        sc.at(60)
+        sc.burst(index, 100, 128, QPSK, terminal=index)
+        sc.burst(index + 2, 200, 256, QAM16, terminal=4 + index)
+        sc.at(400 + 32 * index)
+        sc.relock(0xF, 3000)
+        sc.link_up(delays=(2, 1, 0, 3))
+
+    sc.at(60)
+    sc.burst(1, 100, 128, QAM16, terminal=8)
+    sc.at(420)
+    sc.end()
+    return sc
+
+
+RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, config, lane_errors, restart_latency,
+        lane_pulses, lane_clocks]
 
 
 def main():
