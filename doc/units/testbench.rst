@@ -27,7 +27,7 @@ Vectors
    * - ``idle.hex``
      - For each wait point, how far every report group and the packet list must have come.
    * - ``meta.hex``
-     - Counts, watchdog time, schedule margin and group boundaries.
+     - Counts, link sessions, watchdog time, group boundaries and the power-up mode.
 
 Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data.
 
@@ -40,7 +40,7 @@ Build and run
        tb/*.sv rtl/*.v sim/macros/*.v -Mdir build/tb/obj
    build/tb/obj/Vgreigite_bdm_tb +test=workload +period_ns=1.25
 
-A run passes when its last line is ``BENCH PASS``. Every check failure prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A watchdog in every run ends it with ``BENCH FAIL`` when it runs longer than the vectors allow. ``+trace`` prints every operation and every report as it happens.
+A run passes when its last line is ``BENCH PASS``. Every check failure prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A watchdog in every run ends it with ``BENCH FAIL`` when it runs longer than the vectors allow. A wait for the expected reports and packets fails when nothing arrives on either stream for 20,000 cycles, and the script goes on. ``+trace`` prints every operation and every report as it happens.
 
 Stimulus
 --------
@@ -48,7 +48,7 @@ Stimulus
 Lanes
 ~~~~~
 
-Each lane clock runs at 10.0 ns with its own phase (0.3, 5.5, 5.7 and 8.3 ns). Until the first restart the lanes carry /K/. When the bench reads a restart-request report it starts the next session on all four lanes, each at its first clock edge after a common 10 ns mark: 16 frames of /K/ (with invalid words carrying random data mixed into the first half, which must be ignored), the four ILAS multiframes, then user data from ``samples.hex``. The ILAS multiframes start with /R/ and end with /A/, the second carries /Q/ as octet 0 of its second frame, and the other octets are a ramp. In user data the last octet of a frame is replaced by /F/, or by /A/ in the last frame of a multiframe, when it equals the last octet of the previous frame. Samples between bursts are made very quiet in some runs, so that replacement happens often.
+Each lane clock runs at 10.0 ns with its own phase (0.3, 5.5, 5.7 and 8.3 ns). A run can delay one lane clock once by a phase step, which stretches one low phase, and can stop lane clocks. A stopped clock stays low and starts again on its own grid. A stop can wait for one more rising edge of each lane, so that a lane reset asserted just before it reaches the lane's flops exactly once, as when a PHY loses lock. Until the first restart the lanes carry /K/. When the bench reads a restart-request report it starts the next session on all four lanes, each at its first clock edge after a common 10 ns mark: 16 frames of /K/ (with invalid words carrying random data mixed into the first half, which must be ignored), the four ILAS multiframes, then user data from ``samples.hex``. The ILAS multiframes start with /R/ and end with /A/, the second carries /Q/ as octet 0 of its second frame, and the other octets are a ramp. In user data the last octet of a frame is replaced by /F/, or by /A/ in the last frame of a multiframe, when it equals the last octet of the previous frame. Samples between bursts are made very quiet in some runs, so that replacement happens often.
 
 Errors are injected into a lane's user data from a set frame, and every lane keeps its own setting. A character error puts /K/ in octet 1 of the frame, and it can be repeated on a number of frames a set distance apart. An alignment error puts /A/ in octet 3 of a frame that does not end a multiframe. A loss of code-group synchronization replaces four frames in a row with all-/K/ words.
 
@@ -57,7 +57,7 @@ The PHY word boundary and the lane skew are one octet delay per lane, applied to
 Controller
 ~~~~~~~~~~
 
-Plan beats are offered a quarter period after a rising edge of ``core_clk`` and held until accepted. The bench answers every restart request by restarting the link, unless a run tells it to let requests pass (``IGNORE_RESTARTS``). Resets are applied at their active-low level, asynchronously to every clock. The beat that follows a core reset in the script is already offered during the reset, so it meets the first cycle after the reset ends. The beat that follows a lane reset is offered in the same instant that the reset ends.
+Plan beats are offered a quarter period after a rising edge of ``core_clk`` and held until accepted. The bench answers every restart request that it reads with one PHY restart, unless a run tells it to let requests pass (``IGNORE_RESTARTS``). The restart follows the request after a latency that the run sets (``RESTART_DELAY``, 0 cycles by default), so several restarts can be in flight. A request beyond the run's link sessions is a surplus: the run fails and ends there, so a restart that repeats for ever fails at once rather than at the watchdog. Resets are applied at their active-low level, asynchronously to every clock. The beat that follows a core reset in the script is already offered during the reset, so it meets the first cycle after the reset ends. The beat that follows a lane reset is offered in the same instant that the reset ends. Lane resets can also be asserted together on several lanes for a time given in picoseconds, which need not be a whole number of lane cycles, or asserted and released as separate steps of the script. At power-up the lanes leave reset a few lane cycles before the core does, except in a run that starts with the lane clocks stopped and the lane resets asserted, and releases them from its script.
 
 ``rpt_tready`` and ``soft_tready`` are high, or random with a set share of high cycles. A stall holds ready low after the first beat of the next multi-beat packet, which leaves the packet open for a core reset. A hold keeps ``rpt_tready`` low for a set number of cycles while the script goes on, so reports of several sources pile up behind the port.
 
@@ -81,9 +81,9 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
    * - dropped descriptors, per carrier
      - queue order
    * - aborted bursts
-     - carrier order within one link-down event
+     - carrier order within one link-down event (the runs abort at most one burst in each)
 
-Across groups the order depends on timing that the specification does not fix, so it is not checked. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). ``LANE_ERRORS`` is checked byte by byte, each lane's count against its own window. The first report after every core reset must be a link-down event with cause [8].
+Across groups the order depends on timing that the specification does not fix, so it is not checked. A burst report or soft packet that matches a later entry of its list, and not the next one, fails the run for each entry that it skips, and checking goes on from there, so one lost burst does not shift every comparison after it. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). ``LANE_ERRORS`` is checked byte by byte, each lane's count against its own window. The first report after every core reset must be a link-down event with cause [8].
 
 A descriptor that the model expects to find its carrier's queue full is taken into the tile's input register and waits there. The plan beat behind it, of any kind and for any carrier, must not be taken before the transmitter has reached the start time of that queue's head. The descriptor itself must be taken before the transmitter reaches that frame, when the beat ahead of it was a descriptor that went into its queue and so left the register empty. The bench sees the core's time only through the transmitter, which can be up to 40 frames ahead of it, so this check is set only where the queue stays full for more than 40 frames after the descriptor is offered.
 
@@ -104,7 +104,9 @@ Reference model
 
 ``model/channel.py`` makes each carrier's samples. A burst is the 64-symbol preamble of ``model/preamble.py`` followed by random QPSK or 16QAM data, at two samples per symbol, through a short T/2 response with one precursor sample, rotated by its own frequency offset and starting phase. QPSK symbols and the outer 16QAM level are 6,144 per axis, which the equalizer's slicer takes as its outer level. Complex white noise is added over the whole session and the result is rounded to 16 bits. Every run has its own seed.
 
-``model/tile.py`` works out the tile's answers at burst level from the specification and the unit models ``estimate`` and ``equalize``. Times inside a session are frame counts from ``TIME_BASE``. Because the bench causes an event at a transmitter frame f and the core sees it later, the model places it in a window of f - 40 to f + 2 frames and refuses a scenario whose outcome depends on where in that window it falls. The same holds for the link going down. Buffer release is bounded from below by one equalizer symbol per cycle in end-time order, which is enough to show an overrun. Below two surely busy buffers the model expects the tile to keep up, as the traffic contract allows.
+``model/tile.py`` works out the tile's answers at burst level from the specification and the unit models ``estimate`` and ``equalize``. Times inside a session are frame counts from ``TIME_BASE``. Because the bench causes an event at a transmitter frame f and the core sees it later, the model places it in a window of f - 40 to f + 2 frames and refuses a scenario whose outcome depends on where in that window it falls. The same holds for the link going down.
+
+The eight burst buffers are one pool, and a start takes any free buffer. A buffer is busy from the start of its burst until its release, which the model bounds from both sides in end-time order. The lower bound is one equalizer symbol per cycle. The upper bound allows two estimate times of 224 frames for each burst, because one later burst's estimate may already be running, and two equalizer cycles per symbol plus 256. A start finds an overrun when the lower bounds leave all eight buffers busy, and a buffer when the upper bounds leave one free. Between the two the plan's worst case over the traffic contract decides for traffic inside the contract, and the model refuses any other scenario. ``model/gen_cases.py`` prints every breach of the contract by a run's demodulated bursts.
 
 The model follows the tap store per carrier and terminal, cleared by a core reset, and applies ``EQ_STEP`` and default-tap writes to the bursts whose equalization starts after them.
 
@@ -113,11 +115,7 @@ For ``LANE_ERRORS`` we take a lane error as counted at the sample time of its fr
 Runs
 ----
 
-The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS``
-windows and sums belong to register-map revision 1. They are part of the patch
-in ``eco/rev1``, which ``make rev1-source`` applies to a copy of the tree, and
-run there against revision 1's RTL (release 1.2). The head's own bench is
-release 1.1's, revision 0, and has the other seven runs.
+The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` windows and sums belong to register-map revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +125,7 @@ release 1.1's, revision 0, and has the other seven runs.
      - What it covers
      - Review rows
    * - ``workload``
-     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the release margin. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
+     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). Then the traffic of three cases that the contract admits and that need more than two buffers of one carrier: three 64-symbol bursts end together, carrier 2 ends a 64-symbol burst 2,048 cycles later and a 512-symbol burst 8,208 cycles later; carrier 1 alone has a 64-symbol burst, a 512-symbol burst that starts as it ends, and a 64-symbol burst nested in the long burst's data from its 128th frame; three 128-symbol bursts end together and carrier 2 then has a 512-symbol burst with a 64-symbol burst nested in it. QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the buffer hold, the longest time from the transmission of a burst's last sample to the end of its soft packet. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
      - DR-5, DR-13
    * - ``deskew``
      - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero. At the end a report backlog: ``rpt_tready`` held low for 600 cycles over a register read, four late descriptors (one per carrier) and a second read.
@@ -145,10 +143,19 @@ release 1.1's, revision 0, and has the other seven runs.
      - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second buffer fills and its estimate runs, then back-to-back bursts on carrier 0 that need both its buffers again.
      - DR-6
    * - ``config``
-     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
+     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun: two bursts of every carrier fill at once, the second a 64-symbol window into the first one's data, and a ninth start finds all eight buffers busy. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
      - DR-7, DR-9
    * - ``lane_errors``
      - Register-map revision 1. ``ID`` must read 0x6B0D_0103. Character errors on three lanes are read exactly, after reads of ``TIME_NOW``, ``ID`` and ``LINK_STATUS`` and a write to ``LANE_ERRORS`` that must not clear them. A second read shows only the errors since the first. Lane 0 then gets 255 errors, lane 3 gets 256 and lane 2 gets 300, so the next read must show 255 on all three, and the read after it zero. Nine errors left unread when a lane reset takes the link down must be gone after the next alignment. In the new session every lane has an error on every frame for 300 to 360 frames, while 193 ``LANE_ERRORS`` reads and 36 ``LINK_STATUS`` reads go on in twelve groups, 1 to 15 cycles apart inside a group. The spacings put reads at every phase of the eight-cycle frame period, so some reads take their value in a cycle in which an error is counted. The ports cannot show which reads those are. What they do show is the sum of every read, which must equal the errors sent since the alignment on each lane, so an error lost or counted twice in such a cycle fails the run.
+     - none
+   * - ``restart_latency``
+     - The controller restarts the PHY 1,500 cycles after it reads each restart request. Lane 0 is held in reset for 20 ns, and lane 1 for 15 ns while the link waits for the first restart, so two requests are out. The first restart aligns the link and the second one's /K/ words take it down with cause [10]. The tile must then wait for that restart's own ILAS without a new request, come up, and stay up through three more bursts over about 8,000 cycles. A further request fails the run at once as a surplus.
+     - none
+   * - ``lane_pulses``
+     - All four lane resets asserted together for 1, 7.3, 60 and 200 ns, as at a PHY relock, in mid-traffic with one burst complete and one filling (aborted). The resets fall at frames 16 apart in the session, so a write pointer that a lane failed to clear would lie in either half of its buffer, and three lane clocks step to new phases after each of the first three resets. Each reset must give one link-down report, one restart request and the link up after the restart, with no second link-down.
+     - none
+   * - ``lane_clocks``
+     - Power-up with the lane clocks stopped and the lanes in reset. The clocks start 3,000 cycles after the core leaves reset, and the lanes leave reset 100 cycles later. No link-down report may come before the first link up other than the core reset's. Then two PHY relocks in mid-traffic: every lane reset asserts, each lane clock makes one more rising edge, so the lane acknowledges low without having seen ``arm`` low, and stops for 3,000 cycles. The lanes leave reset 100 cycles after the clocks start. The relocks fall at frames 32 apart, so at least one of them leaves a lane's stale write pointer in the upper half of its buffer. Each must give one link-down report, one request and the link up after the restart.
      - none
 
 Readings of the specification
@@ -159,9 +166,9 @@ Where the specification leaves a point open, the bench takes the reading below.
 - A descriptor that is waiting at the head of its queue when the link goes down is dropped with a link-down report, and so is every descriptor behind it.
 - A burst leaves its queue when it starts, so the next descriptor can wait for a start at the end of the filling burst. A queue is full with four waiting descriptors, and a descriptor for it then waits in the input register with ``plan_tready`` low until the queue's head starts or is dropped.
 - The specification gives no cycle count for handling a descriptor whose queue has room. The bench requires only that a descriptor for a full queue behind it is taken before that queue has room, which leaves the beat ahead at least 40 frames.
-- Bursts of one carrier never overlap in the vectors, since the specification does not say whether two of them can fill at once.
+- A burst nested in another burst of its carrier is a second descriptor over the samples of the longer burst, with no signal of its own, since a carrier carries one signal at a time.
 - The first user-data frame after the ILAS is never replaced by /F/, because its previous frame ends with /A/.
-- Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked in reports, and ``lanes not acknowledging`` is checked only in a link-down report caused by a lane reset (exactly that lane) and in restart requests (zero).
+- Bits of a report beat that no field covers are zero. ``lanes in fault`` is not checked in reports, and ``lanes not acknowledging`` is checked only in a link-down report caused by the reset of one lane (exactly that lane) and in restart requests (zero).
 - A lane reset gives a link-down report with cause [9] alone, an alignment error one with cause [12] alone, and a loss of code-group synchronization one with cause [10] alone.
 - The specification does not say whether the four all-/K/ words that lose synchronization are counted as received or after frame alignment. The bench sends them on a lane whose PHY word boundary is the frame boundary, where both counts agree.
 - No lane is in fault while the link is up, since a fault takes the link down. ``LINK_STATUS`` is checked for [0], [7:4] (all ones), [11:8] (all ones), [19:16] (zero) and [26:24] (4) while the link is up, for [0], [7:4] and [26:24] (2) while the tile waits for an ILAS after a restart request, and for [0] alone at other times while the link is down.
