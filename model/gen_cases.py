@@ -541,7 +541,7 @@ def workload():
 
     # Three 64-symbol bursts end together, then carrier 2 ends a 64-symbol burst 2,048 cycles
     # later and a 512-symbol burst 8,208 cycles later, so three of its bursts hold buffers at once.
-    ends = 6200
+    ends = 6060
     for carrier in range(3):
         sc.burst(carrier, ends - 128, 64, carrier % 2, terminal=24 + carrier)
     sc.burst(2, ends + 128, 64, QAM16, terminal=27)
@@ -549,14 +549,14 @@ def workload():
 
     # Carrier 1 alone: a short burst, a long one, and a short one nested in the long one's data.
     # A nested burst is a second descriptor over samples of the long burst, with no signal of its own.
-    ends = 7730
+    ends = 7084
     sc.at(ends - 500)
     sc.burst(1, ends - 128, 64, QPSK, terminal=32)
     sc.burst(1, ends, 512, QAM16, terminal=33)
     sc.descriptor(1, sc.tile.session.time_base + ends + 128, 64, QPSK, terminal=34)
 
     # three 128-symbol bursts end together, then carrier 2 has a long burst with a short one nested
-    ends = 9520
+    ends = 8874
     sc.at(ends - 600)
     for carrier in range(3):
         sc.burst(carrier, ends - 256, 128, QPSK, terminal=36 + carrier)

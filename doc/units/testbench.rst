@@ -125,7 +125,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - What it covers
      - Review rows
    * - ``workload``
-     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). Then the traffic of three cases that the contract admits and that need more than two buffers of one carrier: three 64-symbol bursts end together, carrier 2 ends a 64-symbol burst 2,048 cycles later and a 512-symbol burst 8,208 cycles later; carrier 1 alone has a 64-symbol burst, a 512-symbol burst that starts as it ends, and a 64-symbol burst nested in the long burst's data from its 128th frame; three 128-symbol bursts end together and carrier 2 then has a 512-symbol burst with a 64-symbol burst nested in it. QPSK and 16QAM. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the buffer hold, the longest time from the transmission of a burst's last sample to the end of its soft packet. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
+     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). Then the traffic of three cases that the contract admits and that need more than two buffers of one carrier: three 64-symbol bursts end together, carrier 2 ends a 64-symbol burst 2,048 cycles later and a 512-symbol burst 8,208 cycles later; carrier 1 alone has a 64-symbol burst, a 512-symbol burst that starts as it ends, and a 64-symbol burst nested in the long burst's data from its 128th frame; three 128-symbol bursts end together and carrier 2 then has a 512-symbol burst with a 64-symbol burst nested in it. QPSK and 16QAM. The last 512-symbol burst (16QAM, +1.38 MHz) loses its carrier in this run's noise, so its hard decisions carry 855 bit errors, while its LLRs must still match the model. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the buffer hold, the longest time from the transmission of a burst's last sample to the end of its soft packet. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
      - DR-5, DR-13
    * - ``deskew``
      - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero. At the end a report backlog: ``rpt_tready`` held low for 600 cycles over a register read, four late descriptors (one per carrier) and a second read.
