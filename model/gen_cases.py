@@ -978,11 +978,14 @@ def lane_pulses():
 
     # All four lane resets together, as at a PHY relock, at four lengths and at reset frames
     # 16 apart, so the write pointers that a lane could keep cover both halves of the buffer.
-    # The lane clocks step to new phases after each reset.
+    # The lane clocks step to new phases after each reset. Two bursts are filling at each reset,
+    # and in the first and last the higher carrier started first, so their abort reports must
+    # come in carrier order whatever buffers they took.
     steps = [(3.1, 7.7, 1.9, 0.0), (0.0, 4.4, 9.2, 6.3), (8.8, 0.0, 2.6, 5.1), None]
     for index, nanoseconds in enumerate((1.0, 7.3, 60.0, 200.0)):
         sc.at(60)
         sc.burst(index, 100, 128, QPSK, terminal=index)
+        sc.burst((index + 3) % 4, 250, 512, QPSK, terminal=12 + index)
         sc.burst((index + 1) % 4, 300, 512, QAM16, terminal=8 + index)
         sc.at(500 + 16 * index)
         sc.lane_pulse(0xF, nanoseconds)

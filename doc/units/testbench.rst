@@ -81,7 +81,7 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
    * - dropped descriptors, per carrier
      - queue order
    * - aborted bursts
-     - carrier order within one link-down event (the runs abort at most one burst in each)
+     - carrier order within one link-down event
 
 Across groups the order depends on timing that the specification does not fix, so it is not checked. A burst report or soft packet that matches a later entry of its list, and not the next one, fails the run for each entry that it skips, and checking goes on from there, so one lost burst does not shift every comparison after it. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). ``LANE_ERRORS`` is checked byte by byte, each lane's count against its own window. The first report after every core reset must be a link-down event with cause [8].
 
@@ -152,7 +152,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - The controller restarts the PHY 1,500 cycles after it reads each restart request. Lane 0 is held in reset for 20 ns, and lane 1 for 15 ns while the link waits for the first restart, so two requests are out. The first restart aligns the link and the second one's /K/ words take it down with cause [10]. The tile must then wait for that restart's own ILAS without a new request, come up, and stay up through three more bursts over about 8,000 cycles. A further request fails the run at once as a surplus.
      - none
    * - ``lane_pulses``
-     - All four lane resets asserted together for 1, 7.3, 60 and 200 ns, as at a PHY relock, in mid-traffic with one burst complete and one filling (aborted). The resets fall at frames 16 apart in the session, so a write pointer that a lane failed to clear would lie in either half of its buffer, and three lane clocks step to new phases after each of the first three resets. Each reset must give one link-down report, one restart request and the link up after the restart, with no second link-down.
+     - All four lane resets asserted together for 1, 7.3, 60 and 200 ns, as at a PHY relock, in mid-traffic with one burst complete and two filling (aborted). At the first and last reset the higher carrier's burst started first, so its buffer comes before the other's, and the abort reports must still come in carrier order. The resets fall at frames 16 apart in the session, so a write pointer that a lane failed to clear would lie in either half of its buffer, and three lane clocks step to new phases after each of the first three resets. Each reset must give one link-down report, one restart request and the link up after the restart, with no second link-down.
      - none
    * - ``lane_clocks``
      - Power-up with the lane clocks stopped and the lanes in reset. The clocks start 3,000 cycles after the core leaves reset, and the lanes leave reset 100 cycles later. No link-down report may come before the first link up other than the core reset's. Then two PHY relocks in mid-traffic: every lane reset asserts, each lane clock makes one more rising edge, so the lane acknowledges low without having seen ``arm`` low, and stops for 3,000 cycles. The lanes leave reset 100 cycles after the clocks start. The relocks fall at frames 32 apart, so at least one of them leaves a lane's stale write pointer in the upper half of its buffer. Each must give one link-down report, one request and the link up after the restart.
