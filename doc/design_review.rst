@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. A review of R13's core clock plan (the H-tree in ``doc/units/clock_tree.rst``), read against R12's sink map and the macros' clock pins with a rebuild of the tree's geometry in Python and no tool run, added the rows R13-1 to R13-7; the first R13 tree-stage trial routes were read beside it. The last column names the test or run that covers each row, with its result where it has been run.
+The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. A review of R13's core clock plan (the H-tree in ``doc/units/clock_tree.rst``), read against R12's sink map and the macros' clock pins with a rebuild of the tree's geometry in Python and no tool run, added the rows R13-1 to R13-7; the first R13 tree-stage trial routes were read beside it. Simulations of release 1.2 from its ports against the specification added the rows R16-1 to R16-3, which release 1.3 mends, and a probe of the reference model the row R16-4, which stays open. The last column names the test or run that covers each row, with its result where it has been run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,23 @@ The plan was reviewed against the requirements before design work, by reading al
      - minor
      - The section was rewritten from R13's tree-stage log.
      - ``doc/units/clock_tree.rst``, H-tree and branch balancing
+   * - R16-1
+     - The traffic contract bounds only end times, so up to four bursts of one carrier can fill at once, and a burst shorter than about 114 symbols completes its preamble late. With two buffers a carrier, a 512-symbol burst of carrier 2 due 2,064 cycles after three 64-symbol ends found both its buffers held and was reported overrun, as was a 64-symbol burst inside a 512-symbol burst of the same carrier.
+     - serious
+     - The eight buffers form one pool. A start takes the lowest free buffer, and a head overruns only when all eight are held. Every burst is released within 4E + 4Q(512) + 150 = 6,142 cycles of its end, so at most four filling and four ended bursts hold buffers (Throughput).
+     - bench run ``workload`` (the three cases of the fault) and writer unit case ``contract``: both fail on release 1.2's RTL (overrun reports) and pass on release 1.3's
+   * - R16-2
+     - A PHY restart that reaches an aligned or running link is itself a failure that asks for one more restart. One surplus request, such as a lane reset between a request and its restart, kept the link restarting for as long as the run lasted once the controller took longer to restart the PHY than the link took to align (70 restarts in 110,000 cycles at 1,500 cycles of latency).
+     - serious
+     - When every lane has been seen back in code-group sync with its fault set since the failure, the restart is taken as under way: no request is sent, and the link aligns on that restart's own ILAS. ``LINK_TIMEOUT`` still repeats the request when no ILAS follows.
+     - bench run ``restart_latency`` and link unit cases ``restart_surplus`` and ``restart_surplus_skewed``: fail on release 1.2's RTL (a third request, then the livelock) and pass on release 1.3's
+   * - R16-3
+     - A lane in reset, or one whose flops were never clocked, acknowledged ``arm`` low whatever its own view of it, so ``arm`` could rise again before a lane had cleared its write pointer. All four lane resets together gave a second link down ([11] or [12]) after the first request, and about one power-up in ten gave a link down before the first link up.
+     - serious
+     - A lane's acknowledge is its own registered view of ``arm``, in reset or not, and the core trusts it only while it sees the lane out of reset (the lane's reset synchronizer, synchronized to the core). The PHY lane view asks for four running lane clock edges with the reset asserted after a lane clock has stopped.
+     - bench runs ``lane_pulses`` and ``lane_clocks`` (a PHY relock with the clocks stopped) and link unit cases ``lane_resets_all`` and ``power_up_states`` (deposited power-up states): fail on release 1.2's RTL and pass on release 1.3's. The power-up from the ports passes on both, because the sign-off bench starts every flop at zero
+   * - R16-4
+     - A probe of the reference model: 16QAM bursts of 512 symbols at +1.38 MHz, starting phase 3.694 rad and 30 dB lose the carrier in 7 of 40 noise draws, with about 800 of 1,792 bits wrong. The RTL follows the model bit for bit, and the workload run's last 16QAM burst has 855 bit errors with its LLRs equal to the model's.
+     - moderate
+     - Not mended in release 1.3, which adds no new work beyond its three mends. The equalizer note's claim of no bit errors covers 1 and 5 MHz at a few starting phases only.
+     - open; the probe is not part of any run

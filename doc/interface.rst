@@ -364,7 +364,7 @@ Each of the five reset ports acts on its own domain alone.
 Where requests meet
 -------------------
 
-- Reports that become ready in the same cycle leave in this order: link events, then burst reports of dropped descriptors (late, link down, overrun) by carrier number, then aborted bursts by carrier number, then demodulated bursts, then register replies and error reports in stream order. Otherwise reports leave in the order in which they arose.
+- Reports that become ready in the same cycle leave in this order: link events, then burst reports of dropped descriptors (late, link down, overrun) by carrier number, then aborted bursts by carrier number and, within one carrier, in start order, then demodulated bursts, then register replies and error reports in stream order. Otherwise reports leave in the order in which they arose.
 - Burst reports of demodulated bursts and their soft packets leave in the same order, but the two streams are not aligned with each other.
 - A configuration write and a descriptor are handled in stream order. A register read returns the value after every earlier write.
 - Two carriers whose bursts finish filling in the same cycle are equalized in carrier order.

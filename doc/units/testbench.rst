@@ -81,7 +81,7 @@ Reports are checked in these groups. Inside a group the order is fixed, and a re
    * - dropped descriptors, per carrier
      - queue order
    * - aborted bursts
-     - carrier order within one link-down event
+     - carrier order within one link-down event (the model avoids two aborts of one carrier, whose start order it does not predict)
 
 Across groups the order depends on timing that the specification does not fix, so it is not checked. A burst report or soft packet that matches a later entry of its list, and not the next one, fails the run for each entry that it skips, and checking goes on from there, so one lost burst does not shift every comparison after it. Beats are compared under a mask, which is all ones except for the fields listed under readings below. ``TIME_NOW`` is checked against a window given by the transmitter's frame count, and while the link is down against a window around the frame at which it went down. ``STAGE_CYCLES`` is checked field by field against a window (see the workload run). ``LANE_ERRORS`` is checked byte by byte, each lane's count against its own window. The first report after every core reset must be a link-down event with cause [8].
 
