@@ -217,7 +217,7 @@ Three clock gates are used: the pipeline gate (enable ``run``, and open during r
 Verification
 ------------
 
-- ``tests/unit/equalizer/channel_check.py`` runs the model on a float channel: raised-cosine pulses with roll-off 0.35, an echo of 0.18 at T/2 and 0.08 at 3T/2, offsets of 0, 1 and 5 MHz with the NCO preset 15 kHz off, four starting phases and 25 dB SNR. All 57 bursts (QPSK and 16QAM with 4 feedforward taps, and 16QAM with 3, 5 and 6) show no bit error in the data.
+- ``tests/unit/equalizer/channel_check.py`` runs the model on a float channel: raised-cosine pulses with roll-off 0.35, an echo of 0.18 at T/2 and 0.08 at 3T/2, offsets of 0, 1 and 5 MHz with the NCO preset 15 kHz off, four starting phases and 25 dB SNR. All 57 bursts (QPSK and 16QAM with 4 feedforward taps, and 16QAM with 3, 5 and 6) show no bit error in the data. Outside these settings the loop can lose the carrier: 16QAM bursts of 512 symbols at +1.38 MHz from a starting phase of 3.694 rad at 30 dB did so in 7 of 40 noise draws of the model (design review row R16-4).
 - ``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. The main set has 10 bursts (QPSK and 16QAM, 64 to 512 symbols, odd lengths, offsets of 1 and 5 MHz, first and second bursts of a terminal, a core reset between bursts, other ``EQ_STEP`` values and other default taps) with ``soft_tready`` high, random or mostly low. Two more sets cover 3 and 6 feedforward taps.
 - ``tests/unit/equalizer/run.sh`` runs both and fails on any mismatch.
 
