@@ -765,13 +765,19 @@ def link_recovery():
     sc.at(1100)
     sc.inject(0, INJECT_SYNC, 1032 + 200)
 
-    # the aborted buffer must be free again for back-to-back bursts
+    # The aborted buffer is freed when its estimate returns. Back-to-back bursts, then two bursts
+    # of every carrier filling at once, need it again with the other seven. The second burst of a
+    # carrier is a window into the first one's data.
     sc.link_up(delays=(0, 2, 1, 3))
     sc.at(60)
     sc.read(REG_LINK_STATUS)
     sc.burst(0, 100, 128, QPSK, terminal=7)
     sc.burst(0, 356, 128, QAM16, terminal=8)
     sc.at(700)
+    for carrier in range(4):
+        sc.burst(carrier, 1100, 128, carrier % 2, terminal=10 + carrier)
+        sc.descriptor(carrier, sc.tile.session.time_base + 1164, 64, QPSK, terminal=14 + carrier)
+    sc.at(1400)
     sc.end()
     return sc
 

@@ -49,3 +49,33 @@ mut2: survivors answered
 ------------------------
 
 The bench gained a tap-saturation burst, a 600-cycle report back-pressure with reports piling up from several sources, a loss of code-group synchronization while a buffer's estimate is running, and windows on both halves of ``STAGE_CYCLES``. The mutation run then caught 30 of 30 general mutants and 19 of 20 control mutants. The one survivor (``estimate_running`` reset value stuck at 1) is argued to be equivalent in the testbench section: every estimator job start resets the count, so ``STAGE_CYCLES`` is the same for any input. The tool did not prove it, so it stays listed as a survivor.
+
+mut3: a buffer leak behind the buffer pool
+------------------------------------------
+
+With the eight buffers made one pool for release 1.3, the mutation run left one survivor, the queue reset stuck at 0 in the logic of ``estimate_late`` of buffer 1 (``rtl/burst_writer.v:361``). The flag then never sets, so a buffer whose abort report leaves while its estimate is running is never freed. In the ``link_recovery`` run carrier 0's second burst is aborted in buffer 1 about 300 cycles before its estimate returns, and the correct tile frees the buffer then, well before the link is up again. The bursts that followed needed only two buffers, so the leaked one was never missed.
+
+The run now ends with eight bursts filling at once (a 128-symbol burst on every carrier and a 64-symbol window into each), which need every buffer. With the mutant applied by hand to a copy of the RTL, the window of carrier 3 finds no buffer::
+
+    ERROR at 60190.00 ns (core cycle 48152): unexpected report 1c881004 0000048c 00000040 (group 6)
+
+``signoff run signoff/greigite_bdm.toml --only design,bench`` passes (18 of 18 bench items, 3.7 s of simulation CPU over the eleven runs), and ``--only mutants,coverage`` gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - General mutants caught
+     - 29 of 30
+     - 30 of 30 (number 5 by ``link_recovery``)
+   * - Control mutants caught
+     - 20 of 20
+     - 20 of 20
+   * - Lines, branches
+     - 98.2%, 97.6%
+     - 98.2%, 97.6%
+
+In both runs the ``estimate_running`` mutant (number 92) was set aside without proof and redrawn. ``make mutant-proof`` was not run again for this change.

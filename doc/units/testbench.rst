@@ -106,7 +106,7 @@ Reference model
 
 ``model/tile.py`` works out the tile's answers at burst level from the specification and the unit models ``estimate`` and ``equalize``. Times inside a session are frame counts from ``TIME_BASE``. Because the bench causes an event at a transmitter frame f and the core sees it later, the model places it in a window of f - 40 to f + 2 frames and refuses a scenario whose outcome depends on where in that window it falls. The same holds for the link going down.
 
-The eight burst buffers are one pool, and a start takes any free buffer. A buffer is busy from the start of its burst until its release, which the model bounds from both sides in end-time order. The lower bound is one equalizer symbol per cycle. The upper bound allows two estimate times of 224 frames for each burst, because one later burst's estimate may already be running, and two equalizer cycles per symbol plus 256. A start finds an overrun when the lower bounds leave all eight buffers busy, and a buffer when the upper bounds leave one free. Between the two the plan's worst case over the traffic contract decides for traffic inside the contract, and the model refuses any other scenario. ``model/gen_cases.py`` prints every breach of the contract by a run's demodulated bursts.
+The eight burst buffers are one pool, and a start takes any free buffer. A buffer is busy from the start of its burst until its release, which the model bounds from both sides in end-time order. The lower bound is one equalizer symbol per cycle. The upper bound allows two estimate times of 224 frames for each burst, because one later burst's estimate may already be running, and two equalizer cycles per symbol plus 256. A start finds an overrun when the lower bounds leave all eight buffers busy, and a buffer when the upper bounds leave one free. Between the two the plan's worst case over the traffic contract decides for traffic inside the contract, and the model refuses any other scenario. An aborted burst frees its buffer at the link-down in the model. The tile holds a buffer whose estimate is running until the estimate ends, at most about 880 cycles later. In the bench the link comes up again at the earliest about 1,270 cycles after it went down (an immediate restart), so every session starts with all eight buffers free. ``model/gen_cases.py`` prints every breach of the contract by a run's demodulated bursts.
 
 The model follows the tap store per carrier and terminal, cleared by a core reset, and applies ``EQ_STEP`` and default-tap writes to the bursts whose equalization starts after them.
 
@@ -140,7 +140,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - Each lane reset alone in mid-traffic, with one burst complete, one filling (aborted) and one waiting (dropped with a link-down report). A descriptor and a ``TIME_NOW`` read in the first core cycle after each lane reset, the restart, and a burst of the aborted carrier after ``TIME_BASE``.
      - DR-8, DR-10
    * - ``link_recovery``
-     - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second buffer fills and its estimate runs, then back-to-back bursts on carrier 0 that need both its buffers again.
+     - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second burst fills buffer 1 and its estimate runs. The abort report leaves before the estimate returns, so the buffer must be freed when the estimate ends. After the restart come back-to-back bursts on carrier 0, then a 128-symbol burst on every carrier with a 64-symbol window into its data from its 64th frame. These eight bursts fill at once and need all eight buffers, so a buffer that was never freed turns one of them into an overrun.
      - DR-6
    * - ``config``
      - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun: two bursts of every carrier fill at once, the second a 64-symbol window into the first one's data, and a ninth start finds all eight buffers busy. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
@@ -181,7 +181,7 @@ Where the specification leaves a point open, the bench takes the reading below.
 Mutant survivors
 ----------------
 
-The mutation check of the sign-off command leaves one survivor, ``rtl/burst_writer.v:524``, where the next value of ``estimate_running`` is stuck at 1 outside reset. No run of the bench can catch it, because it is equivalent to the design, and ``make mutant-proof`` proves this.
+The mutation check of the sign-off command sets aside the mutant at ``rtl/burst_writer.v:598``, where the next value of ``estimate_running`` is stuck at 1 outside reset, and draws another in its place. No run of the bench can catch it, because it is equivalent to the design, and ``make mutant-proof`` proves this. The bench catches every other mutant of the present draw.
 
 The proof compares the burst writer with a copy that carries the same edit. ``tests/equiv/mutate.py`` writes the copy, and the miter ``writer_equiv`` gives both writers the same inputs. The estimator is replaced by its handshake (``estimator_handshake``), in which the end of a job may come in any cycle while a job is out, and the read requests, rows and result are free inputs. A separate check (``estimator_check``) proves that the ready, done and buffer signals of ``freq_estimator`` match this model in every cycle, so the model covers every behaviour of the real estimator. The mutant's buffer RAMs are removed and it reads the data of the original's RAMs, which holds only as long as both drive the same RAM pins. The equalizer side is left free.
 
@@ -225,7 +225,7 @@ The target also runs the proof on the killed sign-off mutant in ``plan_tready`` 
      - undecided, stopped by the time-out, so a failure
      - 3 min 11 s
 
-The other survivors of the first mutation run are caught by the ``config`` run (feedforward tap 0 saturating at -8,192), the ``deskew`` and ``config`` report backlogs (report queue read pointer), the ``link_recovery`` abort of carrier 0's second buffer while its estimate runs (buffer release after a late estimate), and the ``STAGE_CYCLES`` windows of the ``frequency`` and ``workload`` runs (equalizer cycle count).
+The other survivors of the first mutation run are caught by the ``config`` run (feedforward tap 0 saturating at -8,192), the ``deskew`` and ``config`` report backlogs (report queue read pointer), the ``link_recovery`` abort of a buffer while its estimate runs, followed by a load on all eight buffers (buffer release after a late estimate), and the ``STAGE_CYCLES`` windows of the ``frequency`` and ``workload`` runs (equalizer cycle count).
 
 Results
 -------
