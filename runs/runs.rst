@@ -187,6 +187,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers; ``drc`` 3 of 3; ``electrical`` slew 244.7 ps at SS; ``frozen`` 0 added, removed, resized, moved
      - 32,064 um2, 52.4% (unchanged)
+   * - R16
+     - 27a7615 (clean clone)
+     - release 1.3 (pool, link mends), synthesis to views; sign-off at ec165b0 with ``--record``: 28 passed, ``electrical`` failed on 2 pins of ``writer/ram[4].row[96]`` at SS (324.0, 320.2 ps)
+     - +40.8 (sign-off, SS)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 router markers after both routes; ``drc`` 3 of 3
+     - 32,723 um2, 53.5%
    * - CTS1
      - R1 database
      - clock tree trial

@@ -1,18 +1,18 @@
 name,figure,value
 greigite_bdm,bench_burst_cycles,881
-greigite_bdm,cell_area_um2,12897.9
+greigite_bdm,cell_area_um2,13557
 greigite_bdm,core_area_um2,61153
 greigite_bdm,die_area_um2,62261.8
-greigite_bdm,excepted_endpoints,312
+greigite_bdm,excepted_endpoints,328
 greigite_bdm,exceptions,8
-greigite_bdm,hold_slack_ns,0.012946
+greigite_bdm,hold_slack_ns,0.011845
 greigite_bdm,max_delays_ns,1
 greigite_bdm,period_ns,1.25
-greigite_bdm,power_mw,95.8379
-greigite_bdm,setup_slack_ns,0.044016
-greigite_bdm,synth_cells,94012
-greigite_bdm,timed_endpoints,45738
-greigite_bdm,wire_length_um,638161
+greigite_bdm,power_mw,95.6186
+greigite_bdm,setup_slack_ns,0.040769
+greigite_bdm,synth_cells,99441
+greigite_bdm,timed_endpoints,46077
+greigite_bdm,wire_length_um,776282
 greigite_bdm_rev1,bench_burst_cycles,881
 greigite_bdm_rev1,cell_area_um2,12897.9
 greigite_bdm_rev1,core_area_um2,61153

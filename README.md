@@ -1,8 +1,16 @@
 # Greigite-BDM
 
-Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros. **Release 1.1 is commit df6c0ab (run R13), signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder, and `--release` on the same build, both ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`.** It brings the core clock distributed by an H-tree, with the skew met at both corners (55.0 ps at SS, 41.2 ps at FF), at least 10 ps of hold margin at every corner for the chip's flat timing (+12.9 ps at FF), and 51 clusters of spare cells in the base layers. Release 1.0 was commit 9827cd6 (run R12). **Release 1.2 (register-map revision 1 as a metal-only change on release 1.1's spare cells, run R15) is commit 1cd15b5, signed off: `make signoff` from a clean clone beside the locked limits with an empty build folder ended `SIGNOFF PASS greigite_bdm_rev1: 31 passed; not applicable: antenna, levels, faults`, and `--release` on the same build ended the same.** Its `frozen` figures are 0 cells added, removed, resized and moved (see Release). The listed miss of release 1.1 is an own check, not a sign-off group: the core clock's insertion window (280 to 350 ps), missed at SS by its latest sink (368.6 ps) and at FF by the whole tree (214.2 to 255.4 ps).
+Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
 
-![Run R13, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
+## Release 1.3 (run R16): built, not signed off
+
+The head's RTL carries register-map revision 1 and three mends (design review rows R16-1 to R16-3): the eight burst buffers are one pool shared by the carriers, so every burst inside the traffic contract is demodulated; a link that sees every lane receive a PHY restart's /K/ words after a failure waits for that restart's ILAS instead of asking for another restart; and `arm` rises again only after every lane has sampled it low. Each mend has tests that fail on release 1.2's RTL and pass on the head's: bench runs `workload`, `restart_latency`, `lane_pulses` and `lane_clocks`, writer unit case `contract`, and link unit cases `restart_surplus`, `restart_surplus_skewed`, `lane_resets_all` and `power_up_states`. The `scan_en` target is now an own check that fails on a miss (`scan-enable`, with `scan-enable-bad`), and the floorplan check's frozen phase judges the routed utilization on `final.def` in `make signoff` (`floorplan-check-frozen`).
+
+Run R16 is a clean clone of 27a7615 with an empty build folder, eight threads: synthesis 99,460 cells (release 1.1: 94,012), global placement 52.3%, 0 global-route overflow, 0 markers after both detailed routes, routed utilization 53.5% (`layout_figures.py`). `make signoff SIGNOFF_ARGS=--record JOBS=7` on it (sources of ec165b0, which adds R16's views) ended `SIGNOFF FAIL greigite_bdm: 28 passed; failed: electrical` (record written, not compared): setup +40.8 ps and hold +11.8 ps at worst, wire 776,280 um, power 95.6 mW; `electrical` failed on 2 pins of one net over the 320 ps slew limit at SS (324.0 and 320.2 ps). The own checks pass except `clock-report` (the listed core insertion window). **Release 1.3 is therefore not signed off.** The fix of the slew miss is committed in the final stage (rows in [signoff/pending](signoff/pending)) and was checked on a copy of R16's repair-stage database (303.9 and 300.0 ps), but the final stage, GDS, views and sign-off have not been run again with it; that, then `--release`, is the open work. `views/` holds R16's views from before that fix.
+
+Revision 1's patch and metal-only scripts stay in [eco/rev1](eco/rev1) and run at commit 1cd15b5 (release 1.2); the head's build and CI no longer include them. The sections below describe releases 1.1 and 1.2, whose figures come from runs R13 and R15; they are not release 1.3's.
+
+![Run R16, final database (before the final stage's slew swap): the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the PHY lane view is [doc/phy_lanes.rst](doc/phy_lanes.rst), the integration notes are [doc/integration.rst](doc/integration.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/runs.rst); the closure pass is [runs/closure.rst](runs/closure.rst).
 
@@ -56,25 +64,25 @@ Open:
 
 ## Tools
 
-The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` (release 1.1) or `signoff run signoff/greigite_bdm_rev1.toml` (release 1.2) counts as signed off.
+The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/greigite_bdm.toml` (the head, and release 1.1 at df6c0ab) or `signoff run signoff/greigite_bdm_rev1.toml` (release 1.2, at 1cd15b5) counts as signed off.
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and for revision 1 (release 1.2), on one patched copy made first (`make rev1-source`), the survivor's proof on revision 1's writer with a failing case on the new clear output (`make rev1-mutant-proof`), the same function groups (`make rev1-function`) and its unit testbenches (`make rev1-units`). The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 1cd15b5 (release 1.2) with an empty HOME passed (`ci: 13 passed, 0 failed`) in 642 s (10.7 minutes) beside release 1.2's views. A clean clone of 6b1b827 with an empty HOME passed (`ci: 13 passed, 0 failed`) in 531 s (8.9 minutes) beside a sign-off run: global placement 451 s, revision 1's mutant proof 105 s beside release 1.1's 98 s, revision 1's function groups 156 s. A clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches, the four-state reset simulation, the equivalence proof of the surviving mutant with its failing case (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case, and the survivor's proof fails as it must on a writer whose `LANE_ERRORS` clear decodes 0x07. A clean clone of 4221359 (release 1.3's RTL and checks) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 586 s (9.8 minutes) beside R16's layout. The runs below are of earlier heads, when CI also ran revision 1's patched copy. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores) a clean clone of 1cd15b5 (release 1.2) with an empty HOME passed (`ci: 13 passed, 0 failed`) in 642 s (10.7 minutes) beside release 1.2's views. A clean clone of 6b1b827 with an empty HOME passed (`ci: 13 passed, 0 failed`) in 531 s (8.9 minutes) beside a sign-off run: global placement 451 s, revision 1's mutant proof 105 s beside release 1.1's 98 s, revision 1's function groups 156 s. A clean clone of ab7657f (release 1.1 declared, revision 1's checks in CI) with an empty HOME passed (`ci: 11 passed, 0 failed`) in 698 s (11.6 minutes) beside release 1.2's ECO session: global placement 598 s, the early sign-off run 100 s, revision 1's function groups 181 s after release 1.1's 180 s, and both unit suites 48 s. A clean clone of fdcd772 (R13's flow, views and records) passed (`ci: 9 passed, 0 failed`) alone in 345 s (5.8 minutes): global placement 290 s, then the early sign-off run 55 s beside the placement checks (25 s), with the mutant proof (58 s) and then the function sign-off groups (121 s) beside that chain. A clean clone of b37b77c passed in 483 s (8.1 minutes) beside R13's global-route stage. A clean clone of 9827cd6, release 1.0, passed alone in 534 s (8.9 minutes). Before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time on one thread, CI took 25.6 to 40.1 minutes; those runs are in [runs/closure.rst](runs/closure.rst). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
-`make signoff` signs off release 1.2: it builds release 1.1's stages to the final database where the build folder lacks them, then the metal-only change, its GDS and views, and runs `signoff run signoff/greigite_bdm_rev1.toml` beside the own checks on the patched database. `make signoff-rel11` builds every stage of release 1.1 to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. R13, from global placement on, at eight threads on the present machine (AMD EPYC, 15 cores, 48 GB): global placement 3.3 minutes, the tree 8 (its trial global route and branch padding included), global route 7, detailed route 51 (36.8 GB at most), fill and extraction 4.5, the routed-database repair stage (`make eco`: slew, setup and hold repair on the extracted layout, then every net's wires taken off and the whole block routed again) 59 (its route 44 minutes, 39.3 GB at most), the final stage 4.5, GDS and views 15, and the sign-off run 33 beside the own checks. Release 1.0's reading from an empty build folder took 3 hours 14 minutes on this machine (synthesis 3 minutes) and about six and a half hours on the earlier Intel Xeon machine.
+`make signoff` builds every stage of the head to GDS and the views, then runs `signoff run signoff/greigite_bdm.toml` with every group beside the own checks of `flow/signoff.mk`. R16 at eight threads: synthesis to global placement 7 minutes, the tree 11, global route 12, detailed route 57 (52 of routing, 38.4 GB at most), fill and extraction 1.5, the repair stage 62 (its route 49 minutes, 41.4 GB at most), the final stage 6, GDS and views 21, and the sign-off run 39 beside the own checks. Each stage depends on a content stamp of its scripts and settings, so a fresh checkout whose build folder holds a run of the same sources redoes nothing, and an edited script redoes its stage and the ones after it. R13, from global placement on, at eight threads on the present machine (AMD EPYC, 15 cores, 48 GB): global placement 3.3 minutes, the tree 8 (its trial global route and branch padding included), global route 7, detailed route 51 (36.8 GB at most), fill and extraction 4.5, the routed-database repair stage (`make eco`: slew, setup and hold repair on the extracted layout, then every net's wires taken off and the whole block routed again) 59 (its route 44 minutes, 39.3 GB at most), the final stage 4.5, GDS and views 15, and the sign-off run 33 beside the own checks. Release 1.0's reading from an empty build folder took 3 hours 14 minutes on this machine (synthesis 3 minutes) and about six and a half hours on the earlier Intel Xeon machine.
 
 `make views` writes the hand-off views into `build/flow/views`: the netlist, the LEF abstract, SPEF at SS, TT and FF, a standalone SDC for each mode and corner, and a Liberty timing model for each mode and corner, each written in a session of its own from that SDC with the driving cells left out. The LEF and the six models are committed in [views/](views/README.rst), and the sign-off run compares them with the rebuilt ones. `make port-timing` sets the models beside the flat timing of the same layout ([runs/port_timing.txt](runs/port_timing.txt)), `make gray-report` and `make clock-report` measure the Gray pointer buses and the clock trees on the final SPEF, and `make lane-pins` writes the lane pin table of the PHY lane view. [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
 
-Release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views`, `make rev1-mutant-proof` and `make rev1-signoff` (what `make signoff` runs). On release 1.1's database at eight threads, `rev1-eco` took 42.9 minutes (36.8 of detailed route; R14's took 38.6, 38.9 GB at most), `rev1-gds` and `rev1-views` 26 together, and the sign-off run 47 beside the own checks (R15, with a clean-clone build's early stages beside it).
+At commit 1cd15b5, release 1.2's targets are in [eco/rev1/eco.mk](eco/rev1/eco.mk): `make rev1-source` (the patched copy in `build/rev1/src`), `make rev1-synth`, `make rev1-units`, `make rev1-function`, `make rev1-eco` (the metal-only change on `build/flow/final.odb`, written to `build/rev1/flow`), `make rev1-gds`, `make rev1-views`, `make rev1-mutant-proof` and `make rev1-signoff` (what `make signoff` runs). On release 1.1's database at eight threads, `rev1-eco` took 42.9 minutes (36.8 of detailed route; R14's took 38.6, 38.9 GB at most), `rev1-gds` and `rev1-views` 26 together, and the sign-off run 47 beside the own checks (R15, with a clean-clone build's early stages beside it).
 
 Other targets: `make cases` regenerates the testbench vectors from the model, `make units` runs the unit testbenches, `make place` runs the flow through detailed placement and its timing reports, `make scan scan-shift` stitches the chains and simulates them, `make route` and `make gds` stop earlier, and `make picture` draws the layout picture.
 
 ## Release
 
-**Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs.** A clean clone of df6c0ab, placed beside the locked limits as CI's checkout is (so that `lock` is judged), ran `make signoff` with an empty build folder, without `--record`, and ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (`record` 16 of 16 within 2% of `runs/signoff.csv`). `signoff run signoff/greigite_bdm.toml --release --out build/signoff/release` on the same build ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (52 minutes). The figures of both runs equal those of R13's first sign-off run, and the rebuilt LEF, six Liberty models, port timing, Gray report and lane pin table equal the committed ones byte for byte. Its listed miss is the own check `clock-report`, the core insertion window (row `clock_insertion_core`), so `make signoff` exits with an error after the sign-off verdict. The build took 4 hours 48 minutes of wall time: the detailed route was stopped once by the machine's memory, when side jobs beside it took the last free gigabytes, and the same make resumed from the global-route database; the sign-off run took 51 minutes beside the `--release` run. The record is in [runs/closure.rst](runs/closure.rst) (R13, release 1.1's reading). To rebuild release 1.1 alone: `git clone` the repository, `git checkout df6c0ab`, and `make signoff` with an empty build folder. At the head, `make signoff-rel11` builds and signs off the same database, since `rtl/` and `flow/` are unchanged since df6c0ab; `make signoff` at the head signs off release 1.2.
+**Release 1.1 is commit df6c0ab (run R13), signed off by both sign-off runs.** A clean clone of df6c0ab, placed beside the locked limits as CI's checkout is (so that `lock` is judged), ran `make signoff` with an empty build folder, without `--record`, and ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (`record` 16 of 16 within 2% of `runs/signoff.csv`). `signoff run signoff/greigite_bdm.toml --release --out build/signoff/release` on the same build ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults` (52 minutes). The figures of both runs equal those of R13's first sign-off run, and the rebuilt LEF, six Liberty models, port timing, Gray report and lane pin table equal the committed ones byte for byte. Its listed miss is the own check `clock-report`, the core insertion window (row `clock_insertion_core`), so `make signoff` exits with an error after the sign-off verdict. The build took 4 hours 48 minutes of wall time: the detailed route was stopped once by the machine's memory, when side jobs beside it took the last free gigabytes, and the same make resumed from the global-route database; the sign-off run took 51 minutes beside the `--release` run. The record is in [runs/closure.rst](runs/closure.rst) (R13, release 1.1's reading). To rebuild release 1.1 alone: `git clone` the repository, `git checkout df6c0ab`, and `make signoff` with an empty build folder. 
 
 Release 1.0 is commit 9827cd6 (run R12), signed off the same way (`SIGNOFF PASS greigite_bdm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in both runs, 3 hours 14 minutes from an empty build folder). To rebuild it: `git checkout 9827cd6` and `make signoff` with an empty build folder; its views are the ones committed at that commit. Earlier declarations at 2227994 (R11), b6d7a40 and 4ba0e17 and their readings are kept in the same record.
 
@@ -98,6 +106,6 @@ The change: `ID` reads 0x6B0D_01nn (revision byte 1) and a read of `LANE_ERRORS`
 | Wire length, power, IR drop | 638,161 um, 95.8 mW, 1.52% | 641,663 um, 95.8 mW, 1.52% |
 | Verdict | `SIGNOFF PASS` (both runs, clean clone) | `SIGNOFF PASS` (both runs, clean clone) |
 
-R14, the first try, failed `electrical` on the clear net (480.8 ps of slew at SS, one spare INVx1 driving the whole trunk) and counted 4 tie cells removed; its figures are in [runs/closure.rst](runs/closure.rst). Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 4.0 ps ([doc/integration.rst](doc/integration.rst)). To rebuild release 1.1 alone: `make signoff-rel11` at the head (the same database), or `git checkout df6c0ab` and `make signoff` with an empty build folder.
+R14, the first try, failed `electrical` on the clear net (480.8 ps of slew at SS, one spare INVx1 driving the whole trunk) and counted 4 tie cells removed; its figures are in [runs/closure.rst](runs/closure.rst). Release 1.2's views are in [views/rev1](views/README.rst): the LEF is byte-equal to release 1.1's, and the models move by at most 4.0 ps ([doc/integration.rst](doc/integration.rst)). To rebuild release 1.1 alone: `git checkout df6c0ab` and `make signoff` with an empty build folder.
 
-- The hand-off views of release 1.1 (R13) are in [views/](views/README.rst), release 1.2's (R15) in [views/rev1](views/README.rst). The integration notes name what is open for chip integration.
+- The hand-off views of R16 (release 1.3, not signed off) are in [views/](views/README.rst), release 1.2's (R15) in [views/rev1](views/README.rst); release 1.1's are those committed at df6c0ab. The integration notes name what is open for chip integration.
