@@ -28,6 +28,15 @@ TAP_BITS = 14
 LLR_SHIFT = 4
 LLR_MAX = 127
 
+# ACQUISITION (first pass), in enabled cycles from the first issue
+ACQUIRE_SYMBOLS = 16      # first-pass symbols whose z conj(d) is summed
+ANGLE_BITS = 16           # angle of the sum, 2 ** 16 to the turn
+ANGLE_STEPS = 8           # vectoring steps after the quarter turn
+ERROR_STAGE = 10
+ACQUIRE_END = ERROR_STAGE + ACQUIRE_SYMBOLS              # quarter turn of the sum
+JUMP_CYCLE = ACQUIRE_END + 1 + ANGLE_STEPS               # the NCO phase takes the angle
+LOOP_CLOSE = JUMP_CYCLE - 2 + ERROR_STAGE                # first error of a symbol derotated after the jump
+
 # stage of each step, counted in enabled cycles after the symbol's issue
 STAGE_FFE_UPDATE = 14
 DRAIN_CYCLES = STAGE_FFE_UPDATE
@@ -110,6 +119,31 @@ def tap_update(tap, error, data_sign):
     return (saturate(tap[0] - real, TAP_BITS), saturate(tap[1] - imag, TAP_BITS))
 
 
+def arctangent_table():
+    """atan(2 ** -i) in angle units, rounded."""
+    return [int(math.floor((1 << ANGLE_BITS) / (2 * math.pi) * math.atan(2.0 ** -i) + 0.5))
+            for i in range(ANGLE_STEPS)]
+
+
+ARCTANGENT = arctangent_table()
+
+
+def quarter_turn(vector):
+    """Angle step 0: turn the sum by a quarter towards the positive real axis."""
+    x, y = vector
+    if y > 0:
+        return (y, -x), 1 << (ANGLE_BITS - 2)
+    return (-y, x), -(1 << (ANGLE_BITS - 2))
+
+
+def vectoring_step(vector, angle, i):
+    """One step of angle measurement by shift-and-add rotation."""
+    x, y = vector
+    if y > 0:
+        return (x + (y >> i), y - (x >> i)), wrap(angle + ARCTANGENT[i], ANGLE_BITS)
+    return (x - (y >> i), y + (x >> i)), wrap(angle - ARCTANGENT[i], ANGLE_BITS)
+
+
 def llr_raw(z, qam):
     if not qam:
         return [z[0], z[1]]
@@ -132,8 +166,9 @@ def llr_clamp(raw):
 def symbol_sequence(length):
     """(symbol index, training, adapting) in issue order.
 
-    The first preamble pass acquires the carrier phase with the proportional
-    path alone. The taps and the loop integrator adapt from the second pass on.
+    The first preamble pass acquires the carrier phase: the NCO phase takes the
+    angle of the first 16 symbols' z conj(d), and the proportional path then runs.
+    The taps and the loop integrator adapt from the second pass on.
     """
     sequence = []
     for training_pass in range(TRAINING_PASSES):
@@ -190,6 +225,10 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     back_step = (0, 0)
     ffe_step = (0, 0)
 
+    # ACQUISITION STATE
+    detector_sum = (0, 0)
+    angle = 0
+
     # LOOP STATE
     phase = 0
     integrator = 0
@@ -211,6 +250,8 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_phase = phase + step
         if cycle == wrap_cycle:
             next_phase -= frequency_base << WRAP_SHIFT
+        if cycle == JUMP_CYCLE:
+            next_phase += angle << (PHASE_BITS - ANGLE_BITS)
         next_phase &= (1 << PHASE_BITS) - 1
 
         # FEEDFORWARD PRODUCTS
@@ -283,11 +324,22 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         i_level, q_level = level(decision)
         full_error = (z[0] - LEVEL * i_level, z[1] - LEVEL * q_level)
         next_error = (saturate(full_error[0], ERROR_BITS), saturate(full_error[1], ERROR_BITS))
-        next_phase_error = z[1] * i_level - z[0] * q_level
-        if z[0] * i_level + z[1] * q_level < 0:
+        quadrature = z[1] * i_level - z[0] * q_level
+        in_phase = z[0] * i_level + z[1] * q_level
+        next_phase_error = quadrature
+        if in_phase < 0:
             next_phase_error = -PHASE_ERROR_LIMIT if next_phase_error < 0 else PHASE_ERROR_LIMIT
-        if at_error is None:
+        if at_error is None or cycle < LOOP_CLOSE:
             next_phase_error = 0
+
+        # ACQUISITION: SUM, QUARTER TURN AND VECTORING STEPS
+        next_detector_sum, next_angle = detector_sum, angle
+        if ERROR_STAGE <= cycle < ACQUIRE_END:
+            next_detector_sum = (detector_sum[0] + in_phase, detector_sum[1] + quadrature)
+        elif cycle == ACQUIRE_END:
+            next_detector_sum, next_angle = quarter_turn(detector_sum)
+        elif ACQUIRE_END < cycle < JUMP_CYCLE:
+            next_detector_sum, next_angle = vectoring_step(detector_sum, angle, cycle - ACQUIRE_END - 1)
         next_raw = llr_raw(z, qam)
 
         # LOOP FILTER, ERROR STEP AND BACK-ROTATION PRODUCTS
@@ -349,6 +401,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         decision = next_decision
         error = next_error
         phase_error = next_phase_error
+        detector_sum, angle = next_detector_sum, next_angle
         raw = next_raw
         integrator, step = next_integrator, next_step
         error_step = next_error_step

@@ -5,6 +5,9 @@ module eq_error (
     input  wire [15:0] z_i,
     input  wire [15:0] z_q,
     input  wire [3:0]  decision,    // {i negative, i outer, q negative, q outer}
+    input  wire        loop_open,   // the carrier loop takes no error from this symbol
+    output wire [18:0] detector_i,  // Re(z conj d)
+    output wire [18:0] detector_q,  // Im(z conj d)
     output reg  [9:0]  error_i,
     output reg  [9:0]  error_q,
     output reg  [18:0] phase_error
@@ -49,8 +52,11 @@ module eq_error (
     wire [18:0] in_phase = (i_by_i ^ {19{negate_ii}}) + (q_by_q ^ {19{negate_qq}})
         + {18'd0, negate_ii} + {18'd0, negate_qq};
 
+    assign detector_i = in_phase;
+    assign detector_q = quadrature;
+
     always @(posedge clk) begin
-        if (!valid)
+        if (!valid || loop_open)
             phase_error <= 19'd0;
         else if (in_phase[18])
             phase_error <= quadrature[18] ? -19'd8192 : 19'd8192;

@@ -1,15 +1,97 @@
-// Carrier loop filter and NCO phase accumulator.
+// Carrier loop filter, NCO phase accumulator and first-pass phase acquisition.
 module eq_loop (
     input  wire        clk,
     input  wire        init,
     input  wire        wrap,          // first symbol of the second preamble pass is issued
     input  wire        integrating,
     input  wire [18:0] phase_error,
+    input  wire [18:0] detector_i,    // Re(z conj d) at the error stage
+    input  wire [18:0] detector_q,    // Im(z conj d) at the error stage
     input  wire [15:0] freq,
     input  wire [4:0]  kp_shift,
     input  wire [4:0]  ki_shift,
+    output wire        loop_open,     // the error stage's symbol was derotated before the jump
     output wire [8:0]  table_phase
 );
+
+    // ACQUISITION SCHEDULE
+    // Enabled cycles from the first issue. The error stage holds first-pass symbols 0 to 15
+    // in cycles 10 to 25; their z conj(d) is summed. Cycle 26 turns the sum by a quarter
+    // towards the positive real axis, cycles 27 to 34 measure its angle by shift-and-add
+    // rotation, and in cycle 35 the NCO phase takes the angle. The table reads the phase
+    // in stage 3, so symbols from 33 on are derotated after the jump; their errors reach
+    // the error stage from cycle 43, and the loop stays open until then.
+    localparam [5:0] SUM_FIRST = 6'd10;
+    localparam [5:0] QUARTER = 6'd26;
+    localparam [5:0] JUMP = 6'd35;
+    localparam [5:0] CLOSE = 6'd43;
+
+    reg [5:0] cycle;
+
+    always @(posedge clk) begin
+        if (init)
+            cycle <= 6'd0;
+        else if (cycle != 6'd63)
+            cycle <= cycle + 6'd1;
+    end
+
+    assign loop_open = cycle < CLOSE;
+
+    // ANGLE OF THE SUM
+    // The sum of 16 products of 19 bits fits 23 bits, and the rotation's growth of 1.65
+    // times its length fits 24. The angle counts 2^16 to the turn.
+    reg  [23:0] sum_i;
+    reg  [23:0] sum_q;
+    reg  [15:0] angle;
+    wire [5:0]  step_index = cycle - (QUARTER + 6'd1);
+    wire [23:0] shifted_i = $signed(sum_i) >>> step_index[2:0];
+    wire [23:0] shifted_q = $signed(sum_q) >>> step_index[2:0];
+    wire        above = ~sum_q[23] & (sum_q != 24'd0);
+    reg  [15:0] arctangent;
+
+    always @(*) begin
+        case (step_index[2:0])
+            3'd0: arctangent = 16'd8192;
+            3'd1: arctangent = 16'd4836;
+            3'd2: arctangent = 16'd2555;
+            3'd3: arctangent = 16'd1297;
+            3'd4: arctangent = 16'd651;
+            3'd5: arctangent = 16'd326;
+            3'd6: arctangent = 16'd163;
+            default: arctangent = 16'd81;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (init) begin
+            sum_i <= 24'd0;
+            sum_q <= 24'd0;
+            angle <= 16'd0;
+        end else if (cycle >= SUM_FIRST && cycle < QUARTER) begin
+            sum_i <= sum_i + {{5{detector_i[18]}}, detector_i};
+            sum_q <= sum_q + {{5{detector_q[18]}}, detector_q};
+        end else if (cycle == QUARTER) begin
+            if (above) begin
+                sum_i <= sum_q;
+                sum_q <= -sum_i;
+                angle <= 16'h4000;
+            end else begin
+                sum_i <= -sum_q;
+                sum_q <= sum_i;
+                angle <= 16'hc000;
+            end
+        end else if (cycle > QUARTER && cycle < JUMP) begin
+            if (above) begin
+                sum_i <= sum_i + shifted_q;
+                sum_q <= sum_q - shifted_i;
+                angle <= angle + arctangent;
+            end else begin
+                sum_i <= sum_i - shifted_q;
+                sum_q <= sum_q + shifted_i;
+                angle <= angle - arctangent;
+            end
+        end
+    end
 
     wire [23:0] frequency_base = {freq, 8'd0};
     wire [27:0] gained = {phase_error, 9'd0};
@@ -35,16 +117,16 @@ module eq_loop (
 
     // NCO
     // At the wrap the phase steps back by 64 frequency words, so the second pass
-    // sees the preamble at the phase of the first.
-    reg [23:0] phase;
+    // sees the preamble at the phase of the first. At the jump it takes the angle.
+    reg  [23:0] phase;
+    wire [23:0] adjust = wrap ? -{freq[9:0], 14'd0}
+                       : cycle == JUMP ? {angle, 8'd0} : 24'd0;
 
     always @(posedge clk) begin
         if (init)
             phase <= 24'd0;
-        else if (wrap)
-            phase <= phase + step - {freq[9:0], 14'd0};
         else
-            phase <= phase + step;
+            phase <= phase + step + adjust;
     end
 
     assign table_phase = phase[23:15];

@@ -336,6 +336,9 @@ module equalizer #(
     // when the first symbol of the second pass is in stage 2.
     wire wrap = token_valid[2] & token[2][ADAPTING] & ~token[2][HAS_1];
     wire [18:0] phase_error;
+    wire [18:0] detector_i;
+    wire [18:0] detector_q;
+    wire        loop_open;
     wire [8:0]  table_phase;
     wire [10:0] cosine;
     wire [10:0] sine;
@@ -348,9 +351,12 @@ module equalizer #(
         .wrap       (wrap),
         .integrating(token_valid[11] & token[11][ADAPTING]),
         .phase_error(phase_error),
+        .detector_i (detector_i),
+        .detector_q (detector_q),
         .freq       (job_freq),
         .kp_shift   (kp_shift),
         .ki_shift   (ki_shift),
+        .loop_open  (loop_open),
         .table_phase(table_phase)
     );
 
@@ -405,6 +411,9 @@ module equalizer #(
         .z_i        (z_i),
         .z_q        (z_q),
         .decision   (decision),
+        .loop_open  (loop_open),
+        .detector_i (detector_i),
+        .detector_q (detector_q),
         .error_i    (error_i),
         .error_q    (error_q),
         .phase_error(phase_error)
