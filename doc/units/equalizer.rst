@@ -19,7 +19,14 @@ The whole pipeline advances on one enable, ``run``. It drives the enable of the 
 Training
 ~~~~~~~~
 
-The first pass acquires the carrier phase. During it the decisions are the known preamble symbols, the proportional path of the loop runs, and the taps and the loop integrator are held. We hold them because a burst may start at any phase. Pulling in from about 180 degrees takes most of the first pass, and over that time the integrator winds up to a wrong frequency and the LMS shrinks and rotates the feedforward taps. In a float channel run this lost lock on several 16QAM bursts, and holding both during the first pass removed every error.
+The first pass acquires the carrier phase. During it the decisions are the known preamble symbols, and the taps and the loop integrator are held, because a burst may start at any phase and a pull-in would wind the integrator up to a wrong frequency and make the LMS shrink and rotate the feedforward taps. The phase is not pulled in by the loop. It is measured and set in one step:
+
+- The error stage sums z conj(d) over first-pass symbols 0 to 15. The decisions are the preamble's outer points, so the sum points along the phase error whatever the input level.
+- One cycle turns the sum by a quarter turn towards the positive real axis (by -90 degrees when its imaginary part is positive, else by +90). Eight shift-and-add rotation steps, step i by atan(2^-i) in the direction that moves the imaginary part towards zero, bring it onto the real axis. The angle register adds up the turns, 2^16 to the turn, with atan(2^-i) rounded (8,192, 4,836, 2,555, 1,297, 651, 326, 163 and 81).
+- The NCO phase takes the angle, shifted left by 8, in the cycle after the last step.
+- The loop stays open (the detector gives 0) until the first symbol derotated after that jump reaches the error stage. The proportional path then runs for the rest of the pass.
+
+Counted in enabled cycles from the first issue, the sum takes cycles 10 to 25, the quarter turn cycle 26, the rotation steps cycles 27 to 34 and the jump cycle 35. Symbols from 33 on are derotated after the jump, and the loop takes errors from cycle 43. The measured angle is within about half a degree of the sum's angle, and the sum's angle is the mean phase error of symbols 0 to 15, so what remains for the proportional path is the angle noise of 16 symbols and the drift of a preset frequency error over about 25 symbols.
 
 The second pass repeats the preamble with all adaptation running. The integrator state that the second pass builds carries on into the data. The data symbols are decided by the slicer.
 
@@ -72,8 +79,8 @@ Each stage takes one enabled cycle. Stage s holds the symbol issued s enabled cy
      - ``eq_lookahead``
      - All 16 sums are sliced, d(n-1) selects the output z(n) and the decision d(n).
    * - 10
-     - ``eq_error``, ``eq_llr``
-     - Error, phase detector, raw soft values.
+     - ``eq_error``, ``eq_loop``, ``eq_llr``
+     - Error, phase detector, raw soft values. In the first pass, the acquisition sum.
    * - 11
      - ``eq_loop``, ``eq_adapt``, ``eq_llr``
      - PI filter and NCO step. Feedback tap steps. Back-rotation products. LLR scaling and clamp.
@@ -162,7 +169,10 @@ Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 51
      - z - U d, saturated
    * - Phase detector
      - 19 bits
-     - Im(z conj d) with d in levels, and plus or minus 8,192 when Re(z conj d) < 0
+     - Im(z conj d) with d in levels, plus or minus 8,192 when Re(z conj d) < 0, and 0 while the loop is open
+   * - Acquisition sum, angle
+     - 24 bits, 16 bits
+     - sum of 16 z conj(d), exact; angle 2^16 to the turn
    * - NCO phase, frequency
      - 24 bits
      - units of 2^-24 cycle, ``eq_job_freq`` << 8
@@ -175,7 +185,7 @@ Every right shift is arithmetic and rounds toward minus infinity. The sine and c
 Carrier loop
 ~~~~~~~~~~~~
 
-The phase detector is decision directed, Im(z conj d) with the decision in levels plus or minus 1 and 3. Beyond 90 degrees it holds plus or minus 8,192, so pull-in does not stall near 180 degrees. The PI loop filter uses shift gains as in "QAM carrier recovery loop with adaptive equalizer" (section 2, loop filter, and section 5, where C1 is a right shift by 5 and C2 by 13):
+The phase detector is decision directed, Im(z conj d) with the decision in levels plus or minus 1 and 3. Beyond 90 degrees it holds plus or minus 8,192, so a large phase error gives a full step. The PI loop filter uses shift gains as in "QAM carrier recovery loop with adaptive equalizer" (section 2, loop filter, and section 5, where C1 is a right shift by 5 and C2 by 13):
 
 - proportional = (pd << 9) >> kp_shift,
 - integrator += (pd << 9) >> ki_shift, from the second pass on,
