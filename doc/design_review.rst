@@ -140,7 +140,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - R16-1
      - The traffic contract bounds only end times, so up to four bursts of one carrier can fill at once, and a burst shorter than about 114 symbols completes its preamble late. With two buffers a carrier, a 512-symbol burst of carrier 2 due 2,064 cycles after three 64-symbol ends found both its buffers held and was reported overrun, as was a 64-symbol burst inside a 512-symbol burst of the same carrier.
      - serious
-     - The eight buffers form one pool. A start takes the lowest free buffer, and a head overruns only when all eight are held. Every burst is released within 4E + 4Q(512) + 150 = 6,142 cycles of its end, so at most four filling and four ended bursts hold buffers (Throughput).
+     - The eight buffers form one pool. A start takes the lowest free buffer, and a head overruns only when all eight are held. Every burst is released within 4E + 4Q(512) + 150 = 6,146 cycles of its end, so at most four filling and four ended bursts hold buffers (Throughput).
      - bench run ``workload`` (the three cases of the fault) and writer unit case ``contract``: both fail on release 1.2's RTL (overrun reports) and pass on release 1.3's
    * - R16-2
      - A PHY restart that reaches an aligned or running link is itself a failure that asks for one more restart. One surplus request, such as a lane reset between a request and its restart, kept the link restarting for as long as the run lasted once the controller took longer to restart the PHY than the link took to align (70 restarts in 110,000 cycles at 1,500 cycles of latency).

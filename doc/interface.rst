@@ -142,7 +142,7 @@ The deskew holds every lane until all four buffers show the frame with the first
 Plan stream
 -----------
 
-Every plan packet is one 64-bit beat. Bits [63:62] give its kind. A beat with ``plan_tlast`` low is dropped with an error report.
+Every plan packet is one 64-bit beat. Bits [63:62] give its kind. A beat with ``plan_tlast`` low is dropped with an error report. Plan beat bits outside the listed fields are ignored.
 
 .. list-table:: Plan beat kinds
    :header-rows: 1
@@ -184,7 +184,7 @@ bits [15:8]. Revision 0 (releases 1.0 and 1.1) differs in two rows: its
 ``ID`` reads 0x6B0D_00nn, and its ``LANE_ERRORS`` keeps counting across
 reads and is cleared only at an alignment.
 
-Configuration writes take effect in stream order, before any later beat is handled, so a read returns the value after every earlier write in the stream. Addresses not listed give an error report and change nothing. Writes to read-only registers are ignored without a report.
+Configuration writes take effect in stream order, before any later beat is handled, so a read returns the value after every earlier write in the stream. Addresses not listed give an error report and change nothing. Writes to read-only registers are ignored without a report. Register bits outside the listed fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Reports are packets of 32-bit beats, with ``rpt_tuser`` on the first beat and ``
      - Overrun: no burst buffer was free for it at the start time
      - none
 
-The frequency estimate is zero in every report but a demodulated one.
+A drop still waiting for room in the report ring when the link goes down is reported with status 3. The frequency estimate is zero in every report but a demodulated one.
 
 .. list-table:: Link events
    :header-rows: 1
@@ -298,7 +298,7 @@ The frequency estimate is zero in every report but a demodulated one.
    * - Event
      - Meaning
    * - 0
-     - Link down. The cause bits say why: [8] core reset, [9] a lane in reset or not acknowledging, [10] a lane lost code-group synchronization, [11] a buffer overflow, [12] an alignment error.
+     - Link down. The cause bits say why: [8] core reset, [9] a lane in reset or not acknowledging, [10] a lane lost code-group synchronization, [11] a buffer overflow, [12] an alignment error. In the report with cause [8] the lane fields are free.
    * - 1
      - Restart request. Every lane is out of reset and armed, and the tile waits for an ILAS. The controller restarts the link through the PHY when it reads this report. Cause [13] is set when the request is repeated because no alignment followed within ``LINK_TIMEOUT``. After a link down, no request is sent if every lane is already receiving the /K/ words of a PHY restart by the end of arming, and the link aligns on that restart instead. A controller that restarts the PHY once for every request it reads, with any latency, therefore gets the link up after the restart that follows the last failure.
    * - 2
@@ -317,6 +317,8 @@ The frequency estimate is zero in every report but a demodulated one.
      - Reserved plan kind
    * - 4
      - Descriptor length outside 64 to 512
+
+A beat with ``plan_tlast`` low gets code 1 whatever its kind.
 
 Soft-bit stream
 ---------------

@@ -155,7 +155,7 @@ Lane errors
 Clocks and timing at the pins
 -----------------------------
 
-Each ``laneN_clk`` is the recovered clock of its lane, 100 MHz (10.0 ns), and clocks that lane's receiver and the write side of its elastic buffer. The lane clocks are asynchronous to ``core_clk`` (800 MHz) and to each other. Every input is sampled on the rising edge of its lane clock.
+Each ``laneN_clk`` is the recovered clock of its lane, 100 MHz (10.0 ns), and clocks that lane's receiver and the write side of its elastic buffer. The lane clocks are asynchronous to ``core_clk`` (800 MHz) and to each other. Every input is sampled on the rising edge of its lane clock. ``laneN_clk`` must run while ``laneN_rst_n`` is high, and the PHY asserts the lane reset before the recovered clock stops.
 
 The constraints put the lane inputs at these delays from the rising edge of their lane clock:
 

@@ -194,7 +194,7 @@ The two large terms cannot both be reached, because an estimate waits 4E only wh
 - A 65-symbol burst completes its preamble and is taken by the estimator 16 cycles before its end. One frame later three 64-symbol bursts of the other carriers end, each completing its preamble at its end. Their estimates follow the long one, so the last of them is done 4E after they end. The equalizer takes them in end order and the 65-symbol burst after them, which is released 4E + Q(64) + Q(65) - 16 cycles after its end.
 - Four 512-symbol bursts end together, their estimates done long before. The last one is released 4 Q(512) after its end.
 
-With the figures of the units' sections, E is 879 cycles with every buffer read granted and 902 with the refusals of the estimator's unit test, and Q(L) is L + 84 cycles (148 for 64 symbols, 596 for 512). The bound is then 4 x 902 + 4 x 596 + 150 = 6,142 cycles against 8,192, a margin of 2,050 cycles. The first pattern above takes 4 x 902 + 148 + 149 - 16 + 150 = 4,039 cycles and the second 4 x 596 + 150 = 2,534.
+With the figures of the units' sections, E is 880 cycles with every buffer read granted and 903 with the refusals of the estimator's unit test, and Q(L) is L + 84 cycles (148 for 64 symbols, 596 for 512), both counted as ``STAGE_CYCLES`` counts them. The bound is then 4 x 903 + 4 x 596 + 150 = 6,146 cycles against 8,192, a margin of 2,046 cycles. The first pattern above takes 4 x 903 + 148 + 149 - 16 + 150 = 4,043 cycles and the second 4 x 596 + 150 = 2,534.
 
 The per-stage budgets are 1,536 cycles for the estimator and 1,024 for the equalizer on a 512-symbol burst. They split the rate of one burst every 2,048 cycles between the stages, and the bound above does not follow from them (it would give 10,390 cycles). The contract therefore rests on the stages' own figures, and a stage that grows must be checked against the bound as well as its budget. The workload run measures the most cycles either stage spends on one burst and prints it as ``FIGURE burst_cycles``, against a limit of 2,048. That limit checks the rate alone.
 
@@ -219,7 +219,7 @@ Data flows west to east along the long side of the tile.
 - The lane receivers and the four elastic buffers sit on the west edge beside their lane pins, with the deskew and writer logic next to them.
 - The eight burst buffers form one row along the south edge, in four pairs whose pin edges face a shared channel of at least 16 um, so that hold buffers and taps fit beside the pins.
 - The estimator's three 128x64 macros sit on the north edge west of the middle, with the estimator logic below them. The four tap stores sit along the north edge in the east half as two pairs with facing pin edges, and the equalizer logic fills the middle band below them.
-- ``plan_*`` and ``rpt_*`` pins sit on the north edge above the writer, west of the estimator macros. ``core_clk`` enters on the north edge between the estimator macros and the tap stores. ``soft_*`` pins sit on the east edge in the middle band. Scan pins use the south edge west of the buffer row.
+- ``plan_*`` and ``rpt_*`` pins sit on the north edge above the writer, west of the estimator macros. ``core_clk`` enters on the north edge between the estimator macros and the tap stores. ``soft_*`` pins sit on the east edge in the middle band. Scan pins sit at the points nearest the ends of each chain, on every edge.
 - Macros are placed R0 or MY only, because their pins are horizontal M4 on one vertical edge.
 
 The outline derivation and the measured areas are in the flow section.
@@ -227,7 +227,7 @@ The outline derivation and the measured areas are in the flow section.
 Clock trees
 -----------
 
-The core tree must put every flop and macro clock pin between 280 and 350 ps of insertion with 80 ps of skew, at both corners. At FF a buffer takes 0.50 to 0.60 of its SS delay in the kit's Liberty, while wire delay is the same at both corners. A sink needs at least 280 ps at FF and at most 350 ps at SS, so with a ratio of 0.55 the cells may take at most about 156 ps at SS and the wire at least about 194 ps on every path. We therefore build the core tree with the fewest cell levels, with the cells of the best FF to SS ratio, and with one shared wire-delay segment ahead of the first branch, routed on M5 and M6. The macros are taken off the tree builder's macro tree so they are balanced with the registers.
+The core tree must put every flop and macro clock pin between 280 and 350 ps of insertion with 80 ps of skew, at both corners. At FF a buffer takes 0.50 to 0.60 of its SS delay in the kit's Liberty, while wire delay is the same at both corners. A sink needs at least 280 ps at FF and at most 350 ps at SS, so with a ratio of 0.55 the cells may take at most about 156 ps at SS and the wire at least about 194 ps on every path. We therefore build the core tree with the fewest cell levels, with the cells of the best FF to SS ratio, and as the H-tree of the clock-tree section, on M6 and M7. The macros are taken off the tree builder's macro tree so they are balanced with the registers.
 
 Each lane tree stays under 250 ps with 80 ps of skew. The Gray pointer flops and their first synchronizer stages sit within a few microns of each buffer, which keeps every pointer bus under 300 ps of spread and 1.0 ns from launch.
 

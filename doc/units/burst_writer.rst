@@ -41,7 +41,7 @@ Each buffer has the descriptor of its burst, its carrier, its sample count and a
      - aborted, its abort report arises; an estimate that is running on it is discarded when it comes back
    * - ``eq_done_valid``
      - its demodulated report arises
-   * - last beat of its report loaded
+   * - last beat of its report loaded into the port or skid register
      - freed, or freed when the running estimate comes back
 
 A buffer is not freed before its report has left the writer's report logic. A stalled report port therefore keeps buffers busy, and once all eight are held, later bursts overrun.
@@ -80,7 +80,7 @@ From register-map revision 1 on, a ``LANE_ERRORS`` read clears the deskew's erro
 Reports
 -------
 
-Every report waits at its source until it is read out: the link event in a queue of four, a dropped descriptor in its queue entry, an aborted or demodulated burst in its buffer, and a reply or error in the plan report register. The report logic records, for every cycle in which reports arose, one entry with a bit for each source (link, drop 0 to 3, buffer 0 to 7, plan). Entries are served oldest first. Within an entry the order is link, drops by carrier, aborted buffers, demodulated buffers, plan, which is the same-cycle order of the specification. Aborted buffers go by carrier and, for one carrier, in the order in which their bursts started, which is the carrier's queue order. A flop for each pair of buffers holds that order. It is written when either buffer is allocated, so the pick reads registers only. The beats go out through the port register and a skid register, so ``rpt_tready`` only steers those two, and ``rpt_tvalid`` is also gated by the reset. One cycle passes between the last beat of a report and the first of the next.
+Every report waits at its source until it is read out: the link event in a queue of four, a dropped descriptor in its queue entry, an aborted or demodulated burst in its buffer, and a reply or error in the plan report register. The report logic records, for every cycle in which reports arose, one entry with a bit for each source (link, drop 0 to 3, buffer 0 to 7, plan). Entries are served oldest first. Within an entry the order is link, drops by carrier, aborted buffers, demodulated buffers, plan, which is the same-cycle order of the specification. Aborted buffers go by carrier and, for one carrier, in the order in which their bursts started, which is the carrier's queue order. A flop for each pair of buffers holds that order. It is written when either buffer is allocated, so the pick reads registers only. The beats go out through the port register and a skid register, so ``rpt_tready`` only steers those two, and ``rpt_tvalid`` is also gated by the reset. While ``rpt_tready`` stays high, one cycle passes between the last beat of a report and the first of the next.
 
 The entry ring has 16 places. Link events and buffers cannot wait: at most four link events (the queue) and eight buffer reports can be outstanding, so they need at most twelve entries. Drops and plan reports can wait, and they add an entry only while at most three are in use. An entry holding one of them is therefore added at a count of at most four, and at most twelve follow it, so 16 places never overflow. Drops and plan beats that find no room stay where they are. A start time that passes while its overrun cannot be reported is still reported as an overrun.
 

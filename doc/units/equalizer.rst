@@ -117,7 +117,9 @@ With ``soft_tready`` always high the queue never fills and ``run`` stays high. A
 Input level and fixed point
 ---------------------------
 
-The nominal input puts the QPSK points and the preamble of both modulations at plus or minus 6,144 per axis, and the 16QAM points at plus or minus 2,048 and 6,144. QPSK thus sits on the 16QAM corners, so one set of look-ahead products serves both modulations. A sample enters the filter as its 11 upper bits (the sample shifted right by 5), which leaves a factor of 5 of headroom above the corners.
+The nominal input puts the QPSK points and the preamble of both modulations at plus or minus 6,144 per axis, and the 16QAM points at plus or minus 2,048 and 6,144. QPSK thus sits on the 16QAM corners, so one set of look-ahead products serves both modulations. A sample enters the filter as its 11 upper bits (the sample shifted right by 5), which leaves a factor of 5 of headroom above the corners at the filter input. The 13-bit filter output saturates at 4,095, which is 2.67 times the corner level of 1,536.
+
+Data decisions are specified without error for input levels of 0.25 to 1.8 times nominal with QPSK and 0.6 to 1.12 times nominal with 16QAM, with a new carrier phase on every burst and 3 to 6 feedforward taps, through the float channel of the verification section (raised-cosine pulses with roll-off 0.35, echoes of 0.18 at T/2 and 0.08 at 3T/2, offsets up to 5 MHz with the NCO preset up to 15 kHz off, 25 dB of sample power to noise); other channels and levels are not specified.
 
 Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 512 and 1,536 and QPSK sits at 1,536. With the nominal input and the default taps (1.0 on feedforward tap 1) the filter output lands on these levels.
 

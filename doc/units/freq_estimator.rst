@@ -113,7 +113,7 @@ Timing and latency
 
 The butterfly is five cycles deep from the read address to the output pair: the RAM read, add and subtract, twiddle products with the rounding constant, combine, and the pair register. A pass takes 64 issue cycles and 6 drain cycles. The next pass reads the buffer that the last one wrote, and the port is single, so passes do not overlap.
 
-.. list-table:: Cycles from job accept to ``est_done_valid``, every request granted
+.. list-table:: Cycles from the job handshake to ``est_done_valid``, as ``STAGE_CYCLES`` counts them, every request granted
    :header-rows: 1
 
    * - Phase
@@ -136,8 +136,10 @@ The butterfly is five cycles deep from the read address to the output pair: the 
      - 11
    * - output
      - 1
+   * - ``est_done_valid``
+     - 1
    * - total
-     - 879
+     - 880
 
 Each refused read request adds one cycle. Three preambles that complete together are done after about 3 x 880 = 2,640 cycles.
 
