@@ -39,7 +39,8 @@ module eq_loop (
 
     // ANGLE OF THE SUM
     // The sum of 16 products of 19 bits fits 23 bits, and the rotation's growth of 1.65
-    // times its length fits 24. The angle counts 2^16 to the turn.
+    // times its length fits 24. The angle counts 2^16 to the turn. Each part has one
+    // adder, which sums, turns (0 plus or minus the other part) and rotates.
     reg  [23:0] sum_i;
     reg  [23:0] sum_q;
     reg  [15:0] angle;
@@ -47,6 +48,9 @@ module eq_loop (
     wire [23:0] shifted_i = $signed(sum_i) >>> step_index[2:0];
     wire [23:0] shifted_q = $signed(sum_q) >>> step_index[2:0];
     wire        above = ~sum_q[23] & (sum_q != 24'd0);
+    wire        summing = cycle >= SUM_FIRST && cycle < QUARTER;
+    wire        turning = cycle == QUARTER;
+    wire        rotating = cycle > QUARTER && cycle < JUMP;
     reg  [15:0] arctangent;
 
     always @(*) begin
@@ -62,34 +66,28 @@ module eq_loop (
         endcase
     end
 
+    wire [23:0] base_i = turning ? 24'd0 : sum_i;
+    wire [23:0] base_q = turning ? 24'd0 : sum_q;
+    wire [23:0] term_i = summing ? {{5{detector_i[18]}}, detector_i} : turning ? sum_q : shifted_q;
+    wire [23:0] term_q = summing ? {{5{detector_q[18]}}, detector_q} : turning ? sum_i : shifted_i;
+    wire        negate_i = ~summing & ~above;
+    wire        negate_q = ~summing & above;
+    wire [23:0] next_i = base_i + (term_i ^ {24{negate_i}}) + {23'd0, negate_i};
+    wire [23:0] next_q = base_q + (term_q ^ {24{negate_q}}) + {23'd0, negate_q};
+    wire [15:0] angle_base = turning ? 16'd0 : angle;
+    wire [15:0] angle_term = turning ? 16'h4000 : arctangent;
+    wire [15:0] next_angle = angle_base + (angle_term ^ {16{~above}}) + {15'd0, ~above};
+
     always @(posedge clk) begin
         if (init) begin
             sum_i <= 24'd0;
             sum_q <= 24'd0;
             angle <= 16'd0;
-        end else if (cycle >= SUM_FIRST && cycle < QUARTER) begin
-            sum_i <= sum_i + {{5{detector_i[18]}}, detector_i};
-            sum_q <= sum_q + {{5{detector_q[18]}}, detector_q};
-        end else if (cycle == QUARTER) begin
-            if (above) begin
-                sum_i <= sum_q;
-                sum_q <= -sum_i;
-                angle <= 16'h4000;
-            end else begin
-                sum_i <= -sum_q;
-                sum_q <= sum_i;
-                angle <= 16'hc000;
-            end
-        end else if (cycle > QUARTER && cycle < JUMP) begin
-            if (above) begin
-                sum_i <= sum_i + shifted_q;
-                sum_q <= sum_q - shifted_i;
-                angle <= angle + arctangent;
-            end else begin
-                sum_i <= sum_i - shifted_q;
-                sum_q <= sum_q + shifted_i;
-                angle <= angle - arctangent;
-            end
+        end else if (summing || turning || rotating) begin
+            sum_i <= next_i;
+            sum_q <= next_q;
+            if (!summing)
+                angle <= next_angle;
         end
     end
 
