@@ -187,6 +187,15 @@ R12's release reading, at 39.4 GB. It is the last scripted stage, and the
 final stage reads its database. A metal-only change after tape-out needs an
 incremental route of the touched nets alone, which this stage does not do.
 
+The second detailed route can lengthen a net after the repair stage has
+judged its slew, and R16's sign-off read two pins over the 320 ps limit at
+SS (324.0 and 320.2 ps, one write-data net of burst buffer 4). The final
+stage therefore extracts the routed layout once more and, at SS, swaps the
+driver of every pin within 5% of the limit to the SLVT cell of the same
+footprint (``replace_cell``), so no wire moves. ``final.rpt`` names the
+swapped drivers. On R16's layout it swapped two, and the sign-off reading
+was 303.9 ps at worst.
+
 - Nets named after an instance are renamed first (the clock-tree stage
   names each buffer's output net after the buffer), and the routed layout,
   with the same nets renamed, is extracted in a session of its own
