@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${EQ_OUT:-build/eq/unit}
 mkdir -p $out
 
-python3 tests/unit/equalizer/channel_check.py | tail -1
+python3 tests/unit/equalizer/channel_check.py
 
 status=0
 for set in taps4:4 taps3:3 taps6:6; do
