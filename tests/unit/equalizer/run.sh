@@ -8,7 +8,7 @@ mkdir -p $out
 python3 tests/unit/equalizer/channel_check.py
 
 status=0
-for set in taps4:4 taps3:3 taps6:6; do
+for set in taps4:4 taps3:3 taps6:6 acquire4:4 acquire6:6; do
     name=${set%%:*}
     taps=${set##*:}
     cases=tests/cases/equalizer/$name
@@ -21,7 +21,7 @@ for set in taps4:4 taps3:3 taps6:6; do
         tests/unit/equalizer/tb_equalizer.v rtl/equalizer.v rtl/eq_*.v rtl/preamble_rom.v \
         rtl/ram_64x256.v rtl/clock_gate.v sim/macros/fakeram7_64x256.v sim/macros/ICGx1_ASAP7_75t_L.v
     vvp -n $out/$name.vvp > $out/$name.log
-    grep -E "^(ERROR|FAIL|PASS|FIGURE)" $out/$name.log | head -20 | sed "s/^/$name: /"
+    grep -E "^(ERROR|FAIL|PASS|FIGURE)" $out/$name.log | awk -v set=$name 'NR <= 20 || /^(FAIL|PASS)/ { print set ": " $0 }'
     grep -q "^PASS" $out/$name.log || status=1
 done
 exit $status

@@ -22,6 +22,7 @@ module tb_equalizer;
     reg [255:0] expected_taps [0:JOBS-1];
     reg [127:0] rows [0:ROWS-1];
     reg [65:0]  beats [0:BEATS-1];
+    reg [23:0]  sent [0:BEATS-1];       // per beat: LLR margin, check mask, transmitted bits
 
     initial begin
         $readmemh({CASES, "/jobs.hex"}, jobs);
@@ -29,6 +30,7 @@ module tb_equalizer;
         $readmemh({CASES, "/taps.hex"}, expected_taps);
         $readmemh({CASES, "/rows.hex"}, rows);
         $readmemh({CASES, "/soft.hex"}, beats);
+        $readmemh({CASES, "/bits.hex"}, sent);
     end
 
     // DEVICE UNDER TEST
@@ -122,6 +124,39 @@ module tb_equalizer;
         endcase
     end
 
+    // HARD DECISIONS
+    // A zero LLR carries no decision, so it counts as a wrong one.
+    integer decisions_expected = 0;
+    integer decisions_checked = 0;
+    integer wrong_decisions = 0;
+    integer low_llrs = 0;
+
+    task check_decisions(input integer index, input [63:0] data);
+        integer j;
+        integer value;
+        begin
+            for (j = 0; j < 8; j = j + 1) begin
+                if (sent[index][8 + j]) begin
+                    value = $signed(data[8 * j +: 8]);
+                    if (value == 0 || (value < 0) != sent[index][j]) begin
+                        if (wrong_decisions < 10)
+                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, transmitted bit %0d", current,
+                                     index, j, value, sent[index][j]);
+                        wrong_decisions = wrong_decisions + 1;
+                        errors = errors + 1;
+                    end else if ((value < 0 ? -value : value) < sent[index][23:16]) begin
+                        if (low_llrs < 10)
+                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, below the clean margin %0d", current,
+                                     index, j, value, sent[index][23:16]);
+                        low_llrs = low_llrs + 1;
+                        errors = errors + 1;
+                    end
+                    decisions_checked = decisions_checked + 1;
+                end
+            end
+        end
+    endtask
+
     // SOFT STREAM CHECK
     always @(posedge clk) begin
         if (rst_n && soft_tvalid && soft_tready) begin
@@ -134,6 +169,8 @@ module tb_equalizer;
                          beats[beat_count][65], beats[beat_count][64], beats[beat_count][63:0]);
                 errors = errors + 1;
             end
+            if (beat_count < BEATS)
+                check_decisions(beat_count, soft_tdata);
             beat_count = beat_count + 1;
         end
     end
@@ -183,6 +220,15 @@ module tb_equalizer;
 
     initial begin
         repeat (5) @(posedge clk);
+        for (n = 0; n < BEATS; n = n + 1) begin
+            if (^sent[n] === 1'bx) begin
+                $display("ERROR bits.hex has no valid line for beat %0d", n);
+                errors = errors + 1;
+            end else begin
+                for (gap = 0; gap < 8; gap = gap + 1)
+                    decisions_expected = decisions_expected + sent[n][8 + gap];
+            end
+        end
         rst_n <= 1'b1;
         for (n = 0; n < JOBS; n = n + 1) begin
             if (jobs[n][97]) begin
@@ -216,14 +262,20 @@ module tb_equalizer;
             $display("ERROR %0d beats received, %0d expected", beat_count, BEATS);
             errors = errors + 1;
         end
+        if (decisions_checked != decisions_expected) begin
+            $display("ERROR %0d hard decisions checked, %0d expected", decisions_checked, decisions_expected);
+            errors = errors + 1;
+        end
         if (taps_checked != JOBS) begin
             $display("ERROR %0d tap write-backs, %0d expected", taps_checked, JOBS);
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS %0d jobs, %0d beats, %0d tap sets", JOBS, BEATS, taps_checked);
+            $display("PASS %0d jobs, %0d beats, %0d tap sets, %0d hard decisions", JOBS, BEATS, taps_checked,
+                     decisions_checked);
         else
-            $display("FAIL %0d errors", errors);
+            $display("FAIL %0d errors, %0d wrong hard decisions, %0d LLRs below the clean margin", errors,
+                     wrong_decisions, low_llrs);
         $finish;
     end
 
