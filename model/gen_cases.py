@@ -197,8 +197,12 @@ class Scenario:
         return self.raw(make_descriptor(carrier, modulation, terminal, length, tag, start))
 
     def burst(self, carrier, first_frame, length, modulation=QPSK, terminal=0, freq_hz=None, phase=None,
-              response=channel.DEFAULT_RESPONSE, tag=None):
-        """A burst whose signal starts at session frame `first_frame`, and its descriptor."""
+              response=channel.DEFAULT_RESPONSE, tag=None, decided=True):
+        """A burst whose signal starts at session frame `first_frame`, and its descriptor.
+
+        The bench checks every hard decision of the burst against the transmitted bits
+        unless `decided` is false.
+        """
         if freq_hz is None:
             freq_hz = float(self.rng.uniform(-2e6, 2e6))
         if phase is None:
@@ -206,6 +210,7 @@ class Scenario:
         session = self.tile.session
         start = (session.time_base + first_frame) & 0xFFFFFFFF
         descriptor = self.descriptor(carrier, start, length, modulation, terminal, tag)
+        descriptor.decided = decided
         self.placements[session.index].append((descriptor, carrier, first_frame, length, modulation, freq_hz,
                                                phase, response))
         return descriptor
@@ -400,9 +405,11 @@ class Scenario:
 
         beats_total = 0
         with open(os.path.join(directory, "packets.hex"), "w") as packet_file, \
-                open(os.path.join(directory, "soft.hex"), "w") as beat_file:
+                open(os.path.join(directory, "soft.hex"), "w") as beat_file, \
+                open(os.path.join(directory, "bits.hex"), "w") as bit_file:
             packet_file.write(header + "\n")
             beat_file.write(header + "\n")
+            bit_file.write(header + "\n")
             for packet in packets:
                 flags = int(packet.optional)
                 margin_index = 0
@@ -414,6 +421,8 @@ class Scenario:
                                   f"{margin_index:08x}{0:08x}\n")
                 for beat in packet.beats:
                     beat_file.write(f"{beat:016x}\n")
+                for word in decision_words(packet):
+                    bit_file.write(f"{word:05x}\n")
                 beats_total += len(packet.beats)
 
         # wait points: every required report up to that point, and every required packet
@@ -480,18 +489,38 @@ class Scenario:
     def _summary(self, reports, packets):
         errors = 0
         symbols = 0
+        self.checked_errors = 0
         for packet in packets:
             descriptor = packet.descriptor
             if descriptor.bits is None:
                 continue
-            hard = [0 if llr > 0 else 1 for llr in descriptor.llrs]
-            errors += sum(a != b for a, b in zip(hard, descriptor.bits))
-            symbols += len(hard)
+            wrong = wrong_decisions(descriptor.llrs, descriptor.bits)
+            errors += wrong
+            symbols += len(descriptor.llrs)
+            if descriptor.decided:
+                self.checked_errors += wrong
         statuses = {}
         for descriptor in self.tile.descriptors:
             statuses[descriptor.status] = statuses.get(descriptor.status, 0) + 1
         return (f"{self.name}: {len(self.ops)} ops, {len(reports)} reports, {len(packets)} packets, "
-                f"bit errors {errors} of {symbols}, outcomes {statuses}")
+                f"bit errors {errors} of {symbols} ({self.checked_errors} in checked bursts), outcomes {statuses}")
+
+
+def wrong_decisions(llrs, bits):
+    """Hard decisions that differ from the transmitted bits; a zero LLR decides nothing."""
+    return sum(1 for value, bit in zip(llrs, bits) if value == 0 or (value < 0) != (bit == 1))
+
+
+def decision_words(packet):
+    """Per soft beat: a line flag, the check mask of its eight LLRs and their transmitted bits."""
+    descriptor = packet.descriptor
+    words = [1 << 16]
+    checked = descriptor.bits is not None and descriptor.decided
+    for index in range(0, len(descriptor.llrs), 8):
+        sent = descriptor.bits[index:index + 8] if checked else []
+        mask = (1 << len(sent)) - 1
+        words.append(1 << 16 | mask << 8 | sum(int(bit) << j for j, bit in enumerate(sent)))
+    return words
 
 
 def contract_note(scenario):
@@ -872,7 +901,7 @@ def config():
     sc.at(6060)
     sc.write(REG_DEFAULT_TAP, -8192 & 0x3FFF)
     sc.write(REG_EQ_STEP, 0x0D060003)
-    sc.burst(2, 6100, 128, QPSK, terminal=50)
+    sc.burst(2, 6100, 128, QPSK, terminal=50, decided=False)
     sc.at(6800)
     sc.write(REG_DEFAULT_TAP, 0)
     sc.write(REG_EQ_STEP, 0x0D060009)
@@ -1038,6 +1067,7 @@ RUNS = [workload, deskew, frequency, core_resets, lane_resets, link_recovery, co
 
 def main():
     names = sys.argv[1:]
+    failed = []
     for run in RUNS:
         if names and run.__name__ not in names:
             continue
@@ -1045,6 +1075,10 @@ def main():
         print(scenario.generate())
         for note in contract_note(scenario):
             print("  contract:", note)
+        if scenario.checked_errors:
+            failed.append(scenario.name)
+    if failed:
+        sys.exit(f"gen_cases: bit errors in checked bursts of {', '.join(failed)}")
 
 
 if __name__ == "__main__":

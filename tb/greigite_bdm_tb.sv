@@ -47,6 +47,7 @@ module greigite_bdm_tb;
     logic [255:0] expected_reports [0:MAX_REPORTS-1];
     logic [127:0] expected_packets [0:MAX_PACKETS-1];
     logic [63:0]  expected_beats [0:MAX_BEATS-1];
+    logic [16:0]  expected_bits [0:MAX_BEATS-1];     // line flag, check mask, transmitted bits
     logic [127:0] session_table [0:MAX_SESSIONS-1];
     logic [143:0] idle_table [0:MAX_IDLE-1];
     logic [31:0]  meta [0:31];
@@ -290,6 +291,8 @@ module greigite_bdm_tb;
     int           reports_checked = 0;
     int           packets_checked = 0;
     int           llrs_checked = 0;
+    int           decisions_checked = 0;
+    int           wrong_decisions = 0;
     int           link_events = 0;
     int           figure_cycles = -1;
     int           status_counts [0:15];
@@ -564,8 +567,10 @@ module greigite_bdm_tb;
                         if (soft_tdata != expected)
                             fail($sformatf("soft packet %0d beat %0d is %016h, expected %016h", soft_packet,
                                            soft_beat, soft_tdata, expected));
-                        if (soft_beat > 0)
+                        if (soft_beat > 0) begin
                             llrs_checked += 8;
+                            check_decisions(first + soft_beat, soft_tdata);
+                        end
                     end
                     soft_beat++;
                     if (soft_tlast || soft_beat > length) begin
@@ -581,6 +586,23 @@ module greigite_bdm_tb;
             end
         end
     end
+
+    // HARD DECISIONS
+    // A zero LLR decides nothing, so it counts as a wrong decision.
+    task automatic check_decisions(input int index, input logic [63:0] data);
+        logic signed [7:0] value;
+        for (int j = 0; j < 8; j++) begin
+            if (expected_bits[index][8 + j]) begin
+                value = data[8 * j +: 8];
+                if (value == 0 || (value < 0) != expected_bits[index][j]) begin
+                    wrong_decisions++;
+                    fail($sformatf("soft packet %0d beat %0d LLR %0d is %0d, transmitted bit %0d", soft_packet,
+                                   soft_beat, j, value, expected_bits[index][j]));
+                end
+                decisions_checked++;
+            end
+        end
+    endtask
 
     // CONTROLLER
     // Every input changes a quarter period after a rising edge, away from every clock edge.
@@ -687,6 +709,8 @@ module greigite_bdm_tb;
 
         $display("checked: %0d reports, %0d soft packets, %0d LLR bytes, %0d link events, %0d link-ups",
                  reports_checked, packets_checked, llrs_checked, link_events, link_ups);
+        $display("hard decisions against the transmitted bits: %0d checked, %0d wrong", decisions_checked,
+                 wrong_decisions);
         $display("burst reports by status: demodulated %0d, late %0d, aborted %0d, link down %0d, overrun %0d",
                  status_counts[0], status_counts[1], status_counts[2], status_counts[3], status_counts[4]);
         if (hold >= 0)
@@ -728,6 +752,7 @@ module greigite_bdm_tb;
         $readmemh({`BENCH_VECTORS, test_name, "/reports.hex"}, expected_reports);
         $readmemh({`BENCH_VECTORS, test_name, "/packets.hex"}, expected_packets);
         $readmemh({`BENCH_VECTORS, test_name, "/soft.hex"}, expected_beats);
+        $readmemh({`BENCH_VECTORS, test_name, "/bits.hex"}, expected_bits);
         $readmemh({`BENCH_VECTORS, test_name, "/sessions.hex"}, session_table);
         $readmemh({`BENCH_VECTORS, test_name, "/idle.hex"}, idle_table);
         op_count = int'(meta[0]);
@@ -741,6 +766,11 @@ module greigite_bdm_tb;
             group_head[g] = group_start[g];
         for (int p = 0; p < MAX_PACKETS; p++)
             packet_done_cycle[p] = 0;
+        for (int b = 0; b < int'(meta[3]); b++)
+            if (expected_bits[b][16] !== 1'b1) begin
+                fail($sformatf("bits.hex has no line for soft beat %0d", b));
+                break;
+            end
         $display("run %s: %0d operations, %0d reports and %0d soft packets expected, core clock %0.3f ns",
                  test_name, op_count, report_count, packet_count, period_ns);
 

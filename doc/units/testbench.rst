@@ -24,12 +24,14 @@ Vectors
      - Expected reports, grouped by ordering class, with masks, reset epoch and flags.
    * - ``packets.hex``, ``soft.hex``
      - Expected soft-bit packets (epoch, flags, beats) and their beats.
+   * - ``bits.hex``
+     - One line per line of ``soft.hex``: a flag that the line is present, and for each of the beat's eight LLRs whether it is checked and its transmitted bit.
    * - ``idle.hex``
      - For each wait point, how far every report group and the packet list must have come.
    * - ``meta.hex``
      - Counts, link sessions, watchdog time, group boundaries and the power-up mode.
 
-Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data.
+Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data, in all bursts and in the bursts whose decisions the bench checks. It exits with an error when a checked burst has a bit error.
 
 Build and run
 -------------
@@ -93,6 +95,8 @@ The script also states how far the transmitter may have run past each wait point
 
 Each soft packet must open with ``soft_tuser`` and end with ``soft_tlast`` on the expected beat. Every beat, header and LLRs, must equal the model.
 
+The hard decisions are also checked against the transmitted bits, so a run fails on a lost carrier even when the model loses it too. Every LLR of a burst with its own signal must have the sign of its transmitted bit (positive for 0), and a zero LLR counts as a wrong decision. A nested burst has no signal of its own and is not checked, and neither is the one burst that a run sets aside (see the ``config`` run). The run ends with the number of decisions checked and the number found wrong. A ``bits.hex`` line missing for any expected beat fails the run.
+
 A core reset starts a new epoch. Reports and packets of the old epoch that had not arrived are dropped from the lists, and it is an error when one of them was due well before the reset. The open report or packet is discarded, and the next beat on each stream must open a packet.
 
 An assertion, and an explicit check that does not depend on assertions being compiled in, fail the run when a transfer on the plan, report or soft-bit stream would complete at a rising edge of ``core_clk`` while ``core_rst_n`` is low. Both are active in every run.
@@ -125,7 +129,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - What it covers
      - Review rows
    * - ``workload``
-     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). Then the traffic of three cases that the contract admits and that need more than two buffers of one carrier: three 64-symbol bursts end together, carrier 2 ends a 64-symbol burst 2,048 cycles later and a 512-symbol burst 8,208 cycles later; carrier 1 alone has a 64-symbol burst, a 512-symbol burst that starts as it ends, and a 64-symbol burst nested in the long burst's data from its 128th frame; three 128-symbol bursts end together and carrier 2 then has a 512-symbol burst with a 64-symbol burst nested in it. QPSK and 16QAM. The last 512-symbol burst (16QAM, +1.38 MHz) loses its carrier in this run's noise, so its hard decisions carry 855 bit errors, while its LLRs must still match the model. No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the buffer hold, the longest time from the transmission of a burst's last sample to the end of its soft packet. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
+     - Four carriers with two back-to-back 512-symbol bursts each, ending together, then carrier 0 with four back-to-back 128-symbol bursts, then three carriers starting together 2,048 cycles before five burst ends 2,048 cycles apart (carrier 3 with 128, 128 and 384 symbols, carrier 1 with 384, carrier 2 with 512). Then the traffic of three cases that the contract admits and that need more than two buffers of one carrier: three 64-symbol bursts end together, carrier 2 ends a 64-symbol burst 2,048 cycles later and a 512-symbol burst 8,208 cycles later; carrier 1 alone has a 64-symbol burst, a 512-symbol burst that starts as it ends, and a 64-symbol burst nested in the long burst's data from its 128th frame; three 128-symbol bursts end together and carrier 2 then has a 512-symbol burst with a 64-symbol burst nested in it. QPSK and 16QAM. All 19,584 hard decisions must equal the transmitted bits, including those of the last 512-symbol burst (16QAM, +1.38 MHz). No burst may be dropped. Prints ``FIGURE burst_cycles`` from ``STAGE_CYCLES`` and the buffer hold, the longest time from the transmission of a burst's last sample to the end of its soft packet. The equalizer field must lie between 576 and 2,048 cycles (one symbol per cycle over two preamble passes and 448 data symbols at least) and the estimator field between 32 (one read per preamble row) and 2,048. Also the power workload.
      - DR-5, DR-13
    * - ``deskew``
      - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero. At the end a report backlog: ``rpt_tready`` held low for 600 cycles over a register read, four late descriptors (one per carrier) and a second read.
@@ -143,7 +147,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - ``LINK_TIMEOUT`` written with ones in [31:16], which must not lengthen the restart period. Lane 1 held in reset for three restart periods (no restart request until it leaves reset), and ``TIME_NOW`` read when it leaves, about 1,200 frames after the link went down. The PHY kept quiet through one restart request, so the tile repeats it with cause [13] after ``LINK_TIMEOUT``, and ``LINK_STATUS`` read while it waits (state 2). A misplaced /A/ that takes the link down with cause [12]. Four /K/ frames on lane 0 (loss of code-group synchronization, cause [10]) while carrier 0's second burst fills buffer 1 and its estimate runs. The abort report leaves before the estimate returns, so the buffer must be freed when the estimate ends. After the restart come back-to-back bursts on carrier 0, then a 128-symbol burst on every carrier with a 64-symbol window into its data from its 64th frame. These eight bursts fill at once and need all eight buffers, so a buffer that was never freed turns one of them into an overrun.
      - DR-6
    * - ``config``
-     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun: two bursts of every carrier fill at once, the second a 64-symbol window into the first one's data, and a ninth start finds all eight buffers busy. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. The hard decisions of that burst are not free of errors. A report backlog as in ``deskew``.
+     - Random ready on both output streams throughout. Reads and writes of every register (``STAGE_CYCLES`` zero before any burst, ``LINK_TIMEOUT`` written with ones in [31:16]), writes to read-only registers, an unlisted address read and written, a reserved kind, ``plan_tlast`` low, descriptor lengths 0, 63, 513 and 1023. A character error counted in ``LANE_ERRORS``. ``EQ_STEP`` and default taps written while bursts fill. A terminal's first burst from the default taps and its second from the written-back taps. A burst across the 2^32 time wrap and one queued before the wrap for just after it. A late descriptor for a full queue, which waits in the input register while a late descriptor for carrier 1 behind it is held, and later a burst for the full queue that must still start, with a register read held behind it. An overrun: two bursts of every carrier fill at once, the second a 64-symbol window into the first one's data, and a ninth start finds all eight buffers busy. A 64-symbol burst with a header-only packet. A burst whose feedforward tap 0 starts at -8,192 in its quadrature part with an LMS step shift of 3, so the tap update saturates at the negative limit. Such a tap and step leave the burst (128 QPSK symbols) with 65 wrong decisions of its 128, and it is the one burst of the bench whose decisions are not checked against the transmitted bits. Its LLRs must still equal the model. A report backlog as in ``deskew``.
      - DR-7, DR-9
    * - ``lane_errors``
      - Register-map revision 1. ``ID`` must read 0x6B0D_0103. Character errors on three lanes are read exactly, after reads of ``TIME_NOW``, ``ID`` and ``LINK_STATUS`` and a write to ``LANE_ERRORS`` that must not clear them. A second read shows only the errors since the first. Lane 0 then gets 255 errors, lane 3 gets 256 and lane 2 gets 300, so the next read must show 255 on all three, and the read after it zero. Nine errors left unread when a lane reset takes the link down must be gone after the next alignment. In the new session every lane has an error on every frame for 300 to 360 frames, while 193 ``LANE_ERRORS`` reads and 36 ``LINK_STATUS`` reads go on in twelve groups, 1 to 15 cycles apart inside a group. The spacings put reads at every phase of the eight-cycle frame period, so some reads take their value in a cycle in which an error is counted. The ports cannot show which reads those are. What they do show is the sum of every read, which must equal the errors sent since the alignment on each lane, so an error lost or counted twice in such a cycle fails the run.
