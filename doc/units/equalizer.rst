@@ -227,9 +227,49 @@ Three clock gates are used: the pipeline gate (enable ``run``, and open during r
 Verification
 ------------
 
-- ``tests/unit/equalizer/channel_check.py`` runs the model on a float channel: raised-cosine pulses with roll-off 0.35, an echo of 0.18 at T/2 and 0.08 at 3T/2, offsets of 0, 1 and 5 MHz with the NCO preset 15 kHz off, four starting phases and 25 dB SNR. All 57 bursts (QPSK and 16QAM with 4 feedforward taps, and 16QAM with 3, 5 and 6) show no bit error in the data. Outside these settings the loop can lose the carrier: 16QAM bursts of 512 symbols at +1.38 MHz from a starting phase of 3.694 rad at 30 dB did so in 7 of 40 noise draws of the model (design review row R16-4).
-- ``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. The main set has 10 bursts (QPSK and 16QAM, 64 to 512 symbols, odd lengths, offsets of 1 and 5 MHz, first and second bursts of a terminal, a core reset between bursts, other ``EQ_STEP`` values and other default taps) with ``soft_tready`` high, random or mostly low. Two more sets cover 3 and 6 feedforward taps.
-- ``tests/unit/equalizer/run.sh`` runs both and fails on any mismatch.
+``tests/unit/equalizer/channel_check.py`` runs the model on 512-symbol bursts through two channels. The float channel has raised-cosine pulses with roll-off 0.35 and an echo of 0.18 at T/2 and 0.08 at 3T/2, with 25 dB SNR. The bench channel is the testbench note's T/2 response with one precursor sample, with noise for 30 dB over the QPSK constellation (194 per axis). A burst passes when every data LLR has the sign of its bit, and a zero LLR counts as wrong. The NCO is preset 15 kHz off the carrier, except in the band groups, whose frequency words span the estimator's spread at +1.38 MHz (1,803 to 1,810, with 1,809 exact).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Group
+     - Channel
+     - Bursts
+     - Without bit errors
+   * - Preset cases: 0, 1 and 5 MHz, starting phases 0.2, 1.6, 3.1 and 4.6 rad, QPSK and 16QAM with 4 feedforward taps, 16QAM with 3, 5 and 6
+     - float
+     - 57
+     - 57
+   * - Phase circle: 48 starting phases 7.5 degrees apart, at +1.38, 0, 1 and 5 MHz, QPSK and 16QAM, 3 to 6 feedforward taps
+     - bench
+     - 1,536
+     - 1,536
+   * - Phase circle, as above
+     - float
+     - 1,536
+     - 1,536
+   * - Band: 3.66, 3.68, 3.70 and 3.72 rad at +1.38 MHz, 8 noise draws each, QPSK and 16QAM, 3 to 6 feedforward taps
+     - bench
+     - 256
+     - 256
+   * - Band, as above
+     - float
+     - 256
+     - 256
+
+The check takes about 36 s on three processes. It prints every failing burst, one line per group and the total, and exits with an error on a bit error, an exception or a lost worker.
+
+``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. Each set also has ``bits.hex``, which holds the transmitted bit of every LLR. Every hard decision must equal its bit (a zero LLR counts as wrong), and in a noise-free burst every LLR must be at least 16, half of a clean inner-level LLR. A missing ``bits.hex`` line fails the set. The sets are:
+
+- ``taps4``, 10 bursts: QPSK and 16QAM, 64 to 512 symbols, odd lengths, offsets of 1 and 5 MHz, first and second bursts of a terminal, a core reset between bursts, other ``EQ_STEP`` values and other default taps, with ``soft_tready`` high, random or mostly low.
+- ``taps3`` and ``taps6``, 3 bursts each with 3 and 6 feedforward taps.
+- ``acquire4`` (4 feedforward taps): two 16QAM draws of 512 symbols through the bench channel at 30 dB at +1.38 MHz from 3.66 and 3.68 rad, and a noise-free 16QAM burst of 153 symbols at +1.63 MHz from 3.758 rad with the symbols alone on the even samples.
+- ``acquire6`` (6 feedforward taps): two more such draws from 3.69 and 3.68 rad, and one terminal reused noise-free through the bench channel. A 16QAM burst of 200 symbols stores its taps, then bursts of 278 symbols at -3.2 MHz and 413 symbols at +1.0 MHz start close to the phase opposite the one that the stored taps and the NCO give them.
+
+Every acquisition burst except the one that stores the taps starts its first pass close to 180 degrees off. Bursts with an LMS step shift below 7 are compared with the model alone, because such a step makes wrong 16QAM decisions at 25 dB. In ``taps4`` this is the burst with shifts 6, 4 and 12 (128 symbols of 16QAM at 5 MHz), which has 67 wrong decisions of 256.
+
+``tests/unit/equalizer/run.sh`` runs the channel check and the five sets, and fails on any error. All five sets pass with 19,950 hard decisions checked.
 
 Synthesis
 ---------
