@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. A review of R13's core clock plan (the H-tree in ``doc/units/clock_tree.rst``), read against R12's sink map and the macros' clock pins with a rebuild of the tree's geometry in Python and no tool run, added the rows R13-1 to R13-7; the first R13 tree-stage trial routes were read beside it. Simulations of release 1.2 from its ports against the specification added the rows R16-1 to R16-3, which release 1.3 mends, and a probe of the reference model the row R16-4, which stays open. The last column names the test or run that covers each row, with its result where it has been run.
+The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation, at limits, on errors and across mode changes, and against the area, timing, clock and throughput budgets. Each fault below was shown with a worked case, and the plan was changed as the fix says. A second review of the plan added the rows R2-1 to R2-5. A review of R13's core clock plan (the H-tree in ``doc/units/clock_tree.rst``), read against R12's sink map and the macros' clock pins with a rebuild of the tree's geometry in Python and no tool run, added the rows R13-1 to R13-7; the first R13 tree-stage trial routes were read beside it. Simulations of release 1.2 from its ports against the specification added the rows R16-1 to R16-3, and a probe of the reference model the row R16-4. Release 1.3 mends all four. The last column names the test or run that covers each row, with its result where it has been run.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - A lane's acknowledge is its own registered view of ``arm``, in reset or not, and the core trusts it only while it sees the lane out of reset (the lane's reset synchronizer, synchronized to the core). The PHY lane view asks for four running lane clock edges with the reset asserted after a lane clock has stopped.
      - bench runs ``lane_pulses`` and ``lane_clocks`` (a PHY relock with the clocks stopped) and link unit cases ``lane_resets_all`` and ``power_up_states`` (deposited power-up states): fail on release 1.2's RTL and pass on release 1.3's. The power-up from the ports passes on both, because the sign-off bench starts every flop at zero
    * - R16-4
-     - A probe of the reference model: 16QAM bursts of 512 symbols at +1.38 MHz, starting phase 3.694 rad and 30 dB lose the carrier in 7 of 40 noise draws, with about 800 of 1,792 bits wrong. The RTL follows the model bit for bit, and the workload run's last 16QAM burst has 855 bit errors with its LLRs equal to the model's.
-     - moderate
-     - Not mended in release 1.3, which adds no new work beyond its three mends. The equalizer note's claim of no bit errors covers 1 and 5 MHz at a few starting phases only.
-     - open; the probe is not part of any run
+     - The first preamble pass pulled the carrier phase in with the proportional path alone, at most 2.8 degrees a symbol, and near 180 degrees the held detector took its sign from angle noise, so a burst that started near 180 degrees ended the pass 130 to 160 degrees off. The second pass then pulled in with the integrator running, and the data started with a wrong frequency. 16QAM bursts of 512 symbols at +1.38 MHz from 3.66 to 3.72 rad at 30 dB lost the carrier in about one noise draw in eight, and the workload run's last 16QAM burst had 855 bits wrong.
+     - serious
+     - The first pass measures the phase: the sum of z conj(d) over symbols 0 to 15 is turned by a quarter and rotated onto the real axis in eight shift-and-add steps, and the NCO phase takes the angle in one step. The loop stays open until that step reaches the error stage, and the proportional path runs for the rest of the pass (equalizer note, Training).
+     - channel check (3,641 bursts, the whole circle and the 3.66 to 3.72 rad band at +1.38 MHz through the bench's T/2 channel at 30 dB and the float channel at 25 dB, QPSK and 16QAM, 3 to 6 feedforward taps), equalizer unit sets ``acquire4`` and ``acquire6`` (the issue's three cases, hard decisions against the transmitted bits) and the bench's decision check (workload run): fail on release 1.3's first RTL (8 bursts with errors; 1,422 and 1,584 wrong decisions; 861 in the workload run) and pass on the head's
