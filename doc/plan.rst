@@ -248,11 +248,12 @@ The RTL was frozen at commit 270f4bb with ``FFE_TAPS`` at 3, and the first full 
 
 Register-map revision 1 changes the frozen RTL once more, for a change of the specification, not for timing: ``ID`` [15:8] becomes 1 and ``LANE_ERRORS`` is cleared by a read (Registers section of the interface specification). Counters that only clear at an alignment leave the chip's software to difference two reads that can wrap at the 255 saturation, so a count since the last read is what the register's users need. Release 1.2 built it as a metal-only change on release 1.1's routed database from its spare cells. Its patch and scripts stay in ``eco/rev1`` and run at commit 1cd15b5.
 
-Release 1.3 is a new implementation whose RTL carries revision 1 and three mends, each for a failing test (design review rows R16-1 to R16-3):
+Release 1.3 is a new implementation whose RTL carries revision 1 and four mends, each for a failing test (design review rows R16-1 to R16-4):
 
 - the eight burst buffers form one pool shared by the four carriers, so that every burst inside the traffic contract finds a buffer (Throughput);
 - a link that sees every lane receive a PHY restart's /K/ words after a failure waits for that restart's ILAS instead of asking for another restart (link section);
 - ``arm`` rises again only after every lane, in reset or not, has sampled it low in its own domain (Resets).
+- the equalizer's first preamble pass measures the carrier phase from the summed preamble products and sets the NCO in one step, so a burst at any starting phase is demodulated (equalizer, Training).
 
 The outline that the frozen RTL calls for is derived from R5's routed database in the flow section: a die of 294.8 x 211.2 um for 53% utilization at 1.40:1. The first full pass used 300 x 214 um, which gives 51.4%.
 
