@@ -44,8 +44,8 @@ def burst_symbols(length, modulation, bits):
     return np.array(symbols)
 
 
-def burst_samples(symbols, offset_hz, phase, snr_db, rng, echo=ECHO):
-    """2 samples per symbol: pulse, echo channel, carrier offset, noise."""
+def burst_samples(symbols, offset_hz, phase, snr_db, rng, echo=ECHO, level=1.0):
+    """2 samples per symbol: pulse, echo channel, carrier offset, input level, noise."""
     length = len(symbols)
     span = PULSE_SPAN
     padded = np.concatenate([rng.choice([-OUTER, OUTER], size=span) * (1 + 1j),
@@ -62,7 +62,7 @@ def burst_samples(symbols, offset_hz, phase, snr_db, rng, echo=ECHO):
     received = np.convolve(shaped, channel)[:len(shaped)]
     received = received[2 * span:2 * span + 2 * length]
     time = np.arange(2 * length) / (2 * SYMBOL_RATE)
-    received = received * np.exp(1j * (2 * math.pi * offset_hz * time + phase))
+    received = level * received * np.exp(1j * (2 * math.pi * offset_hz * time + phase))
     power = np.mean(np.abs(received) ** 2)
     noise = math.sqrt(power / 10 ** (snr_db / 10) / 2)
     received = received + noise * (rng.standard_normal(len(received)) + 1j * rng.standard_normal(len(received)))
