@@ -229,7 +229,7 @@ Three clock gates are used: the pipeline gate (enable ``run``, and open during r
 Verification
 ------------
 
-``tests/unit/equalizer/channel_check.py`` runs the model on 512-symbol bursts through two channels. The float channel has raised-cosine pulses with roll-off 0.35 and an echo of 0.18 at T/2 and 0.08 at 3T/2, with 25 dB SNR. The bench channel is the testbench note's T/2 response with one precursor sample, with noise for 30 dB over the QPSK constellation (194 per axis). A burst passes when every data LLR has the sign of its bit, and a zero LLR counts as wrong. The NCO is preset 15 kHz off the carrier, except in the band groups, whose frequency words span the estimator's spread at +1.38 MHz (1,803 to 1,810, with 1,809 exact).
+``tests/unit/equalizer/channel_check.py`` runs the model on 512-symbol bursts through two channels. The float channel has raised-cosine pulses with roll-off 0.35 and an echo of 0.18 at T/2 and 0.08 at 3T/2, with 25 dB SNR. In the level groups its signal is scaled before the noise is added and before the samples are rounded and clipped to 16 bits as at the ports, so the SNR stays at 25 dB. The bench channel is the testbench note's T/2 response with one precursor sample, with noise for 30 dB over the QPSK constellation (194 per axis). A burst passes when every data LLR has the sign of its bit, and a zero LLR counts as wrong. The NCO is preset 15 kHz off the carrier, except in the band groups, whose frequency words span the estimator's spread at +1.38 MHz (1,803 to 1,810, with 1,809 exact).
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +259,26 @@ Verification
      - float
      - 256
      - 256
+   * - Level: QPSK at 0.25 times nominal, at 0, plus or minus 1 and plus or minus 5 MHz, 3 to 6 feedforward taps, 20 starting phases 18 degrees apart for each offset and tap count, the grid turned by 4.5 degrees from one tap count to the next
+     - float
+     - 400
+     - 400
+   * - Level, as above, QPSK at 1.8 times nominal
+     - float
+     - 400
+     - 400
+   * - Level, as above, 16QAM at 0.6 times nominal
+     - float
+     - 400
+     - 400
+   * - Level, as above, 16QAM at 1.12 times nominal
+     - float
+     - 400
+     - 400
 
-The check takes about 36 s on three processes. It prints every failing burst, one line per group and the total, and exits with an error on a bit error, an exception or a lost worker.
+The level groups are the ends of the specified input ranges. Their largest sample is 29,710 (QPSK at 1.8 times nominal), so none of them reaches the clip. A last group of 40 bursts runs 16QAM at 1.6 times nominal, outside the specified range, with two starting phases for each offset and tap count, and 24 of its bursts have bit errors. The check fails when none of them has, because the level scaling or the bit check would then be broken.
+
+The check takes about 55 s on three processes, of which the level groups take about 15 s. It prints every failing burst, one line per group and the total, and exits with an error on a bit error, an exception, a lost worker or an outside group without errors.
 
 ``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. Each set also has ``bits.hex``, which holds the transmitted bit of every LLR. Every hard decision must equal its bit (a zero LLR counts as wrong), and in a noise-free burst every LLR must be at least 16, half of a clean inner-level LLR. A missing ``bits.hex`` line fails the set. The sets are:
 
