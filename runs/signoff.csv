@@ -10,7 +10,7 @@ greigite_bdm,max_delays_ns,1
 greigite_bdm,period_ns,1.25
 greigite_bdm,power_mw,95.6186
 greigite_bdm,setup_slack_ns,0.040769
-greigite_bdm,synth_cells,99441
+greigite_bdm,synth_cells,101900
 greigite_bdm,timed_endpoints,46077
 greigite_bdm,wire_length_um,776282
 greigite_bdm_rev1,bench_burst_cycles,881
