@@ -66,8 +66,9 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(STAMPS)/eco.sha
 # FINAL DATABASE
 # Net names made safe for Verilog and SPEF; writes final.odb, final.def,
 # final.spef and the timing table final.rpt.
-$(eval $(call content_stamp,final,$(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/net_names.tcl))
+$(eval $(call content_stamp,final,$(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/final_extract.tcl $(ROUTE_SCRIPTS)/layout_end.tcl $(ROUTE_SCRIPTS)/net_names.tcl))
 $(FLOW_BUILD)/final.odb: $(FINAL_INPUT) $(STAMPS)/final.sha
+	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final_extract.log $(ROUTE_SCRIPTS)/final_extract.tcl
 	$(ROUTE_ENV) FINAL_INPUT=$(FINAL_INPUT) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_final.log $(ROUTE_SCRIPTS)/final.tcl
 
 # GDS

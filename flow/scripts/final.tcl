@@ -11,10 +11,8 @@ puts "final: $renamed nets renamed"
 # The repair stage routes the whole block again after its slew repair, so a
 # wire can end longer than that repair assumed. Every pin within 5% of the
 # Liberty slew limit at SS on the extracted layout has its driver swapped to
-# the SLVT cell of the same footprint and pins, so that no wire moves.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final_swap.spef
+# the SLVT cell of the same footprint and pins, so that no wire moves. The
+# extraction comes from flow/scripts/final_extract.tcl.
 foreach corner {SS FF} {
     read_spef -corner $corner $build/final_swap.spef
 }
