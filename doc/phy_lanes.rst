@@ -173,7 +173,7 @@ The constraints put the lane inputs at these delays from the rising edge of thei
 
 A lane input may therefore change at the rising edge of its lane clock at the earliest, and must be settled 4.0 ns after that edge. Once the clock tree is built, the constraints count these delays from the lane clock's mean arrival at the lane's registers. Each lane clock carries 300 ps of setup and 8 ps of hold uncertainty, and the timing derates are 5% on cells and nets. ``laneN_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on its lane clock, and its paths are bounded to 1.0 ns instead of timed against the clock.
 
-The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R13 (the final database of the flow of commit b37b77c, ``runs/port_timing.txt``, generated; R12's models, release 1.0, asked 77.8 to 98.9 ps of setup and -19.8 to -22.2 ps of hold at SS). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
+The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R17, release 1.3 (``runs/port_timing.txt``, generated; R13's models, release 1.1, asked 79.0 to 96.1 ps of setup and -20.2 to -21.7 ps of hold at SS). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +184,27 @@ The setup and hold that the tile's timing model (the Liberty view of the ``func`
      - Setup, FF
      - Hold, FF
    * - 0
-     - 96.1 ps
-     - -21.0 ps
-     - 28.3 ps
-     - 5.4 ps
+     - 74.0 ps
+     - -12.1 ps
+     - 16.6 ps
+     - 13.2 ps
    * - 1
-     - 79.0 ps
-     - -20.2 ps
-     - 21.6 ps
-     - 5.6 ps
+     - 82.3 ps
+     - -16.7 ps
+     - 23.0 ps
+     - 7.4 ps
    * - 2
-     - 90.1 ps
-     - -20.8 ps
-     - 25.8 ps
-     - 5.5 ps
+     - 88.8 ps
+     - -20.9 ps
+     - 25.0 ps
+     - 5.1 ps
    * - 3
-     - 93.4 ps
-     - -21.7 ps
-     - 28.0 ps
-     - 5.5 ps
+     - 94.8 ps
+     - -21.4 ps
+     - 28.6 ps
+     - 5.4 ps
 
-With the 4.0 ns and 0 ns of the constraints, counted from the lane clock's mean arrival at the lane registers, the sign-off timing of the same layout meets setup and hold on every lane input at SS, TT and FF (run R7, ``build/signoff/r7c``, release 1.0's reading on R12's database, and R13's sign-off run, ``build/signoff/full``, where setup and hold are met at every endpoint).
+With the 4.0 ns and 0 ns of the constraints, counted from the lane clock's mean arrival at the lane registers, the sign-off timing of the same layout meets setup and hold on every lane input at SS, TT and FF (release 1.3's reading on R17's database, ``build/signoff/release``, where setup and hold are met at every endpoint).
 
 Pins
 ----
