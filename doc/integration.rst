@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R13, release 1.1 (commit df6c0ab), and its release reading unless a line says otherwise. Release 1.0 was commit 9827cd6 (run R12).
+Figures are from run R17, release 1.3, and its release reading unless a line says otherwise. Releases 1.0, 1.1 and 1.2 were commits 9827cd6 (run R12), df6c0ab (R13) and 1cd15b5 (R15).
 
 Views
 -----
@@ -109,10 +109,10 @@ from the M5 straps that cross them.
      - Measured
      - Limit
    * - Static IR drop, worst rail
-     - 1.52% on ``VDD`` and on ``VSS``
+     - 1.53% on ``VDD`` and on ``VSS``
      - 2% of the supply
    * - Power, sustained workload at 800 MHz, TT
-     - 95.8 mW
+     - 96.1 mW
      - reported
 
 The drop is computed by the sign-off command with its sources on the M8
@@ -141,12 +141,12 @@ clock pin (``make clock-report``).
      - FF
      - Target
    * - ``core_clk``
-     - 313.6 to 368.6 ps, skew 55.0 ps
-     - 214.2 to 255.4 ps, skew 41.2 ps
+     - 346.3 to 402.1 ps, skew 55.8 ps
+     - 235.0 to 283.4 ps, skew 48.4 ps
      - 280 to 350 ps, skew 80 ps
    * - ``lane0_clk`` to ``lane3_clk``
-     - 108.7 to 131.9 ps, skew 23.2 ps at most
-     - 63.4 to 80.5 ps, skew 17.1 ps at most
+     - 107.7 to 132.8 ps, skew 21.1 ps at most
+     - 63.5 to 79.6 ps, skew 14.8 ps at most
      - 250 ps at most, skew 80 ps
 
 Port budgets count from the mean clock arrival at the registers, so a
@@ -198,7 +198,7 @@ an inverted output, so a chain's bits alternate in polarity along it.
      - Ports
    * - 0 to 11
      - ``core_clk``
-     - 762 (0 to 9), 761 (10, 11)
+     - 775 (0 to 10), 774 (11)
      - ``scan_in[0:11]``, ``scan_out[0:11]``
    * - 12 + N, N = 0 to 3
      - ``laneN_clk``
@@ -206,8 +206,8 @@ an inverted output, so a chain's bits alternate in polarity along it.
      - ``scan_in[12+N]``, ``scan_out[12+N]``
 
 ``scan_en`` drives every scan flop's and clock gate's SE pin through its own
-buffer tree. In the shift mode it reaches the last of its 10,292 pins
-4,664.0 ps after the clock edge, with its 2.0 ns input budget, inside the
+buffer tree. In the shift mode it reaches the last of its 10,447 pins
+4,748.4 ps after the clock edge, with its 2.0 ns input budget, inside the
 10 ns shift cycle. The block has no test controller: the chip drives
 ``scan_en`` and keeps every clock at the shift rate while it is high.
 
@@ -254,7 +254,7 @@ delay above on its own, since nothing crosses between the tiles.
 Spare cells
 -----------
 
-From R13 on the base layers carry 51 clusters of spare gates on a 27 um grid
+The base layers carry 51 clusters of spare gates on a 27 um grid
 (1,224 cells, 130.1 um2; the spare cells section of
 ``doc/units/backend.rst``), so that a functional fix after tape-out can be
 made in metal and vias alone. They change nothing at the pins or in the
@@ -262,50 +262,45 @@ views: their inputs are tied, their outputs are open, and their flip-flops
 are clocked by ``core_clk`` with ``D`` tied, so they are core clock sinks
 without a data path. The spare flops are not on the scan chains.
 
-Register map revision 1 (release 1.2)
--------------------------------------
+Changes from release 1.2
+------------------------
 
-Release 1.2 changes the register map and nothing at the pins. ``ID`` reads
-0x6B0D_0103, its revision byte [15:8] being 1, and a read of
-``LANE_ERRORS`` clears the counts that it returns (Registers section of the
-interface specification). Software that took the difference of two
-``LANE_ERRORS`` reads must use each read's value as the count since the read
-before it. The change is made in metal and vias from release 1.1's spare
-cells: the LEF outline, pins and obstructions stay as they were, and the
-Liberty models change only where the routed nets inside the block move a
-port path.
+Release 1.3 is a new layout of new RTL on the same outline, and it replaces
+release 1.2 in the chip. Its register map is revision 1, as in release 1.2:
+``ID`` reads 0x6B0D_01nn, and a read of ``LANE_ERRORS`` clears the counts
+that it returns (Registers section of the interface specification). What the
+chip sees differently:
 
-Release 1.2's views are in ``views/rev1``, beside release 1.1's in
-``views/``, built by ``make rev1-views`` from the patched database (run R15):
-
-- ``greigite_bdm.lef`` is byte-equal to release 1.1's: the same outline,
-  pins, pin order and obstructions.
-- The six Liberty models keep every cell, pin and arc. Their values move by
-  at most 4.0 ps at SS, 3.2 ps at TT and 2.6 ps at FF, on
-  ``rpt_tdata[10]``'s clock-to-output arc. At SS, 118 pins move by more
-  than 0.5 ps, all on core clock interfaces: the 32 ``rpt_tdata`` bits (up
-  to 4.0 ps), the 64 ``plan_tdata`` bits (up to 2.4 ps), the valid, ready,
-  last and user pins of both register streams, ``soft_tvalid``,
-  ``core_rst_n`` and 12 ``scan_in`` pins (up to 1.3 ps). The other pins
-  move by parts of a picosecond (the models are compared value by value,
-  release 1.1's against release 1.2's). The core clock's mean arrival at
-  SS moves from 340.6 to 341.5 ps (sign-off's figure), and the register
-  behind ``rpt_tdata[10]`` is clocked 2.5 ps later: the H-tree keeps its
-  wires, and its first net reads 0.67 fF more in extraction (R15 record in
-  the closure runs).
-- Nothing else at the pins changes: the same ports, clocks, modes, scan
-  chains and SDC budgets.
-
-For the chip, release 1.2 is a drop-in replacement of release 1.1 with the
-register-map change above; its hold and setup at the ports are in the
-README's release 1.2 table.
+- Bursts. The eight burst buffers are one pool shared by the four carriers,
+  so every burst inside the traffic contract is demodulated, and a start is
+  dropped as an overrun only when all eight buffers are held.
+- Link restart. After a link down the tile sends no restart request when
+  every lane is already receiving the /K/ words of a PHY restart by the end
+  of arming, and the link aligns on that restart. A controller that
+  restarts the PHY once for every request it reads gets the link up, with
+  any latency (link event 1 in the interface specification).
+- Lane resets and clocks. ``arm`` rises again only after every lane has
+  sampled it low. The PHY lane view asks that ``laneN_clk`` run while
+  ``laneN_rst_n`` is high, and that after a lane clock has stopped the lane
+  reset stay asserted for four rising edges of the running clock before it
+  is released.
+- Soft bits. The equalizer measures the carrier phase in the first preamble
+  pass and sets its NCO in one step, so a burst at any starting phase is
+  demodulated. The soft bits of a burst differ from release 1.2's.
+- Views. The LEF keeps the outline, layers, obstructions and every pin's
+  name and shape, and 26 scan pins (``scan_in`` and ``scan_out`` of the
+  chains whose ends moved) sit at new points on their edges. The six
+  Liberty models keep every pin and arc of release 1.2's and add one, a
+  setup arc of each ``laneN_rst_n`` against ``core_clk``: the lane's reset
+  now clears the level that the core synchronizes to see the lane out of
+  reset. Every value is new, from the new layout.
 
 Hold margin for flat timing
 ---------------------------
 
-The worst hold slack inside the block is 12.9 ps at FF
-(``estimator/butterfly_unit/held_sum_re[4]``), 22.8 ps at TT and 38.1 ps at
-SS, in both modes (R13's sign-off run). The sign-off command's notes on
+The worst hold slack inside the block is 13.0 ps at FF
+(``lanes[0].receiver/frame_ctrl[0]``), 20.6 ps at TT and 35.7 ps at SS, in
+both modes (release 1.3's reading on R17). The sign-off command's notes on
 closing report that, in ASAP7, hold inside a block read 4 to 6 ps worse in
 the chip's flat timing than in the block alone, and advise leaving that
 margin in the block. The flow repairs hold to 15 ps on its own extraction
@@ -317,11 +312,14 @@ there is no top. Release 1.0 (R12) left 5.6 ps.
 Open items
 ----------
 
-R13's sign-off groups all pass (see the README). One own check misses,
+The README gives the sign-off verdict of release 1.3. Two own checks miss,
 listed in ``signoff/pending``:
 
 - The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
-  FF: at SS the latest sink arrives at 368.6 ps, and at FF the tree lies at
-  214.2 to 255.4 ps. The skew is met at both corners (55.0 ps at SS,
-  41.2 ps at FF). The chip must balance to the figures in the clock table,
+  FF: at SS the latest sink arrives at 402.1 ps, and at FF the tree lies at
+  235.0 to 283.4 ps. The skew is met at both corners (55.8 ps at SS,
+  48.4 ps at FF). The chip must balance to the figures in the clock table,
   not to the window.
+- The routed utilization is 54.02% against 53% +/- 1 on the fixed outline.
+  Nothing changes for the chip: the outline and the keep-outs are as
+  given above.

@@ -196,6 +196,15 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 0
      - 0 router markers after both routes; ``drc`` 3 of 3
      - 32,723 um2, 53.5%
+   * - R17
+     - 44c2090 (clean clone)
+     - release 1.3 with the acquisition mend, synthesis to views; the first sign-off run failed ``drc`` and ``lvs`` on patches lost from the GDS (final stage's extraction before its write), mended at 52bd50d; final stage, GDS and views again; release reading at 8002681: ``SIGNOFF FAIL``, 29 passed, failed ``record`` alone (cell area 2.3% over R16's record)
+     - +49.5 (sign-off, SS)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0 router markers after both routes; ``drc`` 3 of 3, ``lvs`` 7 of 7
+     - 33,037 um2, 54.0%
    * - CTS1
      - R1 database
      - clock tree trial
@@ -206,4 +215,4 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - n/a
      - see cts_trial.rst
 
-Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R14 and R15, release 1.2's metal-only change with its reading, R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).
+Records: ``placement.rst`` (S0, R1, R2, R3, CI1, CI2, R4, R4C), ``cts_trial.rst`` (CTS1), ``route.rst`` (R5, with its sign-off run), ``closure.rst`` (R17, release 1.3's layout with its reading, R16, its first layout and the slew miss, R14 and R15, release 1.2's metal-only change with its reading, R13 with its tree-stage trials, sign-off run and release 1.1's reading, R12 with release 1.0's reading, R11 with the reading of its earlier declaration, R10, R9a and R9b, R8a and R8b, R7 with its ECO passes, and R6, the closure pass on the frozen outline), ``function.rst`` (bench, mutation and coverage runs).

@@ -1,6 +1,6 @@
 name,figure,value
 greigite_bdm,bench_burst_cycles,881
-greigite_bdm,cell_area_um2,13557
+greigite_bdm,cell_area_um2,13870.6
 greigite_bdm,core_area_um2,61153
 greigite_bdm,die_area_um2,62261.8
 greigite_bdm,excepted_endpoints,328
