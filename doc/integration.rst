@@ -4,7 +4,7 @@ Integration notes
 Greigite-BDM is hardened flat as one block, ``greigite_bdm``, in ASAP7 with 19
 SRAM macros inside. The hub chip carries two of them, one per ADC link. This
 note gives what the chip needs to place, supply, clock and time the block.
-Figures are from run R17, release 1.3, and its release reading unless a line says otherwise. Releases 1.0, 1.1 and 1.2 were commits 9827cd6 (run R12), df6c0ab (R13) and 1cd15b5 (R15).
+Figures are from run R17, release 1.3 (commit 64934c5), and its release reading unless a line says otherwise. Releases 1.0, 1.1 and 1.2 were commits 9827cd6 (run R12), df6c0ab (R13) and 1cd15b5 (R15).
 
 Views
 -----
@@ -312,8 +312,10 @@ there is no top. Release 1.0 (R12) left 5.6 ps.
 Open items
 ----------
 
-The README gives the sign-off verdict of release 1.3. Two own checks miss,
-listed in ``signoff/pending``:
+The sign-off command passes release 1.3 (``SIGNOFF PASS`` in the release
+reading and in ``make signoff``; the README gives the runs). Two own checks
+miss, listed in ``signoff/pending``, so the design is not signed off as a
+whole:
 
 - The ``core_clk`` insertion window of 280 to 350 ps holds at neither SS nor
   FF: at SS the latest sink arrives at 402.1 ps, and at FF the tree lies at

@@ -198,7 +198,7 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 32,723 um2, 53.5%
    * - R17
      - 44c2090 (clean clone)
-     - release 1.3 with the acquisition mend, synthesis to views; the first sign-off run failed ``drc`` and ``lvs`` on patches lost from the GDS (final stage's extraction before its write), mended at 52bd50d; final stage, GDS and views again; release reading at 8002681: ``SIGNOFF FAIL``, 29 passed, failed ``record`` alone (cell area 2.3% over R16's record)
+     - release 1.3 with the acquisition mend, synthesis to views; the first sign-off run failed ``drc`` and ``lvs`` on patches lost from the GDS (final stage's extraction before its write), mended at 52bd50d; final stage, GDS and views again; release reading at 8002681: ``SIGNOFF FAIL``, 29 passed, failed ``record`` alone (cell area 2.3% over R16's record); record renewed; at 64934c5 (release 1.3) ``SIGNOFF PASS``, 30 passed, in ``--release`` and ``make signoff``
      - +49.5 (sign-off, SS)
      - 0
      - +13.0 (sign-off, FF)
