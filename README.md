@@ -58,7 +58,7 @@ Figures are R17's, from the release reading at 64934c5 (`signoff run signoff/gre
 Closed in release 1.3: its sign-off by the sign-off command (`SIGNOFF PASS` in both runs), the four faults of design review rows R16-1 to R16-4, the slew miss of R16 (final-stage swap), and the `scan_en` and frozen-floorplan targets as failing own checks. Earlier releases closed CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Routed utilization 54.02% against 53% +/- 1 (row `floorplan_utilization_frozen`, own check `floorplan-check-frozen`): release 1.3's RTL is larger than the frozen RTL that fixed the outline. No attempt to recover the 12 um2 that separate it from 54.00% has been made. The largest shares of cell area are the scan flops (3,758 um2) and XNOR2x2 (8,497 cells, 1,363 um2; read from R17's final database), whose only smaller twin is an `xp` cell, which the flow bars as the platform does; an area recovery needs a new layout.
+- Routed utilization 54.02% against 53% +/- 1 (row `floorplan_utilization_frozen`, own check `floorplan-check-frozen`): release 1.3's RTL is larger than the frozen RTL that fixed the outline. No attempt to recover the 12 um2 that separate it from 54.00% has been made. The largest shares of cell area are the scan flops (3,758 um2) and XNOR2x2 (8,497 cells, 1,363 um2; read from R17's final database), whose only smaller twin is an `xp` cell, which the flow bars as the platform does. Smaller cells change footprints and pins, so an area recovery needs a new layout or an ECO with a route of the touched nets on the routed database.
 - `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 402.1 ps at SS, and at FF the tree lies at 235.0 to 283.4 ps (R17; skew 55.8 and 48.4 ps, met). At FF every core path loses 109.5 to 127.0 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners; four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to about 73 um away, and a spare cluster far from any leaf gets no leaf of its own in the tree stage (design review row R13-4). The H-tree's third-level nets carry 3 to 11 branch buffers and the moves off macros unmatch two arms, which the branch padding takes up (rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, prints no arrival for a sink without a data path (the spare flops), and routes the whole block a second time (56 minutes of route in R17). A metal-only change needs an incremental route of the touched nets alone; release 1.2's loaded and swept the whole block (44.7 minutes, 39.2 GB for 152 nets).
