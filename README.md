@@ -53,7 +53,7 @@ Figures are R17's, from the release reading at 64934c5 (`signoff run signoff/gre
 | Power, workload at 800 MHz, TT | reported | 96.1 mW (R16: 95.6), of which the SRAM macros' share is their Liberty estimate | release 1.3 reading (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each (PORT TIMING PASS) | own check `port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | pass (7 of 7) | release 1.3 reading (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 10.1 minutes on a clean clone of 52bd50d (9 of 9) and 9.0 on 18b02cc, beside the layout runs | CI on 52bd50d and 18b02cc |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 8.6 minutes alone on a clean clone of 7092187 (9 of 9), 10.1 on 52bd50d and 9.0 on 18b02cc beside the layout runs | CI on 7092187, 52bd50d and 18b02cc |
 
 Closed in release 1.3: its sign-off by the sign-off command (`SIGNOFF PASS` in both runs), the four faults of design review rows R16-1 to R16-4, the slew miss of R16 (final-stage swap), and the `scan_en` and frozen-floorplan targets as failing own checks. Earlier releases closed CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
