@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import sys
 
@@ -17,7 +18,10 @@ READY_ALWAYS, READY_RANDOM, READY_BURSTY = 0, 1, 2
 
 # (buffer, carrier, terminal, modulation, length, offset Hz, preset error Hz, phase,
 #  mu, kp, ki, ready mode, reset before, default taps[, signal])
-# Without a signal entry the burst goes through the float channel at 25 dB.
+# Without a signal entry the burst goes through the float channel at 25 dB at the
+# nominal level. A signal with a response goes through that T/2 response, and one
+# without through the float channel at its own level.
+FLOAT_SNR_DB = 25
 JOBS_MAIN = [
     (0, 0, 5, 1, 512, 1e6, 12e3, 0.4, 8, 5, 13, READY_ALWAYS, False, None),
     (3, 1, 9, 0, 128, 5e6, -9e3, 2.9, 8, 5, 13, READY_RANDOM, False, None),
@@ -60,6 +64,62 @@ JOBS_ACQUIRE_6 = [
     (3, 3, 7, 1, 278, -3.2e6, 0, 1.943, 8, 5, 13, READY_ALWAYS, False, None, dict(BENCH_CLEAN, seed=12)),
     (4, 3, 7, 1, 413, 1.0e6, 0, 3.444, 8, 5, 13, READY_RANDOM, False, None, dict(BENCH_CLEAN, seed=13)),
 ]
+
+# The ends of the specified input levels through the float channel at 25 dB.
+# Every burst has a carrier and terminal of its own, so it starts from the
+# default taps, and the preset error changes sign from one phase to the next.
+LEVEL_ENDS = [(0, 0.25), (0, 1.8), (1, 0.6), (1, 1.12)]   # modulation, times nominal
+LEVEL_OFFSETS_HZ = [0.0, 1e6, -1e6, 3e6, -3e6, 5e6, -5e6]
+PRESET_ERRORS_HZ = [15e3, -15e3]
+LEVEL_LENGTHS = [256, 128, 192]
+LEVEL_PHASES = 24
+
+
+def level_jobs(phases, turn, seed_base):
+    jobs = []
+    for modulation, level in LEVEL_ENDS:
+        for step in range(phases):
+            number = len(jobs)
+            phase = 2 * math.pi * (step + turn) / phases
+            offset = LEVEL_OFFSETS_HZ[step % len(LEVEL_OFFSETS_HZ)]
+            jobs.append((number % 8, number % 4, number // 4, modulation, LEVEL_LENGTHS[number % 3], offset,
+                         PRESET_ERRORS_HZ[step % 2], phase, 8, 5, 13, READY_ALWAYS, False, None,
+                         {"level": level, "seed": seed_base + number}))
+    return jobs
+
+
+# Starting phases around the circle through the bench channel at 30 dB, and
+# draws in the 3.66 to 3.72 rad band at +1.38 MHz. A burst at +1.38 MHz takes
+# its frequency word from the estimator's spread there, the others have the
+# NCO preset 15 kHz off.
+SWEEP_OFFSETS_HZ = [1.38e6, 0.0, 1e6, 5e6]
+ESTIMATED_WORDS = [1803, 1804, 1805, 1806, 1807, 1808, 1809, 1810]
+BAND_PHASES = [3.66, 3.68, 3.70, 3.72]
+SWEEP_LENGTHS = [192, 256, 128]
+CIRCLE_PHASES = 48
+BAND_DRAWS = 2
+
+
+def phase_jobs(phases, band_draws, seed_base):
+    settings = []
+    for modulation in (1, 0):
+        for step in range(phases):
+            offset = SWEEP_OFFSETS_HZ[step % len(SWEEP_OFFSETS_HZ)]
+            settings.append((modulation, offset, 2 * math.pi * step / phases))
+        for phase in BAND_PHASES:
+            settings += [(modulation, SWEEP_OFFSETS_HZ[0], phase)] * band_draws
+    jobs = []
+    estimated = 0
+    for number, (modulation, offset, phase) in enumerate(settings):
+        if offset == SWEEP_OFFSETS_HZ[0]:
+            word = ESTIMATED_WORDS[estimated % len(ESTIMATED_WORDS)]
+            estimated += 1
+        else:
+            word = frequency_word(offset + PRESET_ERRORS_HZ[number % 2])
+        jobs.append((number % 8, number % 4, number // 4, modulation, SWEEP_LENGTHS[number % 3], offset, 0, phase,
+                     8, 5, 13, READY_ALWAYS, False, None, dict(BENCH, seed=seed_base + number, word=word)))
+    return jobs
+
 
 # a noise-free burst must give every LLR at least half of a clean inner-level LLR
 CLEAN_MARGIN = 16
@@ -113,10 +173,12 @@ def write_set(name, jobs, ffe_taps):
         signal = job[14] if len(job) > 14 else None
         if reset:
             stored = {}
-        if signal is None:
-            rng = np.random.default_rng(500 + number)
+        if signal is None or "response" not in signal:
+            level = 1.0 if signal is None else signal["level"]
+            rng = np.random.default_rng(500 + number if signal is None else signal["seed"])
             bits = burst_bits(length, modulation, rng)
-            samples = burst_samples(burst_symbols(length, modulation, bits), offset, phase, 25, rng)
+            samples = burst_samples(burst_symbols(length, modulation, bits), offset, phase, FLOAT_SNR_DB, rng,
+                                    level=level)
             freq = frequency_word(offset + error)
             margin = 0
         else:
@@ -176,16 +238,22 @@ def write_set(name, jobs, ffe_taps):
             handle.write("\n".join(lines) + "\n")
     print(f"{name}: {len(jobs)} jobs, {len(row_lines)} rows, {len(soft_lines)} soft beats, "
           f"{wrong} wrong decisions or LLRs below the margin in the model")
-    if wrong:
-        raise SystemExit(f"gen_cases: {name} has wrong decisions or LLRs below the margin in a checked burst")
+    return wrong
 
 
 def main():
-    write_set("taps4", JOBS_MAIN, 4)
-    write_set("taps3", JOBS_SHORT, 3)
-    write_set("taps6", JOBS_SHORT, 6)
-    write_set("acquire4", JOBS_ACQUIRE_4, 4)
-    write_set("acquire6", JOBS_ACQUIRE_6, 6)
+    sets = [("taps4", JOBS_MAIN, 4), ("taps3", JOBS_SHORT, 3), ("taps6", JOBS_SHORT, 6),
+            ("acquire4", JOBS_ACQUIRE_4, 4), ("acquire6", JOBS_ACQUIRE_6, 6),
+            ("levels4", level_jobs(LEVEL_PHASES, 0, 70000), 4),
+            ("levels6", level_jobs(LEVEL_PHASES, 0.5, 72000), 6),
+            ("phase4", phase_jobs(CIRCLE_PHASES, BAND_DRAWS, 74000), 4)]
+
+    # A set whose model makes wrong decisions is still written, so that the
+    # testbench fails on it too.
+    failing = [name for name, jobs, ffe_taps in sets if write_set(name, jobs, ffe_taps)]
+    if failing:
+        raise SystemExit(f"gen_cases: wrong decisions or LLRs below the margin in checked bursts of "
+                         f"{', '.join(failing)}")
 
 
 if __name__ == "__main__":

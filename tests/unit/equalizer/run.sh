@@ -8,7 +8,7 @@ mkdir -p $out
 python3 tests/unit/equalizer/channel_check.py
 
 status=0
-for set in taps4:4 taps3:3 taps6:6 acquire4:4 acquire6:6; do
+for set in taps4:4 taps3:3 taps6:6 acquire4:4 acquire6:6 levels4:4 levels6:6 phase4:4; do
     name=${set%%:*}
     taps=${set##*:}
     cases=tests/cases/equalizer/$name
