@@ -289,7 +289,14 @@ The check takes about 55 s on three processes, of which the level groups take ab
 
 Every acquisition burst except the one that stores the taps starts its first pass close to 180 degrees off. Bursts with an LMS step shift below 7 are compared with the model alone, because such a step makes wrong 16QAM decisions at 25 dB. In ``taps4`` this is the burst with shifts 6, 4 and 12 (128 symbols of 16QAM at 5 MHz), which has 67 wrong decisions of 256.
 
-``tests/unit/equalizer/run.sh`` runs the channel check and the five sets, and fails on any error. All five sets pass with 19,950 hard decisions checked.
+Three more sets take the RTL away from the nominal input level and around the carrier phase circle. Every burst in them is checked against its transmitted bits.
+
+- ``levels4`` and ``levels6`` (4 and 6 feedforward taps), 96 bursts each through the float channel at 25 dB at the ends of the specified input levels: QPSK at 0.25 and 1.8 times nominal and 16QAM at 0.6 and 1.12 times nominal. Each level has 24 starting phases 15 degrees apart, and the grid of ``levels6`` is turned by 7.5 degrees. The offsets are 0 and plus or minus 1, 3 and 5 MHz with the NCO preset 15 kHz off, and the bursts have 128, 192 or 256 symbols. Every burst has a terminal of its own, so it starts from the default taps. The largest sample is 28,780, so none reaches the clip.
+- ``phase4`` (4 feedforward taps), 112 bursts of 128 to 256 symbols through the bench channel at 30 dB: 48 starting phases 7.5 degrees apart for each modulation at +1.38, 0, 1 and 5 MHz, and two draws of each modulation at 3.66, 3.68, 3.70 and 3.72 rad at +1.38 MHz. The bursts at +1.38 MHz take the frequency words 1,803 to 1,810 in turn, and the others have the NCO preset 15 kHz off.
+
+The generator still writes a set in which the model makes a wrong decision or a weak LLR in a checked burst, and then exits with an error that names the set, so the testbench fails on it as well.
+
+``tests/unit/equalizer/run.sh`` runs the channel check and the eight sets, and fails on any error. All eight sets pass with 136,814 hard decisions checked. The three added sets take about 42 s in Icarus on one thread.
 
 Synthesis
 ---------
