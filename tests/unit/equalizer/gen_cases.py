@@ -161,8 +161,20 @@ def sample_word(i, q):
     return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
 
 
-def write_set(name, jobs, ffe_taps):
-    folder = os.path.join(ROOT, name)
+def describe_miss(name, number, ffe_taps, job, signal, misses):
+    modulation, length, offset, error, phase = job[3:8]
+    per_symbol = 4 if modulation else 2
+    level = 1.0 if signal is None else signal.get("level", 1.0)
+    places = ", ".join(f"symbol {64 + index // per_symbol} LLR {value}" for index, value in misses[:6])
+    more = f" and {len(misses) - 6} more" if len(misses) > 6 else ""
+    return (f"MISS {name} burst {number}: {ffe_taps} taps, {'16QAM' if modulation else 'QPSK'} at {level:.2f} "
+            f"times nominal, {length} symbols, offset {offset / 1e6:+.4f} MHz, preset error {error / 1e3:+.2f} kHz, "
+            f"phase {phase:.3f} rad, terminal {job[1]}.{job[2]}: {len(misses)} wrong decisions or weak LLRs "
+            f"({places}{more})")
+
+
+def write_set(name, jobs, ffe_taps, folder=None):
+    folder = folder or os.path.join(ROOT, name)
     os.makedirs(folder, exist_ok=True)
     stored = {}
     job_lines, default_lines, row_lines, soft_lines, tap_lines, bit_lines = [], [], [], [], [], []
@@ -227,8 +239,11 @@ def write_set(name, jobs, ffe_taps):
             word = margin << 16 | mask << 8 | sum(bit << j for j, bit in enumerate(sent))
             bit_lines.append(f"{word:06x}")
         if checked:
-            wrong += sum(1 for value, bit in zip(llrs, bits)
-                         if value == 0 or (value < 0) != (bit == 1) or abs(value) < margin)
+            misses = [(index, value) for index, (value, bit) in enumerate(zip(llrs, bits))
+                      if value == 0 or (value < 0) != (bit == 1) or abs(value) < margin]
+            if misses:
+                print(describe_miss(name, number, ffe_taps, job, signal, misses))
+            wrong += len(misses)
 
     for file_name, lines in (("jobs.hex", job_lines), ("default_taps.hex", default_lines),
                              ("rows.hex", row_lines), ("soft.hex", soft_lines), ("taps.hex", tap_lines),
