@@ -8,6 +8,7 @@ module tb_equalizer;
     parameter JOBS = 10;
     parameter ROWS = 1381;
     parameter BEATS = 943;
+    parameter CYCLE_LIMIT = 200000;     // watchdog, 2 ns of simulated time per cycle
 
     localparam TAP_BITS = (FFE_TAPS + 3) * 28;
 
@@ -130,6 +131,9 @@ module tb_equalizer;
     integer decisions_checked = 0;
     integer wrong_decisions = 0;
     integer low_llrs = 0;
+    integer burst = -1;                 // burst of the current soft packet
+    integer wrong_bursts = 0;
+    integer last_wrong_burst = -1;
 
     task check_decisions(input integer index, input [63:0] data);
         integer j;
@@ -140,13 +144,16 @@ module tb_equalizer;
                     value = $signed(data[8 * j +: 8]);
                     if (value == 0 || (value < 0) != sent[index][j]) begin
                         if (wrong_decisions < 10)
-                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, transmitted bit %0d", current,
+                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, transmitted bit %0d", burst,
                                      index, j, value, sent[index][j]);
+                        if (last_wrong_burst != burst)
+                            wrong_bursts = wrong_bursts + 1;
+                        last_wrong_burst = burst;
                         wrong_decisions = wrong_decisions + 1;
                         errors = errors + 1;
                     end else if ((value < 0 ? -value : value) < sent[index][23:16]) begin
                         if (low_llrs < 10)
-                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, below the clean margin %0d", current,
+                            $display("ERROR job %0d beat %0d: LLR %0d is %0d, below the clean margin %0d", burst,
                                      index, j, value, sent[index][23:16]);
                         low_llrs = low_llrs + 1;
                         errors = errors + 1;
@@ -169,6 +176,8 @@ module tb_equalizer;
                          beats[beat_count][65], beats[beat_count][64], beats[beat_count][63:0]);
                 errors = errors + 1;
             end
+            if (soft_tuser)
+                burst = burst + 1;
             if (beat_count < BEATS)
                 check_decisions(beat_count, soft_tdata);
             beat_count = beat_count + 1;
@@ -255,7 +264,7 @@ module tb_equalizer;
                 @(posedge clk);
             expected_beats = expected_beats + 1 + ((jobs[n][21:12] - 64) * (jobs[n][11] ? 4 : 2) + 7) / 8;
         end
-        while (beat_count < BEATS && cycle < 200000)
+        while (beat_count < BEATS && cycle < CYCLE_LIMIT)
             @(posedge clk);
         repeat (20) @(posedge clk);
         if (beat_count != BEATS) begin
@@ -271,16 +280,16 @@ module tb_equalizer;
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS %0d jobs, %0d beats, %0d tap sets, %0d hard decisions", JOBS, BEATS, taps_checked,
-                     decisions_checked);
+            $display("PASS %0d jobs, %0d beats, %0d tap sets, %0d hard decisions, 0 wrong", JOBS, BEATS,
+                     taps_checked, decisions_checked);
         else
-            $display("FAIL %0d errors, %0d wrong hard decisions, %0d LLRs below the clean margin", errors,
-                     wrong_decisions, low_llrs);
+            $display("FAIL %0d errors, %0d jobs, %0d hard decisions, %0d wrong in %0d bursts, %0d LLRs below the clean margin",
+                     errors, JOBS, decisions_checked, wrong_decisions, wrong_bursts, low_llrs);
         $finish;
     end
 
     initial begin
-        #400000;
+        #(CYCLE_LIMIT * 2);
         $display("FAIL timeout");
         $finish;
     end
