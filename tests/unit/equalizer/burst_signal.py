@@ -12,7 +12,7 @@ OUTER = 6144.0            # outer level per axis at the nominal input
 INNER = OUTER / 3
 ROLL_OFF = 0.35
 PULSE_SPAN = 6            # symbols on each side of the raised-cosine pulse
-ECHO = [(1, 0.18 * np.exp(0.7j)), (3, -0.08j)]   # T/2 delay, gain
+ECHO = [(1, 0.18), (3, 0.08)]   # T/2 delay, real gain
 
 LEVELS_16QAM = {(0, 0): 3, (0, 1): 1, (1, 1): -1, (1, 0): -3}
 
