@@ -161,7 +161,7 @@ def sample_word(i, q):
     return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
 
 
-def describe_miss(name, number, ffe_taps, job, signal, misses):
+def describe_miss(name, number, ffe_taps, job, signal, stored, misses):
     modulation, length, offset, error, phase = job[3:8]
     per_symbol = 4 if modulation else 2
     level = 1.0 if signal is None else signal.get("level", 1.0)
@@ -169,11 +169,12 @@ def describe_miss(name, number, ffe_taps, job, signal, misses):
     more = f" and {len(misses) - 6} more" if len(misses) > 6 else ""
     return (f"MISS {name} burst {number}: {ffe_taps} taps, {'16QAM' if modulation else 'QPSK'} at {level:.2f} "
             f"times nominal, {length} symbols, offset {offset / 1e6:+.4f} MHz, preset error {error / 1e3:+.2f} kHz, "
-            f"phase {phase:.3f} rad, terminal {job[1]}.{job[2]}: {len(misses)} wrong decisions or weak LLRs "
+            f"phase {phase:.3f} rad, carrier {job[1]} terminal {job[2]} from {'stored' if stored else 'default'} "
+            f"taps: {len(misses)} wrong decisions or weak LLRs "
             f"({places}{more})")
 
 
-def write_set(name, jobs, ffe_taps, folder=None):
+def write_set(name, jobs, ffe_taps, folder=None, header=HEADER):
     folder = folder or os.path.join(ROOT, name)
     os.makedirs(folder, exist_ok=True)
     stored = {}
@@ -199,6 +200,7 @@ def write_set(name, jobs, ffe_taps, folder=None):
             freq = signal.get("word", frequency_word(offset + error))
             margin = CLEAN_MARGIN if signal["snr"] is None else 0
         defaults = default_taps(ffe_taps, kind)
+        from_store = (carrier, terminal) in stored
         start = stored.get((carrier, terminal), defaults)
         llrs, taps_out = equalizer.equalize(samples, length, modulation, freq, start, mu, kp, ki, ffe_taps)
         stored[(carrier, terminal)] = taps_out
@@ -242,14 +244,14 @@ def write_set(name, jobs, ffe_taps, folder=None):
             misses = [(index, value) for index, (value, bit) in enumerate(zip(llrs, bits))
                       if value == 0 or (value < 0) != (bit == 1) or abs(value) < margin]
             if misses:
-                print(describe_miss(name, number, ffe_taps, job, signal, misses))
+                print(describe_miss(name, number, ffe_taps, job, signal, from_store, misses))
             wrong += len(misses)
 
     for file_name, lines in (("jobs.hex", job_lines), ("default_taps.hex", default_lines),
                              ("rows.hex", row_lines), ("soft.hex", soft_lines), ("taps.hex", tap_lines),
                              ("bits.hex", bit_lines)):
         with open(os.path.join(folder, file_name), "w") as handle:
-            handle.write(f"// {HEADER}\n")
+            handle.write(f"// {header}\n")
             handle.write("\n".join(lines) + "\n")
     print(f"{name}: {len(jobs)} jobs, {len(row_lines)} rows, {len(soft_lines)} soft beats, "
           f"{wrong} wrong decisions or LLRs below the margin in the model")
