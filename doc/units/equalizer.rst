@@ -119,7 +119,7 @@ Input level and fixed point
 
 The nominal input puts the QPSK points and the preamble of both modulations at plus or minus 6,144 per axis, and the 16QAM points at plus or minus 2,048 and 6,144. QPSK thus sits on the 16QAM corners, so one set of look-ahead products serves both modulations. A sample enters the filter as its 11 upper bits (the sample shifted right by 5), which leaves a factor of 5 of headroom above the corners at the filter input. The 13-bit filter output saturates at 4,095, which is 2.67 times the corner level of 1,536.
 
-Data decisions are specified without error for input levels of 0.25 to 1.8 times nominal with QPSK and 0.6 to 1.12 times nominal with 16QAM, with a new carrier phase on every burst and 3 to 6 feedforward taps, through the float channel of the verification section (raised-cosine pulses with roll-off 0.35, echoes of 0.18 at T/2 and 0.08 at 3T/2, offsets up to 5 MHz with the NCO preset up to 15 kHz off, 25 dB of sample power to noise); other channels and levels are not specified.
+Data decisions are specified without error for input levels of 0.25 to 1.8 times nominal with QPSK and 0.6 to 1.12 times nominal with 16QAM, with a new carrier phase on every burst and 3 to 6 feedforward taps, through the float channel of the verification section (raised-cosine pulses with roll-off 0.35, real echo gains of 0.18 at T/2 and 0.08 at 3T/2, offsets up to 5 MHz with the NCO preset up to 15 kHz off, 25 dB of sample power to noise); other channels and levels are not specified.
 
 Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 512 and 1,536 and QPSK sits at 1,536. With the nominal input and the default taps (1.0 on feedforward tap 1) the filter output lands on these levels.
 
@@ -229,7 +229,7 @@ Three clock gates are used: the pipeline gate (enable ``run``, and open during r
 Verification
 ------------
 
-``tests/unit/equalizer/channel_check.py`` runs the model on 512-symbol bursts through two channels. The float channel has raised-cosine pulses with roll-off 0.35 and an echo of 0.18 at T/2 and 0.08 at 3T/2, with 25 dB SNR. In the level groups its signal is scaled before the noise is added and before the samples are rounded and clipped to 16 bits as at the ports, so the SNR stays at 25 dB. The bench channel is the testbench note's T/2 response with one precursor sample, with noise for 30 dB over the QPSK constellation (194 per axis). A burst passes when every data LLR has the sign of its bit, and a zero LLR counts as wrong. The NCO is preset 15 kHz off the carrier, except in the band groups, whose frequency words span the estimator's spread at +1.38 MHz (1,803 to 1,810, with 1,809 exact).
+``tests/unit/equalizer/channel_check.py`` runs the model on 512-symbol bursts through two channels. The float channel places the symbols on the even samples with zeros between, filters them with a raised-cosine pulse of roll-off 0.35 sampled at half-symbol spacing over plus or minus 6 symbols, and then with 1 + 0.18 z^-1 + 0.08 z^-3, where z^-1 is half a symbol and the echo gains are real. Six random outer points on each side of the burst feed the pulse tails. Complex Gaussian noise is added 25 dB below the mean power of the burst's noise-free samples. In the level groups its signal is scaled before the noise is added and before the samples are rounded and clipped to 16 bits as at the ports, so the SNR stays at 25 dB. The bench channel is the testbench note's T/2 response with one precursor sample, with noise for 30 dB over the QPSK constellation (194 per axis). A burst passes when every data LLR has the sign of its bit, and a zero LLR counts as wrong. The NCO is preset 15 kHz off the carrier, except in the band groups, whose frequency words span the estimator's spread at +1.38 MHz (1,803 to 1,810, with 1,809 exact).
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +262,11 @@ Verification
    * - Level: QPSK at 0.25 times nominal, at 0, plus or minus 1 and plus or minus 5 MHz, 3 to 6 feedforward taps, 20 starting phases 18 degrees apart for each offset and tap count, the grid turned by 4.5 degrees from one tap count to the next
      - float
      - 400
-     - 400
+     - 398
    * - Level, as above, QPSK at 1.8 times nominal
      - float
      - 400
-     - 400
+     - 399
    * - Level, as above, 16QAM at 0.6 times nominal
      - float
      - 400
@@ -274,11 +274,49 @@ Verification
    * - Level, as above, 16QAM at 1.12 times nominal
      - float
      - 400
-     - 400
+     - 399
 
-The level groups are the ends of the specified input ranges. Their largest sample is 29,710 (QPSK at 1.8 times nominal), so none of them reaches the clip. A last group of 40 bursts runs 16QAM at 1.6 times nominal, outside the specified range, with two starting phases for each offset and tap count, and 24 of its bursts have bit errors. The check fails when none of them has, because the level scaling or the bit check would then be broken.
+The level groups are the ends of the specified input ranges. Their largest sample is 29,047 (QPSK at 1.8 times nominal), so none of them reaches the clip. A last group of 40 bursts runs 16QAM at 1.6 times nominal, outside the specified range, with two starting phases for each offset and tap count, and 26 of its bursts have bit errors. The check fails when none of them has, because the level scaling or the bit check would then be broken.
 
-The check takes about 55 s on three processes, of which the level groups take about 15 s. It prints every failing burst, one line per group and the total, and exits with an error on a bit error, an exception, a lost worker or an outside group without errors.
+The check fails on the present model, with one wrong decision in each of four level bursts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Taps
+     - Offset (MHz)
+     - Phase (rad)
+     - Symbol
+     - LLR
+   * - QPSK, 0.25
+     - 3
+     - +1
+     - 4.712
+     - 92
+     - +1
+   * - QPSK, 0.25
+     - 6
+     - 0
+     - 5.576
+     - 111
+     - 0
+   * - QPSK, 1.8
+     - 6
+     - +5
+     - 3.691
+     - 484
+     - -9
+   * - 16QAM, 1.12
+     - 6
+     - +1
+     - 5.576
+     - 71
+     - -2
+
+Symbols are counted from the start of the burst, preamble included.
+
+The check takes about 52 s on three processes, of which the level groups take about 15 s. It prints every failing burst, one line per group and the total, and exits with an error on a bit error, an exception, a lost worker or an outside group without errors.
 
 ``tests/unit/equalizer/tb_equalizer.v`` drives jobs and a burst buffer with the 2-cycle read, and compares every soft beat and every written-back tap set with vectors from ``tests/unit/equalizer/gen_cases.py`` in ``tests/cases/equalizer/``. Each set also has ``bits.hex``, which holds the transmitted bit of every LLR. Every hard decision must equal its bit (a zero LLR counts as wrong), and in a noise-free burst every LLR must be at least 16, half of a clean inner-level LLR. A missing ``bits.hex`` line fails the set. The sets are:
 
@@ -291,12 +329,133 @@ Every acquisition burst except the one that stores the taps starts its first pas
 
 Three more sets take the RTL away from the nominal input level and around the carrier phase circle. Every burst in them is checked against its transmitted bits.
 
-- ``levels4`` and ``levels6`` (4 and 6 feedforward taps), 96 bursts each through the float channel at 25 dB at the ends of the specified input levels: QPSK at 0.25 and 1.8 times nominal and 16QAM at 0.6 and 1.12 times nominal. Each level has 24 starting phases 15 degrees apart, and the grid of ``levels6`` is turned by 7.5 degrees. The offsets are 0 and plus or minus 1, 3 and 5 MHz with the NCO preset 15 kHz off, and the bursts have 128, 192 or 256 symbols. Every burst has a terminal of its own, so it starts from the default taps. The largest sample is 28,780, so none reaches the clip.
+- ``levels4`` and ``levels6`` (4 and 6 feedforward taps), 96 bursts each through the float channel at 25 dB at the ends of the specified input levels: QPSK at 0.25 and 1.8 times nominal and 16QAM at 0.6 and 1.12 times nominal. Each level has 24 starting phases 15 degrees apart, and the grid of ``levels6`` is turned by 7.5 degrees. The offsets are 0 and plus or minus 1, 3 and 5 MHz with the NCO preset 15 kHz off, and the bursts have 128, 192 or 256 symbols. Every burst has a terminal of its own, so it starts from the default taps. The largest sample is 28,590, so none reaches the clip.
 - ``phase4`` (4 feedforward taps), 112 bursts of 128 to 256 symbols through the bench channel at 30 dB: 48 starting phases 7.5 degrees apart for each modulation at +1.38, 0, 1 and 5 MHz, and two draws of each modulation at 3.66, 3.68, 3.70 and 3.72 rad at +1.38 MHz. The bursts at +1.38 MHz take the frequency words 1,803 to 1,810 in turn, and the others have the NCO preset 15 kHz off.
 
-The generator still writes a set in which the model makes a wrong decision or a weak LLR in a checked burst, and then exits with an error that names the set, so the testbench fails on it as well.
+The generator still writes a set in which the model makes a wrong decision or a weak LLR in a checked burst, lists each such burst, and then exits with an error that names the set, so the testbench fails on it as well. In ``taps4`` this is now burst 9 (16QAM at the nominal level, 200 symbols at +5 MHz, the other default taps and step shift 7), with one wrong decision at symbol 83 (LLR -2).
 
-``tests/unit/equalizer/run.sh`` runs the channel check and the eight sets, and fails on any error. All eight sets pass with 136,814 hard decisions checked. The three added sets take about 42 s in Icarus on one thread.
+Level ends in bulk
+~~~~~~~~~~~~~~~~~~
+
+A wrong decision at the level ends can be rarer than one burst in a hundred, which the sets above are too small to show. ``tests/unit/equalizer/gen_level_ends.py`` therefore draws 4,800 bursts at the ends of the specified input levels, in six pieces of 800 that each run as one simulation with one tap count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pieces
+     - Taps
+     - QPSK at 0.25
+     - QPSK at 1.8
+     - 16QAM at 0.6
+     - 16QAM at 1.12
+   * - ``ends6a``, ``ends6b``, ``ends6c``
+     - 6
+     - 100 each
+     - 500 each
+     - 100 each
+     - 100 each
+   * - ``ends5``, ``ends4``, ``ends3``
+     - 5, 4, 3
+     - 200 each
+     - 200 each
+     - 200 each
+     - 200 each
+
+Every burst runs with the register defaults (``EQ_STEP`` 0x0D05_0008 and the default taps) and ``soft_tready`` high, through the float channel at 25 dB. The draws are:
+
+- offset evenly over plus or minus 5 MHz, with the NCO preset within 15 kHz of it after the frequency word is rounded,
+- starting phase evenly over the circle,
+- 512 symbols for two thirds of the bursts, and 64 to 511 symbols for the rest,
+- a fresh terminal for half of the bursts, and for the others a terminal that has already carried a burst at the same level, so they start from its stored taps.
+
+A terminal keeps one level. When a fresh burst finds no unused terminal, its job carries a core reset, which happens once in each piece. Of the 1,500 QPSK bursts at 1.8 times nominal with six taps, 1,002 have 512 symbols and 736 start from stored taps. The largest sample is 29,621, so none reaches the clip.
+
+The pieces are not committed. ``run.sh`` writes them into the build folder from fixed seeds, so every run draws the same bursts, and then runs them in Verilator. A piece takes about 420,000 cycles, which at the 1,750 cycles a second that Icarus reaches on ``levels6`` would be about four minutes. On ``levels4``, ``levels6`` and ``phase4``, where ``soft_tready`` is high as well, Verilator gives the same log as Icarus line for line. The committed sets stay on Icarus, because with random ready patterns Verilator draws other stalls and job gaps.
+
+On the present model and RTL ``ends6a`` and ``ends6b`` fail. Eight of the 1,500 QPSK bursts at 1.8 times nominal with six taps carry one wrong decision each (symbols counted from the start of the burst), and the RTL gives the same LLRs. The other four pieces pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece, burst
+     - Symbols
+     - Offset (MHz)
+     - Preset error (kHz)
+     - Phase (rad)
+     - Start taps
+     - Symbol
+     - LLR
+   * - ``ends6a``, 62
+     - 512
+     - +0.136
+     - -8.60
+     - 3.926
+     - default
+     - 375
+     - -11
+   * - ``ends6a``, 119
+     - 512
+     - -1.531
+     - -12.20
+     - 5.438
+     - default
+     - 202
+     - 0
+   * - ``ends6a``, 193
+     - 512
+     - -4.844
+     - -5.30
+     - 5.197
+     - stored
+     - 369
+     - +6
+   * - ``ends6a``, 647
+     - 512
+     - +1.592
+     - +10.76
+     - 1.677
+     - default
+     - 209
+     - -5
+   * - ``ends6a``, 746
+     - 512
+     - -3.157
+     - +0.06
+     - 2.921
+     - default
+     - 162
+     - +9
+   * - ``ends6b``, 259
+     - 512
+     - -4.774
+     - +6.12
+     - 2.983
+     - stored
+     - 324
+     - +14
+   * - ``ends6b``, 290
+     - 463
+     - -0.779
+     - -3.44
+     - 4.840
+     - default
+     - 316
+     - +2
+   * - ``ends6b``, 404
+     - 366
+     - -0.599
+     - +4.87
+     - 3.100
+     - default
+     - 349
+     - -1
+
+Running the tests
+~~~~~~~~~~~~~~~~~
+
+``tests/unit/equalizer/run.sh`` runs the channel check on three processes, then the eight committed sets and the six pieces, up to three at a time (``EQ_WORKERS``), with its output in ``build/eq/unit`` (``EQ_OUT``). Each set prints one line with its bursts, hard decisions and wrong decisions, and a last line counts the sets that passed and failed. A set fails on any error, and also when its vectors are missing, its build fails or its log has no summary line. The script fails when the channel check or any set fails.
+
+On the present model and RTL the channel check, ``taps4``, ``ends6a`` and ``ends6b`` fail, and the other eleven sets pass. The sets check 5,065,416 hard decisions in 5,128 bursts, 4,928,602 of them in the pieces. The whole script takes about 2.5 minutes on three threads, of which the channel check takes 52 s and each piece about 40 s (24 s to generate, 15 s to build).
 
 Synthesis
 ---------
