@@ -28,6 +28,12 @@ TAP_BITS = 14
 LLR_SHIFT = 4
 LLR_MAX = 127
 
+# INPUT LEVEL
+# From the second pass on, the filter sum is shifted right by 5 to 8 instead of 7,
+# as the first pass's rotated sum (about 270,000 at the nominal input) sets it, so
+# the taps settle between about 0.93 and 1.87 times their nominal size.
+LEVEL_BOUNDS = (18 << 12, 36 << 12, 70 << 12)
+
 # ACQUISITION (first pass), in enabled cycles from the first issue
 ACQUIRE_SYMBOLS = 16      # first-pass symbols whose z conj(d) is summed
 ANGLE_BITS = 16           # angle of the sum, 2 ** 16 to the turn
@@ -85,6 +91,10 @@ def trig_octant(cosine, sine, octant):
     cos_negative = octant in (2, 3, 4, 5)
     sin_negative = octant in (4, 5, 6, 7)
     return (-cosine if cos_negative else cosine), (-sine if sin_negative else sine)
+
+
+def level_sum_shift(rotated):
+    return FFE_SUM_SHIFT - 2 + sum(1 for bound in LEVEL_BOUNDS if rotated >= bound)
 
 
 def level(decision):
@@ -275,8 +285,12 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         next_trig = trig_octant(*trig_first)
 
         # FEEDFORWARD SUM
-        real = (halves[0] + halves[2]) >> FFE_SUM_SHIFT
-        imag = (halves[1] + halves[3]) >> FFE_SUM_SHIFT
+        at_sum = token(cycle - 4)
+        sum_shift = FFE_SUM_SHIFT
+        if at_sum is not None and at_sum[2]:
+            sum_shift = level_sum_shift(detector_sum[0])
+        real = (halves[0] + halves[2]) >> sum_shift
+        imag = (halves[1] + halves[3]) >> sum_shift
         next_ffe_out = (saturate(real, FFE_OUT_BITS), saturate(imag, FFE_OUT_BITS))
 
         # DEROTATION

@@ -5,6 +5,7 @@ module eq_ffe #(
     input  wire                   clk,
     input  wire                   issue,
     input  wire                   restart,       // first symbol of a pass: older samples are zero
+    input  wire [1:0]             level,         // sum shift of the symbol at the sum stage, minus 5
     input  wire [21:0]            late_sample,   // x(2n+1) as {I[10:0], Q[10:0]}
     input  wire [21:0]            early_sample,  // x(2n)
     input  wire [FFE_TAPS*28-1:0] taps,
@@ -110,16 +111,37 @@ module eq_ffe #(
     wire [26:0] sum_i = {early_i[25], early_i} + {late_i[25], late_i};
     wire [26:0] sum_q = {early_q[25], early_q} + {late_q[25], late_q};
 
-    wire [19:0] scaled_i = sum_i[26:7];
-    wire [19:0] scaled_q = sum_q[26:7];
+    reg [21:0] scaled_i;
+    reg [21:0] scaled_q;
+
+    always @(*) begin
+        case (level)
+            2'd0: begin
+                scaled_i = sum_i[26:5];
+                scaled_q = sum_q[26:5];
+            end
+            2'd1: begin
+                scaled_i = {sum_i[26], sum_i[26:6]};
+                scaled_q = {sum_q[26], sum_q[26:6]};
+            end
+            2'd2: begin
+                scaled_i = {{2{sum_i[26]}}, sum_i[26:7]};
+                scaled_q = {{2{sum_q[26]}}, sum_q[26:7]};
+            end
+            default: begin
+                scaled_i = {{3{sum_i[26]}}, sum_i[26:8]};
+                scaled_q = {{3{sum_q[26]}}, sum_q[26:8]};
+            end
+        endcase
+    end
 
     always @(posedge clk) begin
-        if (scaled_i[19:12] != {8{scaled_i[19]}})
-            out_i <= {scaled_i[19], {12{~scaled_i[19]}}};
+        if (scaled_i[21:12] != {10{scaled_i[21]}})
+            out_i <= {scaled_i[21], {12{~scaled_i[21]}}};
         else
             out_i <= scaled_i[12:0];
-        if (scaled_q[19:12] != {8{scaled_q[19]}})
-            out_q <= {scaled_q[19], {12{~scaled_q[19]}}};
+        if (scaled_q[21:12] != {10{scaled_q[21]}})
+            out_q <= {scaled_q[21], {12{~scaled_q[21]}}};
         else
             out_q <= scaled_q[12:0];
     end

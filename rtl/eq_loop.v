@@ -11,6 +11,7 @@ module eq_loop (
     input  wire [4:0]  kp_shift,
     input  wire [4:0]  ki_shift,
     output wire        loop_open,     // the error stage's symbol was derotated before the jump
+    output wire [1:0]  level,         // input level from the rotated sum, 2 at the nominal input
     output wire [8:0]  table_phase
 );
 
@@ -90,6 +91,14 @@ module eq_loop (
                 angle <= next_angle;
         end
     end
+
+    // INPUT LEVEL
+    // The rotated sum is about 270,000 for the nominal input with the default taps.
+    wire level_1 = ~sum_i[23] & (sum_i[22:12] >= 11'd18);
+    wire level_2 = ~sum_i[23] & (sum_i[22:12] >= 11'd36);
+    wire level_3 = ~sum_i[23] & (sum_i[22:12] >= 11'd70);
+
+    assign level = {1'b0, level_1} + {1'b0, level_2} + {1'b0, level_3};
 
     wire [23:0] frequency_base = {freq, 8'd0};
     wire [27:0] gained = {phase_error, 9'd0};

@@ -315,6 +315,7 @@ module equalizer #(
     );
 
     // FEEDFORWARD
+    wire [1:0]  input_level;
     wire [12:0] ffe_i;
     wire [12:0] ffe_q;
 
@@ -324,6 +325,7 @@ module equalizer #(
         .clk         (pipeline_clk),
         .issue       (issue),
         .restart     (restart),
+        .level       (token_valid[4] & token[4][ADAPTING] ? input_level : 2'd2),
         .late_sample ({late[31:21], late[15:5]}),
         .early_sample({early[31:21], early[15:5]}),
         .taps        (taps[FFE_TAPS*28-1:0]),
@@ -357,6 +359,7 @@ module equalizer #(
         .kp_shift   (kp_shift),
         .ki_shift   (ki_shift),
         .loop_open  (loop_open),
+        .level      (input_level),
         .table_phase(table_phase)
     );
 

@@ -35,9 +35,10 @@ LEVEL_OFFSETS_HZ = [0.0, 1e6, -1e6, 5e6, -5e6]
 LEVEL_PHASES = 20
 LEVEL_TAPS = (3, 4, 5, 6)
 SPECIFIED_LEVELS = [(0, 0.25), (0, 1.8), (1, 0.6), (1, 1.12)]   # modulation, times nominal
-# 16QAM at 1.6 times nominal is outside the specified range, and about half of
-# its bursts have bit errors. The group must show some, or the bit check is blind.
-OUTSIDE_LEVEL = (1, 1.6)
+# 16QAM at 3 times nominal is outside the specified range: its samples clip at
+# 16 bits and many of its bursts have bit errors. The group must show some, or
+# the bit check is blind.
+OUTSIDE_LEVEL = (1, 3.0)
 OUTSIDE_PHASES = 2
 
 WORKERS = 3

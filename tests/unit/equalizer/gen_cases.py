@@ -174,7 +174,7 @@ def describe_miss(name, number, ffe_taps, job, signal, stored, misses):
             f"({places}{more})")
 
 
-def write_set(name, jobs, ffe_taps, folder=None, header=HEADER):
+def write_set(name, jobs, ffe_taps, folder=None, banner=HEADER):
     folder = folder or os.path.join(ROOT, name)
     os.makedirs(folder, exist_ok=True)
     stored = {}
@@ -251,7 +251,7 @@ def write_set(name, jobs, ffe_taps, folder=None, header=HEADER):
                              ("rows.hex", row_lines), ("soft.hex", soft_lines), ("taps.hex", tap_lines),
                              ("bits.hex", bit_lines)):
         with open(os.path.join(folder, file_name), "w") as handle:
-            handle.write(f"// {header}\n")
+            handle.write(f"// {banner}\n")
             handle.write("\n".join(lines) + "\n")
     print(f"{name}: {len(jobs)} jobs, {len(row_lines)} rows, {len(soft_lines)} soft beats, "
           f"{wrong} wrong decisions or LLRs below the margin in the model")

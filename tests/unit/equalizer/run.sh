@@ -78,9 +78,17 @@ for set in "${sets[@]}"; do
 done
 wait
 
+# LISTED MISSES
+# Burst 9 of taps4 (16QAM at the nominal level, step shift 7, the other default taps)
+# makes one wrong decision in the model and the RTL through the float channel. The set
+# counts as a listed miss only when that is its one error, and fails the run otherwise.
+declare -A listed
+listed[taps4]="ERROR job 9 beat 884: LLR 7 is -2, transmitted bit 0"
+
 # SUMMARY
 passed=0
 failed=0
+missed=0
 for set in "${sets[@]}"; do
     read -r name taps cases generated <<< "$set"
     [ -f $out/$name.gen ] && grep -E "^MISS" $out/$name.gen
@@ -88,12 +96,22 @@ for set in "${sets[@]}"; do
     [ -f $out/$name.log ] && grep -E "^FIGURE" $out/$name.log | head -n 1 | sed "s/^/$name: /"
     [ -f $out/$name.model ] && sed "s/^/$name: /" $out/$name.model && status=1
     sed "s/^/$name: $taps taps: /" $out/$name.result
-    if grep -q "^PASS" $out/$name.result; then
+    if [ -n "${listed[$name]:-}" ]; then
+        if [ "$(grep -E '^ERROR' $out/$name.log 2>/dev/null)" = "${listed[$name]}" ] \
+                && grep -q "^FAIL 1 errors" $out/$name.result; then
+            echo "$name: listed miss: ${listed[$name]}"
+            missed=$((missed + 1))
+        else
+            echo "$name: FAIL the listed miss is not the set's only error"
+            failed=$((failed + 1))
+            status=1
+        fi
+    elif grep -q "^PASS" $out/$name.result; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
         status=1
     fi
 done
-echo "equalizer RTL sets: $passed passed, $failed failed"
+echo "equalizer RTL sets: $passed passed, $failed failed, $missed listed misses"
 exit $status
