@@ -66,7 +66,7 @@ Open:
 - Link restart: a PHY restart that begins with a long run of invalid words, or whose /K/ words reach the lanes more than 12 words apart (beyond the 128-cycle wait), is not taken as under way, so it costs one surplus request and realignment. Up to three frames that carry a restart's /K/ words can be released as user data before the link goes down with cause [10]. A lane clock that stops while its lane is out of reset is not detected, and the PHY lane view forbids it.
 - The power-up from deposited lane states is tested only in the link unit bench, because the sign-off bench starts every flop at zero.
 - The model bounds a buffer's release from both sides; between the bounds the plan's worst case over the traffic contract decides, so the model refuses scenarios outside the contract rather than predicting them. The per-stage budgets of the plan do not imply the release bound, which rests on the stages' own cycle counts (Throughput).
-- Equalizer: the specified input levels rest on the model (400 bursts at each range end; at the QPSK ends a rate below about 0.75% of bursts is all that 400 clean bursts show at 95% confidence),. The RTL sets `levels4` and `levels6` (96 bursts each, 4 and 6 feedforward taps, 128 to 256 symbols) run the level ends and `phase4` (112 bursts, 4 taps, bench channel at 30 dB) runs starting phases 7.5 degrees apart and the 3.66 to 3.72 rad band, all without a wrong decision; they show that the RTL decides as the model does on those bursts, not an error rate. On release 1.3's first RTL, `phase4`'s circle bursts alone pass and its one band burst fails (134 wrong decisions), so the band draws are what catch the acquisition fault. At the level ends the weakest LLRs in `levels6` are 3 (QPSK at 0.25 times nominal) and 2 (16QAM at 0.6), so other noise draws there may show model bit errors. No RTL set runs 3 or 5 taps away from the nominal level, the phase sweep runs at 4 taps with positive offsets only, and every burst of the three sets starts from the default taps with the default step shifts and an always-ready output. One unit burst (16QAM at 25 dB with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (65 of 128 wrong) are compared with the model but left out of the decision checks. The issue's third case reproduced on release 1.3's first RTL only for its 413-symbol burst.
+- Equalizer: from bed5639 the filter's gain follows the input level in octaves (equalizer note, Input level and fixed point), and the level-end test (4,800 bursts at the ends of the specified input levels with 3 to 6 feedforward taps, 1,500 of them QPSK at 1.8 times nominal with six taps, half from stored taps) and the channel check (the float channel with the real echo gains that the level rule states) pass without a wrong decision. A fixed draw of 1,500 clean bursts bounds the burst error rate below about 0.2% at 95% confidence; it does not measure it. 16QAM keeps little margin at 25 dB: the smallest LLRs in model sweeps of 1,200 bursts per level and tap count are 2 to 4 at 1.12 and 5 to 7 at 0.6 times nominal. Listed miss: `taps4` burst 9 (16QAM at the nominal level, step shift 7, the other default taps) makes one wrong decision (LLR -2) in the model and the RTL through that channel; `run.sh` counts it as a miss and fails if it passes or shows another error. The level is read from the first pass's output with the loaded taps, so a burst whose input level differs much from the one its terminal's stored taps were adapted to can take a scale that leaves the taps far from their nominal size; no test runs a terminal whose level changes. The float channel feeds the pulse tails with six random outer points on each side of a burst, which the rule does not state. The phase sweep (`phase4`) runs at 4 taps with positive offsets only, and the committed sets start every burst with the default step shifts. One unit burst (16QAM with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (65 of 128 wrong) are compared with the model but left out of the decision checks.
 
 ## Tools
 
@@ -74,7 +74,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches (the equalizer's eight RTL vector sets, among them `levels4`, `levels6` and `phase4` at the ends of the specified input levels and around the carrier phase circle, with every hard decision checked against the transmitted bits, and its channel check: 5,241 model bursts without a bit error over starting phases, offsets, tap counts, two channels and the ends of the specified input levels, and 40 bursts above the 16QAM level range, of which some must show errors), the four-state reset simulation, the equivalence proof of the surviving mutant with its failing cases (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores, 48 GB) a clean clone of c102651 (release 1.3's RTL with the equalizer sets `levels4`, `levels6` and `phase4`) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 568 s (9.5 minutes) with nothing beside it: global placement 471 s, the mutant proof 184 s, the function sign-off groups 181 s, the unit testbenches 149 s. Earlier readings: 9.0 minutes on 18b02cc beside R17's repair stage (unit testbenches 96 s), 9.8 minutes on 4221359 (release 1.3's first RTL) beside R16's layout, 10.7 minutes on 1cd15b5 (release 1.2, 13 checks with revision 1's patched copy), 5.8 minutes alone on fdcd772; before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time, CI took 25.6 to 40.1 minutes ([runs/closure.rst](runs/closure.rst)). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches (for the equalizer: its channel check, 5,241 model bursts without a bit error over starting phases, offsets, tap counts, two channels and the ends of the specified input levels through the float channel as the level rule states it, and 40 bursts at 3 times nominal 16QAM, of which some must show errors; its eight committed RTL vector sets; and six pieces of 800 bursts each drawn at the ends of the specified input levels with 3 to 6 feedforward taps, written from fixed seeds at test time and run in Verilator, with every hard decision checked against the transmitted bits; `taps4` counts as a listed miss only while its one error is burst 9's), the four-state reset simulation, the equivalence proof of the surviving mutant with its failing cases (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores, 48 GB) a clean clone of c102651 (release 1.3's RTL with the equalizer sets `levels4`, `levels6` and `phase4`) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 568 s (9.5 minutes) with nothing beside it: global placement 471 s, the mutant proof 184 s, the function sign-off groups 181 s, the unit testbenches 149 s. Earlier readings: 9.0 minutes on 18b02cc beside R17's repair stage (unit testbenches 96 s), 9.8 minutes on 4221359 (release 1.3's first RTL) beside R16's layout, 10.7 minutes on 1cd15b5 (release 1.2, 13 checks with revision 1's patched copy), 5.8 minutes alone on fdcd772; before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time, CI took 25.6 to 40.1 minutes ([runs/closure.rst](runs/closure.rst)). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
