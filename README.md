@@ -66,7 +66,7 @@ Open:
 - Link restart: a PHY restart that begins with a long run of invalid words, or whose /K/ words reach the lanes more than 12 words apart (beyond the 128-cycle wait), is not taken as under way, so it costs one surplus request and realignment. Up to three frames that carry a restart's /K/ words can be released as user data before the link goes down with cause [10]. A lane clock that stops while its lane is out of reset is not detected, and the PHY lane view forbids it.
 - The power-up from deposited lane states is tested only in the link unit bench, because the sign-off bench starts every flop at zero.
 - The model bounds a buffer's release from both sides; between the bounds the plan's worst case over the traffic contract decides, so the model refuses scenarios outside the contract rather than predicting them. The per-stage budgets of the plan do not imply the release bound, which rests on the stages' own cycle counts (Throughput).
-- Equalizer: from bed5639 the filter's gain follows the input level in octaves (equalizer note, Input level and fixed point), and the level-end test (4,800 bursts at the ends of the specified input levels with 3 to 6 feedforward taps, 1,500 of them QPSK at 1.8 times nominal with six taps, half from stored taps) and the channel check (the float channel with the real echo gains that the level rule states) pass without a wrong decision. A fixed draw of 1,500 clean bursts bounds the burst error rate below about 0.2% at 95% confidence; it does not measure it. 16QAM keeps little margin at 25 dB: the smallest LLRs in model sweeps of 1,200 bursts per level and tap count are 2 to 4 at 1.12 and 5 to 7 at 0.6 times nominal. Listed miss: `taps4` burst 9 (16QAM at the nominal level, step shift 7, the other default taps) makes one wrong decision (LLR -2) in the model and the RTL through that channel; `run.sh` counts it as a miss and fails if it passes or shows another error. The level is read from the first pass's output with the loaded taps, so a burst whose input level differs much from the one its terminal's stored taps were adapted to can take a scale that leaves the taps far from their nominal size; no test runs a terminal whose level changes. The float channel feeds the pulse tails with six random outer points on each side of a burst, which the rule does not state. The phase sweep (`phase4`) runs at 4 taps with positive offsets only, and the committed sets start every burst with the default step shifts. One unit burst (16QAM with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (65 of 128 wrong) are compared with the model but left out of the decision checks.
+- Equalizer: from bed5639 the filter's gain follows the input level in octaves (equalizer note, Input level and fixed point), and the level-end test (4,800 bursts at the ends of the specified input levels with 3 to 6 feedforward taps, 1,500 of them QPSK at 1.8 times nominal with six taps, half from stored taps) and the channel check (the float channel with the real echo gains that the level rule states) pass without a wrong decision. A fixed draw of 1,500 clean bursts bounds the burst error rate below about 0.2% at 95% confidence; it does not measure it. 16QAM keeps little margin at 25 dB: the smallest LLRs in model sweeps of 1,200 bursts per level and tap count are 2 to 4 at 1.12 and 5 to 7 at 0.6 times nominal. Listed miss: `taps4` burst 9 (16QAM at the nominal level, step shift 7, the other default taps) makes one wrong decision (LLR -2) in the model and the RTL through that channel; `run.sh` counts it as a miss and fails if it passes or shows another error. The level is read from the first pass's output with the loaded taps, so a burst whose input level differs much from the one its terminal's stored taps were adapted to can take a scale that leaves the taps far from their nominal size; no test runs a terminal whose level changes. The float channel feeds the pulse tails with six random outer points on each side of a burst, which the rule does not state. The phase sweep (`phase4`) runs at 4 taps with positive offsets only, and the level sets and pieces run the default step shifts only. One unit burst (16QAM with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (61 of 128 wrong) are compared with the model but left out of the decision checks.
 
 ## Tools
 
