@@ -11,7 +11,7 @@ CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
 CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)
 
-.PHONY: cts-stock clock-report gray-report clock-report-bad gray-report-bad
+.PHONY: cts-stock clock-report gray-report clock-report-bad gray-report-bad tree-stages
 
 # The tree itself is the cts stage of route.mk (flow/scripts/cts.tcl). The
 # tree builder alone is kept for comparison, on the placed database.
@@ -32,6 +32,23 @@ clock-report: $(CTS_DB)
 		grep '^CLOCK ' $(basename $(CTS_DB))_clock_$$corner.rpt || { echo "clock-report: no verdict at $$corner"; status=1; }; \
 	done; \
 	python3 $(CTS_ROOT)/scripts/clock_loss.py $(basename $(CTS_DB))_clock_SS.tsv $(basename $(CTS_DB))_clock_FF.tsv || status=1; \
+	exit $$status
+
+# TREE STAGES AT SS AND FF
+# Arrival and slew at every core tree cell and sink, with the path of the
+# latest and earliest sink and a row per third-level subtree. TREE_PARASITICS
+# is a SPEF file (the routed database before the repair stage reads its
+# extraction, 6_eco_input.spef), placement, or global_route for a route of
+# the whole block with the tree stage's trial settings.
+TREE_PARASITICS ?= $(if $(CTS_SPEF),$(CTS_SPEF),placement)
+tree-stages: $(CTS_DB)
+	@status=0; \
+	for corner in SS FF; do \
+		$(CTS_ENV) TREE_DB=$(CTS_DB) TREE_CORNER=$$corner TREE_PARASITICS=$(TREE_PARASITICS) \
+		TREE_OUT=$(basename $(CTS_DB))_stages_$$corner.tsv \
+		$(CTS_OPENROAD) -log $(basename $(CTS_DB))_stages_$$corner.log $(CTS_ROOT)/scripts/tree_stages.tcl > /dev/null || status=1; \
+	done; \
+	python3 $(CTS_ROOT)/scripts/tree_stages.py $(basename $(CTS_DB))_stages_SS.tsv $(basename $(CTS_DB))_stages_FF.tsv || status=1; \
 	exit $$status
 
 # GRAY POINTER BUSES AT SS AND FF
