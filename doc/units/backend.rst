@@ -146,9 +146,11 @@ works as the sign-off flow expects:
 Routing stage
 -------------
 
-- Signals route on M2 to M7 and clocks on M6 and M7, from
-  ``flow/settings.tcl``, the layers that the tree's delay is estimated on. Nothing routes above M7, which leaves M8 to the
-  supply straps that form the block's pins.
+- Signals route on M2 to M7 and clocks on M4 to M7, from
+  ``flow/settings.tcl``. Global routing is resistance-aware, so the long
+  clock nets take M6 and M7, the layers that the tree's delay is estimated
+  on. Nothing routes above M7, which leaves M8 to the supply straps that
+  form the block's pins.
 - Global routing reserves 45% of M2 and 30% of M3 and 15% of M4 to M7. The
   trial route on the R2 placement used the platform's 0.25 everywhere and
   passed global routing, but the detailed router's first pass then took 42

@@ -96,6 +96,20 @@ The lower-right second-level net therefore carries arms of 52.4 and
 38.4 um where the others carry two of 36.6 um, and its branch inputs
 arrive a few picoseconds apart; the balancing below takes that up.
 
+The south arms of the third level run at y = 53.3 um, inside the row of
+burst buffers. The macros block M1 to M4, so such an arm can cross a
+macro only on M6, which it shares with every signal that crosses the row.
+The west arm of the lower-right second-level net crosses burst buffers 3
+and 4 (33 um of macro). In R17 that stretch of M6 was full, and the
+global router sent the arm north round the row on M4 and M5: 169 um of
+net for 92 um of span, 95 ps of slew at SS and 27 ps of delay at its
+third-level buffer over the other seven. The tree stage's trial route and
+the global-route stage are therefore resistance-aware
+(``global_route -resistance_aware``), which puts the long tree nets on M6
+and M7. On R17's placement that routes the
+same net straight on M6 (91.8 um, 30 ps of slew at SS on the tree stage's
+trial route).
+
 The arms of the first two levels are longer than 60 um (146.3 um and
 105.6 um of net for the two arms together). A repeater in each would add a
 stage to every path, about 30 ps at SS, where the latest sink already
@@ -117,10 +131,10 @@ the whole block globally, with the layer adjustments of the global-route
 stage, and reads the tree's delays from those routes
 (``estimate_parasitics -global_routing``). Each mid buffer and clock gate
 is then measured by the latest register or macro pin under it at SS. The
-target is the latest item before balancing, and an early item gets as
-many BUFx4f in series at its input as its gap holds, rounded to the
-nearest (a BUFx4f adds about 15 ps at SS). A second round adds one more
-where more than half a buffer is left. Each round routes the new nets
+target is the latest item before balancing, but no less than 383 ps, and
+an early item gets as many BUFx4f in series at its input as its gap
+holds, rounded to the nearest (a BUFx4f adds about 15 ps at SS). A
+second round adds one more where more than half a buffer is left. Each round routes the new nets
 incrementally before it reads the delays again. R12 padded on placement
 estimates, one buffer a round wherever an item was more than 12 ps early;
 on R13's first trial route that rule raised the target with its
@@ -133,6 +147,51 @@ skew) and 214.2 to 255.4 ps at FF (41.2 ps), and its root, feed, H-tree and
 branch nets carry at most 56.9 ps of slew at SS (``runs/closure.rst``,
 R13). The routed delays came out lower than the trial route's, by about
 20 ps at the latest sink, and alike across the tree, so the balance held.
+
+The target's floor of 383 ps is R13's target. The whole tree follows the
+target, so it sets both ends of the window's miss, and below it the fast
+corner falls faster than the slow one gains: a padding buffer keeps about
+two thirds of its delay at FF (14 to 17 ps at SS, 9 to 10 ps at FF).
+R17's detoured arm put its latest item, and with it the target, at
+409.9 ps, 26 ps over R13's, and the stage padded 675 buffers. Its tree
+then read 346.3 to 402.1 ps at SS and 235.0 to 283.4 ps at FF on the
+final database, and had done so since the detailed route (401.7 ps at SS
+before the repair stage).
+
+On R17's scan-stitched placement with the resistance-aware route, the
+items read 304.3 to 350.8 ps at SS before balancing, so the floor is the
+target. The stage pads 749 buffers in two rounds and leaves the items at
+375.6 to 392.5 ps. Measured on a global route of the whole block
+(``make tree-stages`` with ``TREE_PARASITICS=global_route``), the tree
+reads:
+
+.. list-table:: Core insertion on a global route (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree
+     - SS
+     - FF
+     - Padding buffers
+   * - R17's tree, route without the option
+     - 378.7 to 421.7
+     - 258.0 to 297.3
+     - 675
+   * - resistance-aware route, no floor
+     - 319.9 to 357.9
+     - 215.3 to 240.9
+     - 292
+   * - resistance-aware route, floor of 383 ps
+     - 351.0 to 388.4
+     - 235.6 to 258.8
+     - 749
+
+R17's final tree came out 19.6 ps under this estimate at its latest SS
+sink and 23.0 ps under at its earliest FF sink. With the same offsets the
+floored tree would end at 368.8 ps at SS and 212.6 ps at FF, at the
+listed figures within a few picoseconds, and the tree without the floor
+at 338.3 and 192.3 ps. The offsets are R17's and have not been checked on
+a routed tree of this flow.
 
 The rest of the tree keeps R12's rules:
 
@@ -164,7 +223,10 @@ The rest of the tree keeps R12's rules:
 
 Clock nets are estimated on M6 and M7, M6 for horizontal and M7 for
 vertical wire (``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um), and
-routed on M4 to M7. The root, H-tree and branch nets, which carry the long
+routed on M4 to M7. Resistance-aware global routing puts the root, feed,
+H-tree and branch nets on M6 and M7. On R17's placement the branch nets
+then have 2,761 of their 2,841 um on M6 and M7, where without it M4 and
+M5 took 2,740 of 2,863 um (about 20 ohm/um). The root, H-tree and branch nets, which carry the long
 wires, get a non-default rule with double spacing on M6 and M7
 (``clock_double_spacing``). In R5 the tree was estimated on M5
 (19 ohm/um): the one mid buffer that needed no padding, on the longest
@@ -229,6 +291,12 @@ and exits non-zero on any miss. A check that finds nothing to measure fails.
        insertion and the skew over every register clock pin and every macro
        clock pin, the sink count, and sinks that no clock reaches. Derates are
        removed, since the window belongs to the tree.
+   * - ``make tree-stages``
+     - ``scripts/tree_stages.tcl`` and ``scripts/tree_stages.py``: the
+       core clock's arrival and slew at the input of every tree cell and
+       sink, a table by stage, the paths of the latest and earliest sinks,
+       and a row per third-level subtree. It fails when a corner has no
+       table or a pin has no core clock arrival.
    * - ``make gray-report``
      - ``scripts/gray_report.tcl``: the six-bit synchronizers inside each
        elastic buffer (the instance above the two-clock register file), their

@@ -401,11 +401,16 @@ detailed_placement
 # block, with the layer adjustments of the global-route stage, and not from
 # placement estimates: R12's tree stage padded on estimates that put the
 # trunk net's far end 12 ps early, and its skew at SS came out at 91.9 ps.
-# The routes serve only this stage; the global-route stage routes again.
+# The routes serve only this stage; the global-route stage routes again,
+# with the same options, so that the padding holds there.
+# The route is resistance-aware, which puts the tree's long nets on M6 and
+# M7. Without it they took M4 and M5, and an arm across the burst buffers,
+# where M6 is the only horizontal layer, detoured round a full M6 and set
+# the padding target for the whole tree (R17: 26 ps late).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 30 -allow_congestion -verbose
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
 estimate_parasitics -global_routing
 set sinks [clock_sinks]
 
@@ -449,24 +454,31 @@ tree_nets_report
 # BRANCH BALANCING
 # Each mid buffer and clock gate is an item of the branch level, measured by
 # the latest register or macro pin under it at SS. The target is the latest
-# item before balancing, and an early item gets as many BUFx4f in series at
-# its input as its gap holds, rounded to the nearest (about 15 ps each at
-# SS). A later round adds one more where a gap of more than half a buffer
-# is left. Each round routes the new nets incrementally and reads the
-# delays again. In R13's first trial each round padded every item more than
-# 12 ps early with one buffer and took the latest as the target, and the
-# overshoots raised the target round by round (381.2 to 421.5 ps in seven
-# rounds).
+# item before balancing, but no less than 383 ps, and an early item gets as
+# many BUFx4f in series at its input as its gap holds, rounded to the
+# nearest (about 15 ps each at SS). A later round adds one more where a gap
+# of more than half a buffer is left. Each round routes the new nets
+# incrementally and reads the delays again. In R13's first trial each round
+# padded every item more than 12 ps early with one buffer and took the
+# latest as the target, and the overshoots raised the target round by round
+# (381.2 to 421.5 ps in seven rounds).
+# R13 was balanced at 383.6 ps on its trial route, and its routed tree sat
+# at the figures that the window's miss is listed with (368.6 ps latest at
+# SS, 214.2 ps earliest at FF). A lower target takes the fast corner under
+# them sooner than it helps the slow one, because a padding buffer keeps
+# only about two thirds of its delay at FF.
 set pad_cell BUFx4f_ASAP7_75t_SL
 set pad_delay 15e-12
 set pad_rounds 4
+set pad_floor 383e-12
 
 set pad_master [[ord::get_db] findMaster $pad_cell]
 set pad_index 0
 set latest [item_latest $sinks]
-set target [tcl::mathfunc::max {*}[dict values $latest]]
-puts [format "core tree before balancing: items %.1f to %.1f ps at SS, global-route parasitics" \
-    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {$target * 1e12}]]
+set target [tcl::mathfunc::max $pad_floor {*}[dict values $latest]]
+puts [format "core tree before balancing: items %.1f to %.1f ps at SS, global-route parasitics, target %.1f ps" \
+    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}] [expr {$target * 1e12}]]
 write_db $build/4_1_cts_unbalanced.odb
 set ranked [lsort -real -stride 2 -index 1 $latest]
 foreach {name time} [concat [lrange $ranked 0 19] [lrange $ranked end-19 end]] {

@@ -10,11 +10,13 @@ set report [open $build/5_1_grt.rpt w]
 # spacing and shorts beside pins. M2 and M3 therefore keep more of their
 # tracks free for pin access. global_route fails on any overflow left after
 # its iterations, and the congestion report then holds the overflowing edges.
+# The route is resistance-aware like the tree stage's trial route, on whose
+# delays the tree was padded.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -guide_file $build/5_1_grt.guide \
-    -congestion_iterations 50 \
+    -congestion_iterations 50 -resistance_aware \
     -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
