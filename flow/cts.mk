@@ -11,7 +11,8 @@ CTS_CASES    := $(CTS_ROOT)/tests/cases/clock_tree
 CTS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CTS_ENV      := FLOW_ROOT=$(CTS_ROOT) PROJECT_ROOT=$(CTS_ROOT) CTS_BUILD=$(CTS_BUILD)
 
-.PHONY: cts-stock clock-report gray-report clock-report-bad gray-report-bad tree-stages
+.PHONY: cts-stock clock-report gray-report clock-report-bad gray-report-bad tree-stages \
+	clock-report-listed clock-report-listed-bad
 
 # The tree itself is the cts stage of route.mk (flow/scripts/cts.tcl). The
 # tree builder alone is kept for comparison, on the placed database.
@@ -33,6 +34,21 @@ clock-report: $(CTS_DB)
 	done; \
 	python3 $(CTS_ROOT)/scripts/clock_loss.py $(basename $(CTS_DB))_clock_SS.tsv $(basename $(CTS_DB))_clock_FF.tsv || status=1; \
 	exit $$status
+
+# LISTED FIGURES
+# The core window is a listed miss, and the tree must stay within the figures
+# it is listed with. Reads the reports of clock-report, which runs first.
+clock-report-listed:
+	python3 $(CTS_ROOT)/scripts/clock_listed.py $(basename $(CTS_DB))_clock_SS.rpt $(basename $(CTS_DB))_clock_FF.rpt
+
+# R17's report lines (release 1.3, latest sink 402.1 ps at SS) must fail.
+clock-report-listed-bad:
+	@if python3 $(CTS_ROOT)/scripts/clock_listed.py $(CTS_CASES)/listed_bad_SS.rpt $(CTS_CASES)/listed_bad_FF.rpt \
+		> $(CTS_BUILD)/bad_listed_clock.log; then \
+		echo "clock-report-listed-bad: the check passed R17's tree"; exit 1; fi
+	@grep -qF "SS max_ps 402.1 beyond 368.8" $(CTS_BUILD)/bad_listed_clock.log || \
+		{ echo "clock-report-listed-bad: the SS miss is not named"; exit 1; }
+	@echo "clock-report-listed-bad: failed as expected"
 
 # TREE STAGES AT SS AND FF
 # Arrival and slew at every core tree cell and sink, with the path of the

@@ -13,7 +13,7 @@ SIGNOFF_LOGS  := build/signoff/own
 ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
 OWN_CHECKS := scan-shift-final scan-shift-final-bad scan-enable scan-enable-bad reset-x \
-	clock-report clock-report-bad gray-report gray-report-bad \
+	clock-report clock-report-bad clock-report-listed clock-report-listed-bad gray-report gray-report-bad \
 	layout-figures layout-figures-bad floorplan-check floorplan-check-frozen floorplan-check-bad \
 	lane-pins lane-pins-bad port-timing port-timing-bad
 
