@@ -99,16 +99,11 @@ arrive a few picoseconds apart; the balancing below takes that up.
 The south arms of the third level run at y = 53.3 um, inside the row of
 burst buffers. The macros block M1 to M4, so such an arm can cross a
 macro only on M6, which it shares with every signal that crosses the row.
-The west arm of the lower-right second-level net crosses burst buffers 3
-and 4 (33 um of macro). In R17 that stretch of M6 was full, and the
-global router sent the arm north round the row on M4 and M5: 169 um of
-net for 92 um of span, 95 ps of slew at SS and 27 ps of delay at its
-third-level buffer over the other seven. The tree stage's trial route and
-the global-route stage are therefore resistance-aware
-(``global_route -resistance_aware``), which puts the long tree nets on M6
-and M7. On R17's placement that routes the
-same net straight on M6 (91.8 um, 30 ps of slew at SS on the tree stage's
-trial route).
+Where that M6 is full, a route that ignores wire resistance sends the arm
+round the row on M4 and M5, at about 20 ohm/um and nearly twice its span.
+The tree stage's trial route and the global-route stage are therefore
+resistance-aware (``global_route -resistance_aware``), which puts the long
+tree nets on M6 and M7.
 
 The arms of the first two levels are longer than 60 um (146.3 um and
 105.6 um of net for the two arms together). A repeater in each would add a
@@ -133,8 +128,8 @@ stage, and reads the tree's delays from those routes
 is then measured by the latest register or macro pin under it at SS. The
 target is the latest item before balancing, but no less than 383 ps, and
 an early item gets as many BUFx4f in series at its input as its gap
-holds, rounded to the nearest (a BUFx4f adds about 15 ps at SS). A
-second round adds one more where more than half a buffer is left. Each round routes the new nets
+holds whole (a BUFx4f adds 14 to 17 ps at SS, counted as 16). Later
+rounds add one more where more than half a buffer is left. Each round routes the new nets
 incrementally before it reads the delays again. R12 padded on placement
 estimates, one buffer a round wherever an item was more than 12 ps early;
 on R13's first trial route that rule raised the target with its
@@ -148,50 +143,15 @@ branch nets carry at most 56.9 ps of slew at SS (``runs/closure.rst``,
 R13). The routed delays came out lower than the trial route's, by about
 20 ps at the latest sink, and alike across the tree, so the balance held.
 
-The target's floor of 383 ps is R13's target. The whole tree follows the
-target, so it sets both ends of the window's miss, and below it the fast
-corner falls faster than the slow one gains: a padding buffer keeps about
-two thirds of its delay at FF (14 to 17 ps at SS, 9 to 10 ps at FF).
-R17's detoured arm put its latest item, and with it the target, at
-409.9 ps, 26 ps over R13's, and the stage padded 675 buffers. Its tree
-then read 346.3 to 402.1 ps at SS and 235.0 to 283.4 ps at FF on the
-final database, and had done so since the detailed route (401.7 ps at SS
-before the repair stage).
-
-On R17's scan-stitched placement with the resistance-aware route, the
-items read 304.3 to 350.8 ps at SS before balancing, so the floor is the
-target. The stage pads 749 buffers in two rounds and leaves the items at
-375.6 to 392.5 ps. Measured on a global route of the whole block
-(``make tree-stages`` with ``TREE_PARASITICS=global_route``), the tree
-reads:
-
-.. list-table:: Core insertion on a global route (ps)
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Tree
-     - SS
-     - FF
-     - Padding buffers
-   * - R17's tree, route without the option
-     - 378.7 to 421.7
-     - 258.0 to 297.3
-     - 675
-   * - resistance-aware route, no floor
-     - 319.9 to 357.9
-     - 215.3 to 240.9
-     - 292
-   * - resistance-aware route, floor of 383 ps
-     - 351.0 to 388.4
-     - 235.6 to 258.8
-     - 749
-
-R17's final tree came out 19.6 ps under this estimate at its latest SS
-sink and 23.0 ps under at its earliest FF sink. With the same offsets the
-floored tree would end at 368.8 ps at SS and 212.6 ps at FF, at the
-listed figures within a few picoseconds, and the tree without the floor
-at 338.3 and 192.3 ps. The offsets are R17's and have not been checked on
-a routed tree of this flow.
+The target's floor of 383 ps holds the tree at the figures that the
+window's miss is listed with (no sink later than 368.8 ps at SS, none
+earlier than 214.4 ps at FF), which a tree balanced at 383 ps on its trial
+route gave before (R13). The whole tree follows the target, so it sets
+both ends of the miss, and below it the fast corner falls faster than the
+slow one gains: a padding buffer keeps about two thirds of its delay at
+FF (14 to 17 ps at SS, 9 to 10 ps at FF). The own check
+``clock-report-listed`` holds the final tree to those figures. The trial
+figures of this rule are in ``runs/closure.rst`` (R18).
 
 The rest of the tree keeps R12's rules:
 
@@ -224,9 +184,7 @@ The rest of the tree keeps R12's rules:
 Clock nets are estimated on M6 and M7, M6 for horizontal and M7 for
 vertical wire (``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um), and
 routed on M4 to M7. Resistance-aware global routing puts the root, feed,
-H-tree and branch nets on M6 and M7. On R17's placement the branch nets
-then have 2,761 of their 2,841 um on M6 and M7, where without it M4 and
-M5 took 2,740 of 2,863 um (about 20 ohm/um). The root, H-tree and branch nets, which carry the long
+H-tree and branch nets on M6 and M7. The root, H-tree and branch nets, which carry the long
 wires, get a non-default rule with double spacing on M6 and M7
 (``clock_double_spacing``). In R5 the tree was estimated on M5
 (19 ohm/um): the one mid buffer that needed no padding, on the longest
@@ -291,6 +249,11 @@ and exits non-zero on any miss. A check that finds nothing to measure fails.
        insertion and the skew over every register clock pin and every macro
        clock pin, the sink count, and sinks that no clock reaches. Derates are
        removed, since the window belongs to the tree.
+   * - ``make clock-report-listed``
+     - ``scripts/clock_listed.py``: the core tree in clock-report's SS and
+       FF reports against the figures of its listed miss (latest sink at
+       most 368.8 ps at SS, earliest at least 214.4 ps at FF, skew at most
+       80 ps). A missing corner or an unreadable report fails.
    * - ``make tree-stages``
      - ``scripts/tree_stages.tcl`` and ``scripts/tree_stages.py``: the
        core clock's arrival and slew at the input of every tree cell and
@@ -309,6 +272,9 @@ and exits non-zero on any miss. A check that finds nothing to measure fails.
      - the clock report with lane 0 held to 60 ps
        (``tests/cases/clock_tree``), and on a copy of the tree with one lane 0
        register cut off its leaf; both must fail and name the miss
+   * - ``make clock-report-listed-bad``
+     - the listed-figure check on R17's report lines (latest sink 402.1 ps
+       at SS), which must fail and name the SS miss
    * - ``make gray-report-bad``
      - the Gray report with a 5 ps spread limit, which must fail on every bus
 
