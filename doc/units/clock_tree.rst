@@ -128,8 +128,8 @@ stage, and reads the tree's delays from those routes
 is then measured by the latest register or macro pin under it at SS. The
 target is the latest item before balancing, but no less than 383 ps, and
 an early item gets as many BUFx4f in series at its input as its gap
-holds whole (a BUFx4f adds 14 to 17 ps at SS, counted as 16). Later
-rounds add one more where more than half a buffer is left. Each round routes the new nets
+holds, rounded to the nearest (a BUFx4f adds 14 to 17 ps at SS, counted
+as 15). Later rounds add one more where more than half a buffer is left. Each round routes the new nets
 incrementally before it reads the delays again. R12 padded on placement
 estimates, one buffer a round wherever an item was more than 12 ps early;
 on R13's first trial route that rule raised the target with its

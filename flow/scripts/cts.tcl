@@ -455,10 +455,9 @@ tree_nets_report
 # Each mid buffer and clock gate is an item of the branch level, measured by
 # the latest register or macro pin under it at SS. The target is the latest
 # item before balancing, but no less than 383 ps, and an early item gets as
-# many BUFx4f in series at its input as its gap holds whole (14 to 17 ps
-# each at SS, counted as 16). A later round adds one more where a gap of
-# more than half a buffer is left. Rounding the first count to the nearest
-# let items with five or six buffers overshoot the target by up to 14 ps. Each round routes the new nets
+# many BUFx4f in series at its input as its gap holds, rounded to the
+# nearest (about 15 ps each at SS). A later round adds one more where a gap
+# of more than half a buffer is left. Each round routes the new nets
 # incrementally and reads the delays again. In R13's first trial each round
 # padded every item more than 12 ps early with one buffer and took the
 # latest as the target, and the overshoots raised the target round by round
@@ -469,7 +468,7 @@ tree_nets_report
 # them sooner than it helps the slow one, because a padding buffer keeps
 # only about two thirds of its delay at FF.
 set pad_cell BUFx4f_ASAP7_75t_SL
-set pad_delay 16e-12
+set pad_delay 15e-12
 set pad_rounds 4
 set pad_floor 383e-12
 
@@ -489,7 +488,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     set padded 0
     global_route -start_incremental
     dict for {name time} $latest {
-        set count [expr {$round == 0 ? int(floor(($target - $time) / $pad_delay)) : ($target - $time > $pad_delay / 2)}]
+        set count [expr {$round == 0 ? int(round(($target - $time) / $pad_delay)) : ($target - $time > $pad_delay / 2)}]
         set item [$block findInst $name]
         lassign [$item getLocation] x y
         for {set pad 0} {$pad < $count} {incr pad} {
