@@ -53,7 +53,7 @@ Figures are R17's, from the release reading at 64934c5 (`signoff run signoff/gre
 | Power, workload at 800 MHz, TT | reported | 96.1 mW (R16: 95.6), of which the SRAM macros' share is their Liberty estimate | release 1.3 reading (`power`) |
 | Timing models against flat timing | within 2 ps without derates | within 2 ps at SS and FF on 12 arcs each (PORT TIMING PASS) | own check `port-timing` ([runs/port_timing.txt](runs/port_timing.txt)) |
 | Hand-off views rebuilt against the committed ones | equal | pass (7 of 7) | release 1.3 reading (`rebuilt`) |
-| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 9.5 minutes alone on a clean clone of c102651 (9 of 9, with the three added equalizer sets), 8.6 on 7092187, 10.1 on 52bd50d and 9.0 on 18b02cc beside the layout runs | CI on c102651, 7092187, 52bd50d and 18b02cc |
+| CI, clean checkout, empty HOME | passes, near 20 minutes | passes; 10.6 minutes on a clean clone of 6cd155b (9 of 9, with the equalizer's level-end pieces) beside R18's tree stage, 9.5 minutes alone on c102651, 8.6 on 7092187 | CI on 6cd155b, c102651 and 7092187 |
 
 Closed in release 1.3: its sign-off by the sign-off command (`SIGNOFF PASS` in both runs), the four faults of design review rows R16-1 to R16-4, the slew miss of R16 (final-stage swap), and the `scan_en` and frozen-floorplan targets as failing own checks. Earlier releases closed CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
@@ -74,7 +74,7 @@ The build needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Op
 
 ## Test command
 
-`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches (for the equalizer: its channel check, 5,241 model bursts without a bit error over starting phases, offsets, tap counts, two channels and the ends of the specified input levels through the float channel as the level rule states it, and 40 bursts at 3 times nominal 16QAM, of which some must show errors; its eight committed RTL vector sets; and six pieces of 800 bursts each drawn at the ends of the specified input levels with 3 to 6 feedforward taps, written from fixed seeds at test time and run in Verilator, with every hard decision checked against the transmitted bits; `taps4` counts as a listed miss only while its one error is burst 9's), the four-state reset simulation, the equivalence proof of the surviving mutant with its failing cases (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores, 48 GB) a clean clone of c102651 (release 1.3's RTL with the equalizer sets `levels4`, `levels6` and `phase4`) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 568 s (9.5 minutes) with nothing beside it: global placement 471 s, the mutant proof 184 s, the function sign-off groups 181 s, the unit testbenches 149 s. Earlier readings: 9.0 minutes on 18b02cc beside R17's repair stage (unit testbenches 96 s), 9.8 minutes on 4221359 (release 1.3's first RTL) beside R16's layout, 10.7 minutes on 1cd15b5 (release 1.2, 13 checks with revision 1's patched copy), 5.8 minutes alone on fdcd772; before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time, CI took 25.6 to 40.1 minutes ([runs/closure.rst](runs/closure.rst)). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
+`make ci` runs what CI runs, and `.ci/run` calls it. It runs the sign-off command's lock, design, bench, mutation and coverage checks, the unit testbenches (for the equalizer: its channel check, 5,241 model bursts without a bit error over starting phases, offsets, tap counts, two channels and the ends of the specified input levels through the float channel as the level rule states it, and 40 bursts at 3 times nominal 16QAM, of which some must show errors; its eight committed RTL vector sets; and six pieces of 800 bursts each drawn at the ends of the specified input levels with 3 to 6 feedforward taps, written from fixed seeds at test time and run in Verilator, with every hard decision checked against the transmitted bits; `taps4` counts as a listed miss only while its one error is burst 9's), the four-state reset simulation, the equivalence proof of the surviving mutant with its failing cases (`make mutant-proof`), synthesis, floorplan and global placement with the flow's own checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its failing case. The checks run side by side, each in a make of its own with its log in `build/ci`, and the run ends with a table that names any check that failed. On the present machine (AMD EPYC, 15 cores, 48 GB) a clean clone of 6cd155b (the equalizer's level scaling and level-end pieces, R18's tree stage) with an empty HOME passed (`ci: 9 passed, 0 failed`) in 634 s (10.6 minutes) beside R18's tree stage: global placement 530 s, the unit testbenches 194 s, the function sign-off groups 193 s, the mutant proof 177 s. Earlier readings: 9.5 minutes alone on c102651, 9.0 minutes on 18b02cc beside R17's repair stage (unit testbenches 96 s), 9.8 minutes on 4221359 (release 1.3's first RTL) beside R16's layout, 10.7 minutes on 1cd15b5 (release 1.2, 13 checks with revision 1's patched copy), 5.8 minutes alone on fdcd772; before R12's flow, whose global placement no longer rebuilds synthesis's buffer trees one net at a time, CI took 25.6 to 40.1 minutes ([runs/closure.rst](runs/closure.rst)). The spare cells are placed inside the global-placement stage, so CI's early sign-off run and floorplan check judge them too.
 
 ## Build and views
 
