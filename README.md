@@ -2,6 +2,15 @@
 
 Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
 
+## Next release (run R18, being built)
+
+The head carries two mends over release 1.3, for one new layout, R18. It is not signed off yet; release 1.3 (below) stays the signed-off release until it is.
+
+- The equalizer's filter gain follows the input level in octaves from the second preamble pass on (bed5639), so every data decision is right at the ends of the specified input levels with 3 to 6 feedforward taps. The unit test's six level-end pieces (4,800 bursts, 1,500 of them QPSK at 1.8 times nominal with six taps) fail on release 1.3's RTL (8 wrong bursts) and pass on the head, and the channel check now uses the float channel with the real echo gains that the level rule states.
+- The core tree's long nets are routed resistance-aware in the tree stage's trial route and in the global route, and the padding target is at least 383 ps (65c4a59). R17's tree was about 30 ps late because one H-tree arm detoured round a full M6 over burst buffers 3 and 4 and set the padding target for the whole tree ([runs/closure.rst](runs/closure.rst), R18). The own check `clock-report-listed` holds the final tree to the figures of the window's listed miss (no sink later than 368.8 ps at SS, none earlier than 214.4 ps at FF) and fails on R17's.
+
+R18 is a clean clone of 33ec631 from an empty build folder at eight threads. At this commit it has passed synthesis (102,087 cells), placement, the tree stage (747 padding buffers), global route (0 overflow, timing met after repair, design area 32,836 um2 against R17's 32,837) and the detailed route (30,579 markers to 0), and its repair stage was routing. On the extraction before the repair stage, setup and hold are met and the core tree reads 324.6 to 372.6 ps at SS and 218.7 to 246.7 ps at FF: 29 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.8 ps later than the listed 368.8 ps at SS. The final stage, GDS, views, the own checks and both sign-off runs are still to run on it.
+
 ## Release 1.3 (run R17)
 
 **Release 1.3 is commit 64934c5 (run R17). The sign-off command passes it: the release reading ended `SIGNOFF PASS greigite_bdm: 30 passed; not applicable: frozen, antenna, levels, faults`, and so did `make signoff` on the same build. The design is not signed off as a whole, since two of the project's own checks miss (listed below).** Run R17 is a clean clone of 44c2090 with an empty build folder, eight threads: synthesis 101,940 cells (R16: 99,460), global placement 52.7%, 0 global-route overflow, 0 markers after both detailed routes, routed utilization 54.02%. Its first sign-off run failed `drc` and `lvs` because the final stage's slew check extracted the layout before writing it, which drops the router's patches; with the extraction in a session of its own (52bd50d) the final stage, GDS and views were built again on R17's repair-stage database, and the views are committed at 8002681. The readings are on that build, in the same clone fast-forwarded to 64934c5, whose `rtl/` equals 44c2090's and whose `flow/` differs only in that final-stage fix (`tb/` and `model/` gained the bench's decision check and the channel check's cases after 44c2090; neither enters the layout). The first reading, at 8002681, failed on `record` alone (cell area 13,871 um2 against R16's recorded 13,557, 2.3% where 2% is allowed); the record's synthesis count and cell area were then renewed from R17 (`--only size` and `--only placement` with `--record`). At 64934c5, `signoff run signoff/greigite_bdm.toml --release -j 11 --out build/signoff/release2` ended `SIGNOFF PASS` in 45 minutes, every group passing, `record` 16 of 16, and `make signoff JOBS=11` (out folder `build/signoff/full`; no stage rebuilt, since every content stamp matched) ended with the same verdict and figures in 38 minutes, its own checks failing `clock-report` and `floorplan-check-frozen` alone. The own checks pass but two listed misses (rows in [signoff/pending](signoff/pending)): `clock-report` (the core insertion window, missed by four constructions of the tree) and `floorplan-check-frozen` (routed utilization 54.02% against 53% +/- 1, 0.02 points over, at the outline fixed for the smaller frozen RTL).
@@ -59,7 +68,7 @@ Closed in release 1.3: its sign-off by the sign-off command (`SIGNOFF PASS` in b
 
 Open:
 - Routed utilization 54.02% against 53% +/- 1 (row `floorplan_utilization_frozen`, own check `floorplan-check-frozen`): release 1.3's RTL is larger than the frozen RTL that fixed the outline. No attempt to recover the 12 um2 that separate it from 54.00% has been made. The largest shares of cell area are the scan flops (3,758 um2) and XNOR2x2 (8,497 cells, 1,363 um2; read from R17's final database), whose only smaller twin is an `xp` cell, which the flow bars as the platform does. Smaller cells change footprints and pins, so an area recovery needs a new layout or an ECO with a route of the touched nets on the routed database.
-- `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), an own check): the latest sink arrives at 402.1 ps at SS, and at FF the tree lies at 235.0 to 283.4 ps (R17; skew 55.8 and 48.4 ps, met). At FF every core path loses 109.5 to 127.0 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners; four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
+- `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), own checks `clock-report` and, for the listed figures, `clock-report-listed`). R18 before its repair stage reads 324.6 to 372.6 ps at SS, 3.8 ps over the listed 368.8 ps, and 218.7 to 246.7 ps at FF. Release 1.3: the latest sink arrives at 402.1 ps at SS, and at FF the tree lies at 235.0 to 283.4 ps (R17; skew 55.8 and 48.4 ps, met). At FF every core path loses 109.5 to 127.0 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners; four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to about 73 um away, and a spare cluster far from any leaf gets no leaf of its own in the tree stage (design review row R13-4). The H-tree's third-level nets carry 3 to 11 branch buffers and the moves off macros unmatch two arms, which the branch padding takes up (rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, prints no arrival for a sink without a data path (the spare flops), and routes the whole block a second time (56 minutes of route in R17). A metal-only change needs an incremental route of the touched nets alone; release 1.2's loaded and swept the whole block (44.7 minutes, 39.2 GB for 152 nets).
 - `make signoff` from an empty build folder takes about 3 hours 30 minutes to the views, and the sign-off run and own checks about 45 minutes more on the present machine (R17).
