@@ -207,13 +207,13 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 33,037 um2, 54.0%
    * - R18
      - 33ec631 (clean clone)
-     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to the repair stage's route, final stage, views and sign-off still to run
-     - 0.0 (extracted, before the repair stage)
+     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to the final stage; GDS, views and sign-off still to run
+     - 0.0 (extracted, after the repair stage)
      - 0
-     - 0.0 (extracted, before the repair stage)
+     - 0.0 (extracted, after the repair stage)
      - 0
-     - 0 router markers after the detailed route
-     - 32,836 um2 of design area after global route (R17: 32,837)
+     - 0 router markers after both routes
+     - 33,014 um2, 53.99%
    * - CTS1
      - R1 database
      - clock tree trial

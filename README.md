@@ -9,7 +9,9 @@ The head carries two mends over release 1.3, for one new layout, R18. It is not 
 - The equalizer's filter gain follows the input level in octaves from the second preamble pass on (bed5639), so every data decision is right at the ends of the specified input levels with 3 to 6 feedforward taps. The unit test's six level-end pieces (4,800 bursts, 1,500 of them QPSK at 1.8 times nominal with six taps) fail on release 1.3's RTL (8 wrong bursts) and pass on the head, and the channel check now uses the float channel with the real echo gains that the level rule states.
 - The core tree's long nets are routed resistance-aware in the tree stage's trial route and in the global route, and the padding target is at least 383 ps (65c4a59). R17's tree was about 30 ps late because one H-tree arm detoured round a full M6 over burst buffers 3 and 4 and set the padding target for the whole tree ([runs/closure.rst](runs/closure.rst), R18). The own check `clock-report-listed` holds the final tree to the figures of the window's listed miss (no sink later than 368.8 ps at SS, none earlier than 214.4 ps at FF) and fails on R17's.
 
-R18 is a clean clone of 33ec631 from an empty build folder at eight threads. At this commit it has passed synthesis (102,087 cells), placement, the tree stage (747 padding buffers), global route (0 overflow, timing met after repair, design area 32,836 um2 against R17's 32,837) and the detailed route (30,579 markers to 0), and its repair stage was routing. On the extraction before the repair stage, setup and hold are met and the core tree reads 324.6 to 372.6 ps at SS and 218.7 to 246.7 ps at FF: 29 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.8 ps later than the listed 368.8 ps at SS. The final stage, GDS, views, the own checks and both sign-off runs are still to run on it.
+R18 is a clean clone of 33ec631 from an empty build folder at eight threads: synthesis 102,087 cells, the tree stage 747 padding buffers, global route 0 overflow with timing met after repair (design area 32,836 um2 against R17's 32,837), the detailed route 30,579 markers to 0, the repair stage's route 0 violations, 1,530 hold cells of 155.9 um2 (R17: 1,713 of 174.4), setup and hold met in both modes on its extraction, and 2 drivers swapped to SLVT by the final stage. On its final database the own checks read routed utilization 53.99% (cells and taps 14,062 um2; `floorplan-check-frozen` passes, where R17 read 54.02%), layout figures 54.0% and SLVT share 1.97%, and the core tree 324.6 to 372.5 ps at SS (skew 47.9 ps) and 218.7 to 247.0 ps at FF (skew 28.3 ps): 29.6 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.7 ps past the listed 368.8 ps at SS, so `clock-report-listed` fails (row `clock_insertion_listed` in [signoff/pending](signoff/pending)). Its GDS and views were being built when this was written; the other own checks and both sign-off runs are still to run on it, so none of R18's figures is signed off.
+
+![Run R18, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout_r18.png)
 
 ## Release 1.3 (run R17)
 
@@ -67,8 +69,8 @@ Figures are R17's, from the release reading at 64934c5 (`signoff run signoff/gre
 Closed in release 1.3: its sign-off by the sign-off command (`SIGNOFF PASS` in both runs), the four faults of design review rows R16-1 to R16-4, the slew miss of R16 (final-stage swap), and the `scan_en` and frozen-floorplan targets as failing own checks. Earlier releases closed CI near 20 minutes, setup and hold at every corner, the clock-pin slew, the power grid and static drop, the hand-off views, the Gray-bus report, the integration notes and the PHY lane view.
 
 Open:
-- Routed utilization 54.02% against 53% +/- 1 (row `floorplan_utilization_frozen`, own check `floorplan-check-frozen`): release 1.3's RTL is larger than the frozen RTL that fixed the outline. No attempt to recover the 12 um2 that separate it from 54.00% has been made. The largest shares of cell area are the scan flops (3,758 um2) and XNOR2x2 (8,497 cells, 1,363 um2; read from R17's final database), whose only smaller twin is an `xp` cell, which the flow bars as the platform does. Smaller cells change footprints and pins, so an area recovery needs a new layout or an ECO with a route of the touched nets on the routed database.
-- `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), own checks `clock-report` and, for the listed figures, `clock-report-listed`). R18 before its repair stage reads 324.6 to 372.6 ps at SS, 3.8 ps over the listed 368.8 ps, and 218.7 to 246.7 ps at FF. Release 1.3: the latest sink arrives at 402.1 ps at SS, and at FF the tree lies at 235.0 to 283.4 ps (R17; skew 55.8 and 48.4 ps, met). At FF every core path loses 109.5 to 127.0 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners; four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
+- Routed utilization 54.02% against 53% +/- 1 (row `floorplan_utilization_frozen`, own check `floorplan-check-frozen`; R18 reads 53.99% and passes, not yet signed off): release 1.3's RTL is larger than the frozen RTL that fixed the outline. No attempt to recover the 12 um2 that separate it from 54.00% has been made. The largest shares of cell area are the scan flops (3,758 um2) and XNOR2x2 (8,497 cells, 1,363 um2; read from R17's final database), whose only smaller twin is an `xp` cell, which the flow bars as the platform does. Smaller cells change footprints and pins, so an area recovery needs a new layout or an ECO with a route of the touched nets on the routed database.
+- `core_clk` insertion window at SS and FF (row `clock_insertion_core` of [signoff/pending](signoff/pending), own checks `clock-report` and, for the listed figures, `clock-report-listed`). R18 reads 324.6 to 372.5 ps at SS, 3.7 ps over the listed 368.8 ps, and 218.7 to 247.0 ps at FF (final SPEF, not signed off). Release 1.3: the latest sink arrives at 402.1 ps at SS, and at FF the tree lies at 235.0 to 283.4 ps (R17; skew 55.8 and 48.4 ps, met). At FF every core path loses 109.5 to 127.0 ps from SS against the 70 ps that the window allows, so the window cannot hold at both corners; four constructions of the tree have missed it ([doc/units/clock_tree.rst](doc/units/clock_tree.rst)).
 - The spare flops join the nearest clock leaf, up to about 73 um away, and a spare cluster far from any leaf gets no leaf of its own in the tree stage (design review row R13-4). The H-tree's third-level nets carry 3 to 11 branch buffers and the moves off macros unmatch two arms, which the branch padding takes up (rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, prints no arrival for a sink without a data path (the spare flops), and routes the whole block a second time (56 minutes of route in R17). A metal-only change needs an incremental route of the touched nets alone; release 1.2's loaded and swept the whole block (44.7 minutes, 39.2 GB for 152 nets).
 - `make signoff` from an empty build folder takes about 3 hours 30 minutes to the views, and the sign-off run and own checks about 45 minutes more on the present machine (R17).
