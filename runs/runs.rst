@@ -207,7 +207,7 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 33,037 um2, 54.0%
    * - R18
      - 33ec631 (clean clone)
-     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to the final stage; GDS, views and sign-off still to run
+     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to GDS and views; own checks in part, sign-off still to run
      - 0.0 (extracted, after the repair stage)
      - 0
      - 0.0 (extracted, after the repair stage)
