@@ -9,7 +9,7 @@ The head carries two mends over release 1.3, for one new layout, R18. It is not 
 - The equalizer's filter gain follows the input level in octaves from the second preamble pass on (bed5639), so every data decision is right at the ends of the specified input levels with 3 to 6 feedforward taps. The unit test's six level-end pieces (4,800 bursts, 1,500 of them QPSK at 1.8 times nominal with six taps) fail on release 1.3's RTL (8 wrong bursts) and pass on the head, and the channel check now uses the float channel with the real echo gains that the level rule states.
 - The core tree's long nets are routed resistance-aware in the tree stage's trial route and in the global route, and the padding target is at least 383 ps (65c4a59). R17's tree was about 30 ps late because one H-tree arm detoured round a full M6 over burst buffers 3 and 4 and set the padding target for the whole tree ([runs/closure.rst](runs/closure.rst), R18). The own check `clock-report-listed` holds the final tree to the figures of the window's listed miss (no sink later than 368.8 ps at SS, none earlier than 214.4 ps at FF) and fails on R17's.
 
-R18 is a clean clone of 33ec631 from an empty build folder at eight threads: synthesis 102,087 cells, the tree stage 747 padding buffers, global route 0 overflow with timing met after repair (design area 32,836 um2 against R17's 32,837), the detailed route 30,579 markers to 0, the repair stage's route 0 violations, 1,530 hold cells of 155.9 um2 (R17: 1,713 of 174.4), setup and hold met in both modes on its extraction, and 2 drivers swapped to SLVT by the final stage. On its final database the own checks read routed utilization 53.99% (cells and taps 14,062 um2; `floorplan-check-frozen` passes, where R17 read 54.02%), layout figures 54.0% and SLVT share 1.97%, and the core tree 324.6 to 372.5 ps at SS (skew 47.9 ps) and 218.7 to 247.0 ps at FF (skew 28.3 ps): 29.6 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.7 ps past the listed 368.8 ps at SS, so `clock-report-listed` fails (row `clock_insertion_listed` in [signoff/pending](signoff/pending)). Its GDS and views are built, and the LEF and the six Liberty models in [views/](views/README.rst) are R18's. The other own checks and both sign-off runs are still to run on it, so none of R18's figures is signed off.
+R18 is a clean clone of 33ec631 from an empty build folder at eight threads: synthesis 102,087 cells, the tree stage 747 padding buffers, global route 0 overflow with timing met after repair (design area 32,836 um2 against R17's 32,837), the detailed route 30,579 markers to 0, the repair stage's route 0 violations, 1,530 hold cells of 155.9 um2 (R17: 1,713 of 174.4), setup and hold met in both modes on its extraction, and 2 drivers swapped to SLVT by the final stage. On its final database the own checks read routed utilization 53.99% (cells and taps 14,062 um2; `floorplan-check-frozen` passes, where R17 read 54.02%), layout figures 54.0% and SLVT share 1.97%, and the core tree 324.6 to 372.5 ps at SS (skew 47.9 ps) and 218.7 to 247.0 ps at FF (skew 28.3 ps): 29.6 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.7 ps past the listed 368.8 ps at SS, so `clock-report-listed` fails (row `clock_insertion_listed` in [signoff/pending](signoff/pending)). Its GDS and views are built, and the LEF and the six Liberty models in [views/](views/README.rst) are R18's. `signoff run --only slack,electrical,clocks` on its build (out folder `build/signoff/r18_timing`) passed all three groups: setup (func) +43.2 / +263.4 / +347.7 ps at SS / TT / FF, hold +33.0 / +22.7 / +12.4 ps, worst slew 292.5 ps of 320, clock-pin slew 43.5 ps, port skew 16.5 / 11.8 / 9.4 ps. Setup at every corner, hold at SS and FF and the SS port skew are worse than release 1.3's (+49.5 / +275.0 / +351.1, +35.7 / +13.0, 16.1 ps), which the issue for this release does not allow; slew, clock-pin slew and TT hold are better. The other own checks and both full sign-off runs are still to run on it, so none of R18's figures is signed off.
 
 ![Run R18, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout_r18.png)
 
