@@ -12,7 +12,7 @@ status=0
 python3 tests/unit/equalizer/channel_check.py || status=1
 
 # ONE RTL SET
-# The level-end pieces are generated here first. A piece whose model misses
+# The generated pieces are written here first. A piece whose model misses
 # is still simulated, so the RTL's result is seen too. The committed sets stay
 # on Icarus because Verilator draws other random ready patterns and job gaps.
 # The pieces keep soft_tready high, where both simulators give the same log.
