@@ -30,9 +30,15 @@ LLR_MAX = 127
 
 # INPUT LEVEL
 # From the second pass on, the filter sum is shifted right by 5 to 8 instead of 7,
-# as the first pass's rotated sum (about 270,000 at the nominal input) sets it, so
-# the taps settle between about 0.93 and 1.87 times their nominal size.
-LEVEL_BOUNDS = (18 << 12, 36 << 12, 70 << 12)
+# as the level sum sets it. The level sum adds max + min / 2 of the axis magnitudes
+# of the on-time samples of first-pass symbols 0 to 15, so it measures the input and
+# not the stored taps. Taps that would start the second pass 1.42 times or more
+# above the nominal output are halved at the jump. The rotated sum went through
+# them at the shift of 7, and it is 242,840 when z sits on the nominal points, so
+# the taps are halved when it reaches 344,064 shifted by the chosen shift minus 7.
+LEVEL_SYMBOLS = 16
+LEVEL_BOUNDS = (11 << 7, 22 << 7, 44 << 7)   # about 0.27, 0.54 and 1.08 times nominal
+HALVING_BOUND = 21 << 14
 
 # ACQUISITION (first pass), in enabled cycles from the first issue
 ACQUIRE_SYMBOLS = 16      # first-pass symbols whose z conj(d) is summed
@@ -93,8 +99,24 @@ def trig_octant(cosine, sine, octant):
     return (-cosine if cos_negative else cosine), (-sine if sin_negative else sine)
 
 
-def level_sum_shift(rotated):
-    return FFE_SUM_SHIFT - 2 + sum(1 for bound in LEVEL_BOUNDS if rotated >= bound)
+def level_sum_shift(level_sum):
+    return FFE_SUM_SHIFT - 2 + sum(1 for bound in LEVEL_BOUNDS if level_sum >= bound)
+
+
+def halving(rotated, level_sum):
+    """Taps too large for the chosen shift, from the rotated sum."""
+    shift = level_sum_shift(level_sum) - FFE_SUM_SHIFT
+    return rotated >= (HALVING_BOUND << shift if shift >= 0 else HALVING_BOUND >> -shift)
+
+
+def halve(taps):
+    return [(i >> 1, q >> 1) for i, q in taps]
+
+
+def magnitude(sample):
+    """max + min / 2 of the axis magnitudes of one filter sample."""
+    larger, smaller = sorted((abs(sample[0]), abs(sample[1])), reverse=True)
+    return larger + (smaller >> 1)
 
 
 def level(decision):
@@ -238,6 +260,8 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
     # ACQUISITION STATE
     detector_sum = (0, 0)
     angle = 0
+    level_sum = 0
+    level_count = 0
 
     # LOOP STATE
     phase = 0
@@ -264,6 +288,13 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
             next_phase += angle << (PHASE_BITS - ANGLE_BITS)
         next_phase &= (1 << PHASE_BITS) - 1
 
+        # LEVEL SUM OF THE FIRST PASS
+        at_window = token(cycle - 1)
+        next_level_sum, next_level_count = level_sum, level_count
+        if at_window is not None and not at_window[2] and level_count < LEVEL_SYMBOLS:
+            next_level_sum = level_sum + magnitude(window[1])
+            next_level_count = level_count + 1
+
         # FEEDFORWARD PRODUCTS
         # the RTL registers partial products here and adds them up in the next stage
         next_products = []
@@ -288,7 +319,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         at_sum = token(cycle - 4)
         sum_shift = FFE_SUM_SHIFT
         if at_sum is not None and at_sum[2]:
-            sum_shift = level_sum_shift(detector_sum[0])
+            sum_shift = level_sum_shift(level_sum)
         real = (halves[0] + halves[2]) >> sum_shift
         imag = (halves[1] + halves[3]) >> sum_shift
         next_ffe_out = (saturate(real, FFE_OUT_BITS), saturate(imag, FFE_OUT_BITS))
@@ -398,6 +429,11 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
                     x_i, x_q = data[2 * n + 1 - k]
                     next_ffe[k] = tap_update(ffe[k], ffe_step, (sign(x_i), sign(x_q)))
 
+        # TAP HALVING AT THE JUMP
+        if cycle == JUMP_CYCLE and halving(detector_sum[0], level_sum):
+            next_ffe = halve(next_ffe)
+            next_dfe = halve(next_dfe)
+
         # CLOCK EDGE
         window = next_window
         phase = next_phase
@@ -416,6 +452,7 @@ def equalize(samples, length, modulation, freq_word, taps, mu_shift, kp_shift, k
         error = next_error
         phase_error = next_phase_error
         detector_sum, angle = next_detector_sum, next_angle
+        level_sum, level_count = next_level_sum, next_level_count
         raw = next_raw
         integrator, step = next_integrator, next_step
         error_step = next_error_step

@@ -6,6 +6,7 @@ module eq_adapt #(
     input  wire                clk,
     input  wire                init,
     input  wire [TAP_BITS-1:0] tap_init,
+    input  wire                halve,
     input  wire [3:0]          mu_shift,
     input  wire [9:0]          error_i,
     input  wire [9:0]          error_q,
@@ -140,9 +141,21 @@ module eq_adapt #(
         end
     endgenerate
 
+    // HALVING
+    // No tap adapts in the first pass, so the halving takes the taps as they stand.
+    wire [TAP_BITS-1:0] halved_taps;
+
+    generate
+        for (k = 0; k < 2 * (FFE_TAPS + 3); k = k + 1) begin : halving
+            assign halved_taps[14*k +: 14] = {taps[14*k+13], taps[14*k+1 +: 13]};
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (init)
             taps <= tap_init;
+        else if (halve)
+            taps <= halved_taps;
         else
             taps <= next_taps;
     end

@@ -5,7 +5,10 @@ module eq_ffe #(
     input  wire                   clk,
     input  wire                   issue,
     input  wire                   restart,       // first symbol of a pass: older samples are zero
-    input  wire [1:0]             level,         // sum shift of the symbol at the sum stage, minus 5
+    input  wire                   init,
+    input  wire                   measure,       // the window holds a first-pass symbol
+    input  wire                   scale,         // the symbol at the sum stage takes the level's shift
+    output wire [1:0]             level,         // sum shift from the second pass on, minus 5
     input  wire [21:0]            late_sample,   // x(2n+1) as {I[10:0], Q[10:0]}
     input  wire [21:0]            early_sample,  // x(2n)
     input  wire [FFE_TAPS*28-1:0] taps,
@@ -32,6 +35,35 @@ module eq_ffe #(
             end
         end
     endgenerate
+
+    // INPUT LEVEL
+    // The first pass sums max + min / 2 of the axis magnitudes of the on-time samples of
+    // symbols 0 to 15. The sum measures the input alone, so the shift does not depend on
+    // the taps that the terminal has stored. It is about 5,300 at the nominal input.
+    wire [10:0] on_time_i = window[43:33];
+    wire [10:0] on_time_q = window[32:22];
+    wire [10:0] size_i = on_time_i[10] ? -on_time_i : on_time_i;
+    wire [10:0] size_q = on_time_q[10] ? -on_time_q : on_time_q;
+    wire        i_larger = size_i >= size_q;
+    wire [10:0] larger = i_larger ? size_i : size_q;
+    wire [10:0] smaller = i_larger ? size_q : size_i;
+    reg  [14:0] level_sum;
+    reg  [4:0]  level_count;
+
+    always @(posedge clk) begin
+        if (init) begin
+            level_sum <= 15'd0;
+            level_count <= 5'd0;
+        end else if (measure && !level_count[4]) begin
+            level_sum <= level_sum + {4'd0, larger} + {5'd0, smaller[10:1]};
+            level_count <= level_count + 5'd1;
+        end
+    end
+
+    assign level = {1'b0, level_sum[14:7] >= 8'd11} + {1'b0, level_sum[14:7] >= 8'd22}
+                 + {1'b0, level_sum[14:7] >= 8'd44};
+
+    wire [1:0] shift = scale ? level : 2'd2;     // sum shift minus 5
 
     // PARTIAL PRODUCTS AND TAP TERMS
     // Each sample is split into its signed upper 6 bits and unsigned lower 5 bits. The
@@ -115,7 +147,7 @@ module eq_ffe #(
     reg [21:0] scaled_q;
 
     always @(*) begin
-        case (level)
+        case (shift)
             2'd0: begin
                 scaled_i = sum_i[26:5];
                 scaled_q = sum_q[26:5];

@@ -10,8 +10,9 @@ module eq_loop (
     input  wire [15:0] freq,
     input  wire [4:0]  kp_shift,
     input  wire [4:0]  ki_shift,
+    input  wire [1:0]  level,         // sum shift from the second pass on, minus 5
     output wire        loop_open,     // the error stage's symbol was derotated before the jump
-    output wire [1:0]  level,         // input level from the rotated sum, 2 at the nominal input
+    output wire        halve,         // the stored taps are halved at the jump
     output wire [8:0]  table_phase
 );
 
@@ -92,13 +93,22 @@ module eq_loop (
         end
     end
 
-    // INPUT LEVEL
-    // The rotated sum is about 270,000 for the nominal input with the default taps.
-    wire level_1 = ~sum_i[23] & (sum_i[22:12] >= 11'd18);
-    wire level_2 = ~sum_i[23] & (sum_i[22:12] >= 11'd36);
-    wire level_3 = ~sum_i[23] & (sum_i[22:12] >= 11'd70);
+    // TAP HALVING
+    // The rotated sum went through the stored taps at the shift of 7, and it is 242,840
+    // with z on the nominal points. Taps that would start the second pass 1.42 times or
+    // more above the nominal output at the chosen shift are halved at the jump.
+    reg [10:0] sum_scaled;
 
-    assign level = {1'b0, level_1} + {1'b0, level_2} + {1'b0, level_3};
+    always @(*) begin
+        case (level)
+            2'd0: sum_scaled = sum_i[22:12];
+            2'd1: sum_scaled = {1'b0, sum_i[22:13]};
+            2'd2: sum_scaled = {2'd0, sum_i[22:14]};
+            default: sum_scaled = {3'd0, sum_i[22:15]};
+        endcase
+    end
+
+    assign halve = cycle == JUMP & ~sum_i[23] & (sum_scaled >= 11'd21);
 
     wire [23:0] frequency_base = {freq, 8'd0};
     wire [27:0] gained = {phase_error, 9'd0};

@@ -316,6 +316,7 @@ module equalizer #(
 
     // FEEDFORWARD
     wire [1:0]  input_level;
+    wire        halve;
     wire [12:0] ffe_i;
     wire [12:0] ffe_q;
 
@@ -325,7 +326,10 @@ module equalizer #(
         .clk         (pipeline_clk),
         .issue       (issue),
         .restart     (restart),
-        .level       (token_valid[4] & token[4][ADAPTING] ? input_level : 2'd2),
+        .init        (init),
+        .measure     (token_valid[1] & ~token[1][ADAPTING]),
+        .scale       (token_valid[4] & token[4][ADAPTING]),
+        .level       (input_level),
         .late_sample ({late[31:21], late[15:5]}),
         .early_sample({early[31:21], early[15:5]}),
         .taps        (taps[FFE_TAPS*28-1:0]),
@@ -358,8 +362,9 @@ module equalizer #(
         .freq       (job_freq),
         .kp_shift   (kp_shift),
         .ki_shift   (ki_shift),
-        .loop_open  (loop_open),
         .level      (input_level),
+        .loop_open  (loop_open),
+        .halve      (halve),
         .table_phase(table_phase)
     );
 
@@ -428,6 +433,7 @@ module equalizer #(
         .clk         (pipeline_clk),
         .init        (init),
         .tap_init    (stored_valid ? stored_taps : cfg_default_taps),
+        .halve       (halve),
         .mu_shift    (mu_shift),
         .error_i     (error_i),
         .error_q     (error_q),
