@@ -454,23 +454,26 @@ tree_nets_report
 # BRANCH BALANCING
 # Each mid buffer and clock gate is an item of the branch level, measured by
 # the latest register or macro pin under it at SS. The target is the latest
-# item before balancing, but no less than 383 ps, and an early item gets as
+# item before balancing, but no less than 382 ps, and an early item gets as
 # many BUFx4f in series at its input as its gap holds, rounded to the
-# nearest (about 15 ps each at SS). A later round adds one more where a gap
-# of more than half a buffer is left. Each round routes the new nets
-# incrementally and reads the delays again. In R13's first trial each round
-# padded every item more than 12 ps early with one buffer and took the
-# latest as the target, and the overshoots raised the target round by round
-# (381.2 to 421.5 ps in seven rounds).
-# R13 was balanced at 383.6 ps on its trial route, and its routed tree sat
-# at the figures that the window's miss is listed with (368.6 ps latest at
-# SS, 214.2 ps earliest at FF). A lower target takes the fast corner under
-# them sooner than it helps the slow one, because a padding buffer keeps
-# only about two thirds of its delay at FF.
+# nearest (about 15 ps each at SS). Each later round moves an item by one
+# buffer where it is more than half a buffer off the target: an early item
+# gets one more, and a late one loses the buffer at its input, always in the
+# direction of its first move. Each round routes the changed nets
+# incrementally and reads the delays again. A buffer often delays more than
+# 15 ps, so rounding alone left items up to 14 ps over the target (R18,
+# 396.8 ps on the trial route), and the latest sink of the routed tree
+# follows the latest item. Taking the late ones back leaves every item
+# within half a buffer of the target.
+# The routed tree sits about 24 ps under the trial route's items at SS
+# (R18), and a padding buffer keeps only about two thirds of its delay at
+# FF, so the target sets the latest SS sink and the earliest FF sink
+# together. 382 ps keeps both inside the figures that the window's miss is
+# listed with (368.8 ps at most at SS, 214.4 ps at least at FF).
 set pad_cell BUFx4f_ASAP7_75t_SL
 set pad_delay 15e-12
 set pad_rounds 4
-set pad_floor 383e-12
+set pad_floor 382e-12
 
 set pad_master [[ord::get_db] findMaster $pad_cell]
 set pad_index 0
@@ -484,15 +487,39 @@ set ranked [lsort -real -stride 2 -index 1 $latest]
 foreach {name time} [concat [lrange $ranked 0 19] [lrange $ranked end-19 end]] {
     puts [format "item %-40s latest sink %.1f ps at SS" $name [expr {$time * 1e12}]]
 }
+set moved {}
 for {set round 0} {$round < $pad_rounds} {incr round} {
     set padded 0
+    set trimmed 0
     global_route -start_incremental
     dict for {name time} $latest {
-        set count [expr {$round == 0 ? int(round(($target - $time) / $pad_delay)) : ($target - $time > $pad_delay / 2)}]
         set item [$block findInst $name]
+        set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
+        set gap [expr {$target - $time}]
+        set count 0
+        if {$round == 0} {
+            set count [expr {int(round($gap / $pad_delay))}]
+        } elseif {$gap > $pad_delay / 2 && [dict get $moved $name] ne "down"} {
+            set count 1
+            dict set moved $name up
+        } elseif {-$gap > $pad_delay / 2 && [dict get $moved $name] ne "up"} {
+            set net [$input getNet]
+            set pad [driver_inst $net]
+            if {$pad ne "NULL" && [string match core_clk_pad_* [$pad getName]]} {
+                set upstream [[$pad findITerm A] getNet]
+                $input disconnect
+                $input connect $upstream
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $net
+                dict set moved $name down
+                incr trimmed
+            }
+        }
+        if {$round == 0} {
+            dict set moved $name none
+        }
         lassign [$item getLocation] x y
         for {set pad 0} {$pad < $count} {incr pad} {
-            set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
             set net [$input getNet]
             set cell [odb::dbInst_create $block $pad_master core_clk_pad_$pad_index]
             $cell setLocation $x $y
@@ -511,18 +538,23 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         detailed_placement
     }
     global_route -end_incremental
-    if {$padded} {
+    if {$padded || $trimmed} {
         estimate_parasitics -global_routing
     }
     set latest [item_latest $sinks]
-    puts [format "balance round %d: %d padding buffers added, items %.1f to %.1f ps at SS" $round $padded \
-        [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}]]
-    if {!$padded} {
+    puts [format "balance round %d: %d padding buffers added, %d taken out, items %.1f to %.1f ps at SS" $round $padded \
+        $trimmed [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}]]
+    if {!$padded && !$trimmed} {
         break
     }
 }
+set ranked [lsort -real -stride 2 -index 1 $latest]
+foreach {name time} [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
+    puts [format "balanced item %-40s latest sink %.1f ps at SS" $name [expr {$time * 1e12}]]
+}
+set pad_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] core_clk_pad_*]]
 puts [format "core tree after balancing: items %.1f to %.1f ps at SS, global-route parasitics, %d padding buffers" \
-    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}] $pad_index]
+    [expr {[tcl::mathfunc::min {*}[dict values $latest]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latest]] * 1e12}] $pad_count]
 write_db $build/4_1_cts_tree.odb
 
 # CONSTRAINTS AFTER THE TREE
