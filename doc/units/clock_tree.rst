@@ -126,11 +126,14 @@ the whole block globally, with the layer adjustments of the global-route
 stage, and reads the tree's delays from those routes
 (``estimate_parasitics -global_routing``). Each mid buffer and clock gate
 is then measured by the latest register or macro pin under it at SS. The
-target is the latest item before balancing, but no less than 383 ps, and
+target is the latest item before balancing, but no less than 382 ps, and
 an early item gets as many BUFx4f in series at its input as its gap
 holds, rounded to the nearest (a BUFx4f adds 14 to 17 ps at SS, counted
-as 15). Later rounds add one more where more than half a buffer is left. Each round routes the new nets
-incrementally before it reads the delays again. R12 padded on placement
+as 15). Later rounds move an item by one buffer where it is more than
+half a buffer off the target: an early item gets one more, and a late
+one loses the buffer at its input, always in the direction of its first
+move, so every item ends within half a buffer of the target. Each round
+routes the changed nets incrementally before it reads the delays again. R12 padded on placement
 estimates, one buffer a round wherever an item was more than 12 ps early;
 on R13's first trial route that rule raised the target with its
 overshoots from 381.2 to 421.5 ps in seven rounds.
@@ -143,11 +146,12 @@ branch nets carry at most 56.9 ps of slew at SS (``runs/closure.rst``,
 R13). The routed delays came out lower than the trial route's, by about
 20 ps at the latest sink, and alike across the tree, so the balance held.
 
-The target's floor of 383 ps holds the tree at the figures that the
+The target's floor of 382 ps holds the tree at the figures that the
 window's miss is listed with (no sink later than 368.8 ps at SS, none
-earlier than 214.4 ps at FF), which a tree balanced at 383 ps on its trial
-route gave before (R13). The whole tree follows the target, so it sets
-both ends of the miss, and below it the fast corner falls faster than the
+earlier than 214.4 ps at FF). The routed tree sits about 24 ps under the
+trial route's items at SS, and its latest sink follows the latest item,
+so items left over the target by rounding set the late end. The whole
+tree follows the target, so it sets both ends of the miss, and below it the fast corner falls faster than the
 slow one gains: a padding buffer keeps about two thirds of its delay at
 FF (14 to 17 ps at SS, 9 to 10 ps at FF). The own check
 ``clock-report-listed`` holds the final tree to those figures. The trial

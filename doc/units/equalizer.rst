@@ -23,7 +23,7 @@ The first pass acquires the carrier phase. During it the decisions are the known
 
 - The error stage sums z conj(d) over first-pass symbols 0 to 15. The decisions are the preamble's outer points, so the sum points along the phase error whatever the input level.
 - One cycle turns the sum by a quarter turn towards the positive real axis (by -90 degrees when its imaginary part is positive, else by +90). Eight shift-and-add rotation steps, step i by atan(2^-i) in the direction that moves the imaginary part towards zero, bring it onto the real axis. The angle register adds up the turns, 2^16 to the turn, with atan(2^-i) rounded (8,192, 4,836, 2,555, 1,297, 651, 326, 163 and 81).
-- The NCO phase takes the angle, shifted left by 8, in the cycle after the last step.
+- The NCO phase takes the angle, shifted left by 8, in the cycle after the last step. In the same cycle the taps are halved when the rotated sum shows them too large for the input level (Input level and fixed point, below).
 - The loop stays open (the detector gives 0) until the first symbol derotated after that jump reaches the error stage. The proportional path then runs for the rest of the pass.
 
 Counted in enabled cycles from the first issue, the sum takes cycles 10 to 25, the quarter turn cycle 26, the rotation steps cycles 27 to 34 and the jump cycle 35. Symbols from 33 on are derotated after the jump, and the loop takes errors from cycle 43. The measured angle is within about half a degree of the sum's angle, and the sum's angle is the mean phase error of symbols 0 to 15, so what remains for the proportional path is the angle noise of 16 symbols and the drift of a preset frequency error over about 25 symbols.
@@ -119,7 +119,9 @@ Input level and fixed point
 
 The nominal input puts the QPSK points and the preamble of both modulations at plus or minus 6,144 per axis, and the 16QAM points at plus or minus 2,048 and 6,144. QPSK thus sits on the 16QAM corners, so one set of look-ahead products serves both modulations. A sample enters the filter as its 11 upper bits (the sample shifted right by 5), which leaves a factor of 5 of headroom above the corners at the filter input. The 13-bit filter output saturates at 4,095, which is 2.67 times the corner level of 1,536.
 
-An LMS step and a tap's least significant bit move the filter output in proportion to the input, because the steps do not depend on the input level. At a high input the taps settle small and their steps become coarse, and at a low input the taps run out of range and the adaptation and the carrier loop slow down. The filter's gain therefore follows the input level in octaves. After the first pass's angle measurement, the rotated sum holds 1.65 times the magnitude of the summed z conj(d), about 270,000 for the nominal input with the default taps through the float channel of the verification section (about 244,000 through the bench channel). From the second pass on, the filter sum of every symbol is shifted right by 5, 6, 7 or 8 bits when the rotated sum is below 73,728, below 147,456, below 286,720, or at least 286,720 (18, 36 and 70 times 2^12, about 0.27, 0.55 and 1.06 times nominal). The taps then settle between about 0.93 and 1.87 times their nominal size over the specified levels, within their range of 2. QPSK at 0.25 times nominal takes the shift of 5, the nominal input 7, and 16QAM at 1.12 and QPSK at 1.8 times nominal 8. A terminal's stored taps carry the scaling with them, because its next burst at the same level gives the first pass the same output level.
+An LMS step and a tap's least significant bit move the filter output in proportion to the input, because the steps do not depend on the input level. At a high input the taps settle small and their steps become coarse, and at a low input the taps run out of range and the adaptation and the carrier loop slow down. The filter's gain therefore follows the input level in octaves. In the first pass the filter adds up a level sum, max + min / 2 of the axis magnitudes of the on-time filter samples x(2n) of symbols 0 to 15. It is taken before the taps, so it measures the input and not the taps that the terminal has stored. It is about 5,300 at the nominal input through the float channel of the verification section, within about 3% over carrier phases and offsets. From the second pass on, the filter sum of every symbol is shifted right by 5, 6, 7 or 8 bits when the level sum is below 1,408, below 2,816, below 5,632, or at least 5,632 (11, 22 and 44 times 128, about 0.27, 0.54 and 1.08 times nominal). Taps that suit the level then lie between about 0.93 and 1.87 times their nominal size over the specified levels, within their range of 2. QPSK at 0.25 times nominal takes the shift of 5, the nominal input 7, and 16QAM at 1.12 and QPSK at 1.8 times nominal 8.
+
+A terminal's stored taps suit the level of its previous burst. Inside one octave the level can differ by up to a factor of 2, so stored taps can start the second pass at up to twice the nominal output, which the default taps never do, and 16QAM decisions then fail while the taps shrink. The rotated sum of the first pass went through the stored taps at the shift of 7, and it is 242,840 when z lies on the nominal points (1.65 times 16 times 9,216). At the jump, every feedforward and feedback tap is halved when the rotated sum reaches 344,064 (21 times 2^14, 1.42 times 242,840) shifted left by the chosen shift minus 7, that is, when the taps would start the second pass 1.42 times or more above the nominal output. Halved taps start between about 0.7 and 1.0 times it, and unhalved ones between about 0.5 and 1.42 times, while the default taps start between 0.54 and 1.08 times. No tap adapts in the first pass, so the halving takes the taps as they stand.
 
 Data decisions are specified without error for input levels of 0.25 to 1.8 times nominal with QPSK and 0.6 to 1.12 times nominal with 16QAM, with a new carrier phase on every burst and 3 to 6 feedforward taps, through the float channel of the verification section (raised-cosine pulses with roll-off 0.35, real echo gains of 0.18 at T/2 and 0.08 at 3T/2, offsets up to 5 MHz with the NCO preset up to 15 kHz off, 25 dB of sample power to noise); other channels and levels are not specified.
 
@@ -146,7 +148,7 @@ Inside the equalizer the constellation unit U is 512, so the 16QAM levels are 51
      - exact
    * - Filter output y
      - 13 bits
-     - (sum of both halves) >> 7 in the first pass, >> 5 to 8 by the input level after it, saturated
+     - (sum of both halves) >> 7 in the first pass, >> 5 to 8 by the level sum after it, saturated
    * - Tap k position
      - sample
      - tap k multiplies x(2n + 1 - k), so tap 1 is on time
@@ -344,14 +346,14 @@ The end pieces keep each terminal at one level, while the specified rule holds f
 - ``stepb3`` and ``stepb6`` (3 and 6 feedforward taps) repeat a round of one QPSK burst at 0.25 times nominal and three 16QAM bursts at 0.8.
 - ``drawn4`` (4 feedforward taps) has three terminals on each carrier, picked at random for each burst, and draws each burst's modulation and a level evenly over that modulation's specified range.
 
-In the step pieces a carrier has one terminal at a time. It starts from the default taps, runs 12 rounds and is then replaced by an unused terminal, six terminals in all on each carrier. The carriers take turns burst by burst. The offset, the preset error and the starting phase are drawn for each burst as in the end pieces, with the register defaults and ``soft_tready`` high. Every data decision of these pieces is checked against its transmitted bit, and no miss is listed for them. Together they check 9,273,600 hard decisions.
+In the step pieces a carrier has one terminal at a time. It starts from the default taps, runs 12 rounds and is then replaced by an unused terminal, six terminals in all on each carrier. The carriers take turns burst by burst. The offset, the preset error and the starting phase are drawn for each burst as in the end pieces, with the register defaults and ``soft_tready`` high. Every data decision of these pieces is checked against its transmitted bit, and no miss is listed for them. Together they check 9,273,600 hard decisions, and every piece passes on the RTL.
 
 Running the tests
 ~~~~~~~~~~~~~~~~~
 
 ``tests/unit/equalizer/run.sh`` runs the channel check on three processes, then the eight committed sets and the eleven pieces, up to three at a time (``EQ_WORKERS``), with its output in ``build/eq/unit`` (``EQ_OUT``). Each set prints one line with its bursts, hard decisions and wrong decisions, and a last line counts the sets that passed and failed. A set fails on any error, and also when its vectors are missing, its build fails or its log has no summary line. The script fails when the channel check or any set fails, except that ``taps4`` counts as a listed miss when its only error is burst 9's wrong decision (``ERROR job 9 beat 884: LLR 7 is -2``). The script fails when that set passes or shows any other error, so the list has to follow the design.
 
-The channel check and thirteen sets pass, and ``taps4`` fails on its burst 9 alone, which ``run.sh`` lists as a miss (below). The sets check 5,065,416 hard decisions in 5,128 bursts, 4,928,602 of them in the pieces. The whole script takes about 3.9 minutes on three threads, of which the channel check takes 55 s, each end piece about 40 s (24 s to generate, 15 s to build) and each of the five other pieces about 55 s (37 s to generate).
+The channel check and eighteen sets pass, and ``taps4`` fails on its burst 9 alone, which ``run.sh`` lists as a miss (below). The sets check 14,339,016 hard decisions in 10,888 bursts, 14,202,202 of them in the pieces. The whole script took 206 s on four workers beside other jobs (commit 7cdcb8f), of which the channel check takes about 55 s, each end piece about 40 s (24 s to generate, 15 s to build) and each of the five other pieces about 55 s (37 s to generate).
 
 Synthesis
 ---------
