@@ -56,7 +56,7 @@ FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),6_eco,5_3_route).odb
 eco: $(FLOW_BUILD)/6_eco.odb
 
 $(eval $(call content_stamp,eco,$(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/eco_extract.tcl $(ROUTE_SCRIPTS)/layout_end.tcl \
-	$(ROUTE_SCRIPTS)/net_names.tcl $(ROUTE_SCRIPTS)/eco_report.tcl \
+	$(ROUTE_SCRIPTS)/net_names.tcl $(ROUTE_SCRIPTS)/eco_report.tcl $(ROUTE_ROOT)/flow/cts/session.tcl \
 	$(ROUTE_SCRIPTS)/route_session.tcl $(ROUTE_SCRIPTS)/setup.tcl))
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_3_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log $(ROUTE_SCRIPTS)/eco_extract.tcl

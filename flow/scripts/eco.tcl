@@ -9,6 +9,7 @@ set hold_margin 15.0
 source $::env(FLOW_ROOT)/flow/scripts/route_session.tcl
 source $::env(FLOW_ROOT)/flow/scripts/layout_end.tcl
 source $::env(FLOW_ROOT)/flow/scripts/net_names.tcl
+source $::env(FLOW_ROOT)/flow/cts/session.tcl
 
 # The decisions read the routed layout's extraction (eco_extract.tcl, in a
 # session of its own), made after the nets named after instances are
@@ -63,6 +64,89 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# CORE TREE TRIM
+# The tree stage balances its items within half a padding buffer of the
+# target on a trial route, but on the routed layout some items sit further
+# off, and the latest SS sink and the earliest FF sink lie in different
+# items (R19's tree stage on a global route: latest SS sinks in items whose
+# earliest FF sink is 243 to 249 ps, earliest FF sink in core_clk_mid_41,
+# whose latest SS sink is 24 ps under the others). Read on the routed
+# extraction, an item whose latest sink is past 366 ps at SS loses the
+# padding buffer at its input, if its earliest sink stays at 216 ps or
+# later at FF without it, and an item whose earliest sink is before 216 ps
+# at FF gets one more, if its latest sink stays at 366 ps or earlier at SS.
+# A padding buffer is 14 to 17 ps at SS and 9 to 11 ps at FF. The bounds
+# leave about 2 ps inside the figures that the window's miss is listed with
+# (368.8 ps at most at SS, 214.4 ps at least at FF).
+set trim_late 366.0e-12
+set trim_early 216.0e-12
+set pad_most_ss 17e-12
+set pad_most_ff 11e-12
+sta::worst_slack_cmd max
+set window {}
+dict for {name pin} [clock_sinks] {
+    set arrivals [pin_arrivals $pin rise]
+    if {![dict exists $arrivals core_clk max]} {
+        continue
+    }
+    set leaf [driver_inst [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+    if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+        continue
+    }
+    set item [driver_inst [[$leaf findITerm A] getNet]]
+    if {$item eq "NULL"} {
+        continue
+    }
+    set latest [dict get $arrivals core_clk max]
+    set earliest [dict get $arrivals core_clk min]
+    if {[dict exists $window [$item getName]]} {
+        lassign [dict get $window [$item getName]] item_latest item_earliest
+        set latest [expr {max($latest, $item_latest)}]
+        set earliest [expr {min($earliest, $item_earliest)}]
+    }
+    dict set window [$item getName] [list $latest $earliest]
+}
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set pads_out 0
+set pads_in 0
+dict for {name times} $window {
+    lassign $times latest earliest
+    set item [$block findInst $name]
+    set input [expr {[$item findITerm A] ne "NULL" ? [$item findITerm A] : [$item findITerm CLK]}]
+    set net [$input getNet]
+    set pad [driver_inst $net]
+    if {$latest > $trim_late && $earliest - $pad_most_ff >= $trim_early
+            && $pad ne "NULL" && [string match core_clk_pad_* [$pad getName]]} {
+        set upstream [[$pad findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        incr pads_out
+    } elseif {$earliest < $trim_early && $latest + $pad_most_ss <= $trim_late} {
+        set cell [odb::dbInst_create $block $pad_master core_clk_eco_pad_$pads_in]
+        lassign [$item getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block core_clk_eco_pad_$pads_in]
+        $output setSigType CLOCK
+        $input disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        $input connect $output
+        incr pads_in
+    } else {
+        continue
+    }
+    puts $report [format "core tree trim: %s, latest %.1f ps at SS, earliest %.1f ps at FF" $name \
+        [expr {$latest * 1e12}] [expr {$earliest * 1e12}]]
+}
+set latest_all [tcl::mathfunc::max {*}[lmap times [dict values $window] {lindex $times 0}]]
+set earliest_all [tcl::mathfunc::min {*}[lmap times [dict values $window] {lindex $times 1}]]
+puts $report [format "core tree trim: %d items, sinks %.1f ps at FF to %.1f ps at SS before it, %d padding buffers taken out, %d added" \
+    [dict size $window] [expr {$earliest_all * 1e12}] [expr {$latest_all * 1e12}] $pads_out $pads_in]
+flush $report
 
 # HOLD CELLS ON SETUP PATHS AND MACRO INPUTS
 # The procedures are those of the global-route stage (route_session.tcl).
