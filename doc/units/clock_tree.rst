@@ -153,8 +153,18 @@ trial route's items at SS, and its latest sink follows the latest item,
 so items left over the target by rounding set the late end. The whole
 tree follows the target, so it sets both ends of the miss, and below it the fast corner falls faster than the
 slow one gains: a padding buffer keeps about two thirds of its delay at
-FF (14 to 17 ps at SS, 9 to 10 ps at FF). The own check
-``clock-report-listed`` holds the final tree to those figures. The trial
+FF (14 to 17 ps at SS, 9 to 10 ps at FF).
+
+On the full route some items land away from their trial-route figure, and
+the latest SS sink and the earliest FF sink then lie in different items.
+The repair stage (``flow/scripts/eco.tcl``) therefore reads every item's
+latest SS sink and earliest FF sink on the routed extraction before its
+repairs. An item whose latest sink is past 366 ps at SS loses the padding
+buffer at its input, if its earliest sink stays at 216 ps or later at FF
+without it, and an item whose earliest sink is before 216 ps at FF gets
+one more, if its latest sink stays at 366 ps or earlier at SS. Its report
+(``6_eco.rpt``) lists each item that it changed. The own check
+``clock-report-listed`` holds the final tree to the listed figures. The trial
 figures of this rule are in ``runs/closure.rst`` (R18).
 
 The rest of the tree keeps R12's rules:

@@ -2,16 +2,15 @@
 
 Greigite-BDM is a four-carrier burst QAM/PSK demodulator tile for a satellite hub receiver. It takes four JESD204B lanes from the SerDes PHY, rebuilds four carriers of complex 16-bit samples at 100 Msample/s, cuts bursts out of them on command from the burst-time-plan controller, estimates each burst's carrier frequency from its preamble, equalizes the burst and tracks its carrier, and sends max-log soft bits to the LDPC decoder. It is hardened flat in ASAP7 at an 800 MHz core clock with 19 SRAM macros.
 
-## Next release (run R18, being built)
+## Next release (run R19, being built)
 
-The head carries two mends over release 1.3, for one new layout, R18. It is not signed off yet; release 1.3 (below) stays the signed-off release until it is.
+The head carries three mends over release 1.3, for one new layout, R19. It is not signed off yet; release 1.3 (below) stays the signed-off release until it is, and if R19 does not finish, release 1.3 (64934c5, run R17) is the last layout that did.
 
-- The equalizer's filter gain follows the input level in octaves from the second preamble pass on (bed5639), so every data decision is right at the ends of the specified input levels with 3 to 6 feedforward taps. The unit test's six level-end pieces (4,800 bursts, 1,500 of them QPSK at 1.8 times nominal with six taps) fail on release 1.3's RTL (8 wrong bursts) and pass on the head, and the channel check now uses the float channel with the real echo gains that the level rule states.
-- The core tree's long nets are routed resistance-aware in the tree stage's trial route and in the global route, and the padding target is at least 383 ps (65c4a59). R17's tree was about 30 ps late because one H-tree arm detoured round a full M6 over burst buffers 3 and 4 and set the padding target for the whole tree ([runs/closure.rst](runs/closure.rst), R18). The own check `clock-report-listed` holds the final tree to the figures of the window's listed miss (no sink later than 368.8 ps at SS, none earlier than 214.4 ps at FF) and fails on R17's.
+- The equalizer's filter gain follows the input level in octaves from the second preamble pass on (bed5639), so every data decision is right at the ends of the specified input levels with 3 to 6 feedforward taps. The unit test's six level-end pieces (4,800 bursts, 1,500 of them QPSK at 1.8 times nominal with six taps) fail on release 1.3's RTL (8 wrong bursts) and pass on the head.
+- The octave is chosen from a level sum of the first pass's on-time samples, taken before the taps, and stored taps that would start the second pass 1.42 times or more above the nominal output are halved at the phase jump (7cdcb8f; equalizer note, Input level and fixed point). Before, the choice went through the terminal's stored taps, so a terminal whose level changed between bursts could take an octave that left its taps out of range. The unit test's five level-step pieces (9,216 bursts of 512 symbols: 16QAM at 1.12 then three at 0.7 times nominal, QPSK at 0.25 then three 16QAM bursts at 0.8, with 3 and 6 taps, and a piece with the modulation and level drawn per burst) fail on 7a26ae2 (114 wrong bursts) and pass on the head with every one of their 9,273,600 decisions right.
+- The core tree's long nets are routed resistance-aware in the tree stage's trial route and in the global route (65c4a59), the branch balancing takes a padding buffer back from an item more than half a buffer over its target of at least 382 ps (045fd6f), and the repair stage trims the padding of items whose latest SS sink or earliest FF sink is near the figures of the window's listed miss, on the routed extraction (ca6d460; clock tree note, Branch balancing). R17's tree was about 30 ps late because one H-tree arm detoured round a full M6 over burst buffers 3 and 4, and R18's latest SS sink still ended 3.7 ps past the listed 368.8 ps ([runs/closure.rst](runs/closure.rst), R18 and R19). The own check `clock-report-listed` holds the final tree to the listed figures (no sink later than 368.8 ps at SS, none earlier than 214.4 ps at FF).
 
-R18 is a clean clone of 33ec631 from an empty build folder at eight threads: synthesis 102,087 cells, the tree stage 747 padding buffers, global route 0 overflow with timing met after repair (design area 32,836 um2 against R17's 32,837), the detailed route 30,579 markers to 0, the repair stage's route 0 violations, 1,530 hold cells of 155.9 um2 (R17: 1,713 of 174.4), setup and hold met in both modes on its extraction, and 2 drivers swapped to SLVT by the final stage. On its final database the own checks read routed utilization 53.99% (cells and taps 14,062 um2; `floorplan-check-frozen` passes, where R17 read 54.02%), layout figures 54.0% and SLVT share 1.97%, and the core tree 324.6 to 372.5 ps at SS (skew 47.9 ps) and 218.7 to 247.0 ps at FF (skew 28.3 ps): 29.6 ps earlier than R17 at the latest SS sink and above the listed FF figure, but 3.7 ps past the listed 368.8 ps at SS, so `clock-report-listed` fails (row `clock_insertion_listed` in [signoff/pending](signoff/pending)). Its GDS and views are built, and the LEF and the six Liberty models in [views/](views/README.rst) are R18's. `signoff run --only slack,electrical,clocks` on its build (out folder `build/signoff/r18_timing`) passed all three groups: setup (func) +43.2 / +263.4 / +347.7 ps at SS / TT / FF, hold +33.0 / +22.7 / +12.4 ps, worst slew 292.5 ps of 320, clock-pin slew 43.5 ps, port skew 16.5 / 11.8 / 9.4 ps. Setup at every corner, hold at SS and FF and the SS port skew are worse than release 1.3's (+49.5 / +275.0 / +351.1, +35.7 / +13.0, 16.1 ps), which the issue for this release does not allow; slew, clock-pin slew and TT hold are better. The other own checks and both full sign-off runs are still to run on it, so none of R18's figures is signed off.
-
-![Run R18, final database: the 19 SRAM macros by kind, the standard-cell density, the core clock's root, feed, H-tree and branch nets (red), the 51 spare-cell clusters (yellow), power straps faint](runs/layout_r18.png)
+R19 is a clean clone of 045fd6f from an empty build folder at eight threads, fast-forwarded to ca6d460 during its detailed route so that its repair stage carries the tree trim (the commits between change only documents and the repair stage). It is being built; its figures up to the global route are in [runs/closure.rst](runs/closure.rst). R18, the layout of the first two mends' earlier forms, stopped before sign-off and is recorded there too. The views in [views/](views/README.rst) are still R18's.
 
 ## Release 1.3 (run R17)
 
@@ -77,7 +76,7 @@ Open:
 - Link restart: a PHY restart that begins with a long run of invalid words, or whose /K/ words reach the lanes more than 12 words apart (beyond the 128-cycle wait), is not taken as under way, so it costs one surplus request and realignment. Up to three frames that carry a restart's /K/ words can be released as user data before the link goes down with cause [10]. A lane clock that stops while its lane is out of reset is not detected, and the PHY lane view forbids it.
 - The power-up from deposited lane states is tested only in the link unit bench, because the sign-off bench starts every flop at zero.
 - The model bounds a buffer's release from both sides; between the bounds the plan's worst case over the traffic contract decides, so the model refuses scenarios outside the contract rather than predicting them. The per-stage budgets of the plan do not imply the release bound, which rests on the stages' own cycle counts (Throughput).
-- Equalizer: from bed5639 the filter's gain follows the input level in octaves (equalizer note, Input level and fixed point), and the level-end test (4,800 bursts at the ends of the specified input levels with 3 to 6 feedforward taps, 1,500 of them QPSK at 1.8 times nominal with six taps, half from stored taps) and the channel check (the float channel with the real echo gains that the level rule states) pass without a wrong decision. A fixed draw of 1,500 clean bursts bounds the burst error rate below about 0.2% at 95% confidence; it does not measure it. 16QAM keeps little margin at 25 dB: the smallest LLRs in model sweeps of 1,200 bursts per level and tap count are 2 to 4 at 1.12 and 5 to 7 at 0.6 times nominal. Listed miss: `taps4` burst 9 (16QAM at the nominal level, step shift 7, the other default taps) makes one wrong decision (LLR -2) in the model and the RTL through that channel; `run.sh` counts it as a miss and fails if it passes or shows another error. The level is read from the first pass's output with the loaded taps, so a burst whose input level differs much from the one its terminal's stored taps were adapted to can take a scale that leaves the taps far from their nominal size; no test runs a terminal whose level changes. The float channel feeds the pulse tails with six random outer points on each side of a burst, which the rule does not state. The phase sweep (`phase4`) runs at 4 taps with positive offsets only, and the level sets and pieces run the default step shifts only. One unit burst (16QAM with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (61 of 128 wrong) are compared with the model but left out of the decision checks.
+- Equalizer: the level-end test (4,800 bursts at the ends of the specified input levels with 3 to 6 feedforward taps, 1,500 of them QPSK at 1.8 times nominal with six taps, half from stored taps), the level-step test (9,216 bursts whose terminals change level and modulation between bursts) and the channel check (the float channel with the real echo gains that the level rule states) pass without a wrong decision. A fixed draw of 1,500 clean bursts bounds the burst error rate below about 0.2% at 95% confidence; it does not measure it. 16QAM keeps little margin at 25 dB: the smallest LLRs in model sweeps of 1,200 bursts per level and tap count are 2 to 4 at 1.12 and 5 to 7 at 0.6 times nominal. A model sweep of 9,216 more bursts with drawn levels and modulations (3 to 6 taps, one to four terminals a carrier, seeds other than the test's) gave one wrong decision: 16QAM at 1.07 times nominal from stored taps, the first data symbol at LLR -1, where the same burst from the default taps has its smallest LLR at 3; that sweep is not a committed test. The halving bound (1.42 times the nominal output) and the level sum's 16 symbols rest on model runs only, and the step pieces run 3 and 6 taps, the drawn piece 4. Listed miss: `taps4` burst 9 (16QAM at the nominal level, step shift 7, the other default taps) makes one wrong decision (LLR -2) in the model and the RTL through that channel; `run.sh` counts it as a miss and fails if it passes or shows another error. The float channel feeds the pulse tails with six random outer points on each side of a burst, which the rule does not state. The phase sweep (`phase4`) runs at 4 taps with positive offsets only, and the level sets and pieces run the default step shifts only. One unit burst (16QAM with step shifts 6, 4 and 12, 67 wrong decisions) and the config run's burst with feedforward tap 0 saturating (65 of 128 wrong) are compared with the model but left out of the decision checks.
 
 ## Tools
 
