@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
+import equalizer  # noqa: E402
 import tile  # noqa: E402
 from tile import (  # noqa: E402
     REG_DEFAULT_TAP, REG_EQ_STEP, REG_ID, REG_LANE_ERRORS, REG_LINK_STATUS, REG_LINK_TIMEOUT,
@@ -30,6 +31,7 @@ def top_ffe_taps():
 
 FFE_TAPS = top_ffe_taps()
 K_FRAMES = 16
+LEVEL_EDGE_MARGIN = 32
 
 OP_PLAN = 1
 OP_WAIT_TX = 2
@@ -92,6 +94,7 @@ class Scenario:
         self.spans = {}
         self.tallies = []
         self.lanes_idle = False
+        self.level_edges = []
 
     # OPERATIONS
     def _op(self, code, argument=0, data=0):
@@ -214,6 +217,10 @@ class Scenario:
         self.placements[session.index].append((descriptor, carrier, first_frame, length, modulation, freq_hz,
                                                phase, response))
         return descriptor
+
+    def level_edge(self, descriptor, bound):
+        """The burst's level sum must reach a shift bound and stay less than LEVEL_EDGE_MARGIN above it."""
+        self.level_edges.append((descriptor, bound))
 
     def quiet_frames(self, carrier, first_frame, count):
         self.quiet[self.tile.session.index].append((carrier, first_frame, count))
@@ -523,6 +530,25 @@ def decision_words(packet):
     return words
 
 
+def level_sum(samples):
+    """The equalizer's level sum over the on-time samples of first-pass symbols 0 to 15."""
+    on_time = samples[0:2 * equalizer.LEVEL_SYMBOLS:2]
+    return sum(equalizer.magnitude((i >> equalizer.SAMPLE_SHIFT, q >> equalizer.SAMPLE_SHIFT)) for i, q in on_time)
+
+
+def level_notes(scenario):
+    """Level sums of the bursts that must sit just above a shift bound, and whether they do."""
+    notes = []
+    failed = False
+    for descriptor, bound in scenario.level_edges:
+        total = level_sum(descriptor.samples)
+        inside = bound <= total < bound + LEVEL_EDGE_MARGIN
+        failed |= not inside
+        notes.append(f"carrier {descriptor.carrier} terminal {descriptor.terminal}: level sum {total}, "
+                     f"bound {bound}{'' if inside else ', outside the margin'}")
+    return notes, failed
+
+
 def contract_note(scenario):
     """Burst ends against the traffic contract, per session."""
     notes = []
@@ -600,6 +626,11 @@ def workload():
 
 MILD_RESPONSE = (0.06 - 0.02j, 1.0, 0.3 + 0.05j, 0.05, 0.0)
 
+# Response scale, shift bound and phase of the frequency run's last bursts. A level sum that
+# falls short of the bound by a few tens takes the lower shift and changes the soft bits. The
+# scales suit the run's present noise draw, and the generator fails when a sum leaves its margin.
+LEVEL_EDGES = [(1.195, 5632, 2.5), (0.601, 2816, 3.5)]
+
 
 def quiet_gaps(sc, first, last):
     for carrier in range(4):
@@ -653,6 +684,14 @@ def frequency():
         first = base + 1024 * round_index + 256 * carrier
         sc.burst(carrier, first, 256, modulation, terminal=16 + index, freq_hz=freq_hz, phase=phase,
                  response=MILD_RESPONSE)
+
+    # level sums just above two shift bounds
+    sc.at(base + 3 * 1024 - 900)
+    for carrier, (scale, bound, phase) in enumerate(LEVEL_EDGES):
+        response = tuple(scale * tap for tap in MILD_RESPONSE)
+        burst = sc.burst(carrier, base + 3 * 1024 + 256 * carrier, 256, QPSK, terminal=28 + carrier,
+                         freq_hz=1e6, phase=phase, response=response)
+        sc.level_edge(burst, bound)
     sc.at(base + 3 * 1024 + 800)
     sc.idle()
     sc.stage_cycles(256)
@@ -1075,10 +1114,15 @@ def main():
         print(scenario.generate())
         for note in contract_note(scenario):
             print("  contract:", note)
+        notes, level_failed = level_notes(scenario)
+        for note in notes:
+            print("  level:", note)
         if scenario.checked_errors:
-            failed.append(scenario.name)
+            failed.append(f"bit errors in checked bursts of {scenario.name}")
+        if level_failed:
+            failed.append(f"level sums off their bounds in {scenario.name}")
     if failed:
-        sys.exit(f"gen_cases: bit errors in checked bursts of {', '.join(failed)}")
+        sys.exit(f"gen_cases: {'; '.join(failed)}")
 
 
 if __name__ == "__main__":

@@ -31,7 +31,7 @@ Vectors
    * - ``meta.hex``
      - Counts, link sessions, watchdog time, group boundaries and the power-up mode.
 
-Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data, in all bursts and in the bursts whose decisions the bench checks. It exits with an error when a checked burst has a bit error.
+Regenerate the vectors with ``python3 model/gen_cases.py`` from the repository root. The generator prints, for each run, the burst outcomes and the number of bit errors of the model's hard decisions against the transmitted data, in all bursts and in the bursts whose decisions the bench checks. It exits with an error when a checked burst has a bit error, or when the level sum of a burst placed at a shift bound is not within 32 above that bound.
 
 Build and run
 -------------
@@ -135,7 +135,7 @@ The ``lane_errors`` run, the per-lane error injection and the ``LANE_ERRORS`` wi
      - Session with lane 0 two octets off and lane 3 five octets late, then after a lane reset a session with lane 2 twelve words late as well. Bursts on every carrier, QPSK and 16QAM. Quiet gaps make /F/ and /A/ frequent, and ``LANE_ERRORS`` must stay zero. At the end a report backlog: ``rpt_tready`` held low for 600 cycles over a register read, four late descriptors (one per carrier) and a second read.
      - DR-1
    * - ``frequency``
-     - Offsets of +22.5, -22.5 and -22.0 MHz (0.45 and 0.44 of the symbol rate), 1 MHz and 5 MHz at several starting phases, both signs, with both training passes. 16QAM at 1 MHz and 5 MHz checked bit for bit. ``STAGE_CYCLES`` after the 256-symbol bursts, equalizer field between 320 and 2,048.
+     - Offsets of +22.5, -22.5 and -22.0 MHz (0.45 and 0.44 of the symbol rate), 1 MHz and 5 MHz at several starting phases, both signs, with both training passes. 16QAM at 1 MHz and 5 MHz checked bit for bit. The last two bursts are QPSK at 1.195 and 0.601 times nominal, and their level sums lie just above the shift bounds of 5,632 and 2,816, so a level sum short by a few tens changes their soft bits. ``STAGE_CYCLES`` after the 256-symbol bursts, equalizer field between 320 and 2,048.
      - DR-2, DR-4
    * - ``core_resets``
      - Core reset in mid-traffic (one burst complete, one filling, one waiting), a 2-cycle reset pulse, a core reset inside a report packet and inside a soft packet. A read and a descriptor in the first cycle after each reset, the link-down report first, the link restart, bursts after ``TIME_BASE``, and the same terminals starting again from the default taps. ``STAGE_CYCLES`` reads zero in the first cycle after the mid-traffic reset.
