@@ -83,6 +83,10 @@ set trim_late 366.0e-12
 set trim_early 216.0e-12
 set pad_most_ss 17e-12
 set pad_most_ff 11e-12
+
+# The window belongs to the tree, so the derates stay off while it is read,
+# as in the tree stage; the constraints are read again after the trim.
+unset_timing_derate
 sta::worst_slack_cmd max
 set window {}
 dict for {name pin} [clock_sinks] {
@@ -147,6 +151,7 @@ set earliest_all [tcl::mathfunc::min {*}[lmap times [dict values $window] {linde
 puts $report [format "core tree trim: %d items, sinks %.1f ps at FF to %.1f ps at SS before it, %d padding buffers taken out, %d added" \
     [dict size $window] [expr {$earliest_all * 1e12}] [expr {$latest_all * 1e12}] $pads_out $pads_in]
 flush $report
+read_constraints func
 
 # HOLD CELLS ON SETUP PATHS AND MACRO INPUTS
 # The procedures are those of the global-route stage (route_session.tcl).
