@@ -207,13 +207,22 @@ One row per physical run, newest last. Timing is at SS with placement parasitics
      - 33,037 um2, 54.0%
    * - R18
      - 33ec631 (clean clone)
-     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to GDS and views; own checks in part, sign-off still to run
+     - level scaling in the equalizer, resistance-aware tree routes and a 383 ps padding floor; synthesis to GDS and views; own checks in part (core tree 3.7 ps past its listed figure at SS); stopped before sign-off, superseded by R19
      - 0.0 (extracted, after the repair stage)
      - 0
      - 0.0 (extracted, after the repair stage)
      - 0
      - 0 router markers after both routes
      - 33,014 um2, 53.99%
+   * - R19
+     - 045fd6f (clean clone), repair stage at c035db5
+     - level measure before the taps and tap halving in the equalizer, take-back in branch balancing, core tree trim in the repair stage (12 padding buffers out); synthesis to views; sign-off at cb57c0a: ``SIGNOFF PASS``, 30 passed, in ``make signoff`` with ``--release`` (release 1.4); own checks fail ``clock-report`` (listed) and ``floorplan-check-frozen`` (54.07%, past its listed 54.02%)
+     - +46.8 (sign-off, SS)
+     - 0
+     - +13.5 (sign-off, FF)
+     - 0
+     - 0 router markers after both routes; ``drc`` 3 of 3, ``lvs`` 7 of 7
+     - 33,063 um2, 54.07% (routed, frozen check)
    * - CTS1
      - R1 database
      - clock tree trial
