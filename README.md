@@ -71,6 +71,7 @@ Open:
 - The spare flops join the nearest clock leaf, up to about 73 um away, and a spare cluster far from any leaf gets no leaf of its own in the tree stage (design review row R13-4). The H-tree's third-level nets carry 3 to 11 branch buffers and the moves off macros unmatch two arms, which the branch padding takes up (rows R13-5 and R13-6).
 - The repair stage estimates a far clock sink's arrival after its edit without the wire's resistance, prints no arrival for a sink without a data path (the spare flops), and routes the whole block a second time (56 minutes of route in R17). A metal-only change needs an incremental route of the touched nets alone; release 1.2's loaded and swept the whole block (44.7 minutes, 39.2 GB for 152 nets).
 - `make signoff` from an empty build folder took R19 4 hours 11 minutes to the views at eight threads (synthesis to the tree 22 minutes, global route 17, detailed route 77, the repair stage 93 with its route 76 and 42.4 GB at most, the final stage 12, GDS and views 6 with `make -j4 gds views`), with a first repair stage that was stopped after about 15 minutes, and the sign-off run 48 minutes beside the own checks on the present machine.
+- The PHY lane view's lane setup and hold figures ([doc/phy_lanes.rst](doc/phy_lanes.rst)) are still read from R17's models; they were not read again from R19's views.
 - The padding-buffer insertion is written twice, in the tree stage (`flow/scripts/cts.tcl`) and in the repair stage's trim (`flow/scripts/eco.tcl`), nine lines of the same shape (`duplicates`). Folding them into `flow/cts/session.tcl` changes the tree stage's inputs, so it waits for the next layout.
 - Link restart: a PHY restart that begins with a long run of invalid words, or whose /K/ words reach the lanes more than 12 words apart (beyond the 128-cycle wait), is not taken as under way, so it costs one surplus request and realignment. Up to three frames that carry a restart's /K/ words can be released as user data before the link goes down with cause [10]. A lane clock that stops while its lane is out of reset is not detected, and the PHY lane view forbids it.
 - The power-up from deposited lane states is tested only in the link unit bench, because the sign-off bench starts every flop at zero.
