@@ -173,7 +173,7 @@ The constraints put the lane inputs at these delays from the rising edge of thei
 
 A lane input may therefore change at the rising edge of its lane clock at the earliest, and must be settled 4.0 ns after that edge. Once the clock tree is built, the constraints count these delays from the lane clock's mean arrival at the lane's registers. Each lane clock carries 300 ps of setup and 8 ps of hold uncertainty, and the timing derates are 5% on cells and nets. ``laneN_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on its lane clock, and its paths are bounded to 1.0 ns instead of timed against the clock.
 
-The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R17, release 1.3 (``runs/port_timing.txt``, generated; R13's models, release 1.1, asked 79.0 to 96.1 ps of setup and -20.2 to -21.7 ps of hold at SS). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
+The setup and hold that the tile's timing model (the Liberty view of the ``func`` mode) asks at each lane's pins, related to the rising edge of ``laneN_clk`` at its pin, are the figures that the PHY signs against. The table gives the worst of each lane's 37 inputs, read by ``make port-timing`` from the models of run R17, release 1.3 (``runs/port_timing.txt`` now holds the figures of R19's models, release 1.4, which this table has not taken yet; R13's models, release 1.1, asked 79.0 to 96.1 ps of setup and -20.2 to -21.7 ps of hold at SS). A negative hold means that the input may change that long before the clock edge. The models carry no derates, so the PHY's own timing adds them.
 
 .. list-table::
    :header-rows: 1
